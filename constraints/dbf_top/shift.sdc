@@ -1,0 +1,62 @@
+# ============================================================================
+# shift.sdc -- dbf_top scan shift and capture timing
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# scan_mode selects scan_clk on both clock trees and bypasses the reset
+# synchronizers. scan_en is left free so that shift and capture paths are
+# both timed under scan_clk, including capture paths between the two trees.
+set_case_analysis 1 [get_ports scan_mode]
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+set scan_period 40.0
+
+create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
+
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold  0.05 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# On-chip variation
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+set clock_ports [get_ports {clk axil_clk scan_clk}]
+set data_inputs [remove_from_collection [all_inputs] $clock_ports]
+
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X $clock_ports
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X $data_inputs
+
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set scan_outside [at_mean_arrival scan_clk]
+
+# ----------------------------------------------------------------------------
+# Scan and functional ports (scan_clk)
+# ----------------------------------------------------------------------------
+
+# The tester drives and strobes every pin at a quarter of the scan period.
+set tester_inputs [remove_from_collection $data_inputs [get_ports scan_mode]]
+set_input_delay  {*}$scan_outside -max 10.0 $tester_inputs
+set_input_delay  {*}$scan_outside -min 0.0  $tester_inputs
+set_output_delay {*}$scan_outside -max 10.0 [all_outputs]
+set_output_delay {*}$scan_outside -min 0.0  [all_outputs]

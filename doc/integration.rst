@@ -1,0 +1,142 @@
+..
+   ===========================================================================
+   integration.rst  --  mazurka-dbf notes for chip integration
+   ===========================================================================
+
+##############################################
+mazurka-dbf beamformer block: integration notes
+##############################################
+
+1 Block
+=======
+
+mazurka-dbf is the beamformer of one sub-band. It takes eight antenna
+elements at 7.5 MS/s complex and forms four beams at the same rate. It is
+delivered as one hard macro, ``dbf_top``, with the four ``dbf_pair``
+partitions placed inside it. The ports and registers are specified in
+*mazurka-dbf beamformer block: interface specification*, and the design in
+*mazurka-dbf beamformer block: specification*.
+
+2 Clocks
+========
+
+The block takes three clocks, which are listed below. None is asynchronous
+to another.
+
+============  ==========  =================================================
+clock         frequency   requirement
+============  ==========  =================================================
+``clk``       120 MHz     core clock, in func and bist mode
+``axil_clk``  60 MHz      ``clk`` / 2 from the chip's clock controller, on
+                          its own pin, rising edges aligned with ``clk``
+``scan_clk``  25 MHz      scan mode only, on its own pin
+============  ==========  =================================================
+
+Paths between ``clk`` and ``axil_clk`` are timed as synchronous and have no
+synchronizer. The chip clock tree must therefore deliver both clocks to the
+block pins with aligned rising edges, and any skew between them at the pins
+must be included in chip-level timing. ``axil_clk`` must never be derived
+inside the block's own tree or from another source.
+
+3 Resets
+========
+
+``rst_n`` resets the core and ``axil_rst_n`` the register port. Both are
+active low, may be asserted at any time and are synchronized inside the
+block. Each must last at least four ``axil_clk`` cycles, with both clocks
+running. Either reset may be used alone. The effect of each is given in
+the interface specification, section 6.
+
+4 Stream ports
+==============
+
+Samples enter on the west edge and beams leave on the east edge, both on
+``clk``. The source must send one sample per enabled element in ascending
+element order for each sample instant. A sample out of order is discarded
+and flagged in STATUS.ORDER_ERR.
+
+The port budgets are listed below. Each counts from the mean clock arrival
+at the block's registers, and every input is held with a minimum delay of
+0 ns.
+
+============  =========  ==========  ======================================
+interface     outside    inside      reason
+============  =========  ==========  ======================================
+``s_axis_``   3.3 ns     4.78 ns     the channelizer sits next to the
+                                     block, ``tready`` gets the same budget
+``m_axis_``   4.2 ns     3.88 ns     the combiner is across the die,
+                                     ``tready`` gets the same budget
+============  =========  ==========  ======================================
+
+The inside figure is the 8.333 ns period less 0.25 ns setup uncertainty
+and the outside budget. On ``m_axis_`` the two budgets together (8.4 ns)
+exceed a period, so the port is fully registered and ``m_axis_tready`` has
+no combinational path to any output. ``s_axis_tready`` also comes from a
+flop.
+
+5 Register port
+===============
+
+The AXI4-Lite slave on ``axil_clk`` has 8-bit byte addresses and 32-bit
+data, and lies on the south edge. Its inputs and outputs have 7.5 ns
+outside the block, which leaves 16.666 - 0.25 - 7.5 = 8.92 ns inside. The
+master must present AW and W together and write whole registers
+(``s_axil_wstrb`` 4'b1111). A WL_DATA1 write is answered only after the
+weight word is in the RAM, about 9 ``axil_clk`` cycles after it is
+presented.
+
+6 Memory BIST
+=============
+
+BIST is started by writing BIST_CTRL.START as 1, only with CTRL.RUN clear
+and STATUS.BUSY reading 0. A start at any other time is answered SLVERR and
+has no effect. The run takes 12,304 ``clk`` cycles, about 102.5 us. The
+result is read from BIST_STATUS (BUSY, DONE, FAIL, ABORTED, FAIL_MACRO,
+FAIL_ADDR) and is also shown on the ``bist_done`` and ``bist_fail`` ports.
+Both ports come from flops in the ``clk`` domain and are given 4.2 ns
+outside the block. A run overwrites the weight RAMs, so both weight plans
+must be loaded again before RUN is set.
+
+7 Scan
+======
+
+The block is full scan with 25 chains on ``scan_in`` and ``scan_out``, none
+longer than 1,000 flops. ``scan_mode`` at 1 selects ``scan_clk`` on both
+clock trees, opens every clock gate and bypasses the reset synchronizers,
+so that reset is controlled from the pins. ``scan_en`` selects shift, and
+capture happens with ``scan_en`` low and ``scan_mode`` still at 1. In
+functional use ``scan_mode`` and ``scan_en`` must be tied to 0.
+
+8 Power
+=======
+
+The block has one supply pair, VDD and VSS. Its supply pins are six taps of
+each rail on TopMetal2, three at the north edge and three at the south
+edge, which the chip grid must reach. The block routes signals up to
+TopMetal1 and keeps TopMetal2 for power, so chip signals must not be routed
+over the block on TopMetal2. The static IR drop inside the block is
+specified from the taps, and the drop up to the taps belongs to the chip.
+
+9 Views
+=======
+
+The views handed over are listed below. All are produced by the Makefile's
+hand-off target (``make handoff``).
+
+==========  ================================================================
+view        content
+==========  ================================================================
+GDS         layout of ``dbf_top`` with the partitions merged
+LEF         abstract with pins, obstructions and the supply taps
+Liberty     timing model at the slow, typical and fast corners
+netlist     gate-level Verilog of the top and the partitions
+SPEF        extracted parasitics of the top and the partitions
+SDC         constraints per mode (``func``, ``shift``, ``bist``)
+==========  ================================================================
+
+10 Outline
+==========
+
+The die outline is to be measured on the routed block. The first estimate
+is 3,060 um by 1,810 um, with the sample pins on the west edge, the beam
+pins on the east edge and every other pin on the south edge.

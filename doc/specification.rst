@@ -1,0 +1,673 @@
+..
+   ===========================================================================
+   specification.rst  --  mazurka-dbf functional and cycle specification
+   ===========================================================================
+
+############################################
+mazurka-dbf beamformer block: specification
+############################################
+
+1 Design
+========
+
+mazurka-dbf is one sub-band beamformer of a payload processor. It takes
+eight antenna elements at 7.5 MS/s complex, transforms 64-point
+overlap-save frames, weights and sums them bin by bin, and returns ``BEAMS``
+beams (four in this build) to the time domain. A frame carries 32 new
+samples per element. One frame slot is at least 512 cycles of the 120 MHz
+core clock ``clk``.
+
+The block is hardened in two levels. The partition ``dbf_pair`` serves the
+element pair 2p and 2p+1 and is instantiated four times (``u_pair0`` to
+``u_pair3``). The top ``dbf_top`` holds the stream ports, the frame
+sequencer, the beam sum, two inverse transform engines with four beam banks,
+the register file, the weight reload, the memory BIST controller and the
+clock root. The block has about 80,000 cells, planned as 16,000 in each
+partition and 16,000 in the top's own logic, and 16 SRAM macros.
+
+The partitions run in lockstep. The frame sequencer starts every slot in all
+four partitions in the same cycle, and every partition produces the same bin
+of the same beam in the same cycle.
+
+Ports, registers, resets and the outcome of requests that meet are specified
+in *mazurka-dbf beamformer block: interface specification*.
+
+2 Data flow
+===========
+
+The pipeline of one frame F is listed below. Slot s is the interval between
+frame start s and frame start s+1.
+
+======  ============  =======================================================
+slot    level         work on frame F
+======  ============  =======================================================
+F       partition     32 sample instants are written into the history ring
+F+1     partition     forward FFT of both elements into a spectrum buffer
+F+2     both          partial beams formed bin by bin and summed into the
+                      beam banks
+F+3     top           inverse FFT of every enabled beam in its bank
+F+4     top           output points 32 to 63 of each beam are streamed out
+======  ============  =======================================================
+
+The samples enter at ``s_axis_`` and are sent by ``dbf_stream_in`` to the
+partition of their element. Each partition keeps the history of its two
+elements, transforms them and multiplies the spectra by the weights of every
+enabled beam. The four partial beams leave on ``pb_`` in the same cycle and
+are added in the beam sum. Each inverse engine transforms the banks of two
+beams, and ``dbf_stream_out`` reads the valid half of each result into the
+output FIFO that drives ``m_axis_``.
+
+The macros of the block are listed below. Every one is reached through a
+wrapper (``dbf_sram_2p`` or ``dbf_sram_1p``) and tested through its BIST
+port.
+
+==================================  ================================  =====
+instances                           macro                             count
+==================================  ================================  =====
+``u_pairP/u_bank0``, ``u_bank1``    RM_IHPSG13_2P_256x32_c2_bm_bist   8
+``u_pairP/u_wram``                  RM_IHPSG13_1P_512x64_c2_bm_bist   4
+``u_ifftE/u_bank0``, ``u_bank1``    RM_IHPSG13_2P_256x32_c2_bm_bist   4
+==================================  ================================  =====
+
+In a partition, ``u_bank0`` serves element 2p and ``u_bank1`` element 2p+1.
+Words 0 to 127 of each bank are the history ring (four quarters of 32
+words) and words 128 to 255 are the two spectrum buffers of 64 words. The
+weight RAM holds plan A in words 0 to 255 and plan B in words 256 to 511.
+In the top, beam bank b is ``u_bank(b mod 2)`` of inverse engine
+``u_ifft(b / 2)`` and holds four buffers of 64 words.
+
+3 Number formats and arithmetic
+===============================
+
+All values are two's complement. A complex word packs Q in the upper half
+and I in the lower half, as the sample port does. The formats are listed
+below.
+
+=====================  ======  =============================================
+value                  bits    layout
+=====================  ======  =============================================
+input sample           24      Q in 23:12, I in 11:0
+ring word              32      Q in 31:16, I in 15:0, each the 12-bit value
+                               sign-extended and multiplied by 8
+spectrum word          32      Q in 31:16, I in 15:0
+weight (one element)   32      Q in 31:16, I in 15:0, Q15 scale
+weight word            64      element 2p in 31:0, element 2p+1 in 63:32
+partial beam           40      Q in 39:20, I in 19:0
+beam bank word         32      Q in 31:16, I in 15:0
+output sample          32      Q in 31:16, I in 15:0
+=====================  ======  =============================================
+
+The notation below is used throughout. ``rnd(x, n)`` is
+``(x + 2**(n-1)) >> n`` with an arithmetic shift (round half up).
+``sat16(x)`` clips ``x`` to -32768..32767. ``bitrev6(p)`` reverses the six
+bits of p.
+
+3.1 Twiddle table
+-----------------
+
+For t = 0 to 31 the forward twiddle is ``Wr = floor(32767 cos(2 pi t / 64)
++ 0.5)`` and ``Wi = -floor(32767 sin(2 pi t / 64) + 0.5)``. The inverse
+twiddle has the opposite sign of ``Wi``. Both engines use the same table.
+
+3.2 Butterfly
+-------------
+
+Both transform engines are 64-point radix-2 decimation-in-frequency engines,
+in place. Stage s (0 to 5) has half-span ``m = 32 >> s`` and processes its
+32 butterflies in the order ``g = 0 .. 2**s - 1`` outer and ``i = 0 .. m-1``
+inner, with ``p = 2 m g + i``, ``q = p + m`` and twiddle index
+``t = i << s``. With inputs a (word p) and b (word q), and
+``d = a - b`` computed on 17 bits for each component, the results are:
+
+* ``p' = sat16((a + b + 1) >> 1)`` for each component
+* ``q'r = sat16(rnd(dr Wr - di Wi, 16))`` and
+  ``q'i = sat16(rnd(dr Wi + di Wr, 16))``
+
+After stage 5, word p holds bin ``bitrev6(p)``. Every stage halves the
+signal, so the forward transform gives ``DFT(x) / 64`` and the inverse gives
+``(1/64) sum X[k] exp(+j 2 pi k n / 64)``. The saturation of p' never acts
+and is kept for symmetry.
+
+3.3 Forward transform input
+---------------------------
+
+Frame F of element e is the 64 points ``x[n]``. Points 0 to 31 are the ring
+quarter of frame F-1 and points 32 to 63 the ring quarter of frame F, each
+in sample order. Stage 0 reads ``a`` from the older quarter word i and ``b``
+from the newer quarter word i, and writes both results into the spectrum
+buffer at words p and q. Stages 1 to 5 work in the spectrum buffer.
+
+3.4 Multiply-accumulate and beam sum
+------------------------------------
+
+For beam b and bin k of frame F, partition p forms
+
+``P = S0[k] W0[b,k] + S1[k] W1[b,k]`` (complex, exact), and
+``pb = rnd(P, 14)`` for each component, which fits 20 bits.
+
+S0 and S1 are the spectrum words of elements 2p and 2p+1, read at word
+``bitrev6(k)`` of the spectrum buffer. W0 and W1 are the two halves of the
+weight word at address ``plan * 256 + b * 64 + k``, plan being the frame's
+active plan (0 is plan A, 1 is plan B).
+
+The top forms the beam bank word ``sat16(sum of pb over the contributing
+pairs)``. Which pairs contribute to a frame is set in section 4.3. A frame
+with no contributing pair has all bank words 0. The bank word of bin k is
+written at word k of the frame's beam buffer.
+
+3.5 Inverse transform and output
+--------------------------------
+
+The inverse engine runs the butterfly of 3.2 with the inverse twiddles over
+the 64 bank words in place. Time point n of the result lies at word
+``bitrev6(n)``. Points 32 to 63 are the output samples of the frame, in
+order. Points 0 to 31 are the overlap and are discarded. The order in which
+the output samples leave the block is given in the interface specification,
+section 4.2.
+
+4 Frame sequencing
+==================
+
+4.1 Slot counter and phase
+--------------------------
+
+The top has a free-running three-bit phase counter. A frame start happens
+only in a cycle with phase 0, so every slot is a multiple of 8 cycles and
+the bank schedules below repeat across slots. Slot cycle c counts from 0 in
+the cycle in which ``ctl_frame_start`` is seen inside the partitions (the
+cycle after the partition input flop captures it).
+
+4.2 Start condition
+-------------------
+
+Frame start s+1 happens in the first phase-0 cycle in which all of the
+following hold:
+
+* RUN is set and the core is not in BIST.
+* At least 512 cycles have passed since start s (no condition for the first
+  start after RUN is set).
+* All 32 sample instants of frame s have been accepted, counting only the
+  elements enabled both in the current pair mask and in the requested one.
+* The beam buffer filled in slot s+1 (buffer ``(s-1) mod 4``, last used
+  by frame s-5) has been drained.
+
+The first start after reset or after RUN is set is frame 0. The samples
+that fill a frame are accepted under the rules of the interface
+specification, section 4.1.
+
+4.3 Pair, beam and plan changes
+-------------------------------
+
+CTRL values and a swap request take effect at a frame start and belong to
+the frame that starts. A frame keeps its settings through all its slots,
+so the settings travel down the pipeline with the data. A pair contributes
+to frame F when it is enabled for F, F-1 and F-2. The FFT of F reads the
+ring quarters of F-1 and F, and the quarter of F-1 is complete only if the
+pair was also enabled when the early samples of F-1 arrived, during slot
+F-2. Frames before frame 0 after reset or RUN count as having no pair
+enabled, so the outputs of frames 0 and 1 are zero. A beam disabled for
+frame F produces no output samples for F.
+
+5 Bank and weight RAM schedule
+==============================
+
+5.1 Partition
+-------------
+
+Slot cycle c with ``c mod 8 = 0`` is a hold cycle of the FFT engine. In hold
+cycles port A of both banks serves the MAC. At ``c = 8k`` (k = 0 to 63) it
+reads spectrum word ``bitrev6(k)`` of the previous frame. The FFT engine
+reads port A in every cycle that is not a hold and writes port B exactly
+``FFT_LAT`` cycles after each read, so port B is free in every cycle with
+``c mod 8 = FFT_LAT mod 8``. The input stage writes one word into each bank
+(both elements of one instant, the same address) only in those cycles.
+
+The FFT needs 384 read cycles. With one hold in every 8 cycles its reads
+end by cycle 438 and its writes by ``438 + FFT_LAT``, which must be at most
+470 (8% margin of the 512-cycle slot).
+
+The MAC step for bin k and beam b is at ``c = 8k + 2b`` for every enabled
+beam. It reads the weight RAM in that cycle. The weight write unit writes
+the RAM only in odd cycles, so a reload never meets a MAC read. The partial
+beam of the step leaves ``pb_data`` with ``pb_valid`` at cycle
+``8k + 2b + PB_LAT``.
+
+Ring quarters: during slot s the FFT reads quarters s-2 and s-1 (frame s-1),
+the input writes quarter s and may run ahead into quarter s+1. Spectrum
+buffer ``s mod 2`` is written by the FFT of slot s, and the MAC of slot s+1
+reads it.
+
+5.2 Top
+-------
+
+Beam bank b belongs to inverse engine ``b / 2``. Each bank holds four
+buffers of 64 words. Frame F uses buffer ``F mod 4`` in all its top slots
+(fill in slot F+2, transform in F+3, drain in F+4).
+
+Each engine has one hold cycle in every 8 cycles, at a phase chosen so that
+the beam sum writes of its two beams (bin k, in the same cycle) land in a
+free port B cycle, ``FFT_LAT`` after the hold. The MAC steps of the two beams
+of an engine are 2 cycles apart, so the even beam is delayed by 2 cycles in
+the beam sum. The bank write follows ``pb_valid`` of the odd beam by exactly
+``SUM_LAT`` cycles, which gives engine e the hold phase
+``(2 + 4e + PB_LAT + SUM_LAT - FFT_LAT) mod 8``. Drain reads of both beams of
+an engine use port A in hold cycles, at most one a hold. The inverse
+transform ends by cycle 470 as in 5.1. Fill writes of the last bins of a
+frame may spill into the first cycles of the next slot, and are written to
+the buffer of their own frame.
+
+6 Clocks and clocking
+=====================
+
+6.1 Clocks
+----------
+
+The clocks are listed below. Every clock is defined at its input port, and
+none is asynchronous to another.
+
+============  ==========  ===========  =====================================
+clock         period      modes        source
+============  ==========  ===========  =====================================
+``clk``       8.333 ns    func, bist   core clock, 120 MHz
+``axil_clk``  16.666 ns   func, bist   ``clk`` / 2 from the chip's clock
+                                       controller, rising edges aligned
+                                       with ``clk`` at the pins
+``scan_clk``  40 ns       shift        scan shift clock, 25 MHz
+============  ==========  ===========  =====================================
+
+Paths between ``clk`` and ``axil_clk`` are synchronous and timed, and need
+no synchronizer. The ``clk`` domain learns the phase of ``axil_clk`` from a
+flop in the ``axil_clk`` domain that toggles on every ``axil_clk`` edge.
+The ``clk`` domain keeps a copy of it, and the two differ only in the first
+``clk`` cycle of each ``axil_clk`` period. A strobe from the ``axil_clk``
+domain is high for one ``axil_clk`` cycle and is taken only in that first
+``clk`` cycle, so it acts once. An event toward the ``axil_clk`` domain is
+held until the register port has seen it (``wl_done``) or kept as a sticky
+bit (ORDER_ERR).
+
+6.2 Clock root
+--------------
+
+The clock root sits in the top. Each of the pins ``clk`` and ``axil_clk``
+feeds a clock mux (``dbf_clock_mux``) that selects ``scan_clk`` when
+``scan_mode`` is 1. The ``clk`` trunk then feeds six root gates
+(``dbf_clock_gate``, test enable tied to ``scan_mode``), which are listed
+below.
+
+===============  ==========================================================
+root gate        clocks
+===============  ==========================================================
+pair p (0 to 3)  the ``clk`` port of ``u_pairP``
+engine e (0, 1)  inverse engine ``u_ifftE`` with its two beam banks
+===============  ==========================================================
+
+Each root gate enable is computed one cycle ahead and comes straight from a
+flop placed beside the gate. The gate sits early on the tree, so its enable
+setup check loses most of the insertion delay, and a flop next to it leaves
+the whole period less that short wire.
+
+The conditions that open each gate are listed below.
+
+=========  ================================================================
+gate       open in the next cycle when
+=========  ================================================================
+pair p     a frame starts with pair p working (enabled now or in one of the
+           two previous frames, receiving samples or taking a weight word),
+           during the first 536 slot cycles of a slot in which it works,
+           during the first 32 cycles of the slot after one in which it
+           worked, while its samples or a weight word for it are in
+           flight, and throughout BIST
+engine e   a frame starts whose inverse transform uses an enabled beam of
+           the engine, while the engine transforms, while the beam sum
+           fills its banks or the output stream drains them, and
+           throughout BIST
+=========  ================================================================
+
+6.3 Unit gates and SRAM enables
+-------------------------------
+
+Inside a partition, unit gates stop the FFT engine, the MAC, the input stage
+and the BIST collars when they have no work. In the top, the beam sum and
+the output stream are gated by their own enables, and the BIST controller
+is gated outside BIST. Synthesis adds gates for register groups with a
+common enable. Every SRAM has MEN low in each cycle without an access.
+
+The SRAM clock pins are clocked about 0.5 ns ahead of the surrounding flops.
+The SRAM inputs need 0.7 to 1.05 ns of hold at the slow corner, more than a
+flop's clock-to-output delay, and the earlier macro clock removes most hold
+buffers and widens the read margin (section 12.3).
+
+7 Resets
+========
+
+The block has two resets, both active low. ``rst_n`` resets the ``clk``
+domain, which includes the partitions, and ``axil_rst_n`` resets the
+``axil_clk`` domain. Both the assertion and the release of each pass a
+two-flop synchronizer (``dbf_reset_sync``) in its own domain, so every reset
+change lands on a clock edge of its domain. The clocks run during reset.
+Core settings live in ``clk``-domain registers that ``axil_rst_n`` does not
+clear. In scan mode both synchronizers are bypassed so that reset is
+controlled from the pins.
+
+The minimum length of each reset, the effect of each reset alone and the
+ports that refuse transfers meanwhile are given in the interface
+specification, section 6.
+
+8 Modes
+=======
+
+The block is timed in three modes, each with its own SDC file per level
+(``constraints/dbf_pair`` and ``constraints/dbf_top``). The modes are
+listed below.
+
+=========  =============  ==========  =======================================
+mode       clocks         scan_mode   setting
+=========  =============  ==========  =======================================
+``func``   ``clk``,       0           ``scan_en`` 0
+           ``axil_clk``
+``shift``  ``scan_clk``   1           ``scan_en`` left free
+``bist``   ``clk``,       0           ``scan_en`` 0, BIST controller active
+           ``axil_clk``               flop held at 1
+=========  =============  ==========  =======================================
+
+In shift mode ``scan_clk`` drives both clock trees. ``scan_en`` is not set,
+so the shift paths and the capture paths are both timed under
+``scan_clk``, including capture paths between the two trees.
+
+The macros' Liberty has no arc on BIST_EN, so the bist mode is defined by
+the BIST controller's active flop rather than by that pin. With the flop
+held at 1 the collars select the BIST paths, which are then timed at the
+core clock.
+
+9 Scan
+======
+
+The block is full scan. Every flop outside the macros is a scan flop, the
+clock gates pass the clock when ``scan_mode`` is 1, and the reset
+synchronizers are bypassed. Scan flops and chains are inserted by the
+physical flow after synthesis.
+
+Each chain stays in one clock domain or has a lockup latch where it changes
+domain, and no chain is longer than 1,000 flops. The top ports carry
+``NSCAN`` = 25 chains, five through each partition (``PSCAN``) and five
+through the top's own logic. Each level therefore holds at most 5,000 scan
+flops. The flop count of each level is to be measured at first synthesis.
+
+10 Memory BIST
+==============
+
+10.1 Algorithm
+--------------
+
+One controller in the top tests all 16 macros through their BIST ports at
+the core clock. Group 0 is the twelve two-port banks, 256 words each, tested
+together. Group 1 is the four weight RAMs, 512 words each, tested together
+after group 0. Each group runs the seven elements listed below. Value 0 is
+the background of the element and value 1 its complement.
+
+=======  ==================  ======================  ============
+element  address order       operations              background
+=======  ==================  ======================  ============
+0        up                  w0                      solid
+1        up                  r0 w1                   solid
+2        up                  r1 w0                   solid
+3        down                r0 w1                   solid
+4        down                r1 w0                   solid
+5        up                  r0                      solid
+6        address complement  w1 w0 r0 w0 w1 r1       checkerboard
+=======  ==================  ======================  ============
+
+Elements 0 to 5 are March C-. Element 6 visits the words in the order a,
+~a, a+1, ~(a+1) and so on, so every step to the next word changes the row
+address. Its two back-to-back writes of opposite data expose a slow write
+driver, and the address-complement order with fast row exposes a late word
+line. These detection conditions are those of Table I of *A New Test
+Paradigm for Semiconductor Memories in the Nano-Era*, section VI-A, combined
+as in section VI-B. Weak faults of this kind pass a plain march test, as
+section II of *DFT Scheme for Hard-to-Detect Faults in FinFET SRAMs*
+explains. Each write pair is checked by the read after it.
+
+The checkerboard background inverts alternate bits of a word and inverts
+the whole pattern on odd addresses. Words a and ~a then hold opposite data,
+so the step from a to ~a also reverses the data on the bit lines at the row
+change. In group 0, elements 0 to 5 use port A. In element 6 the first
+write pair goes through port A and is read through port B, and the second
+goes through port B and is read through port A, so the write driver of
+port B, the datapath's write port, gets the same stress.
+
+10.2 Run length
+---------------
+
+Every element touches every word, and the seven elements hold 16 operations
+per word. Group 0 takes 256 x 16 = 4,096 cycles and group 1 takes
+512 x 16 = 8,192 cycles. The run adds 16 cycles to enter and leave: the
+start cycle, four cycles to open the root gates, one cycle of BIST_EN ahead
+of the first request, six cycles for the last compare to return and four
+cycles for every collar to see BIST_EN fall. A full run is 12,304 cycles,
+about 102.5 us at 120 MHz.
+
+10.3 Collars and fail capture
+-----------------------------
+
+Every macro has a collar that drives its BIST port from the ``bist_`` bus
+and compares its read data locally. The collars hold MEN and BIST_MEN low
+for one cycle on each side of a BIST_EN change, as the macro datasheet
+requires, and each macro's CLK and BIST_CLK come from one clock net. Fail
+flags of the top's banks are delayed by the two cycles that a partition
+adds (input and output port flops), so that one address history serves all
+16 macros. The controller keeps the first failing cycle only. It reports
+the lowest-numbered failing macro of that cycle and the address of the
+failing access. The report registers and the macro numbering are given in
+the interface specification, section 5.6.
+
+BIST starts only on a stopped core. A BIST start clears the residency of
+both plans and the settings of frames still in the pipeline, whose data the
+test patterns overwrite.
+
+11 Floorplan
+============
+
+11.1 Partition
+--------------
+
+Utilization is the standard-cell area (fill excluded) over the core area
+less the macro area, measured on the routed partition, and is 56% in each
+partition. The partition is a 1.3:1 rectangle, wider than tall, and is
+drawn here in R0 with its port edge east.
+
+The macro area of a partition is 2 x 96,267 um2 (two-port banks, 702.83 by
+136.97 um) plus 150,102 um2 (weight RAM, 784.48 by 191.34 um), 342,636 um2
+in all. The partition core is that area plus the cell area divided by 0.56.
+With the planning estimate of about 350,000 um2 of cells after clock tree
+and repair, the core is about 968,000 um2, or 1,122 um by 863 um. The cell
+area, and with it these sizes, is to be measured at first synthesis.
+
+The macros stand against the west edge with their pin edges toward the
+logic. From north to south the column holds ``u_wram`` (pins facing south),
+a band of about 60 um for the weight capture flops, ``u_bank1`` (pins facing
+south), the FFT band of about 280 um, and ``u_bank0`` (MX, pins facing
+north), so that the butterfly sits between the pins of both banks. The
+column is 191 + 60 + 137 + 280 + 137 = 805 um tall, which fits the 863 um
+height. The MAC, the port registers, the input stage, the sequencer, the
+weight write and the collars fill the column of about 340 um (1,122 less
+the 784 um weight RAM) between the macros and the port edge, the MAC next
+to the port edge and the ``pb_`` ports. Band sizes follow the units' cell
+area from the first synthesis. Macros keep R0, MX, MY or R180, never a 90
+degree turn.
+
+Every SRAM read port is captured in flops placed at the macro's pin edge,
+with no logic before the flop. Unused mask inputs are tied.
+
+11.2 Top
+--------
+
+The four partitions stand two by two, the left column in R0 and MX and the
+right column in MY and R180, so that every port edge faces the vertical
+spine. Every partition's ports lie at the end of its port edge nearest the
+die's horizontal center line. The spine is about 760 um wide, set by the
+703 um beam banks, and holds the top's logic and its four banks, two above
+and two below the center with the pin edges of each pair facing the engine
+between them.
+
+The upper and lower partitions of a column are separated by a plain channel
+of at most 25 um, which carries the sample stream from the west edge pins
+and the beam stream to the east edge pins. A ring margin of 30 um surrounds
+the partitions. The first estimate of the die follows from the partition
+size:
+
+* width 2 x 1,122 + 760 + 2 x 30, about 3,060 um
+* height 2 x 863 + 25 + 2 x 30, about 1,810 um
+
+The die outline is to be measured once the partition sizes come from the
+first synthesis.
+
+11.3 Pins
+---------
+
+The top's pin edges are listed below. Partition pins all lie on the
+partition's port edge.
+
+=======  ==================================================================
+edge     pins
+=======  ==================================================================
+west     ``s_axis_``
+east     ``m_axis_``
+south    ``s_axil_``, ``scan_``, ``bist_``, ``clk``, ``axil_clk``,
+         ``rst_n``, ``axil_rst_n``
+=======  ==================================================================
+
+11.4 Power grid
+---------------
+
+The block has one supply pair, VDD and VSS. A partition routes signals on
+Metal1 to Metal5. Its grid is Metal1 rails, Metal5 straps that also cross
+the SRAM supply pins on Metal4, and TopMetal1 straps, which are its supply
+pins.
+
+The top routes signals up to TopMetal1 and keeps TopMetal2 for power. Its
+grid is a ring in the margin, TopMetal1 straps in the spine and the
+channels, and TopMetal2 straps across the whole die that land on the
+partitions' TopMetal1 pins. The top's supply pins are six taps per rail on
+TopMetal2, three at the north edge and three at the south edge, and the
+drop is measured from the taps.
+
+12 Budgets
+==========
+
+12.1 Frame slot
+---------------
+
+A frame of 32 new samples per element every 512 cycles of 120 MHz is
+120 MHz x 32 / 512 = 7.5 MS/s per element. The input then averages
+8 x 32 / 512 = one sample every two cycles, and with four beams the output
+averages 4 x 32 / 512 = one sample every four cycles. The drain reads both
+beams of each engine once in every 8 cycles, so it can deliver twice the
+average output rate.
+
+The partition FFT engine needs 384 read cycles and holds in one cycle of
+every eight, starting at slot cycle 1. Each group of eight cycles gives
+seven reads, so 54 groups end at cycle 431 with 378 reads, and the last six
+reads end at cycle 438. The writes end FFT_LAT = 10 cycles later, at cycle
+448. Every engine phase must end by cycle 470, which keeps 42 cycles (8% of
+the 512-cycle slot) in reserve. The FFT writes end 22 cycles inside that
+limit. The inverse engines hold in the same way at their own phase, so
+their reads end at cycle 439 and their writes at 449, 21 cycles inside the
+limit. The schedule check (``model/schedule.py``) confirms these figures and
+that no access is lost.
+
+12.2 Partition area
+-------------------
+
+The partition area is derived in section 11.1. The macros take 342,636 um2
+of each partition. The cell area is to be measured at first synthesis.
+
+12.3 SRAM read paths
+--------------------
+
+A read is launched by the macro clock and captured in the flop at the pin
+edge. At the slow corner the period of 8.333 ns less 0.25 ns setup
+uncertainty leaves 8.083 ns. The two-port banks read in 5.25 ns, or 5.51 ns
+with the 5% late derate, which leaves about 2.5 ns. The weight RAM reads in
+6.4 to 6.7 ns, or up to 7.04 ns derated, which leaves about 1 ns. The macro
+clock runs about 0.5 ns early (section 6.3), which widens both margins by
+that amount. The routed figures and the hold buffer count are to be
+measured.
+
+12.4 Partition ports
+--------------------
+
+Every partition port meets a flop on both sides. The partition SDC gives
+each port 3.0 ns outside the partition, in both directions. The top then
+has at most 3.0 ns from its launching flop to the partition edge and from
+the edge to its capturing flop, and the partition keeps 8.333 - 0.25 - 3.0
+= 5.08 ns, more than 5 ns on either side of the boundary. The flat paths
+across both levels are checked by the project's own script and are to be
+measured. The budgets of the top ports are given in *mazurka-dbf beamformer
+block: integration notes*.
+
+12.5 IR drop
+------------
+
+The static IR-drop limit is 2% per rail at 1.25 times full-load power,
+which is 2% / 1.25 = 1.6% at full-load power. The drops of the two levels
+add, so the limit is shared as 1.0% for the top (taps to partition pins)
+and 0.6% inside a partition. The drops are to be measured on the routed
+databases.
+
+12.6 Power
+----------
+
+Power is taken at the typical corner on the routed, extracted netlists with
+the activity of each workload. The limits are listed below, and the
+measured figures are to be measured.
+
+==========================  =================================================
+ratio                       limit
+==========================  =================================================
+idle to full load           standard-cell power at most 15%
+partial to full load        total power, SRAMs included, at most 65%
+==========================  =================================================
+
+Outside BIST the BIST controller is clock gated, and the beam sum and output
+stream are gated by their enables, so that idle power is held by the clock
+trunk, the register file and leakage.
+
+13 Workloads
+============
+
+The testbench drives three workloads, which are listed below. Bench runs are
+named by their plusargs.
+
+==============  ==============================================================
+run             workload
+==============  ==============================================================
+full load       all elements, four beams, full-scale random samples, every
+                SRAM cycling
+partial load    beams 2 and 3 off and pair 3 out of service, switched off and
+                on again mid-stream
+idle            sample stream stalled, both plans resident, register port
+                active
+==============  ==============================================================
+
+The full-load run has exactly the plusargs ``+test=full_load``, is the power
+workload, and prints ``FIGURE frame_cycles N``. N is the longest interval in
+cycles between consecutive completed output frames in its sustained window
+and must be at most 512.
+
+14 Package constants
+====================
+
+The package ``dbf_pkg`` holds the constants below.
+
+==============  =======  ==================================================
+name            value    meaning
+==============  =======  ==================================================
+BEAMS           4        beams formed
+SLOT_CYCLES     512      minimum slot length
+FFT_LAT         10       engine read to write, cycles
+PB_LAT          8        MAC step to ``pb_valid``, cycles
+SUM_LAT         5        odd-beam ``pb_valid`` to beam bank write, cycles
+SRAM_LAT        2        request cycle to wrapper read data, cycles
+PSCAN           5        scan chains of a partition
+NSCAN           25       scan chains at the top ports
+==============  =======  ==================================================

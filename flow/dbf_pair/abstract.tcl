@@ -1,0 +1,31 @@
+# ============================================================================
+# abstract.tcl -- partition LEF and timing model, one corner
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+set stage [env_or PD_ABSTRACT_STAGE 3_place]
+
+# One corner a session, because a view written with several corners loaded
+# takes the slow clock-to-output into the fast model and hides hold.
+if {[llength $corners] != 1} {
+  utl::error FLW 110 "abstract needs exactly one corner in PD_CORNERS, got '$corners'"
+}
+set corner [lindex $corners 0]
+
+read_views $corners $sram_masters
+read_db $out_dir/$stage.odb
+timing_setup $sdc
+estimate_parasitics -placement
+
+# The clock source latency and the input driver would otherwise be folded
+# into every arc of the model.
+set_clock_latency -source 0 [all_clocks]
+set_drive 0 [all_inputs]
+
+write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $design \
+  $out_dir/${design}_$corner.lib
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
+}

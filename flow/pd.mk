@@ -1,0 +1,107 @@
+# ============================================================================
+# pd.mk -- floorplan, placement and abstract targets
+# ============================================================================
+
+THREADS  ?= 4
+OPENROAD ?= openroad
+KLAYOUT  ?= klayout
+PD_BUILD ?= build
+
+PAIR_NETLIST ?= build/dbf_pair/synth.v
+PAIR_SDC     ?= constraints/dbf_pair/func.sdc
+PAIR_OUT     ?= $(PD_BUILD)/dbf_pair
+TOP_NETLIST  ?= build/dbf_top/synth.v
+TOP_SDC      ?= constraints/dbf_top/func.sdc
+TOP_OUT      ?= $(PD_BUILD)/dbf_top
+
+PD_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+PD_SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+PD_LIB      = flow/lib/common.tcl
+
+PAIR_ENV = PD_OUT=$(abspath $(PAIR_OUT)) PD_NETLIST=$(abspath $(PAIR_NETLIST)) \
+           PD_SDC=$(abspath $(PAIR_SDC)) THREADS=$(THREADS)
+TOP_ENV  = PD_OUT=$(abspath $(TOP_OUT)) PD_NETLIST=$(abspath $(TOP_NETLIST)) \
+           PD_SDC=$(abspath $(TOP_SDC)) PD_PAIR_DIR=$(abspath $(PAIR_OUT)) THREADS=$(THREADS)
+
+PD_RUN = $(OPENROAD) -no_init -exit -log
+
+PD_LEFS = $(PD_PLATFORM)/lef/sg13g2_tech.lef $(PD_PLATFORM)/lef/sg13g2_stdcell.lef \
+          $(PD_SRAM_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+          $(PD_SRAM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+
+PAIR_VIEWS = $(PAIR_OUT)/dbf_pair.lef $(foreach corner,slow typ fast,$(PAIR_OUT)/dbf_pair_$(corner).lib)
+
+.PHONY: pd dbf_pair_floorplan dbf_pair_place dbf_pair_abstract dbf_pair_image \
+        dbf_top_floorplan dbf_top_place dbf_top_image \
+        check_floorplan check_floorplan_fault
+
+pd: dbf_pair_image dbf_pair_abstract dbf_top_image
+
+# ----------------------------------------------------------------------------
+# Partition
+# ----------------------------------------------------------------------------
+
+dbf_pair_floorplan: $(PAIR_OUT)/2_floorplan.odb
+dbf_pair_place:     $(PAIR_OUT)/3_place.odb
+dbf_pair_abstract:  $(PAIR_VIEWS)
+dbf_pair_image:     $(PAIR_OUT)/place.png
+
+$(PAIR_OUT)/2_floorplan.odb: $(PAIR_NETLIST) $(PAIR_SDC) $(PD_LIB) flow/dbf_pair/setup.tcl \
+                             flow/dbf_pair/floorplan.tcl flow/dbf_pair/pdn.tcl
+	mkdir -p $(@D)
+	$(PAIR_ENV) $(PD_RUN) $(PAIR_OUT)/2_floorplan.log flow/dbf_pair/floorplan.tcl
+
+$(PAIR_OUT)/3_place.odb: $(PAIR_OUT)/2_floorplan.odb flow/dbf_pair/place.tcl
+	$(PAIR_ENV) $(PD_RUN) $(PAIR_OUT)/3_place.log flow/dbf_pair/place.tcl
+
+# One corner a session
+$(PAIR_OUT)/dbf_pair_%.lib: $(PAIR_OUT)/3_place.odb flow/dbf_pair/abstract.tcl
+	$(PAIR_ENV) PD_CORNERS=$* $(PD_RUN) $(PAIR_OUT)/abstract_$*.log flow/dbf_pair/abstract.tcl
+
+$(PAIR_OUT)/dbf_pair.lef: $(PAIR_OUT)/dbf_pair_slow.lib
+
+$(PAIR_OUT)/place.png: $(PAIR_OUT)/3_place.odb flow/lib/layout_image.py
+	$(KLAYOUT) -zz -r flow/lib/layout_image.py -rd def=$(PAIR_OUT)/3_place.def \
+	  -rd lefs="$(PD_LEFS)" -rd lyp=$(PD_PLATFORM)/sg13g2.lyp -rd out=$@
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+
+dbf_top_floorplan: $(TOP_OUT)/2_floorplan.odb
+dbf_top_place:     $(TOP_OUT)/3_place.odb
+dbf_top_image:     $(TOP_OUT)/place.png
+
+$(TOP_OUT)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(PAIR_VIEWS) $(PD_LIB) flow/dbf_top/setup.tcl \
+                            flow/dbf_top/floorplan.tcl flow/dbf_top/pdn.tcl
+	mkdir -p $(@D)
+	$(TOP_ENV) $(PD_RUN) $(TOP_OUT)/2_floorplan.log flow/dbf_top/floorplan.tcl
+
+$(TOP_OUT)/3_place.odb: $(TOP_OUT)/2_floorplan.odb flow/dbf_top/place.tcl
+	$(TOP_ENV) $(PD_RUN) $(TOP_OUT)/3_place.log flow/dbf_top/place.tcl
+
+$(TOP_OUT)/place.png: $(TOP_OUT)/3_place.odb flow/lib/layout_image.py
+	$(KLAYOUT) -zz -r flow/lib/layout_image.py -rd def=$(TOP_OUT)/3_place.def \
+	  -rd lefs="$(PD_LEFS) $(PAIR_OUT)/dbf_pair.lef" -rd lyp=$(PD_PLATFORM)/sg13g2.lyp -rd out=$@
+
+# ----------------------------------------------------------------------------
+# Floorplan checks
+# ----------------------------------------------------------------------------
+
+check_floorplan: $(PAIR_OUT)/3_place.odb
+	CHECK_BLOCK=dbf_pair CHECK_ODB=$(PAIR_OUT)/3_place.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+	if [ -f $(TOP_OUT)/3_place.odb ]; then \
+	  CHECK_BLOCK=dbf_top CHECK_ODB=$(TOP_OUT)/3_place.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl; \
+	fi
+
+# Each seeded fault must make the check fail
+check_floorplan_fault: $(PAIR_OUT)/3_place.odb
+	for fault in turn_macro pin_off_edge plain_flop; do \
+	  FAULT=$$fault FAULT_IN=$(PAIR_OUT)/3_place.odb FAULT_OUT=$(PAIR_OUT)/fault_$$fault.odb \
+	    $(OPENROAD) -no_init -exit tests/cases/floorplan_fault.tcl > $(PAIR_OUT)/fault_$$fault.log 2>&1 || exit 1; \
+	  if CHECK_BLOCK=dbf_pair CHECK_ODB=$(PAIR_OUT)/fault_$$fault.odb \
+	       $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl >> $(PAIR_OUT)/fault_$$fault.log 2>&1; then \
+	    echo "check_floorplan missed $$fault"; exit 1; \
+	  fi; \
+	  grep FAIL $(PAIR_OUT)/fault_$$fault.log; \
+	done

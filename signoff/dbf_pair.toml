@@ -1,0 +1,47 @@
+# ============================================================================
+# dbf_pair.toml -- sign-off configuration of the element-pair partition
+# ============================================================================
+
+include = "signoff/dbf_pair.limits.toml"
+design  = "designs/dbf_pair.json"
+
+[files]
+synth = "build/dbf_pair/synth.v"
+odb   = "build/dbf_pair/final.odb"
+gds   = "build/dbf_pair/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dbf_pair/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dbf_pair/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/dbf_pair/func.sdc", "constraints/dbf_pair/bist.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted by the physical flow after synthesis"

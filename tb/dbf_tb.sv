@@ -1,0 +1,1670 @@
+// ============================================================================
+// dbf_tb.sv -- self-checking top-level testbench of dbf_top
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module dbf_tb;
+
+  import dbf_tb_pkg::*;
+
+  // ==========================================================================
+  // Clocks and cycle count
+  // ==========================================================================
+
+  real      period_ns = 8.333;
+  logic     clk       = 1'b0;
+  logic     axil_clk  = 1'b0;
+  longint   cycle     = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk      = 1'b1;
+      axil_clk = ~axil_clk;
+      #(period_ns / 2.0);
+      clk      = 1'b0;
+    end
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic         rst_n          = 1'b0;
+  logic         axil_rst_n     = 1'b0;
+
+  logic [23:0]  s_axis_tdata   = '0;
+  logic [2:0]   s_axis_tid     = '0;
+  logic         s_axis_tvalid  = 1'b0;
+  logic         s_axis_tready;
+
+  logic [31:0]  m_axis_tdata;
+  logic [1:0]   m_axis_tid;
+  logic         m_axis_tlast;
+  logic         m_axis_tvalid;
+  logic         m_axis_tready  = 1'b0;
+
+  logic [7:0]   s_axil_awaddr  = '0;
+  logic         s_axil_awvalid = 1'b0;
+  logic         s_axil_awready;
+  logic [31:0]  s_axil_wdata   = '0;
+  logic [3:0]   s_axil_wstrb   = '0;
+  logic         s_axil_wvalid  = 1'b0;
+  logic         s_axil_wready;
+  logic [1:0]   s_axil_bresp;
+  logic         s_axil_bvalid;
+  logic         s_axil_bready  = 1'b0;
+  logic [7:0]   s_axil_araddr  = '0;
+  logic         s_axil_arvalid = 1'b0;
+  logic         s_axil_arready;
+  logic [31:0]  s_axil_rdata;
+  logic [1:0]   s_axil_rresp;
+  logic         s_axil_rvalid;
+  logic         s_axil_rready  = 1'b0;
+
+  logic [24:0]  scan_out;
+  logic         bist_done;
+  logic         bist_fail;
+
+  dbf_top dut (
+    .clk            (clk),
+    .axil_clk       (axil_clk),
+    .rst_n          (rst_n),
+    .axil_rst_n     (axil_rst_n),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tid     (s_axis_tid),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tid     (m_axis_tid),
+    .m_axis_tlast   (m_axis_tlast),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tready  (m_axis_tready),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .scan_clk       (1'b0),
+    .scan_en        (1'b0),
+    .scan_mode      (1'b0),
+    .scan_in        (25'd0),
+    .scan_out       (scan_out),
+    .bist_done      (bist_done),
+    .bist_fail      (bist_fail)
+  );
+
+  // ==========================================================================
+  // Error reporting and watchdog
+  // ==========================================================================
+
+  string    test_name        = "";
+  int       error_count      = 0;
+  longint   watchdog_cycles  = 200000;
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= 30)
+      $display("[%0d] ERROR %s", cycle, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0d] %s", cycle, message);
+  endfunction
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      if (cycle > watchdog_cycles) begin
+        $display("[%0d] ERROR watchdog expired in %s (samples %0d, frames in %0d, started %0d, out %0d, sample %0d)",
+                 cycle, test_name, source_accepted, in_frame, frames_value - frames_base, out_frame, out_index);
+        $display("BENCH FAIL watchdog");
+        $finish;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Reference model and run state
+  // ==========================================================================
+
+  beamformer_model model = new();
+
+  bit           epoch_active     = 1'b0;
+  bit           run_expected     = 1'b0;
+  longint       stream_closed_at = 0;
+  logic [31:0]  current_ctrl     = CTRL_RESET;
+  int           epoch_plan       = 0;
+  logic [31:0]  frames_base      = 0;
+
+  longint       core_reset_fall  = -1000;
+  longint       core_reset_rise  = -1000;
+  longint       port_reset_fall  = -1000;
+  bit           outputs_armed    = 1'b0;
+
+  // plan swaps whose first frame is known only as a range
+  int           swap_low  [$];
+  int           swap_high [$];
+  int           swap_plan [$];
+
+  function automatic logic [7:0] element_mask(logic [3:0] pairs);
+    logic [7:0] mask;
+    for (int pair = 0; pair < PAIR_COUNT; pair++)
+      mask[2 * pair +: 2] = {2{pairs[pair]}};
+    return mask;
+  endfunction
+
+  function automatic int next_tag(logic [7:0] mask, int from);
+    for (int tag = from; tag < ELEMENTS; tag++)
+      if (mask[tag])
+        return tag;
+    return -1;
+  endfunction
+
+  // ==========================================================================
+  // Sample source
+  // ==========================================================================
+
+  typedef struct {
+    logic [2:0]  tag;
+    logic [23:0] data;
+    int          gap;
+  } beat_t;
+
+  beat_t        source_queue [$];
+  bit           source_presenting = 1'b0;
+  bit           source_taken      = 1'b0;
+  int           source_gap_count  = 0;
+  longint       source_accepted   = 0;
+
+  // Inputs change at the falling edge of clk only. Derived clocks inside the
+  // design would otherwise see a new input value at the edge that drives it.
+  always @(negedge clk) begin
+    if (source_taken) begin
+      void'(source_queue.pop_front());
+      source_presenting = 1'b0;
+      source_taken      = 1'b0;
+      source_accepted++;
+    end
+    if (!source_presenting && source_queue.size() > 0) begin
+      if (source_gap_count < source_queue[0].gap) begin
+        source_gap_count++;
+      end else begin
+        source_gap_count  = 0;
+        source_presenting = 1'b1;
+      end
+    end
+    if (source_presenting) begin
+      s_axis_tvalid <= 1'b1;
+      s_axis_tid    <= source_queue[0].tag;
+      s_axis_tdata  <= source_queue[0].data;
+    end else begin
+      s_axis_tvalid <= 1'b0;
+      s_axis_tid    <= 3'($urandom);
+      s_axis_tdata  <= 24'($urandom);
+    end
+    source_taken = source_presenting && s_axis_tready;
+  end
+
+  function automatic void source_flush();
+    source_queue.delete();
+    source_presenting = 1'b0;
+    source_taken      = 1'b0;
+    source_gap_count  = 0;
+  endfunction
+
+  // ==========================================================================
+  // Sample monitor, acceptance rules of the sample port
+  // ==========================================================================
+
+  int           in_frame          = 0;
+  int           in_instant        = 0;
+  int           in_expected       = -1;
+  logic [7:0]   in_mask           = '0;
+  bit           order_error_seen  = 1'b0;
+
+  always @(posedge clk) begin
+    if (s_axis_tvalid && s_axis_tready)
+      sample_accepted(s_axis_tid, s_axis_tdata);
+  end
+
+  function automatic void sample_accepted(logic [2:0] tag, logic [23:0] data);
+    int next;
+    if (!epoch_active || !run_expected)
+      return;
+    if (in_expected < 0) begin
+      in_mask     = element_mask(model.pair_enable[in_frame]);
+      in_expected = next_tag(in_mask, 0);
+    end
+    if (!in_mask[tag])
+      return;
+    if (int'(tag) != in_expected) begin
+      order_error_seen = 1'b1;
+      return;
+    end
+    model.quarter[in_frame][tag][in_instant] = data;
+    next = next_tag(in_mask, int'(tag) + 1);
+    if (next < 0) begin
+      in_instant++;
+      next = next_tag(in_mask, 0);
+      if (in_instant == INSTANTS) begin
+        in_instant = 0;
+        in_frame++;
+        next = -1;
+      end
+    end
+    in_expected = next;
+  endfunction
+
+  // ==========================================================================
+  // Output sink and scoreboard
+  // ==========================================================================
+
+  int           sink_ready_percent = 100;
+  bit           sink_hold          = 1'b0;
+
+  always @(negedge clk) begin
+    if (sink_hold)
+      m_axis_tready <= 1'b0;
+    else
+      m_axis_tready <= ($urandom_range(0, 99) < sink_ready_percent);
+  end
+
+  int           out_frame        = 0;
+  int           out_index        = 0;
+  int           out_total        = 0;
+  logic [3:0]   out_beams        = '0;
+  logic [31:0]  out_data [128];
+  int           frames_checked   = 0;
+  longint       frame_done_cycle [MAX_FRAMES];
+  longint       beats_out        = 0;
+  realtime      last_frame_time  = 0;
+
+  // replayed case
+  bit           vectors_active   = 1'b0;
+  logic [39:0]  vectors_expected [$];
+  int           vectors_index    = 0;
+  int           vectors_frame_base [MAX_FRAMES];
+
+  always @(posedge clk) begin
+    if (m_axis_tvalid && m_axis_tready)
+      output_accepted(m_axis_tid, m_axis_tlast, m_axis_tdata);
+  end
+
+  function automatic int beam_of(logic [3:0] beams, int index);
+    int count = 0;
+    for (int beam = 0; beam < BEAM_COUNT; beam++)
+      if (beams[beam]) begin
+        if (count == index)
+          return beam;
+        count++;
+      end
+    return -1;
+  endfunction
+
+  function automatic void output_accepted(logic [1:0] tid, logic last, logic [31:0] data);
+    int beam_count;
+    int beam;
+    int point;
+    beats_out++;
+    if (cycle < core_reset_fall + 4)
+      return;
+    if (!epoch_active) begin
+      fail($sformatf("output sample tid %0d data %h with no frame expected", tid, data));
+      return;
+    end
+    if (out_index == 0) begin
+      while (out_frame < in_frame && model.beam_enable[out_frame] == 4'b0000)
+        out_frame++;
+      if (in_frame < out_frame + 4)
+        fail($sformatf("frame %0d leaves before slot %0d (samples complete for %0d frames)",
+                       out_frame, out_frame + 4, in_frame));
+      out_beams = model.beam_enable[out_frame];
+      out_total = INSTANTS * $countones(out_beams);
+      if (vectors_active)
+        vectors_frame_base[out_frame] = vectors_index;
+    end
+    beam_count = $countones(out_beams);
+    beam       = beam_of(out_beams, out_index % beam_count);
+    point      = 32 + out_index / beam_count;
+    if (int'(tid) != beam || last != (point == 63))
+      fail($sformatf("frame %0d sample %0d: tid %0d tlast %0d, expected beam %0d point %0d",
+                     out_frame, out_index, tid, last, beam, point));
+    if (vectors_active) begin
+      if (vectors_index < vectors_expected.size()) begin
+        if ({5'b0, last, tid, data} != vectors_expected[vectors_index])
+          fail($sformatf("expected.hex line %0d: design gives %h, file %h", vectors_index + 1,
+                         {5'b0, last, tid, data}, vectors_expected[vectors_index]));
+      end
+      vectors_index++;
+    end
+    out_data[out_index] = data;
+    out_index++;
+    if (out_index == out_total) begin
+      check_frame();
+      frame_done_cycle[out_frame] = cycle;
+      last_frame_time = $realtime;
+      frames_checked++;
+      out_frame++;
+      out_index = 0;
+    end
+  endfunction
+
+  function automatic int frame_mismatch(int frame, output string detail);
+    int beam_count = $countones(out_beams);
+    int count = 0;
+    for (int index = 0; index < out_total; index++) begin
+      int beam = beam_of(out_beams, index % beam_count);
+      int point = index / beam_count;
+      logic [31:0] predicted = model.output_word[beam][point];
+      if (out_data[index] != predicted) begin
+        if (count == 0)
+          detail = $sformatf("frame %0d beam %0d point %0d: design %h, model %h",
+                             frame, beam, point + 32, out_data[index], predicted);
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic void check_frame();
+    int frame = out_frame;
+    int plan = epoch_plan;
+    int other = -1;
+    int pending = -1;
+    int mismatches;
+    string detail;
+
+    for (int index = 0; index < swap_low.size(); index++) begin
+      if (frame >= swap_high[index]) begin
+        plan = swap_plan[index];
+      end else if (frame >= swap_low[index]) begin
+        other = swap_plan[index];
+        pending = index;
+      end
+    end
+
+    model.predict(frame, plan);
+    mismatches = frame_mismatch(frame, detail);
+    if (mismatches != 0 && other >= 0) begin
+      string other_detail;
+      model.predict(frame, other);
+      if (frame_mismatch(frame, other_detail) == 0) begin
+        mismatches = 0;
+        swap_high[pending] = frame;
+        note($sformatf("swap to plan %0d took effect at frame %0d", other, frame));
+      end
+    end else if (mismatches == 0 && other >= 0) begin
+      swap_low[pending] = frame + 1;
+    end
+    if (mismatches != 0)
+      fail($sformatf("%0d of %0d samples differ, first %s (plan %0d, pairs %b, beams %b)",
+                     mismatches, out_total, detail, plan, model.contributing(frame), out_beams));
+
+    if (vectors_active) begin
+      int beam_count = $countones(out_beams);
+      for (int index = 0; index < out_total; index++) begin
+        int line = vectors_frame_base[frame] + index;
+        int beam = beam_of(out_beams, index % beam_count);
+        int point = index / beam_count;
+        logic [39:0] predicted = {5'b0, point == 31, 2'(beam), model.output_word[beam][point]};
+        if (line < vectors_expected.size() && predicted != vectors_expected[line])
+          fail($sformatf("expected.hex line %0d: model gives %h, file %h", line + 1, predicted,
+                         vectors_expected[line]));
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Port checks
+  // ==========================================================================
+
+  logic         m_valid_before   = 1'b0;
+  logic         m_ready_before   = 1'b0;
+  logic [34:0]  m_beat_before    = '0;
+  longint       longest_stall    = 0;
+  longint       stall_length     = 0;
+
+  always @(posedge clk) begin
+    if (outputs_armed) begin
+      if ($isunknown({s_axis_tready, m_axis_tvalid, bist_done, bist_fail}))
+        fail("unknown value on a stream or BIST output");
+      if (m_axis_tvalid && $isunknown({m_axis_tdata, m_axis_tid, m_axis_tlast}))
+        fail("unknown value on m_axis while tvalid");
+    end
+
+    if (m_valid_before && !m_ready_before && cycle > core_reset_fall + 4 && rst_n) begin
+      if (!m_axis_tvalid)
+        fail("m_axis_tvalid dropped without a handshake");
+      else if ({m_axis_tlast, m_axis_tid, m_axis_tdata} != m_beat_before)
+        fail("m_axis payload changed while stalled");
+    end
+    m_valid_before = m_axis_tvalid;
+    m_ready_before = m_axis_tready;
+    m_beat_before  = {m_axis_tlast, m_axis_tid, m_axis_tdata};
+
+    if (!rst_n && cycle >= core_reset_fall + 4) begin
+      if (s_axis_tready)
+        fail("s_axis_tready high during core reset");
+      if (m_axis_tvalid)
+        fail("m_axis_tvalid high during core reset");
+    end
+    if (rst_n && !run_expected && cycle >= stream_closed_at + 8 && s_axis_tready)
+      fail("s_axis_tready high while RUN is clear");
+
+    if (s_axis_tvalid && !s_axis_tready) begin
+      stall_length++;
+      if (stall_length > longest_stall)
+        longest_stall = stall_length;
+    end else begin
+      stall_length = 0;
+    end
+  end
+
+  // AXI4-Lite slave rules
+  int           aw_count = 0;
+  int           w_count  = 0;
+  int           b_count  = 0;
+  int           ar_count = 0;
+  int           r_count  = 0;
+  logic         b_stalled = 1'b0;
+  logic         r_stalled = 1'b0;
+  logic [1:0]   b_before  = '0;
+  logic [33:0]  r_before  = '0;
+  int           port_reset_edges = 0;
+
+  always @(posedge axil_clk) begin
+    if (!axil_rst_n) begin
+      port_reset_edges++;
+      if (port_reset_edges >= 3 &&
+          (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid))
+        fail("register port ready or valid high during its reset");
+      aw_count  = 0;
+      w_count   = 0;
+      b_count   = 0;
+      ar_count  = 0;
+      r_count   = 0;
+      b_stalled = 1'b0;
+      r_stalled = 1'b0;
+    end else begin
+      port_reset_edges = 0;
+      if (outputs_armed && $isunknown({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid}))
+        fail("unknown value on a register port output");
+      if (b_stalled && (!s_axil_bvalid || s_axil_bresp != b_before))
+        fail("write response dropped or changed before bready");
+      if (r_stalled && (!s_axil_rvalid || {s_axil_rresp, s_axil_rdata} != r_before))
+        fail("read response dropped or changed before rready");
+      if (s_axil_awvalid && s_axil_awready)
+        aw_count++;
+      if (s_axil_wvalid && s_axil_wready)
+        w_count++;
+      if (s_axil_arvalid && s_axil_arready)
+        ar_count++;
+      if (s_axil_bvalid && (b_count >= aw_count || b_count >= w_count))
+        fail("write response without an accepted address and data");
+      if (s_axil_rvalid && r_count >= ar_count)
+        fail("read response without an accepted address");
+      if (s_axil_bvalid && s_axil_bready)
+        b_count++;
+      if (s_axil_rvalid && s_axil_rready)
+        r_count++;
+      b_stalled = s_axil_bvalid && !s_axil_bready;
+      r_stalled = s_axil_rvalid && !s_axil_rready;
+      b_before  = s_axil_bresp;
+      r_before  = {s_axil_rresp, s_axil_rdata};
+    end
+  end
+
+  // ==========================================================================
+  // AXI4-Lite master
+  // ==========================================================================
+
+  bit           axil_lock       = 1'b0;
+  bit           axil_dropped    = 1'b0;
+  bit           axil_slow_ready = 1'b0;
+  longint       axil_response_cycle = 0;
+
+  // the falling clk edge just ahead of an axil_clk rising edge
+  realtime      axil_step_time = -1.0;
+
+  task automatic axil_step();
+    do
+      @(negedge clk);
+    while (axil_clk != 1'b0);
+    axil_step_time = $realtime;
+  endtask
+
+  task automatic axil_acquire();
+    while (axil_lock)
+      axil_step();
+    axil_lock = 1'b1;
+  endtask
+
+  // Callers with immediate set must be at an axil_step point already.
+  task automatic register_write(input logic [7:0] address, input logic [31:0] data,
+                                output logic [1:0] response, input logic [3:0] strobe = 4'hF,
+                                input bit immediate = 1'b0);
+    int waited = 0;
+    bit address_pending = 1'b1;
+    bit data_pending = 1'b1;
+    bit ready = !axil_slow_ready;
+    axil_acquire();
+    if (!immediate && $realtime != axil_step_time)
+      axil_step();
+    axil_dropped = 1'b0;
+    response     = 2'b11;
+    s_axil_awaddr <= address;
+    s_axil_wdata  <= data;
+    s_axil_wstrb  <= strobe;
+    forever begin
+      bit response_seen;
+      s_axil_awvalid <= address_pending;
+      s_axil_wvalid  <= data_pending;
+      s_axil_bready  <= ready;
+      if (address_pending && s_axil_awready)
+        address_pending = 1'b0;
+      if (data_pending && s_axil_wready)
+        data_pending = 1'b0;
+      response_seen = ready && s_axil_bvalid;
+      if (response_seen)
+        response = s_axil_bresp;
+      axil_step();
+      if (response_seen) begin
+        axil_response_cycle = cycle;
+        break;
+      end
+      if (!axil_rst_n) begin
+        axil_dropped = 1'b1;
+        break;
+      end
+      ready = !axil_slow_ready || ($urandom_range(0, 2) == 0);
+      waited++;
+      if (waited > 3000) begin
+        fail($sformatf("no write response from address %h", address));
+        break;
+      end
+    end
+    s_axil_awvalid <= 1'b0;
+    s_axil_wvalid  <= 1'b0;
+    s_axil_bready  <= 1'b0;
+    axil_lock = 1'b0;
+  endtask
+
+  task automatic register_read(input logic [7:0] address, output logic [31:0] data,
+                               output logic [1:0] response, input bit immediate = 1'b0);
+    int waited = 0;
+    bit address_pending = 1'b1;
+    bit ready = !axil_slow_ready;
+    axil_acquire();
+    if (!immediate && $realtime != axil_step_time)
+      axil_step();
+    axil_dropped = 1'b0;
+    response     = 2'b11;
+    data         = '0;
+    s_axil_araddr <= address;
+    forever begin
+      bit response_seen;
+      s_axil_arvalid <= address_pending;
+      s_axil_rready  <= ready;
+      if (address_pending && s_axil_arready)
+        address_pending = 1'b0;
+      response_seen = ready && s_axil_rvalid;
+      if (response_seen) begin
+        data     = s_axil_rdata;
+        response = s_axil_rresp;
+      end
+      axil_step();
+      if (response_seen) begin
+        axil_response_cycle = cycle;
+        break;
+      end
+      if (!axil_rst_n) begin
+        axil_dropped = 1'b1;
+        break;
+      end
+      ready = !axil_slow_ready || ($urandom_range(0, 2) == 0);
+      waited++;
+      if (waited > 3000) begin
+        fail($sformatf("no read response from address %h", address));
+        break;
+      end
+    end
+    s_axil_arvalid <= 1'b0;
+    s_axil_rready  <= 1'b0;
+    axil_lock = 1'b0;
+  endtask
+
+  task automatic write_expect(logic [7:0] address, logic [31:0] data, logic [1:0] expected = RESP_OKAY,
+                              logic [3:0] strobe = 4'hF);
+    logic [1:0] response;
+    register_write(address, data, response, strobe);
+    if (response !== expected)
+      fail($sformatf("write %h to %h answered %b, expected %b", data, address, response, expected));
+  endtask
+
+  task automatic read_value(logic [7:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    register_read(address, data, response);
+    if (response !== RESP_OKAY)
+      fail($sformatf("read of %h answered %b", address, response));
+  endtask
+
+  task automatic read_expect(logic [7:0] address, logic [31:0] expected, logic [31:0] mask = '1,
+                             logic [1:0] expected_response = RESP_OKAY);
+    logic [31:0] data;
+    logic [1:0] response;
+    register_read(address, data, response);
+    if (response !== expected_response)
+      fail($sformatf("read of %h answered %b, expected %b", address, response, expected_response));
+    else if (expected_response == RESP_OKAY && (data & mask) !== (expected & mask))
+      fail($sformatf("read of %h gives %h, expected %h under mask %h", address, data, expected, mask));
+  endtask
+
+  // ==========================================================================
+  // Frame counter polling
+  // ==========================================================================
+
+  bit           poll_enable  = 1'b0;
+  logic [31:0]  frames_value = 0;
+
+  initial begin
+    forever begin
+      axil_step();
+      if (poll_enable && axil_rst_n && rst_n) begin
+        logic [31:0] data;
+        logic [1:0] response;
+        register_read(ADDR_FRAMES, data, response);
+        if (response == RESP_OKAY && !axil_dropped)
+          frames_value = data;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Weights
+  // ==========================================================================
+
+  function automatic logic [63:0] random_weight_word();
+    logic [63:0] word = {$urandom, $urandom};
+    case ($urandom_range(0, 15))
+      0: word[15:0]  = 16'h8000;
+      1: word[31:16] = 16'h7FFF;
+      2: word[47:32] = 16'h8000;
+      3: word[63:48] = 16'h8000;
+      default: ;
+    endcase
+    return word;
+  endfunction
+
+  task automatic write_weight_words(int pair, int first, int count, logic [63:0] words [$]);
+    write_expect(ADDR_WL_ADDR, (32'(pair) << 12) | 32'(first));
+    for (int index = 0; index < count; index++) begin
+      int address = (first + index) % 512;
+      write_expect(ADDR_WL_DATA0, words[index][31:0]);
+      write_expect(ADDR_WL_DATA1, words[index][63:32]);
+      model.weight[pair][address] = words[index];
+    end
+  endtask
+
+  task automatic load_random(int pair, int first, int count);
+    logic [63:0] words [$];
+    for (int index = 0; index < count; index++)
+      words.push_back(random_weight_word());
+    write_weight_words(pair, first, count, words);
+  endtask
+
+  task automatic load_plan(int plan);
+    longint start = cycle;
+    for (int pair = 0; pair < PAIR_COUNT; pair++)
+      load_random(pair, plan * 256, 256);
+    note($sformatf("plan %0d loaded in %0d cycles", plan, cycle - start));
+  endtask
+
+  // ==========================================================================
+  // Stream generation
+  // ==========================================================================
+
+  localparam int TIMING_FAST   = 0;
+  localparam int TIMING_PACED  = 1;
+  localparam int TIMING_BURSTY = 2;
+  localparam int TIMING_MIXED  = 3;
+
+  int           stream_frames     = 0;
+  int           stream_queued     = 0;
+  bit           stream_gated      = 1'b0;
+  int           stream_timing     = TIMING_FAST;
+  bit           stream_disabled   = 1'b0;
+  logic [31:0]  schedule_ctrl  [MAX_FRAMES];
+  bit           schedule_valid [MAX_FRAMES];
+
+  // jitter cases
+  int           late_frame        = -1;
+  int           late_cycles       = 0;
+  int           bursty_element    = -1;
+  int           bad_tag_frame     = -1;
+
+  function automatic logic [23:0] sample_value(int frame, int element, int instant, int content);
+    real angle;
+    case (content)
+      1: begin
+        angle = 2.0 * 3.14159265358979323846 * ((frame * 5 + element) % 64) * (instant + 32 * frame) / 64.0
+                + element * 0.7;
+        return {12'(int'($floor(2047.0 * $sin(angle) + 0.5))), 12'(int'($floor(2047.0 * $cos(angle) + 0.5)))};
+      end
+      2: return ((instant + element) % 2 == 0) ? 24'h7FF_7FF : 24'h800_800;
+      default: return 24'($urandom);
+    endcase
+  endfunction
+
+  function automatic void queue_frame(int frame);
+    logic [7:0] mask = element_mask(current_ctrl[7:4]);
+    int content = ($urandom_range(0, 9) == 0) ? 1 : (($urandom_range(0, 19) == 0) ? 2 : 0);
+    int timing = stream_timing;
+    int burst_left = 0;
+    if (timing == TIMING_MIXED)
+      timing = (frame % 2 == 0) ? TIMING_PACED : TIMING_BURSTY;
+
+    model.pair_enable[frame] = current_ctrl[7:4];
+    model.beam_enable[frame] = current_ctrl[11:8];
+
+    for (int instant = 0; instant < INSTANTS; instant++) begin
+      int instant_gap = 0;
+      if (timing == TIMING_BURSTY) begin
+        if (burst_left == 0) begin
+          burst_left  = $urandom_range(2, 12);
+          instant_gap = $urandom_range(16, 120);
+        end
+        burst_left--;
+      end
+      for (int element = 0; element < ELEMENTS; element++) begin
+        beat_t beat;
+        if (!mask[element] && !(stream_disabled && frame % 2 == 1))
+          continue;
+        beat.tag  = 3'(element);
+        beat.data = sample_value(frame, element, instant, content);
+        beat.gap  = (element == 0) ? instant_gap : 0;
+        if (timing == TIMING_PACED)
+          beat.gap += (element % 4 == 3) ? 1 : ($urandom_range(0, 5) == 0);
+        if (frame == late_frame && instant == INSTANTS - 1 && element == ELEMENTS - 1)
+          beat.gap += late_cycles;
+        if (element == bursty_element && frame >= late_frame)
+          beat.gap += ($urandom_range(0, 3) == 0) ? $urandom_range(10, 40) : 0;
+        if (frame == bad_tag_frame && instant == 10 && element == 3) begin
+          beat_t stray;
+          stray.tag  = 3'd5;
+          stray.data = 24'($urandom);
+          stray.gap  = 0;
+          source_queue.push_back(stray);
+        end
+        if (frame == bad_tag_frame && instant == 20 && element == 2) begin
+          beat_t repeat_beat;
+          repeat_beat.tag  = 3'd1;
+          repeat_beat.data = 24'($urandom);
+          repeat_beat.gap  = 0;
+          source_queue.push_back(repeat_beat);
+        end
+        source_queue.push_back(beat);
+      end
+    end
+  endfunction
+
+  function automatic int frames_started();
+    return int'(frames_value - frames_base);
+  endfunction
+
+  task automatic wait_started(int frame);
+    longint limit = cycle + 20000;
+    while (frames_started() <= frame) begin
+      @(posedge clk);
+      if (cycle > limit) begin
+        fail($sformatf("frame %0d never started", frame));
+        break;
+      end
+    end
+  endtask
+
+  task automatic apply_schedule(int frame);
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    read_value(ADDR_FRAMES, count_before);
+    write_expect(ADDR_CTRL, schedule_ctrl[frame]);
+    read_value(ADDR_FRAMES, count_after);
+    if (count_before - frames_base != frame || count_after - frames_base != frame)
+      fail($sformatf("settings for frame %0d written across a frame start (FRAMES %0d, %0d)",
+                     frame, count_before - frames_base, count_after - frames_base));
+    current_ctrl = schedule_ctrl[frame];
+    note($sformatf("frame %0d: %s", frame, control_text(current_ctrl)));
+  endtask
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      if (epoch_active && run_expected && stream_queued < stream_frames) begin
+        if (stream_gated) begin
+          while (source_queue.size() != 0)
+            @(posedge clk);
+          if (schedule_valid[stream_queued])
+            apply_schedule(stream_queued);
+          wait_started(stream_queued);
+        end else begin
+          while (source_queue.size() > 96)
+            @(posedge clk);
+        end
+        if (epoch_active && run_expected) begin
+          queue_frame(stream_queued);
+          stream_queued++;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+
+  task automatic start_run(logic [31:0] ctrl, int frames, bit gated);
+    logic [31:0] status;
+    read_value(ADDR_STATUS, status);
+    read_value(ADDR_FRAMES, frames_base);
+    frames_value = frames_base;
+    epoch_plan   = int'(status[2]);
+    swap_low.delete();
+    swap_high.delete();
+    swap_plan.delete();
+    foreach (schedule_valid[frame])
+      schedule_valid[frame] = 1'b0;
+    in_frame       = 0;
+    in_instant     = 0;
+    in_expected    = -1;
+    out_frame      = 0;
+    out_index      = 0;
+    frames_checked = 0;
+    stream_queued  = 0;
+    stream_frames  = frames;
+    stream_gated   = gated;
+    poll_enable    = gated;
+    current_ctrl   = ctrl | 32'd1;
+    epoch_active   = 1'b1;
+    run_expected   = 1'b1;
+    write_expect(ADDR_CTRL, current_ctrl);
+    note($sformatf("run started, %s, %0d frames", control_text(current_ctrl), frames));
+  endtask
+
+  task automatic stop_run();
+    current_ctrl = current_ctrl & ~32'd1;
+    write_expect(ADDR_CTRL, current_ctrl);
+    run_expected     = 1'b0;
+    stream_closed_at = cycle;
+  endtask
+
+  // Waits for every frame that the sent samples can push out, then for quiet.
+  task automatic drain_run(int timeout_cycles = 30000);
+    longint limit = cycle + timeout_cycles;
+    int expected;
+    while ((stream_queued < stream_frames || source_queue.size() != 0) && cycle < limit)
+      @(posedge clk);
+    expected = in_frame - 3;
+    while (out_frame < expected && cycle < limit) begin
+      @(posedge clk);
+      if (out_index == 0 && out_frame < expected && model.beam_enable[out_frame] == 4'b0000)
+        out_frame++;
+    end
+    if (out_frame < expected)
+      fail($sformatf("only %0d of %0d frames came out (frame %0d stopped at sample %0d)",
+                     out_frame, expected, out_frame, out_index));
+    repeat (1200)
+      @(posedge clk);
+    if (out_index != 0 || out_frame != expected)
+      fail($sformatf("output ran on to frame %0d sample %0d, expected %0d frames",
+                     out_frame, out_index, expected));
+  endtask
+
+  task automatic swap_after(int plan);
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    logic [31:0] status;
+    read_value(ADDR_FRAMES, count_before);
+    write_expect(ADDR_SWAP, 32'd1);
+    read_value(ADDR_STATUS, status);
+    read_value(ADDR_FRAMES, count_after);
+    if (!status[1] && status[2] != plan[0])
+      fail($sformatf("STATUS %h right after SWAP shows neither SWAP_PENDING nor plan %0d", status, plan));
+    swap_low.push_back(int'(count_before - frames_base));
+    swap_high.push_back(int'(count_after - frames_base));
+    swap_plan.push_back(plan);
+    note($sformatf("swap to plan %0d written, first frame between %0d and %0d",
+                   plan, count_before - frames_base, count_after - frames_base));
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  function automatic void core_reset_begin();
+    epoch_active    = 1'b0;
+    run_expected    = 1'b0;
+    poll_enable     = 1'b0;
+    stream_frames   = 0;
+    core_reset_fall = cycle;
+    source_flush();
+    rst_n <= 1'b0;
+  endfunction
+
+  task automatic core_reset(int clk_cycles);
+    @(negedge clk);
+    core_reset_begin();
+    repeat (clk_cycles)
+      @(negedge clk);
+    rst_n <= 1'b1;
+    core_reset_rise  = cycle;
+    stream_closed_at = cycle;
+  endtask
+
+  task automatic port_reset(int clk_cycles);
+    @(negedge clk);
+    axil_rst_n <= 1'b0;
+    port_reset_fall = cycle;
+    repeat (clk_cycles)
+      @(negedge clk);
+    axil_rst_n <= 1'b1;
+  endtask
+
+  task automatic wait_core_ready();
+    logic [31:0] status;
+    logic [1:0] response;
+    longint limit = cycle + 2000;
+    do begin
+      register_read(ADDR_STATUS, status, response);
+      if (cycle > limit) begin
+        fail("STATUS.CORE_RESET stays set");
+        break;
+      end
+    end while (response != RESP_OKAY || status[0]);
+  endtask
+
+  task automatic bring_up();
+    logic [1:0] response;
+    logic [31:0] data;
+    rst_n      <= 1'b0;
+    axil_rst_n <= 1'b0;
+    core_reset_fall = 0;
+    repeat (16)
+      @(negedge clk);
+    axil_step();
+    rst_n      <= 1'b1;
+    axil_rst_n <= 1'b1;
+    core_reset_rise = cycle;
+    repeat (4)
+      @(posedge clk);
+    outputs_armed = 1'b1;
+    wait_core_ready();
+
+    read_expect(ADDR_ID, ID_VALUE);
+    read_expect(ADDR_CTRL, CTRL_RESET);
+    read_expect(ADDR_STATUS, 32'h0, 32'h3F);
+    read_expect(ADDR_FRAMES, 32'h0);
+    read_expect(ADDR_BIST_STATUS, 32'h0, 32'hF);
+    read_expect(8'h28, 32'h0, 32'h0, RESP_SLVERR);
+    read_expect(8'hFC, 32'h0, 32'h0, RESP_SLVERR);
+    write_expect(8'h2C, 32'h1, RESP_SLVERR);
+    write_expect(ADDR_CTRL, 32'h0000_0501, RESP_SLVERR, 4'b0111);
+    write_expect(ADDR_CTRL, 32'h0000_0501, RESP_SLVERR, 4'b0001);
+    read_expect(ADDR_CTRL, CTRL_RESET);
+    write_expect(ADDR_WL_ADDR, 32'h0000_2155);
+    read_expect(ADDR_WL_ADDR, 32'h0000_2155, 32'h0000_31FF);
+    write_expect(ADDR_WL_DATA0, 32'hA5C3_0F96);
+    read_expect(ADDR_WL_DATA0, 32'hA5C3_0F96);
+    write_expect(ADDR_WL_DATA1, 32'h0000_0000);
+    read_expect(ADDR_WL_ADDR, 32'h0000_2156, 32'h0000_31FF);
+    read_expect(ADDR_WL_DATA1, 32'h0000_0000);
+    model.weight[2][9'h155] = 64'h0000_0000_A5C3_0F96;
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // Full load, the power workload and the throughput figure
+  task automatic test_full_load();
+    longint longest = 0;
+    int first = 4;
+    watchdog_cycles = 100000;
+    load_plan(0);
+    load_plan(1);
+    read_expect(ADDR_STATUS, 32'h30, 32'h30);
+    sink_ready_percent = 100;
+    stream_timing = TIMING_MIXED;
+    start_run(CTRL_RESET, 18, 1'b0);
+    while (frames_checked < 3)
+      @(posedge clk);
+    $display("FIGURE window_start_ns %0.1f", $realtime);
+    while (frames_checked < 6)
+      @(posedge clk);
+    swap_after(1);
+    drain_run();
+    for (int frame = first + 1; frame < out_frame; frame++)
+      if (frame_done_cycle[frame] - frame_done_cycle[frame - 1] > longest)
+        longest = frame_done_cycle[frame] - frame_done_cycle[frame - 1];
+    $display("FIGURE window_end_ns %0.1f", last_frame_time);
+    $display("FIGURE frame_cycles %0d", longest);
+    if (out_frame < first + 8)
+      fail($sformatf("sustained window holds %0d frames", out_frame - first));
+    if (swap_high.size() != 1 || swap_high[0] >= out_frame)
+      fail("plan B never came into use");
+  endtask
+
+  // Partial load, beams 2 and 3 off and pair 3 out of service
+  task automatic test_partial_load();
+    watchdog_cycles = 70000;
+    load_plan(0);
+    sink_ready_percent = 70;
+    stream_timing   = TIMING_FAST;
+    stream_disabled = 1'b1;
+    start_run(CTRL_RESET, 16, 1'b1);
+    schedule_ctrl[3]  = 32'h0000_0371;  schedule_valid[3]  = 1'b1;
+    schedule_ctrl[8]  = 32'h0000_0FF1;  schedule_valid[8]  = 1'b1;
+    schedule_ctrl[10] = 32'h0000_0EF1;  schedule_valid[10] = 1'b1;
+    schedule_ctrl[11] = 32'h0000_0FB1;  schedule_valid[11] = 1'b1;
+    schedule_ctrl[12] = 32'h0000_0FF1;  schedule_valid[12] = 1'b1;
+    while (out_frame < 4)
+      @(posedge clk);
+    $display("FIGURE window_start_ns %0.1f", $realtime);
+    while (out_frame < 8)
+      @(posedge clk);
+    $display("FIGURE window_end_ns %0.1f", $realtime);
+    drain_run();
+    read_expect(ADDR_STATUS, 32'h0, 32'h8);
+  endtask
+
+  // Idle, stream stalled with both plans resident
+  task automatic test_idle();
+    logic [31:0] frames_before;
+    logic [31:0] data;
+    longint beats_before;
+    watchdog_cycles = 90000;
+    load_plan(0);
+    load_plan(1);
+    read_expect(ADDR_STATUS, 32'h30, 32'h30);
+    sink_ready_percent = 100;
+    start_run(CTRL_RESET, 8, 1'b0);
+    drain_run();
+
+    read_value(ADDR_FRAMES, frames_before);
+    beats_before = beats_out;
+    $display("FIGURE window_start_ns %0.1f", $realtime);
+    repeat (120) begin
+      logic [31:0] value = {18'b0, 2'($urandom), 3'b0, 9'($urandom)};
+      read_expect(ADDR_STATUS, 32'h30, 32'h3B);
+      write_expect(ADDR_WL_ADDR, value);
+      read_expect(ADDR_WL_ADDR, value, 32'h31FF);
+      read_expect(ADDR_FRAMES, frames_before);
+      read_expect(ADDR_CTRL, current_ctrl);
+      read_value(ADDR_BIST_STATUS, data);
+    end
+    $display("FIGURE window_end_ns %0.1f", $realtime);
+    if (beats_out != beats_before)
+      fail("output samples while the stream is stalled");
+  endtask
+
+  // Late, bursty and misordered elements
+  task automatic test_jitter();
+    watchdog_cycles = 70000;
+    load_plan(0);
+    sink_ready_percent = 80;
+    stream_timing  = TIMING_FAST;
+    late_frame     = 3;
+    late_cycles    = 30;
+    bursty_element = 5;
+    bad_tag_frame  = 7;
+    start_run(CTRL_RESET, 13, 1'b0);
+    while (in_frame < 7)
+      @(posedge clk);
+    read_expect(ADDR_STATUS, 32'h0, 32'h8);
+    while (in_frame < 8)
+      @(posedge clk);
+    if (!order_error_seen)
+      fail("bench sent no misordered tag");
+    read_expect(ADDR_STATUS, 32'h8, 32'h8);
+    write_expect(ADDR_STATUS, 32'h8);
+    read_expect(ADDR_STATUS, 32'h0, 32'h8);
+    drain_run();
+  endtask
+
+  // Weight reload under load and plan swaps
+  task automatic test_reload_swap();
+    int pair_off_frame;
+    int pair_on_frame;
+    watchdog_cycles = 150000;
+    load_plan(0);
+    load_plan(1);
+    sink_ready_percent = 85;
+    stream_timing = TIMING_FAST;
+    start_run(CTRL_RESET, 400, 1'b1);
+    while (out_frame < 1)
+      @(posedge clk);
+
+    // plan B words 192 to 255 of every pair, then the swap
+    for (int pair = 0; pair < PAIR_COUNT; pair++)
+      load_random(pair, 256 + 192, 64);
+    swap_after(1);
+    read_expect(ADDR_STATUS, 32'h30, 32'h30);
+
+    // pair 3 out of service while its plan A words are rewritten
+    while (out_frame <= swap_high[0] + 1)
+      @(posedge clk);
+    pair_off_frame = stream_queued + 1;
+    schedule_ctrl[pair_off_frame]  = 32'h0000_0F71;
+    schedule_valid[pair_off_frame] = 1'b1;
+    while (frames_started() <= pair_off_frame + 2)
+      @(posedge clk);
+    note("rewriting plan A of pair 3 with its clock gate closed");
+    load_random(3, 0, 256);
+    swap_after(0);
+
+    // pair 3 back once plan A is active again
+    while (frames_started() <= swap_high[1])
+      @(posedge clk);
+    pair_on_frame = stream_queued + 1;
+    schedule_ctrl[pair_on_frame]  = 32'h0000_0FF1;
+    schedule_valid[pair_on_frame] = 1'b1;
+    stream_frames = pair_on_frame + 8;
+    drain_run();
+    if (out_frame < pair_on_frame + 4)
+      fail("too few frames with pair 3 back in service");
+  endtask
+
+  // Memory BIST
+  task automatic test_bist();
+    logic [31:0] status;
+    longint limit;
+    watchdog_cycles = 250000;
+    load_plan(0);
+    for (int pair = 0; pair < PAIR_COUNT; pair++) begin
+      write_expect(ADDR_WL_ADDR, (32'(pair) << 12) | 32'h1FF);
+      write_expect(ADDR_WL_DATA0, 32'h0);
+      write_expect(ADDR_WL_DATA1, 32'h0);
+      model.weight[pair][511] = '0;
+    end
+    read_expect(ADDR_STATUS, 32'h30, 32'h30);
+    sink_ready_percent = 90;
+    start_run(CTRL_RESET, 10, 1'b0);
+    while (frames_checked < 2)
+      @(posedge clk);
+
+    // refused during traffic
+    write_expect(ADDR_BIST_CTRL, 32'h1, RESP_SLVERR);
+    read_expect(ADDR_BIST_STATUS, 32'h0, 32'hF);
+    drain_run();
+    stop_run();
+    limit = cycle + 4000;
+    do begin
+      read_value(ADDR_STATUS, status);
+    end while (status[6] && cycle < limit);
+    if (status[6])
+      fail("STATUS.BUSY stays set after RUN is cleared");
+
+    // reset during a run
+    write_expect(ADDR_BIST_CTRL, 32'h1);
+    read_expect(ADDR_BIST_STATUS, 32'h1, 32'hF);
+    repeat ($urandom_range(200, 2000))
+      @(posedge clk);
+    core_reset(8);
+    wait_core_ready();
+    read_expect(ADDR_BIST_STATUS, 32'h8, 32'hF);
+    read_expect(ADDR_STATUS, 32'h0, 32'h37);
+    if (bist_done || bist_fail)
+      fail("bist_done or bist_fail high after an aborted run");
+
+    // full pass
+    write_expect(ADDR_BIST_CTRL, 32'h1);
+    limit = cycle + 300000;
+    do begin
+      repeat (200)
+        @(posedge clk);
+      read_value(ADDR_BIST_STATUS, status);
+    end while (status[0] && cycle < limit);
+    if ((status & 32'hF) != 32'h2)
+      fail($sformatf("BIST_STATUS %h after the run, expected DONE alone", status));
+    if (!bist_done || bist_fail)
+      fail($sformatf("bist_done %b bist_fail %b after a passing run", bist_done, bist_fail));
+    read_expect(ADDR_STATUS, 32'h0, 32'h30);
+    note($sformatf("BIST took about %0d cycles", cycle - limit + 300000));
+
+    // traffic again after the run
+    load_plan(0);
+    start_run(CTRL_RESET, 8, 1'b0);
+    drain_run();
+  endtask
+
+  // Output held off beyond the output FIFO and spare buffer
+  task automatic test_backpressure();
+    longint hold_start;
+    watchdog_cycles = 70000;
+    load_plan(0);
+    sink_ready_percent = 75;
+    stream_timing = TIMING_FAST;
+    start_run(CTRL_RESET, 16, 1'b0);
+    while (frames_checked < 3 || out_index < 40)
+      @(posedge clk);
+    longest_stall = 0;
+    sink_hold = 1'b1;
+    hold_start = cycle;
+    repeat (3000)
+      @(posedge clk);
+    sink_hold = 1'b0;
+    note($sformatf("longest s_axis stall during the hold: %0d cycles", longest_stall));
+    if (longest_stall < 1000)
+      fail($sformatf("s_axis_tready did not fall for long (longest stall %0d cycles)", longest_stall));
+    drain_run(40000);
+  endtask
+
+  // Case replayed from files of the Python model
+  task automatic test_vectors();
+    int file;
+    int code;
+    int length;
+    string line;
+    logic [63:0] word;
+    logic [31:0] transfer;
+    logic [39:0] expected;
+    logic [63:0] words [$];
+    beat_t beat;
+    beat_t vectors_beats [$];
+    int model_differences = 0;
+    watchdog_cycles = 90000;
+
+    file = $fopen("tests/cases/vectors/length.hex", "r");
+    if (file == 0) begin
+      fail("tests/cases/vectors/length.hex is missing");
+      return;
+    end
+    code = $fscanf(file, "%h", length);
+    $fclose(file);
+
+    file = $fopen("tests/cases/vectors/expected.hex", "r");
+    if (file == 0) begin
+      fail("tests/cases/vectors/expected.hex is missing");
+      return;
+    end
+    while ($fscanf(file, "%h", expected) == 1)
+      vectors_expected.push_back(expected);
+    $fclose(file);
+    if (vectors_expected.size() != length)
+      fail($sformatf("expected.hex holds %0d transfers, length.hex says %0d", vectors_expected.size(), length));
+
+    file = $fopen("tests/cases/vectors/weights.hex", "r");
+    if (file == 0) begin
+      fail("tests/cases/vectors/weights.hex is missing");
+      return;
+    end
+    for (int pair = 0; pair < PAIR_COUNT; pair++) begin
+      words.delete();
+      for (int address = 0; address < 512; address++) begin
+        if ($fscanf(file, "%h", word) != 1)
+          fail($sformatf("weights.hex ends before pair %0d word %0d", pair, address));
+        words.push_back(word);
+      end
+      write_weight_words(pair, 0, 512, words);
+    end
+    $fclose(file);
+
+    file = $fopen("tests/cases/vectors/samples.hex", "r");
+    if (file == 0) begin
+      fail("tests/cases/vectors/samples.hex is missing");
+      return;
+    end
+    while ($fscanf(file, "%h", transfer) == 1) begin
+      beat.tag  = transfer[26:24];
+      beat.data = transfer[23:0];
+      beat.gap  = 0;
+      vectors_beats.push_back(beat);
+    end
+    $fclose(file);
+    for (int frame = 0; frame < MAX_FRAMES; frame++) begin
+      model.pair_enable[frame] = 4'hF;
+      model.beam_enable[frame] = 4'hF;
+    end
+
+    // model alone against the file, before the design runs
+    epoch_active = 1'b1;
+    run_expected = 1'b1;
+    in_frame     = 0;
+    in_instant   = 0;
+    in_expected  = -1;
+    foreach (vectors_beats[index])
+      sample_accepted(vectors_beats[index].tag, vectors_beats[index].data);
+    for (int frame = 0; frame + 4 <= in_frame; frame++) begin
+      model.predict(frame, 0);
+      for (int index = 0; index < 4 * INSTANTS; index++) begin
+        int line = frame * 4 * INSTANTS + index;
+        int beam = index % 4;
+        int point = index / 4;
+        logic [39:0] predicted = {5'b0, point == 31, 2'(beam), model.output_word[beam][point]};
+        if (line < vectors_expected.size() && predicted != vectors_expected[line]) begin
+          model_differences++;
+          if (model_differences <= 5)
+            fail($sformatf("expected.hex line %0d: model gives %h, file %h", line + 1, predicted,
+                           vectors_expected[line]));
+        end
+      end
+    end
+    note($sformatf("model alone: %0d frames, %0d of %0d transfers differ from expected.hex",
+                   in_frame - 3, model_differences, vectors_expected.size()));
+    epoch_active = 1'b0;
+    run_expected = 1'b0;
+
+    start_run(CTRL_RESET, 0, 1'b0);
+    vectors_active = 1'b1;
+    foreach (vectors_beats[index])
+      source_queue.push_back(vectors_beats[index]);
+    while (source_queue.size() != 0)
+      @(posedge clk);
+    drain_run(60000);
+    if (vectors_index != length)
+      fail($sformatf("design gave %0d transfers, expected.hex holds %0d", vectors_index, length));
+    note($sformatf("%0d transfers compared with expected.hex", vectors_index));
+  endtask
+
+  // ==========================================================================
+  // Reset tests
+  // ==========================================================================
+
+  // random settings, pending swap, order error and a register transfer
+  task automatic random_state();
+    logic [31:0] ctrl = {20'b0, 4'($urandom) | 4'b0001, 4'($urandom) | 4'b0001, 3'b0, 1'($urandom)};
+    write_expect(ADDR_WL_ADDR, {18'b0, 2'($urandom), 3'b0, 9'($urandom)});
+    write_expect(ADDR_WL_DATA0, $urandom);
+    if ($urandom_range(0, 1))
+      write_expect(ADDR_SWAP, 32'h1);
+    epoch_active = 1'b0;
+    run_expected = ctrl[0];
+    write_expect(ADDR_CTRL, ctrl);
+    current_ctrl = ctrl;
+    stream_closed_at = cycle;
+    if (ctrl[0]) begin
+      beat_t stray;
+      stray.tag  = 3'd7;
+      stray.data = '0;
+      stray.gap  = 0;
+      source_queue.push_back(stray);
+      repeat ($urandom_range(0, 600))
+        @(posedge clk);
+    end
+  endtask
+
+  task automatic check_core_cleared(logic [31:0] late_ctrl = CTRL_RESET);
+    logic [31:0] data;
+    wait_core_ready();
+    read_value(ADDR_CTRL, data);
+    if (data != CTRL_RESET && data != late_ctrl)
+      fail($sformatf("CTRL %h after a core reset", data));
+    read_expect(ADDR_STATUS, 32'h0, 32'h3F);
+    read_expect(ADDR_FRAMES, 32'h0);
+  endtask
+
+  // a transfer that is cut by a reset in the given clk cycle after it starts
+  task automatic transfer_under_reset(bit core, bit port, int offset, bit read);
+    logic [1:0] response;
+    logic [31:0] data;
+    logic [31:0] value = {20'b0, 4'($urandom), 4'($urandom), 4'b0};
+    logic [31:0] old_address;
+    longint fall;
+    read_value(ADDR_WL_ADDR, old_address);
+    axil_step();
+    fork
+      begin
+        if (read)
+          register_read(core ? ADDR_FRAMES : ADDR_CTRL, data, response, 1'b1);
+        else if (core)
+          register_write(ADDR_CTRL, value, response, 4'hF, 1'b1);
+        else
+          register_write(ADDR_WL_ADDR, value & 32'h31FF, response, 4'hF, 1'b1);
+      end
+      begin
+        repeat (offset)
+          @(negedge clk);
+        fall = cycle;
+        if (core && port)
+          fork
+            core_reset(8);
+            port_reset(8);
+          join
+        else if (core)
+          core_reset(8);
+        else
+          port_reset(8);
+      end
+    join
+    if (core) begin
+      // an OKAY answered after the reset ended must have taken effect
+      if (!read && !port && response == RESP_OKAY && axil_response_cycle > core_reset_rise + 8) begin
+        read_expect(ADDR_CTRL, value);
+        write_expect(ADDR_CTRL, CTRL_RESET);
+      end
+      check_core_cleared(!read && response == RESP_OKAY && axil_response_cycle > core_reset_rise ? value : CTRL_RESET);
+    end else if (!read) begin
+      read_value(ADDR_WL_ADDR, data);
+      if (!axil_dropped && response == RESP_OKAY && (data & 32'h31FF) != (value & 32'h31FF))
+        fail($sformatf("WL_ADDR %h after an answered write of %h cut at cycle %0d", data, value, offset));
+      if (axil_dropped && (data & 32'h31FF) != (value & 32'h31FF) && (data & 32'h31FF) != (old_address & 32'h31FF))
+        fail($sformatf("WL_ADDR %h after a dropped write, neither old %h nor new %h", data, old_address, value));
+    end
+  endtask
+
+  task automatic test_reset_core();
+    logic [1:0] response;
+    logic [31:0] data;
+    watchdog_cycles = 120000;
+    load_plan(0);
+    sink_ready_percent = 80;
+    start_run(CTRL_RESET, 40, 1'b0);
+    while (frames_checked < 3)
+      @(posedge clk);
+    repeat ($urandom_range(0, 511))
+      @(posedge clk);
+
+    // long core reset in mid-traffic, register accesses inside it
+    note("core reset in mid-traffic");
+    fork
+      begin
+        @(negedge clk);
+        core_reset_begin();
+        repeat (200)
+          @(negedge clk);
+      end
+      begin
+        repeat (12)
+          @(posedge clk);
+        read_expect(ADDR_CTRL, 0, 0, RESP_SLVERR);
+        read_expect(ADDR_FRAMES, 0, 0, RESP_SLVERR);
+        write_expect(ADDR_WL_DATA1, 32'h1234_5678, RESP_SLVERR);
+        write_expect(ADDR_SWAP, 32'h1, RESP_SLVERR);
+        read_expect(ADDR_STATUS, 32'h1, 32'h1);
+        read_expect(ADDR_ID, ID_VALUE);
+      end
+    join
+
+    // access in the first cycle after the reset, a sample waiting too
+    begin
+      beat_t waiting;
+      waiting.tag  = 3'd0;
+      waiting.data = 24'h123456;
+      waiting.gap  = 0;
+      source_queue.push_back(waiting);
+    end
+    axil_step();
+    rst_n <= 1'b1;
+    core_reset_rise  = cycle;
+    stream_closed_at = cycle;
+    register_write(ADDR_CTRL, 32'h0000_0A50, response, 4'hF, 1'b1);
+    wait_core_ready();
+    read_value(ADDR_CTRL, data);
+    if (response == RESP_OKAY && data != 32'h0A50)
+      fail($sformatf("CTRL %h after a write answered OKAY in the first cycle after reset", data));
+    if (response != RESP_OKAY && data != CTRL_RESET)
+      fail($sformatf("CTRL %h after a refused write in the first cycle after reset", data));
+    read_expect(ADDR_STATUS, 32'h0, 32'h3E);
+
+    // traffic again, the weights are kept
+    start_run(CTRL_RESET, 8, 1'b0);
+    drain_run();
+
+    // minimum length from random states, both clk phases
+    for (int round = 0; round < 4; round++) begin
+      random_state();
+      axil_step();
+      repeat (round % 2)
+        @(negedge clk);
+      core_reset(8);
+      check_core_cleared();
+    end
+
+    // reset in every clk cycle of a transfer
+    for (int offset = 0; offset < 16; offset++)
+      transfer_under_reset(1'b1, 1'b0, offset, offset % 3 == 2);
+
+    start_run(CTRL_RESET, 8, 1'b0);
+    drain_run();
+  endtask
+
+  task automatic test_reset_port();
+    logic [31:0] data;
+    logic [1:0] response;
+    watchdog_cycles = 100000;
+    load_plan(0);
+    sink_ready_percent = 80;
+    axil_slow_ready = 1'b1;
+    start_run(32'h0000_0BF1, 40, 1'b0);
+    while (frames_checked < 2)
+      @(posedge clk);
+
+    // port reset in mid-traffic with a transfer in flight
+    note("register port reset in mid-traffic");
+    fork
+      begin
+        logic [31:0] value;
+        register_read(ADDR_STATUS, value, response);
+        register_read(ADDR_FRAMES, value, response);
+        register_write(ADDR_WL_DATA0, 32'hDEAD_BEEF, response);
+      end
+      begin
+        repeat ($urandom_range(2, 10))
+          @(negedge clk);
+        axil_rst_n <= 1'b0;
+        port_reset_fall = cycle;
+        repeat (40)
+          @(negedge clk);
+      end
+    join
+
+    // access in the first cycle after the reset
+    axil_step();
+    axil_rst_n <= 1'b1;
+    register_read(ADDR_CTRL, data, response, 1'b1);
+    if (response != RESP_OKAY || data != current_ctrl)
+      fail($sformatf("CTRL %h (%b) in the first access after the port reset, expected %h",
+                     data, response, current_ctrl));
+    read_expect(ADDR_STATUS, 32'h10, 32'h17);
+
+    // minimum length, random phase, with the stream running
+    for (int round = 0; round < 4; round++) begin
+      write_expect(ADDR_WL_ADDR, {18'b0, 2'($urandom), 3'b0, 9'($urandom)});
+      repeat ($urandom_range(0, 7))
+        @(posedge clk);
+      port_reset(8);
+      read_expect(ADDR_CTRL, current_ctrl);
+    end
+
+    // reset in every clk cycle of a transfer, writes and reads
+    for (int offset = 0; offset < 20; offset++)
+      transfer_under_reset(1'b0, 1'b1, offset, offset % 2);
+    axil_slow_ready = 1'b0;
+
+    stream_frames = stream_queued + 6;
+    drain_run();
+    read_expect(ADDR_CTRL, current_ctrl);
+  endtask
+
+  task automatic test_reset_both();
+    watchdog_cycles = 100000;
+    load_plan(0);
+    sink_ready_percent = 80;
+    start_run(CTRL_RESET, 40, 1'b0);
+    while (frames_checked < 2)
+      @(posedge clk);
+
+    for (int round = 0; round < 4; round++) begin
+      random_state();
+      repeat ($urandom_range(0, 1))
+        @(posedge clk);
+      fork
+        core_reset(8);
+        port_reset(8);
+      join
+      check_core_cleared();
+    end
+
+    for (int offset = 0; offset < 12; offset++)
+      transfer_under_reset(1'b1, 1'b1, offset, offset % 2);
+
+    start_run(CTRL_RESET, 8, 1'b0);
+    drain_run();
+  endtask
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+
+  initial begin
+    int model_errors;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "full_load";
+    model_errors = model.self_check();
+    if (model_errors != 0)
+      fail($sformatf("reference transform misses the floating-point DFT at %0d points", model_errors));
+
+    bring_up();
+    case (test_name)
+      "full_load":    test_full_load();
+      "partial_load": test_partial_load();
+      "idle":         test_idle();
+      "jitter":       test_jitter();
+      "reload_swap":  test_reload_swap();
+      "bist":         test_bist();
+      "backpressure": test_backpressure();
+      "vectors":      test_vectors();
+      "reset_core":   test_reset_core();
+      "reset_port":   test_reset_port();
+      "reset_both":   test_reset_both();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    note($sformatf("%s: %0d frames checked, %0d output samples, %0d errors",
+                   test_name, frames_checked, beats_out, error_count));
+    if (frames_checked == 0 && test_name != "vectors")
+      fail("no frame was checked");
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", error_count);
+    $finish;
+  end
+
+endmodule
