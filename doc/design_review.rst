@@ -174,7 +174,8 @@ test is ``tests/unit/regs``. The findings are listed below.
      - ``backpressure``. Schedule check with a 1,600-cycle stall.
    * - C3
      - A pair enabled again can stay one sample out of step with the
-       others and add a shifted spectrum to every beam.
+       others, so its contribution to every beam comes from shifted
+       samples.
      - high
      - The top sends the ring address with every sample, one index for all
        pairs, and a pair contributes only when enabled for frames F, F-1
@@ -182,7 +183,7 @@ test is ``tests/unit/regs``. The findings are listed below.
      - ``partial_load``
    * - C4
      - Weights written to a partition whose root clock gate is closed are
-       lost, although the write is answered.
+       lost.
      - medium
      - The reload opens the addressed partition's root gate for each word.
      - ``reload_swap``. Register file unit test.
@@ -196,8 +197,9 @@ test is ``tests/unit/regs``. The findings are listed below.
        STATUS.ORDER_ERR.
      - ``jitter``
    * - C6
-     - Scan capture is not timed in any mode, so a failing capture path
-       between the two clock trees goes unseen until the tester.
+     - Scan capture is not timed in any mode, so a capture path between
+       the two clock trees that fails at ``scan_clk`` is not found by
+       sign-off.
      - medium
      - The shift mode holds ``scan_mode`` at 1 and leaves ``scan_en`` free,
        so capture paths between the two clock trees are timed under

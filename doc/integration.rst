@@ -3,9 +3,9 @@
    integration.rst  --  mazurka-dbf notes for chip integration
    ===========================================================================
 
-##############################################
+###############################################
 mazurka-dbf beamformer block: integration notes
-##############################################
+###############################################
 
 1 Block
 =======
@@ -35,8 +35,7 @@ clock         frequency   requirement
 Paths between ``clk`` and ``axil_clk`` are timed as synchronous and have no
 synchronizer. The chip clock tree must therefore deliver both clocks to the
 block pins with aligned rising edges, and any skew between them at the pins
-must be included in chip-level timing. ``axil_clk`` must never be derived
-inside the block's own tree or from another source.
+must be included in chip-level timing.
 
 3 Resets
 ========
@@ -82,15 +81,14 @@ data, and lies on the south edge. Its inputs and outputs have 7.5 ns
 outside the block, which leaves 16.666 - 0.25 - 7.5 = 8.92 ns inside. The
 master must present AW and W together and write whole registers
 (``s_axil_wstrb`` 4'b1111). A WL_DATA1 write is answered only after the
-weight word is in the RAM, about 9 ``axil_clk`` cycles after it is
-presented.
+weight word is in the RAM, so a reload is paced by the block.
 
 6 Memory BIST
 =============
 
 BIST is started by writing BIST_CTRL.START as 1, only with CTRL.RUN clear
 and STATUS.BUSY reading 0. A start at any other time is answered SLVERR and
-has no effect. The run takes 12,304 ``clk`` cycles, about 102.5 us. The
+has no effect. A run takes about 0.1 ms. The
 result is read from BIST_STATUS (BUSY, DONE, FAIL, ABORTED, FAIL_MACRO,
 FAIL_ADDR) and is also shown on the ``bist_done`` and ``bist_fail`` ports.
 Both ports come from flops in the ``clk`` domain and are given 4.2 ns
@@ -126,7 +124,7 @@ hand-off target (``make handoff``).
 ==========  ================================================================
 view        content
 ==========  ================================================================
-GDS         layout of ``dbf_top`` with the partitions merged
+GDS         layout of ``dbf_top`` and of ``dbf_pair``
 LEF         abstract with pins, obstructions and the supply taps
 Liberty     timing model at the slow, typical and fast corners
 netlist     gate-level Verilog of the top and the partitions

@@ -19,9 +19,9 @@ partitions ``dbf_pair`` has its own ports to the top, which are given here
 because the partitions are hardened separately.
 
 The frame pipeline, the number formats and the bank schedules are given in
-*mazurka-dbf beamformer block: specification*. Section numbers in this
-document that name that specification say so. Cycle counts are in cycles of
-the clock of the port concerned.
+*mazurka-dbf beamformer block: specification*, which is named wherever
+one of its sections is cited. Cycle counts are in cycles of the clock of
+the port concerned.
 
 2 Top ports
 ===========
@@ -367,8 +367,8 @@ old or the new word of each address (order free).
 
 A BIST run is started by writing BIST_CTRL.START as 1 with RUN clear,
 STATUS.BUSY clear and no run in progress. The usual sequence is to clear
-RUN, wait until STATUS.BUSY reads 0 and then write BIST_CTRL. A run takes
-12,304 ``clk`` cycles. During the run ``s_axis_tready`` is low, no frame
+RUN, wait until STATUS.BUSY reads 0 and then write BIST_CTRL. The length
+of a run is derived in the specification, section 10.2. During the run ``s_axis_tready`` is low, no frame
 starts and weight words wait. A run overwrites every macro, so both plans
 are not resident afterwards and the frames left in the pipeline are lost.
 

@@ -370,8 +370,8 @@ mode       clocks         scan_mode   setting
            ``axil_clk``               flop held at 1
 =========  =============  ==========  =======================================
 
-In shift mode ``scan_clk`` drives both clock trees. ``scan_en`` is not set,
-so the shift paths and the capture paths are both timed under
+In shift mode ``scan_clk`` drives both clock trees. ``scan_en`` is left
+free by case analysis, so the shift paths and the capture paths are both timed under
 ``scan_clk``, including capture paths between the two trees.
 
 The macros' Liberty has no arc on BIST_EN, so the bist mode is defined by
@@ -578,8 +578,8 @@ that no access is lost.
 12.2 Partition area
 -------------------
 
-The partition area is derived in section 11.1. The macros take 342,636 um2
-of each partition. The cell area is to be measured at first synthesis.
+The partition area is derived in section 11.1 from the macro area and the
+cell area. The cell area is to be measured at first synthesis.
 
 12.3 SRAM read paths
 --------------------
@@ -588,9 +588,8 @@ A read is launched by the macro clock and captured in the flop at the pin
 edge. At the slow corner the period of 8.333 ns less 0.25 ns setup
 uncertainty leaves 8.083 ns. The two-port banks read in 5.25 ns, or 5.51 ns
 with the 5% late derate, which leaves about 2.5 ns. The weight RAM reads in
-6.4 to 6.7 ns, or up to 7.04 ns derated, which leaves about 1 ns. The macro
-clock runs about 0.5 ns early (section 6.3), which widens both margins by
-that amount. The routed figures and the hold buffer count are to be
+6.4 to 6.7 ns, or up to 7.04 ns derated, which leaves about 1 ns. The early
+macro clock (section 6.3) widens both margins by the same amount. The routed figures and the hold buffer count are to be
 measured.
 
 12.4 Partition ports

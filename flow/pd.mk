@@ -31,7 +31,7 @@ PD_LEFS = $(PD_PLATFORM)/lef/sg13g2_tech.lef $(PD_PLATFORM)/lef/sg13g2_stdcell.l
 
 PAIR_VIEWS = $(PAIR_OUT)/dbf_pair.lef $(foreach corner,slow typ fast,$(PAIR_OUT)/dbf_pair_$(corner).lib)
 
-.PHONY: pd dbf_pair_floorplan dbf_pair_place dbf_pair_abstract dbf_pair_image \
+.PHONY: pd dbf_pair_floorplan dbf_pair_place dbf_pair_clock dbf_pair_abstract dbf_pair_image \
         dbf_top_floorplan dbf_top_place dbf_top_image \
         check_floorplan check_floorplan_fault
 
@@ -43,6 +43,7 @@ pd: dbf_pair_image dbf_pair_abstract dbf_top_image
 
 dbf_pair_floorplan: $(PAIR_OUT)/2_floorplan.odb
 dbf_pair_place:     $(PAIR_OUT)/3_place.odb
+dbf_pair_clock:     $(PAIR_OUT)/4_cts.odb
 dbf_pair_abstract:  $(PAIR_VIEWS)
 dbf_pair_image:     $(PAIR_OUT)/place.png
 
@@ -53,6 +54,9 @@ $(PAIR_OUT)/2_floorplan.odb: $(PAIR_NETLIST) $(PAIR_SDC) $(PD_LIB) flow/dbf_pair
 
 $(PAIR_OUT)/3_place.odb: $(PAIR_OUT)/2_floorplan.odb flow/dbf_pair/place.tcl
 	$(PAIR_ENV) $(PD_RUN) $(PAIR_OUT)/3_place.log flow/dbf_pair/place.tcl
+
+$(PAIR_OUT)/4_cts.odb: $(PAIR_OUT)/3_place.odb flow/dbf_pair/clock.tcl
+	$(PAIR_ENV) $(PD_RUN) $(PAIR_OUT)/4_cts.log flow/dbf_pair/clock.tcl
 
 # One corner a session
 $(PAIR_OUT)/dbf_pair_%.lib: $(PAIR_OUT)/3_place.odb flow/dbf_pair/abstract.tcl

@@ -130,6 +130,16 @@ foreach inst [$block getInsts] {
   }
 }
 expect {$unplaced == 0} "every instance placed ($unplaced unplaced)"
+
+set floating 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr floating
+    }
+  }
+}
+expect {$floating == 0} "every supply pin on a net ($floating unconnected)"
 expect {[llength $plain_flops] == 0 && $scan_flops > 0} \
   "every flop a scan flop ($scan_flops scan, [llength $plain_flops] plain[expr {[llength $plain_flops] ? ", first [lindex $plain_flops 0]" : ""}])"
 
@@ -392,7 +402,7 @@ if {$design eq "dbf_pair"} {
 # ----------------------------------------------------------------------------
 
 if {$design eq "dbf_top"} {
-  foreach name {ring_margin channel_height channel_limit engine_band} {
+  foreach name {ring_margin channel_height channel_limit engine_band halo_x halo_y} {
     number $name
   }
 
@@ -429,7 +439,7 @@ if {$design eq "dbf_top"} {
       if {($column eq "left" && abs($x - [um [$box xMax]]) < 1.0) || ($column eq "right" && abs($x - [um [$box xMin]]) < 1.0)} {
         incr facing
       }
-      if {abs($y - $die_center_y) < [um [$box dy]] / 2.0 + $channel_limit} {
+      if {abs($y - $die_center_y) < [um [$box getDY]] / 2.0 + $channel_limit} {
         incr central
       }
     }
@@ -444,7 +454,9 @@ if {$design eq "dbf_top"} {
 
   foreach column {left right} {
     if {[dict exists $by_slot $column lower] && [dict exists $by_slot $column upper]} {
-      set gap [um [expr {[[dict get $by_slot $column upper] getBBox] yMin] - [[[dict get $by_slot $column lower] getBBox] yMax]}]]
+      set upper_box [[dict get $by_slot $column upper] getBBox]
+      set lower_box [[dict get $by_slot $column lower] getBBox]
+      set gap [um [expr {[$upper_box yMin] - [$lower_box yMax]}]]
       expect {$gap > 0 && $gap <= $channel_limit} [format "%s channel %.1f um, at most %.1f" $column $gap $channel_limit]
     }
   }

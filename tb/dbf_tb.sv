@@ -1394,8 +1394,9 @@ module dbf_tb;
     if ($urandom_range(0, 1))
       write_expect(ADDR_SWAP, 32'h1);
     epoch_active = 1'b0;
-    run_expected = ctrl[0];
+    run_expected = run_expected | ctrl[0];
     write_expect(ADDR_CTRL, ctrl);
+    run_expected = ctrl[0];
     current_ctrl = ctrl;
     stream_closed_at = cycle;
     if (ctrl[0]) begin

@@ -25,8 +25,12 @@ remove_buffers
 # before the grid exists, because scan_replace crashes on IHP once it does.
 scan_replace
 
-# Every reset-free flop ties its RESET_B high, so one tie cell a load is
-# expected here, and it counts toward the core size like the port buffers.
+# ----------------------------------------------------------------------------
+# Port buffers and tie cells
+# ----------------------------------------------------------------------------
+
+# Every reset-free flop ties its RESET_B high, which gives about one tie cell
+# a flop. They count toward the core size, as the port buffers do.
 buffer_ports
 repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tiehi/L_HI]
@@ -42,8 +46,10 @@ set row_height 3.78
 set macro_area 0.0
 foreach {token master orient} $macro_stack {
   set inst [find_macro $master $token]
-  set macro_area [expr {$macro_area + [microns [[$inst getMaster] getWidth]] * [microns [[$inst getMaster] getHeight]]}]
+  set master [$inst getMaster]
+  set macro_area [expr {$macro_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
+
 # Repair adds about 3% by the end of placement, so the core is sized for
 # 56% after it.
 set std_area [cell_area]
@@ -92,7 +98,7 @@ if {$fft_band < $fft_band_min} {
 }
 foreach inst [list $wram $bank1 $bank0] {
   set free [expr {$core_width - [microns [[$inst getMaster] getWidth]] - $halo_x}]
-  if {$free < 200.0} {
+  if {$free < $logic_column_min} {
     utl::error FLW 103 [format "logic column beside %s is %.1f um" [$inst getName] $free]
   }
 }
@@ -112,9 +118,9 @@ cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
 foreach inst [list $wram $bank1 $bank0] {
   set box [$inst getBBox]
-  set blockage [odb::dbBlockage_create $block \
+  odb::dbBlockage_create $block \
     [expr {[$box xMin] - [dbu $halo_x]}] [expr {[$box yMin] - [dbu $halo_y]}] \
-    [expr {[$box xMax] + [dbu $halo_x]}] [expr {[$box yMax] + [dbu $halo_y]}]]
+    [expr {[$box xMax] + [dbu $halo_x]}] [expr {[$box yMax] + [dbu $halo_y]}]
 }
 
 # ----------------------------------------------------------------------------

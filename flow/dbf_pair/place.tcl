@@ -28,6 +28,9 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# New buffers and tie cells join the supply nets here
+global_connect
+
 estimate_parasitics -placement
 report_stage "detailed placement"
 puts [format "standard-cell area %.0f um2" [cell_area]]

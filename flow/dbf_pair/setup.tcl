@@ -27,8 +27,9 @@ set macro_stack {
   u_bank1  RM_IHPSG13_2P_256x32_c2_bm_bist  R0
   u_bank0  RM_IHPSG13_2P_256x32_c2_bm_bist  MX
 }
-set weight_band   60.0
-set fft_band_min  280.0
+set weight_band       60.0
+set fft_band_min      280.0
+set logic_column_min  200.0
 
 # Keep-out around every macro, also the row cut
 set halo_x 10.0
@@ -74,3 +75,15 @@ set sram_strap_offset  4.0
 # ----------------------------------------------------------------------------
 
 set place_density 0.65
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The kit's fanout limit of 8 binds the tree too, so clusters stay at 8.
+set clock_root_buffer      sg13g2_buf_16
+set clock_buffers          {sg13g2_buf_4 sg13g2_buf_8}
+set clock_cluster_size     8
+set clock_cluster_diameter 50
+set clock_buffer_distance  100
+set hold_margin            0.05

@@ -205,6 +205,7 @@ module dbf_pair
 
   dbf_clock_gate u_fft_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (fft_clock_enable),
     .test_enable (scan_mode),
     .gated_clk   (fft_clk)
@@ -212,6 +213,7 @@ module dbf_pair
 
   dbf_clock_gate u_mac_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (mac_clock_enable),
     .test_enable (scan_mode),
     .gated_clk   (mac_clk)
@@ -219,6 +221,7 @@ module dbf_pair
 
   dbf_clock_gate u_input_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (sample_valid_q),
     .test_enable (scan_mode),
     .gated_clk   (input_clk)
@@ -226,6 +229,7 @@ module dbf_pair
 
   dbf_clock_gate u_collar_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (collar_clock_enable),
     .test_enable (scan_mode),
     .gated_clk   (collar_clk)

@@ -87,10 +87,13 @@ module dbf_beam_sum (
   // Unit clock gate
   // --------------------------------------------------------------------------
 
-  assign unit_enable = fill_begin || running || capture_valid || pair_valid || total_valid || word_valid || (|fill_write);
+  assign unit_enable = fill_begin || running
+                    || capture_valid || pair_valid || total_valid || word_valid
+                    || (|fill_write);
 
   dbf_clock_gate u_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (unit_enable),
     .test_enable (scan_mode),
     .gated_clk   (unit_clk)
@@ -100,8 +103,8 @@ module dbf_beam_sum (
   // Step counter
   // --------------------------------------------------------------------------
 
-  // Step n counts from slot cycle 8, so beam b of bin k arrives at
-  // n = 8k + 2b + 1. The last bins of a frame arrive after the next start,
+  // Step n counts from the eighth cycle after ctl_frame_start, so beam b of
+  // bin k arrives at n = 8k + 2b + 1. The last bins of a frame arrive after the next start,
   // and the next frame begins only at its own step 0.
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin

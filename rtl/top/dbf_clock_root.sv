@@ -59,6 +59,7 @@ module dbf_clock_root (
   for (genvar p = 0; p < 4; p++) begin : g_pair_gate
     dbf_clock_gate u_gate (
       .clk         (core_clk),
+      .rst_n       (rst_n),
       .enable      (pair_enable[p]),
       .test_enable (scan_mode),
       .gated_clk   (pair_clk[p])
@@ -68,6 +69,7 @@ module dbf_clock_root (
   for (genvar e = 0; e < 2; e++) begin : g_engine_gate
     dbf_clock_gate u_gate (
       .clk         (core_clk),
+      .rst_n       (rst_n),
       .enable      (engine_enable[e]),
       .test_enable (scan_mode),
       .gated_clk   (engine_clk[e])

@@ -22,6 +22,7 @@ module dbf_frame_seq
 
   // Unit state
   input  logic        frame_complete,
+  input  logic [3:0]  frame_whole,
   input  logic [3:0]  drain_busy,
   input  logic        drain_active,
   input  logic [1:0]  engine_busy,
@@ -85,7 +86,7 @@ module dbf_frame_seq
   logic [2:0] phase;
   logic [9:0] slot_cycle;
   logic       first_frame;
-  logic [1:0] history;
+  logic [3:0] whole_previous;
   logic       swap_now;
   logic       plan_next;
   logic [3:0] work_next;
@@ -94,7 +95,7 @@ module dbf_frame_seq
 
   // Settings of frames s (index 0) back to s-3
   logic [3:0] beam_pipe    [4];
-  logic [3:0] contrib_pipe [3];
+  logic [3:0] contrib_pipe [1:2];
   logic       plan_pipe    [3];
   logic [3:0] enable_pipe  [3];
 
@@ -144,16 +145,12 @@ module dbf_frame_seq
     end
   end
 
-  // Frames started since RUN before the starting one, up to two
+  // Whole ring quarter of the frame before the one that just ended
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      history <= '0;
+      whole_previous <= '0;
     end else if (frame_advance) begin
-      if (first_frame) begin
-        history <= 2'd1;
-      end else if (history != 2'd2) begin
-        history <= history + 2'd1;
-      end
+      whole_previous <= first_frame ? 4'd0 : frame_whole;
     end
   end
 
@@ -183,8 +180,9 @@ module dbf_frame_seq
       for (int f = 0; f < 4; f++) begin
         beam_pipe[f] <= '0;
       end
+      contrib_pipe[1] <= '0;
+      contrib_pipe[2] <= '0;
       for (int f = 0; f < 3; f++) begin
-        contrib_pipe[f] <= '0;
         plan_pipe[f]    <= 1'b0;
         enable_pipe[f]  <= '0;
       end
@@ -195,8 +193,7 @@ module dbf_frame_seq
       beam_pipe[1]    <= beam_pipe[0];
       beam_pipe[2]    <= beam_pipe[1];
       beam_pipe[3]    <= beam_pipe[2];
-      contrib_pipe[0] <= (!first_frame && history == 2'd2) ? (pair_en & enable_pipe[0] & enable_pipe[1]) : 4'd0;
-      contrib_pipe[1] <= contrib_pipe[0];
+      contrib_pipe[1] <= first_frame ? 4'd0 : (enable_pipe[0] & frame_whole & whole_previous);
       contrib_pipe[2] <= contrib_pipe[1];
       plan_pipe[0]    <= plan_next;
       plan_pipe[1]    <= plan_pipe[0];
@@ -209,9 +206,8 @@ module dbf_frame_seq
       for (int f = 0; f < 4; f++) begin
         beam_pipe[f] <= '0;
       end
-      for (int f = 0; f < 3; f++) begin
-        contrib_pipe[f] <= '0;
-      end
+      contrib_pipe[1] <= '0;
+      contrib_pipe[2] <= '0;
     end
   end
 

@@ -20,6 +20,7 @@ module dbf_stream_in (
   input  logic [1:0]  frame_index,
   input  logic        frame_advance,
   output logic        frame_complete,
+  output logic [3:0]  frame_whole,
 
   // Status
   input  logic        order_err_clear,
@@ -64,6 +65,13 @@ module dbf_stream_in (
   logic [3:0] position_next;
   logic [3:0] age_next;
   logic       ready_next;
+  logic       collection_done;
+  logic [3:0] even_seen;
+  logic [3:0] odd_counted;
+  logic [5:0] pair_instants [4];
+  logic [3:0] whole_now;
+  logic [1:0] whole_valid;
+  logic [3:0] whole_queue [2];
 
   // --------------------------------------------------------------------------
   // Expected element
@@ -102,8 +110,9 @@ module dbf_stream_in (
   assign accept      = transfer && tag_enabled && instant_open && (s_axis_tid == expected_tag);
   assign wrong_tag   = transfer && tag_enabled && !accept;
 
-  // An instant also closes when a mask change leaves no element to wait for
-  assign instant_done = !full && ((accept && expected_last) || !instant_open);
+  // An instant also closes when a mask change leaves no element to wait for.
+  // With no pair enabled at all no instant is open, and none is counted.
+  assign instant_done = !full && ((accept && expected_last) || (!instant_open && position != 4'd0));
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -176,6 +185,79 @@ module dbf_stream_in (
   end
 
   assign frame_complete = ahead;
+
+  // --------------------------------------------------------------------------
+  // Complete ring quarters
+  // --------------------------------------------------------------------------
+
+  // A pair's quarter is whole when both of its elements were written in all
+  // 32 instants. Only then may a frame that reads the quarter use the pair.
+  assign collection_done = instant_done && (instants == 6'(INSTANTS - 1));
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      odd_counted[p] = accept && (s_axis_tid == 3'(2 * p + 1)) && even_seen[p];
+      whole_now[p]   = (pair_instants[p] + 6'(odd_counted[p])) == 6'(INSTANTS);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      even_seen <= '0;
+      for (int p = 0; p < 4; p++) begin
+        pair_instants[p] <= '0;
+      end
+    end else if (!run || bist_active) begin
+      even_seen <= '0;
+      for (int p = 0; p < 4; p++) begin
+        pair_instants[p] <= '0;
+      end
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        if (instant_done) begin
+          even_seen[p] <= 1'b0;
+        end else if (accept && s_axis_tid == 3'(2 * p)) begin
+          even_seen[p] <= 1'b1;
+        end
+        if (collection_done) begin
+          pair_instants[p] <= '0;
+        end else if (odd_counted[p]) begin
+          pair_instants[p] <= pair_instants[p] + 6'd1;
+        end
+      end
+    end
+  end
+
+  // One entry for each collected frame that has not started its successor
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      whole_valid    <= '0;
+      whole_queue[0] <= '0;
+      whole_queue[1] <= '0;
+    end else if (!run || bist_active) begin
+      whole_valid    <= '0;
+    end else begin
+      case ({collection_done, frame_advance && whole_valid[0]})
+        2'b10: begin
+          whole_valid[whole_valid[0]] <= 1'b1;
+          whole_queue[whole_valid[0]] <= whole_now;
+        end
+        2'b01: begin
+          whole_valid    <= {1'b0, whole_valid[1]};
+          whole_queue[0] <= whole_queue[1];
+        end
+        2'b11: begin
+          whole_valid    <= {whole_valid[1], 1'b1};
+          whole_queue[0] <= whole_valid[1] ? whole_queue[1] : whole_now;
+          whole_queue[1] <= whole_now;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  assign frame_whole = whole_valid[0] ? whole_queue[0] : 4'd0;
 
   // --------------------------------------------------------------------------
   // Order error

@@ -98,6 +98,7 @@ module dbf_stream_out
 
   dbf_clock_gate u_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (unit_enable),
     .test_enable (scan_mode),
     .gated_clk   (unit_clk)

@@ -83,6 +83,7 @@ module dbf_top
   logic        frame_advance;
   logic [1:0]  frame_index;
   logic        frame_complete;
+  logic [3:0]  frame_whole;
   logic        ctl_frame_start;
   logic [3:0]  ctl_enable;
   logic [3:0]  ctl_contrib;
@@ -287,6 +288,7 @@ module dbf_top
     .bist_start         (bist_start),
     .bist_allowed       (bist_allowed),
     .frame_complete     (frame_complete),
+    .frame_whole        (frame_whole),
     .drain_busy         (drain_busy),
     .drain_active       (drain_active),
     .engine_busy        (engine_busy),
@@ -336,6 +338,7 @@ module dbf_top
     .frame_index         (frame_index),
     .frame_advance       (frame_advance),
     .frame_complete      (frame_complete),
+    .frame_whole         (frame_whole),
     .order_err_clear     (order_err_clear),
     .order_err           (order_err),
     .smp_valid           (smp_valid),
@@ -598,6 +601,7 @@ module dbf_top
   // Clocked only from the start request until the run has left the macros
   dbf_clock_gate u_bist_gate (
     .clk         (core_clk),
+    .rst_n       (core_rst_n),
     .enable      (bist_start || bist_busy || bist_active),
     .test_enable (scan_mode),
     .gated_clk   (bist_clk)

@@ -8,19 +8,15 @@ read_db $::env(FAULT_IN)
 set block [ord::get_db_block]
 set fault $::env(FAULT)
 
-proc first_instance {test} {
-  foreach inst [$::block getInsts] {
-    if {[apply $test $inst]} {
-      return $inst
-    }
-  }
-  error "no instance for the fault"
-}
-
 switch $fault {
   turn_macro {
-    set inst [first_instance {{inst} {[[$inst getMaster] isBlock]}}]
-    $inst setOrient R90
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+        $inst setOrient R90
+        break
+      }
+    }
   }
   pin_off_edge {
     set die [$block getDieArea]

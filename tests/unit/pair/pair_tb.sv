@@ -48,6 +48,7 @@ module pair_tb;
   // Root gate of the top, closed while the pair is idle
   dbf_clock_gate u_root_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (pair_clock_on),
     .test_enable (1'b0),
     .gated_clk   (pair_clk)

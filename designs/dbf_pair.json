@@ -1,0 +1,93 @@
+{
+  "top": "dbf_pair",
+  "files": [
+    "rtl/common/dbf_pkg.sv",
+    "rtl/common/dbf_bist_collar_1p.sv",
+    "rtl/common/dbf_bist_collar_2p.sv",
+    "rtl/common/dbf_clock_gate.sv",
+    "rtl/common/dbf_clock_mux.sv",
+    "rtl/common/dbf_complex_mult.sv",
+    "rtl/common/dbf_fft_engine.sv",
+    "rtl/common/dbf_reset_sync.sv",
+    "rtl/common/dbf_sram_1p.sv",
+    "rtl/common/dbf_sram_2p.sv",
+    "rtl/common/dbf_twiddle_rom.sv",
+    "rtl/pair/dbf_pair.sv",
+    "rtl/pair/dbf_pair_input.sv",
+    "rtl/pair/dbf_pair_mac.sv",
+    "rtl/pair/dbf_pair_seq.sv",
+    "rtl/pair/dbf_pair_weights.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "dbf_tb",
+    "files": [
+      "rtl/top/dbf_axil_slave.sv",
+      "rtl/top/dbf_beam_sum.sv",
+      "rtl/top/dbf_bist_ctrl.sv",
+      "rtl/top/dbf_clock_root.sv",
+      "rtl/top/dbf_core_regs.sv",
+      "rtl/top/dbf_frame_seq.sv",
+      "rtl/top/dbf_ifft_unit.sv",
+      "rtl/top/dbf_regfile.sv",
+      "rtl/top/dbf_stream_in.sv",
+      "rtl/top/dbf_stream_out.sv",
+      "rtl/top/dbf_top.sv",
+      "rtl/top/dbf_weight_reload.sv",
+      "tb/dbf_tb_pkg.sv",
+      "tb/dbf_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/vectors"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_pair0",
+    "plusargs": [
+      "+test=full_load",
+      "+test=partial_load",
+      "+test=idle",
+      "+test=reset_core",
+      "+test=reset_axil",
+      "+test=reset_min",
+      "+test=jitter",
+      "+test=reload_swap",
+      "+test=bist",
+      "+test=backpressure",
+      "+test=vectors"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/dbf_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/dbf_pair/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_frame_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,94 @@
+# ============================================================================
+# setup.tcl -- beamformer top settings
+# ============================================================================
+
+source [file dirname [info script]]/../lib/common.tcl
+
+set design      dbf_top
+set out_dir     [env_or PD_OUT      $::repo_dir/build/dbf_top]
+set netlist     [env_or PD_NETLIST  $::repo_dir/build/dbf_top/synth.v]
+set sdc         [env_or PD_SDC      $::repo_dir/constraints/dbf_top/func.sdc]
+set corners     [env_or PD_CORNERS  {slow fast}]
+set pair_dir    [env_or PD_PAIR_DIR $::repo_dir/build/dbf_pair]
+
+set partition_master dbf_pair
+set bank_master      RM_IHPSG13_2P_256x32_c2_bm_bist
+set sram_masters     [list $bank_master]
+set block_views [list $partition_master $pair_dir/$partition_master.lef [dict create \
+  slow $pair_dir/${partition_master}_slow.lib \
+  typ  $pair_dir/${partition_master}_typ.lib \
+  fast $pair_dir/${partition_master}_fast.lib]]
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Partitions in name order take these slots: column, row, orientation.
+# Each one's port edge then faces the spine and its ports the centre line.
+set partition_slots {
+  left   lower  R0
+  left   upper  MX
+  right  lower  MY
+  right  upper  R180
+}
+set ring_margin      30.0
+set channel_height   20.0
+set channel_limit    25.0
+set spine_clearance  28.6
+set engine_band      280.0
+
+# Keep-out around the beam banks, also the row cut next to partitions
+set halo_x 10.0
+set halo_y 5.0
+
+# Row pieces shorter than a strap pitch would get no TopMetal1 strap
+set row_min_width 60.0
+
+# ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+
+set pin_sides {
+  s_axis_  left
+  m_axis_  right
+}
+set default_pin_side bottom
+set pin_order   {s_axil_ clk axil_ rst_ scan_ bist_}
+set pin_h_layer Metal3
+set pin_v_layer Metal2
+set pin_pitch   {left 0.84 right 0.84 bottom 0.96}
+set pin_gap     4.2
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set min_routing_layer  Metal2
+set max_routing_layer  TopMetal1
+set supply_pin_layer   TopMetal2
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set ring_width          6.0
+set ring_spacing        2.0
+set ring_offset         8.0
+set rail_width          0.44
+set strap_width         2.2
+set strap_pitch         50.4
+set strap_offset        18.9
+set top_strap_width     4.0
+set top_strap_pitch     50.0
+set top_strap_offset    20.0
+set sram_strap_width    1.6
+set sram_strap_pitch    12.6
+set sram_strap_offset   4.0
+set taps_per_edge       3
+set tap_length          20.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density 0.65
