@@ -1,5 +1,99 @@
 # ============================================================================
-# Makefile -- mazurka-dbf build entry
+# Makefile -- mazurka-dbf build, test and sign-off entry points
 # ============================================================================
+
+SHELL    := /bin/bash
+PYTHON   ?= python3
+THREADS  ?= 4
+BUILD    := build
+FLOW_DIR := $(CURDIR)/flow
+export THREADS FLOW_DIR
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+PKG_RTL    := rtl/common/dbf_pkg.sv
+COMMON_RTL := $(filter-out $(PKG_RTL),$(sort $(wildcard rtl/common/*.sv)))
+PAIR_RTL   := $(PKG_RTL) $(COMMON_RTL) $(sort $(wildcard rtl/pair/*.sv))
+TOP_RTL    := $(PAIR_RTL) $(sort $(wildcard rtl/top/*.sv))
+
+# Content stamps: a stage reruns when the content of its inputs changes, not
+# their dates. The stamp file is rewritten only when the hash differs.
+define stamp
+	@mkdir -p $(@D)
+	@cat $(filter-out FORCE,$^) | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
+endef
+
+.PHONY: FORCE
+FORCE:
+
+.DEFAULT_GOAL := help
+.PHONY: help
+help:
+	@echo "make ci | synth | pd | bench | model-check | unit | signoff-early"
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(BUILD)/dbf_pair/synth.stamp: $(PAIR_RTL) flow/synth/synth.tcl flow/synth/abc.script FORCE
+	$(stamp)
+
+$(BUILD)/dbf_top/synth.stamp: $(TOP_RTL) flow/synth/synth.tcl flow/synth/abc.script FORCE
+	$(stamp)
+
+$(BUILD)/dbf_pair/synth.v: $(BUILD)/dbf_pair/synth.stamp
+	TOP=dbf_pair OUT_DIR=$(@D) RTL_FILES="$(PAIR_RTL)" TMPDIR=/tmp \
+	  yosys -q -l $(@D)/synth.log -c flow/synth/synth.tcl
+
+$(BUILD)/dbf_top/synth.v: $(BUILD)/dbf_top/synth.stamp
+	TOP=dbf_top OUT_DIR=$(@D) RTL_FILES="$(TOP_RTL)" BLACKBOX=dbf_pair TMPDIR=/tmp \
+	  yosys -q -l $(@D)/synth.log -c flow/synth/synth.tcl
+
+.PHONY: synth
+synth: $(BUILD)/dbf_pair/synth.v $(BUILD)/dbf_top/synth.v
+
+# ----------------------------------------------------------------------------
+# Model, schedule and unit tests
+# ----------------------------------------------------------------------------
+
+.PHONY: model-check cases unit
+model-check:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/schedule.py
+	! $(PYTHON) model/schedule.py --inject hold > $(BUILD)/schedule_inject.log 2>&1
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+unit:
+	tests/unit/fft/run.sh
+	tests/unit/pair/run.sh
+	tests/unit/top/run.sh
+	tests/unit/regs/run.sh
+	tests/unit/bist/run.sh
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: bench signoff-early
+bench:
+	signoff run signoff/dbf_top.toml --only lock,design,bench --out $(BUILD)/signoff/bench_top
+	signoff run signoff/dbf_pair.toml --only lock,design,bench --out $(BUILD)/signoff/bench_pair
+
+signoff-early: $(BUILD)/dbf_pair/3_place.odb $(BUILD)/dbf_top/synth.v
+	signoff run signoff/dbf_pair.toml --early $(BUILD)/dbf_pair/3_place.odb --out $(BUILD)/signoff/early_pair
+	signoff run signoff/dbf_top.toml --early $(BUILD)/dbf_top/synth.v --out $(BUILD)/signoff/early_top
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+.PHONY: ci
+ci:
+	scripts/ci.sh
 
 include flow/pd.mk

@@ -53,15 +53,15 @@
     "data": [
       "tests/cases/vectors"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "instance": "dut.u_pair0",
     "plusargs": [
       "+test=full_load",
       "+test=partial_load",
       "+test=idle",
       "+test=reset_core",
-      "+test=reset_axil",
-      "+test=reset_min",
+      "+test=reset_port",
+      "+test=reset_both",
       "+test=jitter",
       "+test=reload_swap",
       "+test=bist",

@@ -70,14 +70,14 @@
     "data": [
       "tests/cases/vectors"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
       "+test=full_load",
       "+test=partial_load",
       "+test=idle",
       "+test=reset_core",
-      "+test=reset_axil",
-      "+test=reset_min",
+      "+test=reset_port",
+      "+test=reset_both",
       "+test=jitter",
       "+test=reload_swap",
       "+test=bist",
@@ -89,7 +89,8 @@
   "model": "model/dbf_model.py",
   "macros": [
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
-    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "dbf_pair"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

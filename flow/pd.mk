@@ -47,19 +47,33 @@ dbf_pair_clock:     $(PAIR_OUT)/4_cts.odb
 dbf_pair_abstract:  $(PAIR_VIEWS)
 dbf_pair_image:     $(PAIR_OUT)/place.png
 
-$(PAIR_OUT)/2_floorplan.odb: $(PAIR_NETLIST) $(PAIR_SDC) $(PD_LIB) flow/dbf_pair/setup.tcl \
-                             flow/dbf_pair/floorplan.tcl flow/dbf_pair/pdn.tcl
+# Each stage follows a content stamp of its inputs, so a stage reruns only
+# when what it reads has changed.
+$(PAIR_OUT)/2_floorplan.stamp: $(PAIR_NETLIST) $(PAIR_SDC) $(PD_LIB) flow/dbf_pair/setup.tcl \
+                               flow/dbf_pair/floorplan.tcl flow/dbf_pair/pdn.tcl FORCE
+	$(stamp)
+
+$(PAIR_OUT)/3_place.stamp: $(PAIR_OUT)/2_floorplan.stamp flow/dbf_pair/place.tcl FORCE
+	$(stamp)
+
+$(PAIR_OUT)/4_cts.stamp: $(PAIR_OUT)/3_place.stamp flow/dbf_pair/clock.tcl FORCE
+	$(stamp)
+
+$(PAIR_OUT)/abstract.stamp: $(PAIR_OUT)/3_place.stamp flow/dbf_pair/abstract.tcl FORCE
+	$(stamp)
+
+$(PAIR_OUT)/2_floorplan.odb: $(PAIR_OUT)/2_floorplan.stamp
 	mkdir -p $(@D)
 	$(PAIR_ENV) $(PD_RUN) $(PAIR_OUT)/2_floorplan.log flow/dbf_pair/floorplan.tcl
 
-$(PAIR_OUT)/3_place.odb: $(PAIR_OUT)/2_floorplan.odb flow/dbf_pair/place.tcl
+$(PAIR_OUT)/3_place.odb: $(PAIR_OUT)/3_place.stamp $(PAIR_OUT)/2_floorplan.odb
 	$(PAIR_ENV) $(PD_RUN) $(PAIR_OUT)/3_place.log flow/dbf_pair/place.tcl
 
-$(PAIR_OUT)/4_cts.odb: $(PAIR_OUT)/3_place.odb flow/dbf_pair/clock.tcl
+$(PAIR_OUT)/4_cts.odb: $(PAIR_OUT)/4_cts.stamp $(PAIR_OUT)/3_place.odb
 	$(PAIR_ENV) $(PD_RUN) $(PAIR_OUT)/4_cts.log flow/dbf_pair/clock.tcl
 
 # One corner a session
-$(PAIR_OUT)/dbf_pair_%.lib: $(PAIR_OUT)/3_place.odb flow/dbf_pair/abstract.tcl
+$(PAIR_OUT)/dbf_pair_%.lib: $(PAIR_OUT)/abstract.stamp $(PAIR_OUT)/3_place.odb
 	$(PAIR_ENV) PD_CORNERS=$* $(PD_RUN) $(PAIR_OUT)/abstract_$*.log flow/dbf_pair/abstract.tcl
 
 $(PAIR_OUT)/dbf_pair.lef: $(PAIR_OUT)/dbf_pair_slow.lib
@@ -76,12 +90,18 @@ dbf_top_floorplan: $(TOP_OUT)/2_floorplan.odb
 dbf_top_place:     $(TOP_OUT)/3_place.odb
 dbf_top_image:     $(TOP_OUT)/place.png
 
-$(TOP_OUT)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(PAIR_VIEWS) $(PD_LIB) flow/dbf_top/setup.tcl \
-                            flow/dbf_top/floorplan.tcl flow/dbf_top/pdn.tcl
+$(TOP_OUT)/2_floorplan.stamp: $(TOP_NETLIST) $(TOP_SDC) $(PAIR_VIEWS) $(PD_LIB) flow/dbf_top/setup.tcl \
+                              flow/dbf_top/floorplan.tcl flow/dbf_top/pdn.tcl FORCE
+	$(stamp)
+
+$(TOP_OUT)/3_place.stamp: $(TOP_OUT)/2_floorplan.stamp flow/dbf_top/place.tcl FORCE
+	$(stamp)
+
+$(TOP_OUT)/2_floorplan.odb: $(TOP_OUT)/2_floorplan.stamp
 	mkdir -p $(@D)
 	$(TOP_ENV) $(PD_RUN) $(TOP_OUT)/2_floorplan.log flow/dbf_top/floorplan.tcl
 
-$(TOP_OUT)/3_place.odb: $(TOP_OUT)/2_floorplan.odb flow/dbf_top/place.tcl
+$(TOP_OUT)/3_place.odb: $(TOP_OUT)/3_place.stamp $(TOP_OUT)/2_floorplan.odb
 	$(TOP_ENV) $(PD_RUN) $(TOP_OUT)/3_place.log flow/dbf_top/place.tcl
 
 $(TOP_OUT)/place.png: $(TOP_OUT)/3_place.odb flow/lib/layout_image.py

@@ -298,6 +298,7 @@ module dbf_tb;
   realtime      last_frame_time  = 0;
 
   // replayed case
+  bit           random_setup     = 1'b0;
   bit           vectors_active   = 1'b0;
   logic [39:0]  vectors_expected [$];
   int           vectors_index    = 0;
@@ -325,6 +326,9 @@ module dbf_tb;
     int point;
     beats_out++;
     if (cycle < core_reset_fall + 4)
+      return;
+    // Frames still in flight leave freely while a random state is set up
+    if (random_setup)
       return;
     if (!epoch_active) begin
       fail($sformatf("output sample tid %0d data %h with no frame expected", tid, data));
@@ -963,6 +967,7 @@ module dbf_tb;
     poll_enable     = 1'b0;
     stream_frames   = 0;
     core_reset_fall = cycle;
+    random_setup    = 1'b0;
     source_flush();
     rst_n <= 1'b0;
   endfunction
@@ -1054,6 +1059,10 @@ module dbf_tb;
     start_run(CTRL_RESET, 18, 1'b0);
     while (frames_checked < 3)
       @(posedge clk);
+
+    // Sustained window: the source keeps ahead of the block, so that the
+    // frame interval measures the block and not the source's jitter
+    stream_timing = TIMING_FAST;
     $display("FIGURE window_start_ns %0.1f", $realtime);
     while (frames_checked < 6)
       @(posedge clk);
@@ -1394,6 +1403,7 @@ module dbf_tb;
     if ($urandom_range(0, 1))
       write_expect(ADDR_SWAP, 32'h1);
     epoch_active = 1'b0;
+    random_setup = 1'b1;
     run_expected = run_expected | ctrl[0];
     write_expect(ADDR_CTRL, ctrl);
     run_expected = ctrl[0];

@@ -37,7 +37,7 @@ set_timing_derate -late  1.05 -net_delay
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set data_inputs [remove_from_collection [all_inputs] [get_ports clk]]
+set data_inputs [delete_from_list [all_inputs] [get_ports clk]]
 
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports clk]
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X $data_inputs
@@ -53,7 +53,7 @@ set core_outside [at_mean_arrival clk]
 # Every port meets a flop on both sides. The top spends at most 3.0 ns from
 # its launching flop to this edge and from this edge to its capturing flop,
 # which leaves each side of the boundary more than 5 ns.
-set port_inputs [remove_from_collection $data_inputs [get_ports {scan_mode scan_en}]]
+set port_inputs [delete_from_list $data_inputs [get_ports {scan_mode scan_en}]]
 set_input_delay  {*}$core_outside -max 3.0 $port_inputs
 set_input_delay  {*}$core_outside -min 0.0 $port_inputs
 set_output_delay {*}$core_outside -max 3.0 [all_outputs]

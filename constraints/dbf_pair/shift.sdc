@@ -38,7 +38,7 @@ set_timing_derate -late  1.05 -net_delay
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set data_inputs [remove_from_collection [all_inputs] [get_ports clk]]
+set data_inputs [delete_from_list [all_inputs] [get_ports clk]]
 
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports clk]
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X $data_inputs
@@ -51,7 +51,7 @@ set scan_outside [at_mean_arrival scan_clk]
 # Ports (scan_clk)
 # ----------------------------------------------------------------------------
 
-set tester_inputs [remove_from_collection $data_inputs [get_ports scan_mode]]
+set tester_inputs [delete_from_list $data_inputs [get_ports scan_mode]]
 set_input_delay  {*}$scan_outside -max 10.0 $tester_inputs
 set_input_delay  {*}$scan_outside -min 0.0  $tester_inputs
 set_output_delay {*}$scan_outside -max 10.0 [all_outputs]

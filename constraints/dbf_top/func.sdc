@@ -42,7 +42,7 @@ set_timing_derate -late  1.05 -net_delay
 # ----------------------------------------------------------------------------
 
 set clock_ports [get_ports {clk axil_clk scan_clk}]
-set data_inputs [remove_from_collection [all_inputs] $clock_ports]
+set data_inputs [delete_from_list [all_inputs] $clock_ports]
 
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X $clock_ports
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X $data_inputs

@@ -40,7 +40,7 @@ set_timing_derate -late  1.05 -net_delay
 # ----------------------------------------------------------------------------
 
 set clock_ports [get_ports {clk axil_clk scan_clk}]
-set data_inputs [remove_from_collection [all_inputs] $clock_ports]
+set data_inputs [delete_from_list [all_inputs] $clock_ports]
 
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X $clock_ports
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X $data_inputs
@@ -55,7 +55,7 @@ set scan_outside [at_mean_arrival scan_clk]
 # ----------------------------------------------------------------------------
 
 # The tester drives and strobes every pin at a quarter of the scan period.
-set tester_inputs [remove_from_collection $data_inputs [get_ports scan_mode]]
+set tester_inputs [delete_from_list $data_inputs [get_ports scan_mode]]
 set_input_delay  {*}$scan_outside -max 10.0 $tester_inputs
 set_input_delay  {*}$scan_outside -min 0.0  $tester_inputs
 set_output_delay {*}$scan_outside -max 10.0 [all_outputs]

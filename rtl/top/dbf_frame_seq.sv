@@ -29,6 +29,7 @@ module dbf_frame_seq
 
   // Frame sequencing
   output logic        frame_advance,
+  output logic        started,
   output logic [1:0]  frame_index,
 
   // Partition control
@@ -153,6 +154,8 @@ module dbf_frame_seq
       whole_previous <= first_frame ? 4'd0 : frame_whole;
     end
   end
+
+  assign started = !first_frame;
 
   // --------------------------------------------------------------------------
   // Per-frame settings

@@ -14,6 +14,7 @@ module dbf_stream_in (
 
   // Settings and sequencing
   input  logic        run,
+  input  logic        started,
   input  logic        bist_active,
   input  logic [3:0]  pair_enable_current,
   input  logic [3:0]  pair_enable_request,
@@ -163,7 +164,8 @@ module dbf_stream_in (
       age_next      = 4'(INSTANT_GAP);
     end
 
-    ready_next = run && !bist_active
+    // No sample is taken before the first start applies a pair mask
+    ready_next = run && started && !bist_active
               && !(ahead_next && instants_next == 6'(INSTANTS))
               && !(position_next == 4'd0 && age_next < 4'(INSTANT_GAP));
   end

@@ -84,6 +84,7 @@ module dbf_top
   logic [1:0]  frame_index;
   logic        frame_complete;
   logic [3:0]  frame_whole;
+  logic        frames_started;
   logic        ctl_frame_start;
   logic [3:0]  ctl_enable;
   logic [3:0]  ctl_contrib;
@@ -289,6 +290,7 @@ module dbf_top
     .bist_allowed       (bist_allowed),
     .frame_complete     (frame_complete),
     .frame_whole        (frame_whole),
+    .started            (frames_started),
     .drain_busy         (drain_busy),
     .drain_active       (drain_active),
     .engine_busy        (engine_busy),
@@ -339,6 +341,7 @@ module dbf_top
     .frame_advance       (frame_advance),
     .frame_complete      (frame_complete),
     .frame_whole         (frame_whole),
+    .started             (frames_started),
     .order_err_clear     (order_err_clear),
     .order_err           (order_err),
     .smp_valid           (smp_valid),
