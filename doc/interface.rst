@@ -147,8 +147,9 @@ The outcome of a sample transfer is listed below.
      - outcome
    * - tag of the next expected enabled element
      - written into the history ring
-   * - tag of an element that is not enabled
-     - accepted and discarded
+   * - tag of an element whose pair is not enabled in both the current
+       and the requested pair mask
+     - accepted and discarded, without an error
    * - tag of an enabled element other than the next expected one
      - accepted and discarded, and STATUS.ORDER_ERR is set. The expected
        tag does not change.
@@ -157,7 +158,7 @@ The outcome of a sample transfer is listed below.
 and high otherwise.
 
 * The core is in reset.
-* RUN is clear.
+* RUN is clear, or no frame has started since RUN was set.
 * BIST is running.
 * During slot s, the next sample would belong to frame s+2, whose ring
   quarter is still being read.

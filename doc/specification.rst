@@ -200,12 +200,17 @@ specification, section 4.1.
 
 CTRL values and a swap request take effect at a frame start and belong to
 the frame that starts. A frame keeps its settings through all its slots,
-so the settings travel down the pipeline with the data. A pair contributes
-to frame F when it is enabled for F, F-1 and F-2. The FFT of F reads the
-ring quarters of F-1 and F, and the quarter of F-1 is complete only if the
-pair was also enabled when the early samples of F-1 arrived, during slot
-F-2. Frames before frame 0 after reset or RUN count as having no pair
-enabled, so the outputs of frames 0 and 1 are zero. A beam disabled for
+so the settings travel down the pipeline with the data.
+
+A pair's samples are written only while the pair is enabled in both the
+current mask and the requested one. The ring quarter of frame F is whole for
+a pair when both of its elements were written in all 32 instants of F. A
+pair contributes to frame F when it is enabled for F and its quarters of F-1
+and F are both whole, because the FFT of F reads exactly these two. The
+quarter of the frame before frame 0 (after reset, RUN or BIST) is never
+whole, so the output of frame 0 is zero. A pair enabled again therefore
+contributes from the second frame after the start that enables it, or from
+the third when its source ran ahead of that start. A beam disabled for
 frame F produces no output samples for F.
 
 5 Bank and weight RAM schedule

@@ -65,3 +65,42 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted by the physical flow after synthesis"
+
+# ----------------------------------------------------------------------------
+# Ports outside the stream and register budgets
+# ----------------------------------------------------------------------------
+
+# Scan and BIST status pins of the south edge, given the beam stream's budget
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func", "bist"]
+input_ns  = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+driver    = "sg13g2_buf_2"
+load_ff   = 20
+
+[[timing.port]]
+name      = "bist_*"
+modes     = ["func", "bist"]
+output_ns = [0.0, 4.2]
+driver    = "sg13g2_buf_2"
+load_ff   = 20
+
+# Clocks and asynchronous resets: drivers only
+[[timing.port]]
+name   = "*clk"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name   = "*rst_n"
+modes  = ["func", "bist"]
+driver = "sg13g2_buf_2"
+
+# The tester strobes every pin at a quarter of the scan period
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver    = "sg13g2_buf_2"
+load_ff   = 20

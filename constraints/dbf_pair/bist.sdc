@@ -2,6 +2,11 @@
 # bist.sdc -- dbf_pair memory BIST mode on top of functional timing
 # ============================================================================
 
-# The collars select the BIST paths from the captured bist_en flop. Holding
-# it at 1 times those paths at the core clock.
-set_case_analysis 1 [get_pins -hierarchical bist_en_q_reg*/Q]
+# The captured bist_en flop and the collars' BIST_EN flops select the BIST
+# paths. Held at 1 they time those paths at the core clock.
+set_case_analysis 1 [get_pins {
+  bist_en_q$_DFF_PN0_/Q
+  u_collar_bank0/macro_bist_en$_DFF_PN0_/Q
+  u_collar_bank1/macro_bist_en$_DFF_PN0_/Q
+  u_collar_wram/macro_bist_en$_DFF_PN0_/Q
+}]

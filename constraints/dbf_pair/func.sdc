@@ -6,6 +6,8 @@
 # Mode
 # ----------------------------------------------------------------------------
 
+# Functional mode: clock gates follow their enables and scan flops take
+# their functional inputs.
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 

@@ -1,121 +1,108 @@
 // ============================================================================
-// dbf_complex_mult.sv -- pipelined complex multiply, rounded and saturated
+// dbf_complex_mult.sv -- pipelined complex multiply with rounding
 // ============================================================================
 
 module dbf_complex_mult (
   input  logic               clk,
   input  logic signed [16:0] x_real,
   input  logic signed [16:0] x_imag,
+  input  logic signed [17:0] x_sum,
   input  logic signed [15:0] w_real,
-  input  logic signed [15:0] w_imag,
-  output logic signed [15:0] y_real,
-  output logic signed [15:0] y_imag
+  input  logic signed [16:0] w_sum,
+  input  logic signed [16:0] w_difference,
+  output logic signed [17:0] y_real,
+  output logic signed [17:0] y_imag
 );
 
-  // Three real products replace four:
-  //   y_real = w_real (x_real + x_imag) - x_imag (w_real + w_imag)
-  //   y_imag = w_real (x_real + x_imag) + x_real (w_imag - w_real)
-  // All terms are exact integers, so the result equals the direct form.
+  // Three real products replace four, from pre-added operands:
+  //   y_real = w_real x_sum - x_imag w_sum
+  //   y_imag = w_real x_sum + x_real w_difference
+  // with x_sum = x_real + x_imag, w_sum = w_real + w_imag and
+  // w_difference = w_imag - w_real. All terms are exact integers, so the
+  // result equals the direct form. The caller saturates y to 16 bits.
 
   // ==========================================================================
-  // Stage 1: pre-adds
+  // Stage 1: nine-bit partial products
   // ==========================================================================
 
-  logic signed [16:0] x_real_1;
-  logic signed [16:0] x_imag_1;
-  logic signed [17:0] x_sum_1;
-  logic signed [15:0] w_real_1;
-  logic signed [16:0] w_sum_1;
-  logic signed [16:0] w_difference_1;
+  // Both operands of every product are split at bit 9 (x) and bit 8 (w). The
+  // low parts are unsigned and get a zero sign bit.
+  logic signed [17:0] factor [3];
+  logic signed [16:0] coefficient [3];
+  logic signed [18:0] low_low_1 [3];
+  logic signed [18:0] high_low_1 [3];
+  logic signed [18:0] low_high_1 [3];
+  logic signed [18:0] high_high_1 [3];
 
-  always_ff @(posedge clk) begin
-    x_real_1       <= x_real;
-    x_imag_1       <= x_imag;
-    x_sum_1        <= 18'(x_real) + 18'(x_imag);
-    w_real_1       <= w_real;
-    w_sum_1        <= 17'(w_real) + 17'(w_imag);
-    w_difference_1 <= 17'(w_imag) - 17'(w_real);
+  assign factor[0]      = x_sum;
+  assign coefficient[0] = 17'(w_real);
+  assign factor[1]      = 18'(x_imag);
+  assign coefficient[1] = w_sum;
+  assign factor[2]      = 18'(x_real);
+  assign coefficient[2] = w_difference;
+
+  for (genvar j = 0; j < 3; j++) begin : g_partial
+    logic signed [9:0] factor_low;
+    logic signed [8:0] factor_high;
+    logic signed [8:0] coefficient_low;
+    logic signed [8:0] coefficient_high;
+
+    assign factor_low       = {1'b0, factor[j][8:0]};
+    assign factor_high      = factor[j][17:9];
+    assign coefficient_low  = {1'b0, coefficient[j][7:0]};
+    assign coefficient_high = coefficient[j][16:8];
+
+    always_ff @(posedge clk) begin
+      low_low_1[j]   <= factor_low * coefficient_low;
+      high_low_1[j]  <= factor_high * coefficient_low;
+      low_high_1[j]  <= factor_low * coefficient_high;
+      high_high_1[j] <= factor_high * coefficient_high;
+    end
   end
 
   // ==========================================================================
-  // Stage 2: byte partial products
+  // Stage 2: factor recombination
   // ==========================================================================
 
-  // Every weight operand is split at bit 8. The low byte is unsigned and gets
-  // a zero sign bit, which keeps each multiplier at most 18 by 9 bits.
-  logic signed [8:0]  w_real_low;
-  logic signed [7:0]  w_real_high;
-  logic signed [8:0]  w_sum_low;
-  logic signed [8:0]  w_sum_high;
-  logic signed [8:0]  w_difference_low;
-  logic signed [8:0]  w_difference_high;
+  logic signed [26:0] low_2 [3];
+  logic signed [26:0] high_2 [3];
 
-  assign w_real_low        = {1'b0, w_real_1[7:0]};
-  assign w_real_high       = w_real_1[15:8];
-  assign w_sum_low         = {1'b0, w_sum_1[7:0]};
-  assign w_sum_high        = w_sum_1[16:8];
-  assign w_difference_low  = {1'b0, w_difference_1[7:0]};
-  assign w_difference_high = w_difference_1[16:8];
-
-  logic signed [26:0] common_low;
-  logic signed [25:0] common_high;
-  logic signed [25:0] real_term_low;
-  logic signed [25:0] real_term_high;
-  logic signed [25:0] imag_term_low;
-  logic signed [25:0] imag_term_high;
-
-  always_ff @(posedge clk) begin
-    common_low     <= x_sum_1 * w_real_low;
-    common_high    <= x_sum_1 * w_real_high;
-    real_term_low  <= x_imag_1 * w_sum_low;
-    real_term_high <= x_imag_1 * w_sum_high;
-    imag_term_low  <= x_real_1 * w_difference_low;
-    imag_term_high <= x_real_1 * w_difference_high;
+  for (genvar j = 0; j < 3; j++) begin : g_factor
+    always_ff @(posedge clk) begin
+      low_2[j]  <= (27'(high_low_1[j]) <<< 9) + 27'(low_low_1[j]);
+      high_2[j] <= (27'(high_high_1[j]) <<< 9) + 27'(low_high_1[j]);
+    end
   end
 
   // ==========================================================================
-  // Stage 3: sums with half-LSB rounding
+  // Stage 3: coefficient recombination
   // ==========================================================================
 
   localparam logic signed [33:0] ROUND_HALF = 34'sd32768;
 
-  logic signed [33:0] common_shifted;
-  logic signed [33:0] real_shifted;
-  logic signed [33:0] imag_shifted;
-  logic signed [33:0] real_sum;
-  logic signed [33:0] imag_sum;
-  logic signed [17:0] real_rounded;
-  logic signed [17:0] imag_rounded;
-
-  assign common_shifted = 34'(common_high) <<< 8;
-  assign real_shifted   = 34'(real_term_high) <<< 8;
-  assign imag_shifted   = 34'(imag_term_high) <<< 8;
-
-  assign real_sum = common_shifted + 34'(common_low) - real_shifted - 34'(real_term_low) + ROUND_HALF;
-  assign imag_sum = common_shifted + 34'(common_low) + imag_shifted + 34'(imag_term_low) + ROUND_HALF;
+  logic signed [33:0] common_3;
+  logic signed [33:0] real_term_3;
+  logic signed [33:0] imag_term_3;
 
   always_ff @(posedge clk) begin
-    real_rounded <= real_sum[33:16];
-    imag_rounded <= imag_sum[33:16];
+    common_3    <= (34'(high_2[0]) <<< 8) + 34'(low_2[0]) + ROUND_HALF;
+    real_term_3 <= (34'(high_2[1]) <<< 8) + 34'(low_2[1]);
+    imag_term_3 <= (34'(high_2[2]) <<< 8) + 34'(low_2[2]);
   end
 
   // ==========================================================================
-  // Stage 4: saturation
+  // Stage 4: sums with half-LSB rounding
   // ==========================================================================
 
-  function automatic logic [15:0] saturate(input logic [17:0] value);
-    if (value[17:15] == 3'b000 || value[17:15] == 3'b111) begin
-      saturate = value[15:0];
-    end else if (value[17]) begin
-      saturate = 16'h8000;
-    end else begin
-      saturate = 16'h7fff;
-    end
-  endfunction
+  logic signed [33:0] real_sum;
+  logic signed [33:0] imag_sum;
+
+  assign real_sum = common_3 - real_term_3;
+  assign imag_sum = common_3 + imag_term_3;
 
   always_ff @(posedge clk) begin
-    y_real <= saturate(real_rounded);
-    y_imag <= saturate(imag_rounded);
+    y_real <= real_sum[33:16];
+    y_imag <= imag_sum[33:16];
   end
 
 endmodule

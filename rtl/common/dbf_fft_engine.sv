@@ -280,11 +280,15 @@ module dbf_fft_engine
   logic [15:0] table_real;
   logic [15:0] table_imag;
   logic [15:0] twiddle_real;
-  logic [15:0] twiddle_imag;
-  logic [33:0] multiplier_x;
-  logic [15:0] product_real;
-  logic [15:0] product_imag;
-  logic [31:0] bank0_product;
+  logic [16:0] twiddle_sum;
+  logic [16:0] twiddle_difference;
+  logic [33:0] multiplier_word;
+  logic [16:0] multiplier_real;
+  logic [16:0] multiplier_imag;
+  logic [17:0] multiplier_sum;
+  logic [17:0] product_real;
+  logic [17:0] product_imag;
+  logic [35:0] bank0_product;
 
   always_ff @(posedge clk) begin
     if (issue_q) begin
@@ -306,26 +310,34 @@ module dbf_fft_engine
     .w_imag (table_imag)
   );
 
+  // The multiplier pre-adds are formed here, as the operands are captured
   always_ff @(posedge clk) begin
     if (bank0_turn) begin
-      twiddle_real <= table_real;
-      twiddle_imag <= table_imag;
+      twiddle_real       <= table_real;
+      twiddle_sum        <= 17'($signed(table_real)) + 17'($signed(table_imag));
+      twiddle_difference <= 17'($signed(table_imag)) - 17'($signed(table_real));
     end
   end
 
   // Bank 0 enters the multiplier one cycle ahead of bank 1
+  assign multiplier_word = bank0_turn ? difference0 : difference1;
+
   always_ff @(posedge clk) begin
-    multiplier_x <= bank0_turn ? difference0 : difference1;
+    multiplier_real <= multiplier_word[16:0];
+    multiplier_imag <= multiplier_word[33:17];
+    multiplier_sum  <= 18'($signed(multiplier_word[16:0])) + 18'($signed(multiplier_word[33:17]));
   end
 
   dbf_complex_mult u_complex_mult (
-    .clk    (clk),
-    .x_real (multiplier_x[16:0]),
-    .x_imag (multiplier_x[33:17]),
-    .w_real (twiddle_real),
-    .w_imag (twiddle_imag),
-    .y_real (product_real),
-    .y_imag (product_imag)
+    .clk          (clk),
+    .x_real       (multiplier_real),
+    .x_imag       (multiplier_imag),
+    .x_sum        (multiplier_sum),
+    .w_real       (twiddle_real),
+    .w_sum        (twiddle_sum),
+    .w_difference (twiddle_difference),
+    .y_real       (product_real),
+    .y_imag       (product_imag)
   );
 
   always_ff @(posedge clk) begin
@@ -336,11 +348,22 @@ module dbf_fft_engine
   // Write port
   // ==========================================================================
 
-  // Results are tapped for an FFT_LAT of 10 with a four-stage multiplier
+  function automatic logic [15:0] saturate(input logic [17:0] value);
+    if (value[17:15] == 3'b000 || value[17:15] == 3'b111) begin
+      saturate = value[15:0];
+    end else if (value[17]) begin
+      saturate = 16'h8000;
+    end else begin
+      saturate = 16'h7fff;
+    end
+  endfunction
+
+  // Results are tapped for an FFT_LAT of 10 with a four-stage multiplier.
+  // Products are saturated on the way into the write register.
   always_ff @(posedge clk) begin
     if (q_departure) begin
-      wr_data0 <= bank0_product;
-      wr_data1 <= {product_imag, product_real};
+      wr_data0 <= {saturate(bank0_product[35:18]), saturate(bank0_product[17:0])};
+      wr_data1 <= {saturate(product_imag), saturate(product_real)};
     end else if (p_departure) begin
       wr_data0 <= sum_queue[queue_read][31:0];
       wr_data1 <= sum_queue[queue_read][63:32];

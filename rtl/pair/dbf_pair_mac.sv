@@ -21,10 +21,9 @@ module dbf_pair_mac (
 );
 
   logic [31:0]        spectrum_q [2];
-  logic [63:0]        weight_q;
-  logic               second_element;
-  logic [31:0]        spectrum_word;
-  logic [31:0]        weight_word;
+  logic [31:0]        spectrum_next [2];
+  logic [31:0]        spectrum_word_q;
+  logic [31:0]        weight_word_q;
   logic signed [15:0] factor [4];
   logic signed [15:0] coefficient [4];
   logic signed [23:0] high_q [4];
@@ -59,28 +58,37 @@ module dbf_pair_mac (
       spectrum_q[0] <= spectrum0;
       spectrum_q[1] <= spectrum1;
     end
-    weight_q <= weight;
+  end
+
+  // ==========================================================================
+  // Element select
+  // ==========================================================================
+
+  // A step lasts two cycles, so element 2p is multiplied in the first and
+  // element 2p+1 in the second. The element is chosen a cycle early, from the
+  // values the spectrum registers take on this edge, so that the multiplier
+  // starts from registers.
+  assign spectrum_next[0] = spectrum_load ? spectrum0 : spectrum_q[0];
+  assign spectrum_next[1] = spectrum_load ? spectrum1 : spectrum_q[1];
+
+  always_ff @(posedge clk) begin
+    spectrum_word_q <= valid_a_q ? spectrum_next[1] : spectrum_next[0];
+    weight_word_q   <= valid_a_q ? weight[63:32] : weight[31:0];
   end
 
   // ==========================================================================
   // Shared complex multiplier
   // ==========================================================================
 
-  // A step lasts two cycles, so element 2p is multiplied in the first and
-  // element 2p+1 in the second
-  assign second_element = valid_b_q;
-  assign spectrum_word  = second_element ? spectrum_q[1] : spectrum_q[0];
-  assign weight_word    = second_element ? weight_q[63:32] : weight_q[31:0];
-
   // Order: real x real, imag x imag, real x imag, imag x real
-  assign factor[0]      = spectrum_word[15:0];
-  assign coefficient[0] = weight_word[15:0];
-  assign factor[1]      = spectrum_word[31:16];
-  assign coefficient[1] = weight_word[31:16];
-  assign factor[2]      = spectrum_word[15:0];
-  assign coefficient[2] = weight_word[31:16];
-  assign factor[3]      = spectrum_word[31:16];
-  assign coefficient[3] = weight_word[15:0];
+  assign factor[0]      = spectrum_word_q[15:0];
+  assign coefficient[0] = weight_word_q[15:0];
+  assign factor[1]      = spectrum_word_q[31:16];
+  assign coefficient[1] = weight_word_q[31:16];
+  assign factor[2]      = spectrum_word_q[15:0];
+  assign coefficient[2] = weight_word_q[31:16];
+  assign factor[3]      = spectrum_word_q[31:16];
+  assign coefficient[3] = weight_word_q[15:0];
 
   // Each 16x16 product is split on the weight into a signed upper byte and an
   // unsigned lower byte, which are recombined after the element sum
