@@ -1,0 +1,29 @@
+..
+   ===========================================================================
+   runs.rst -- table of implementation runs
+   ===========================================================================
+
+#########
+Run table
+#########
+
+Every run that decided something is listed below, with the stage it reached.
+Timing is at the slow corner with 5% derates and 0.25 ns setup uncertainty,
+ideal clocks before the tree. Hold is the worst hold slack at the same
+corner. Area is the standard-cell area without macros. A dash marks a figure
+that the stage does not give.
+
+=====  ========  =========  ==========  ========  ========  =========  =====  ===========
+run    level     stage      commit      WNS (ns)  TNS (ns)  hold (ns)  DRC    area (um2)
+=====  ========  =========  ==========  ========  ========  =========  =====  ===========
+R01    both      synthesis  6fa785d     --        --        --         --     288,000 /
+                                                                               399,000
+R02a   dbf_pair  placement  6fa785d     -4.34     -386.13   -0.52      --     322,762
+R02b   dbf_pair  placement  0ebc301     -0.14     -0.74     -0.53      --     338,396
+R03    dbf_top   placement  0ebc301     -2.31     -25.76    -1.46      --     486,651
+=====  ========  =========  ==========  ========  ========  =========  =====  ===========
+
+Global-route overflow has not been measured yet. The records are
+r01_first_synthesis.rst, r02_partition_placement.rst and
+r03_top_placement.rst. The placed layout pictures are dbf_pair_place.png and
+dbf_top_place.png.
