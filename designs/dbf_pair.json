@@ -66,7 +66,8 @@
       "+test=reload_swap",
       "+test=bist",
       "+test=backpressure",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=scan"
     ]
   },
   "spec": "doc/specification.rst",

@@ -44,7 +44,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -82,7 +82,8 @@
       "+test=reload_swap",
       "+test=bist",
       "+test=backpressure",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=scan"
     ]
   },
   "spec": "doc/specification.rst",

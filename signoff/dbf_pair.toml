@@ -31,10 +31,12 @@ sdc  = ["constraints/dbf_pair/func.sdc", "constraints/dbf_pair/bist.sdc"]
 # ----------------------------------------------------------------------------
 
 [[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+name  = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
 
 [[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+name  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -12,19 +12,39 @@ module dbf_tb;
   // Clocks and cycle count
   // ==========================================================================
 
-  real      period_ns = 8.333;
-  logic     clk       = 1'b0;
-  logic     axil_clk  = 1'b0;
-  longint   cycle     = 0;
+  real      period_ns      = 8.333;
+  logic     clk            = 1'b0;
+  logic     axil_clk       = 1'b0;
+  bit       clocks_running = 1'b1;
+  longint   cycle          = 0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
       #(period_ns / 2.0);
-      clk      = 1'b1;
-      axil_clk = ~axil_clk;
+      if (clocks_running) begin
+        clk      = 1'b1;
+        axil_clk = ~axil_clk;
+      end
       #(period_ns / 2.0);
       clk      = 1'b0;
+    end
+  end
+
+  // Scan shift clock, 25 MHz, toggled only in scan mode
+  localparam real SCAN_PERIOD_NS = 40.0;
+
+  logic     scan_clk     = 1'b0;
+  logic     scan_mode    = 1'b0;
+  bit       scan_running = 1'b0;
+
+  initial begin
+    forever begin
+      #(SCAN_PERIOD_NS / 2.0);
+      if (scan_running)
+        scan_clk = 1'b1;
+      #(SCAN_PERIOD_NS / 2.0);
+      scan_clk = 1'b0;
     end
   end
 
@@ -102,9 +122,9 @@ module dbf_tb;
     .s_axil_rresp   (s_axil_rresp),
     .s_axil_rvalid  (s_axil_rvalid),
     .s_axil_rready  (s_axil_rready),
-    .scan_clk       (1'b0),
+    .scan_clk       (scan_clk),
     .scan_en        (1'b0),
-    .scan_mode      (1'b0),
+    .scan_mode      (scan_mode),
     .scan_in        (25'd0),
     .scan_out       (scan_out),
     .bist_done      (bist_done),
@@ -158,6 +178,9 @@ module dbf_tb;
   longint       core_reset_rise  = -1000;
   longint       port_reset_fall  = -1000;
   bit           outputs_armed    = 1'b0;
+
+  // pair whose weight RAM image is known only up to a complement
+  int           image_pair       = -1;
 
   // plan swaps whose first frame is known only as a range
   int           swap_low  [$];
@@ -395,6 +418,7 @@ module dbf_tb;
     int pending = -1;
     int mismatches;
     string detail;
+    logic [3:0] contributors = model.contributing(frame);
 
     for (int index = 0; index < swap_low.size(); index++) begin
       if (frame >= swap_high[index]) begin
@@ -417,6 +441,19 @@ module dbf_tb;
       end
     end else if (mismatches == 0 && other >= 0) begin
       swap_low[pending] = frame + 1;
+    end
+    if (mismatches != 0 && image_pair >= 0) begin
+      string image_detail;
+      foreach (model.weight[image_pair][address])
+        model.weight[image_pair][address] = ~model.weight[image_pair][address];
+      model.predict(frame, plan);
+      if (frame_mismatch(frame, image_detail) == 0) begin
+        mismatches = 0;
+        note($sformatf("weight image of pair %0d taken with the opposite checkerboard phase", image_pair));
+      end
+      image_pair = -1;
+    end else if (image_pair >= 0 && contributors[image_pair]) begin
+      image_pair = -1;
     end
     if (mismatches != 0)
       fail($sformatf("%0d of %0d samples differ, first %s (plan %0d, pairs %b, beams %b)",
@@ -1200,6 +1237,34 @@ module dbf_tb;
   endtask
 
   // Memory BIST
+  task automatic bist_complete(output logic [31:0] status);
+    longint limit = cycle + 20000;
+    write_expect(ADDR_BIST_CTRL, 32'h1);
+    do begin
+      repeat (200)
+        @(posedge clk);
+      read_value(ADDR_BIST_STATUS, status);
+    end while (status[0] && cycle < limit);
+  endtask
+
+  task automatic bist_fault(int kind, string macro_path, int address, int bit_index, int macro,
+                            int aggressor = 0);
+    logic [31:0] status;
+    logic [31:0] expected = {7'b0, 9'(address), 8'b0, 4'(macro), 4'b0110};
+    fault_kind      = kind;
+    fault_instance  = macro_path;
+    fault_address   = address;
+    fault_bit       = bit_index;
+    fault_aggressor = aggressor;
+    bist_complete(status);
+    fault_kind      = FAULT_NONE;
+    if ((status & 32'h01FF_00FF) != expected)
+      fail($sformatf("BIST_STATUS %h with fault %0d in %s word %h bit %0d, expected %h",
+                     status, kind, macro_path, address, bit_index, expected));
+    if (!bist_done || !bist_fail)
+      fail($sformatf("bist_done %b bist_fail %b after a failing run", bist_done, bist_fail));
+  endtask
+
   task automatic test_bist();
     logic [31:0] status;
     longint limit;
@@ -1241,6 +1306,23 @@ module dbf_tb;
     if (bist_done || bist_fail)
       fail("bist_done or bist_fail high after an aborted run");
 
+    // planted faults, one run each
+    bist_fault(FAULT_STUCK_1,    "u_pair1.u_bank0.u_macro", 9'h05A,  7,  3);
+    bist_fault(FAULT_STUCK_0,    "u_ifft0.u_bank1.u_macro", 9'h0C3, 20, 13);
+    bist_fault(FAULT_STUCK_1,    "u_pair1.u_wram.u_macro",  9'h1A5, 40,  5);
+
+    // Only element 5 reads the victim after the falling write of element 4
+    bist_fault(FAULT_COUPLING,   "u_pair2.u_bank1.u_macro", 9'h064,  3,  7, 9'h021);
+
+    // Only the write pairs of element 6 stress the write driver
+    bist_fault(FAULT_SLOW_WRITE, "u_ifft1.u_bank0.u_macro", 9'h09C,  5, 14);
+    bist_fault(FAULT_SLOW_WRITE, "u_pair3.u_wram.u_macro",  9'h0F0, 33, 11);
+
+    // reload word held in the pair 1 port flops across the run
+    write_expect(ADDR_WL_ADDR, 32'h0000_1045);
+    write_expect(ADDR_WL_DATA0, 32'h89AB_CDEF);
+    write_expect(ADDR_WL_DATA1, 32'h0123_4567);
+
     // full pass
     write_expect(ADDR_BIST_CTRL, 32'h1);
     limit = cycle + 300000;
@@ -1255,6 +1337,19 @@ module dbf_tb;
       fail($sformatf("bist_done %b bist_fail %b after a passing run", bist_done, bist_fail));
     read_expect(ADDR_STATUS, 32'h0, 32'h30);
     note($sformatf("BIST took about %0d cycles", cycle - limit + 300000));
+
+    // Pair 1 alone on the weights that the run left, the final w1 of element 6
+    for (int address = 0; address < 512; address++)
+      model.weight[1][address] = address[0] ? {32{2'b10}} : {32{2'b01}};
+    image_pair = 1;
+    start_run(32'h0000_0F20, 6, 1'b0);
+    drain_run();
+    if (image_pair >= 0)
+      fail("no frame of pair 1 was checked on the weights left by BIST");
+
+    // frames left in the pipeline are dropped
+    core_reset(8);
+    wait_core_ready();
 
     // traffic again after the run
     load_plan(0);
@@ -1533,6 +1628,26 @@ module dbf_tb;
       fail($sformatf("CTRL %h after a refused write in the first cycle after reset", data));
     read_expect(ADDR_STATUS, 32'h0, 32'h3E);
 
+    // Release in the second clk cycle of an axil_clk period. The core is up
+    // one clk cycle before the port's copy releases, and a read accepted at
+    // the axil_clk edge in between must still be refused.
+    @(negedge clk);
+    core_reset_begin();
+    repeat (8)
+      @(negedge clk);
+    while (axil_clk != 1'b1)
+      @(negedge clk);
+    rst_n <= 1'b1;
+    core_reset_rise  = cycle;
+    stream_closed_at = cycle;
+    axil_step();
+    axil_step();
+    register_read(ADDR_CTRL, data, response, 1'b1);
+    if (response != RESP_SLVERR)
+      fail($sformatf("CTRL read accepted at the second axil_clk edge after the release answered %b", response));
+    read_expect(ADDR_CTRL, CTRL_RESET);
+    read_expect(ADDR_STATUS, 32'h0, 32'h1);
+
     // traffic again, the weights are kept
     start_run(CTRL_RESET, 8, 1'b0);
     drain_run();
@@ -1640,6 +1755,124 @@ module dbf_tb;
   endtask
 
   // ==========================================================================
+  // Scan mode
+  // ==========================================================================
+
+  // Register port clocked by scan_clk alone. Signals change and are sampled
+  // at the falling edge, as the axil_clk master does.
+  task automatic scan_read(logic [7:0] address, output logic [31:0] data, output logic [1:0] response);
+    bit address_pending = 1'b1;
+    bit response_seen   = 1'b0;
+    response = 2'b11;
+    data     = '0;
+    s_axil_araddr <= address;
+    for (int waited = 0; waited < 50 && !response_seen; waited++) begin
+      s_axil_arvalid <= address_pending;
+      s_axil_rready  <= 1'b1;
+      if (address_pending && s_axil_arready)
+        address_pending = 1'b0;
+      response_seen = s_axil_rvalid && s_axil_rready;
+      if (response_seen) begin
+        data     = s_axil_rdata;
+        response = s_axil_rresp;
+      end
+      @(negedge scan_clk);
+    end
+    s_axil_arvalid <= 1'b0;
+    s_axil_rready  <= 1'b0;
+    if (!response_seen)
+      fail($sformatf("no read response from address %h in scan mode", address));
+  endtask
+
+  task automatic scan_write(logic [7:0] address, logic [31:0] data, output logic [1:0] response);
+    bit address_pending = 1'b1;
+    bit data_pending    = 1'b1;
+    bit response_seen   = 1'b0;
+    response = 2'b11;
+    s_axil_awaddr <= address;
+    s_axil_wdata  <= data;
+    s_axil_wstrb  <= 4'hF;
+    for (int waited = 0; waited < 50 && !response_seen; waited++) begin
+      s_axil_awvalid <= address_pending;
+      s_axil_wvalid  <= data_pending;
+      s_axil_bready  <= 1'b1;
+      if (address_pending && s_axil_awready)
+        address_pending = 1'b0;
+      if (data_pending && s_axil_wready)
+        data_pending = 1'b0;
+      response_seen = s_axil_bvalid && s_axil_bready;
+      if (response_seen)
+        response = s_axil_bresp;
+      @(negedge scan_clk);
+    end
+    s_axil_awvalid <= 1'b0;
+    s_axil_wvalid  <= 1'b0;
+    s_axil_bready  <= 1'b0;
+    if (!response_seen)
+      fail($sformatf("no write response from address %h in scan mode", address));
+  endtask
+
+  task automatic scan_expect(logic [7:0] address, logic [31:0] expected, logic [31:0] mask = '1);
+    logic [31:0] data;
+    logic [1:0] response;
+    scan_read(address, data, response);
+    if (response !== RESP_OKAY || (data & mask) !== (expected & mask))
+      fail($sformatf("scan mode read of %h gives %h (%b), expected %h under mask %h",
+                     address, data, response, expected, mask));
+  endtask
+
+  // Capture with scan_en low, clk and axil_clk stopped. Both trees then run
+  // from scan_clk and both resets come straight from the pins.
+  task automatic test_scan();
+    logic [1:0] response;
+    watchdog_cycles = 60000;
+
+    // functional clocks stopped low
+    while (axil_clk)
+      @(negedge clk);
+    clocks_running = 1'b0;
+    #(2.0 * period_ns);
+    scan_mode    = 1'b1;
+    rst_n        <= 1'b0;
+    axil_rst_n   <= 1'b0;
+    scan_running = 1'b1;
+    repeat (4)
+      @(negedge scan_clk);
+    rst_n      <= 1'b1;
+    axil_rst_n <= 1'b1;
+    repeat (2)
+      @(negedge scan_clk);
+
+    scan_expect(ADDR_ID, ID_VALUE);
+    scan_expect(ADDR_STATUS, 32'h0, 32'h3F);
+    scan_expect(ADDR_CTRL, CTRL_RESET);
+    scan_write(ADDR_CTRL, 32'h0000_0A50, response);
+    if (response !== RESP_OKAY)
+      fail($sformatf("scan mode write of CTRL answered %b", response));
+    scan_expect(ADDR_CTRL, 32'h0000_0A50);
+    scan_write(ADDR_WL_ADDR, 32'h0000_2155, response);
+    scan_expect(ADDR_WL_ADDR, 32'h0000_2155, 32'h0000_31FF);
+    scan_expect(ADDR_FRAMES, 32'h0);
+    note("register port served from scan_clk");
+
+    // back to the functional clocks, reset from the pins
+    scan_running = 1'b0;
+    #(SCAN_PERIOD_NS);
+    scan_mode      = 1'b0;
+    clocks_running = 1'b1;
+    fork
+      core_reset(8);
+      port_reset(8);
+    join
+    wait_core_ready();
+    read_expect(ADDR_CTRL, CTRL_RESET);
+    load_plan(0);
+    sink_ready_percent = 90;
+    start_run(CTRL_RESET, 6, 1'b0);
+    drain_run();
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
 
@@ -1664,6 +1897,7 @@ module dbf_tb;
       "reset_core":   test_reset_core();
       "reset_port":   test_reset_port();
       "reset_both":   test_reset_both();
+      "scan":         test_scan();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -35,6 +35,31 @@ package dbf_tb_pkg;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
   // ==========================================================================
+  // SRAM fault injection
+  // ==========================================================================
+
+  // Read by the SRAM models in tb/models. A fault acts only in the macro
+  // whose hierarchical name ends with fault_instance.
+  localparam int FAULT_NONE       = 0;
+  localparam int FAULT_STUCK_0    = 1;
+  localparam int FAULT_STUCK_1    = 2;
+  localparam int FAULT_COUPLING   = 3;
+  localparam int FAULT_SLOW_WRITE = 4;
+
+  int    fault_kind      = FAULT_NONE;
+  string fault_instance  = "";
+  int    fault_address   = 0;
+  int    fault_bit       = 0;
+  int    fault_aggressor = 0;
+
+  function automatic bit fault_here(string path);
+    int length = fault_instance.len();
+    if (fault_kind == FAULT_NONE || length == 0 || path.len() < length)
+      return 1'b0;
+    return path.substr(path.len() - length, path.len() - 1) == fault_instance;
+  endfunction
+
+  // ==========================================================================
   // Arithmetic helpers
   // ==========================================================================
 

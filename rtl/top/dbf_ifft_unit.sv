@@ -238,7 +238,8 @@ module dbf_ifft_unit (
   // Assertions
   // --------------------------------------------------------------------------
 
-  assert property (@(posedge clk) !(drain_read && engine_rd_en));
-  assert property (@(posedge clk) !(fill_write && engine_wr_en));
+  // Port sharing on both banks
+  assert property (@(posedge clk) disable iff (!rst_n) !(drain_read && engine_rd_en));
+  assert property (@(posedge clk) disable iff (!rst_n) !(fill_write && engine_wr_en));
 
 endmodule
