@@ -163,8 +163,11 @@ test is ``tests/unit/regs``. The findings are listed below.
        start that would apply the new mask waits for that pair's samples.
      - high
      - The start counts only elements enabled in both the current and the
-       requested mask.
-     - ``partial_load``
+       requested mask, and samples of a pair outside either mask are
+       discarded without an error.
+     - ``partial_load`` switches pair 3 off with its source held. A
+       directed run in which the source stops before the pair is disabled
+       is not written yet.
    * - C2
      - Output back-pressure does not stop new frames. After about 1,024
        cycles of stall the beam sum overwrites beam data not yet drained.
@@ -178,9 +181,9 @@ test is ``tests/unit/regs``. The findings are listed below.
        samples.
      - high
      - The top sends the ring address with every sample, one index for all
-       pairs, and a pair contributes only when enabled for frames F, F-1
-       and F-2.
-     - ``partial_load``
+       pairs. A pair contributes to frame F only when both ring quarters
+       that F reads were written whole, which the top tracks per pair.
+     - ``partial_load``, ``vectors``
    * - C4
      - Weights written to a partition whose root clock gate is closed are
        lost.
@@ -227,3 +230,13 @@ test is ``tests/unit/regs``. The findings are listed below.
      - high
      - The condition is on the buffer filled in slot s+1.
      - Schedule check.
+   * - C10
+     - Before the first frame start after RUN the current pair mask is
+       empty, so the first samples offered were discarded and every later
+       ring address was off by their count. This was found by the bench
+       (``full_load``), not in the plan.
+     - high
+     - ``s_axis_tready`` stays low until the first frame start after RUN
+       has applied a pair mask, and an instant is counted only when a
+       sample of an enabled element was taken.
+     - ``full_load``, ``vectors``, ``jitter``

@@ -25,5 +25,6 @@ R03    dbf_top   placement  0ebc301     -2.31     -25.76    -1.46      --     48
 
 Global-route overflow has not been measured yet. The records are
 r01_first_synthesis.rst, r02_partition_placement.rst and
-r03_top_placement.rst. The placed layout pictures are dbf_pair_place.png and
+r03_top_placement.rst, and r04_mutants.rst gives the mutant check of the
+bench. The placed layout pictures are dbf_pair_place.png and
 dbf_top_place.png.

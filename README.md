@@ -24,8 +24,8 @@ at the slow corner with ideal clocks and are not sign-off figures.
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | frame interval, full load | at most 512 cycles | 512 cycles | sign-off bench, 7759dec |
-| bench runs | all pass | 11 of 11 pass | sign-off bench, 7759dec |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 22 of 30 / passed | sign-off mutants, 7759dec |
+| bench runs | all pass | 12 of 12 pass | sign-off bench in CI, 0091a36 |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 17 of 20 | R04, 0091a36 |
 | setup, core clock, slow corner, partition | WNS >= 0 (placement: >= -0.42 ns) | -0.14 ns placed | R02b, 0ebc301 |
 | setup, core clock, slow corner, top | WNS >= 0 (placement: >= -0.42 ns) | -2.31 ns placed | R03, 0ebc301 |
 | hold, slow and fast corners | WNS >= 0 | not routed yet | |
@@ -42,12 +42,12 @@ at the slow corner with ideal clocks and are not sign-off figures.
 
 Closed: the specification with its bit-exact arithmetic and cycle schedule,
 the reference model and its schedule check, the full RTL of both levels with
-all 16 macros, the self-checking testbench (11 runs, about 5 s together), the
+all 16 macros, the self-checking testbench (12 runs, about 6 s together, with mutants
+caught above the bars), the
 constraints of the three modes at both levels, synthesis, and the flow
 through placement of both levels on the designed floorplan.
 
-Open, each with its figure in `signoff/pending`: mutant coverage (22 of 30),
-the top's placed setup on the core reset into the partitions, clock trees,
+Open, each with its figure in `signoff/pending`: the top's placed setup on the core reset into the partitions, clock trees,
 routing, GDS, the hand-off views and every sign-off check that needs a routed
 database (timing with parasitics, IR drop, power, DRC, LVS). The block is not
 signed off.
