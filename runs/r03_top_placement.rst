@@ -43,3 +43,21 @@ timing repair. TNS is -25.76 ns. Every other path in the top meets.
 The partition views must be rewritten from the routed partition, and the top
 reset net gets timing repair after the tree. The figure is kept open until
 that run.
+
+4 Second run
+============
+
+Timing repair was added to the top's placement stage after
+``repair_design`` (``flow/dbf_top/place.tcl``). It resized 20 cells and
+inserted 6 buffers on the reset net, and the top then meets setup at the
+slow corner with ideal clocks. The figures before and after are listed below.
+
+==========================  ==========  ==========  ==============
+placement                   WNS (ns)    TNS (ns)    area (um2)
+==========================  ==========  ==========  ==============
+repair_design only          -2.31       -25.76      486,651
+with repair_timing          0.00        0.00        486,785
+==========================  ==========  ==========  ==============
+
+Hold at this stage reads -1.46 ns with ideal clocks. It is the SRAM input
+hold of the beam banks, which the tree stage handles.

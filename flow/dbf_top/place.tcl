@@ -24,6 +24,11 @@ report_stage "global placement"
 
 repair_design -verbose
 
+# The core reset crosses the spine to all four partitions on minimum-size
+# buffers after repair_design, so setup is repaired here already.
+estimate_parasitics -placement
+repair_timing -setup -verbose -repair_tns 100
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose
