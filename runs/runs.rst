@@ -21,7 +21,7 @@ R01    both      synthesis  6fa785d     --        --        --         --     28
 R02a   dbf_pair  placement  6fa785d     -4.34     -386.13   -0.52      --     322,762
 R02b   dbf_pair  placement  0ebc301     -0.14     -0.74     -0.53      --     338,396
 R03a   dbf_top   placement  0ebc301     -2.31     -25.76    -1.46      --     486,651
-R03b   dbf_top   placement  next        0.00      0.00      -1.46      --     486,785
+R03b   dbf_top   placement  002c701     0.00      0.00      -1.46      --     486,785
 =====  ========  =========  ==========  ========  ========  =========  =====  ===========
 
 Global-route overflow has not been measured yet. The records are

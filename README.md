@@ -27,7 +27,7 @@ at the slow corner with ideal clocks and are not sign-off figures.
 | bench runs | all pass | 12 of 12 pass | sign-off bench in CI, 0091a36 |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 17 of 20 | R04, 0091a36 |
 | setup, core clock, slow corner, partition | WNS >= 0 (placement: >= -0.42 ns) | -0.14 ns placed | R02b, 0ebc301 |
-| setup, core clock, slow corner, top | WNS >= 0 (placement: >= -0.42 ns) | -2.31 ns placed | R03, 0ebc301 |
+| setup, core clock, slow corner, top | WNS >= 0 (placement: >= -0.42 ns) | 0.00 ns placed | R03b, 002c701 |
 | hold, slow and fast corners | WNS >= 0 | not routed yet | |
 | constraints (early sign-off) | pass | pass, both levels | early runs, 0ebc301 |
 | partition utilization | 56% | 55.8% placed | R02b, 0ebc301 |
