@@ -1,5 +1,5 @@
 # ============================================================================
-# pd.mk -- floorplan, placement and abstract targets
+# pd.mk -- physical design targets from floorplan to GDS
 # ============================================================================
 
 THREADS  ?= 4
@@ -13,6 +13,11 @@ PAIR_OUT     ?= $(PD_BUILD)/dbf_pair
 TOP_NETLIST  ?= build/dbf_top/synth.v
 TOP_SDC      ?= constraints/dbf_top/func.sdc
 TOP_OUT      ?= $(PD_BUILD)/dbf_top
+
+# Stage whose database gives the partition views: final for hand-off and the
+# top's tree and route, 3_place to floorplan the top before the partition is
+# routed.
+PAIR_ABSTRACT ?= final
 
 PD_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 PD_SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
@@ -31,11 +36,13 @@ PD_LEFS = $(PD_PLATFORM)/lef/sg13g2_tech.lef $(PD_PLATFORM)/lef/sg13g2_stdcell.l
 
 PAIR_VIEWS = $(PAIR_OUT)/dbf_pair.lef $(foreach corner,slow typ fast,$(PAIR_OUT)/dbf_pair_$(corner).lib)
 
-.PHONY: pd dbf_pair_floorplan dbf_pair_place dbf_pair_clock dbf_pair_abstract dbf_pair_image \
-        dbf_top_floorplan dbf_top_place dbf_top_image \
-        check_floorplan check_floorplan_fault
+.PHONY: pd final dbf_pair_floorplan dbf_pair_place dbf_pair_clock dbf_pair_route dbf_pair_final \
+        dbf_pair_abstract dbf_pair_image dbf_top_floorplan dbf_top_place dbf_top_clock dbf_top_route \
+        dbf_top_final dbf_top_image check_floorplan check_floorplan_fault
 
 pd: dbf_pair_image dbf_pair_abstract dbf_top_image
+
+final: dbf_pair_final dbf_top_final
 
 # ----------------------------------------------------------------------------
 # Partition
@@ -44,6 +51,8 @@ pd: dbf_pair_image dbf_pair_abstract dbf_top_image
 dbf_pair_floorplan: $(PAIR_OUT)/2_floorplan.odb
 dbf_pair_place:     $(PAIR_OUT)/3_place.odb
 dbf_pair_clock:     $(PAIR_OUT)/4_cts.odb
+dbf_pair_route:     $(PAIR_OUT)/5_route.odb
+dbf_pair_final:     $(PAIR_OUT)/final.gds $(PAIR_OUT)/route.png $(PAIR_VIEWS)
 dbf_pair_abstract:  $(PAIR_VIEWS)
 dbf_pair_image:     $(PAIR_OUT)/place.png
 
@@ -56,10 +65,16 @@ $(PAIR_OUT)/2_floorplan.stamp: $(PAIR_NETLIST) $(PAIR_SDC) $(PD_LIB) flow/dbf_pa
 $(PAIR_OUT)/3_place.stamp: $(PAIR_OUT)/2_floorplan.stamp flow/dbf_pair/place.tcl FORCE
 	$(stamp)
 
-$(PAIR_OUT)/4_cts.stamp: $(PAIR_OUT)/3_place.stamp flow/dbf_pair/clock.tcl FORCE
+$(PAIR_OUT)/4_cts.stamp: $(PAIR_OUT)/3_place.stamp flow/dbf_pair/scan.tcl flow/dbf_pair/clock.tcl FORCE
 	$(stamp)
 
-$(PAIR_OUT)/abstract.stamp: $(PAIR_OUT)/3_place.stamp flow/dbf_pair/abstract.tcl FORCE
+$(PAIR_OUT)/5_route.stamp: $(PAIR_OUT)/4_cts.stamp flow/dbf_pair/route.tcl FORCE
+	$(stamp)
+
+$(PAIR_OUT)/final.stamp: $(PAIR_OUT)/5_route.stamp flow/dbf_pair/finish.tcl FORCE
+	$(stamp)
+
+$(PAIR_OUT)/abstract.stamp: $(PAIR_OUT)/$(PAIR_ABSTRACT).stamp flow/dbf_pair/abstract.tcl FORCE
 	$(stamp)
 
 $(PAIR_OUT)/2_floorplan.odb: $(PAIR_OUT)/2_floorplan.stamp
@@ -72,9 +87,18 @@ $(PAIR_OUT)/3_place.odb: $(PAIR_OUT)/3_place.stamp $(PAIR_OUT)/2_floorplan.odb
 $(PAIR_OUT)/4_cts.odb: $(PAIR_OUT)/4_cts.stamp $(PAIR_OUT)/3_place.odb
 	$(PAIR_ENV) $(PD_RUN) $(PAIR_OUT)/4_cts.log flow/dbf_pair/clock.tcl
 
+$(PAIR_OUT)/5_route.odb: $(PAIR_OUT)/5_route.stamp $(PAIR_OUT)/4_cts.odb
+	$(PAIR_ENV) $(PD_RUN) $(PAIR_OUT)/5_route.log flow/dbf_pair/route.tcl
+
+$(PAIR_OUT)/final.gds: $(PAIR_OUT)/final.stamp $(PAIR_OUT)/5_route.odb
+	$(PAIR_ENV) KLAYOUT=$(KLAYOUT) $(PD_RUN) $(PAIR_OUT)/final.log flow/dbf_pair/finish.tcl
+
+$(PAIR_OUT)/final.odb: $(PAIR_OUT)/final.gds
+
 # One corner a session
-$(PAIR_OUT)/dbf_pair_%.lib: $(PAIR_OUT)/abstract.stamp $(PAIR_OUT)/3_place.odb
-	$(PAIR_ENV) PD_CORNERS=$* $(PD_RUN) $(PAIR_OUT)/abstract_$*.log flow/dbf_pair/abstract.tcl
+$(PAIR_OUT)/dbf_pair_%.lib: $(PAIR_OUT)/abstract.stamp $(PAIR_OUT)/$(PAIR_ABSTRACT).odb
+	$(PAIR_ENV) PD_CORNERS=$* PD_ABSTRACT_STAGE=$(PAIR_ABSTRACT) $(PD_RUN) $(PAIR_OUT)/abstract_$*.log \
+	  flow/dbf_pair/abstract.tcl
 
 $(PAIR_OUT)/dbf_pair.lef: $(PAIR_OUT)/dbf_pair_slow.lib
 
@@ -82,12 +106,20 @@ $(PAIR_OUT)/place.png: $(PAIR_OUT)/3_place.odb flow/lib/layout_image.py
 	$(KLAYOUT) -zz -r flow/lib/layout_image.py -rd def=$(PAIR_OUT)/3_place.def \
 	  -rd lefs="$(PD_LEFS)" -rd lyp=$(PD_PLATFORM)/sg13g2.lyp -rd out=$@
 
+# Drawn from the GDS, which holds the macros' and cells' own layout
+$(PAIR_OUT)/route.png: $(PAIR_OUT)/final.gds flow/lib/layout_image.py
+	$(KLAYOUT) -zz -r flow/lib/layout_image.py -rd def=$(PAIR_OUT)/final.gds \
+	  -rd lefs="" -rd lyp=$(PD_PLATFORM)/sg13g2.lyp -rd out=$@
+
 # ----------------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------------
 
 dbf_top_floorplan: $(TOP_OUT)/2_floorplan.odb
 dbf_top_place:     $(TOP_OUT)/3_place.odb
+dbf_top_clock:     $(TOP_OUT)/4_cts.odb
+dbf_top_route:     $(TOP_OUT)/5_route.odb
+dbf_top_final:     $(TOP_OUT)/final.gds $(TOP_OUT)/route.png
 dbf_top_image:     $(TOP_OUT)/place.png
 
 $(TOP_OUT)/2_floorplan.stamp: $(TOP_NETLIST) $(TOP_SDC) $(PAIR_VIEWS) $(PD_LIB) flow/dbf_top/setup.tcl \
@@ -97,6 +129,15 @@ $(TOP_OUT)/2_floorplan.stamp: $(TOP_NETLIST) $(TOP_SDC) $(PAIR_VIEWS) $(PD_LIB) 
 $(TOP_OUT)/3_place.stamp: $(TOP_OUT)/2_floorplan.stamp flow/dbf_top/place.tcl FORCE
 	$(stamp)
 
+$(TOP_OUT)/4_cts.stamp: $(TOP_OUT)/3_place.stamp flow/dbf_top/scan.tcl flow/dbf_top/clock.tcl FORCE
+	$(stamp)
+
+$(TOP_OUT)/5_route.stamp: $(TOP_OUT)/4_cts.stamp flow/dbf_top/route.tcl FORCE
+	$(stamp)
+
+$(TOP_OUT)/final.stamp: $(TOP_OUT)/5_route.stamp $(PAIR_OUT)/final.stamp flow/dbf_top/finish.tcl FORCE
+	$(stamp)
+
 $(TOP_OUT)/2_floorplan.odb: $(TOP_OUT)/2_floorplan.stamp
 	mkdir -p $(@D)
 	$(TOP_ENV) $(PD_RUN) $(TOP_OUT)/2_floorplan.log flow/dbf_top/floorplan.tcl
@@ -104,9 +145,25 @@ $(TOP_OUT)/2_floorplan.odb: $(TOP_OUT)/2_floorplan.stamp
 $(TOP_OUT)/3_place.odb: $(TOP_OUT)/3_place.stamp $(TOP_OUT)/2_floorplan.odb
 	$(TOP_ENV) $(PD_RUN) $(TOP_OUT)/3_place.log flow/dbf_top/place.tcl
 
+$(TOP_OUT)/4_cts.odb: $(TOP_OUT)/4_cts.stamp $(TOP_OUT)/3_place.odb
+	$(TOP_ENV) $(PD_RUN) $(TOP_OUT)/4_cts.log flow/dbf_top/clock.tcl
+
+$(TOP_OUT)/5_route.odb: $(TOP_OUT)/5_route.stamp $(TOP_OUT)/4_cts.odb
+	$(TOP_ENV) $(PD_RUN) $(TOP_OUT)/5_route.log flow/dbf_top/route.tcl
+
+$(TOP_OUT)/final.gds: $(TOP_OUT)/final.stamp $(TOP_OUT)/5_route.odb $(PAIR_OUT)/final.gds
+	$(TOP_ENV) KLAYOUT=$(KLAYOUT) $(PD_RUN) $(TOP_OUT)/final.log flow/dbf_top/finish.tcl
+
+$(TOP_OUT)/final.odb: $(TOP_OUT)/final.gds
+
 $(TOP_OUT)/place.png: $(TOP_OUT)/3_place.odb flow/lib/layout_image.py
 	$(KLAYOUT) -zz -r flow/lib/layout_image.py -rd def=$(TOP_OUT)/3_place.def \
 	  -rd lefs="$(PD_LEFS) $(PAIR_OUT)/dbf_pair.lef" -rd lyp=$(PD_PLATFORM)/sg13g2.lyp -rd out=$@
+
+# From the GDS, so that the partitions show with their own layout
+$(TOP_OUT)/route.png: $(TOP_OUT)/final.gds flow/lib/layout_image.py
+	$(KLAYOUT) -zz -r flow/lib/layout_image.py -rd def=$(TOP_OUT)/final.gds \
+	  -rd lefs="" -rd lyp=$(PD_PLATFORM)/sg13g2.lyp -rd out=$@
 
 # ----------------------------------------------------------------------------
 # Floorplan checks

@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/setup.tcl
 
-set stage [env_or PD_ABSTRACT_STAGE 3_place]
+set stage [env_or PD_ABSTRACT_STAGE final]
 
 # One corner a session, because a view written with several corners loaded
 # takes the slow clock-to-output into the fast model and hides hold.
@@ -15,8 +15,31 @@ set corner [lindex $corners 0]
 
 read_views $corners $sram_masters
 read_db $out_dir/$stage.odb
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# A routed database is extracted and its tree is propagated, so the model's
+# arcs carry the partition's insertion delay. A placed one is estimated.
+set routed [expr {$stage ni {3_place 4_cts}}]
+if {$routed} {
+  set ::clock_tree_built 1
+}
 timing_setup $sdc
-estimate_parasitics -placement
+
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $out_dir/abstract_$corner.spef
+  read_spef $out_dir/abstract_$corner.spef
+} else {
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
 
 # The clock source latency and the input driver would otherwise be folded
 # into every arc of the model.

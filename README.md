@@ -47,8 +47,7 @@ caught above the bars), the
 constraints of the three modes at both levels, synthesis, and the flow
 through placement of both levels on the designed floorplan.
 
-Open, each with its figure in `signoff/pending`: the top's placed setup on the core reset into the partitions, clock trees,
-routing, GDS, the hand-off views and every sign-off check that needs a routed
+Open, each with its figure in `signoff/pending`: clock trees, routing, GDS, the hand-off views and every sign-off check that needs a routed
 database (timing with parasitics, IR drop, power, DRC, LVS). The block is not
 signed off.
 
