@@ -97,3 +97,12 @@ ci:
 	scripts/ci.sh
 
 include flow/pd.mk
+
+# ----------------------------------------------------------------------------
+# Power estimate
+# ----------------------------------------------------------------------------
+
+.PHONY: power-estimate
+power-estimate: $(BUILD)/dbf_pair/3_place.odb $(BUILD)/dbf_top/3_place.odb
+	tests/power/build.sh
+	scripts/power_ratios.sh

@@ -26,6 +26,6 @@ R03b   dbf_top   placement  002c701     0.00      0.00      -1.46      --     48
 
 Global-route overflow has not been measured yet. The records are
 r01_first_synthesis.rst, r02_partition_placement.rst and
-r03_top_placement.rst, and r04_mutants.rst gives the mutant check of the
-bench. The placed layout pictures are dbf_pair_place.png and
+r03_top_placement.rst, r04_mutants.rst gives the mutant check of the
+bench, and r05_power_estimate.rst the first power estimate. The placed layout pictures are dbf_pair_place.png and
 dbf_top_place.png.

@@ -35,8 +35,8 @@ at the slow corner with ideal clocks and are not sign-off figures.
 | partition cells | 32,000 at most | 20,017 | R01, 0ebc301 |
 | top cells (own logic) | 32,000 at most | 25,112 | R01, 0ebc301 |
 | static IR drop | 2% at 1.25 x full load | not measured | |
-| idle standard-cell power | 15% of full load | not measured | |
-| partial-load power | 65% of full load | not measured | |
+| idle standard-cell power | 15% of full load | 25.2%, estimate | R05, 0ebc301 |
+| partial-load power | 65% of full load | 87.1%, estimate | R05, 0ebc301 |
 
 ## Status
 
@@ -75,6 +75,7 @@ targets:
 | `make bench` | the testbench through the sign-off command at both levels |
 | `make model-check` | model tests and the schedule check |
 | `make unit` | unit testbenches |
+| `make power-estimate` | workload power from bench activity on the placed levels |
 
 `build/` is a scratch folder. Link it to a cache folder before a long run.
 
