@@ -235,7 +235,9 @@ The MAC step for bin k and beam b is at ``c = 8k + 2b`` for every enabled
 beam. It reads the weight RAM in that cycle. The weight write unit writes
 the RAM only in odd cycles, so a reload never meets a MAC read. The partial
 beam of the step leaves ``pb_data`` with ``pb_valid`` at cycle
-``8k + 2b + PB_LAT``.
+``8k + 2b + PB_LAT``. Because the steps are 2 cycles apart, one complex
+multiplier serves both elements of the pair in consecutive cycles, with the
+element operands selected into registers a cycle ahead.
 
 Ring quarters: during slot s the FFT reads quarters s-2 and s-1 (frame s-1),
 the input writes quarter s and may run ahead into quarter s+1. Spectrum

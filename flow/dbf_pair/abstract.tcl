@@ -20,10 +20,10 @@ read_db $out_dir/$stage.odb
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# A routed database is extracted and its tree is propagated, so the model's
-# arcs carry the partition's insertion delay. A placed one is estimated.
+# Once the tree is built it is propagated, so the model's arcs carry the
+# partition's insertion delay. A routed database is extracted.
 set routed [expr {$stage ni {3_place 4_cts}}]
-if {$routed} {
+if {$stage ne "3_place"} {
   set ::clock_tree_built 1
 }
 timing_setup $sdc
