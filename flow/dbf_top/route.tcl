@@ -1,0 +1,163 @@
+# ============================================================================
+# route.tcl -- top global and detailed routing, fill
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+read_views $corners $sram_masters $block_views
+read_db $out_dir/4_cts.odb
+set ::clock_tree_built 1
+timing_setup $sdc
+unset_case_analysis [get_ports scan_en]
+
+set setup_margin    0.05
+set hold_margin     0.05
+set repair_sequence unbuffer,sizeup,swap,buffer,clone,split
+
+proc report_corners {stage} {
+  foreach corner $::corners {
+    set scene [sta::find_scene $corner]
+    puts [format "%-24s %-5s setup WNS %7.3f TNS %9.2f  hold WNS %7.3f TNS %8.2f" $stage $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Diodes at the partition edges
+# ----------------------------------------------------------------------------
+
+# The partition abstract has no antenna values, so check_antennas can't see
+# a long net into it. Every partition input, and every top gate that a
+# partition output drives, gets a diode beside its pin.
+set block [ord::get_db_block]
+set diode sg13g2_antennanp
+set diode_master [[$block getDataBase] findMaster $diode]
+set diode_count 0
+
+proc add_diode {iterm} {
+  set net [$iterm getNet]
+  set inst [odb::dbInst_create [ord::get_db_block] $::diode_master edge_diode_$::diode_count]
+  incr ::diode_count
+  lassign [$iterm getAvgXY] found x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+}
+
+foreach partition [instances_of $partition_master] {
+  foreach iterm [$partition getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      add_diode $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          add_diode $load
+        }
+      }
+    }
+  }
+}
+puts "partition edges: $diode_count diodes"
+
+detailed_placement
+global_connect
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.1
+
+# PD_ALLOW_CONGESTION=1 hands a congested global route on to the detailed
+# router, for a look at what it leaves. The result is not for hand-off.
+set route_congestion [expr {[env_or PD_ALLOW_CONGESTION 0] ? "-allow_congestion" : ""}]
+
+pin_access
+global_route -congestion_report_file $out_dir/congestion.rpt -verbose {*}$route_congestion
+
+estimate_parasitics -global_routing
+report_corners "global route"
+
+# ----------------------------------------------------------------------------
+# Repair on routed parasitics
+# ----------------------------------------------------------------------------
+
+# The repair runs outside incremental mode, which would reroute every net
+# that it touches as it goes and took minutes a thousand nets.
+repair_timing -setup -setup_margin $setup_margin -sequence $repair_sequence -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt {*}$route_congestion
+
+estimate_parasitics -global_routing
+report_corners "global route, repaired"
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+write_db $out_dir/5_1_grt.odb
+
+# Stop here rather than spend the detailed route on a database that misses
+set setup_floor [env_or PD_SETUP_FLOOR -0.3]
+set hold_floor  [env_or PD_HOLD_FLOOR  -0.05]
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_wns  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$setup_wns < $setup_floor || $hold_wns < $hold_floor} {
+  utl::error FLW 230 [format "global route: setup %.3f ns, hold %.3f ns, below %.2f and %.2f" \
+    $setup_wns $hold_wns $setup_floor $hold_floor]
+}
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+set route_args [list -output_drc $out_dir/5_route_drc.rpt -drc_report_iter_step 10 -verbose 1]
+detailed_route {*}$route_args
+
+# Antennas are repaired on the detailed routes only. On the congested global
+# route repair_antennas ran over 20 minutes on one thread without ending.
+if {[check_antennas -report_file $out_dir/5_route_antenna.rpt]} {
+  repair_antennas $diode -iterations 3
+  detailed_route {*}$route_args
+  check_antennas -report_file $out_dir/5_route_antenna.rpt
+}
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Decap cells break M1.b on this kit, so the rows get plain fill only.
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+check_placement
+global_connect
+
+write_db  $out_dir/5_route.odb
+write_sdc $out_dir/5_route.sdc
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+# Parasitics are extracted after the database is written, because extraction
+# drops the router's patches.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+write_spef $out_dir/5_route.spef
+read_spef $out_dir/5_route.spef
+report_corners "detailed route"
+report_stage "detailed route"
+report_design_area
+puts [format "standard-cell area %.0f um2" [cell_area]]
