@@ -22,10 +22,11 @@ R02a   dbf_pair  placement  6fa785d     -4.34     -386.13   -0.52      --     32
 R02b   dbf_pair  placement  0ebc301     -0.14     -0.74     -0.53      --     338,396
 R03a   dbf_top   placement  0ebc301     -2.31     -25.76    -1.46      --     486,651
 R03b   dbf_top   placement  002c701     0.00      0.00      -1.46      --     486,785
+R06    dbf_pair  tree       688e542     +0.057    0.00      +0.050     --     368,964
 =====  ========  =========  ==========  ========  ========  =========  =====  ===========
 
-Global-route overflow has not been measured yet. The records are
+Hold in R06 is the worst of the slow and fast corners. The first global route of the partition gave 1,176 overflows (R06). The records are
 r01_first_synthesis.rst, r02_partition_placement.rst and
 r03_top_placement.rst, r04_mutants.rst gives the mutant check of the
-bench, and r05_power_estimate.rst the first power estimate. The placed layout pictures are dbf_pair_place.png and
+bench, and r05_power_estimate.rst the first power estimate, r06_partition_clock_tree.rst the partition's first tree. The placed layout pictures are dbf_pair_place.png and
 dbf_top_place.png.

@@ -28,7 +28,8 @@ at the slow corner with ideal clocks and are not sign-off figures.
 | mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 17 of 20 | R04, 0091a36 |
 | setup, core clock, slow corner, partition | WNS >= 0 (placement: >= -0.42 ns) | -0.14 ns placed | R02b, 0ebc301 |
 | setup, core clock, slow corner, top | WNS >= 0 (placement: >= -0.42 ns) | 0.00 ns placed | R03b, 002c701 |
-| hold, slow and fast corners | WNS >= 0 | not routed yet | |
+| setup and hold after the tree, partition | WNS >= 0 | +0.057 ns setup, +0.050 ns hold | R06, 688e542 |
+| hold, routed, slow and fast corners | WNS >= 0 | not routed yet | |
 | constraints (early sign-off) | pass | pass, both levels | early runs, 0ebc301 |
 | partition utilization | 56% | 55.8% placed | R02b, 0ebc301 |
 | channels between partitions | at most 25 um | 22.68 um | R03, 0ebc301 |
@@ -47,7 +48,7 @@ caught above the bars), the
 constraints of the three modes at both levels, synthesis, and the flow
 through placement of both levels on the designed floorplan.
 
-Open, each with its figure in `signoff/pending`: clock trees, routing, GDS, the hand-off views and every sign-off check that needs a routed
+Open, each with its figure in `signoff/pending`: the top's clock tree, routing of both levels (the partition's first routing run had not finished at this commit), GDS, the hand-off views and every sign-off check that needs a routed
 database (timing with parasitics, IR drop, power, DRC, LVS). The block is not
 signed off.
 
