@@ -104,10 +104,6 @@ global_route -end_incremental -congestion_report_file $out_dir/congestion_repair
 estimate_parasitics -global_routing
 report_corners "global route, repaired"
 
-# ----------------------------------------------------------------------------
-# Antennas
-# ----------------------------------------------------------------------------
-
 write_db $out_dir/5_1_grt.odb
 
 # Stop here rather than spend the detailed route on a database that misses
