@@ -276,7 +276,7 @@ proc macros_by_master {master} {
 # ----------------------------------------------------------------------------
 
 if {$design eq "dbf_pair"} {
-  foreach name {utilization aspect_ratio halo_x halo_y weight_band fft_band_min pin_pitch} {
+  foreach name {utilization routing_growth aspect_ratio halo_x halo_y weight_band fft_band_min pin_pitch} {
     number $name
   }
 
@@ -294,9 +294,13 @@ if {$design eq "dbf_pair"} {
     }
     set std_area [expr {$std_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
+  # The placed design stands below the routed target by the growth that the
+  # tree, scan and later repairs bring.
   set measured [expr {$std_area / ($core_width * $core_height - $macro_area)}]
-  expect {abs($measured - $utilization) <= 0.015} \
-    [format "utilization %.1f%%, target %.1f%% +-1.5" [expr {100 * $measured}] [expr {100 * $utilization}]]
+  set placed_target [expr {$utilization / $routing_growth}]
+  expect {abs($measured - $placed_target) <= 0.015} \
+    [format "utilization %.1f%%, placed target %.1f%% +-1.5 (%.1f%% routed)" [expr {100 * $measured}] \
+      [expr {100 * $placed_target}] [expr {100 * $utilization}]]
   expect {abs($core_width / $core_height - $aspect_ratio) <= 0.02} \
     [format "core %.1f x %.1f um, aspect %.3f" $core_width $core_height [expr {$core_width / $core_height}]]
 

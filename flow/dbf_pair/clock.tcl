@@ -105,6 +105,8 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -distance_between_buffers $clock_buffer_distance \
   -repair_clock_nets -apply_ndr none -obstruction_aware
 
+split_clock_fanout 8 sg13g2_buf_8
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -249,6 +251,7 @@ set setup_margin    0.05
 set repair_sequence unbuffer,sizeup,swap,buffer,clone,split
 repair_timing -setup -setup_margin $setup_margin -sequence $repair_sequence -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
+repair_design -verbose
 
 detailed_placement
 check_placement -verbose
@@ -263,3 +266,6 @@ puts [format "standard-cell area %.0f um2" [cell_area]]
 
 write_db  $out_dir/4_cts.odb
 write_sdc $out_dir/4_cts.sdc
+
+# Scan-stitched netlist for the netlist simulations before routing
+write_verilog $out_dir/4_cts.v

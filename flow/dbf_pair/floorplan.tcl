@@ -50,10 +50,10 @@ foreach {token master orient} $macro_stack {
   set macro_area [expr {$macro_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 
-# Repair adds about 3% by the end of placement, so the core is sized for
-# 56% after it.
+# Placement repair adds about 3%, and the tree, scan and the repairs after it
+# about 9% more (R06), so the core is sized for 56% on the routed partition.
 set std_area [cell_area]
-set core_area [expr {$std_area * $placement_growth / $utilization + $macro_area}]
+set core_area [expr {$std_area * $placement_growth * $routing_growth / $utilization + $macro_area}]
 set core_height [snap [expr {sqrt($core_area / $aspect_ratio)}] $row_height]
 set core_width  [snap [expr {$core_area / $core_height}] $site_width]
 

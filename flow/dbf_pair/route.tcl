@@ -29,7 +29,8 @@ proc report_corners {stage} {
 # ----------------------------------------------------------------------------
 
 # Metal2 is kept light, because it carries the cells' pin access and a
-# crowded Metal2 is what slows the detailed router here.
+# crowded Metal2 is what slows the detailed router here. Adjustments of 0.65,
+# 0.5 and 0.15 left 72 overflows on Metal3 and on Metal5 over the macros.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.3
@@ -62,6 +63,11 @@ estimate_parasitics -global_routing
 report_corners "global route, repaired"
 
 write_db $out_dir/5_1_grt.odb
+
+# PD_GLOBAL_ONLY=1 ends the stage here, to judge a floorplan at global route
+if {[env_or PD_GLOBAL_ONLY 0]} {
+  exit
+}
 
 # Stop here rather than spend the detailed route on a database that misses
 set setup_floor [env_or PD_SETUP_FLOOR -0.3]

@@ -18,6 +18,7 @@ set sram_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bis
 
 set utilization      0.56
 set placement_growth 1.03
+set routing_growth   1.10
 set aspect_ratio     1.3
 set core_margin      5.0
 

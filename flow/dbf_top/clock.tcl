@@ -59,6 +59,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -distance_between_buffers $clock_buffer_distance \
   -repair_clock_nets -apply_ndr none
+split_clock_fanout 8 sg13g2_buf_8
 
 detailed_placement
 
@@ -119,3 +120,6 @@ puts [format "standard-cell area %.0f um2" [cell_area]]
 
 write_db  $out_dir/4_cts.odb
 write_sdc $out_dir/4_cts.sdc
+
+# Scan-stitched netlist for the netlist simulations before routing
+write_verilog $out_dir/4_cts.v

@@ -219,3 +219,61 @@ proc report_stage {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   report_design_area
 }
+
+# ----------------------------------------------------------------------------
+# Clock fanout
+# ----------------------------------------------------------------------------
+
+# The tree builder can give a branch root more sinks than the kit's fanout
+# limit of 8 (16 seen at a gated root). Its loads are split west to east
+# into groups of at most the limit, each under a buffer of its own.
+proc split_clock_fanout {limit master_name} {
+  set block [ord::get_db_block]
+  set master [[$block getDataBase] findMaster $master_name]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $x $y $iterm]
+      }
+    }
+    if {[llength $loads] <= $limit} {
+      continue
+    }
+
+    set loads [lsort -integer -index 0 $loads]
+    set group_count [expr {([llength $loads] + $limit - 1) / $limit}]
+    set group_size [expr {([llength $loads] + $group_count - 1) / $group_count}]
+    for {set first 0} {$first < [llength $loads]} {incr first $group_size} {
+      set group [lrange $loads $first [expr {$first + $group_size - 1}]]
+      set buffer [odb::dbInst_create $block $master clock_split_$count]
+      set group_net [odb::dbNet_create $block clock_split_net_$count]
+      $group_net setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $group_net
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        lassign $load x y iterm
+        $iterm disconnect
+        $iterm connect $group_net
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      incr count
+    }
+    puts "[$inst getName]: [llength $loads] clock loads split under $group_count buffers"
+  }
+  return $count
+}
