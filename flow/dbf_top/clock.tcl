@@ -64,6 +64,92 @@ split_clock_fanout 8 sg13g2_buf_8
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# AXI4-Lite tree against the core tree
+# ----------------------------------------------------------------------------
+
+# axil_clk is synchronous with clk, but its small tree arrives about 4 ns
+# ahead of the core tree, whose delay the partitions' insertion sets. A chain
+# of the core tree's own delay buffer at the root of the AXI4-Lite tree
+# brings its flops to the core flops' mean arrival.
+set block [ord::get_db_block]
+set delay_master [[$block getDataBase] findMaster sg13g2_buf_16]
+set axil_root_pin [$block findITerm u_clock_root/u_axil_mux/u_cell/X]
+set core_root_pin [$block findITerm u_clock_root/u_core_mux/u_cell/X]
+if {$axil_root_pin eq "NULL" || $core_root_pin eq "NULL"} {
+  utl::error FLW 230 "clock mux outputs of u_clock_root not found"
+}
+
+proc clock_sink_mean {root_iterm} {
+  set arrivals {}
+  set pending [list [$root_iterm getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp $::scan_pattern $master]} {
+        lappend arrivals [get_property [sta::find_pin [$iterm getName]] arrival_max_rise]
+      } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_*lgcp* $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  if {![llength $arrivals]} {
+    utl::error FLW 231 "no flops below [$root_iterm getName]"
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set core_mean [clock_sink_mean $core_root_pin]
+set axil_mean [clock_sink_mean $axil_root_pin]
+set root_net [$axil_root_pin getNet]
+lassign [$axil_root_pin getAvgXY] found root_x root_y
+
+# A first chain gives the delay of one stage here, the second the rest
+set stage_count 0
+foreach pass {first rest} {
+  if {$pass eq "first"} {
+    set needed [expr {max(0, int(($core_mean - $axil_mean) / 0.1 / 2))}]
+  } elseif {$stage_count == 0} {
+    break
+  } else {
+    set stage_delay [expr {($axil_mean - $first_mean) / $stage_count}]
+    set needed [expr {int(round(($core_mean - $axil_mean) / $stage_delay))}]
+  }
+  set first_mean $axil_mean
+  for {set index 0} {$index < $needed} {incr index} {
+    set stage [odb::dbInst_create $block $delay_master axil_clock_delay_$stage_count]
+    set stage_net [odb::dbNet_create $block axil_clock_delay_net_$stage_count]
+    $stage_net setSigType CLOCK
+    foreach iterm [$root_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $stage_net
+      }
+    }
+    [$stage findITerm A] connect $root_net
+    [$stage findITerm X] connect $stage_net
+    $stage setLocation $root_x $root_y
+    $stage setPlacementStatus PLACED
+    incr stage_count
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set axil_mean [clock_sink_mean $axil_root_pin]
+}
+puts [format "axil_clk: %d delay stages, flop mean %.3f ns against core %.3f ns" \
+  $stage_count $axil_mean $core_mean]
+
+# ----------------------------------------------------------------------------
 # Constraints on the built tree
 # ----------------------------------------------------------------------------
 
