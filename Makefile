@@ -97,6 +97,7 @@ ci:
 	scripts/ci.sh
 
 include flow/pd.mk
+include tests/gate/gate.mk
 
 # ----------------------------------------------------------------------------
 # Power estimate

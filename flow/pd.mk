@@ -36,7 +36,7 @@ PD_LEFS = $(PD_PLATFORM)/lef/sg13g2_tech.lef $(PD_PLATFORM)/lef/sg13g2_stdcell.l
 
 PAIR_VIEWS = $(PAIR_OUT)/dbf_pair.lef $(foreach corner,slow typ fast,$(PAIR_OUT)/dbf_pair_$(corner).lib)
 
-.PHONY: pd final dbf_pair_floorplan dbf_pair_place dbf_pair_clock dbf_pair_route dbf_pair_final \
+.PHONY: pd final dbf_pair_floorplan dbf_pair_place dbf_pair_clock dbf_pair_route dbf_pair_eco dbf_pair_final \
         dbf_pair_abstract dbf_pair_image dbf_top_floorplan dbf_top_place dbf_top_clock dbf_top_route \
         dbf_top_final dbf_top_image check_floorplan check_floorplan_fault
 
@@ -52,6 +52,7 @@ dbf_pair_floorplan: $(PAIR_OUT)/2_floorplan.odb
 dbf_pair_place:     $(PAIR_OUT)/3_place.odb
 dbf_pair_clock:     $(PAIR_OUT)/4_cts.odb
 dbf_pair_route:     $(PAIR_OUT)/5_route.odb
+dbf_pair_eco:       $(PAIR_OUT)/5_eco.odb
 dbf_pair_final:     $(PAIR_OUT)/final.gds $(PAIR_OUT)/route.png $(PAIR_VIEWS)
 dbf_pair_abstract:  $(PAIR_VIEWS)
 dbf_pair_image:     $(PAIR_OUT)/place.png
@@ -71,7 +72,10 @@ $(PAIR_OUT)/4_cts.stamp: $(PAIR_OUT)/3_place.stamp flow/dbf_pair/scan.tcl flow/d
 $(PAIR_OUT)/5_route.stamp: $(PAIR_OUT)/4_cts.stamp flow/dbf_pair/route.tcl FORCE
 	$(stamp)
 
-$(PAIR_OUT)/final.stamp: $(PAIR_OUT)/5_route.stamp flow/dbf_pair/finish.tcl FORCE
+$(PAIR_OUT)/5_eco.stamp: $(PAIR_OUT)/5_route.stamp flow/dbf_pair/eco.tcl FORCE
+	$(stamp)
+
+$(PAIR_OUT)/final.stamp: $(PAIR_OUT)/5_eco.stamp flow/dbf_pair/finish.tcl FORCE
 	$(stamp)
 
 $(PAIR_OUT)/abstract.stamp: $(PAIR_OUT)/$(PAIR_ABSTRACT).stamp flow/dbf_pair/abstract.tcl FORCE
@@ -90,7 +94,10 @@ $(PAIR_OUT)/4_cts.odb: $(PAIR_OUT)/4_cts.stamp $(PAIR_OUT)/3_place.odb
 $(PAIR_OUT)/5_route.odb: $(PAIR_OUT)/5_route.stamp $(PAIR_OUT)/4_cts.odb
 	$(PAIR_ENV) $(PD_RUN) $(PAIR_OUT)/5_route.log flow/dbf_pair/route.tcl
 
-$(PAIR_OUT)/final.gds: $(PAIR_OUT)/final.stamp $(PAIR_OUT)/5_route.odb
+$(PAIR_OUT)/5_eco.odb: $(PAIR_OUT)/5_eco.stamp $(PAIR_OUT)/5_route.odb
+	$(PAIR_ENV) $(PD_RUN) $(PAIR_OUT)/5_eco.log flow/dbf_pair/eco.tcl
+
+$(PAIR_OUT)/final.gds: $(PAIR_OUT)/final.stamp $(PAIR_OUT)/5_eco.odb
 	$(PAIR_ENV) KLAYOUT=$(KLAYOUT) $(PD_RUN) $(PAIR_OUT)/final.log flow/dbf_pair/finish.tcl
 
 $(PAIR_OUT)/final.odb: $(PAIR_OUT)/final.gds

@@ -31,6 +31,7 @@ scan_replace
 
 # Every reset-free flop ties its RESET_B high, which gives about one tie cell
 # a flop. They count toward the core size, as the port buffers do.
+join_gate_test_enables sg13g2_slgcp_1
 buffer_ports
 repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tiehi/L_HI]

@@ -19,6 +19,7 @@ remove_buffers
 # Before the grid exists, because scan_replace crashes on IHP once it does
 scan_replace
 
+join_gate_test_enables sg13g2_slgcp_1
 buffer_ports
 repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tiehi/L_HI]

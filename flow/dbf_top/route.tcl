@@ -106,6 +106,11 @@ report_corners "global route, repaired"
 
 write_db $out_dir/5_1_grt.odb
 
+# PD_GLOBAL_ONLY=1 ends the stage here, to judge a floorplan at global route
+if {[env_or PD_GLOBAL_ONLY 0]} {
+  exit
+}
+
 # Stop here rather than spend the detailed route on a database that misses
 set setup_floor [env_or PD_SETUP_FLOOR -0.3]
 set hold_floor  [env_or PD_HOLD_FLOOR  -0.05]

@@ -277,3 +277,48 @@ proc split_clock_fanout {limit master_name} {
   }
   return $count
 }
+
+# ----------------------------------------------------------------------------
+# Inferred clock gates
+# ----------------------------------------------------------------------------
+
+# Synthesis ties the test enable of the clock gates that it infers low. In
+# shift their registers would get no clock, so SCE is joined to scan_mode,
+# which is low in every functional mode. Ties left without a load go.
+proc join_gate_test_enables {gate_master} {
+  set block [ord::get_db_block]
+  set scan_mode [$block findBTerm scan_mode]
+  if {$scan_mode eq "NULL"} {
+    utl::error FLW 150 "no scan_mode port"
+  }
+  set scan_mode_net [$scan_mode getNet]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $gate_master} {
+      continue
+    }
+    set enable [$inst findITerm SCE]
+    set net [$enable getNet]
+    if {$net eq "NULL" || $net eq $scan_mode_net} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_tielo* [[$driver getMaster] getName]]} {
+      continue
+    }
+    $enable disconnect
+    $enable connect $scan_mode_net
+    incr joined
+    if {[llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+    }
+  }
+  puts "scan_mode: $joined inferred clock gates joined"
+  return $joined
+}
