@@ -103,7 +103,9 @@ longer than 1,000 flops. ``scan_mode`` at 1 selects ``scan_clk`` on both
 clock trees, opens every clock gate and bypasses the reset synchronizers,
 so that reset is controlled from the pins. ``scan_en`` selects shift, and
 capture happens with ``scan_en`` low and ``scan_mode`` still at 1. In
-functional use ``scan_mode`` and ``scan_en`` must be tied to 0.
+functional use ``scan_mode`` and ``scan_en`` must be tied to 0. In scan mode
+``rst_n`` and ``axil_rst_n`` must change only while ``scan_clk`` is stopped,
+because their removal against ``scan_clk`` is not timed.
 
 8 Power
 =======

@@ -72,7 +72,12 @@ $(PAIR_OUT)/4_cts.stamp: $(PAIR_OUT)/3_place.stamp flow/dbf_pair/scan.tcl flow/d
 $(PAIR_OUT)/5_route.stamp: $(PAIR_OUT)/4_cts.stamp flow/dbf_pair/route.tcl FORCE
 	$(stamp)
 
-$(PAIR_OUT)/5_eco.stamp: $(PAIR_OUT)/5_route.stamp flow/dbf_pair/eco.tcl FORCE
+# Two rounds of repair on extracted parasitics: the second catches what the
+# first round's new routes gave back.
+$(PAIR_OUT)/5_eco1.stamp: $(PAIR_OUT)/5_route.stamp flow/dbf_pair/eco.tcl FORCE
+	$(stamp)
+
+$(PAIR_OUT)/5_eco.stamp: $(PAIR_OUT)/5_eco1.stamp FORCE
 	$(stamp)
 
 $(PAIR_OUT)/final.stamp: $(PAIR_OUT)/5_eco.stamp flow/dbf_pair/finish.tcl FORCE
@@ -94,8 +99,11 @@ $(PAIR_OUT)/4_cts.odb: $(PAIR_OUT)/4_cts.stamp $(PAIR_OUT)/3_place.odb
 $(PAIR_OUT)/5_route.odb: $(PAIR_OUT)/5_route.stamp $(PAIR_OUT)/4_cts.odb
 	$(PAIR_ENV) $(PD_RUN) $(PAIR_OUT)/5_route.log flow/dbf_pair/route.tcl
 
-$(PAIR_OUT)/5_eco.odb: $(PAIR_OUT)/5_eco.stamp $(PAIR_OUT)/5_route.odb
-	$(PAIR_ENV) $(PD_RUN) $(PAIR_OUT)/5_eco.log flow/dbf_pair/eco.tcl
+$(PAIR_OUT)/5_eco1.odb: $(PAIR_OUT)/5_eco1.stamp $(PAIR_OUT)/5_route.odb
+	$(PAIR_ENV) PD_ECO_IN=5_route PD_ECO_OUT=5_eco1 $(PD_RUN) $(PAIR_OUT)/5_eco1.log flow/dbf_pair/eco.tcl
+
+$(PAIR_OUT)/5_eco.odb: $(PAIR_OUT)/5_eco.stamp $(PAIR_OUT)/5_eco1.odb
+	$(PAIR_ENV) PD_ECO_IN=5_eco1 PD_ECO_OUT=5_eco $(PD_RUN) $(PAIR_OUT)/5_eco.log flow/dbf_pair/eco.tcl
 
 $(PAIR_OUT)/final.gds: $(PAIR_OUT)/final.stamp $(PAIR_OUT)/5_eco.odb
 	$(PAIR_ENV) KLAYOUT=$(KLAYOUT) $(PD_RUN) $(PAIR_OUT)/final.log flow/dbf_pair/finish.tcl

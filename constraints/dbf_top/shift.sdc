@@ -60,3 +60,13 @@ set_input_delay  {*}$scan_outside -max 10.0 $tester_inputs
 set_input_delay  {*}$scan_outside -min 0.0  $tester_inputs
 set_output_delay {*}$scan_outside -max 10.0 [all_outputs]
 set_output_delay {*}$scan_outside -min 0.0  [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Resets (scan_clk)
+# ----------------------------------------------------------------------------
+
+# With the synchronizers bypassed, both resets reach the flops straight from
+# the pins. The tester changes them only while scan_clk is stopped (interface
+# rule in the integration notes), so their hold and removal are not timed.
+# Setup and recovery stay timed.
+set_false_path -hold -from [get_ports {rst_n axil_rst_n}]

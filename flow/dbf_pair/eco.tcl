@@ -4,8 +4,12 @@
 
 source [file dirname [info script]]/setup.tcl
 
+# Each round starts from the database and SPEF of the one before
+set eco_in  [env_or PD_ECO_IN  5_route]
+set eco_out [env_or PD_ECO_OUT 5_eco]
+
 read_views $corners $sram_masters
-read_db $out_dir/5_route.odb
+read_db $out_dir/$eco_in.odb
 set ::clock_tree_built 1
 timing_setup $sdc
 unset_case_analysis [get_ports scan_en]
@@ -34,7 +38,7 @@ proc report_corners {stage} {
 # address pins driven by x1 cells. Repair therefore works on extraction.
 # The route stage's SPEF is read, because extracting in this session breaks
 # the router's pin patches into wires that it can no longer route (DRT-1010).
-read_spef $out_dir/5_route.spef
+read_spef $out_dir/$eco_in.spef
 report_corners "routed, extracted"
 
 # ----------------------------------------------------------------------------
@@ -80,28 +84,28 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets rerouted"
 
-global_route -end_incremental -congestion_report_file $out_dir/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $out_dir/${eco_out}_congestion.rpt
 
 # ----------------------------------------------------------------------------
 # Detailed route and fill
 # ----------------------------------------------------------------------------
 
-set route_args [list -output_drc $out_dir/5_eco_drc.rpt -drc_report_iter_step 10 -verbose 1]
+set route_args [list -output_drc $out_dir/${eco_out}_drc.rpt -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_args
 
 set diode sg13g2_antennanp
-if {[check_antennas -report_file $out_dir/5_eco_antenna.rpt]} {
+if {[check_antennas -report_file $out_dir/${eco_out}_antenna.rpt]} {
   repair_antennas $diode -iterations 3
   detailed_route {*}$route_args
-  check_antennas -report_file $out_dir/5_eco_antenna.rpt
+  check_antennas -report_file $out_dir/${eco_out}_antenna.rpt
 }
 
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 check_placement
 global_connect
 
-write_db  $out_dir/5_eco.odb
-write_sdc $out_dir/5_eco.sdc
+write_db  $out_dir/$eco_out.odb
+write_sdc $out_dir/$eco_out.sdc
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -109,8 +113,8 @@ write_sdc $out_dir/5_eco.sdc
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-write_spef $out_dir/5_eco.spef
-read_spef $out_dir/5_eco.spef
-report_corners "eco, extracted"
-report_stage "eco"
+write_spef $out_dir/$eco_out.spef
+read_spef $out_dir/$eco_out.spef
+report_corners "$eco_out, extracted"
+report_stage $eco_out
 puts [format "standard-cell area %.0f um2" [cell_area]]

@@ -38,6 +38,9 @@ set file [open $out_dir/klayout.lyt w]
 puts -nonewline $file $tech
 close $file
 
+# The kit's SRAM layouts hold a few bit-kit cells that are empty by design
+set ::env(GDS_ALLOW_EMPTY) {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
+
 exec [env_or KLAYOUT klayout] -zz -rd design_name=$design -rd in_def=$out_dir/final.def \
   -rd in_files=[join $kit_gds " "] -rd seal_file= -rd out_file=$out_dir/final.gds \
   -rd tech_file=$out_dir/klayout.lyt -rd layer_map=$::platform_dir/sg13g2.map \

@@ -34,7 +34,10 @@ set partition_slots {
 set ring_margin      30.0
 set channel_height   20.0
 set channel_limit    25.0
-set spine_clearance  28.6
+# The engine's and the beam sum's nets pass the banks on both sides, so the
+# spine leaves 60 um beside each bank (28.6 gave 1,274 global-route
+# overflows, most of them upright beside the lower banks).
+set spine_clearance  60.0
 set engine_band      280.0
 
 # Keep-out around the beam banks, also the row cut next to partitions
