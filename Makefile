@@ -98,6 +98,7 @@ ci:
 
 include flow/pd.mk
 include tests/gate/gate.mk
+include scripts/timing.mk
 
 # ----------------------------------------------------------------------------
 # Power estimate

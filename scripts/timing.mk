@@ -1,0 +1,156 @@
+# ============================================================================
+# timing.mk -- flat timing, clock and outline report targets
+# ============================================================================
+
+# Run as: make -f scripts/timing.mk flat_timing|clock_report|outline_report|timing_faults
+SHELL := /bin/bash
+
+OPENROAD ?= openroad
+KLAYOUT  ?= klayout
+PYTHON   ?= python3
+
+TIMING_OUT      ?= build/timing
+TIMING_PAIR_DIR ?= build/dbf_pair
+TIMING_TOP_DIR  ?= build/dbf_top
+TIMING_STAGE    ?= final
+TIMING_SESSIONS ?= 2
+
+TIMING_PAIR_NETLIST ?= $(TIMING_PAIR_DIR)/final.v
+TIMING_TOP_NETLIST  ?= $(TIMING_TOP_DIR)/final.v
+# The final database of a level follows its ECO stage where the flow has one
+TIMING_PAIR_SPEF    ?= $(firstword $(wildcard $(TIMING_PAIR_DIR)/5_eco.spef) $(TIMING_PAIR_DIR)/5_route.spef)
+TIMING_TOP_SPEF     ?= $(firstword $(wildcard $(TIMING_TOP_DIR)/5_eco.spef) $(TIMING_TOP_DIR)/5_route.spef)
+TIMING_PAIR_ODB     ?= $(TIMING_PAIR_DIR)/$(TIMING_STAGE).odb
+TIMING_TOP_ODB      ?= $(TIMING_TOP_DIR)/$(TIMING_STAGE).odb
+
+FLAT_ENV  = FLAT_TOP_NETLIST=$(TIMING_TOP_NETLIST) FLAT_PAIR_NETLIST=$(TIMING_PAIR_NETLIST) \
+            FLAT_TOP_SPEF=$(TIMING_TOP_SPEF) FLAT_PAIR_SPEF=$(TIMING_PAIR_SPEF)
+PAIR_CLOCK_ENV = CLOCK_LEVEL=dbf_pair CLOCK_ODB=$(TIMING_PAIR_ODB) CLOCK_SPEF=$(TIMING_PAIR_SPEF)
+TOP_CLOCK_ENV  = CLOCK_LEVEL=dbf_top CLOCK_ODB=$(TIMING_TOP_ODB) CLOCK_SPEF=$(TIMING_TOP_SPEF) \
+                 CLOCK_PAIR_DIR=$(TIMING_PAIR_DIR)
+OUTLINE_ENV    = OUTLINE_PAIR_ODB=$(TIMING_PAIR_ODB) OUTLINE_TOP_ODB=$(TIMING_TOP_ODB)
+
+TIMING_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+TIMING_KIT_LEFS = $(TIMING_PLATFORM)/lef/sg13g2_tech.lef $(TIMING_PLATFORM)/lef/sg13g2_stdcell.lef \
+                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+IMAGE = $(KLAYOUT) -zz -r flow/lib/layout_image.py -rd lyp=$(TIMING_PLATFORM)/sg13g2.lyp
+
+FAULT_DIR = $(TIMING_OUT)/faults
+CASES     = tests/cases/timing
+
+.PHONY: timing_reports timing_faults flat_timing flat_timing_fault clock_report clock_report_fault \
+        outline_report outline_report_fault layout_images layout_image_fault
+
+timing_reports: outline_report clock_report flat_timing
+
+timing_faults: outline_report_fault clock_report_fault flat_timing_fault layout_image_fault
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+flat_timing:
+	FLAT_OUT=$(TIMING_OUT)/flat $(FLAT_ENV) scripts/flat_timing.sh -j $(TIMING_SESSIONS)
+
+# One corner a session, both levels; every session runs before the verdict
+clock_report:
+	@mkdir -p $(TIMING_OUT)/clock
+	@status=0; \
+	for corner in slow fast; do \
+	  for level in dbf_pair dbf_top; do \
+	    if [ $$level = dbf_pair ]; then env="$(PAIR_CLOCK_ENV)"; else env="$(TOP_CLOCK_ENV)"; fi; \
+	    log=$(TIMING_OUT)/clock/$${level}_$$corner.log; \
+	    env $$env CLOCK_CORNER=$$corner $(OPENROAD) -no_init -exit scripts/clock_report.tcl > $$log 2>&1 || status=1; \
+	    grep -v -E '^\[INFO|^OpenROAD|^Features|^This program|^Components' $$log; \
+	  done; \
+	done; \
+	exit $$status
+
+outline_report:
+	@mkdir -p $(TIMING_OUT)
+	$(OUTLINE_ENV) $(OPENROAD) -no_init -exit scripts/outline_report.tcl > $(TIMING_OUT)/outline.log 2>&1; \
+	  status=$$?; grep -v -E '^\[INFO|^OpenROAD|^Features|^This program|^Components' $(TIMING_OUT)/outline.log; \
+	  exit $$status
+
+# Placed pictures of both levels, drawn as the flow draws them
+layout_images:
+	@mkdir -p $(TIMING_OUT)
+	$(IMAGE) -rd def=$(TIMING_PAIR_DIR)/3_place.def -rd lefs="$(TIMING_KIT_LEFS)" -rd out=$(TIMING_OUT)/pair_place.png
+	$(IMAGE) -rd def=$(TIMING_TOP_DIR)/3_place.def -rd lefs="$(TIMING_KIT_LEFS) $(TIMING_PAIR_DIR)/dbf_pair.lef" \
+	  -rd out=$(TIMING_OUT)/top_place.png
+
+# ----------------------------------------------------------------------------
+# Bad inputs
+# ----------------------------------------------------------------------------
+
+# A case passes when the check exits non-zero and prints the expected line:
+# name, expected line, command.
+define expect_failure
+	@echo "case $(1)"; \
+	if $(3) > $(FAULT_DIR)/$(1).log 2>&1; then \
+	  echo "  check missed $(1): it passed"; exit 1; \
+	fi; \
+	if ! grep -m 1 -E '$(2)' $(FAULT_DIR)/$(1).log | sed 's/^/  /'; then \
+	  echo "  check missed $(1): no line matching '$(2)', see $(FAULT_DIR)/$(1).log"; exit 1; \
+	fi
+endef
+
+FLAT_CASE = FLAT_MODE=func FLAT_CORNER=slow $(FLAT_ENV)
+
+flat_timing_fault:
+	@mkdir -p $(FAULT_DIR)
+	$(call expect_failure,flat_missing_netlist,^ERROR cannot read, \
+	  $(FLAT_CASE) FLAT_TOP_NETLIST=$(CASES)/absent.v sta -no_init -exit scripts/flat_timing.tcl)
+	$(call expect_failure,flat_broken_sdc,^ERROR cannot read .*broken_create_clock, \
+	  $(FLAT_CASE) FLAT_EXTRA_SDC=$(CASES)/broken_create_clock.sdc FLAT_REPORT=$(FAULT_DIR)/flat_broken_sdc.rpt \
+	  sta -no_init -exit scripts/flat_timing.tcl)
+	$(call expect_failure,flat_tight_clock,^FAIL  setup WNS -, \
+	  $(FLAT_CASE) FLAT_EXTRA_SDC=$(CASES)/core_clock_3ns.sdc FLAT_REPORT=$(FAULT_DIR)/flat_tight_clock.rpt \
+	  sta -no_init -exit scripts/flat_timing.tcl)
+	$(call expect_failure,flat_open_clock,^FAIL  [1-9][0-9]* unconstrained endpoints, \
+	  $(FLAT_CASE) FLAT_EXTRA_SDC=$(CASES)/open_axil_clock.sdc FLAT_REPORT=$(FAULT_DIR)/flat_open_clock.rpt \
+	  sta -no_init -exit scripts/flat_timing.tcl)
+	$(PYTHON) $(CASES)/thin_spef.py $(TIMING_PAIR_SPEF) $(FAULT_DIR)/thin_pair.spef
+	$(call expect_failure,flat_thin_spef,^FAIL  [0-9]+ loaded drivers without full parasitics, \
+	  $(FLAT_CASE) FLAT_PAIR_SPEF=$(FAULT_DIR)/thin_pair.spef FLAT_REPORT=$(FAULT_DIR)/flat_thin_spef.rpt \
+	  sta -no_init -exit scripts/flat_timing.tcl)
+
+clock_report_fault:
+	@mkdir -p $(FAULT_DIR)
+	$(call expect_failure,clock_no_tree,^FAIL  no clock tree, \
+	  $(PAIR_CLOCK_ENV) CLOCK_ODB=$(TIMING_PAIR_DIR)/3_place.odb CLOCK_CORNER=slow \
+	  $(OPENROAD) -no_init -exit scripts/clock_report.tcl)
+	for fault in lost_gate lost_sram; do \
+	  FAULT=$$fault FAULT_IN=$(TIMING_PAIR_ODB) FAULT_OUT=$(FAULT_DIR)/clock_$$fault.odb \
+	    $(OPENROAD) -no_init -exit $(CASES)/clock_fault.tcl > $(FAULT_DIR)/clock_$${fault}_make.log 2>&1 || exit 1; \
+	done
+	$(call expect_failure,clock_lost_gate,^FAIL  clock gate .* not found, \
+	  $(PAIR_CLOCK_ENV) CLOCK_ODB=$(FAULT_DIR)/clock_lost_gate.odb CLOCK_CORNER=slow \
+	  $(OPENROAD) -no_init -exit scripts/clock_report.tcl)
+	$(call expect_failure,clock_lost_sram,^FAIL  SRAM .* not found, \
+	  $(PAIR_CLOCK_ENV) CLOCK_ODB=$(FAULT_DIR)/clock_lost_sram.odb CLOCK_CORNER=slow \
+	  $(OPENROAD) -no_init -exit scripts/clock_report.tcl)
+	$(call expect_failure,clock_tight_clock,^FAIL  SRAM .* read slack -, \
+	  $(PAIR_CLOCK_ENV) CLOCK_EXTRA_SDC=$(CASES)/core_clock_3ns.sdc CLOCK_CORNER=slow \
+	  $(OPENROAD) -no_init -exit scripts/clock_report.tcl)
+
+outline_report_fault:
+	@mkdir -p $(FAULT_DIR)
+	FAULT=wide_channel FAULT_IN=$(TIMING_TOP_ODB) FAULT_OUT=$(FAULT_DIR)/outline_wide_channel.odb \
+	  $(OPENROAD) -no_init -exit $(CASES)/outline_fault.tcl > $(FAULT_DIR)/outline_wide_channel_make.log 2>&1
+	FAULT=narrow_core FAULT_IN=$(TIMING_PAIR_ODB) FAULT_OUT=$(FAULT_DIR)/outline_narrow_core.odb \
+	  $(OPENROAD) -no_init -exit $(CASES)/outline_fault.tcl > $(FAULT_DIR)/outline_narrow_core_make.log 2>&1
+	$(call expect_failure,outline_wide_channel,^FAIL  left channel, \
+	  $(OUTLINE_ENV) OUTLINE_TOP_ODB=$(FAULT_DIR)/outline_wide_channel.odb \
+	  $(OPENROAD) -no_init -exit scripts/outline_report.tcl)
+	$(call expect_failure,outline_narrow_core,^FAIL  partition aspect ratio, \
+	  $(OUTLINE_ENV) OUTLINE_PAIR_ODB=$(FAULT_DIR)/outline_narrow_core.odb \
+	  $(OPENROAD) -no_init -exit scripts/outline_report.tcl)
+
+# The top drawn without the partition abstract must stop, not leave the
+# partitions out
+layout_image_fault:
+	@mkdir -p $(FAULT_DIR)
+	$(call expect_failure,image_without_partition,no layout for dbf_pair, \
+	  $(IMAGE) -rd def=$(TIMING_TOP_DIR)/3_place.def -rd lefs="$(TIMING_KIT_LEFS)" -rd out=$(FAULT_DIR)/top_place.png)
