@@ -49,6 +49,31 @@ set clock_cluster_size     8
 set clock_cluster_diameter 50
 set clock_buffer_distance  100
 
+# ----------------------------------------------------------------------------
+# Beam bank clock pins
+# ----------------------------------------------------------------------------
+
+# As in the partition, the banks' clock pins leave their net for the tree and
+# come back after it on a tap about 0.5 ns ahead of the flops of the same
+# engine clock. Each tap hangs below the engine's root gate, so the banks
+# stay gated with their engine.
+set block [ord::get_db_block]
+set sram_clock_pins [dict create]
+set sram_clock_nets [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] ne $bank_master} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[string match *CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      dict lappend sram_clock_pins $inst $iterm
+      dict set sram_clock_nets $inst [[$iterm getNet] getName]
+      $iterm disconnect
+    }
+  }
+}
+
 repair_clock_inverters
 
 # The partitions' clk pins are sinks whose insertion delay comes from the
@@ -148,6 +173,114 @@ foreach pass {first rest} {
 }
 puts [format "axil_clk: %d delay stages, flop mean %.3f ns against core %.3f ns" \
   $stage_count $axil_mean $core_mean]
+
+# ----------------------------------------------------------------------------
+# Beam bank clock taps
+# ----------------------------------------------------------------------------
+
+set sram_clock_lead 0.5
+set tap_buffer      sg13g2_buf_8
+set tap_delay       0.3
+set tap_wire_cost   0.0004
+set fanout_limit    8
+
+# Buffers and flops below a net, through buffers only or through gates too
+proc clock_subtree {net through_gates} {
+  set buffers {}
+  set flops {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp $::scan_pattern $master]} {
+        lappend flops $inst
+      } elseif {[string match sg13g2_buf_* $master] || ($through_gates && [string match sg13g2_*lgcp* $master])} {
+        set output [[$inst findITerm [expr {[string match sg13g2_buf_* $master] ? "X" : "GCLK"}]] getNet]
+        if {$output ne "NULL"} {
+          if {[string match sg13g2_buf_* $master]} {
+            lappend buffers $inst
+          }
+          lappend pending $output
+        }
+      }
+    }
+  }
+  return [list $buffers $flops]
+}
+
+set tap_master [[$block getDataBase] findMaster $tap_buffer]
+dict for {macro iterms} $sram_clock_pins {
+  set source_net [$block findNet [dict get $sram_clock_nets $macro]]
+  lassign [clock_subtree $source_net 0] candidates unused
+  lassign [clock_subtree $source_net 1] unused flops
+  if {![llength $candidates] || ![llength $flops]} {
+    utl::error FLW 240 "no tree below [$source_net getName] for [$macro getName]"
+  }
+  set arrivals [lmap inst $flops {get_property [pin_of [$inst findITerm CLK]] arrival_max_rise}]
+  set flop_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set target [expr {$flop_mean - $sram_clock_lead - $tap_delay}]
+
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set pin_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set pin_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+
+  set best ""
+  set best_cost 1e9
+  foreach inst $candidates {
+    set net [[$inst findITerm X] getNet]
+    if {[llength [$net getITerms]] > $fanout_limit} {
+      continue
+    }
+    lassign [[$inst findITerm X] getAvgXY] found x y
+    set arrival [get_property [pin_of [$inst findITerm X]] arrival_max_rise]
+    set distance [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    set cost [expr {abs($arrival - $target) + $distance * $tap_wire_cost}]
+    if {$cost < $best_cost} {
+      set best $inst
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 241 "no tap source for [$macro getName]"
+  }
+
+  # Tap buffer just outside the keep-out on the bank's pin edge
+  set name [string map {/ _} [join [lrange [split [$macro getName] /] 0 end-1] _]]
+  set tap [odb::dbInst_create $block $tap_master ${name}_clock_tap]
+  set box [$macro getBBox]
+  if {$pin_y < ([$box yMin] + [$box yMax]) / 2} {
+    set tap_y [expr {[$box yMin] - [dbu $halo_y] - [$tap_master getHeight]}]
+  } else {
+    set tap_y [expr {[$box yMax] + [dbu $halo_y]}]
+  }
+  $tap setLocation $pin_x $tap_y
+  $tap setPlacementStatus PLACED
+  [$tap findITerm A] connect [[$best findITerm X] getNet]
+  set tap_net [odb::dbNet_create $block ${name}_clock]
+  [$tap findITerm X] connect $tap_net
+  foreach iterm $iterms {
+    $iterm connect $tap_net
+  }
+  $tap_net setSigType CLOCK
+}
+
+detailed_placement
+estimate_parasitics -placement
+dict for {macro iterms} $sram_clock_pins {
+  puts [format "%-28s clock %.3f ns" [$macro getName] \
+    [get_property [pin_of [lindex $iterms 0]] arrival_max_rise]]
+}
 
 # ----------------------------------------------------------------------------
 # Constraints on the built tree
