@@ -37,7 +37,7 @@ PD_LEFS = $(PD_PLATFORM)/lef/sg13g2_tech.lef $(PD_PLATFORM)/lef/sg13g2_stdcell.l
 PAIR_VIEWS = $(PAIR_OUT)/dbf_pair.lef $(foreach corner,slow typ fast,$(PAIR_OUT)/dbf_pair_$(corner).lib)
 
 .PHONY: pd final dbf_pair_floorplan dbf_pair_place dbf_pair_clock dbf_pair_route dbf_pair_eco dbf_pair_final \
-        dbf_pair_abstract dbf_pair_image dbf_top_floorplan dbf_top_place dbf_top_clock dbf_top_route \
+        dbf_pair_abstract dbf_pair_image dbf_top_floorplan dbf_top_place dbf_top_clock dbf_top_route dbf_top_eco \
         dbf_top_final dbf_top_image check_floorplan check_floorplan_fault
 
 pd: dbf_pair_image dbf_pair_abstract dbf_top_image
@@ -74,7 +74,8 @@ $(PAIR_OUT)/5_route.stamp: $(PAIR_OUT)/4_cts.stamp flow/dbf_pair/route.tcl FORCE
 
 # Two rounds of repair on extracted parasitics: the second catches what the
 # first round's new routes gave back.
-$(PAIR_OUT)/5_eco1.stamp: $(PAIR_OUT)/5_route.stamp flow/dbf_pair/eco.tcl FORCE
+$(PAIR_OUT)/5_eco1.stamp: $(PAIR_OUT)/5_route.stamp flow/dbf_pair/eco.tcl flow/lib/eco.tcl \
+                          flow/lib/extract.tcl FORCE
 	$(stamp)
 
 $(PAIR_OUT)/5_eco.stamp: $(PAIR_OUT)/5_eco1.stamp FORCE
@@ -99,7 +100,13 @@ $(PAIR_OUT)/4_cts.odb: $(PAIR_OUT)/4_cts.stamp $(PAIR_OUT)/3_place.odb
 $(PAIR_OUT)/5_route.odb: $(PAIR_OUT)/5_route.stamp $(PAIR_OUT)/4_cts.odb
 	$(PAIR_ENV) $(PD_RUN) $(PAIR_OUT)/5_route.log flow/dbf_pair/route.tcl
 
-$(PAIR_OUT)/5_eco1.odb: $(PAIR_OUT)/5_eco1.stamp $(PAIR_OUT)/5_route.odb
+# Nominal, maximum and minimum RC of the routed partition, in a session of
+# its own
+$(PAIR_OUT)/5_route_max.spef: $(PAIR_OUT)/5_route.odb flow/lib/extract.tcl
+	PD_SETUP=flow/dbf_pair/setup.tcl PD_STAGE=5_route $(PAIR_ENV) $(PD_RUN) $(PAIR_OUT)/5_route_extract.log \
+	  flow/lib/extract.tcl
+
+$(PAIR_OUT)/5_eco1.odb: $(PAIR_OUT)/5_eco1.stamp $(PAIR_OUT)/5_route.odb $(PAIR_OUT)/5_route_max.spef
 	$(PAIR_ENV) PD_ECO_IN=5_route PD_ECO_OUT=5_eco1 $(PD_RUN) $(PAIR_OUT)/5_eco1.log flow/dbf_pair/eco.tcl
 
 $(PAIR_OUT)/5_eco.odb: $(PAIR_OUT)/5_eco.stamp $(PAIR_OUT)/5_eco1.odb
@@ -134,6 +141,7 @@ dbf_top_floorplan: $(TOP_OUT)/2_floorplan.odb
 dbf_top_place:     $(TOP_OUT)/3_place.odb
 dbf_top_clock:     $(TOP_OUT)/4_cts.odb
 dbf_top_route:     $(TOP_OUT)/5_route.odb
+dbf_top_eco:       $(TOP_OUT)/5_eco.odb
 dbf_top_final:     $(TOP_OUT)/final.gds $(TOP_OUT)/route.png
 dbf_top_image:     $(TOP_OUT)/place.png
 
@@ -150,7 +158,14 @@ $(TOP_OUT)/4_cts.stamp: $(TOP_OUT)/3_place.stamp flow/dbf_top/scan.tcl flow/dbf_
 $(TOP_OUT)/5_route.stamp: $(TOP_OUT)/4_cts.stamp flow/dbf_top/route.tcl FORCE
 	$(stamp)
 
-$(TOP_OUT)/final.stamp: $(TOP_OUT)/5_route.stamp $(PAIR_OUT)/final.stamp flow/dbf_top/finish.tcl FORCE
+$(TOP_OUT)/5_eco1.stamp: $(TOP_OUT)/5_route.stamp flow/dbf_top/eco.tcl flow/lib/eco.tcl \
+                         flow/lib/extract.tcl FORCE
+	$(stamp)
+
+$(TOP_OUT)/5_eco.stamp: $(TOP_OUT)/5_eco1.stamp FORCE
+	$(stamp)
+
+$(TOP_OUT)/final.stamp: $(TOP_OUT)/5_eco.stamp $(PAIR_OUT)/final.stamp flow/dbf_top/finish.tcl FORCE
 	$(stamp)
 
 $(TOP_OUT)/2_floorplan.odb: $(TOP_OUT)/2_floorplan.stamp
@@ -166,7 +181,17 @@ $(TOP_OUT)/4_cts.odb: $(TOP_OUT)/4_cts.stamp $(TOP_OUT)/3_place.odb
 $(TOP_OUT)/5_route.odb: $(TOP_OUT)/5_route.stamp $(TOP_OUT)/4_cts.odb
 	$(TOP_ENV) $(PD_RUN) $(TOP_OUT)/5_route.log flow/dbf_top/route.tcl
 
-$(TOP_OUT)/final.gds: $(TOP_OUT)/final.stamp $(TOP_OUT)/5_route.odb $(PAIR_OUT)/final.gds
+$(TOP_OUT)/5_route_max.spef: $(TOP_OUT)/5_route.odb flow/lib/extract.tcl
+	PD_SETUP=flow/dbf_top/setup.tcl PD_STAGE=5_route $(TOP_ENV) $(PD_RUN) $(TOP_OUT)/5_route_extract.log \
+	  flow/lib/extract.tcl
+
+$(TOP_OUT)/5_eco1.odb: $(TOP_OUT)/5_eco1.stamp $(TOP_OUT)/5_route.odb $(TOP_OUT)/5_route_max.spef
+	$(TOP_ENV) PD_ECO_IN=5_route PD_ECO_OUT=5_eco1 $(PD_RUN) $(TOP_OUT)/5_eco1.log flow/dbf_top/eco.tcl
+
+$(TOP_OUT)/5_eco.odb: $(TOP_OUT)/5_eco.stamp $(TOP_OUT)/5_eco1.odb
+	$(TOP_ENV) PD_ECO_IN=5_eco1 PD_ECO_OUT=5_eco $(PD_RUN) $(TOP_OUT)/5_eco.log flow/dbf_top/eco.tcl
+
+$(TOP_OUT)/final.gds: $(TOP_OUT)/final.stamp $(TOP_OUT)/5_eco.odb $(PAIR_OUT)/final.gds
 	$(TOP_ENV) KLAYOUT=$(KLAYOUT) $(PD_RUN) $(TOP_OUT)/final.log flow/dbf_top/finish.tcl
 
 $(TOP_OUT)/final.odb: $(TOP_OUT)/final.gds
@@ -201,3 +226,24 @@ check_floorplan_fault: $(PAIR_OUT)/3_place.odb
 	  fi; \
 	  grep FAIL $(PAIR_OUT)/fault_$$fault.log; \
 	done
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF ?= $(PD_BUILD)/handoff
+
+.PHONY: handoff
+handoff: $(PAIR_OUT)/final.gds $(PAIR_VIEWS) $(TOP_OUT)/final.gds
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/dbf_pair $(HANDOFF)/dbf_top
+	cp $(PAIR_OUT)/final.gds $(HANDOFF)/dbf_pair/dbf_pair.gds
+	cp $(PAIR_OUT)/final.v $(HANDOFF)/dbf_pair/dbf_pair.v
+	cp $(PAIR_OUT)/5_eco.spef $(HANDOFF)/dbf_pair/dbf_pair.spef
+	cp $(PAIR_VIEWS) $(HANDOFF)/dbf_pair/
+	for mode in func shift bist; do cp constraints/dbf_pair/$$mode.sdc $(HANDOFF)/dbf_pair/dbf_pair_$$mode.sdc; done
+	cp $(TOP_OUT)/final.gds $(HANDOFF)/dbf_top/dbf_top.gds
+	cp $(TOP_OUT)/final.v $(HANDOFF)/dbf_top/dbf_top.v
+	cp $(TOP_OUT)/5_eco.spef $(HANDOFF)/dbf_top/dbf_top.spef
+	for mode in func shift bist; do cp constraints/dbf_top/$$mode.sdc $(HANDOFF)/dbf_top/dbf_top_$$mode.sdc; done
+	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST

@@ -5,7 +5,7 @@
 source [file dirname [info script]]/setup.tcl
 
 read_views $corners $sram_masters $block_views
-read_db $out_dir/5_route.odb
+read_db $out_dir/5_eco.odb
 
 # ----------------------------------------------------------------------------
 # Database and netlist

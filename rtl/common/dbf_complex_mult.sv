@@ -26,10 +26,12 @@ module dbf_complex_mult (
   // ==========================================================================
 
   // Both operands of every product are split at bit 9 (x) and bit 8 (w). The
-  // low parts are unsigned and get a zero sign bit.
+  // low parts are unsigned and get a zero sign bit. The product of the two low
+  // parts is unsigned and at most 17 bits wide, so it is kept at that width
+  // with no constant register bits.
   logic signed [17:0] factor [3];
   logic signed [16:0] coefficient [3];
-  logic signed [18:0] low_low_1 [3];
+  logic        [16:0] low_low_1 [3];
   logic signed [18:0] high_low_1 [3];
   logic signed [18:0] low_high_1 [3];
   logic signed [18:0] high_high_1 [3];
@@ -53,7 +55,7 @@ module dbf_complex_mult (
     assign coefficient_high = coefficient[j][16:8];
 
     always_ff @(posedge clk) begin
-      low_low_1[j]   <= factor_low * coefficient_low;
+      low_low_1[j]   <= factor[j][8:0] * coefficient[j][7:0];
       high_low_1[j]  <= factor_high * coefficient_low;
       low_high_1[j]  <= factor_low * coefficient_high;
       high_high_1[j] <= factor_high * coefficient_high;

@@ -1,0 +1,121 @@
+# ============================================================================
+# eco.tcl -- timing repair of a routed level on extracted parasitics
+# ============================================================================
+
+# Sourced by each level's eco.tcl once its views and database are read
+set ::clock_tree_built 1
+timing_setup $sdc
+unset_case_analysis [get_ports scan_en]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.1
+
+proc report_corners {stage} {
+  foreach corner $::corners {
+    set scene [sta::find_scene $corner]
+    puts [format "%-24s %-5s setup WNS %7.3f TNS %9.2f  hold WNS %7.3f TNS %8.2f" $stage $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+
+# The global route's estimate read -0.13 ns where extraction of the same
+# partition read -1.69 ns, on long nets from the sequencer to the bank
+# address pins driven by x1 cells. Repair therefore works on extraction, at
+# maximum RC for the slow corner and minimum RC for the fast one. The SPEFs
+# come from a session of their own, because extracting in this one breaks
+# the router's pin patches into wires that it can no longer route (DRT-1010).
+read_spef -corner slow $out_dir/${eco_in}_max.spef
+read_spef -corner fast $out_dir/${eco_in}_min.spef
+report_corners "routed, extracted"
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+set setup_margin    0.05
+set hold_margin     0.05
+set repair_sequence unbuffer,sizeup,swap,buffer,clone,split
+repair_design -verbose
+repair_timing -setup -setup_margin $setup_margin -sequence $repair_sequence -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+detailed_placement
+
+# Wires of every net at a new, resized or moved cell go, so that the
+# detailed router routes them again from the new guides.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq \
+      [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $touched] nets rerouted"
+
+global_route -end_incremental -congestion_report_file $out_dir/${eco_out}_congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Detailed route and fill
+# ----------------------------------------------------------------------------
+
+set route_args [list -output_drc $out_dir/${eco_out}_drc.rpt -drc_report_iter_step 10 -verbose 1]
+detailed_route {*}$route_args
+
+set diode sg13g2_antennanp
+if {[check_antennas -report_file $out_dir/${eco_out}_antenna.rpt]} {
+  repair_antennas $diode -iterations 3
+  detailed_route {*}$route_args
+  check_antennas -report_file $out_dir/${eco_out}_antenna.rpt
+}
+
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+check_placement
+global_connect
+
+write_db  $out_dir/$eco_out.odb
+write_sdc $out_dir/$eco_out.sdc
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+write_spef $out_dir/$eco_out.spef
+adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
+write_spef $out_dir/${eco_out}_max.spef
+adjust_rc -res_factor 1.0 -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+write_spef $out_dir/${eco_out}_min.spef
+read_spef -corner slow $out_dir/${eco_out}_max.spef
+read_spef -corner fast $out_dir/${eco_out}_min.spef
+report_corners "$eco_out, extracted"
+report_stage $eco_out
+puts [format "standard-cell area %.0f um2" [cell_area]]

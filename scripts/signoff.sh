@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# ============================================================================
+# signoff.sh -- full rebuild to GDS, sign-off runs and own checks
+# ============================================================================
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+threads=${THREADS:-8}
+log_dir=build/signoff_logs
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log_dir/$name.log:"
+    tail -n 20 "$log_dir/$name.log" | sed 's/^/        /'
+  fi
+}
+
+# A level's run counts when its verdict is PASS; OPEN is reported as a miss
+verdict() {
+  signoff run "$@" | tee /dev/stderr | tail -n 1 | grep -Eq '^SIGNOFF PASS'
+}
+
+# Build
+step build        make synth final handoff THREADS="$threads"
+
+# Sign-off command, partition first
+step signoff_pair verdict signoff/dbf_pair.toml --out build/signoff/dbf_pair -j "$threads"
+step signoff_top  verdict signoff/dbf_top.toml  --out build/signoff/dbf_top  -j "$threads"
+
+# Own checks on the routed databases and final netlists
+step floorplan    make check_floorplan check_floorplan_fault
+step gate         make gate
+step gate_cases   make gate-cases
+step outline      make outline_report
+step clocks       make clock_report
+step flat_timing  make flat_timing
+step timing_cases make timing_faults
+step power        make power-ratios
+step power_cases  make power-ratios-faults
+
+echo "signoff: $passed passed, $failed failed ${failures[*]}"
+[ "$failed" -eq 0 ]
