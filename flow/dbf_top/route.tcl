@@ -66,21 +66,6 @@ foreach partition [instances_of $partition_master] {
 }
 puts "partition edges: $diode_count diodes"
 
-# The tree stage's repair strung buffers on side paths (eight rebuffer cells
-# in a row on the sample tag into u_stream_in, about 1 ns). They go before
-# global routing, since remove_buffers crashes in the router once nets are
-# routed (GRT removeNet).
-set rebuffers {}
-foreach inst [$block getInsts] {
-  if {[string match *rebuffer* [$inst getName]]} {
-    lappend rebuffers [$inst getName]
-  }
-}
-if {[llength $rebuffers]} {
-  remove_buffers {*}$rebuffers
-}
-puts "rebuffer cells removed: [llength $rebuffers]"
-
 detailed_placement
 global_connect
 

@@ -49,7 +49,66 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-set setup_margin    0.05
+# repair_design built the reset fanout as chains of x1 buffers, seven deep
+# from rst_n into the FFT (5 ns at the slow corner, -0.66 ns of recovery),
+# which timing repair leaves alone. Every buffer below the reset roots
+# becomes an x8.
+set reset_master [[$block getDataBase] findMaster sg13g2_buf_8]
+set pending {}
+foreach root $eco_reset_roots {
+  set bterm [$block findBTerm $root]
+  set iterm [$block findITerm $root]
+  if {$bterm ne "NULL"} {
+    lappend pending [$bterm getNet]
+  } elseif {$iterm ne "NULL"} {
+    lappend pending [$iterm getNet]
+  } else {
+    utl::error FLW 160 "reset root $root not found"
+  }
+}
+set resized 0
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![$iterm isInputSignal] || ![string match sg13g2_buf_* $master]} {
+      continue
+    }
+    if {$master in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+      $inst swapMaster $reset_master
+      incr resized
+    }
+    lappend pending [[$inst findITerm X] getNet]
+  }
+}
+puts "reset fanout: $resized buffers made x8"
+
+# Leaf nets of the tree that span a macro's pin edge (collar flops along the
+# weight RAM) gave 152 ps of clock slew at the typical corner, over the
+# 150 ps limit. Tree buffers whose net spans more than 150 um become x16.
+set strong_clock [[$block getDataBase] findMaster sg13g2_buf_16]
+set widened 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [[$inst getMaster] getName] eq "sg13g2_buf_16"} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set box [$net getTermBBox]
+  if {[microns [expr {[$box dx] + [$box dy]}]] > 150.0} {
+    $inst swapMaster $strong_clock
+    incr widened
+  }
+}
+puts "clock tree: $widened long leaf buffers made x16"
+
+# Nets that the repair creates or changes have no parasitics until the next
+# extraction, and the resizer then falls back to the wire-load model
+# (EST-0027), which misses long wires. The setup margin allows for that.
+set setup_margin    0.2
 set hold_margin     0.05
 set repair_sequence unbuffer,sizeup,swap,buffer,clone,split
 repair_design -verbose
