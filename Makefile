@@ -32,7 +32,7 @@ FORCE:
 .DEFAULT_GOAL := help
 .PHONY: help
 help:
-	@echo "make ci | synth | pd | bench | model-check | unit | signoff-early"
+	@echo "make ci | synth | pd | final | handoff | signoff | bench | model-check | unit | signoff-early"
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -101,10 +101,30 @@ include tests/gate/gate.mk
 include scripts/timing.mk
 
 # ----------------------------------------------------------------------------
-# Power estimate
+# Workload power and ratios
 # ----------------------------------------------------------------------------
 
-.PHONY: power-estimate
-power-estimate: $(BUILD)/dbf_pair/3_place.odb $(BUILD)/dbf_top/3_place.odb
+# Netlist bench of the three workloads, then power with each level's SPEF
+.PHONY: power-ratios power-ratios-faults
+power-ratios:
 	tests/power/build.sh
 	scripts/power_ratios.sh
+
+power-ratios-faults:
+	scripts/power_cases.sh
+
+# ----------------------------------------------------------------------------
+# Bench faults
+# ----------------------------------------------------------------------------
+
+.PHONY: bench-faults
+bench-faults:
+	tests/unit/bench_faults/run.sh
+
+# ----------------------------------------------------------------------------
+# Full sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh

@@ -83,7 +83,7 @@
       "+test=bist",
       "+test=backpressure",
       "+test=vectors",
-      "+test=scan"
+      "+test=scan,source_stop"
     ]
   },
   "spec": "doc/specification.rst",

@@ -165,9 +165,9 @@ test is ``tests/unit/regs``. The findings are listed below.
      - The start counts only elements enabled in both the current and the
        requested mask, and samples of a pair outside either mask are
        discarded without an error.
-     - ``partial_load`` switches pair 3 off with its source held. A
-       directed run in which the source stops before the pair is disabled
-       is not written yet.
+     - ``partial_load`` switches pair 3 off with its source held.
+       ``source_stop`` stops the source of pair 3 between its two elements
+       while the pair is enabled, disables it and enables it again.
    * - C2
      - Output back-pressure does not stop new frames. After about 1,024
        cycles of stall the beam sum overwrites beam data not yet drained.

@@ -33,9 +33,12 @@ signoff_step() {
 # Model and schedule
 step model       make model-check
 
-# Bench, mutants and coverage of the RTL
-step bench_top   signoff_step signoff/dbf_top.toml  --only lock,design,bench,mutants --out build/signoff/ci_top  -j 8
-step bench_pair  signoff_step signoff/dbf_pair.toml --only lock,design,bench --out build/signoff/ci_pair -j 8
+# Power ratio check on its bad cases
+step power_cases make power-ratios-faults
+
+# Bench, mutants and coverage of the RTL (coverage from RTL freeze on)
+step bench_top   signoff_step signoff/dbf_top.toml  --only lock,design,bench,mutants,coverage --out build/signoff/ci_top  -j 8
+step bench_pair  signoff_step signoff/dbf_pair.toml --only lock,design,bench,coverage --out build/signoff/ci_pair -j 8
 
 # Synthesis and the partition through global placement
 step synth       make synth

@@ -5,41 +5,93 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-vcd_dir=${POWER_VCD_DIR:-build/power}
-pair_db=${PAIR_DB:-build/dbf_pair/3_place.odb}
-top_db=${TOP_DB:-build/dbf_top/3_place.odb}
-out=${POWER_OUT:-build/power/report.txt}
-workloads="full_load partial_load idle"
+fail() {
+  echo "POWER_ERROR $*" >&2
+  exit 2
+}
 
-# Partition reports for each copy, then the top's own logic
-POWER_BLOCK=dbf_pair POWER_DB=$pair_db POWER_WORKLOADS="$workloads" POWER_VCD_DIR=$vcd_dir \
-  POWER_SCOPES="dbf_tb/dut/u_pair0 dbf_tb/dut/u_pair1 dbf_tb/dut/u_pair2 dbf_tb/dut/u_pair3" \
-  openroad -no_init -exit scripts/power_estimate.tcl > $out.pair.log 2>&1
-POWER_BLOCK=dbf_top POWER_DB=$top_db POWER_WORKLOADS="$workloads" POWER_VCD_DIR=$vcd_dir \
-  POWER_SCOPES="dbf_tb/dut" \
-  openroad -no_init -exit scripts/power_estimate.tcl > $out.top.log 2>&1
+# A folder of reports given with --reports is checked as it stands
+if [ "${1:-}" = "--reports" ]; then
+  [ -n "${2:-}" ] || fail "--reports needs a folder"
+  exec python3 scripts/power_ratios.py "$2"
+fi
 
-grep -h "^POWER " $out.pair.log $out.top.log > $out
-python3 - "$out" <<'PY'
-import sys
-rows = [line.split() for line in open(sys.argv[1])]
-totals = {}
-for row in rows:
-    workload = row[2]
-    total, macro, cells = float(row[5]), float(row[7]), float(row[9])
-    entry = totals.setdefault(workload, [0.0, 0.0, 0])
-    entry[0] += total
-    entry[1] += cells
-    entry[2] += 1
-for workload in ("full_load", "partial_load", "idle"):
-    if workload not in totals or totals[workload][2] != 5:
-        sys.exit(f"power: {workload} has {totals.get(workload, [0, 0, 0])[2]} of 5 reports")
-full, partial, idle = totals["full_load"], totals["partial_load"], totals["idle"]
-for workload in ("full_load", "partial_load", "idle"):
-    print(f"{workload:13s} total {totals[workload][0]:8.2f} mW   standard cells {totals[workload][1]:8.2f} mW")
-idle_ratio = idle[1] / full[1]
-partial_ratio = partial[0] / full[0]
-print(f"idle standard-cell power / full load   {100 * idle_ratio:5.1f}%  (limit 15%)")
-print(f"partial-load total power / full load   {100 * partial_ratio:5.1f}%  (limit 65%)")
-sys.exit(0 if idle_ratio <= 0.15 and partial_ratio <= 0.65 else 1)
-PY
+# ----------------------------------------------------------------------------
+# Stage and parasitics
+# ----------------------------------------------------------------------------
+
+stage=${POWER_STAGE:-auto}
+if [ "$stage" = auto ]; then
+  for candidate in final mixed cts synth; do
+    if [ -f build/power/$candidate/windows ]; then
+      stage=$candidate
+      break
+    fi
+  done
+fi
+out=${POWER_OUT:-build/power/$stage}
+[ -f $out/netlists ] && [ -f $out/windows ] || fail "no activity in $out, run tests/power/build.sh first"
+read pair_netlist top_netlist netlist_hash < $out/netlists
+[ "$(cat $pair_netlist $top_netlist | sha256sum | cut -c1-16)" = "$netlist_hash" ] \
+  || fail "netlists changed since the activity in $out was dumped"
+
+# Routed levels give the SPEF that is handed off with final.v. Before
+# routing the parasitics are placement estimates of the clock tree
+# databases, and synthesis netlists have none.
+placement_spef() {
+  local level=$1
+  [ -f build/$level/4_cts.odb ] || fail "missing build/$level/4_cts.odb"
+  POWER_LEVEL=$level POWER_DB=build/$level/4_cts.odb POWER_SPEF=$out/$level.placement.spef \
+    openroad -no_init -exit scripts/power_parasitics.tcl > $out/$level.parasitics.log 2>&1
+  grep -q POWER_PARASITICS_DONE $out/$level.parasitics.log || fail "parasitics of $level, see $out/$level.parasitics.log"
+}
+
+pair_spef=
+top_spef=
+propagated=1
+case $stage in
+  final)
+    pair_spef=${POWER_PAIR_SPEF:-build/dbf_pair/5_eco.spef}
+    top_spef=${POWER_TOP_SPEF:-build/dbf_top/5_eco.spef}
+    ;;
+  mixed)
+    pair_spef=${POWER_PAIR_SPEF:-build/dbf_pair/5_eco.spef}
+    placement_spef dbf_top
+    top_spef=$out/dbf_top.placement.spef
+    ;;
+  cts)
+    placement_spef dbf_pair
+    placement_spef dbf_top
+    pair_spef=$out/dbf_pair.placement.spef
+    top_spef=$out/dbf_top.placement.spef
+    ;;
+  synth)
+    propagated=0
+    ;;
+esac
+
+# ----------------------------------------------------------------------------
+# One power run per workload
+# ----------------------------------------------------------------------------
+
+for workload in full_load partial_load idle; do
+  [ -f $out/$workload.saif ] || fail "missing $out/$workload.saif"
+  POWER_WORKLOAD=$workload POWER_ACTIVITY=$out/$workload.saif POWER_REPORT=$out/$workload.power \
+    POWER_PAIR_NETLIST=$pair_netlist POWER_TOP_NETLIST=$top_netlist \
+    POWER_PAIR_SPEF=$pair_spef POWER_TOP_SPEF=$top_spef POWER_PROPAGATED=$propagated \
+    sta -no_init -exit scripts/power_estimate.tcl > $out/$workload.sta.log 2>&1 &
+done
+wait
+for workload in full_load partial_load idle; do
+  grep -q "^POWER_DONE $workload" $out/$workload.sta.log || fail "power run of $workload, see $out/$workload.sta.log"
+done
+
+set +e
+python3 scripts/power_ratios.py $out > $out/ratios.txt
+code=$?
+set -e
+if [ -s $out/waived ]; then
+  echo "POWER_WAIVED $(wc -l < $out/waived) bench errors, listed in $out/waived" >> $out/ratios.txt
+fi
+cat $out/ratios.txt
+exit $code

@@ -138,6 +138,7 @@ module dbf_tb;
   string    test_name        = "";
   int       error_count      = 0;
   longint   watchdog_cycles  = 200000;
+  longint   watchdog_base    = 0;
 
   function automatic void fail(string message);
     error_count++;
@@ -152,7 +153,7 @@ module dbf_tb;
   initial begin
     forever begin
       @(posedge clk);
-      if (cycle > watchdog_cycles) begin
+      if (cycle - watchdog_base > watchdog_cycles) begin
         $display("[%0d] ERROR watchdog expired in %s (samples %0d, frames in %0d, started %0d, out %0d, sample %0d)",
                  cycle, test_name, source_accepted, in_frame, frames_value - frames_base, out_frame, out_index);
         $display("BENCH FAIL watchdog");
@@ -179,8 +180,11 @@ module dbf_tb;
   longint       port_reset_fall  = -1000;
   bit           outputs_armed    = 1'b0;
 
-  // pair whose weight RAM image is known only up to a complement
+  // pair whose weight RAM image is known only up to a complement, except
+  // for one word written after the image
   int           image_pair       = -1;
+  int           image_keep       = -1;
+  logic [63:0]  image_keep_word  = '0;
 
   // plan swaps whose first frame is known only as a range
   int           swap_low  [$];
@@ -205,10 +209,13 @@ module dbf_tb;
   // Sample source
   // ==========================================================================
 
+  // A beat with hold set stops the source once it has been taken, until the
+  // test clears source_hold or source_release_at is reached.
   typedef struct {
     logic [2:0]  tag;
     logic [23:0] data;
     int          gap;
+    bit          hold;
   } beat_t;
 
   beat_t        source_queue [$];
@@ -216,17 +223,25 @@ module dbf_tb;
   bit           source_taken      = 1'b0;
   int           source_gap_count  = 0;
   longint       source_accepted   = 0;
+  bit           source_hold       = 1'b0;
+  longint       source_release_at = -1;
 
   // Inputs change at the falling edge of clk only. Derived clocks inside the
   // design would otherwise see a new input value at the edge that drives it.
   always @(negedge clk) begin
     if (source_taken) begin
+      if (source_queue[0].hold)
+        source_hold = 1'b1;
       void'(source_queue.pop_front());
       source_presenting = 1'b0;
       source_taken      = 1'b0;
       source_accepted++;
     end
-    if (!source_presenting && source_queue.size() > 0) begin
+    if (source_hold && source_release_at >= 0 && cycle >= source_release_at) begin
+      source_hold       = 1'b0;
+      source_release_at = -1;
+    end
+    if (!source_presenting && !source_hold && source_queue.size() > 0) begin
       if (source_gap_count < source_queue[0].gap) begin
         source_gap_count++;
       end else begin
@@ -251,6 +266,8 @@ module dbf_tb;
     source_presenting = 1'b0;
     source_taken      = 1'b0;
     source_gap_count  = 0;
+    source_hold       = 1'b0;
+    source_release_at = -1;
   endfunction
 
   // ==========================================================================
@@ -260,22 +277,68 @@ module dbf_tb;
   int           in_frame          = 0;
   int           in_instant        = 0;
   int           in_expected       = -1;
+  int           in_position       = 0;
   logic [7:0]   in_mask           = '0;
+  logic [3:0]   in_request        = 4'hF;
+  logic [3:0]   in_even_seen      = '0;
+  int           in_pair_instants [PAIR_COUNT];
   bit           order_error_seen  = 1'b0;
 
+  // tag watch for the timed tests
+  int           watch_tag         = -1;
+  longint       watch_cycle       = -1;
+
   always @(posedge clk) begin
-    if (s_axis_tvalid && s_axis_tready)
+    if (s_axis_tvalid && s_axis_tready) begin
+      if (int'(s_axis_tid) == watch_tag) begin
+        watch_cycle = cycle;
+        watch_tag   = -1;
+      end
       sample_accepted(s_axis_tid, s_axis_tdata);
+    end
   end
 
-  function automatic void sample_accepted(logic [2:0] tag, logic [23:0] data);
-    int next;
-    if (!epoch_active || !run_expected)
-      return;
-    if (in_expected < 0) begin
-      in_mask     = element_mask(model.pair_enable[in_frame]);
+  function automatic void monitor_reset(logic [3:0] request);
+    in_frame    = 0;
+    in_instant  = 0;
+    in_expected = -1;
+    in_position = 0;
+    in_request  = request;
+    foreach (model.quarter_whole[frame])
+      model.quarter_whole[frame] = '0;
+  endfunction
+
+  // Elements expected in a frame: enabled at its start and still requested
+  function automatic void frame_opened();
+    in_mask      = element_mask(model.pair_enable[in_frame] & in_request);
+    in_position  = 0;
+    in_even_seen = '0;
+    foreach (in_pair_instants[pair])
+      in_pair_instants[pair] = 0;
+    in_expected  = next_tag(in_mask, 0);
+  endfunction
+
+  function automatic void instant_closed();
+    in_instant++;
+    in_position  = 0;
+    in_even_seen = '0;
+    if (in_instant == INSTANTS) begin
+      for (int pair = 0; pair < PAIR_COUNT; pair++)
+        model.quarter_whole[in_frame][pair] = (in_pair_instants[pair] == INSTANTS);
+      in_instant  = 0;
+      in_frame++;
+      in_expected = -1;
+    end else begin
       in_expected = next_tag(in_mask, 0);
     end
+  endfunction
+
+  function automatic void sample_accepted(logic [2:0] tag, logic [23:0] data);
+    int pair = int'(tag) / 2;
+    if (!epoch_active || !run_expected)
+      return;
+    if (in_expected < 0)
+      frame_opened();
     if (!in_mask[tag])
       return;
     if (int'(tag) != in_expected) begin
@@ -283,17 +346,26 @@ module dbf_tb;
       return;
     end
     model.quarter[in_frame][tag][in_instant] = data;
-    next = next_tag(in_mask, int'(tag) + 1);
-    if (next < 0) begin
-      in_instant++;
-      next = next_tag(in_mask, 0);
-      if (in_instant == INSTANTS) begin
-        in_instant = 0;
-        in_frame++;
-        next = -1;
-      end
-    end
-    in_expected = next;
+    if (!tag[0])
+      in_even_seen[pair] = 1'b1;
+    else if (in_even_seen[pair])
+      in_pair_instants[pair]++;
+    in_position = int'(tag) + 1;
+    in_expected = next_tag(in_mask, in_position);
+    if (in_expected < 0)
+      instant_closed();
+  endfunction
+
+  // CTRL.PAIR_EN written while the source is held. An open instant whose
+  // remaining elements are all dropped closes at once.
+  function automatic void request_changed(logic [3:0] request);
+    in_request = request;
+    if (!epoch_active || in_expected < 0 && in_position == 0)
+      return;
+    in_mask     = element_mask(model.pair_enable[in_frame] & in_request);
+    in_expected = next_tag(in_mask, in_position);
+    if (in_expected < 0 && in_position != 0)
+      instant_closed();
   endfunction
 
   // ==========================================================================
@@ -446,6 +518,8 @@ module dbf_tb;
       string image_detail;
       foreach (model.weight[image_pair][address])
         model.weight[image_pair][address] = ~model.weight[image_pair][address];
+      if (image_keep >= 0)
+        model.weight[image_pair][image_keep] = image_keep_word;
       model.predict(frame, plan);
       if (frame_mismatch(frame, image_detail) == 0) begin
         mismatches = 0;
@@ -891,6 +965,7 @@ module dbf_tb;
       fail($sformatf("settings for frame %0d written across a frame start (FRAMES %0d, %0d)",
                      frame, count_before - frames_base, count_after - frames_base));
     current_ctrl = schedule_ctrl[frame];
+    request_changed(current_ctrl[7:4]);
     note($sformatf("frame %0d: %s", frame, control_text(current_ctrl)));
   endtask
 
@@ -931,9 +1006,7 @@ module dbf_tb;
     swap_plan.delete();
     foreach (schedule_valid[frame])
       schedule_valid[frame] = 1'b0;
-    in_frame       = 0;
-    in_instant     = 0;
-    in_expected    = -1;
+    monitor_reset(ctrl[7:4]);
     out_frame      = 0;
     out_index      = 0;
     frames_checked = 0;
@@ -1063,6 +1136,8 @@ module dbf_tb;
     read_expect(ADDR_STATUS, 32'h0, 32'h3F);
     read_expect(ADDR_FRAMES, 32'h0);
     read_expect(ADDR_BIST_STATUS, 32'h0, 32'hF);
+    read_expect(ADDR_SWAP, 32'h0);
+    read_expect(ADDR_BIST_CTRL, 32'h0);
     read_expect(8'h28, 32'h0, 32'h0, RESP_SLVERR);
     read_expect(8'hFC, 32'h0, 32'h0, RESP_SLVERR);
     write_expect(8'h2C, 32'h1, RESP_SLVERR);
@@ -1268,6 +1343,7 @@ module dbf_tb;
   task automatic test_bist();
     logic [31:0] status;
     longint limit;
+    longint run_start;
     watchdog_cycles = 250000;
     load_plan(0);
     for (int pair = 0; pair < PAIR_COUNT; pair++) begin
@@ -1294,12 +1370,20 @@ module dbf_tb;
     if (status[6])
       fail("STATUS.BUSY stays set after RUN is cleared");
 
-    // reset during a run
+    // Reset during a run, with a reload word waiting for its end. The word
+    // is in a weight RAM that the next run overwrites.
     write_expect(ADDR_BIST_CTRL, 32'h1);
     read_expect(ADDR_BIST_STATUS, 32'h1, 32'hF);
-    repeat ($urandom_range(200, 2000))
-      @(posedge clk);
-    core_reset(8);
+    write_expect(ADDR_WL_ADDR, 32'h0000_2010);
+    write_expect(ADDR_WL_DATA0, 32'h5555_AAAA);
+    fork
+      write_expect(ADDR_WL_DATA1, 32'hAAAA_5555, RESP_SLVERR);
+      begin
+        repeat ($urandom_range(200, 2000))
+          @(posedge clk);
+        core_reset(8);
+      end
+    join
     wait_core_ready();
     read_expect(ADDR_BIST_STATUS, 32'h8, 32'hF);
     read_expect(ADDR_STATUS, 32'h0, 32'h37);
@@ -1323,29 +1407,59 @@ module dbf_tb;
     write_expect(ADDR_WL_DATA0, 32'h89AB_CDEF);
     write_expect(ADDR_WL_DATA1, 32'h0123_4567);
 
-    // full pass
+    // Full pass. A reload word sent during the run waits for its end. Its
+    // WL_DATA1 write is dropped by a port reset, and the next core write is
+    // held until the word has been written.
     write_expect(ADDR_BIST_CTRL, 32'h1);
+    run_start = cycle;
+    write_expect(ADDR_WL_ADDR, 32'h0000_10C3);
+    write_expect(ADDR_WL_DATA0, 32'h1357_9BDF);
+    fork
+      begin
+        logic [1:0] response;
+        register_write(ADDR_WL_DATA1, 32'h2468_ACE0, response);
+        if (!axil_dropped)
+          fail($sformatf("WL_DATA1 write during BIST answered %b before the port reset", response));
+      end
+      begin
+        repeat (300)
+          @(posedge clk);
+        port_reset(8);
+      end
+    join
+    repeat (8000)
+      @(posedge clk);
+    write_expect(ADDR_CTRL, CTRL_RESET);
+    read_value(ADDR_BIST_STATUS, status);
+    if (status[0])
+      fail($sformatf("CTRL write answered %0d cycles into BIST, before the held word was written",
+                     cycle - run_start));
+    read_expect(ADDR_WL_ADDR, 32'h0000_10C4, 32'h0000_31FF);
     limit = cycle + 300000;
-    do begin
+    while (status[0] && cycle < limit) begin
       repeat (200)
         @(posedge clk);
       read_value(ADDR_BIST_STATUS, status);
-    end while (status[0] && cycle < limit);
+    end
     if ((status & 32'hF) != 32'h2)
       fail($sformatf("BIST_STATUS %h after the run, expected DONE alone", status));
     if (!bist_done || bist_fail)
       fail($sformatf("bist_done %b bist_fail %b after a passing run", bist_done, bist_fail));
     read_expect(ADDR_STATUS, 32'h0, 32'h30);
-    note($sformatf("BIST took about %0d cycles", cycle - limit + 300000));
+    note($sformatf("BIST took about %0d cycles", cycle - run_start));
 
     // Pair 1 alone on the weights that the run left, the final w1 of element 6
     for (int address = 0; address < 512; address++)
       model.weight[1][address] = address[0] ? {32{2'b10}} : {32{2'b01}};
+    image_keep      = 9'h0C3;
+    image_keep_word = 64'h2468_ACE0_1357_9BDF;
+    model.weight[1][image_keep] = image_keep_word;
     image_pair = 1;
     start_run(32'h0000_0F20, 6, 1'b0);
     drain_run();
     if (image_pair >= 0)
       fail("no frame of pair 1 was checked on the weights left by BIST");
+    image_keep = -1;
 
     // frames left in the pipeline are dropped
     core_reset(8);
@@ -1449,9 +1563,7 @@ module dbf_tb;
     // model alone against the file, before the design runs
     epoch_active = 1'b1;
     run_expected = 1'b1;
-    in_frame     = 0;
-    in_instant   = 0;
-    in_expected  = -1;
+    monitor_reset(4'hF);
     foreach (vectors_beats[index])
       sample_accepted(vectors_beats[index].tag, vectors_beats[index].data);
     for (int frame = 0; frame + 4 <= in_frame; frame++) begin
@@ -1755,6 +1867,283 @@ module dbf_tb;
   endtask
 
   // ==========================================================================
+  // Pair whose source stops before it is disabled
+  // ==========================================================================
+
+  longint       bvalid_rise_cycle = -1;
+  logic         bvalid_before     = 1'b0;
+  longint       write_latency     = -1;
+
+  always @(posedge clk) begin
+    if (s_axil_bvalid && !bvalid_before)
+      bvalid_rise_cycle = cycle;
+    bvalid_before = s_axil_bvalid;
+  end
+
+  function automatic void set_frame(int frame, logic [3:0] pairs, logic [3:0] beams = 4'hF);
+    model.pair_enable[frame] = pairs;
+    model.beam_enable[frame] = beams;
+  endfunction
+
+  // The beat builders loop to bounds held in variables. Loops to constant
+  // bounds are unrolled into every caller, and the bench then takes minutes
+  // to compile.
+  int           builder_instants  = INSTANTS;
+  int           builder_elements  = ELEMENTS;
+
+  // One instant of the given elements in tag order. The source stops after
+  // the beat of hold_tag and after the last beat when hold_last is set.
+  function automatic void push_instant(int frame, int instant, logic [7:0] elements,
+                                       int hold_tag = -1, bit hold_last = 1'b0);
+    int last = -1;
+    for (int element = 0; element < builder_elements; element++)
+      if (elements[element])
+        last = element;
+    for (int element = 0; element < builder_elements; element++) begin
+      beat_t beat;
+      if (!elements[element])
+        continue;
+      beat.tag  = 3'(element);
+      beat.data = sample_value(frame, element, instant, 0);
+      beat.gap  = 0;
+      beat.hold = (element == hold_tag) || (hold_last && element == last);
+      source_queue.push_back(beat);
+    end
+  endfunction
+
+  function automatic void push_frame(int frame, logic [7:0] elements, int hold_instant = -1,
+                                     int hold_tag = -1, bit hold_end = 1'b0);
+    for (int instant = 0; instant < builder_instants; instant++)
+      push_instant(frame, instant, elements, (instant == hold_instant) ? hold_tag : -1,
+                   (instant == hold_instant && hold_tag == ELEMENTS) || (hold_end && instant == INSTANTS - 1));
+  endfunction
+
+  task automatic wait_hold();
+    longint limit = cycle + 20000;
+    while (!source_hold && cycle < limit)
+      @(posedge clk);
+    if (!source_hold)
+      fail("the source never reached its hold point");
+  endtask
+
+  // CTRL written between the starts of frame - 1 and frame, while the source
+  // waits at the end of frame - 1, so that the new settings belong to frame
+  task automatic frame_boundary(int frame, logic [31:0] ctrl);
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    wait_hold();
+    wait_started(frame - 1);
+    read_value(ADDR_FRAMES, count_before);
+    write_expect(ADDR_CTRL, ctrl);
+    read_value(ADDR_FRAMES, count_after);
+    if (count_before - frames_base != frame || count_after - frames_base != frame)
+      fail($sformatf("settings for frame %0d written across a frame start (FRAMES %0d, %0d)",
+                     frame, count_before - frames_base, count_after - frames_base));
+    current_ctrl = ctrl;
+    request_changed(ctrl[7:4]);
+    note($sformatf("frame %0d: %s", frame, control_text(ctrl)));
+    wait_started(frame);
+    source_hold = 1'b0;
+  endtask
+
+  // Latency of an idle register port, from a write of the unchanged CTRL
+  task automatic measure_write_latency();
+    logic [1:0] response;
+    longint presented;
+    poll_enable = 1'b0;
+    repeat (8)
+      axil_step();
+    presented = cycle;
+    register_write(ADDR_CTRL, current_ctrl, response, 4'hF, 1'b1);
+    write_latency = bvalid_rise_cycle - presented;
+    note($sformatf("CTRL write response %0d cycles after the request", write_latency));
+    poll_enable = 1'b1;
+  endtask
+
+  // Writes CTRL so that the held sample of tag is taken in the cycle in which
+  // the write response rises, one cycle before the new value is in effect,
+  // and no earlier than cycle earliest. The slot phase is not visible at the
+  // ports, so the write is presented at cycle origin + 2 * offset modulo 8,
+  // and four offsets put the sample at four distances from the next start.
+  task automatic ctrl_behind_sample(logic [31:0] ctrl, int tag, longint earliest, longint origin, int offset);
+    logic [1:0] response;
+    longint presented;
+    poll_enable = 1'b0;
+    while (cycle < earliest - write_latency - 24)
+      @(posedge clk);
+    repeat (8)
+      axil_step();
+    while (cycle < earliest - write_latency + 2 || (cycle - origin) % 8 != 2 * offset)
+      axil_step();
+    presented         = cycle;
+    watch_cycle       = -1;
+    watch_tag         = tag;
+    source_release_at = presented + write_latency - 1;
+    register_write(ADDR_CTRL, ctrl, response, 4'hF, 1'b1);
+    if (response != RESP_OKAY)
+      fail($sformatf("CTRL write %h answered %b", ctrl, response));
+    wait_hold();
+    if (watch_cycle < 0 || watch_cycle > bvalid_rise_cycle - 1)
+      fail($sformatf("element %0d taken at cycle %0d, write response at %0d: the sample is not ahead of the write",
+                     tag, watch_cycle, bvalid_rise_cycle));
+    current_ctrl = ctrl;
+    request_changed(ctrl[7:4]);
+    poll_enable = 1'b1;
+  endtask
+
+  // Pair disabled between its last sample of a frame and the next start.
+  // Frame trick ends with that sample, the pair is off for trick + 1 and
+  // contributes again from trick + 3, where the next step begins. The beams
+  // change with the pairs of trick + 2, because a CTRL write that meets a
+  // start may belong to either frame.
+  task automatic pair_stop_step(int pair, logic [3:0] pairs, logic [3:0] pairs_after, logic [3:0] beams,
+                                longint origin, int offset, inout int frame);
+    int trick = frame;
+    logic [3:0] without = pairs & ~(4'b0001 << pair);
+    logic [3:0] beams_before = current_ctrl[11:8];
+    logic [7:0] elements = element_mask(pairs);
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+
+    // The last sample comes between slot cycles 512 and 536, so that the
+    // start waits for it alone and the partition clock has not yet stopped.
+    set_frame(trick, pairs, beams_before);
+    push_frame(trick, elements, INSTANTS - 1, 2 * pair, 1'b1);
+    wait_hold();
+    wait_started(trick);
+    ctrl_behind_sample({20'h0000_0, beams_before, without, 4'h1}, 2 * pair + 1, cycle + 512, origin, offset);
+    if (frames_started() > trick + 1)
+      fail($sformatf("frame %0d started before its last sample", trick + 1));
+
+    // Frame trick + 1 without the pair, its samples still sent. The pair is
+    // requested again halfway, which the start of trick + 2 applies.
+    set_frame(trick + 1, without, beams_before);
+    wait_started(trick + 1);
+    push_frame(trick + 1, elements, INSTANTS / 2 - 1, ELEMENTS, 1'b1);
+    source_hold = 1'b0;
+    wait_hold();
+    read_value(ADDR_FRAMES, count_before);
+    write_expect(ADDR_CTRL, {20'h0000_0, beams, pairs_after, 4'h1});
+    read_value(ADDR_FRAMES, count_after);
+    if (count_before - frames_base != trick + 2 || count_after - frames_base != trick + 2)
+      fail($sformatf("pairs for frame %0d written across a frame start (FRAMES %0d, %0d)",
+                     trick + 2, count_before - frames_base, count_after - frames_base));
+    current_ctrl = {20'h0000_0, beams, pairs_after, 4'h1};
+    request_changed(pairs_after);
+    set_frame(trick + 2, pairs_after, beams);
+    source_hold = 1'b0;
+
+    // trick + 2 collected after its start, so that its quarters are whole
+    wait_hold();
+    wait_started(trick + 2);
+    push_frame(trick + 2, element_mask(pairs_after));
+    source_hold = 1'b0;
+    frame = trick + 3;
+  endtask
+
+  task automatic test_source_stop();
+    logic [3:0] sweep_pairs [4] = '{4'b0011, 4'b0011, 4'b0111, 4'b1111};
+    logic [3:0] sweep_beams [4] = '{4'b0101, 4'b0001, 4'b1000, 4'b1111};
+    longint stall_start;
+    longint disabled_at;
+    longint origin;
+    int frame;
+    watchdog_cycles = 250000;
+    load_plan(0);
+    sink_ready_percent = 80;
+    start_run(CTRL_RESET, 0, 1'b0);
+    poll_enable = 1'b1;
+
+    // Pair 3 stops between elements 6 and 7 of instant 13 of frame 5. The
+    // other elements go on and are discarded as out of order, because
+    // element 7 is still expected.
+    for (frame = 0; frame < 6; frame++)
+      set_frame(frame, 4'hF);
+    for (frame = 0; frame < 5; frame++)
+      push_frame(frame, 8'hFF);
+    for (int instant = 0; instant < 13; instant++)
+      push_instant(5, instant, 8'hFF);
+    push_instant(5, 13, 8'h7F);
+    for (int lost = 0; lost < 3; lost++)
+      push_instant(5, 14, 8'h3F, -1, lost == 2);
+    wait_hold();
+    wait_started(5);
+    stall_start = cycle;
+    repeat (1500)
+      @(posedge clk);
+    if (frames_started() != 6)
+      fail($sformatf("%0d frames started while element 7 of frame 5 was missing, expected 6", frames_started()));
+    repeat (16) begin
+      @(posedge clk);
+      if (!s_axis_tready)
+        fail("s_axis_tready low in the middle of an instant");
+    end
+    if (!order_error_seen)
+      fail("bench sent no sample out of order");
+    read_expect(ADDR_STATUS, 32'h8, 32'h8);
+    note($sformatf("no frame start for %0d cycles with element 7 missing", cycle - stall_start));
+
+    // Pair 3 disabled closes the instant. Its late samples and a misplaced
+    // one are discarded without an error.
+    write_expect(ADDR_CTRL, 32'h0000_0F71);
+    current_ctrl = 32'h0000_0F71;
+    request_changed(4'b0111);
+    disabled_at = cycle;
+    write_expect(ADDR_STATUS, 32'h8);
+    read_expect(ADDR_STATUS, 32'h0, 32'h8);
+    for (frame = 6; frame < 9; frame++)
+      set_frame(frame, 4'b0111);
+    source_hold = 1'b0;
+    for (int instant = 14; instant < INSTANTS; instant++)
+      push_instant(5, instant, 8'h3F | ((instant % 4 == 0) ? 8'hC0 : 8'h00));
+    for (frame = 6; frame < 9; frame++) begin
+      for (int instant = 0; instant < INSTANTS; instant++) begin
+        if (instant % 8 == 5) begin
+          beat_t stray;
+          stray.tag  = 3'd7;
+          stray.data = 24'($urandom);
+          stray.gap  = 0;
+          stray.hold = 1'b0;
+          source_queue.push_back(stray);
+        end
+        push_instant(frame, instant, 8'hFF, -1, frame == 8 && instant == INSTANTS - 1);
+      end
+    end
+    wait_started(6);
+    if (cycle - disabled_at > 1000)
+      fail($sformatf("frame 6 started %0d cycles after pair 3 was disabled", cycle - disabled_at));
+
+    // Pair 3 back from frame 9. Element 6 of instant 13 of frame 5 is still
+    // queued in the partition and must not pair with the new samples.
+    frame_boundary(9, 32'h0000_0FF1);
+    for (frame = 9; frame < 12; frame++) begin
+      set_frame(frame, 4'hF);
+      push_frame(frame, 8'hFF, -1, -1, frame == 11);
+    end
+    wait_hold();
+    read_expect(ADDR_STATUS, 32'h0, 32'h8);
+    source_hold = 1'b0;
+
+    // Each pair in turn, last in its instant, disabled right after its last
+    // sample of a frame, at four phases of the start. The beams change at
+    // every step, down to one beam or one per engine.
+    sink_ready_percent = 100;
+    measure_write_latency();
+    axil_step();
+    origin = cycle;
+    frame  = 12;
+    for (int pair = PAIR_COUNT - 1; pair >= 0; pair--)
+      for (int offset = 0; offset < 4; offset++)
+        pair_stop_step(pair, sweep_pairs[pair],
+                       (offset == 3 && pair > 0) ? sweep_pairs[pair - 1] : sweep_pairs[pair],
+                       sweep_beams[offset], origin, offset, frame);
+    set_frame(frame, 4'b0011, current_ctrl[11:8]);
+    push_frame(frame, 8'h0F);
+    drain_run();
+    read_expect(ADDR_STATUS, 32'h0, 32'h8);
+  endtask
+
+  // ==========================================================================
   // Scan mode
   // ==========================================================================
 
@@ -1876,35 +2265,76 @@ module dbf_tb;
   // Main sequence
   // ==========================================================================
 
+  // Tests after the first of a list start from a core reset with the bench
+  // settings at their defaults, the weights kept
+  task automatic next_test();
+    core_reset(8);
+    wait_core_ready();
+    watchdog_base      = cycle;
+    sink_hold          = 1'b0;
+    sink_ready_percent = 100;
+    stream_timing      = TIMING_FAST;
+    stream_disabled    = 1'b0;
+    late_frame         = -1;
+    late_cycles        = 0;
+    bursty_element     = -1;
+    bad_tag_frame      = -1;
+    axil_slow_ready    = 1'b0;
+    image_pair         = -1;
+    image_keep         = -1;
+    vectors_active     = 1'b0;
+    order_error_seen   = 1'b0;
+    frames_checked     = 0;
+  endtask
+
   initial begin
     int model_errors;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "full_load";
+    string names [$];
+    string plusarg;
+    if (!$value$plusargs("test=%s", plusarg))
+      plusarg = "full_load";
+
+    // +test=NAME or a comma-separated list run in order
+    begin
+      int from = 0;
+      for (int index = 0; index <= plusarg.len(); index++)
+        if (index == plusarg.len() || plusarg[index] == ",") begin
+          names.push_back(plusarg.substr(from, index - 1));
+          from = index + 1;
+        end
+    end
+
     model_errors = model.self_check();
     if (model_errors != 0)
       fail($sformatf("reference transform misses the floating-point DFT at %0d points", model_errors));
 
     bring_up();
-    case (test_name)
-      "full_load":    test_full_load();
-      "partial_load": test_partial_load();
-      "idle":         test_idle();
-      "jitter":       test_jitter();
-      "reload_swap":  test_reload_swap();
-      "bist":         test_bist();
-      "backpressure": test_backpressure();
-      "vectors":      test_vectors();
-      "reset_core":   test_reset_core();
-      "reset_port":   test_reset_port();
-      "reset_both":   test_reset_both();
-      "scan":         test_scan();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (names[position]) begin
+      test_name = names[position];
+      if (position > 0)
+        next_test();
+      case (test_name)
+        "full_load":    test_full_load();
+        "partial_load": test_partial_load();
+        "idle":         test_idle();
+        "jitter":       test_jitter();
+        "reload_swap":  test_reload_swap();
+        "bist":         test_bist();
+        "backpressure": test_backpressure();
+        "vectors":      test_vectors();
+        "reset_core":   test_reset_core();
+        "reset_port":   test_reset_port();
+        "reset_both":   test_reset_both();
+        "scan":         test_scan();
+        "source_stop":  test_source_stop();
+        default:        fail($sformatf("unknown test %s", test_name));
+      endcase
 
-    note($sformatf("%s: %0d frames checked, %0d output samples, %0d errors",
-                   test_name, frames_checked, beats_out, error_count));
-    if (frames_checked == 0 && test_name != "vectors")
-      fail("no frame was checked");
+      note($sformatf("%s: %0d frames checked, %0d output samples, %0d errors",
+                     test_name, frames_checked, beats_out, error_count));
+      if (frames_checked == 0 && test_name != "vectors")
+        fail($sformatf("no frame was checked in %s", test_name));
+    end
     if (error_count == 0)
       $display("BENCH PASS");
     else

@@ -116,6 +116,7 @@ package dbf_tb_pkg;
     logic [23:0] quarter [MAX_FRAMES][ELEMENTS][INSTANTS];
     logic [3:0]  pair_enable [MAX_FRAMES];
     logic [3:0]  beam_enable [MAX_FRAMES];
+    logic [3:0]  quarter_whole [MAX_FRAMES];
 
     int work_real [POINTS];
     int work_imag [POINTS];
@@ -134,6 +135,8 @@ package dbf_tb_pkg;
       end
       foreach (weight[p, a])
         weight[p][a] = '0;
+      foreach (quarter_whole[frame])
+        quarter_whole[frame] = '0;
     endfunction
 
     // ------------------------------------------------------------------
@@ -174,10 +177,12 @@ package dbf_tb_pkg;
     // Frame prediction
     // ------------------------------------------------------------------
 
+    // A pair contributes when it is enabled for the frame and both ring
+    // quarters that the frame reads were written in every instant
     function logic [3:0] contributing(int frame);
       if (frame == 0)
         return 4'b0000;
-      return pair_enable[frame] & pair_enable[frame - 1];
+      return pair_enable[frame] & quarter_whole[frame] & quarter_whole[frame - 1];
     endfunction
 
     // fills output_word[beam][n - 32] for frame with the given plan

@@ -314,7 +314,10 @@ proc join_gate_test_enables {gate_master} {
     $enable disconnect
     $enable connect $scan_mode_net
     incr joined
-    if {[llength [$net getITerms]] == 1} {
+    # Synthesis shares a tie between gates and constant ports (the AXI4-Lite
+    # response bit 0 in the top), and destroying its net would take the
+    # port with it.
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
       odb::dbInst_destroy $driver
       odb::dbNet_destroy $net
     }

@@ -1,28 +1,111 @@
 #!/usr/bin/env bash
 # ============================================================================
-# build.sh -- bench build with an activity dump for power estimates
+# build.sh -- netlist bench runs and activity dumps of the workloads
 # ============================================================================
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-out=build/power
-mkdir -p $out
-rtl="rtl/common/dbf_pkg.sv $(ls rtl/*/*.sv | grep -v rtl/common/dbf_pkg.sv)"
+fail() {
+  echo "POWER_ERROR $*" >&2
+  exit 1
+}
 
-verilator --binary --timing --trace -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MULTITOP \
-  -Wno-TIMESCALEMOD -Wno-ZERODLY --timescale 1ns/1ps -j 8 --Mdir $out/obj -o bench \
-  tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv \
-  tests/power/cells.sv $rtl tb/dbf_tb_pkg.sv tb/dbf_tb.sv tests/power/power_dump.sv \
-  -CFLAGS -O1 > $out/build.log 2>&1
+# ----------------------------------------------------------------------------
+# Netlists
+# ----------------------------------------------------------------------------
 
-# One dump for each workload, over the window the bench reports
-for workload in full_load partial_load idle; do
-  $out/obj/bench +test=$workload +period_ns=8.333 > $out/$workload.log
-  grep -q "BENCH PASS" $out/$workload.log
-  from=$(awk '/FIGURE window_start_ns/ {print $3}' $out/$workload.log)
-  to=$(awk '/FIGURE window_end_ns/ {print $3}' $out/$workload.log)
-  [ -n "$from" ] && [ -n "$to" ]
-  $out/obj/bench +test=$workload +period_ns=8.333 +dump=$out/$workload.vcd \
-    +from_ns=$from +to_ns=$to > $out/$workload.dump.log
-  echo "$workload $from $to" > $out/$workload.window
+# final.v of both levels once routed, else the routed partition under the
+# top's clock tree netlist (mixed), else both clock tree netlists, else
+# synthesis. POWER_STAGE=synth|cts|mixed|final picks one.
+stage=${POWER_STAGE:-auto}
+if [ "$stage" = auto ]; then
+  if [ -f build/dbf_pair/final.v ] && [ -f build/dbf_top/final.v ]; then
+    stage=final
+  elif [ -f build/dbf_pair/final.v ] && [ -f build/dbf_top/4_cts.v ]; then
+    stage=mixed
+  elif [ -f build/dbf_pair/4_cts.v ] && [ -f build/dbf_top/4_cts.v ]; then
+    stage=cts
+  else
+    stage=synth
+  fi
+fi
+case $stage in
+  synth) pair_name=synth.v; top_name=synth.v ;;
+  cts)   pair_name=4_cts.v; top_name=4_cts.v ;;
+  mixed) pair_name=final.v; top_name=4_cts.v ;;
+  final) pair_name=final.v; top_name=final.v ;;
+  *)     fail "unknown POWER_STAGE $stage" ;;
+esac
+pair_netlist=${POWER_PAIR_NETLIST:-build/dbf_pair/$pair_name}
+top_netlist=${POWER_TOP_NETLIST:-build/dbf_top/$top_name}
+for netlist in $pair_netlist $top_netlist; do
+  [ -f $netlist ] || fail "missing $netlist"
 done
+
+out=${POWER_OUT:-build/power/$stage}
+mkdir -p $out
+echo "$pair_netlist $top_netlist $(cat $pair_netlist $top_netlist | sha256sum | cut -c1-16)" > $out/netlists
+period_ns=8.333
+
+# ----------------------------------------------------------------------------
+# Cell models and bench build
+# ----------------------------------------------------------------------------
+
+# Kit cells come from the typical Liberty, the clock gate from cells.sv
+cell_lib=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+[ -f $cell_lib ] || fail "missing $cell_lib"
+
+sources="tests/power/cells.sv tb/dbf_tb_pkg.sv tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv
+  tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv $pair_netlist $top_netlist tb/dbf_tb.sv tests/power/power_dump.sv"
+
+# Slow (start-up and trace declaration) files stay at -O0. At -O1 each of
+# them takes minutes on a netlist of this size.
+flags="--binary --timing --trace-saif --trace-underscore -Wno-fatal -Wno-lint -Wno-style
+  -Wno-UNOPTFLAT -Wno-MULTITOP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-MULTIDRIVEN --timescale 1ns/1ps"
+stamp=$(echo $flags | cat - $cell_lib $sources | sha256sum | cut -c1-16)
+
+if [ ! -x $out/obj/bench ] || [ "$(cat $out/bench.stamp 2>/dev/null)" != "$stamp" ]; then
+  rm -rf $out/obj $out/bench.stamp
+  TMPDIR=/tmp yosys -q -l $out/cells.log \
+    -p "read_liberty -ignore_miss_func $cell_lib; proc; opt_clean; write_verilog -noattr $out/cells_liberty.v"
+  verilator $flags -j 4 --Mdir $out/obj -o bench -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+    -v $out/cells_liberty.v $sources > $out/build.log 2>&1 || fail "bench build, see $out/build.log"
+  echo $stamp > $out/bench.stamp
+fi
+[ "$(echo $flags | cat - $cell_lib $sources | sha256sum | cut -c1-16)" = "$stamp" ] \
+  || fail "sources changed during the bench build, run again"
+
+# ----------------------------------------------------------------------------
+# Workload runs
+# ----------------------------------------------------------------------------
+
+# Each workload runs once whole. It must pass, and it gives the frame starts.
+for workload in full_load partial_load idle; do
+  $out/obj/bench +test=$workload +period_ns=$period_ns > $out/$workload.log 2>&1 &
+done
+wait
+
+# ----------------------------------------------------------------------------
+# Dump windows
+# ----------------------------------------------------------------------------
+
+# Waived bench errors, if any, are kept beside the windows for the report
+python3 scripts/power_windows.py $out > $out/windows 2> $out/waived || { cat $out/waived >&2; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Dumps
+# ----------------------------------------------------------------------------
+
+# The window dump and a 1 ns dump from the same start, for the start rises
+while read workload from to; do
+  echo "$workload $from $to $out/$workload.raw.saif"
+  echo "$workload $from $(echo "$from + 1" | bc) $out/$workload.start.saif"
+done < $out/windows > $out/dumps
+xargs -P 4 -L 1 sh -c "$out/obj/bench +test=\$0 +period_ns=$period_ns +dump=\$3 +from_ns=\$1 +to_ns=\$2 > \$3.log 2>&1" \
+  < $out/dumps || fail "a dump run failed"
+while read workload from to; do
+  grep -q POWER_DUMP_END $out/$workload.raw.saif.log || fail "$workload dump did not reach its window end"
+  python3 scripts/power_saif.py $out/$workload.raw.saif $out/$workload.start.saif $out/$workload.saif $from $to
+  rm -f $out/$workload.raw.saif $out/$workload.start.saif
+done < $out/windows
+cat $out/windows
