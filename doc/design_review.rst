@@ -15,7 +15,9 @@ work. Each finding gives a failing case worked through the plan as it
 stood, its severity, the fix now in the specification, and the test or run
 that covers it. No target was relaxed. Rows R1 to R11 are the findings of
 that review. Rows C1 to C9 are further failing cases, each found in the
-plan as it stood and fixed in the specification.
+plan as it stood and fixed in the specification. Rows C10 to C12 were found
+later by the bench and by the first global routes, and were fixed in the
+same way.
 
 Bench runs are named by their ``+test=`` plusarg. The schedule check is
 ``model/schedule.py`` (``make model-check``), and the register file unit
@@ -240,3 +242,24 @@ test is ``tests/unit/regs``. The findings are listed below.
        has applied a pair mask, and an instant is counted only when a
        sample of an enabled element was taken.
      - ``full_load``, ``vectors``, ``jitter``
+   * - C11
+     - With the planned spine of about 760 um, each beam bank leaves about
+       29 um of routing on each side, less its keep-out, and every net from
+       an inverse engine to the beam sum and the stream output passes its
+       outer bank there. Global routing of the top left 1,274 overflows,
+       most of them upright beside the lower banks. This was found by the
+       top's first global route, not in the plan.
+     - high
+     - The spine leaves 60 um beside each bank, 823.68 um in all, and the
+       die grows by 64 um to 3,199.68 um.
+     - Top global route without overflow (R08).
+   * - C12
+     - The partition core sized for 56% at placement reached about 61%
+       after the tree and its repair, and its first global route gave 1,176
+       overflows at the SRAM pin edges. This was found by the partition's
+       first global route, not in the plan.
+     - medium
+     - The core is sized for 56% on the routed partition: 3% for placement
+       repair and 10% for the tree, scan and later repair on top of the
+       synthesized cell area.
+     - Partition global route without overflow (R07), floorplan check.

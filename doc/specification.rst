@@ -486,8 +486,11 @@ The macro area of a partition is 2 x 96,267 um2 (two-port banks, 702.83 by
 136.97 um) plus 150,102 um2 (weight RAM, 784.48 by 191.34 um), 342,636 um2
 in all. The partition core is that area plus the cell area divided by 0.56.
 With the planning estimate of about 350,000 um2 of cells after clock tree
-and repair, the core is about 968,000 um2, or 1,122 um by 863 um. The cell
-area, and with it these sizes, is to be measured at first synthesis.
+and repair, the core is about 968,000 um2, or 1,122 um by 863 um. Measured on the
+routed partition, the core is 1,146.24 by 880.74 um (die 1,157.76 by
+895.86 um) for 370,000 um2 of cells after the tree and repair. The
+floorplan sizes the core from the synthesized cell area with 3% for
+placement repair and 10% for the tree, scan and later repair.
 
 The macros stand against the west edge with their pin edges toward the
 logic. From north to south the column holds ``u_wram`` (pins facing south),
@@ -511,10 +514,13 @@ with no logic before the flop. Unused mask inputs are tied.
 The four partitions stand two by two, the left column in R0 and MX and the
 right column in MY and R180, so that every port edge faces the vertical
 spine. Every partition's ports lie at the end of its port edge nearest the
-die's horizontal center line. The spine is about 760 um wide, set by the
-703 um beam banks, and holds the top's logic and its four banks, two above
-and two below the center with the pin edges of each pair facing the engine
-between them.
+die's horizontal center line. The spine is set by the 703 um beam banks
+with 60 um of routing on each side, 823.68 um in all, and holds the top's
+logic and its four banks, two above and two below the center with the pin
+edges of each pair facing the engine between them. Each engine's nets to
+the center of the spine pass its outer bank on both sides. With about 29 um
+on each side, the planned 760 um spine, global routing left 1,274
+overflows beside the lower banks.
 
 The upper and lower partitions of a column are separated by a plain channel
 of at most 25 um, which carries the sample stream from the west edge pins
@@ -525,8 +531,8 @@ size:
 * width 2 x 1,122 + 760 + 2 x 30, about 3,060 um
 * height 2 x 863 + 25 + 2 x 30, about 1,810 um
 
-The die outline is to be measured once the partition sizes come from the
-first synthesis.
+Measured from the routed partition, the die is 3,199.68 by 1,874.88 um,
+with a 22.68 um channel (six rows) and a 30.24 um ring margin.
 
 11.3 Pins
 ---------

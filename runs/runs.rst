@@ -23,10 +23,19 @@ R02b   dbf_pair  placement  0ebc301     -0.14     -0.74     -0.53      --     33
 R03a   dbf_top   placement  0ebc301     -2.31     -25.76    -1.46      --     486,651
 R03b   dbf_top   placement  002c701     0.00      0.00      -1.46      --     486,785
 R06    dbf_pair  tree       688e542     +0.057    0.00      +0.050     --     368,964
+R07a   dbf_pair  glob. rt.  871ce9b     +0.013    0.00      +0.050     0 ov.  370,954
+R07b   dbf_pair  det. rt.   2193e1b     -1.217    -11.01    -0.051     0      372,416
+R07    dbf_pair  sign-off   09943a8     +0.400    0.00      +0.050     0      374,062
 =====  ========  =========  ==========  ========  ========  =========  =====  ===========
 
-Hold in R06 is the worst of the slow and fast corners. The first global route of the partition gave 1,176 overflows (R06). The records are
+Hold in R06 and later is the worst of the slow and fast corners. From R07
+on, routed figures are at maximum RC for setup and minimum RC for hold, and
+R07 is the sign-off run's own figure. R07a counts global-route overflows
+(ov.) where the other rows count router violations. R07b is the route
+stage's nominal extraction before the ECO rounds. The first global route of the partition gave 1,176 overflows (R06). The records are
 r01_first_synthesis.rst, r02_partition_placement.rst and
 r03_top_placement.rst, r04_mutants.rst gives the mutant check of the
-bench, and r05_power_estimate.rst the first power estimate, r06_partition_clock_tree.rst the partition's first tree. The placed layout pictures are dbf_pair_place.png and
-dbf_top_place.png.
+bench, and r05_power_estimate.rst the first power estimate, r06_partition_clock_tree.rst the partition's first tree, and
+r07_partition_route.rst the partition's routing, ECO rounds and sign-off
+run. The layout pictures are dbf_pair_place.png, dbf_top_place.png and
+dbf_pair_route.png.

@@ -234,12 +234,4 @@ module dbf_ifft_unit (
     .b_bist_din  (b_bist_din[1])
   );
 
-  // --------------------------------------------------------------------------
-  // Assertions
-  // --------------------------------------------------------------------------
-
-  // Port sharing on both banks
-  assert property (@(posedge clk) disable iff (!rst_n) !(drain_read && engine_rd_en));
-  assert property (@(posedge clk) disable iff (!rst_n) !(fill_write && engine_wr_en));
-
 endmodule

@@ -10,47 +10,54 @@ stream ports, the beam sum, two inverse transform engines, the AXI4-Lite
 register file, the weight reload, the memory BIST controller and the clock
 root. The block has 16 SRAM macros.
 
-![dbf_pair placed](runs/dbf_pair_place.png)
+![dbf_pair routed](runs/dbf_pair_route.png)
 
-The placed partition, macros against the west edge (`u_wram`, `u_bank1`,
-`u_bank0`) and the port edge to the east (run R02, commit 0ebc301).
+The routed partition, macros against the west edge (`u_wram`, `u_bank1`,
+`u_bank0`) and the port edge to the east (run R07, commit 8cdd2ce).
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measured figure, with the run and commit that made it. Placement figures are
-at the slow corner with ideal clocks and are not sign-off figures.
+measured figure, with the run and commit that made it. Sign-off figures are
+from `signoff run` on the routed database; flow figures are the flow's own
+extraction and are marked so.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| frame interval, full load | at most 512 cycles | 512 cycles | sign-off bench, 7759dec |
-| bench runs | all pass | 12 of 12 pass | sign-off bench in CI, 0091a36 |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 17 of 20 | R04, 0091a36 |
-| setup, core clock, slow corner, partition | WNS >= 0 (placement: >= -0.42 ns) | -0.14 ns placed | R02b, 0ebc301 |
-| setup, core clock, slow corner, top | WNS >= 0 (placement: >= -0.42 ns) | 0.00 ns placed | R03b, 002c701 |
-| setup and hold after the tree, partition | WNS >= 0 | +0.057 ns setup, +0.050 ns hold | R06, 688e542 |
-| hold, routed, slow and fast corners | WNS >= 0 | not routed yet | |
-| constraints (early sign-off) | pass | pass, both levels | early runs, 0ebc301 |
-| partition utilization | 56% | 55.8% placed | R02b, 0ebc301 |
-| channels between partitions | at most 25 um | 22.68 um | R03, 0ebc301 |
-| partition cells | 32,000 at most | 20,017 | R01, 0ebc301 |
+| frame interval, full load | at most 512 cycles | 512 cycles | sign-off run R07, 09943a8 |
+| bench runs | all pass | 12 of 12 pass (one holds `scan,source_stop`) | sign-off run R07, 09943a8 |
+| mutants caught, all / control (top) | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | R04, 09943a8 |
+| coverage, lines / branches (top) | 90% | 98.31% / 97.85% | R04, 09943a8 |
+| setup, slow corner, partition | WNS >= 0 | +0.400 ns | sign-off run R07, 09943a8 |
+| hold, fast corner, partition | WNS >= 0 | +0.050 ns | sign-off run R07, 09943a8 |
+| setup and hold, top | WNS >= 0 | routing in progress | |
+| DRC, LVS, routing, antennas, partition | clean | clean | sign-off run R07, 09943a8 |
+| static IR drop, partition | 0.6% (its share of 2%) | passes | sign-off run R07, 09943a8 |
+| partition utilization | 56% | 56.1% routed | R07, 8cdd2ce |
+| partition outline | 1.3:1 | die 1,157.76 x 895.86 um, core 1,146.24 x 880.74 um | R07, 8cdd2ce |
+| top outline | | die 3,199.68 x 1,874.88 um | R08 floorplan, 09943a8 |
+| channels between partitions | at most 25 um | 22.68 um | R08 floorplan, 09943a8 |
+| partition cells | 32,000 at most | 20,014 | sign-off run R07, 09943a8 |
 | top cells (own logic) | 32,000 at most | 25,112 | R01, 0ebc301 |
-| static IR drop | 2% at 1.25 x full load | not measured | |
-| idle standard-cell power | 15% of full load | 25.2%, estimate | R05, 0ebc301 |
-| partial-load power | 65% of full load | 87.1%, estimate | R05, 0ebc301 |
+| idle standard-cell power | 15% of full load | 4.4%, top at its tree stage | netlist power, 09943a8 |
+| partial-load power | 65% of full load | 63.6%, top at its tree stage | netlist power, 09943a8 |
 
 ## Status
 
 Closed: the specification with its bit-exact arithmetic and cycle schedule,
 the reference model and its schedule check, the full RTL of both levels with
-all 16 macros, the self-checking testbench (12 runs, about 6 s together, with mutants
-caught above the bars), the
-constraints of the three modes at both levels, synthesis, and the flow
-through placement of both levels on the designed floorplan.
+all 16 macros, the self-checking testbench (12 runs, about 6 s together,
+mutants and coverage above the bars), the constraints of the three modes,
+synthesis, and the partition from synthesis to GDS with its LEF abstract and
+one timing view per corner. The partition's sign-off run passes every check
+but two: `gatesim`, where a bank port-sharing assertion of the top's RTL
+fires from random start states, and `electrical`, with nine SRAM input pins
+over their slew limit and two nets over their load limit.
 
-Open, each with its figure in `signoff/pending`: the top's clock tree, routing of both levels (the partition's first routing run had not finished at this commit), GDS, the hand-off views and every sign-off check that needs a routed
-database (timing with parasitics, IR drop, power, DRC, LVS). The block is not
-signed off.
+Open, each with its figure in `signoff/pending`: the top's routing, GDS and
+its sign-off run, the two partition misses above, and the power ratios on
+the routed top. The RTL is not frozen, because the `gatesim` miss may call
+for an RTL change. The block is not signed off.
 
 ## Use
 
@@ -64,19 +71,30 @@ The test command is:
 
     make ci
 
-It runs the model checks, the sign-off bench, mutants and design checks on
-both levels, synthesis, the partition through placement, the floorplan check
-with its seeded faults, and the early sign-off run of both levels. Other
-targets:
+It runs the model checks, the power-ratio check on its bad cases, the
+sign-off bench, mutants, coverage and design checks on both levels,
+synthesis, the partition through placement, the floorplan check with its
+seeded faults, and the early sign-off run of both levels. Other targets:
 
 | target | does |
 |---|---|
 | `make synth` | synthesis of both levels into `build/<level>/synth.v` |
-| `make pd THREADS=8` | floorplan, grid and placement of both levels, abstracts, pictures |
+| `make pd THREADS=8` | both levels through placement, partition views, pictures |
+| `make final THREADS=8` | both levels to GDS, through two ECO rounds each |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/handoff` |
+| `make signoff` | full rebuild, both sign-off runs and every check below (hours) |
 | `make bench` | the testbench through the sign-off command at both levels |
+| `make bench-faults` | the `source_stop` run on the RTL and on three seeded faults |
+| `make gate` | scan shift of every chain, four-state reset and BIST on the final netlists |
+| `make gate-cases` | the netlist simulations on their bad cases |
+| `make flat_timing` | flat timing of the top with its four partitions, every mode and corner |
+| `make clock_report` | tree, gate enables and SRAM clocking of both levels |
+| `make outline_report` | outlines, utilization and channels against the specification |
+| `make timing_faults` | the bad inputs of the three timing and outline checks |
+| `make power-ratios` | netlist bench of the three workloads, power and the two ratios |
+| `make power-ratios-faults` | the ratio check on its bad cases |
 | `make model-check` | model tests and the schedule check |
-| `make unit` | unit testbenches |
-| `make power-estimate` | workload power from bench activity on the placed levels |
+| `make unit` | unit testbenches (the `tb_frame_seq` test fails two checks written for an earlier contribution rule) |
 
 `build/` is a scratch folder. Link it to a cache folder before a long run.
 
