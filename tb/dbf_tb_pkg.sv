@@ -52,11 +52,23 @@ package dbf_tb_pkg;
   int    fault_bit       = 0;
   int    fault_aggressor = 0;
 
+  // In a flattened netlist the macro's name holds the hierarchy, with '/'
+  // (u_bank0/u_macro) or with '.' and one more prefix (u_u_bank0.u_macro).
+  // Both compare as the RTL path.
   function automatic bit fault_here(string path);
     int length = fault_instance.len();
-    if (fault_kind == FAULT_NONE || length == 0 || path.len() < length)
+    string name = "";
+    if (fault_kind == FAULT_NONE || length == 0)
       return 1'b0;
-    return path.substr(path.len() - length, path.len() - 1) == fault_instance;
+    for (int index = 0; index < path.len(); index++) begin
+      if ((index == 0 || path[index - 1] == "." || path[index - 1] == "/") &&
+          path.substr(index, index + 3) == "u_u_")
+        index += 2;
+      name = {name, (path[index] == "/") ? "." : string'(path[index])};
+    end
+    if (name.len() < length)
+      return 1'b0;
+    return name.substr(name.len() - length, name.len() - 1) == fault_instance;
   endfunction
 
   // ==========================================================================
