@@ -55,20 +55,27 @@ package dbf_tb_pkg;
   // In a flattened netlist the macro's name holds the hierarchy, with '/'
   // (u_bank0/u_macro) or with '.' and one more prefix (u_u_bank0.u_macro).
   // Both compare as the RTL path.
-  function automatic bit fault_here(string path);
-    int length = fault_instance.len();
+  function automatic string plain_name(string path);
     string name = "";
-    if (fault_kind == FAULT_NONE || length == 0)
-      return 1'b0;
     for (int index = 0; index < path.len(); index++) begin
       if ((index == 0 || path[index - 1] == "." || path[index - 1] == "/") &&
           path.substr(index, index + 3) == "u_u_")
         index += 2;
       name = {name, (path[index] == "/") ? "." : string'(path[index])};
     end
-    if (name.len() < length)
+    return name;
+  endfunction
+
+  function automatic bit fault_here(string path);
+    string target;
+    string name;
+    if (fault_kind == FAULT_NONE || fault_instance.len() == 0)
       return 1'b0;
-    return name.substr(name.len() - length, name.len() - 1) == fault_instance;
+    target = plain_name(fault_instance);
+    name = plain_name(path);
+    if (name.len() < target.len())
+      return 1'b0;
+    return name.substr(name.len() - target.len(), name.len() - 1) == target;
   endfunction
 
   // ==========================================================================

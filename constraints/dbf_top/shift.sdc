@@ -66,7 +66,9 @@ set_output_delay {*}$scan_outside -min 0.0  [all_outputs]
 # ----------------------------------------------------------------------------
 
 # With the synchronizers bypassed, both resets reach the flops straight from
-# the pins. The tester changes them only while scan_clk is stopped (interface
-# rule in the integration notes), so their hold and removal are not timed.
-# Setup and recovery stay timed.
+# the pins. The tester changes them only while scan_clk is stopped (rule in
+# the integration notes, Scan), so they are asynchronous here: their delay
+# from the pin is bounded by half the scan period instead of being timed
+# against scan_clk, and their hold and removal are not timed.
+set_max_delay [expr {$scan_period / 2}] -ignore_clock_latency -from [get_ports {rst_n axil_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axil_rst_n}]
