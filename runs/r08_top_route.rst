@@ -54,7 +54,11 @@ closed over the banks, 362 violations were left after ten iterations, 269
 of them on TopMetal1 over the same bank. TopMetal1's tracks stand 2.28 um
 apart, below its width plus spacing (3.28 um), so neighbouring tracks
 cannot both carry a wire. The global route now offers half the TopMetal1
-tracks.
+tracks. With that, the global route has no overflow (TopMetal1 at 13.6% of
+its halved capacity) and the detailed route reached no violation: 8,009
+after the first iteration, 80 after the fourth, then one stubborn
+violation that cleared at the 39th. The antenna check then found 273 nets
+to repair.
 
 Removing the tree stage's rebuffer chains before repair was tried and
 dropped: global-route setup went from -0.33 ns to -0.55 ns, and after
@@ -70,11 +74,14 @@ are listed below.
 run                         slow setup    fast hold     overflow
 ==========================  ============  ============  ==========
 tree stage                  -0.045 ns     +0.050 ns     --
-global route, repaired      -0.159 ns     -0.131 ns     0
+global route, repaired      -0.304 ns     -0.160 ns     0
 ==========================  ============  ============  ==========
 
-The hold misses are three stream_in flops behind ``s_axis_tdata``, which
-the route-stage repair left and the ECO rounds are to take.
+The hold misses are stream_in flops behind ``s_axis_tdata``, which the
+route-stage repair left and the ECO rounds are to take. ``make
+outline_report`` on the top's tree-stage database gives a die of 3,199.68
+by 1,874.88 um, channels of 22.68 um on both sides, a 30.24 um ring margin
+and 48.0% utilization of the core less the partitions and banks.
 
 4 Not done
 ==========

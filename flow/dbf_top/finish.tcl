@@ -5,7 +5,10 @@
 source [file dirname [info script]]/setup.tcl
 
 read_views $corners $sram_masters $block_views
-read_db $out_dir/5_eco.odb
+
+# PD_FINISH_FROM=5_route writes the GDS of the routed database before the
+# ECO rounds, for an early sign-off look
+read_db $out_dir/[env_or PD_FINISH_FROM 5_eco].odb
 
 # ----------------------------------------------------------------------------
 # Database and netlist

@@ -39,8 +39,12 @@ extraction and are marked so.
 | channels between partitions | at most 25 um | 22.68 um | R08 floorplan, 09943a8 |
 | partition cells | 32,000 at most | 20,014 | sign-off run R07, 09943a8 |
 | top cells (own logic) | 32,000 at most | 25,112 | R01, 0ebc301 |
-| idle standard-cell power | 15% of full load | 4.4%, top at its tree stage | netlist power, 09943a8 |
-| partial-load power | 65% of full load | 63.6%, top at its tree stage | netlist power, 09943a8 |
+| idle standard-cell power | 15% of full load | 4.4%, partition of 5928a4f routed, top at its tree stage | `make power-ratios`, 09943a8 |
+| partial-load power | 65% of full load | 63.6%, same netlists | `make power-ratios`, 09943a8 |
+| scan shift, every chain at 25 MHz | pattern back after the chain length | pass: partition 5 chains of 461 to 464 flops (final netlist), top 25 chains of 100 to 974 (tree-stage netlist) | `make gate`, 4fc4079 |
+| four-state reset | no control output unknown | pass, 9 control outputs, top at its tree stage | `make gate`, 4fc4079 |
+| memory BIST on the netlists | pass clean, right macro and address with a fault | pass, fault in macro 8 word 0b7 found | `make gate`, 4fc4079 |
+| gate-level bench (sign-off gatesim), partition | every run from every start | 20 of 24 items | sign-off gatesim, 97c2857 |
 
 ## Status
 
