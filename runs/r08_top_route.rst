@@ -58,7 +58,10 @@ tracks. With that, the global route has no overflow (TopMetal1 at 13.6% of
 its halved capacity) and the detailed route reached no violation: 8,009
 after the first iteration, 80 after the fourth, then one stubborn
 violation that cleared at the 39th. The antenna check then found 273 nets
-to repair.
+to repair. After ``repair_antennas`` (three iterations, though the tool
+asks for one on detailed routes) put diodes at 281 pins, the second
+detailed route stood at 6,518 violations after its first iteration and
+still at 741 after its tenth, about three minutes an iteration.
 
 Removing the tree stage's rebuffer chains before repair was tried and
 dropped: global-route setup went from -0.33 ns to -0.55 ns, and after
@@ -86,6 +89,9 @@ and 48.0% utilization of the core less the partitions and banks.
 4 Not done
 ==========
 
-The top has no converged detailed route, ECO, GDS or sign-off run at this
-commit. Flat timing, the top's LVS and DRC, IR drop and power on the
-routed top are not run.
+The top has no converged detailed route after antenna repair, no ECO
+round, no GDS and no sign-off run at this commit. Flat timing, the top's
+DRC, LVS, IR drop and power, and the power ratios on the routed top are not
+run. The next run should repair antennas once on the global route, or
+place the partition-edge diodes with room around them, before the detailed
+route.

@@ -26,6 +26,9 @@ R06    dbf_pair  tree       688e542     +0.057    0.00      +0.050     --     36
 R07a   dbf_pair  glob. rt.  871ce9b     +0.013    0.00      +0.050     0 ov.  370,954
 R07b   dbf_pair  det. rt.   2193e1b     -1.217    -11.01    -0.051     0      372,416
 R07    dbf_pair  sign-off   09943a8     +0.400    0.00      +0.050     0      374,062
+R08a   dbf_top   tree       09943a8     -0.045    -0.06     +0.050     --     --
+R08b   dbf_top   glob. rt.  538a34d     -0.304    -4.99     -0.160     0 ov.  --
+R08c   dbf_top   det. rt.   538a34d     --        --        --         741    --
 =====  ========  =========  ==========  ========  ========  =========  =====  ===========
 
 Hold in R06 and later is the worst of the slow and fast corners. From R07
@@ -37,5 +40,6 @@ r01_first_synthesis.rst, r02_partition_placement.rst and
 r03_top_placement.rst, r04_mutants.rst gives the mutant check of the
 bench, and r05_power_estimate.rst the first power estimate, r06_partition_clock_tree.rst the partition's first tree, and
 r07_partition_route.rst the partition's routing, ECO rounds and sign-off
-run. The layout pictures are dbf_pair_place.png, dbf_top_place.png and
+run, r08_top_route.rst the top's tree and routing runs (R08c is the
+detailed route after antenna repair, stopped unconverged). The layout pictures are dbf_pair_place.png, dbf_top_place.png and
 dbf_pair_route.png.

@@ -30,7 +30,7 @@ extraction and are marked so.
 | coverage, lines / branches (top) | 90% | 98.31% / 97.85% | R04, 09943a8 |
 | setup, slow corner, partition | WNS >= 0 | +0.400 ns | sign-off run R07, 09943a8 |
 | hold, fast corner, partition | WNS >= 0 | +0.050 ns | sign-off run R07, 09943a8 |
-| setup and hold, top | WNS >= 0 | routing in progress | |
+| setup and hold, top | WNS >= 0 | -0.304 ns / -0.160 ns at global route, not routed | R08b, 538a34d |
 | DRC, LVS, routing, antennas, partition | clean | clean | sign-off run R07, 09943a8 |
 | static IR drop, partition | 0.6% (its share of 2%) | passes | sign-off run R07, 09943a8 |
 | partition utilization | 56% | 56.1% routed | R07, 8cdd2ce |
@@ -50,18 +50,27 @@ extraction and are marked so.
 
 Closed: the specification with its bit-exact arithmetic and cycle schedule,
 the reference model and its schedule check, the full RTL of both levels with
-all 16 macros, the self-checking testbench (12 runs, about 6 s together,
-mutants and coverage above the bars), the constraints of the three modes,
+all 16 macros, the self-checking testbench (12 runs, mutants and coverage
+above the bars, coverage in CI), the constraints of the three modes,
 synthesis, and the partition from synthesis to GDS with its LEF abstract and
-one timing view per corner. The partition's sign-off run passes every check
-but two: `gatesim`, where a bank port-sharing assertion of the top's RTL
-fires from random start states, and `electrical`, with nine SRAM input pins
-over their slew limit and two nets over their load limit.
+one timing view per corner (R07). The partition's sign-off run passes 20
+checks, among them setup and hold in every mode at both corners, DRC, LVS,
+routing, antennas, IR drop, RTL and equivalence proofs, clocks and
+crossings. The netlist simulations (scan shift of every chain, four-state
+reset, memory BIST with a planted fault) pass, with the top at its tree
+stage.
 
-Open, each with its figure in `signoff/pending`: the top's routing, GDS and
-its sign-off run, the two partition misses above, and the power ratios on
-the routed top. The RTL is not frozen, because the `gatesim` miss may call
-for an RTL change. The block is not signed off.
+Open, each with its figure in `signoff/pending`:
+
+* partition `gatesim`: 4 of 24 items fail from random start states;
+* partition `electrical`: nine SRAM input pins over their slew limit and two
+  nets over their load limit;
+* the top: its detailed route did not converge after antenna repair
+  (R08), so it has no GDS, ECO round or sign-off run, and the flat timing,
+  hand-off views and the power ratios on the routed top are not run.
+
+The RTL is not frozen, because the `gatesim` miss may call for an RTL change.
+The block is not signed off.
 
 ## Use
 
