@@ -92,6 +92,8 @@ and 48.0% utilization of the core less the partitions and banks.
 The top has no converged detailed route after antenna repair, no ECO
 round, no GDS and no sign-off run at this commit. Flat timing, the top's
 DRC, LVS, IR drop and power, and the power ratios on the routed top are not
-run. The next run should repair antennas once on the global route, or
-place the partition-edge diodes with room around them, before the detailed
-route.
+run. A third run (route stage of commit d67be8b with the change now in
+``flow/dbf_top/route.tcl``) repairs antennas once on the clean global route
+(181 diodes, 268 jumpers) before the detailed route: it went from 8,178
+violations after the first iteration to 6 in its stubborn iterations, and
+was stopped unfinished at the end of this session's time.

@@ -121,6 +121,15 @@ global_route -end_incremental -congestion_report_file $out_dir/congestion_repair
 estimate_parasitics -global_routing
 report_corners "global route, repaired"
 
+# Antennas are repaired once on the clean global route, so that the
+# detailed router places its wires around the diodes from the start. After
+# a repair on the detailed routes (diodes at 281 pins) the second detailed
+# route still had 741 violations after ten iterations.
+global_route -start_incremental
+repair_antennas $diode -iterations 1 -ratio_margin 20
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/congestion_antenna.rpt {*}$route_congestion
+
 write_db $out_dir/5_1_grt.odb
 
 # PD_GLOBAL_ONLY=1 ends the stage here, to judge a floorplan at global route
@@ -149,10 +158,9 @@ if {$setup_wns < $setup_floor || $hold_wns < $hold_floor} {
 set route_args [list -output_drc $out_dir/5_route_drc.rpt -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_args
 
-# Antennas are repaired on the detailed routes only. On the congested global
-# route repair_antennas ran over 20 minutes on one thread without ending.
+# What the router leaves gets one repair on the detailed routes
 if {[check_antennas -report_file $out_dir/5_route_antenna.rpt]} {
-  repair_antennas $diode -iterations 3
+  repair_antennas $diode -iterations 1
   detailed_route {*}$route_args
   check_antennas -report_file $out_dir/5_route_antenna.rpt
 }
