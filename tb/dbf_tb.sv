@@ -1006,6 +1006,16 @@ module dbf_tb;
     swap_plan.delete();
     foreach (schedule_valid[frame])
       schedule_valid[frame] = 1'b0;
+    // A frame's settings are unknown until queue_frame or set_frame writes
+    // them. Between frames the design drops trailing samples of elements
+    // disabled in the frame just closed; the monitor opens the next frame on
+    // such a sample, and with no pairs set it takes none and opens again on
+    // the next. Left from an earlier run or a random start, stale settings
+    // made it leave out an enabled pair.
+    foreach (model.pair_enable[frame]) begin
+      model.pair_enable[frame] = '0;
+      model.beam_enable[frame] = '0;
+    end
     monitor_reset(ctrl[7:4]);
     out_frame      = 0;
     out_index      = 0;
@@ -1587,6 +1597,10 @@ module dbf_tb;
     run_expected = 1'b0;
 
     start_run(CTRL_RESET, 0, 1'b0);
+    for (int frame = 0; frame < MAX_FRAMES; frame++) begin
+      model.pair_enable[frame] = 4'hF;
+      model.beam_enable[frame] = 4'hF;
+    end
     vectors_active = 1'b1;
     foreach (vectors_beats[index])
       source_queue.push_back(vectors_beats[index]);
