@@ -72,13 +72,16 @@ $(PAIR_OUT)/4_cts.stamp: $(PAIR_OUT)/3_place.stamp flow/dbf_pair/scan.tcl flow/d
 $(PAIR_OUT)/5_route.stamp: $(PAIR_OUT)/4_cts.stamp flow/dbf_pair/route.tcl FORCE
 	$(stamp)
 
-# Two rounds of repair on extracted parasitics: the second catches what the
-# first round's new routes gave back.
+# Three rounds of repair on extracted parasitics: each catches what the
+# round before gave back with its new routes and buffers.
 $(PAIR_OUT)/5_eco1.stamp: $(PAIR_OUT)/5_route.stamp flow/dbf_pair/eco.tcl flow/lib/eco.tcl \
                           flow/lib/extract.tcl FORCE
 	$(stamp)
 
-$(PAIR_OUT)/5_eco.stamp: $(PAIR_OUT)/5_eco1.stamp FORCE
+$(PAIR_OUT)/5_eco2.stamp: $(PAIR_OUT)/5_eco1.stamp FORCE
+	$(stamp)
+
+$(PAIR_OUT)/5_eco.stamp: $(PAIR_OUT)/5_eco2.stamp FORCE
 	$(stamp)
 
 $(PAIR_OUT)/final.stamp: $(PAIR_OUT)/5_eco.stamp flow/dbf_pair/finish.tcl FORCE
@@ -109,8 +112,11 @@ $(PAIR_OUT)/5_route_max.spef: $(PAIR_OUT)/5_route.odb flow/lib/extract.tcl
 $(PAIR_OUT)/5_eco1.odb: $(PAIR_OUT)/5_eco1.stamp $(PAIR_OUT)/5_route.odb $(PAIR_OUT)/5_route_max.spef
 	$(PAIR_ENV) PD_ECO_IN=5_route PD_ECO_OUT=5_eco1 $(PD_RUN) $(PAIR_OUT)/5_eco1.log flow/dbf_pair/eco.tcl
 
-$(PAIR_OUT)/5_eco.odb: $(PAIR_OUT)/5_eco.stamp $(PAIR_OUT)/5_eco1.odb
-	$(PAIR_ENV) PD_ECO_IN=5_eco1 PD_ECO_OUT=5_eco $(PD_RUN) $(PAIR_OUT)/5_eco.log flow/dbf_pair/eco.tcl
+$(PAIR_OUT)/5_eco2.odb: $(PAIR_OUT)/5_eco2.stamp $(PAIR_OUT)/5_eco1.odb
+	$(PAIR_ENV) PD_ECO_IN=5_eco1 PD_ECO_OUT=5_eco2 $(PD_RUN) $(PAIR_OUT)/5_eco2.log flow/dbf_pair/eco.tcl
+
+$(PAIR_OUT)/5_eco.odb: $(PAIR_OUT)/5_eco.stamp $(PAIR_OUT)/5_eco2.odb
+	$(PAIR_ENV) PD_ECO_IN=5_eco2 PD_ECO_OUT=5_eco $(PD_RUN) $(PAIR_OUT)/5_eco.log flow/dbf_pair/eco.tcl
 
 $(PAIR_OUT)/final.gds: $(PAIR_OUT)/final.stamp $(PAIR_OUT)/5_eco.odb
 	$(PAIR_ENV) KLAYOUT=$(KLAYOUT) $(PD_RUN) $(PAIR_OUT)/final.log flow/dbf_pair/finish.tcl
@@ -162,7 +168,10 @@ $(TOP_OUT)/5_eco1.stamp: $(TOP_OUT)/5_route.stamp flow/dbf_top/eco.tcl flow/lib/
                          flow/lib/extract.tcl FORCE
 	$(stamp)
 
-$(TOP_OUT)/5_eco.stamp: $(TOP_OUT)/5_eco1.stamp FORCE
+$(TOP_OUT)/5_eco2.stamp: $(TOP_OUT)/5_eco1.stamp FORCE
+	$(stamp)
+
+$(TOP_OUT)/5_eco.stamp: $(TOP_OUT)/5_eco2.stamp FORCE
 	$(stamp)
 
 $(TOP_OUT)/final.stamp: $(TOP_OUT)/5_eco.stamp $(PAIR_OUT)/final.stamp flow/dbf_top/finish.tcl FORCE
@@ -188,13 +197,22 @@ $(TOP_OUT)/5_route_max.spef: $(TOP_OUT)/5_route.odb flow/lib/extract.tcl
 $(TOP_OUT)/5_eco1.odb: $(TOP_OUT)/5_eco1.stamp $(TOP_OUT)/5_route.odb $(TOP_OUT)/5_route_max.spef
 	$(TOP_ENV) PD_ECO_IN=5_route PD_ECO_OUT=5_eco1 $(PD_RUN) $(TOP_OUT)/5_eco1.log flow/dbf_top/eco.tcl
 
-$(TOP_OUT)/5_eco.odb: $(TOP_OUT)/5_eco.stamp $(TOP_OUT)/5_eco1.odb
-	$(TOP_ENV) PD_ECO_IN=5_eco1 PD_ECO_OUT=5_eco $(PD_RUN) $(TOP_OUT)/5_eco.log flow/dbf_top/eco.tcl
+$(TOP_OUT)/5_eco2.odb: $(TOP_OUT)/5_eco2.stamp $(TOP_OUT)/5_eco1.odb
+	$(TOP_ENV) PD_ECO_IN=5_eco1 PD_ECO_OUT=5_eco2 $(PD_RUN) $(TOP_OUT)/5_eco2.log flow/dbf_top/eco.tcl
+
+$(TOP_OUT)/5_eco.odb: $(TOP_OUT)/5_eco.stamp $(TOP_OUT)/5_eco2.odb
+	$(TOP_ENV) PD_ECO_IN=5_eco2 PD_ECO_OUT=5_eco $(PD_RUN) $(TOP_OUT)/5_eco.log flow/dbf_top/eco.tcl
 
 $(TOP_OUT)/final.gds: $(TOP_OUT)/final.stamp $(TOP_OUT)/5_eco.odb $(PAIR_OUT)/final.gds
 	$(TOP_ENV) KLAYOUT=$(KLAYOUT) $(PD_RUN) $(TOP_OUT)/final.log flow/dbf_top/finish.tcl
 
 $(TOP_OUT)/final.odb: $(TOP_OUT)/final.gds
+
+# The top's own views for chip integration, one corner a session
+$(TOP_OUT)/dbf_top_%.lib: $(TOP_OUT)/final.gds flow/dbf_top/abstract.tcl
+	$(TOP_ENV) PD_CORNERS=$* $(PD_RUN) $(TOP_OUT)/abstract_$*.log flow/dbf_top/abstract.tcl
+
+$(TOP_OUT)/dbf_top.lef: $(TOP_OUT)/dbf_top_slow.lib
 
 $(TOP_OUT)/place.png: $(TOP_OUT)/3_place.odb flow/lib/layout_image.py
 	$(KLAYOUT) -zz -r flow/lib/layout_image.py -rd def=$(TOP_OUT)/3_place.def \
@@ -234,7 +252,9 @@ check_floorplan_fault: $(PAIR_OUT)/3_place.odb
 HANDOFF ?= $(PD_BUILD)/handoff
 
 .PHONY: handoff
-handoff: $(PAIR_OUT)/final.gds $(PAIR_VIEWS) $(TOP_OUT)/final.gds
+TOP_VIEWS = $(TOP_OUT)/dbf_top.lef $(foreach corner,slow typ fast,$(TOP_OUT)/dbf_top_$(corner).lib)
+
+handoff: $(PAIR_OUT)/final.gds $(PAIR_VIEWS) $(TOP_OUT)/final.gds $(TOP_VIEWS)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/dbf_pair $(HANDOFF)/dbf_top
 	cp $(PAIR_OUT)/final.gds $(HANDOFF)/dbf_pair/dbf_pair.gds
@@ -245,5 +265,6 @@ handoff: $(PAIR_OUT)/final.gds $(PAIR_VIEWS) $(TOP_OUT)/final.gds
 	cp $(TOP_OUT)/final.gds $(HANDOFF)/dbf_top/dbf_top.gds
 	cp $(TOP_OUT)/final.v $(HANDOFF)/dbf_top/dbf_top.v
 	cp $(TOP_OUT)/5_eco.spef $(HANDOFF)/dbf_top/dbf_top.spef
+	cp $(TOP_VIEWS) $(HANDOFF)/dbf_top/
 	for mode in func shift bist; do cp constraints/dbf_top/$$mode.sdc $(HANDOFF)/dbf_top/dbf_top_$$mode.sdc; done
 	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST

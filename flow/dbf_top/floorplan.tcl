@@ -64,7 +64,19 @@ puts [format "partition %.2f x %.2f um, spine %.2f um, channel %.2f um, die %.2f
 initialize_floorplan -site $::site \
   -die_area  [list 0 0 $die_width $die_height] \
   -core_area [list $core_llx $core_lly $core_urx $core_ury]
-make_kit_tracks
+
+# The kit's TopMetal1 tracks stand 2.28 um apart, below the layer's width
+# plus spacing (1.64 + 1.64 um), so the router put wires on neighbouring
+# tracks and then had to undo them: with half the tracks offered to the
+# global route, the detailed route still stalled at 6 to 13 TopMetal1 shorts
+# and spacing violations over the spine after 22 iterations (R08c, R09a).
+# The top's TopMetal1 tracks stand 3.36 um apart, seven columns of the
+# 0.48 um grid and eight rows of the 0.42 um grid below.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.44 -x_pitch 3.36 -y_offset 1.68 -y_pitch 3.36
+make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
 
 # ----------------------------------------------------------------------------
 # Partitions

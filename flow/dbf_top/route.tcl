@@ -88,12 +88,12 @@ set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.1
 
-# TopMetal1's tracks stand 2.28 um apart, below its width plus spacing
-# (1.64 + 1.64 um), so two neighbouring tracks cannot both carry a wire.
-# With the full track count, nets crossing the lower beam banks on
-# TopMetal1 left 269 of 362 router violations after ten iterations. Half
-# the tracks are offered.
-set_global_routing_layer_adjustment TopMetal1 0.5
+# The top's TopMetal1 tracks stand 3.36 um apart (floorplan.tcl), two
+# thirds of the kit's 2.28 um count. With the kit's tracks, nets crossing
+# the lower beam banks on TopMetal1 left 269 of 362 router violations after
+# ten iterations; half of those tracks, which the global route then met
+# without overflow, is what an adjustment of 0.25 offers of the new ones.
+set_global_routing_layer_adjustment TopMetal1 0.25
 
 # PD_ALLOW_CONGESTION=1 hands a congested global route on to the detailed
 # router, for a look at what it leaves. The result is not for hand-off.
@@ -120,6 +120,22 @@ global_route -end_incremental -congestion_report_file $out_dir/congestion_repair
 
 estimate_parasitics -global_routing
 report_corners "global route, repaired"
+
+# The incremental route after the repair can lengthen a net that the repair
+# had judged on its first route: on the trial with 3.36 um TopMetal1 tracks
+# (R09b) the scan input net from scan_in[12] to partition 2 came back from
+# it with 0.73 pF on an x1 port buffer, setup -0.125 ns before and -3.62 ns
+# after. A second pass repairs loads and timing on the rerouted nets.
+repair_design -verbose
+repair_timing -setup -setup_margin $setup_margin -sequence $repair_sequence -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/congestion_repair2.rpt {*}$route_congestion
+
+estimate_parasitics -global_routing
+report_corners "global route, second pass"
 
 # Antennas are repaired once on the clean global route, so that the
 # detailed router places its wires around the diodes from the start. After

@@ -1,0 +1,35 @@
+# ============================================================================
+# abstract.tcl -- top LEF and timing model for chip integration, one corner
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+# One corner a session, because a view written with several corners loaded
+# takes the slow clock-to-output into the fast model and hides hold.
+if {[llength $corners] != 1} {
+  utl::error FLW 111 "abstract needs exactly one corner in PD_CORNERS, got '$corners'"
+}
+set corner [lindex $corners 0]
+
+read_views $corners $sram_masters $block_views
+read_db $out_dir/final.odb
+
+set ::clock_tree_built 1
+timing_setup $sdc
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+write_spef $out_dir/abstract_$corner.spef
+read_spef $out_dir/abstract_$corner.spef
+
+# The clock source latency and the input driver would otherwise be folded
+# into every arc of the model.
+set_clock_latency -source 0 [all_clocks]
+set_drive 0 [all_inputs]
+
+write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $design \
+  $out_dir/${design}_$corner.lib
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
+}
