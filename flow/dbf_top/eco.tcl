@@ -11,6 +11,9 @@ set eco_out [env_or PD_ECO_OUT 5_eco]
 # The synchronized resets leave through the bypass muxes
 set eco_reset_roots {u_core_reset_sync/u_bypass/X u_axil_reset_sync/u_bypass/X}
 
+# Metal2 and Metal3 as the route stage offers them (route.tcl)
+set eco_lower_adjustment 0.2
+
 read_views $corners $sram_masters $block_views
 read_db $out_dir/$eco_in.odb
 source [file dirname [info script]]/../lib/eco.tcl

@@ -84,8 +84,12 @@ foreach bank [instances_of $bank_master] {
 }
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.3
+# At 0.3 on Metal2 and Metal3 the global route of the top took 29 rounds to
+# clear its overflow and left detours of up to 0.72 pF on local nets of the
+# inverse engine's multiplier (setup -24.4 ns, wire 3.33 m); at 0.2 it took
+# 9 rounds, 2.85 m of wire and -1.81 ns before repair (R09c).
+set_global_routing_layer_adjustment Metal2 0.2
+set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.1
 
 # The top's TopMetal1 tracks stand 3.36 um apart (floorplan.tcl), two

@@ -7,9 +7,17 @@ set ::clock_tree_built 1
 timing_setup $sdc
 unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.3
+# The level's route stage sets the lower layers' adjustment; the
+# incremental routes here take the same.
+if {![info exists eco_lower_adjustment]} {
+  set eco_lower_adjustment 0.3
+}
+set_global_routing_layer_adjustment Metal2 $eco_lower_adjustment
+set_global_routing_layer_adjustment Metal3 $eco_lower_adjustment
 set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.1
+if {$max_routing_layer eq "TopMetal1"} {
+  set_global_routing_layer_adjustment TopMetal1 0.25
+}
 
 proc report_corners {stage} {
   foreach corner $::corners {
@@ -111,6 +119,55 @@ puts "clock tree: $widened long leaf buffers made x16"
 set setup_margin    0.2
 set hold_margin     0.05
 set repair_sequence unbuffer,sizeup,swap,buffer,clone,split
+# A leaf net of the tree whose registers were legalised away from its
+# buffer can exceed the 150 ps clock-pin slew limit at the typical corner:
+# nine BIST collar flops of the weight RAM, 460 um of wire from an x16 leaf
+# buffer, read 205 ps (250 ps at the slow corner). Typical slew ran 0.82 of
+# slow there, so a register clock pin over 0.17 ns at the slow corner gets
+# an x16 buffer at the centre of its net's sinks, which takes them all.
+proc repair_clock_leaves {limit} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![string match *dbITerm $iterm]} {
+      utl::error FLW 163 "clock leaves: [get_full_name $pin] not in the database"
+    }
+    set net [$iterm getNet]
+    dict set nets [$net getName] $net
+    puts [format "clock leaves: %s %.3f ns" [get_full_name $pin] $slew]
+  }
+  set count 0
+  dict for {name net} $nets {
+    set xs 0
+    set ys 0
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] || [$iterm getSigType] eq "CLOCK" && ![$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] ok x y
+        if {$ok} {
+          set xs [expr {$xs + $x}]
+          set ys [expr {$ys + $y}]
+          incr sinks
+        }
+      }
+    }
+    if {$sinks == 0} {
+      utl::error FLW 164 "clock leaves: no sink located on $name"
+    }
+    insert_buffer -net $name -buffer_cell sg13g2_buf_16 \
+      -location [list [microns [expr {$xs / $sinks}]] [microns [expr {$ys / $sinks}]]] \
+      -buffer_name clkbuf_eco_leaf -net_name clknet_eco_leaf
+    incr count
+  }
+  puts "clock leaves: $count nets buffered at their sinks"
+}
+repair_clock_leaves 0.17
+
 # Without parasitics on the nets it builds, the resizer took x1 buffers for
 # new fanout trees: the partition's second round left one driving 209 fF at
 # 1.3 ns of slew on the bank address path, -0.386 ns once extracted (R09).
