@@ -192,12 +192,11 @@ if {$setup_wns < $setup_floor || $hold_wns < $hold_floor} {
 set route_args [list -output_drc $out_dir/5_route_drc.rpt -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_args
 
-# What the router leaves gets one repair on the detailed routes
-if {[check_antennas -report_file $out_dir/5_route_antenna.rpt]} {
-  repair_antennas $diode -iterations 1
-  detailed_route {*}$route_args
-  check_antennas -report_file $out_dir/5_route_antenna.rpt
-}
+# What the router leaves is reported here and repaired in the ECO rounds.
+# A repair on these detailed routes put diodes beside the port pins and the
+# partition edges, and the second detailed route then swung between 6 and
+# 31 violations from its 27th iteration to its 37th (R09), as in R08c.
+check_antennas -report_file $out_dir/5_route_antenna.rpt
 
 # ----------------------------------------------------------------------------
 # Fill
