@@ -29,6 +29,12 @@ R07    dbf_pair  sign-off   09943a8     +0.400    0.00      +0.050     0      37
 R08a   dbf_top   tree       09943a8     -0.045    -0.06     +0.050     --     --
 R08b   dbf_top   glob. rt.  538a34d     -0.304    -4.99     -0.160     0 ov.  --
 R08c   dbf_top   det. rt.   538a34d     --        --        --         741    --
+R09a   dbf_top   det. rt.   f84261d     --        --        --         6-54   --
+R09b   dbf_top   glob. rt.  1741d2e     -0.273    -4.60     -0.106     0 ov.  --
+R09c   dbf_top   glob. rt.  1741d2e     -1.812    -125.26   -0.151     0 ov.  --
+R09d   dbf_pair  ECO        9d44a1a     +0.370    0.00      +0.053     0      --
+R09    dbf_pair  sign-off   9d44a1a     +0.370    0.00      +0.055     0      374,957
+R09    dbf_top   sign-off   8e88a8d     -6.073    --        -0.166     0      567,000
 =====  ========  =========  ==========  ========  ========  =========  =====  ===========
 
 Hold in R06 and later is the worst of the slow and fast corners. From R07
@@ -41,5 +47,11 @@ r03_top_placement.rst, r04_mutants.rst gives the mutant check of the
 bench, and r05_power_estimate.rst the first power estimate, r06_partition_clock_tree.rst the partition's first tree, and
 r07_partition_route.rst the partition's routing, ECO rounds and sign-off
 run, r08_top_route.rst the top's tree and routing runs (R08c is the
-detailed route after antenna repair, stopped unconverged). The layout pictures are dbf_pair_place.png, dbf_top_place.png and
-dbf_pair_route.png.
+detailed route after antenna repair, stopped unconverged). r09_closure.rst gives R09: the bench's start state, the partition's
+electrical and clock-leaf repair, the top's routing to GDS and both sign-off
+runs (R09a is the stopped detailed route of R08c's flow, R09b is a global route after
+two repair passes, R09c one before repair, R09d the partition's flow
+extraction after its ECO rounds; the top's R09 row is its sign-off run
+before its ECO rounds, worst of all modes). The layout pictures are
+dbf_pair_place.png, dbf_top_place.png, dbf_pair_route.png and
+dbf_top_route.png.

@@ -52,6 +52,17 @@ lib  = { slow = "build/dbf_pair/dbf_pair_slow.lib", typical = "build/dbf_pair/db
 # Crossings
 # ----------------------------------------------------------------------------
 
+# In shift mode (scan_mode at 1) the reset synchronizers are bypassed and
+# both resets reach the flops, which scan_clk clocks, straight from the pins
+# (integration notes, section 7). They change only while scan_clk is stopped;
+# shift.sdc bounds them at half the scan period. This entry comes first in
+# the shift mode, which the reset entry below leaves out.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "axil_rst_n"]
+modes  = ["shift"]
+reason = "scan mode bypasses the reset synchronizers; the resets change only while scan_clk is stopped (integration notes, section 7)"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "axil_rst_n"]
@@ -106,3 +117,15 @@ input_ns  = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 driver    = "sg13g2_buf_2"
 load_ff   = 20
+
+# ----------------------------------------------------------------------------
+# Allowed structure
+# ----------------------------------------------------------------------------
+
+# AXI4-Lite responses are OKAY (00) or SLVERR (10) only (interface
+# specification, section 5.4); EXOKAY and DECERR are never given, so bit 0 of
+# both response buses is tied low.
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "AXI4-Lite responses are OKAY or SLVERR only, so bit 0 of BRESP and RRESP is always 0"

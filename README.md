@@ -10,41 +10,58 @@ stream ports, the beam sum, two inverse transform engines, the AXI4-Lite
 register file, the weight reload, the memory BIST controller and the clock
 root. The block has 16 SRAM macros.
 
+![dbf_top routed](runs/dbf_top_route.png)
+
+The routed top (run R09, commit 8e88a8d): the four partitions in the
+corners, the spine between them with the two inverse engines and their
+eight beam banks, the ports on the south edge.
+
 ![dbf_pair routed](runs/dbf_pair_route.png)
 
 The routed partition, macros against the west edge (`u_wram`, `u_bank1`,
-`u_bank0`) and the port edge to the east (run R07, commit 8cdd2ce).
+`u_bank0`) and the port edge to the east (run R09d, commit 9d44a1a).
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
 measured figure, with the run and commit that made it. Sign-off figures are
 from `signoff run` on the routed database; flow figures are the flow's own
-extraction and are marked so.
+extraction and are marked so. All implementation runs are at `THREADS=8`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| frame interval, full load | at most 512 cycles | 512 cycles | sign-off run R07, 09943a8 |
-| bench runs | all pass | 12 of 12 pass (one holds `scan,source_stop`) | sign-off run R07, 09943a8 |
-| mutants caught, all / control (top) | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | R04, 09943a8 |
-| coverage, lines / branches (top) | 90% | 98.31% / 97.85% | R04, 09943a8 |
-| setup, slow corner, partition | WNS >= 0 | +0.400 ns | sign-off run R07, 09943a8 |
-| hold, fast corner, partition | WNS >= 0 | +0.050 ns | sign-off run R07, 09943a8 |
-| setup and hold, top | WNS >= 0 | -0.304 ns / -0.160 ns at global route, not routed | R08b, 538a34d |
-| DRC, LVS, routing, antennas, partition | clean | clean | sign-off run R07, 09943a8 |
-| static IR drop, partition | 0.6% (its share of 2%) | passes | sign-off run R07, 09943a8 |
+| frame interval, full load | at most 512 cycles | 512 cycles | partition sign-off run R09, 9d44a1a |
+| bench runs | all pass | 12 of 12 pass (one holds `scan,source_stop`) | sign-off runs R09, both levels |
+| mutants caught, all / control (top) | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | top sign-off run R09 |
+| coverage, lines / branches (top) | 90% | 98.31% / 97.85% | top sign-off run R09 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | partition sign-off run R09 (partition of 9d44a1a) |
+| setup, slow corner, partition | WNS >= 0 | +0.370 ns | partition sign-off run R09 |
+| hold, fast corner, partition | WNS >= 0 | +0.055 ns | partition sign-off run R09 |
+| DRC, LVS, routing, antennas, partition | clean | clean | partition sign-off run R09 |
+| static IR drop, partition | 0.6% (its share of 2%) | 0.020% | partition sign-off run R09 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 16 checks pass; gatesim, rtl, antenna, clocks, electrical fail and slack is open (two more, structure and crossings, pass with the configuration after the run) | top sign-off run R09 (top of 8e88a8d before its ECO rounds) |
+| setup and hold, top | WNS >= 0 | slow setup -1.491 ns (func), -6.073 ns (shift); fast hold -0.134 ns (func), -0.166 ns (shift) | top sign-off run R09 |
+| flat timing, top with its partitions | WNS >= 0 | func slow setup -0.795 ns, hold -0.508 ns; shift slow setup -4.683 ns | `make flat_timing`, R09 databases |
+| DRC, LVS, routing, top | clean | clean (0 DRC, 0 router violations, LVS match) | top sign-off run R09 |
+| total power, full load | | top 33.85 mW with each partition at 4.88 mW of its own run | top sign-off run R09 |
+| antennas, top | clean | 69 nets over the ratio (repair left to the ECO rounds) | top sign-off run R09 |
+| static IR drop, top | 1% (the top's limit) | 0.41% | top sign-off run R09 |
 | partition utilization | 56% | 56.1% routed | R07, 8cdd2ce |
 | partition outline | 1.3:1 | die 1,157.76 x 895.86 um, core 1,146.24 x 880.74 um | R07, 8cdd2ce |
 | top outline | | die 3,199.68 x 1,874.88 um | R08 floorplan, 09943a8 |
 | channels between partitions | at most 25 um | 22.68 um | R08 floorplan, 09943a8 |
-| partition cells | 32,000 at most | 20,014 | sign-off run R07, 09943a8 |
+| partition cells | 32,000 at most | 20,014 | partition sign-off run R09 |
 | top cells (own logic) | 32,000 at most | 25,112 | R01, 0ebc301 |
-| idle standard-cell power | 15% of full load | 4.4%, partition of 5928a4f routed, top at its tree stage | `make power-ratios`, 09943a8 |
-| partial-load power | 65% of full load | 63.6%, same netlists | `make power-ratios`, 09943a8 |
-| scan shift, every chain at 25 MHz | pattern back after the chain length | pass: partition 5 chains of 461 to 464 flops (final netlist), top 25 chains of 100 to 974 (tree-stage netlist) | `make gate`, 4fc4079 |
-| four-state reset | no control output unknown | pass, 9 control outputs, top at its tree stage | `make gate`, 4fc4079 |
-| memory BIST on the netlists | pass clean, right macro and address with a fault | pass, fault in macro 8 word 0b7 found | `make gate`, 4fc4079 |
-| gate-level bench (sign-off gatesim), partition | every run from every start | 20 of 24 items | sign-off gatesim, 97c2857 |
+| idle standard-cell power | 15% of full load | 4.5%, final netlists of both levels | `make power-ratios`, R09 netlists |
+| partial-load power | 65% of full load | 63.5%, same netlists | `make power-ratios`, R09 netlists |
+| scan shift, every chain at 25 MHz | pattern back after the chain length | pass: partition 5 chains of 461 to 464 flops, top 25 chains of 100 to 974, final netlists | `make gate`, R09 netlists |
+| four-state reset | no control output unknown | pass, 9 control outputs, final netlists | `make gate`, R09 netlists |
+| memory BIST on the netlists | pass clean, right macro and address with a fault | pass, fault in macro 8 word 0b7 found, final netlists | `make gate`, R09 netlists |
+| gate-level bench (sign-off gatesim) | every run from every start | partition 24 of 24; top 23 of 24 | sign-off runs R09 |
+
+R09's databases: the partition of commit 9d44a1a after its three ECO rounds;
+the top of commit 8e88a8d at the end of its route stage, before its ECO
+rounds (section 5 of runs/r09_closure.rst).
 
 ## Status
 
@@ -53,23 +70,40 @@ the reference model and its schedule check, the full RTL of both levels with
 all 16 macros, the self-checking testbench (12 runs, mutants and coverage
 above the bars, coverage in CI), the constraints of the three modes,
 synthesis, and the partition from synthesis to GDS with its LEF abstract and
-one timing view per corner (R07). The partition's sign-off run passes 20
-checks, among them setup and hold in every mode at both corners, DRC, LVS,
-routing, antennas, IR drop, RTL and equivalence proofs, clocks and
-crossings. The netlist simulations (scan shift of every chain, four-state
-reset, memory BIST with a planted fault) pass, with the top at its tree
-stage.
+one timing view per corner. The partition's sign-off run is SIGNOFF PASS
+(R09). Both levels are routed at full size and have GDS; the top's detailed
+route has no violation. The netlist simulations (scan shift of every chain,
+four-state reset, memory BIST with a planted fault) pass on the final
+netlists of both levels, and flat timing has run on the routed levels.
+
+**RTL freeze.** The RTL is frozen at commit 538a34d: no file under `rtl/`
+has changed since. A later RTL change needs a reason from a report, a
+review or a failing test.
 
 Open, each with its figure in `signoff/pending`:
 
-* partition `gatesim`: 4 of 24 items fail from random start states;
-* partition `electrical`: nine SRAM input pins over their slew limit and two
-  nets over their load limit;
-* the top: its detailed route did not converge after antenna repair
-  (R08), so it has no GDS, ECO round or sign-off run, and the flat timing,
-  hand-off views and the power ratios on the routed top are not run.
+* the top's ECO rounds: the top was signed off at the end of its route
+  stage, before its three ECO rounds, so its timing (setup -1.491 ns func,
+  -6.073 ns shift at the slow corner, hold -0.166 ns), electrical limits
+  (206 slew and 83 load misses, among them the clock gates' test enables
+  at 12.9 ns), clock slew (19 pins over 150 ps) and antennas (69 nets) are
+  those of the routed database without repair. The first ECO round ran in a
+  copy and did not finish within the session;
+* top `gatesim`: `scan,source_stop` fails on the top's final netlist (a
+  scan-mode register read returns 0); the synthesized netlist passes;
+* top `rtl`: 93 registers of the inverse engine's multiplier and the
+  register port unmatched or undecided against the RTL, cause not found;
+* flat timing fails on the same pre-ECO top (func slow setup -0.795 ns, hold
+  -0.508 ns; shift slow setup -4.683 ns);
+* the partition's sign-off power (4.88 mW, the whole run, with the partition
+  clock gated off about 77% of it) and the project's netlist power (about
+  43 mW in the frame window) are compared in runs/r09_closure.rst but not
+  reconciled for the SRAMs;
+* `make handoff` has not run to the end: the top's own LEF and Liberty
+  views (`flow/dbf_top/abstract.tcl`) are written but have not run;
+* `tests/unit/top` `tb_frame_seq` fails two checks written for an earlier
+  contribution rule (not in CI).
 
-The RTL is not frozen, because the `gatesim` miss may call for an RTL change.
 The block is not signed off.
 
 ## Use
@@ -93,7 +127,7 @@ seeded faults, and the early sign-off run of both levels. Other targets:
 |---|---|
 | `make synth` | synthesis of both levels into `build/<level>/synth.v` |
 | `make pd THREADS=8` | both levels through placement, partition views, pictures |
-| `make final THREADS=8` | both levels to GDS, through two ECO rounds each |
+| `make final THREADS=8` | both levels to GDS, through three ECO rounds each |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/handoff` |
 | `make signoff` | full rebuild, both sign-off runs and every check below (hours) |
 | `make bench` | the testbench through the sign-off command at both levels |
