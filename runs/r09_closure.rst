@@ -199,7 +199,14 @@ the other's window.
 The top's three ECO rounds have not completed, so its timing, electrical,
 clock-slew and antenna figures are those of the route stage. ``make
 handoff`` (which now also writes the top's LEF and Liberty) has not run to
-the end. The gatesim and rtl failures of the top are not explained. The
+the end. The top's gatesim failure (a register written and read back over
+the register port in scan mode reads 0 on the final netlist only) matches
+what the flow does, as read in ``join_gate_test_enables``: every clock gate
+that synthesis inferred gets its test enable joined to ``scan_mode``, so in
+scan mode it stays open in capture as well, and the registers behind it
+load on every ``scan_clk`` edge. Joining them to ``scan_en`` would keep
+capture functional; this was not run. The top's rtl failure is not
+explained. The
 top's port-driven test enables (12.9 ns of slew) need a buffer tree, which
 the ECO's electrical step leaves to the integrator for nets driven from a
 port.

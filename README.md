@@ -90,7 +90,9 @@ Open, each with its figure in `signoff/pending`:
   those of the routed database without repair. The first ECO round ran in a
   copy and did not finish within the session;
 * top `gatesim`: `scan,source_stop` fails on the top's final netlist (a
-  scan-mode register read returns 0); the synthesized netlist passes;
+  scan-mode register read returns 0); the synthesized netlist passes. The
+  flow joins every inferred clock gate's test enable to `scan_mode`, which
+  keeps those gates open in capture too (read in the flow, not rerun);
 * top `rtl`: 93 registers of the inverse engine's multiplier and the
   register port unmatched or undecided against the RTL, cause not found;
 * flat timing fails on the same pre-ECO top (func slow setup -0.795 ns, hold
