@@ -199,7 +199,10 @@ the other's window.
 The top's three ECO rounds have not completed, so its timing, electrical,
 clock-slew and antenna figures are those of the route stage. ``make
 handoff`` (which now also writes the top's LEF and Liberty) has not run to
-the end. The top's gatesim failure (a register written and read back over
+the end, since it rebuilds the top through its ECO rounds. The top's own
+views were written from the R09 route-stage database by
+``flow/dbf_top/abstract.tcl``, one corner a session (slow, typical, fast,
+each ending without error): a LEF abstract and three Liberty models. The top's gatesim failure (a register written and read back over
 the register port in scan mode reads 0 on the final netlist only) matches
 what the flow does, as read in ``join_gate_test_enables``: every clock gate
 that synthesis inferred gets its test enable joined to ``scan_mode``, so in

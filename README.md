@@ -101,8 +101,10 @@ Open, each with its figure in `signoff/pending`:
   clock gated off about 77% of it) and the project's netlist power (about
   43 mW in the frame window) are compared in runs/r09_closure.rst but not
   reconciled for the SRAMs;
-* `make handoff` has not run to the end: the top's own LEF and Liberty
-  views (`flow/dbf_top/abstract.tcl`) are written but have not run;
+* `make handoff` has not run to the end, since it rebuilds the top through
+  its ECO rounds; the top's own LEF and one Liberty view per corner
+  (`flow/dbf_top/abstract.tcl`, one corner a session) were written from the
+  R09 route-stage database;
 * `tests/unit/top` `tb_frame_seq` fails two checks written for an earlier
   contribution rule (not in CI).
 
