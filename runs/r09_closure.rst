@@ -125,7 +125,7 @@ iteration. Flow extraction then read setup -0.795 ns at the slow corner
 (nominal RC) and hold -0.063 ns, with 69 nets over the antenna ratio. The
 three ECO rounds were started in a copy (``build/top_eco``); the first round,
 with 182 new buffers from the electrical step (519 pins near a limit), had
-not finished within the session. To have a GDS and a sign-off run at this
+been stopped before it finished. To have a GDS and a sign-off run at this
 commit, the top's final database and GDS were written from the route stage
 (``PD_FINISH_FROM=5_route``, ``flow/dbf_top/finish.tcl``) and both levels
 were run through the sign-off command:

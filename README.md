@@ -88,7 +88,7 @@ Open, each with its figure in `signoff/pending`:
   (206 slew and 83 load misses, among them the clock gates' test enables
   at 12.9 ns), clock slew (19 pins over 150 ps) and antennas (69 nets) are
   those of the routed database without repair. The first ECO round ran in a
-  copy and did not finish within the session;
+  copy and was stopped before it finished;
 * top `gatesim`: `scan,source_stop` fails on the top's final netlist (a
   scan-mode register read returns 0); the synthesized netlist passes. The
   flow joins every inferred clock gate's test enable to `scan_mode`, which
