@@ -109,6 +109,16 @@ name   = "*rst_n"
 modes  = ["func", "bist"]
 driver = "sg13g2_buf_2"
 
+# In shift the resets change only while scan_clk is stopped; shift.sdc bounds
+# them by set_max_delay from the registers' mean clock arrival, with no
+# tester budget
+[[timing.port]]
+name     = "*rst_n"
+modes    = ["shift"]
+input_ns = [0.0, 0.0]
+driver   = "sg13g2_buf_2"
+load_ff  = 20
+
 # The tester strobes every pin at a quarter of the scan period
 [[timing.port]]
 name      = "*"

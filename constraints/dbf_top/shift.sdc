@@ -55,7 +55,8 @@ set scan_outside [at_mean_arrival scan_clk]
 # ----------------------------------------------------------------------------
 
 # The tester drives and strobes every pin at a quarter of the scan period.
-set tester_inputs [delete_from_list $data_inputs [get_ports scan_mode]]
+# The resets are bounded on their own below.
+set tester_inputs [delete_from_list $data_inputs [get_ports {scan_mode rst_n axil_rst_n}]]
 set_input_delay  {*}$scan_outside -max 10.0 $tester_inputs
 set_input_delay  {*}$scan_outside -min 0.0  $tester_inputs
 set_output_delay {*}$scan_outside -max 10.0 [all_outputs]
@@ -69,6 +70,9 @@ set_output_delay {*}$scan_outside -min 0.0  [all_outputs]
 # the pins. The tester changes them only while scan_clk is stopped (rule in
 # the integration notes, Scan), so they are asynchronous here: their delay
 # from the pin is bounded by half the scan period instead of being timed
-# against scan_clk, and their hold and removal are not timed.
+# against scan_clk, and their hold and removal are not timed. They carry no
+# tester budget, since with one the bound left 2.5 ns of pin delay (R09).
+set_input_delay {*}$scan_outside -max 0.0 [get_ports {rst_n axil_rst_n}]
+set_input_delay {*}$scan_outside -min 0.0 [get_ports {rst_n axil_rst_n}]
 set_max_delay [expr {$scan_period / 2}] -ignore_clock_latency -from [get_ports {rst_n axil_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axil_rst_n}]

@@ -26,7 +26,7 @@ set routed [expr {$stage ni {3_place 4_cts}}]
 if {$stage ne "3_place"} {
   set ::clock_tree_built 1
 }
-timing_setup $sdc
+timing_setup [sdc_without_drivers $sdc $out_dir/abstract_$corner.sdc]
 
 if {$routed} {
   define_process_corner -ext_model_index 0 X
@@ -42,7 +42,7 @@ if {$routed} {
 # ----------------------------------------------------------------------------
 
 # The clock source latency and the input driver would otherwise be folded
-# into every arc of the model.
+# into every arc of the model (the SDC's driving cells are left out above).
 set_clock_latency -source 0 [all_clocks]
 set_drive 0 [all_inputs]
 

@@ -95,6 +95,7 @@ set enable_net [odb::dbNet_create $block scan_enable]
 foreach inst $flops {
   [$inst findITerm SCE] connect $enable_net
 }
+move_gate_test_enables sg13g2_slgcp_1 $enable_port $enable_net
 
 # ----------------------------------------------------------------------------
 # Chains

@@ -15,7 +15,7 @@ read_views $corners $sram_masters $block_views
 read_db $out_dir/final.odb
 
 set ::clock_tree_built 1
-timing_setup $sdc
+timing_setup [sdc_without_drivers $sdc $out_dir/abstract_$corner.sdc]
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
@@ -23,7 +23,7 @@ write_spef $out_dir/abstract_$corner.spef
 read_spef $out_dir/abstract_$corner.spef
 
 # The clock source latency and the input driver would otherwise be folded
-# into every arc of the model.
+# into every arc of the model (the SDC's driving cells are left out above).
 set_clock_latency -source 0 [all_clocks]
 set_drive 0 [all_inputs]
 

@@ -127,6 +127,7 @@ foreach flop_chain $chains {
     [$inst findITerm SCE] connect $enable_net
   }
 }
+move_gate_test_enables sg13g2_slgcp_1 $enable_port $enable_net
 
 # ----------------------------------------------------------------------------
 # Chains

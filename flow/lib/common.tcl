@@ -73,6 +73,30 @@ proc timing_setup {sdc} {
   set_dont_use $::dont_use
 }
 
+# SDC copy for timing views, without set_driving_cell. OpenSTA keeps a
+# driving cell beside a later set_drive 0, and write_timing_model would count
+# the clock driver into every arc, which hides hold misses at the top.
+proc sdc_without_drivers {sdc out} {
+  set handle [open $sdc r]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set kept {}
+  set dropped 0
+  foreach line $lines {
+    if {[regexp {^\s*set_driving_cell\s} $line]} {
+      incr dropped
+      lappend kept "# view: dropped: $line"
+    } else {
+      lappend kept $line
+    }
+  }
+  set handle [open $out w]
+  puts $handle [join $kept "\n"]
+  close $handle
+  puts "views: $dropped set_driving_cell lines left out of $sdc"
+  return $out
+}
+
 # ----------------------------------------------------------------------------
 # Tracks
 # ----------------------------------------------------------------------------
@@ -282,16 +306,17 @@ proc split_clock_fanout {limit master_name} {
 # Inferred clock gates
 # ----------------------------------------------------------------------------
 
-# Synthesis ties the test enable of the clock gates that it infers low. In
-# shift their registers would get no clock, so SCE is joined to scan_mode,
-# which is low in every functional mode. Ties left without a load go.
+# Synthesis ties the test enable of its inferred clock gates low. SCE is
+# joined to scan_en, so that the gates open while a chain shifts and keep
+# their enables in capture (joined to scan_mode, capture lost the load
+# enables, R09). Ties left without a load go.
 proc join_gate_test_enables {gate_master} {
   set block [ord::get_db_block]
-  set scan_mode [$block findBTerm scan_mode]
-  if {$scan_mode eq "NULL"} {
-    utl::error FLW 150 "no scan_mode port"
+  set scan_en [$block findBTerm scan_en]
+  if {$scan_en eq "NULL"} {
+    utl::error FLW 150 "no scan_en port"
   }
-  set scan_mode_net [$scan_mode getNet]
+  set scan_en_net [$scan_en getNet]
   set joined 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $gate_master} {
@@ -299,7 +324,7 @@ proc join_gate_test_enables {gate_master} {
     }
     set enable [$inst findITerm SCE]
     set net [$enable getNet]
-    if {$net eq "NULL" || $net eq $scan_mode_net} {
+    if {$net eq "NULL" || $net eq $scan_en_net} {
       continue
     }
     set driver ""
@@ -312,7 +337,7 @@ proc join_gate_test_enables {gate_master} {
       continue
     }
     $enable disconnect
-    $enable connect $scan_mode_net
+    $enable connect $scan_en_net
     incr joined
     # Synthesis shares a tie between gates and constant ports (the AXI4-Lite
     # response bit 0 in the top), and destroying its net would take the
@@ -322,6 +347,25 @@ proc join_gate_test_enables {gate_master} {
       odb::dbNet_destroy $net
     }
   }
-  puts "scan_mode: $joined inferred clock gates joined"
+  puts "scan_en: $joined inferred clock gates joined"
   return $joined
+}
+
+# Gate test enables move behind the scan_en port buffer, onto the flops' net
+proc move_gate_test_enables {gate_master port enable_net} {
+  set port_net [$port getNet]
+  set moving {}
+  foreach iterm [$port_net getITerms] {
+    if {[[$iterm getInst] getMaster] ne "NULL"
+        && [[[$iterm getInst] getMaster] getName] eq $gate_master
+        && [[$iterm getMTerm] getName] eq "SCE"} {
+      lappend moving $iterm
+    }
+  }
+  foreach iterm $moving {
+    $iterm disconnect
+    $iterm connect $enable_net
+  }
+  puts "scan_en: [llength $moving] clock gate test enables moved behind the port buffer"
+  return [llength $moving]
 }

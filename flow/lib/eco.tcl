@@ -274,7 +274,31 @@ repair_electrical $out_dir/${eco_out}_electrical.rpt
 
 repair_timing -setup -setup_margin $setup_margin -sequence $repair_sequence -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
-detailed_placement
+
+# Unchanged cells stay locked while new and resized ones are legalised, so
+# that few routed nets lose their wires (a free legalisation at the top
+# rerouted 5,608 nets). Without room, legalisation runs again with all free.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco: [llength $locked] unchanged cells locked for legalisation"
+if {[catch {detailed_placement} message]} {
+  puts "eco: legalisation with unchanged cells locked failed ($message); again with all cells free"
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set locked {}
+  detailed_placement
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # Wires of every net at a new, resized or moved cell go, so that the
 # detailed router routes them again from the new guides.

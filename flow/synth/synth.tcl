@@ -28,6 +28,24 @@ read_slang {*}$slang_args {*}$rtl_files
 hierarchy -check -top $top
 
 # ----------------------------------------------------------------------------
+# Registers, one flip-flop per RTL bit
+# ----------------------------------------------------------------------------
+
+# Arrays are mapped here without widening. Inside synth, opt_mem_widen folds
+# the words of a small array into word 0, which renames x[1][b] to x[0][b+w]
+# and leaves sign-off's RTL comparison without partners.
+yosys proc
+memory -nowiden
+opt_expr -undriven
+
+# Single-bit registers marked keep pass wreduce and opt_merge untouched, so
+# sign-extension bits and equal registers (s_axil_awready and s_axil_wready)
+# keep their own flops. A register that only ever loads a constant is still
+# folded by opt_dff.
+simplemap {t:$dff} {t:$adff} {t:$dffe} {t:$adffe} {t:$sdff} {t:$sdffe} {t:$sdffce} {t:$aldff} {t:$dffsr} {t:$dlatch}
+setattr -set keep 1 {t:$_*DFF*} {t:$_DLATCH*}
+
+# ----------------------------------------------------------------------------
 # Generic synthesis, hierarchy kept
 # ----------------------------------------------------------------------------
 
@@ -41,8 +59,8 @@ yosys rename -wire {t:$_*DFF*} {t:$_*SDFF*} {t:$_DLATCH*}
 # Clock gates for register groups with a common enable
 # ----------------------------------------------------------------------------
 
-# The test enable is tied low here and joined to scan_mode in the floorplan
-# stage, so that every inferred gate passes the clock in scan mode.
+# The test enable is tied low here and joined to scan_en in the floorplan
+# stage, so that every inferred gate passes the clock while a chain shifts.
 clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size 8
 
 # ----------------------------------------------------------------------------
