@@ -12,7 +12,7 @@ set eco_out [env_or PD_ECO_OUT 5_eco]
 set eco_reset_roots {u_core_reset_sync/u_bypass/X u_axil_reset_sync/u_bypass/X}
 
 # Metal2 and Metal3 as the route stage offers them (route.tcl)
-set eco_lower_adjustment 0.2
+set eco_lower_adjustment 0.1
 
 read_views $corners $sram_masters $block_views
 read_db $out_dir/$eco_in.odb

@@ -95,9 +95,12 @@ if {$resume} {
   # At 0.3 on Metal2 and Metal3 the global route of the top took 29 rounds to
   # clear its overflow and left detours of up to 0.72 pF on local nets of the
   # inverse engine's multiplier (setup -24.4 ns, wire 3.33 m); at 0.2 it took
-  # 9 rounds, 2.85 m of wire and -1.81 ns before repair (R09c).
-  set_global_routing_layer_adjustment Metal2 0.2
-  set_global_routing_layer_adjustment Metal3 0.2
+  # 9 rounds, 2.85 m of wire and -1.81 ns before repair (R09c). The netlist
+  # with one flop per RTL register brought the detours back at 0.2 (31
+  # rounds, 3.40 m, -19.2 ns); at 0.1 it took 27 rounds, 2.93 m and -1.85 ns
+  # (R10a).
+  set_global_routing_layer_adjustment Metal2 0.1
+  set_global_routing_layer_adjustment Metal3 0.1
   set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.1
 
   # The top's TopMetal1 tracks stand 3.36 um apart (floorplan.tcl), two
