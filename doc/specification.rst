@@ -390,8 +390,10 @@ core clock.
 ======
 
 The block is full scan. Every flop outside the macros is a scan flop, the
-clock gates pass the clock when ``scan_mode`` is 1, and the reset
-synchronizers are bypassed. Scan flops and chains are inserted by the
+root clock gates pass the clock when ``scan_mode`` is 1, the clock gates
+that synthesis infers pass it while ``scan_en`` is 1, and the reset
+synchronizers are bypassed. In capture the inferred gates keep their
+enables. Scan flops and chains are inserted by the
 physical flow after synthesis.
 
 Each chain stays in one clock domain or has a lockup latch where it changes

@@ -54,8 +54,15 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# eco_full_route (set by a level's eco.tcl) reroutes every signal net after
+# the edits, from a fresh global route, in place of the incremental one.
+if {![info exists eco_full_route]} {
+  set eco_full_route 0
+}
 remove_fillers
-global_route -start_incremental
+if {!$eco_full_route} {
+  global_route -start_incremental
+}
 
 # repair_design built the reset fanout as chains of x1 buffers, seven deep
 # from rst_n into the FFT (5 ns at the slow corner, -0.66 ns of recovery),
@@ -316,6 +323,14 @@ foreach inst [$block getInsts] {
     }
   }
 }
+if {$eco_full_route} {
+  set touched [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -323,7 +338,25 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets rerouted"
 
-global_route -end_incremental -congestion_report_file $out_dir/${eco_out}_congestion.rpt
+if {$eco_full_route} {
+  global_route -congestion_report_file $out_dir/${eco_out}_congestion.rpt -verbose
+  # Diodes on the new global route, as in the route stage, so that the
+  # detailed router places its wires around them from the start
+  global_route -start_incremental
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out_dir/${eco_out}_congestion_antenna.rpt
+  estimate_parasitics -global_routing
+  report_corners "$eco_out, global route"
+} else {
+  # eco_incremental_args (set by a level's eco.tcl) are added to the
+  # incremental route, such as leave to hand congestion to the router
+  if {![info exists eco_incremental_args]} {
+    set eco_incremental_args {}
+  }
+  global_route -end_incremental -congestion_report_file $out_dir/${eco_out}_congestion.rpt \
+    {*}$eco_incremental_args
+}
 
 # ----------------------------------------------------------------------------
 # Detailed route and fill
