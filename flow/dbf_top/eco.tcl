@@ -26,6 +26,10 @@ set eco_lower_adjustment 0.1
 set eco_full_route [expr {$eco_in eq "5_route"}]
 set eco_incremental_args {-allow_congestion -congestion_iterations 10}
 
+# Drivers on failing paths with more than 0.9 ns of slew at the slow corner
+# grow a size before the timing repair (flow/lib/eco.tcl)
+set eco_slow_driver_slew 0.9
+
 read_views $corners $sram_masters $block_views
 read_db $out_dir/$eco_in.odb
 source [file dirname [info script]]/../lib/eco.tcl

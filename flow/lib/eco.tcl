@@ -279,6 +279,65 @@ proc repair_electrical {report {margin 0.12}} {
 }
 repair_electrical $out_dir/${eco_out}_electrical.rpt
 
+# On the top's extracted second round (R11) the worst paths of the inverse
+# engine lost about 4.5 ns on three long wires, each driven by a size-1 cell:
+# a bank output flop (208 fF, 1.21 ns), a hold delay cell that also fans out
+# to eight loads (202 fF, 1.88 ns) and a nand2b (193 fF, 1.46 ns). The
+# resizer judged them on the wire-load model once it had touched them
+# (EST-0027) and left them. Where eco_slow_driver_slew is set (by a level's
+# eco.tcl), every driver on a failing setup path whose output slew at the
+# slow corner is above it takes the next size of its cell; a delay cell
+# becomes an x4 buffer, and the hold repair below restores what hold needs.
+proc repair_slow_drivers {slew_limit} {
+  set block [ord::get_db_block]
+  set db [$block getDataBase]
+  set drivers [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 500 \
+                      -endpoint_path_count 1 -slack_max 0.0 -sort_by_slack] {
+    foreach pin [[$path_end path] pins] {
+      if {![$pin is_driver] || [$pin is_top_level_port]} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew <= $slew_limit} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {![string match *dbITerm $iterm]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      dict set drivers [$inst getName] $inst
+    }
+  }
+  set grown 0
+  dict for {name inst} $drivers {
+    set master [[$inst getMaster] getName]
+    set bigger ""
+    if {[string match sg13g2_dlygate* $master]} {
+      set bigger [$db findMaster sg13g2_buf_4]
+    } elseif {[regexp {^(sg13g2_\w+?)_(\d+)$} $master -> family size]} {
+      foreach next {2 4 8 16} {
+        if {$next > $size && [set candidate [$db findMaster ${family}_$next]] ne "NULL"} {
+          set bigger $candidate
+          break
+        }
+      }
+    }
+    if {$bigger eq "" || $bigger eq "NULL"} {
+      puts "slow drivers: $name ($master) has no larger size"
+      continue
+    }
+    $inst swapMaster $bigger
+    puts "slow drivers: $name $master grown to [$bigger getName]"
+    incr grown
+  }
+  puts "slow drivers: [dict size $drivers] drivers over [format %.2f $slew_limit] ns on failing paths, $grown grown"
+}
+if {[info exists eco_slow_driver_slew]} {
+  repair_slow_drivers $eco_slow_driver_slew
+}
+
 repair_timing -setup -setup_margin $setup_margin -sequence $repair_sequence -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
