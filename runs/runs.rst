@@ -35,6 +35,13 @@ R09c   dbf_top   glob. rt.  1741d2e     -1.812    -125.26   -0.151     0 ov.  --
 R09d   dbf_pair  ECO        9d44a1a     +0.370    0.00      +0.053     0      --
 R09    dbf_pair  sign-off   9d44a1a     +0.370    0.00      +0.055     0      374,957
 R09    dbf_top   sign-off   8e88a8d     -6.073    --        -0.166     0      567,000
+R10b   dbf_pair  sign-off   ddecd5a     +0.236    0.00      +0.040     0      380,670
+R10    dbf_top   det. rt.   03e29c5     -1.156    -69.07    -0.105     0      574,929
+R11    dbf_top   ECO 1      b6c8f1f     -1.260    -46.52    -0.095     0      590,186
+R11a   dbf_top   glob. rt.  b6c8f1f     -1.453    -53.10    -0.145     --     --
+R11    dbf_top   ECO 2      b6c8f1f     -1.226    -30.29    +0.008     1      593,066
+R11    dbf_pair  sign-off   ddecd5a     +0.236    --        +0.040     0      380,670
+R11    dbf_top   sign-off   b6c8f1f     -1.226    --        -0.075     4      593,066
 =====  ========  =========  ==========  ========  ========  =========  =====  ===========
 
 Hold in R06 and later is the worst of the slow and fast corners. From R07
@@ -54,4 +61,11 @@ two repair passes, R09c one before repair, R09d the partition's flow
 extraction after its ECO rounds; the top's R09 row is its sign-off run
 before its ECO rounds, worst of all modes). The layout pictures are
 dbf_pair_place.png, dbf_top_place.png, dbf_pair_route.png and
-dbf_top_route.png.
+dbf_top_route.png. r10_second_pass.rst gives R10 and R11: the synthesis
+and scan-enable changes, the partition's R10b and its sign-off run, the
+top's route stage (R10, flow extraction at maximum and minimum RC), its
+ECO rounds (R11, flow extraction; R11a is a second round routed whole and
+stopped at its global route, hold there at the fast corner), and both
+sign-off runs of R11 (the top's row is worst of all modes, DRC there counts
+the router checker's markers). The pictures are now those of R10's
+placement and R11's routed databases.

@@ -17,16 +17,16 @@ dbf_pair,wire_length_um,1.01204e+06
 dbf_top,bench_frame_cycles,512
 dbf_top,bench_window_end_ns,524738
 dbf_top,bench_window_start_ns,473275
-dbf_top,cell_area_um2,567000
-dbf_top,core_area_um2,5.69576e+06
-dbf_top,die_area_um2,5.99902e+06
-dbf_top,excepted_endpoints,1342
+dbf_top,cell_area_um2,593066
+dbf_top,core_area_um2,5.71667e+06
+dbf_top,die_area_um2,6.02061e+06
+dbf_top,excepted_endpoints,1350
 dbf_top,exceptions,10
-dbf_top,hold_slack_ns,-0.166337
+dbf_top,hold_slack_ns,-0.075101
 dbf_top,max_delays_ns,28
 dbf_top,period_ns,8.333
-dbf_top,power_mw,33.8548
-dbf_top,setup_slack_ns,-6.07282
-dbf_top,synth_cells,25104
-dbf_top,timed_endpoints,33151
-dbf_top,wire_length_um,2.23786e+06
+dbf_top,power_mw,35.15
+dbf_top,setup_slack_ns,-1.22551
+dbf_top,synth_cells,25172
+dbf_top,timed_endpoints,33495
+dbf_top,wire_length_um,2.39051e+06

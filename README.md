@@ -12,14 +12,14 @@ root. The block has 16 SRAM macros.
 
 ![dbf_top routed](runs/dbf_top_route.png)
 
-The routed top (run R09, commit 8e88a8d): the four partitions in the
-corners, the spine between them with the two inverse engines and their
-eight beam banks, the ports on the south edge.
+The routed top (run R11, commit b6c8f1f, the database of its second ECO
+round): the four partitions in the corners, the spine between them with the
+two inverse engines and their eight beam banks, the ports on the south edge.
 
 ![dbf_pair routed](runs/dbf_pair_route.png)
 
 The routed partition, macros against the west edge (`u_wram`, `u_bank1`,
-`u_bank0`) and the port edge to the east (run R09d, commit 9d44a1a).
+`u_bank0`) and the port edge to the east (run R10b, commit ddecd5a).
 
 ## Targets and results
 
@@ -27,54 +27,61 @@ The table gives each target of the specification against the latest
 measured figure, with the run and commit that made it. Sign-off figures are
 from `signoff run` on the routed database; flow figures are the flow's own
 extraction and are marked so. All implementation runs are at `THREADS=8`.
+The partition is that of commit ddecd5a after its three ECO rounds (R10b);
+the top is that of commit b6c8f1f after two of its three ECO rounds (R11).
+Records: runs/r10_second_pass.rst, runs/r11_signoff_dbf_pair.txt and
+runs/r11_signoff_dbf_top.txt.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| frame interval, full load | at most 512 cycles | 512 cycles | partition sign-off run R09, 9d44a1a |
-| bench runs | all pass | 12 of 12 pass (one holds `scan,source_stop`) | sign-off runs R09, both levels |
-| mutants caught, all / control (top) | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | top sign-off run R09 |
-| coverage, lines / branches (top) | 90% | 98.31% / 97.85% | top sign-off run R09 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | partition sign-off run R09 (partition of 9d44a1a) |
-| setup, slow corner, partition | WNS >= 0 | +0.370 ns | partition sign-off run R09 |
-| hold, fast corner, partition | WNS >= 0 | +0.055 ns | partition sign-off run R09 |
-| DRC, LVS, routing, antennas, partition | clean | clean | partition sign-off run R09 |
-| static IR drop, partition | 0.6% (its share of 2%) | 0.020% | partition sign-off run R09 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 16 checks pass; gatesim, rtl, antenna, clocks, electrical fail and slack is open (two more, structure and crossings, pass with the configuration after the run) | top sign-off run R09 (top of 8e88a8d before its ECO rounds) |
-| setup and hold, top | WNS >= 0 | slow setup -1.491 ns (func), -6.073 ns (shift); fast hold -0.134 ns (func), -0.166 ns (shift) | top sign-off run R09 |
-| flat timing, top with its partitions | WNS >= 0 | func slow setup -0.795 ns, hold -0.508 ns; shift slow setup -4.683 ns | `make flat_timing`, R09 databases |
-| DRC, LVS, routing, top | clean | clean (0 DRC, 0 router violations, LVS match) | top sign-off run R09 |
-| total power, full load | | top 33.85 mW with each partition at 4.88 mW of its own run | top sign-off run R09 |
-| antennas, top | clean | 69 nets over the ratio (repair left to the ECO rounds) | top sign-off run R09 |
-| static IR drop, top | 1% (the top's limit) | 0.41% | top sign-off run R09 |
-| partition utilization | 56% | 56.1% routed | R07, 8cdd2ce |
-| partition outline | 1.3:1 | die 1,157.76 x 895.86 um, core 1,146.24 x 880.74 um | R07, 8cdd2ce |
-| top outline | | die 3,199.68 x 1,874.88 um | R08 floorplan, 09943a8 |
-| channels between partitions | at most 25 um | 22.68 um | R08 floorplan, 09943a8 |
-| partition cells | 32,000 at most | 20,014 | partition sign-off run R09 |
-| top cells (own logic) | 32,000 at most | 25,112 | R01, 0ebc301 |
-| idle standard-cell power | 15% of full load | 4.5%, final netlists of both levels | `make power-ratios`, R09 netlists |
-| partial-load power | 65% of full load | 63.5%, same netlists | `make power-ratios`, R09 netlists |
-| scan shift, every chain at 25 MHz | pattern back after the chain length | pass: partition 5 chains of 461 to 464 flops, top 25 chains of 100 to 974, final netlists | `make gate`, R09 netlists |
-| four-state reset | no control output unknown | pass, 9 control outputs, final netlists | `make gate`, R09 netlists |
-| memory BIST on the netlists | pass clean, right macro and address with a fault | pass, fault in macro 8 word 0b7 found, final netlists | `make gate`, R09 netlists |
-| gate-level bench (sign-off gatesim) | every run from every start | partition 24 of 24; top 23 of 24 | sign-off runs R09 |
-
-R09's databases: the partition of commit 9d44a1a after its three ECO rounds;
-the top of commit 8e88a8d at the end of its route stage, before its ECO
-rounds (section 5 of runs/r09_closure.rst).
+| frame interval, full load | at most 512 cycles | 512 cycles | sign-off runs R11, both levels |
+| bench runs | all pass | 17 of 17 (top), 15 of 15 (partition) | sign-off runs R11 |
+| mutants caught, all / control (top) | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | top sign-off run R11 |
+| coverage, lines / branches | 90% | top 98.31% / 97.85%; partition 97.81% / 97.84% | sign-off runs R11 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | partition sign-off run R11 (partition of ddecd5a) |
+| setup, slow corner, partition | WNS >= 0 | +0.236 ns | partition sign-off run R11 |
+| hold, fast corner, partition | WNS >= 0 | +0.040 ns | partition sign-off run R11 |
+| DRC, LVS, routing, antennas, partition | clean | clean | partition sign-off run R11 |
+| static IR drop, partition | 0.6% (its share of 2%) | 0.019% | partition sign-off run R11 |
+| power, partition, own run | | 5.07 mW | partition sign-off run R11 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; routing, drc and lvs fail on one short and one TopMetal1 spacing place; antenna, electrical and slack are open; gatesim, rtl and clocks pass all their items and failed only on the pending rows of R09, since removed | top sign-off run R11 (top of b6c8f1f, second ECO round) |
+| setup, slow corner, top | WNS >= 0 | -1.226 ns (func and bist) | top sign-off run R11 |
+| hold, top | WNS >= 0 | func met at every corner; shift -0.075 ns (fast) | top sign-off run R11 |
+| flat timing, top with its partitions | WNS >= 0 | func slow setup -0.708 ns, hold -0.021 ns; func fast hold -0.102 ns; shift hold -0.265 ns (slow), -0.191 ns (fast) | `make flat_timing`, R11 databases, nominal extraction |
+| DRC, top | clean | 1 TM1.b marker | top sign-off run R11 |
+| LVS and routing, top | clean | 1 short (VDD to `u_ifft1/a_men_in[1]`, Metal5), 3 TopMetal1 spacing markers | top sign-off run R11 |
+| antennas, top | clean | 2 nets over the ratio | top sign-off run R11 |
+| electrical limits, top | none over | 19 pins over their slew limit, all on the `scan_mode` port net; 1 over its load limit | top sign-off run R11 |
+| clock-pin slew, top | 150 ps at the typical corner | met | top sign-off run R11 |
+| total power, full load | | top 35.15 mW with each partition at 5.07 mW of its own run | top sign-off run R11 |
+| static IR drop, top | 1% (the top's limit) | 0.41% | top sign-off run R11 |
+| partition utilization | 56% | 56.6% routed (core less macros) | `make outline_report`, R11 databases |
+| partition outline | 1.3:1 | die 1,163.52 x 895.86 um, core 1,152.00 x 880.74 um (1.308:1) | `make outline_report`, R11 databases |
+| top outline | | die 3,211.20 x 1,874.88 um, core 3,150.72 x 1,814.40 um | `make outline_report`, R11 databases |
+| channels between partitions | at most 25 um | 22.68 um | `make outline_report`, R11 databases |
+| partition cells | 32,000 at most | 20,023 after synthesis | partition sign-off run R11 |
+| top cells (own logic) | 32,000 at most | 25,172 after synthesis | top sign-off run R11 |
+| idle standard-cell power | 15% of full load | 4.4% | `make power-ratios`, R11 netlists and SPEFs |
+| partial-load power | 65% of full load | 63.9% | `make power-ratios`, R11 netlists and SPEFs |
+| scan shift, every chain at 25 MHz | pattern back after the chain length | pass: partition 5 chains of 467 to 468 flops, top 25 chains of 98 to 986 | `make gate`, R11 netlists |
+| four-state reset | no control output unknown | pass, 9 control outputs | `make gate`, R11 netlists |
+| memory BIST on the netlists | pass clean, right macro and address with a fault | pass, fault in macro 8 word 0b7 found | `make gate`, R11 netlists |
+| gate-level bench (sign-off gatesim) | every run from every start | partition 24 of 24; top 24 of 24 | sign-off runs R11 |
+| registers against the RTL (sign-off rtl) | all | partition 2,327 of 2,327; top all items pass, 30 of 13,930 points on random cycles | sign-off runs R11 |
 
 ## Status
 
 Closed: the specification with its bit-exact arithmetic and cycle schedule,
 the reference model and its schedule check, the full RTL of both levels with
-all 16 macros, the self-checking testbench (12 runs, mutants and coverage
-above the bars, coverage in CI), the constraints of the three modes,
-synthesis, and the partition from synthesis to GDS with its LEF abstract and
-one timing view per corner. The partition's sign-off run is SIGNOFF PASS
-(R09). Both levels are routed at full size and have GDS; the top's detailed
-route has no violation. The netlist simulations (scan shift of every chain,
-four-state reset, memory BIST with a planted fault) pass on the final
-netlists of both levels, and flat timing has run on the routed levels.
+all 16 macros, the self-checking testbench (mutants and coverage above the
+bars, coverage in CI), the constraints of the three modes, synthesis with
+one flop per RTL register bit, and the partition from synthesis to GDS with
+its LEF abstract and one timing view per corner. The partition's sign-off
+run is SIGNOFF PASS (R11, on the same database as R10b). Both levels are
+routed at full size and have GDS. The netlist simulations (scan shift of
+every chain, four-state reset, memory BIST with a planted fault), the power
+ratios, the clock report and the outline report pass on the final netlists
+and databases of both levels; flat timing has run on them and fails.
 
 **RTL freeze.** The RTL is frozen at commit 538a34d: no file under `rtl/`
 has changed since. A later RTL change needs a reason from a report, a
@@ -82,29 +89,31 @@ review or a failing test.
 
 Open, each with its figure in `signoff/pending`:
 
-* the top's ECO rounds: the top was signed off at the end of its route
-  stage, before its three ECO rounds, so its timing (setup -1.491 ns func,
-  -6.073 ns shift at the slow corner, hold -0.166 ns), electrical limits
-  (206 slew and 83 load misses, among them the clock gates' test enables
-  at 12.9 ns), clock slew (19 pins over 150 ps) and antennas (69 nets) are
-  those of the routed database without repair. The first ECO round ran in a
-  copy and was stopped before it finished;
-* top `gatesim`: `scan,source_stop` fails on the top's final netlist (a
-  scan-mode register read returns 0); the synthesized netlist passes. The
-  flow joins every inferred clock gate's test enable to `scan_mode`, which
-  keeps those gates open in capture too (read in the flow, not rerun);
-* top `rtl`: 93 registers of the inverse engine's multiplier and the
-  register port unmatched or undecided against the RTL, cause not found;
-* flat timing fails on the same pre-ECO top (func slow setup -0.795 ns, hold
-  -0.508 ns; shift slow setup -4.683 ns);
-* the partition's sign-off power (4.88 mW, the whole run, with the partition
-  clock gated off about 77% of it) and the project's netlist power (about
-  43 mW in the frame window) are compared in runs/r09_closure.rst but not
-  reconciled for the SRAMs;
-* `make handoff` has not run to the end, since it rebuilds the top through
-  its ECO rounds; the top's own LEF and one Liberty view per corner
-  (`flow/dbf_top/abstract.tcl`, one corner a session) were written from the
-  R09 route-stage database;
+* top timing: setup -1.226 ns at the slow corner in `u_ifft1`'s engine,
+  where size-1 drivers drive about 200 fF of wire each, and shift-mode hold
+  -0.075 ns from `s_axil_araddr[0]` (the ECO rounds repair hold under the
+  func-mode constraints only). A step that grows slow drivers on failing
+  paths is in the flow after R11 and has run only in a copy (R11b,
+  runs/r10_second_pass.rst); it is not in the signed database;
+* top routing, DRC and LVS: one Metal5 short (VDD to `u_ifft1/a_men_in[1]`)
+  and three TopMetal1 spacing markers (one of them also a TM1.b marker)
+  that the second ECO round's detailed route left; the third round has not
+  run on this database;
+* top electrical: the `scan_mode` port net reaches the root clock gates,
+  clock muxes, reset bypasses and partitions unbuffered (6.04 ns of slew
+  against 2.51 ns); one buffer over its load limit;
+* top antennas: 2 nets over the ratio;
+* flat timing fails on the same databases;
+* the SRAM power of the project's netlist power script is 24% below a count
+  from the kit's Liberty, and the partition's sign-off power lists its
+  macros 13 times below the whole-run count; the script's correction has
+  not been made (runs/r10_second_pass.rst, section 9);
+* the sign-off `rtl` check rests 30 of its 13,930 compare points on random
+  cycles, and the points behind the two registers that synthesis folds into
+  constants (listed under `[[retimed]]`) never changed in those cycles;
+* `make handoff` has not run to the end; the top's own LEF and Liberty
+  views (`flow/dbf_top/abstract.tcl`, one corner a session) were last
+  written from the R09 route-stage database, not from R11's;
 * `tests/unit/top` `tb_frame_seq` fails two checks written for an earlier
   contribution rule (not in CI).
 
