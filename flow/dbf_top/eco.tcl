@@ -30,6 +30,10 @@ set eco_incremental_args {-allow_congestion -congestion_iterations 10}
 # grow a size before the timing repair (flow/lib/eco.tcl)
 set eco_slow_driver_slew 0.9
 
+# scan_mode is under case analysis in every mode, so buffer_ports left it
+# without a buffer (flow/lib/eco.tcl)
+set eco_port_buffers {scan_mode}
+
 read_views $corners $sram_masters $block_views
 read_db $out_dir/$eco_in.odb
 source [file dirname [info script]]/../lib/eco.tcl

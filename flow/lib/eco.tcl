@@ -180,6 +180,35 @@ repair_clock_leaves 0.17
 # 1.3 ns of slew on the bank address path, -0.386 ns once extracted (R09).
 # New buffers are x4 and up.
 set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
+
+# buffer_ports leaves inputs under case analysis without a buffer, and the
+# repairs leave nets driven from a port: the top's scan_mode net reached the
+# root clock gates, the clock muxes, the reset bypasses and the partitions
+# straight from its port, 6.04 ns of slew at the slow corner (R11). Each
+# port listed in eco_port_buffers (by a level's eco.tcl) that still drives
+# its loads itself gets an x8 buffer at its pin, and repair_design below
+# then builds the tree behind it.
+if {[info exists eco_port_buffers]} {
+  foreach port_name $eco_port_buffers {
+    set bterm [$block findBTerm $port_name]
+    if {$bterm eq "NULL"} {
+      utl::error FLW 165 "port buffers: no port $port_name"
+    }
+    set net [$bterm getNet]
+    set loads [llength [$net getITerms]]
+    set first [lindex [$net getITerms] 0]
+    if {$loads == 1 && [string match sg13g2_buf_* [[[$first getInst] getMaster] getName]]} {
+      puts "port buffers: $port_name already buffered"
+      continue
+    }
+    set box [$bterm getBBox]
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 \
+      -location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                      [microns [expr {([$box yMin] + [$box yMax]) / 2}]]] \
+      -buffer_name eco_port_buf -net_name eco_port_net
+    puts "port buffers: $port_name ($loads loads) buffered by an x8"
+  }
+}
 repair_design -verbose
 
 # repair_design reads the extracted parasitics of untouched nets only in
