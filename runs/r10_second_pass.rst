@@ -28,8 +28,10 @@ R11    top ECO rounds of commit b6c8f1f on R10's routed database (first
        its sign-off run, a repeated partition sign-off run, and the
        project's own checks on both final netlists
 R11a   a second ECO round routed whole, stopped at its global route
-R11b   a third ECO round with the slow-driver step, in a copy
-       (``build/top_eco3``), not signed off
+R11b   a third ECO round with the slow-driver step (commit d656540), in a
+       copy (``build/top_eco3``, four threads)
+R11c   a third ECO round with the slow-driver and port-buffer steps (commit
+       fa37eaf), in a copy (``build/top_eco3b``, eight threads)
 =====  ==================================================================
 
 2 Flow changes
@@ -230,7 +232,23 @@ buffer, before the timing repair. On round 2's database it picked 14
 drivers and grew 10; the other four (two nand2_2, a nand3_1 and an
 o21ai_1) have no larger size in the library. A third round with it (R11b) ran in a copy at
 four threads, from round 2's database; it rerouted 107 nets.
-Its result had not come when this record was written.
+A second step came after it (commit fa37eaf): ``scan_mode``, which
+``buffer_ports`` leaves unbuffered since it is under case analysis, gets an
+x8 buffer at its pin, and ``repair_design`` builds the tree behind it. On
+round 2's database the step buffered the port's 22 loads, and
+``repair_design`` then left no slew or load miss on its estimate. A third
+round with both steps (R11c) ran from round 2's database in a second copy
+(``build/top_eco3b``, eight threads).
+
+Neither copy had an extracted result when this record was written. R11b's
+first detailed route ran to its 62nd iteration in 80 minutes at four
+threads, between 1 and 12 violations from its 20th iteration on; R11c's
+reached its 35th iteration with 4. Their markers lie in the lower part of
+the spine between x 1,490 and 1,675 um and y 470 and 590 um, the place of
+round 2's short: shorts and spacing on Metal5 and TopMetal1 among
+``u_ifft1``'s bank enables and addresses, a clock leaf net and the register
+file's write data. The third round's routing there is the next thing to
+judge, before another sign-off run.
 
 7 Sign-off runs (R11)
 =====================
@@ -300,6 +318,16 @@ defaults follow a third round:
 * ``make power-ratios`` with ``POWER_TOP_SPEF=build/dbf_top/5_eco2.spef``:
   idle standard cells 4.4% of full load (limit 15%), partial load 63.9%
   (limit 65%), PASS.
+
+The top's LEF abstract and its Liberty view of each corner were written
+from R11's final database with the Makefile's rule for them
+(``flow/dbf_top/abstract.tcl``, ``PD_CORNERS`` slow, then typ, then fast,
+each in a session of its own, two threads); each session ended without
+error. The hand-off set was then put together in ``build/handoff`` with the
+commands of ``make handoff``, the top's SPEF taken from round 2
+(``5_eco2.spef``) in place of the third round's, and its SHA-256 manifest
+written. ``make handoff`` itself was not run, since it would first run the
+third ECO round.
 
 9 SRAM power
 ============

@@ -111,9 +111,13 @@ Open, each with its figure in `signoff/pending`:
 * the sign-off `rtl` check rests 30 of its 13,930 compare points on random
   cycles, and the points behind the two registers that synthesis folds into
   constants (listed under `[[retimed]]`) never changed in those cycles;
-* `make handoff` has not run to the end; the top's own LEF and Liberty
-  views (`flow/dbf_top/abstract.tcl`, one corner a session) were last
-  written from the R09 route-stage database, not from R11's;
+* `make handoff` has not run to the end, since it would first run the
+  third ECO round. The hand-off set of R11 (GDS, LEF, Liberty per corner,
+  netlist, SPEF, SDC per mode and a SHA-256 manifest) was put together in
+  `build/handoff` with the target's own commands, the top's round-2 SPEF
+  in place of the third round's, and the top's LEF and Liberty views
+  written from R11's final database by `flow/dbf_top/abstract.tcl`, one
+  corner a session (runs/r10_second_pass.rst, section 8);
 * `tests/unit/top` `tb_frame_seq` fails two checks written for an earlier
   contribution rule (not in CI).
 
