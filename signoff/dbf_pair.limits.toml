@@ -12,6 +12,8 @@ top_supply_layer = "TopMetal1"
 
 [power]
 workload = "test=full_load"
+from_ns = "window_start_ns"       # sustained frames of full load
+to_ns = "window_end_ns"
 
 [[timing.clock]]
 name = "*"
@@ -25,3 +27,6 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
 
+[[goal]]
+figure = "die_area_um2"
+max = 1042400                  # outline at 56% partition utilization, fixed at RTL freeze

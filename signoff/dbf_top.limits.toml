@@ -12,6 +12,8 @@ top_supply_layer = "TopMetal2"
 
 [power]
 workload = "test=full_load"
+from_ns = "window_start_ns"       # sustained frames of full load
+to_ns = "window_end_ns"
 
 [[timing.clock]]
 name = "axil_clk"
@@ -58,3 +60,7 @@ load_ff = 20
 [[goal]]
 figure = "bench_frame_cycles"
 max = 512
+
+[[goal]]
+figure = "die_area_um2"
+max = 6020700                  # outline at 56% partition utilization, fixed at RTL freeze

@@ -79,18 +79,6 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted by the physical flow after synthesis"
 
-# Two RTL registers have no reset and only ever load a constant:
-# drain_addr[0] takes bit 5 of the point number, always 1, since the drain
-# reads points 32 to 63 only (bit-reversed, that bit is address bit 0), and
-# u_stream_out.held_entry[32] takes the odd-beam flag of a held beam, always
-# 1 (rtl/top/dbf_stream_out.sv). Synthesis (opt_dff) folds each into its
-# constant, so the netlist has no partner for them, and the bank address
-# bit 0 of the four drain ports and bit 32 of the four output FIFO entries
-# differ from the RTL only through their unknown start state.
-[[retimed]]
-registers = ["drain_addr[0]", "u_stream_out.held_entry[32]"]
-reason = "synthesis folds two registers without reset that load only a constant into that constant"
-
 # ----------------------------------------------------------------------------
 # Ports outside the stream and register budgets
 # ----------------------------------------------------------------------------

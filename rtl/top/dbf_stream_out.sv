@@ -57,6 +57,7 @@ module dbf_stream_out
   logic        last_step;
   logic [5:0]  point_number;
   logic [5:0]  point_address;
+  logic [6:0]  drain_upper;
 
   // Reads in flight
   logic [1:0]  read_beams;
@@ -71,6 +72,7 @@ module dbf_stream_out
   logic [31:0] return_data0;
   logic [31:0] return_data1;
   logic        held_valid;
+  logic [33:0] held_fields;
   logic [34:0] held_entry;
 
   // Output FIFO
@@ -204,9 +206,13 @@ module dbf_stream_out
     end
   end
 
+  // Every drained point lies in the upper half of its buffer, so the low
+  // address bit is constant and has no register.
+  assign drain_addr = {drain_upper, point_address[0]};
+
   always_ff @(posedge unit_clk) begin
     if (read_now) begin
-      drain_addr    <= {queue_buffer[0], point_address};
+      drain_upper   <= {queue_buffer[0], point_address[5:1]};
       drain_bank_en <= engine_beams;
       read_engine   <= engine;
       read_last     <= (point == 5'd31);
@@ -280,9 +286,12 @@ module dbf_stream_out
     end
   end
 
+  // The held entry is always the odd beam, so its beam bit is constant
+  assign held_entry = {held_fields[33:32], 1'b1, held_fields[31:0]};
+
   always_ff @(posedge unit_clk) begin
     if (return_beams == 2'b11) begin
-      held_entry <= {return_last, return_engine, 1'b1, return_data1};
+      held_fields <= {return_last, return_engine, return_data1};
     end
   end
 
