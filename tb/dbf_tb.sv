@@ -125,7 +125,7 @@ module dbf_tb;
     .scan_clk       (scan_clk),
     .scan_en        (1'b0),
     .scan_mode      (scan_mode),
-    .scan_in        (25'd0),
+    .scan_in        ('0),
     .scan_out       (scan_out),
     .bist_done      (bist_done),
     .bist_fail      (bist_fail)

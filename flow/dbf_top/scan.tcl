@@ -3,10 +3,11 @@
 # ============================================================================
 
 # The partitions own scan_in[19:0] and scan_out[19:0]. The top's flops take
-# the last five bits.
+# the last ten bits, so that no top chain is longer than a partition's (468
+# flops), which sets the tester's shift count.
 set scan_first_port  20
-set scan_chains      5
-set scan_chain_limit 1000
+set scan_chains      10
+set scan_chain_limit 470
 set scan_row         20.0
 set scan_port_buffer sg13g2_buf_2
 

@@ -18,7 +18,7 @@ package dbf_pkg;
 
   // Scan chains
   localparam int PSCAN = 5;
-  localparam int NSCAN = PAIRS * PSCAN + 5;
+  localparam int NSCAN = PAIRS * PSCAN + 10;
 
   // Macro numbering for BIST reports
   localparam int MACROS = 3 * PAIRS + 4;
