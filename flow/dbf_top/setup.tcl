@@ -38,7 +38,11 @@ set channel_limit    25.0
 # spine leaves 60 um beside each bank (28.6 gave 1,274 global-route
 # overflows, most of them upright beside the lower banks).
 set spine_clearance  60.0
-set engine_band      280.0
+
+# Each band holds an inverse unit (about 200,000 um2 of cells), 59% of a
+# 420 um band, and the centre between the inner banks holds the beam sum,
+# the streams and the register file at about the same density.
+set engine_band      420.0
 
 # Keep-out around the beam banks, also the row cut next to partitions
 set halo_x 10.0
@@ -95,3 +99,9 @@ set tap_length          20.0
 # ----------------------------------------------------------------------------
 
 set place_density 0.65
+
+# Inverse units and the banks below and above their bands
+set engine_bands {
+  u_ifft0 u_ifft0/u_bank1/u_macro u_ifft0/u_bank0/u_macro
+  u_ifft1 u_ifft1/u_bank1/u_macro u_ifft1/u_bank0/u_macro
+}
