@@ -98,8 +98,9 @@ must be loaded again before RUN is set.
 7 Scan
 ======
 
-The block is full scan with 25 chains on ``scan_in`` and ``scan_out``, none
-longer than 1,000 flops. ``scan_mode`` at 1 selects ``scan_clk`` on both
+The block is full scan with 30 chains on ``scan_in`` and ``scan_out``.
+Chains 0 to 19 pass the four partitions (five each) and chains 20 to 29 the
+top's own logic, none longer than 470 flops. ``scan_mode`` at 1 selects ``scan_clk`` on both
 clock trees, opens every clock gate and bypasses the reset synchronizers,
 so that reset is controlled from the pins. ``scan_en`` selects shift, and
 capture happens with ``scan_en`` low and ``scan_mode`` still at 1. In

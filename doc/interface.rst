@@ -27,7 +27,7 @@ the port concerned.
 ===========
 
 The ports of the top are listed below with the die edge on which they lie.
-``NSCAN`` is 25.
+``NSCAN`` is 30.
 
 ==========================  ===  ======  =====  ===========================
 port                        dir  width   edge   function

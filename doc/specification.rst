@@ -398,9 +398,10 @@ physical flow after synthesis.
 
 Each chain stays in one clock domain or has a lockup latch where it changes
 domain, and no chain is longer than 1,000 flops. The top ports carry
-``NSCAN`` = 25 chains, five through each partition (``PSCAN``) and five
-through the top's own logic. Each level therefore holds at most 5,000 scan
-flops. The flop count of each level is to be measured at first synthesis.
+``NSCAN`` = 30 chains, five through each partition (``PSCAN``) and ten
+through the top's own logic. The top's ten chains are held to the length of
+a partition's chains (468 flops), because the longest chain sets the
+tester's shift count. The flop count of each level is to be measured at first synthesis.
 
 10 Memory BIST
 ==============
@@ -519,8 +520,15 @@ spine. Every partition's ports lie at the end of its port edge nearest the
 die's horizontal center line. The spine is set by the 703 um beam banks
 with 60 um of routing on each side, 823.68 um in all, and holds the top's
 logic and its four banks, two above and two below the center with the pin
-edges of each pair facing the engine between them. Each engine's nets to
-the center of the spine pass its outer bank on both sides. With about 29 um
+edges of each pair facing the engine between them. Each inverse unit is
+held in its band between its two banks, 420 um tall, so that its own nets
+never cross a bank. The centre between the inner banks, about 425 um tall,
+holds the beam sum, the two streams, the register file, the sequencer and
+the BIST controller. The spine's height is 4 x 137 um of banks, two bands
+and the centre, 1,814.40 um in all. Placed without a band, an engine spread
+across its inner bank, and thousands of its nets crossed that bank on
+TopMetal1, the only layer that runs upright over a bank. Each engine's nets
+to the center of the spine pass its inner bank on both sides. With about 29 um
 on each side, the planned 760 um spine, global routing left 1,274
 overflows beside the lower banks.
 
@@ -683,5 +691,5 @@ PB_LAT          8        MAC step to ``pb_valid``, cycles
 SUM_LAT         5        odd-beam ``pb_valid`` to beam bank write, cycles
 SRAM_LAT        2        request cycle to wrapper read data, cycles
 PSCAN           5        scan chains of a partition
-NSCAN           25       scan chains at the top ports
+NSCAN           30       scan chains at the top ports
 ==============  =======  ==================================================
