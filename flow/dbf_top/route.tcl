@@ -11,6 +11,11 @@ set ::clock_tree_built 1
 timing_setup $sdc
 unset_case_analysis [get_ports scan_en]
 
+# The platform's layer RC has no TopMetal1 capacitance and read the routed
+# top 0.8 ns optimistic on its long wires (R11). The repairs below judge the
+# global route with RC fitted to the extraction.
+source [file dirname [info script]]/../lib/layer_rc.tcl
+
 set setup_margin    0.05
 set hold_margin     0.05
 set repair_sequence unbuffer,sizeup,swap,buffer,clone,split
