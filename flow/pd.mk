@@ -78,7 +78,9 @@ $(PAIR_OUT)/5_eco1.stamp: $(PAIR_OUT)/5_route.stamp flow/dbf_pair/eco.tcl flow/l
                           flow/lib/extract.tcl FORCE
 	$(stamp)
 
-$(PAIR_OUT)/5_eco2.stamp: $(PAIR_OUT)/5_eco1.stamp FORCE
+# The second round repairs hold under the shift mode's constraints, and the
+# third checks and repairs the func mode again after it.
+$(PAIR_OUT)/5_eco2.stamp: $(PAIR_OUT)/5_eco1.stamp constraints/dbf_pair/shift.sdc FORCE
 	$(stamp)
 
 $(PAIR_OUT)/5_eco.stamp: $(PAIR_OUT)/5_eco2.stamp FORCE
@@ -113,7 +115,8 @@ $(PAIR_OUT)/5_eco1.odb: $(PAIR_OUT)/5_eco1.stamp $(PAIR_OUT)/5_route.odb $(PAIR_
 	$(PAIR_ENV) PD_ECO_IN=5_route PD_ECO_OUT=5_eco1 $(PD_RUN) $(PAIR_OUT)/5_eco1.log flow/dbf_pair/eco.tcl
 
 $(PAIR_OUT)/5_eco2.odb: $(PAIR_OUT)/5_eco2.stamp $(PAIR_OUT)/5_eco1.odb
-	$(PAIR_ENV) PD_ECO_IN=5_eco1 PD_ECO_OUT=5_eco2 $(PD_RUN) $(PAIR_OUT)/5_eco2.log flow/dbf_pair/eco.tcl
+	$(PAIR_ENV) PD_SDC=$(abspath constraints/dbf_pair/shift.sdc) PD_ECO_IN=5_eco1 PD_ECO_OUT=5_eco2 \
+	  $(PD_RUN) $(PAIR_OUT)/5_eco2.log flow/dbf_pair/eco.tcl
 
 $(PAIR_OUT)/5_eco.odb: $(PAIR_OUT)/5_eco.stamp $(PAIR_OUT)/5_eco2.odb
 	$(PAIR_ENV) PD_ECO_IN=5_eco2 PD_ECO_OUT=5_eco $(PD_RUN) $(PAIR_OUT)/5_eco.log flow/dbf_pair/eco.tcl
@@ -161,14 +164,15 @@ $(TOP_OUT)/3_place.stamp: $(TOP_OUT)/2_floorplan.stamp flow/dbf_top/place.tcl FO
 $(TOP_OUT)/4_cts.stamp: $(TOP_OUT)/3_place.stamp flow/dbf_top/scan.tcl flow/dbf_top/clock.tcl FORCE
 	$(stamp)
 
-$(TOP_OUT)/5_route.stamp: $(TOP_OUT)/4_cts.stamp flow/dbf_top/route.tcl FORCE
+$(TOP_OUT)/5_route.stamp: $(TOP_OUT)/4_cts.stamp flow/dbf_top/route.tcl flow/lib/layer_rc.tcl FORCE
 	$(stamp)
 
 $(TOP_OUT)/5_eco1.stamp: $(TOP_OUT)/5_route.stamp flow/dbf_top/eco.tcl flow/lib/eco.tcl \
-                         flow/lib/extract.tcl FORCE
+                         flow/lib/extract.tcl flow/lib/layer_rc.tcl FORCE
 	$(stamp)
 
-$(TOP_OUT)/5_eco2.stamp: $(TOP_OUT)/5_eco1.stamp FORCE
+# Shift-mode hold in the second round, func again in the third
+$(TOP_OUT)/5_eco2.stamp: $(TOP_OUT)/5_eco1.stamp constraints/dbf_top/shift.sdc FORCE
 	$(stamp)
 
 $(TOP_OUT)/5_eco.stamp: $(TOP_OUT)/5_eco2.stamp FORCE
@@ -198,7 +202,8 @@ $(TOP_OUT)/5_eco1.odb: $(TOP_OUT)/5_eco1.stamp $(TOP_OUT)/5_route.odb $(TOP_OUT)
 	$(TOP_ENV) PD_ECO_IN=5_route PD_ECO_OUT=5_eco1 $(PD_RUN) $(TOP_OUT)/5_eco1.log flow/dbf_top/eco.tcl
 
 $(TOP_OUT)/5_eco2.odb: $(TOP_OUT)/5_eco2.stamp $(TOP_OUT)/5_eco1.odb
-	$(TOP_ENV) PD_ECO_IN=5_eco1 PD_ECO_OUT=5_eco2 $(PD_RUN) $(TOP_OUT)/5_eco2.log flow/dbf_top/eco.tcl
+	$(TOP_ENV) PD_SDC=$(abspath constraints/dbf_top/shift.sdc) PD_ECO_IN=5_eco1 PD_ECO_OUT=5_eco2 \
+	  $(PD_RUN) $(TOP_OUT)/5_eco2.log flow/dbf_top/eco.tcl
 
 $(TOP_OUT)/5_eco.odb: $(TOP_OUT)/5_eco.stamp $(TOP_OUT)/5_eco2.odb
 	$(TOP_ENV) PD_ECO_IN=5_eco2 PD_ECO_OUT=5_eco $(PD_RUN) $(TOP_OUT)/5_eco.log flow/dbf_top/eco.tcl

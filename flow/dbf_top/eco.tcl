@@ -18,17 +18,18 @@ set eco_lower_adjustment 0.1
 # 1,430 nets to reroute) ran an hour in its maze stage on one thread and
 # stopped with GRT-0232, congestion too high: the route stage leaves the
 # top's lower layers little room. The first round therefore routes the whole
-# level again, global route (4 minutes) and detailed route (22 minutes), on
-# the edited placement. Routing every net again moves the detours, though:
-# a second round routed whole read -1.45 ns at global route where the first
-# had read -0.52 ns (R11). Later rounds route only the nets they touch, and
-# hand what overflow is left after ten rounds to the detailed router.
+# level again, global route (4 minutes) and detailed route (22 minutes).
+# Routing every net again moves the detours, though: a second round routed
+# whole read -1.45 ns at global route where the first had read -0.52 ns
+# (R11). Later rounds route only the nets they touch, and hand what overflow
+# is left after ten rounds to the detailed router.
 set eco_full_route [expr {$eco_in eq "5_route"}]
 set eco_incremental_args {-allow_congestion -congestion_iterations 10}
 
-# Drivers on failing paths with more than 0.9 ns of slew at the slow corner
-# grow a size before the timing repair (flow/lib/eco.tcl)
-set eco_slow_driver_slew 0.9
+# Repairs run on the global route's estimate with the layer RC fitted to
+# the maximum and minimum RC extraction (flow/lib/eco.tcl)
+set eco_parasitics global_route
+set eco_layer_rc   [file dirname [info script]]/../lib/layer_rc.tcl
 
 # scan_mode is under case analysis in every mode, so buffer_ports left it
 # without a buffer (flow/lib/eco.tcl)

@@ -6,6 +6,11 @@
 set ::clock_tree_built 1
 timing_setup $sdc
 unset_case_analysis [get_ports scan_en]
+
+# Layer RC fitted to the extraction, where a level names it (eco_layer_rc)
+if {[info exists eco_layer_rc]} {
+  source $eco_layer_rc
+}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # The level's route stage sets the lower layers' adjustment; the
 # incremental routes here take the same.
@@ -59,8 +64,30 @@ foreach inst [$block getInsts] {
 if {![info exists eco_full_route]} {
   set eco_full_route 0
 }
+
+# With eco_parasitics set to global_route (by a level's eco.tcl), the repairs
+# judge every net on the global route's estimate with the fitted layer RC.
+# On extracted parasitics the resizer falls back to the wire-load model for
+# each net that it changes (EST-0027), which on the top hid 200 fF wires on
+# size-1 drivers: after repair the estimate read -0.46 ns where extraction
+# read -1.156 ns (R10).
+if {![info exists eco_parasitics]} {
+  set eco_parasitics extracted
+}
 remove_fillers
-if {!$eco_full_route} {
+if {$eco_parasitics eq "global_route"} {
+  if {$eco_full_route} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -congestion_report_file $out_dir/${eco_out}_congestion.rpt -verbose
+  }
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  report_corners "$eco_out, estimate"
+} elseif {!$eco_full_route} {
   global_route -start_incremental
 }
 
@@ -120,9 +147,11 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: $widened long leaf buffers made x16"
 
-# Nets that the repair creates or changes have no parasitics until the next
-# extraction, and the resizer then falls back to the wire-load model
-# (EST-0027), which misses long wires. The setup margin allows for that.
+# On extracted parasitics, nets that the repair creates or changes have no
+# parasitics until the next extraction, and the resizer then falls back to
+# the wire-load model (EST-0027), which misses long wires. The setup margin
+# allows for that, and for the estimate's spread where the repair runs on
+# the global route.
 set setup_margin    0.2
 set hold_margin     0.05
 set repair_sequence unbuffer,sizeup,swap,buffer,clone,split
@@ -308,65 +337,6 @@ proc repair_electrical {report {margin 0.12}} {
 }
 repair_electrical $out_dir/${eco_out}_electrical.rpt
 
-# On the top's extracted second round (R11) the worst paths of the inverse
-# engine lost about 4.5 ns on three long wires, each driven by a size-1 cell:
-# a bank output flop (208 fF, 1.21 ns), a hold delay cell that also fans out
-# to eight loads (202 fF, 1.88 ns) and a nand2b (193 fF, 1.46 ns). The
-# resizer judged them on the wire-load model once it had touched them
-# (EST-0027) and left them. Where eco_slow_driver_slew is set (by a level's
-# eco.tcl), every driver on a failing setup path whose output slew at the
-# slow corner is above it takes the next size of its cell; a delay cell
-# becomes an x4 buffer, and the hold repair below restores what hold needs.
-proc repair_slow_drivers {slew_limit} {
-  set block [ord::get_db_block]
-  set db [$block getDataBase]
-  set drivers [dict create]
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 500 \
-                      -endpoint_path_count 1 -slack_max 0.0 -sort_by_slack] {
-    foreach pin [[$path_end path] pins] {
-      if {![$pin is_driver] || [$pin is_top_level_port]} {
-        continue
-      }
-      set slew [get_property $pin slew_max]
-      if {$slew eq "" || $slew <= $slew_limit} {
-        continue
-      }
-      set iterm [sta::sta_to_db_pin $pin]
-      if {![string match *dbITerm $iterm]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      dict set drivers [$inst getName] $inst
-    }
-  }
-  set grown 0
-  dict for {name inst} $drivers {
-    set master [[$inst getMaster] getName]
-    set bigger ""
-    if {[string match sg13g2_dlygate* $master]} {
-      set bigger [$db findMaster sg13g2_buf_4]
-    } elseif {[regexp {^(sg13g2_\w+?)_(\d+)$} $master -> family size]} {
-      foreach next {2 4 8 16} {
-        if {$next > $size && [set candidate [$db findMaster ${family}_$next]] ne "NULL"} {
-          set bigger $candidate
-          break
-        }
-      }
-    }
-    if {$bigger eq "" || $bigger eq "NULL"} {
-      puts "slow drivers: $name ($master) has no larger size"
-      continue
-    }
-    $inst swapMaster $bigger
-    puts "slow drivers: $name $master grown to [$bigger getName]"
-    incr grown
-  }
-  puts "slow drivers: [dict size $drivers] drivers over [format %.2f $slew_limit] ns on failing paths, $grown grown"
-}
-if {[info exists eco_slow_driver_slew]} {
-  repair_slow_drivers $eco_slow_driver_slew
-}
-
 repair_timing -setup -setup_margin $setup_margin -sequence $repair_sequence -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
@@ -427,7 +397,11 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets rerouted"
 
 if {$eco_full_route} {
-  global_route -congestion_report_file $out_dir/${eco_out}_congestion.rpt -verbose
+  if {$eco_parasitics eq "global_route"} {
+    global_route -end_incremental -congestion_report_file $out_dir/${eco_out}_congestion_repair.rpt
+  } else {
+    global_route -congestion_report_file $out_dir/${eco_out}_congestion.rpt -verbose
+  }
   # Diodes on the new global route, as in the route stage, so that the
   # detailed router places its wires around them from the start
   global_route -start_incremental
@@ -444,6 +418,10 @@ if {$eco_full_route} {
   }
   global_route -end_incremental -congestion_report_file $out_dir/${eco_out}_congestion.rpt \
     {*}$eco_incremental_args
+  if {$eco_parasitics eq "global_route"} {
+    estimate_parasitics -global_routing
+    report_corners "$eco_out, global route"
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -451,14 +429,55 @@ if {$eco_full_route} {
 # ----------------------------------------------------------------------------
 
 set route_args [list -output_drc $out_dir/${eco_out}_drc.rpt -drc_report_iter_step 10 -verbose 1]
-detailed_route {*}$route_args
 
+# Signal nets named in the router's violation report
+proc violating_nets {report} {
+  set nets [dict create]
+  set stream [open $report]
+  while {[gets $stream line] >= 0} {
+    # Names keep their escapes, as the database holds them
+    if {[regexp {^\s*srcs:} $line]} {
+      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  close $stream
+  return $nets
+}
+
+# What the router leaves after its iterations is routed again from scratch
+# on the nets involved (R11 round 2 ended on one Metal5 short to VDD), twice
+# at most.
+detailed_route {*}$route_args
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set nets [violating_nets $out_dir/${eco_out}_drc.rpt]
+  if {[dict size $nets] == 0} {
+    break
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: router violations left on [dict size $nets] nets, routed again (pass $pass)"
+  detailed_route {*}$route_args
+}
+
+# Antenna repair after the last detailed route, until no net is over
 set diode sg13g2_antennanp
-if {[check_antennas -report_file $out_dir/${eco_out}_antenna.rpt]} {
+for {set pass 1} {$pass <= 3} {incr pass} {
+  if {![check_antennas -report_file $out_dir/${eco_out}_antenna.rpt]} {
+    break
+  }
   repair_antennas $diode -iterations 3
   detailed_route {*}$route_args
-  check_antennas -report_file $out_dir/${eco_out}_antenna.rpt
 }
+set antenna_nets [check_antennas -report_file $out_dir/${eco_out}_antenna.rpt]
+puts "eco: $antenna_nets antenna nets, [dict size [violating_nets $out_dir/${eco_out}_drc.rpt]] nets with router violations"
 
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 check_placement
@@ -476,7 +495,7 @@ extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
 write_spef $out_dir/$eco_out.spef
 adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
 write_spef $out_dir/${eco_out}_max.spef
-adjust_rc -res_factor 1.0 -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+adjust_rc -res_factor 1.0 -cc_factor 0.88 -gndc_factor 0.88
 write_spef $out_dir/${eco_out}_min.spef
 read_spef -corner slow $out_dir/${eco_out}_max.spef
 read_spef -corner fast $out_dir/${eco_out}_min.spef
