@@ -168,7 +168,7 @@ $(TOP_OUT)/5_route.stamp: $(TOP_OUT)/4_cts.stamp flow/dbf_top/route.tcl flow/lib
 	$(stamp)
 
 $(TOP_OUT)/5_eco1.stamp: $(TOP_OUT)/5_route.stamp flow/dbf_top/eco.tcl flow/lib/eco.tcl \
-                         flow/lib/extract.tcl flow/lib/layer_rc.tcl FORCE
+                         flow/lib/extract.tcl FORCE
 	$(stamp)
 
 # Shift-mode hold in the second round, func again in the third

@@ -14,22 +14,14 @@ set eco_reset_roots {u_core_reset_sync/u_bypass/X u_axil_reset_sync/u_bypass/X}
 # Metal2 and Metal3 as the route stage offers them (route.tcl)
 set eco_lower_adjustment 0.1
 
-# The incremental global route of the first round on the routed top (R10,
-# 1,430 nets to reroute) ran an hour in its maze stage on one thread and
-# stopped with GRT-0232, congestion too high: the route stage leaves the
-# top's lower layers little room. The first round therefore routes the whole
-# level again, global route (4 minutes) and detailed route (22 minutes).
-# Routing every net again moves the detours, though: a second round routed
-# whole read -1.45 ns at global route where the first had read -0.52 ns
-# (R11). Later rounds route only the nets they touch, and hand what overflow
-# is left after ten rounds to the detailed router.
-set eco_full_route [expr {$eco_in eq "5_route"}]
+# With the inverse units in their bands the route stage's detailed route
+# ends clean, and every round routes only the nets it touches, from the
+# guides of the round before. (Before the bands, the incremental route of
+# the first round ran an hour and stopped with GRT-0232, and the first round
+# routed the whole level again, R10 and R11.) Overflow left after ten rounds
+# of the global router goes to the detailed router.
+set eco_full_route 0
 set eco_incremental_args {-allow_congestion -congestion_iterations 10}
-
-# Repairs run on the global route's estimate with the layer RC fitted to
-# the maximum and minimum RC extraction (flow/lib/eco.tcl)
-set eco_parasitics global_route
-set eco_layer_rc   [file dirname [info script]]/../lib/layer_rc.tcl
 
 # scan_mode is under case analysis in every mode, so buffer_ports left it
 # without a buffer (flow/lib/eco.tcl)

@@ -6,11 +6,6 @@
 set ::clock_tree_built 1
 timing_setup $sdc
 unset_case_analysis [get_ports scan_en]
-
-# Layer RC fitted to the extraction, where a level names it (eco_layer_rc)
-if {[info exists eco_layer_rc]} {
-  source $eco_layer_rc
-}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # The level's route stage sets the lower layers' adjustment; the
 # incremental routes here take the same.
@@ -65,29 +60,8 @@ if {![info exists eco_full_route]} {
   set eco_full_route 0
 }
 
-# With eco_parasitics set to global_route (by a level's eco.tcl), the repairs
-# judge every net on the global route's estimate with the fitted layer RC.
-# On extracted parasitics the resizer falls back to the wire-load model for
-# each net that it changes (EST-0027), which on the top hid 200 fF wires on
-# size-1 drivers: after repair the estimate read -0.46 ns where extraction
-# read -1.156 ns (R10).
-if {![info exists eco_parasitics]} {
-  set eco_parasitics extracted
-}
 remove_fillers
-if {$eco_parasitics eq "global_route"} {
-  if {$eco_full_route} {
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    global_route -congestion_report_file $out_dir/${eco_out}_congestion.rpt -verbose
-  }
-  global_route -start_incremental
-  estimate_parasitics -global_routing
-  report_corners "$eco_out, estimate"
-} elseif {!$eco_full_route} {
+if {!$eco_full_route} {
   global_route -start_incremental
 }
 
@@ -147,11 +121,13 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: $widened long leaf buffers made x16"
 
-# On extracted parasitics, nets that the repair creates or changes have no
-# parasitics until the next extraction, and the resizer then falls back to
-# the wire-load model (EST-0027), which misses long wires. The setup margin
-# allows for that, and for the estimate's spread where the repair runs on
-# the global route.
+# Nets that the repair creates or changes have no parasitics until the next
+# extraction, and the resizer then falls back to the wire-load model
+# (EST-0027), which misses long wires. The setup margin allows for that.
+# Repair on the global route's estimate instead stopped the estimator after
+# hand-inserted buffers (EST-0104), or found no routes after an incremental
+# global route on the routed database (EST-0005), so the route stage carries
+# the fitted estimate and these rounds take the extraction.
 set setup_margin    0.2
 set hold_margin     0.05
 set repair_sequence unbuffer,sizeup,swap,buffer,clone,split
@@ -397,11 +373,7 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets rerouted"
 
 if {$eco_full_route} {
-  if {$eco_parasitics eq "global_route"} {
-    global_route -end_incremental -congestion_report_file $out_dir/${eco_out}_congestion_repair.rpt
-  } else {
-    global_route -congestion_report_file $out_dir/${eco_out}_congestion.rpt -verbose
-  }
+  global_route -congestion_report_file $out_dir/${eco_out}_congestion.rpt -verbose
   # Diodes on the new global route, as in the route stage, so that the
   # detailed router places its wires around them from the start
   global_route -start_incremental
@@ -418,10 +390,6 @@ if {$eco_full_route} {
   }
   global_route -end_incremental -congestion_report_file $out_dir/${eco_out}_congestion.rpt \
     {*}$eco_incremental_args
-  if {$eco_parasitics eq "global_route"} {
-    estimate_parasitics -global_routing
-    report_corners "$eco_out, global route"
-  }
 }
 
 # ----------------------------------------------------------------------------
