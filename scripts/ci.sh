@@ -33,6 +33,9 @@ signoff_step() {
 # Model and schedule
 step model       make model-check
 
+# Unit tests of the datapath, register and BIST units
+step unit        make unit
+
 # Power ratio check on its bad cases
 step power_cases make power-ratios-faults
 

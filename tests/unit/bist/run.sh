@@ -11,7 +11,7 @@ kit="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 
 mkdir -p "$build"
 
-verilator --binary --timing -j 0 \
+verilator --binary --timing -j "${THREADS:-4}" \
   -DFUNCTIONAL \
   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
   --top-module bist_tb \

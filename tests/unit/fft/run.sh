@@ -28,7 +28,7 @@ fi
 python3 -B "$here/golden.py" "$out"
 
 # Verilator
-verilator --binary --timing --timescale 1ns/1ps -j 0 \
+verilator --binary --timing --timescale 1ns/1ps -j "${THREADS:-4}" \
   --top-module fft_engine_tb -Mdir "$out/verilator" $sources > "$out/verilator_build.log"
 "$out/verilator/Vfft_engine_tb" +fft_dir="$out" | tee "$out/verilator.log"
 grep -q "fft_engine_tb: PASS" "$out/verilator.log"

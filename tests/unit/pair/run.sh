@@ -27,7 +27,7 @@ endmodule
 CELL
 fi
 
-verilator --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+verilator --binary --timing -j "${THREADS:-4}" -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
   -DFUNCTIONAL --top-module pair_tb -Mdir "$work/obj" -o pair_tb \
   rtl/common/dbf_pkg.sv \
   rtl/common/dbf_clock_gate.sv \

@@ -22,7 +22,7 @@ case $simulator in
     vvp -n "$build/regs_tb.vvp" | tee "$build/run.log"
     ;;
   verilator)
-    verilator --binary --timing -j 0 --timescale 1ns/1ps -Wno-UNUSEDPARAM \
+    verilator --binary --timing -j "${THREADS:-4}" --timescale 1ns/1ps -Wno-UNUSEDPARAM \
       --top-module regs_tb -Mdir "$build/obj" -o regs_tb $sources > "$build/build.log"
     "$build/obj/regs_tb" | tee "$build/run.log"
     ;;

@@ -169,10 +169,14 @@ module tb_frame_seq;
       if (waited != 512) begin
         fail($sformatf("start %0d came %0d cycles after the previous one", s, waited));
       end
+      if (s == 2 && ctl_contrib != 4'd0) begin
+        fail($sformatf("contrib of frame 0 is %b", ctl_contrib));
+      end
     end
 
-    // Frames 0 and 1 contribute nothing, frame 2 has pairs 0 to 2
-    if (ctl_contrib != 4'd0 || ctl_beam_en != 4'hF) begin
+    // The quarter before frame 0 is never whole, so frame 0 contributes
+    // nothing. Frame 1 has whole quarters 0 and 1, so pairs 0 to 2 contribute.
+    if (ctl_contrib != 4'b0111 || ctl_beam_en != 4'hF) begin
       fail($sformatf("contrib of frame 1 is %b", ctl_contrib));
     end
 
@@ -250,7 +254,8 @@ module tb_frame_seq;
       fail($sformatf("%0d drain pushes for %0d starts", pushes, starts));
     end
 
-    // After RUN the frame count continues and frames 0 and 1 contribute nothing
+    // After RUN the frame count continues. Frame 0 contributes nothing and
+    // frame 1 already has the pairs enabled for it.
     run = 1'b1;
     wait_start(20, waited);
     wait_start(600, waited);
@@ -259,8 +264,8 @@ module tb_frame_seq;
       fail("frame 0 after RUN contributes");
     end
     wait_start(600, waited);
-    if (ctl_contrib != 4'd0) begin
-      fail("frame 1 after RUN contributes");
+    if (ctl_contrib != 4'b0011) begin
+      fail($sformatf("contrib of frame 1 after RUN is %b", ctl_contrib));
     end
     wait_start(600, waited);
     if (ctl_contrib != 4'b0011) begin
