@@ -26,7 +26,7 @@ mkdir -p "$out"
 run_session() {
   local mode=$1 corner=$2
   FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_REPORT=$out/${mode}_$corner.rpt \
-    sta -no_init -exit scripts/flat_timing.tcl > "$out/${mode}_$corner.log" 2>&1
+    sta -no_init -threads 1 -exit scripts/flat_timing.tcl > "$out/${mode}_$corner.log" 2>&1
   echo $? > "$out/${mode}_$corner.status"
 }
 
@@ -65,6 +65,24 @@ for mode in "${modes[@]}"; do
     fi
   done
 done
+
+# Failing paths by class, from every session that got that far
+echo
+echo "Failing paths by class (slack in ns)"
+printf "%-6s %-5s %-6s %-10s %9s %7s %9s\n" mode corner check class endpoints paths worst
+for mode in "${modes[@]}"; do
+  for corner in "${corners[@]}"; do
+    lines=$(grep '^CLASS' "$out/${mode}_$corner.log" 2>/dev/null)
+    if [ -z "$lines" ]; then
+      printf "%-6s %-5s %s\n" "$mode" "$corner" "no classification"
+      continue
+    fi
+    while read -r _ _ _ check class endpoints paths worst; do
+      printf "%-6s %-5s %-6s %-10s %9s %7s %9s\n" "$mode" "$corner" "$check" "$class" "$endpoints" "$paths" "$worst"
+    done <<< "$lines"
+  done
+done
+echo
 
 if [ "$failed" -gt 0 ]; then
   echo "flat_timing: $failed of $(( ${#modes[@]} * ${#corners[@]} )) sessions failed, logs in $out"

@@ -4,7 +4,7 @@
 
 # Run as: FLAT_MODE=func FLAT_CORNER=slow sta -no_init -exit scripts/flat_timing.tcl
 set repo [file normalize [file dirname [info script]]/..]
-set usage "usage: FLAT_MODE=func|shift|bist FLAT_CORNER=slow|fast \[FLAT_TOP_NETLIST= FLAT_PAIR_NETLIST= FLAT_TOP_SPEF= FLAT_PAIR_SPEF= FLAT_EXTRA_SDC= FLAT_REPORT=\] sta -no_init -exit scripts/flat_timing.tcl"
+set usage "usage: FLAT_MODE=func|shift|bist FLAT_CORNER=slow|fast FLAT_TOP_SPEF_SLOW= FLAT_TOP_SPEF_FAST= FLAT_PAIR_SPEF_SLOW= FLAT_PAIR_SPEF_FAST= \[FLAT_TOP_NETLIST= FLAT_PAIR_NETLIST= FLAT_EXTRA_SDC= FLAT_REPORT=\] sta -no_init -exit scripts/flat_timing.tcl"
 set failures 0
 
 proc fail {message} {
@@ -65,14 +65,25 @@ if {$mode eq "" || $corner ni {slow fast}} {
 
 set top_netlist  [setting FLAT_TOP_NETLIST  $repo/build/dbf_top/final.v]
 set pair_netlist [setting FLAT_PAIR_NETLIST $repo/build/dbf_pair/final.v]
-# The final database of a level follows its ECO stage where the flow has one
-proc routed_spef {level} {
-  set eco $::repo/build/$level/5_eco.spef
-  return [expr {[file exists $eco] ? $eco : "$::repo/build/$level/5_route.spef"}]
-}
 
-set top_spef     [setting FLAT_TOP_SPEF     [routed_spef dbf_top]]
-set pair_spef    [setting FLAT_PAIR_SPEF    [routed_spef dbf_pair]]
+# Each corner reads its own extraction, maximum RC at slow and minimum RC at
+# fast, as sign-off does. There is no default, so that a nominal SPEF is
+# never timed in its place.
+foreach name {FLAT_TOP_SPEF FLAT_PAIR_SPEF} {
+  if {[setting $name ""] ne ""} {
+    puts $usage
+    abort "$name names one extraction for both corners; name ${name}_SLOW and ${name}_FAST"
+  }
+}
+set corner_key [string toupper $corner]
+set top_spef  [setting FLAT_TOP_SPEF_$corner_key  ""]
+set pair_spef [setting FLAT_PAIR_SPEF_$corner_key ""]
+foreach {name path} [list FLAT_TOP_SPEF_$corner_key $top_spef FLAT_PAIR_SPEF_$corner_key $pair_spef] {
+  if {$path eq ""} {
+    puts $usage
+    abort "$name is not set: the $corner corner has no extraction"
+  }
+}
 set extra_sdc    [setting FLAT_EXTRA_SDC    ""]
 set report_file  [setting FLAT_REPORT       $repo/build/timing/flat/${mode}_$corner.rpt]
 
@@ -118,22 +129,56 @@ foreach master [lsort -unique [concat [dict get $pair_settings sram_masters] [di
 set partition_master [dict get $top_settings partition_master]
 set partition_count  [expr {[llength [dict get $top_settings partition_slots]] / 3}]
 
-# SDC files of the mode, from the top's sign-off configuration
-set mode_sdc [dict create]
-set handle [open $repo/signoff/dbf_top.toml]
-set current ""
-while {[gets $handle line] >= 0} {
-  if {[regexp {^\s*\[\[mode\]\]} $line]} {
-    set current ""
-  } elseif {[regexp {^\s*name\s*=\s*"([^"]+)"} $line -> name]} {
-    set current $name
-  } elseif {$current ne "" && [regexp {^\s*sdc\s*=\s*\[(.*)\]} $line -> list]} {
-    dict set mode_sdc $current [regexp -all -inline {[^",\s]+} $list]
+# SDC files of the mode, from each level's sign-off configuration
+proc mode_sdc {level mode} {
+  set files [dict create]
+  set handle [open $::repo/signoff/$level.toml]
+  set current ""
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*\[\[mode\]\]} $line]} {
+      set current ""
+    } elseif {[regexp {^\s*name\s*=\s*"([^"]+)"} $line -> name]} {
+      set current $name
+    } elseif {$current ne "" && [regexp {^\s*sdc\s*=\s*\[(.*)\]} $line -> list]} {
+      dict set files $current [regexp -all -inline {[^",\s]+} $list]
+    }
   }
+  close $handle
+  if {![dict exists $files $mode]} {
+    abort "mode $mode is not in signoff/$level.toml (modes [dict keys $files])"
+  }
+  return [dict get $files $mode]
 }
-close $handle
-if {![dict exists $mode_sdc $mode]} {
-  abort "mode $mode is not in signoff/dbf_top.toml (modes [dict keys $mode_sdc])"
+set top_sdc  [mode_sdc dbf_top $mode]
+set pair_sdc [mode_sdc dbf_pair $mode]
+
+# Port budgets and uncertainty of the partition in this mode, read from its
+# own SDC. One value for each side, or the script stops.
+proc sdc_values {files command pattern} {
+  set values {}
+  foreach file $files {
+    set handle [open $::repo/$file]
+    foreach line [split [read $handle] \n] {
+      if {[regexp "^\\s*$command\\s" $line] && [regexp -- $pattern $line -> value]} {
+        lappend values $value
+      }
+    }
+    close $handle
+  }
+  set values [lsort -unique -real $values]
+  if {[llength $values] != 1} {
+    abort "$command $pattern in [join $files {, }]: expected one value, found [llength $values] ([join $values {, }])"
+  }
+  return [lindex $values 0]
+}
+set number {(-?[0-9]+(?:\.[0-9]*)?)}
+set budget [dict create]
+foreach {key command side} {
+  input_max set_input_delay -max  input_min set_input_delay -min
+  output_max set_output_delay -max  output_min set_output_delay -min
+  uncertainty_max set_clock_uncertainty -setup  uncertainty_min set_clock_uncertainty -hold
+} {
+  dict set budget $key [sdc_values $pair_sdc $command "\\s$side\\s+$number\\s"]
 }
 
 proc spef_design {path} {
@@ -160,6 +205,9 @@ puts "  top      $top_netlist"
 puts "           $top_spef"
 puts "  pair     $pair_netlist"
 puts "           $pair_spef"
+puts [format "  budgets  input %s / %s ns, output %s / %s ns, uncertainty %s / %s ns (%s)" \
+  [dict get $budget input_max] [dict get $budget input_min] [dict get $budget output_max] \
+  [dict get $budget output_min] [dict get $budget uncertainty_max] [dict get $budget uncertainty_min] [join $pair_sdc {, }]]
 
 # ----------------------------------------------------------------------------
 # Netlists and parasitics
@@ -209,7 +257,7 @@ foreach name $partition_names {
 
 # The netlists hold the built tree, so the SDC propagates the clocks.
 set ::clock_tree_built 1
-foreach sdc [dict get $mode_sdc $mode] {
+foreach sdc $top_sdc {
   if {[catch {read_sdc $repo/$sdc} message]} {
     abort "cannot read $sdc: $message"
   }
@@ -442,6 +490,274 @@ foreach name $partition_names {
 }
 
 # ----------------------------------------------------------------------------
+# Failing paths by class
+# ----------------------------------------------------------------------------
+
+# Every failing path is put in one class by the cells its data path touches:
+# top (the top's own cells and ports only, seen by the top's sign-off),
+# partition (one partition instance only, seen by the partition's), or
+# boundary (both, seen by neither level's sign-off).
+proc owner {name} {
+  set first [lindex [split $name /] 0]
+  if {$first in $::partition_names && [string length $name] > [string length $first]} {
+    return $first
+  }
+  return ""
+}
+
+# Mean clock arrival at each partition's flops, midway between early and late
+# as the partition's SDC takes it. The SRAM clock pins are left out as the flow
+# leaves them out.
+set sram_masters [lsort -unique [concat [dict get $pair_settings sram_masters] [dict get $top_settings sram_masters]]]
+set arrival_sums [dict create]
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] in $sram_masters} {
+    continue
+  }
+  set early [get_property $pin arrival_min_rise]
+  set late  [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) >= $infinite} {
+    continue
+  }
+  set partition [owner [get_full_name $pin]]
+  dict lappend arrival_sums [expr {$partition eq "" ? "top" : $partition}] [expr {($early + $late) / 2.0}]
+}
+set mean_arrival [dict create]
+foreach name [concat top $partition_names] {
+  if {![dict exists $arrival_sums $name]} {
+    abort "no clocked flop in $name, so its mean clock arrival is unknown"
+  }
+  set values [dict get $arrival_sums $name]
+  dict set mean_arrival $name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# The top's SDC counts its port budgets from the mean arrival of every flop
+# it sees. Here that takes in the partitions' flops too, which the top's own
+# sign-off times as views, so its port budgets sit apart from sign-off's by
+# about the difference printed.
+set every_flop [concat {*}[dict values $arrival_sums]]
+set every_mean [expr {[tcl::mathop::+ {*}$every_flop] / [llength $every_flop]}]
+puts ""
+puts "Mean clock arrival at the flops"
+dict for {name value} $mean_arrival {
+  puts [format "  %-9s %7.3f ns (%d flops)" $name $value [llength [dict get $arrival_sums $name]]]
+}
+puts [format "  %-9s %7.3f ns (%d flops), %+.3f ns from the top's own" every $every_mean [llength $every_flop] \
+  [expr {$every_mean - [dict get $mean_arrival top]}]]
+
+proc terminal {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin]} {
+    return $pin
+  }
+  return [get_ports -quiet $name]
+}
+
+# Slack of each side of a crossing against the partition's port budget. An
+# input budget places the arrival at the partition's first cell at its mean
+# clock arrival plus the input delay; an output budget sets the required time
+# at its last cell by the output delay. The crossing net counts to the top.
+proc budget_split {check way partition arrival slack period} {
+  set mean [dict get $::mean_arrival $partition]
+  set share [expr {$arrival - $mean}]
+  if {$way eq "in"} {
+    if {$check eq "setup"} {
+      set top [expr {[dict get $::budget input_max] - $share}]
+    } else {
+      set top [expr {$share - [dict get $::budget input_min]}]
+    }
+    return [list $share $top [expr {$slack - $top}]]
+  }
+  if {$check eq "setup"} {
+    set inside [expr {$period - [dict get $::budget uncertainty_max] - [dict get $::budget output_max] - $share}]
+  } else {
+    set inside [expr {$share - [dict get $::budget uncertainty_min] + [dict get $::budget output_min]}]
+  }
+  return [list $share [expr {$slack - $inside}] $inside]
+}
+
+# Path ends go stale once another search runs, so each one is read out whole
+# before the next search. Paths are unique by pins, so rise and fall of the
+# same pins count once. A search that reaches either limit leaves paths out
+# and fails. Groups are counted by capture clock, which can join two path
+# groups and so errs toward failing.
+set endpoint_limit 5000
+set group_limit    50000
+set class_names    {top partition boundary}
+set classes        [dict create]
+set incomplete     {}
+foreach {check side} {setup max hold min} {
+  foreach class $class_names {
+    dict set classes $check $class [dict create endpoints {} paths 0 worst {}]
+  }
+  set path_ends [find_timing_paths -path_delay $side -slack_max 0 -group_path_count $group_limit \
+    -endpoint_path_count $endpoint_limit -unique_paths_to_endpoint]
+  set per_endpoint [dict create]
+  set per_group [dict create]
+  foreach path_end $path_ends {
+    set slack [get_property $path_end slack]
+    if {![string is double -strict $slack] || $slack >= 0} {
+      continue
+    }
+    set end [get_full_name [get_property $path_end endpoint]]
+    set clock [get_property $path_end endpoint_clock]
+    dict incr per_endpoint $end
+    dict incr per_group [expr {$clock eq "" || $clock eq "NULL" ? "none" : [get_name $clock]}]
+    set names [lmap point [get_property $path_end points] {get_full_name [get_property $point pin]}]
+    if {![llength $names]} {
+      abort "$check path to $end has no points"
+    }
+    set owners [lmap name $names {owner $name}]
+    set places [lsort -unique $owners]
+    if {$places eq [list ""]} {
+      set class top
+    } elseif {[llength $places] == 1} {
+      set class partition
+    } else {
+      set class boundary
+    }
+    set entry [dict get $classes $check $class]
+    dict set entry endpoints $end 1
+    dict incr entry paths
+    if {[dict get $entry worst] eq "" || $slack < [dict get $entry worst]} {
+      dict set entry worst $slack
+    }
+    dict set classes $check $class $entry
+  }
+  dict for {end count} $per_endpoint {
+    if {$count >= $endpoint_limit} {
+      lappend incomplete "$check: $end has $endpoint_limit failing paths or more"
+    }
+  }
+  dict for {group count} $per_group {
+    if {$count >= $group_limit} {
+      lappend incomplete "$check: group $group has $group_limit failing paths or more"
+    }
+  }
+}
+
+puts ""
+puts "Failing paths by class (slack in ns)"
+puts [format "%-6s %-10s %9s %7s %9s" check class endpoints paths worst]
+set class_lines {}
+foreach check {setup hold} {
+  foreach class $class_names {
+    set entry [dict get $classes $check $class]
+    set worst [dict get $entry worst]
+    set worst [expr {$worst eq "" ? "-" : [format %.3f $worst]}]
+    set count [dict size [dict get $entry endpoints]]
+    set line [format "%-6s %-10s %9d %7d %9s" $check $class $count [dict get $entry paths] $worst]
+    puts $line
+    lappend class_lines $line
+    if {$class eq "boundary" && $count} {
+      fail "$check: $count endpoints fail across the partition boundary, worst $worst ns"
+    }
+  }
+}
+foreach entry $incomplete {
+  fail "classification incomplete, $entry"
+}
+
+# Where the slack of a boundary path goes: arrival at the startpoint (launch
+# clock and clock-to-output), data delay up to the crossing in the launching
+# level and after it, required time at the end, and each crossing's slack
+# split against the port budget
+proc boundary_record {path_end check side} {
+  set slack [get_property $path_end slack]
+  set end [get_full_name [get_property $path_end endpoint]]
+  set clock [get_property $path_end endpoint_clock]
+  set period [expr {$clock eq "" || $clock eq "NULL" ? 0.0 : [get_property $clock period]}]
+  set names {}
+  set arrivals {}
+  foreach point [get_property $path_end points] {
+    lappend names [get_full_name [get_property $point pin]]
+    lappend arrivals [get_property $point arrival]
+  }
+  set owners [lmap name $names {owner $name}]
+  set crossings {}
+  for {set index 1} {$index < [llength $owners]} {incr index} {
+    set from [lindex $owners [expr {$index - 1}]]
+    set to [lindex $owners $index]
+    if {$from eq $to} {
+      continue
+    }
+    if {$from ne ""} {
+      lappend crossings [list out $from [expr {$index - 1}]]
+    }
+    if {$to ne ""} {
+      lappend crossings [list in $to $index]
+    }
+  }
+  if {![llength $crossings]} {
+    abort "$check path to $end passes a partition pin and has no crossing"
+  }
+  set launch [lindex $arrivals 0]
+  set end_arrival [lindex $arrivals end]
+  set required [expr {$side eq "max" ? $end_arrival + $slack : $end_arrival - $slack}]
+  lassign [lindex $crossings 0] way partition index
+  set last [expr {$way eq "in" ? $index - 1 : $index}]
+  set before [expr {[lindex $arrivals $last] - $launch}]
+  set after  [expr {$end_arrival - [lindex $arrivals $last]}]
+  set splits {}
+  foreach crossing $crossings {
+    lassign $crossing way partition index
+    set pin [lindex $names $index]
+    # The net on the inside of a partition port carries the port's name
+    set port "$partition ($pin)"
+    set net [get_nets -quiet -of_objects [get_pins $pin]]
+    if {[llength $net] == 1} {
+      set candidate [get_pins -quiet [get_full_name $net]]
+      if {[llength $candidate] == 1 && [get_property $candidate is_hierarchical]} {
+        set port [get_full_name $candidate]
+      }
+    }
+    lassign [budget_split $check $way $partition [lindex $arrivals $index] $slack $period] share top inside
+    lappend splits [list $way $port $share $top $inside]
+  }
+  return [list $slack [lindex $names 0] $end $launch $before $after $required $splits]
+}
+
+set boundary_pins {}
+foreach name $partition_names {
+  foreach pin [get_pins -quiet $name/*] {
+    if {[get_full_name $pin] ne "$name/clk"} {
+      lappend boundary_pins $pin
+    }
+  }
+}
+set boundary_count 10
+set boundary_paths [dict create]
+set boundary_lines {}
+foreach {check side} {setup max hold min} {
+  set rows [lmap path_end [find_timing_paths -through $boundary_pins -path_delay $side \
+    -group_path_count $boundary_count -endpoint_path_count 1 -sort_by_slack] {
+    boundary_record $path_end $check $side
+  }]
+  set rows [lrange [lsort -real -index 0 $rows] 0 [expr {$boundary_count - 1}]]
+  dict set boundary_paths $check $rows
+  lappend boundary_lines "" "Worst boundary paths, $check (ns; share is the arrival at the partition's cell less its mean clock arrival)"
+  lappend boundary_lines [format "%8s %8s %8s %8s %8s  %-4s %7s %8s %9s  %s" slack start before after required way share top partition "startpoint -> port -> endpoint"]
+  foreach row $rows {
+    lassign $row slack start end launch before after required splits
+    set first 1
+    foreach split $splits {
+      lassign $split way port share top inside
+      if {$first} {
+        lappend boundary_lines [format "%8.3f %8.3f %8.3f %8.3f %8.3f  %-4s %7.3f %8.3f %9.3f  %s -> %s -> %s" \
+          $slack $launch $before $after $required $way $share $top $inside $start $port $end]
+      } else {
+        lappend boundary_lines [format "%8s %8s %8s %8s %8s  %-4s %7.3f %8.3f %9.3f  %s" \
+          "" "" "" "" "" $way $share $top $inside $port]
+      }
+      set first 0
+    }
+  }
+}
+foreach line $boundary_lines {
+  puts $line
+}
+
+# ----------------------------------------------------------------------------
 # Report file
 # ----------------------------------------------------------------------------
 
@@ -458,6 +774,17 @@ foreach entry $boundary_checks {
   lassign $entry name way check side pins
   puts "\n== $name $way, $check"
   report_checks -through $pins -path_delay $side -format full_clock_expanded -fields {slew capacitance fanout} -digits 3
+}
+puts "\n== failing paths by class"
+puts [join $class_lines \n]
+puts [join $boundary_lines \n]
+foreach check {setup hold} side {max min} {
+  foreach row [dict get $boundary_paths $check] {
+    lassign $row slack start end
+    puts "\n== boundary $check, $start -> $end"
+    report_checks -from [terminal $start] -to [terminal $end] -through $boundary_pins -path_delay $side \
+      -format full_clock_expanded -fields {slew capacitance fanout} -digits 3
+  }
 }
 puts "\n== unannotated drivers"
 puts [join $unannotated \n]
@@ -480,6 +807,9 @@ lassign [dict get $figures setup] setup_wns setup_tns
 lassign [dict get $figures hold] hold_wns hold_tns
 set verdict [expr {$failures ? "FAIL" : "PASS"}]
 puts "full paths in $report_file"
+foreach line $class_lines {
+  puts "CLASS $mode $corner $line"
+}
 puts [format "SUMMARY %-5s %-4s setup %s %s hold %s %s unannotated %d unconstrained %d %s" $mode $corner \
   $setup_wns $setup_tns $hold_wns $hold_tns [llength $unannotated] [llength $open_endpoints] $verdict]
 if {$failures} {

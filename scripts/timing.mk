@@ -2,7 +2,7 @@
 # timing.mk -- flat timing, clock and outline report targets
 # ============================================================================
 
-# Run as: make -f scripts/timing.mk flat_timing|clock_report|outline_report|timing_faults
+# Run as: make -f scripts/timing.mk flat_timing|view_check|clock_report|outline_report|timing_faults
 SHELL := /bin/bash
 
 OPENROAD ?= openroad
@@ -20,11 +20,20 @@ TIMING_TOP_NETLIST  ?= $(TIMING_TOP_DIR)/final.v
 # The final database of a level follows its ECO stage where the flow has one
 TIMING_PAIR_SPEF    ?= $(firstword $(wildcard $(TIMING_PAIR_DIR)/5_eco.spef) $(TIMING_PAIR_DIR)/5_route.spef)
 TIMING_TOP_SPEF     ?= $(firstword $(wildcard $(TIMING_TOP_DIR)/5_eco.spef) $(TIMING_TOP_DIR)/5_route.spef)
+# Each corner reads its own extraction: maximum RC at slow, minimum RC at
+# fast, named after the nominal SPEF unless given
+TIMING_PAIR_SPEF_SLOW ?= $(TIMING_PAIR_SPEF:.spef=_max.spef)
+TIMING_PAIR_SPEF_FAST ?= $(TIMING_PAIR_SPEF:.spef=_min.spef)
+TIMING_TOP_SPEF_SLOW  ?= $(TIMING_TOP_SPEF:.spef=_max.spef)
+TIMING_TOP_SPEF_FAST  ?= $(TIMING_TOP_SPEF:.spef=_min.spef)
+TIMING_PAIR_SPEF_TYP  ?= $(TIMING_PAIR_SPEF)
+TIMING_TOP_SPEF_TYP   ?= $(TIMING_TOP_SPEF)
 TIMING_PAIR_ODB     ?= $(TIMING_PAIR_DIR)/$(TIMING_STAGE).odb
 TIMING_TOP_ODB      ?= $(TIMING_TOP_DIR)/$(TIMING_STAGE).odb
 
 FLAT_ENV  = FLAT_TOP_NETLIST=$(TIMING_TOP_NETLIST) FLAT_PAIR_NETLIST=$(TIMING_PAIR_NETLIST) \
-            FLAT_TOP_SPEF=$(TIMING_TOP_SPEF) FLAT_PAIR_SPEF=$(TIMING_PAIR_SPEF)
+            FLAT_TOP_SPEF_SLOW=$(TIMING_TOP_SPEF_SLOW) FLAT_TOP_SPEF_FAST=$(TIMING_TOP_SPEF_FAST) \
+            FLAT_PAIR_SPEF_SLOW=$(TIMING_PAIR_SPEF_SLOW) FLAT_PAIR_SPEF_FAST=$(TIMING_PAIR_SPEF_FAST)
 PAIR_CLOCK_ENV = CLOCK_LEVEL=dbf_pair CLOCK_ODB=$(TIMING_PAIR_ODB) CLOCK_SPEF=$(TIMING_PAIR_SPEF)
 TOP_CLOCK_ENV  = CLOCK_LEVEL=dbf_top CLOCK_ODB=$(TIMING_TOP_ODB) CLOCK_SPEF=$(TIMING_TOP_SPEF) \
                  CLOCK_PAIR_DIR=$(TIMING_PAIR_DIR)
@@ -36,15 +45,30 @@ TIMING_KIT_LEFS = $(TIMING_PLATFORM)/lef/sg13g2_tech.lef $(TIMING_PLATFORM)/lef/
                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 IMAGE = $(KLAYOUT) -zz -r flow/lib/layout_image.py -rd lyp=$(TIMING_PLATFORM)/sg13g2.lyp
 
+# Partition views and the extraction each was written from
+TIMING_PAIR_VIEW_SLOW      ?= $(TIMING_PAIR_DIR)/dbf_pair_slow.lib
+TIMING_PAIR_VIEW_TYP       ?= $(TIMING_PAIR_DIR)/dbf_pair_typ.lib
+TIMING_PAIR_VIEW_FAST      ?= $(TIMING_PAIR_DIR)/dbf_pair_fast.lib
+TIMING_PAIR_VIEW_SPEF_SLOW ?= $(TIMING_PAIR_DIR)/abstract_slow.spef
+TIMING_PAIR_VIEW_SPEF_TYP  ?= $(TIMING_PAIR_DIR)/abstract_typ.spef
+TIMING_PAIR_VIEW_SPEF_FAST ?= $(TIMING_PAIR_DIR)/abstract_fast.spef
+
+VIEW_ARGS = --top-netlist $(TIMING_TOP_NETLIST) --pair-netlist $(TIMING_PAIR_NETLIST) \
+            --top-spef slow=$(TIMING_TOP_SPEF_SLOW) typ=$(TIMING_TOP_SPEF_TYP) fast=$(TIMING_TOP_SPEF_FAST) \
+            --pair-spef slow=$(TIMING_PAIR_SPEF_SLOW) typ=$(TIMING_PAIR_SPEF_TYP) fast=$(TIMING_PAIR_SPEF_FAST) \
+            --view-spef slow=$(TIMING_PAIR_VIEW_SPEF_SLOW) typ=$(TIMING_PAIR_VIEW_SPEF_TYP) \
+                        fast=$(TIMING_PAIR_VIEW_SPEF_FAST) \
+            --view slow=$(TIMING_PAIR_VIEW_SLOW) typ=$(TIMING_PAIR_VIEW_TYP) fast=$(TIMING_PAIR_VIEW_FAST)
+
 FAULT_DIR = $(TIMING_OUT)/faults
 CASES     = tests/cases/timing
 
 .PHONY: timing_reports timing_faults flat_timing flat_timing_fault clock_report clock_report_fault \
-        outline_report outline_report_fault layout_images layout_image_fault
+        outline_report outline_report_fault layout_images layout_image_fault view_check view_check_fault
 
-timing_reports: outline_report clock_report flat_timing
+timing_reports: outline_report clock_report flat_timing view_check
 
-timing_faults: outline_report_fault clock_report_fault flat_timing_fault layout_image_fault
+timing_faults: outline_report_fault clock_report_fault flat_timing_fault view_check_fault layout_image_fault
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -52,6 +76,11 @@ timing_faults: outline_report_fault clock_report_fault flat_timing_fault layout_
 
 flat_timing:
 	FLAT_OUT=$(TIMING_OUT)/flat $(FLAT_ENV) scripts/flat_timing.sh -j $(TIMING_SESSIONS)
+
+# Partition views against the partition netlist at slow, typ and fast, with
+# the top's clock on the partition pin
+view_check:
+	$(PYTHON) scripts/view_check.py --out $(TIMING_OUT)/view --jobs $(TIMING_SESSIONS) $(VIEW_ARGS)
 
 # One corner a session, both levels; every session runs before the verdict
 clock_report:
@@ -111,10 +140,31 @@ flat_timing_fault:
 	$(call expect_failure,flat_open_clock,^FAIL  [1-9][0-9]* unconstrained endpoints, \
 	  $(FLAT_CASE) FLAT_EXTRA_SDC=$(CASES)/open_axil_clock.sdc FLAT_REPORT=$(FAULT_DIR)/flat_open_clock.rpt \
 	  sta -no_init -exit scripts/flat_timing.tcl)
-	$(PYTHON) $(CASES)/thin_spef.py $(TIMING_PAIR_SPEF) $(FAULT_DIR)/thin_pair.spef
+	$(PYTHON) $(CASES)/thin_spef.py $(TIMING_PAIR_SPEF_SLOW) $(FAULT_DIR)/thin_pair.spef
 	$(call expect_failure,flat_thin_spef,^FAIL  [0-9]+ loaded drivers without full parasitics, \
-	  $(FLAT_CASE) FLAT_PAIR_SPEF=$(FAULT_DIR)/thin_pair.spef FLAT_REPORT=$(FAULT_DIR)/flat_thin_spef.rpt \
+	  $(FLAT_CASE) FLAT_PAIR_SPEF_SLOW=$(FAULT_DIR)/thin_pair.spef FLAT_REPORT=$(FAULT_DIR)/flat_thin_spef.rpt \
 	  sta -no_init -exit scripts/flat_timing.tcl)
+	$(call expect_failure,flat_missing_spef,^ERROR cannot read .*absent_max.spef, \
+	  $(FLAT_CASE) FLAT_TOP_SPEF_SLOW=$(CASES)/absent_max.spef sta -no_init -exit scripts/flat_timing.tcl)
+	$(call expect_failure,flat_unset_spef,^ERROR FLAT_PAIR_SPEF_FAST is not set, \
+	  $(FLAT_CASE) FLAT_CORNER=fast FLAT_PAIR_SPEF_FAST= sta -no_init -exit scripts/flat_timing.tcl)
+	$(call expect_failure,flat_nominal_spef,^ERROR FLAT_TOP_SPEF names one extraction, \
+	  $(FLAT_CASE) FLAT_TOP_SPEF=$(TIMING_TOP_SPEF) sta -no_init -exit scripts/flat_timing.tcl)
+	$(call expect_failure,flat_boundary_path,^FAIL  setup: [0-9]+ endpoints fail across the partition boundary, \
+	  $(FLAT_CASE) FLAT_EXTRA_SDC=$(CASES)/boundary_max_delay.sdc FLAT_REPORT=$(FAULT_DIR)/flat_boundary_path.rpt \
+	  sta -no_init -exit scripts/flat_timing.tcl)
+
+# A view whose margin moved off its database, and a view that is not there
+view_check_fault:
+	@mkdir -p $(FAULT_DIR)
+	$(PYTHON) $(CASES)/shift_view.py $(TIMING_PAIR_VIEW_TYP) $(FAULT_DIR)/view_shifted_typ.lib ctl_plan -0.2 \
+	  > $(FAULT_DIR)/view_shifted_make.log 2>&1
+	$(call expect_failure,view_shifted_margin,^FAIL  typ: ctl_plan rise setup: .* does not reproduce, \
+	  $(PYTHON) scripts/view_check.py --out $(FAULT_DIR)/view_shifted --corners typ --jobs $(TIMING_SESSIONS) $(VIEW_ARGS) \
+	  --view typ=$(FAULT_DIR)/view_shifted_typ.lib)
+	$(call expect_failure,view_missing,^ERROR cannot read .*absent_typ.lib, \
+	  $(PYTHON) scripts/view_check.py --out $(FAULT_DIR)/view_missing --corners typ $(VIEW_ARGS) \
+	  --view typ=$(CASES)/absent_typ.lib)
 
 clock_report_fault:
 	@mkdir -p $(FAULT_DIR)
