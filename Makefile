@@ -105,13 +105,18 @@ include scripts/timing.mk
 # ----------------------------------------------------------------------------
 
 # Netlist bench of the three workloads, then power with each level's SPEF
-.PHONY: power-ratios power-ratios-faults
+.PHONY: power-ratios power-ratios-faults power-reports
 power-ratios:
 	tests/power/build.sh
 	scripts/power_ratios.sh
 
 power-ratios-faults:
 	scripts/power_cases.sh
+
+# The same runs, with the split of each workload by level and part
+power-reports:
+	tests/power/build.sh
+	POWER_REPORTS=1 scripts/power_ratios.sh
 
 # ----------------------------------------------------------------------------
 # Bench faults

@@ -12,7 +12,7 @@ trap 'rm -rf $scratch' EXIT
 misses=0
 cases=0
 
-for case in tests/cases/power/{ratios,windows,saif}/*/; do
+for case in tests/cases/power/{ratios,windows,saif,access}/*/; do
   kind=$(basename $(dirname $case))
   read expected_code expected_line < $case/expect
   case $kind in
@@ -25,6 +25,10 @@ for case in tests/cases/power/{ratios,windows,saif}/*/; do
     saif)
       read from to < $case/window
       output=$(python3 scripts/power_saif.py $case/dump.saif $case/start.saif $scratch/out.saif $from $to 2>&1)
+      ;;
+    access)
+      read from to < $case/window
+      output=$(python3 scripts/power_access.py $case/counts $case/report $from $to 2>&1)
       ;;
   esac
   code=$?

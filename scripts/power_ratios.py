@@ -90,6 +90,58 @@ def parse_report(path):
     return report
 
 
+# SRAM power counted from the enables at each clock edge (power_access.py)
+def parse_access(path):
+    if not path.is_file():
+        raise ReportError(f"missing {path}")
+    access = {"window": None, "macros": {}}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split()
+        try:
+            if len(fields) == 5 and fields[0] == "window" and fields[3] == "corner":
+                access["window"] = (float(fields[1]), float(fields[2]))
+            elif len(fields) == 17 and fields[0] == "access" and fields[3::2] == [
+                    "reads", "writes", "access_pj", "idle_pj", "pins_pj", "internal_w", "leakage_w"]:
+                access["macros"][fields[1]] = {
+                    "cell": fields[2], "reads": int(fields[4]), "writes": int(fields[6]),
+                    "internal": float(fields[14]), "leakage": float(fields[16])}
+            else:
+                raise ValueError
+        except ValueError:
+            raise ReportError(f"{path}:{number}: line not understood: {line!r}")
+    if access["window"] is None:
+        raise ReportError(f"{path}: no window line")
+    return access
+
+
+# The STA's macro internal power gives way to the counted one
+def count_macros(workload, report, access):
+    rows = [row for row in report["instances"] if row[1].startswith("RM_IHPSG13")]
+    names = {row[0].replace("\\", "") for row in rows}
+    if names != set(access["macros"]):
+        raise ReportError(f"{workload}: macros of the power report {sorted(names)} "
+                          f"are not those counted {sorted(access['macros'])}")
+    table = report["instances"]
+    estimated = 0.0
+    counted = 0.0
+    for index, row in enumerate(table):
+        if not row[1].startswith("RM_IHPSG13"):
+            continue
+        macro = access["macros"][row[0].replace("\\", "")]
+        if macro["cell"] != row[1]:
+            raise ReportError(f"{workload}: {row[0]} is {row[1]} in the power report, {macro['cell']} counted")
+        estimated += row[3]
+        counted += macro["internal"]
+        table[index] = (row[0], row[1], row[2], macro["internal"], row[4], row[5])
+    report["macro_estimated"] = report["groups"]["Macro"][0]
+    report["groups"]["Macro"][0] += counted - estimated
+    report["groups"]["Macro"][3] += counted - estimated
+    report["groups"]["Total"][0] += counted - estimated
+    report["groups"]["Total"][3] += counted - estimated
+    report["macro_sta"] = report["macro_estimated"] + sum(report["groups"]["Macro"][1:3])
+    report["access"] = access
+
+
 def unit_of(name, cell, kind):
     parts = [part for part in re.split(r"[/.]", name.lstrip("\\")) if part]
     level = "top"
@@ -137,9 +189,11 @@ def summarise(report):
 def check(directory, out):
     errors = []
     reports = {}
+    accesses = {}
     for workload in WORKLOADS:
         try:
             reports[workload] = parse_report(directory / f"{workload}.power")
+            accesses[workload] = parse_access(directory / f"{workload}.access")
         except ReportError as error:
             errors.append(str(error))
     if errors:
@@ -158,6 +212,12 @@ def check(directory, out):
         summed = sum(sum(row[3:]) for row in report["instances"])
         if total <= 0 or abs(summed - total) > SUM_TOLERANCE * total:
             errors.append(f"{workload}: instances add up to {summed:.6e} W, report total {total:.6e} W")
+    if not errors:
+        for workload, report in reports.items():
+            try:
+                count_macros(workload, report, accesses[workload])
+            except ReportError as error:
+                errors.append(str(error))
     setups = {(report["netlists"], report["parasitics"]) for report in reports.values()}
     if len(setups) != 1:
         errors.append(f"workloads taken on different netlists or parasitics: {sorted(setups)}")
@@ -185,6 +245,19 @@ def check(directory, out):
         macro = groups["Macro"][3] * 1e3
         print(f"{workload:14s}{internal:10.2f}{switching:11.2f}{leakage:10.2f}{cells[workload]:10.2f}"
               f"{macro:10.2f}{totals[workload]:10.2f}", file=out)
+    print("", file=out)
+
+    # SRAMs, counted against the STA's independent enables
+    print(f"{'workload':14s}{'window (ns)':>24s}{'reads/us':>10s}{'writes/us':>11s}{'counted':>10s}"
+          f"{'STA':>10s}   (mW, every macro; the STA takes the enables as independent)", file=out)
+    for workload, report in reports.items():
+        access = report["access"]
+        begin, end = access["window"]
+        span_us = (end - begin) / 1e3
+        reads = sum(macro["reads"] for macro in access["macros"].values()) / span_us
+        writes = sum(macro["writes"] for macro in access["macros"].values()) / span_us
+        print(f"{workload:14s}{begin:12.1f}{end:12.1f}{reads:10.1f}{writes:11.1f}"
+              f"{report['groups']['Macro'][3] * 1e3:10.2f}{report['macro_sta'] * 1e3:10.2f}", file=out)
     print("", file=out)
 
     # Levels

@@ -74,24 +74,39 @@ esac
 # One power run per workload
 # ----------------------------------------------------------------------------
 
+# One thread per STA session, at most POWER_THREADS sessions at once
+threads=${POWER_THREADS:-4}
 for workload in full_load partial_load idle; do
   [ -f $out/$workload.saif ] || fail "missing $out/$workload.saif"
-  POWER_WORKLOAD=$workload POWER_ACTIVITY=$out/$workload.saif POWER_REPORT=$out/$workload.power \
-    POWER_PAIR_NETLIST=$pair_netlist POWER_TOP_NETLIST=$top_netlist \
-    POWER_PAIR_SPEF=$pair_spef POWER_TOP_SPEF=$top_spef POWER_PROPAGATED=$propagated \
-    sta -no_init -exit scripts/power_estimate.tcl > $out/$workload.sta.log 2>&1 &
 done
-wait
+export POWER_PAIR_NETLIST=$pair_netlist POWER_TOP_NETLIST=$top_netlist \
+  POWER_PAIR_SPEF=$pair_spef POWER_TOP_SPEF=$top_spef POWER_PROPAGATED=$propagated
+printf "%s\n" full_load partial_load idle | xargs -P $threads -I{} sh -c \
+  "POWER_WORKLOAD={} POWER_ACTIVITY=$out/{}.saif POWER_REPORT=$out/{}.power \
+   sta -no_init -threads 1 -exit scripts/power_estimate.tcl > $out/{}.sta.log 2>&1" || true
 for workload in full_load partial_load idle; do
   grep -q "^POWER_DONE $workload" $out/$workload.sta.log || fail "power run of $workload, see $out/$workload.sta.log"
 done
+
+# SRAM accesses counted over each window
+while read workload from to; do
+  python3 scripts/power_access.py $out/$workload.counts $out/$workload.power $from $to > $out/$workload.access \
+    || fail "SRAM count of $workload"
+done < $out/windows
 
 set +e
 python3 scripts/power_ratios.py $out > $out/ratios.txt
 code=$?
 set -e
-if [ -s $out/waived ]; then
-  echo "POWER_WAIVED $(wc -l < $out/waived) bench errors, listed in $out/waived" >> $out/ratios.txt
+waived=$(grep -c "^POWER_WAIVED" $out/waived || true)
+if [ "$waived" != 0 ]; then
+  echo "POWER_WAIVED $waived bench errors, listed in $out/waived" >> $out/ratios.txt
 fi
+grep "^POWER_NOTE" $out/waived >> $out/ratios.txt || true
 cat $out/ratios.txt
+
+if [ "${POWER_REPORTS:-0}" = 1 ]; then
+  python3 scripts/power_reports.py $out > $out/reports.txt || fail "workload reports, see $out/reports.txt"
+  cat $out/reports.txt
+fi
 exit $code

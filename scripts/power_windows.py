@@ -8,12 +8,15 @@ import re
 import sys
 from pathlib import Path
 
-# Full load: slots 9 to 16, where the input, both transforms, the MAC and the
-# output all work on frames of the sustained stream.
-FULL_FIRST, FULL_END = 9, 17
+# Full load: the bench's own window, which the sign-off's power also takes.
+# A slot in it that is longer than the others (the block waiting for
+# samples) is not the power script's to correct, so it is reported.
+FULL_MIN_STARTS = 8
 
 # Partial load: slot 7 alone. Frames 3 to 7 run beams 0 and 1 on pairs 0 to
 # 2, so slot 7 holds them in every stage, and frame 8 turns pair 3 on again.
+# The bench's own window is not taken, because while frames 4 to 7 leave it
+# the partitions already work on frames 8 to 11.
 PARTIAL_FIRST, PARTIAL_END = 7, 8
 PARTIAL_SETTINGS = {3: "PAIR_EN 0111 BEAM_EN 0011", 8: "PAIR_EN 1111"}
 
@@ -71,11 +74,28 @@ def slot_window(workload, starts, first, end):
     return starts[first] + EDGE_OFFSET_NS, starts[end] + EDGE_OFFSET_NS
 
 
-def windows(folder, waived):
+def bench_window(workload, starts, figures, notes):
+    if "window_start_ns" not in figures or "window_end_ns" not in figures:
+        raise WindowError(f"{workload} reports no window")
+    begin = figures["window_start_ns"] + EDGE_OFFSET_NS
+    end = figures["window_end_ns"] + EDGE_OFFSET_NS
+    inside = sorted(time for time in starts.values() if begin < time < end)
+    if len(inside) < FULL_MIN_STARTS:
+        raise WindowError(f"{workload} window holds {len(inside)} frame starts, fewer than {FULL_MIN_STARTS}")
+    lengths = [round(later - earlier, 3) for earlier, later in zip(inside, inside[1:])]
+    usual = max(set(lengths), key=lengths.count)
+    for start, length in zip(inside, lengths):
+        if length != usual:
+            notes.append(f"{workload} window holds a slot of {length} ns from {start} ns, "
+                         f"the others {usual} ns")
+    return begin, end
+
+
+def windows(folder, waived, notes):
     result = {}
 
-    starts, _, _ = read_log(folder, "full_load", waived)
-    result["full_load"] = slot_window("full_load", starts, FULL_FIRST, FULL_END)
+    starts, _, figures = read_log(folder, "full_load", waived)
+    result["full_load"] = bench_window("full_load", starts, figures, notes)
 
     starts, settings, _ = read_log(folder, "partial_load", waived)
     for frame, text in PARTIAL_SETTINGS.items():
@@ -103,11 +123,14 @@ def main():
     if len(sys.argv) != 2:
         sys.exit("usage: power_windows.py FOLDER")
     waived = []
+    notes = []
     try:
-        for workload, (begin, end) in windows(Path(sys.argv[1]), waived).items():
+        for workload, (begin, end) in windows(Path(sys.argv[1]), waived, notes).items():
             print(f"{workload} {begin:.3f} {end:.3f}")
         for line in waived:
             print(f"POWER_WAIVED {line}", file=sys.stderr)
+        for line in notes:
+            print(f"POWER_NOTE {line}", file=sys.stderr)
     except WindowError as error:
         print(f"POWER_ERROR {error}", file=sys.stderr)
         sys.exit(1)

@@ -46,6 +46,11 @@ out=${POWER_OUT:-build/power/$stage}
 mkdir -p $out
 echo "$pair_netlist $top_netlist $(cat $pair_netlist $top_netlist | sha256sum | cut -c1-16)" > $out/netlists
 period_ns=8.333
+threads=${POWER_THREADS:-4}
+
+# The sign-off's power run seeds the bench with 1. The same seed gives the
+# same source timing, so the full-load window is the sign-off's own.
+seed=+verilator+seed+1
 
 # ----------------------------------------------------------------------------
 # Cell models and bench build
@@ -56,7 +61,7 @@ cell_lib=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p2
 [ -f $cell_lib ] || fail "missing $cell_lib"
 
 sources="tests/power/cells.sv tb/dbf_tb_pkg.sv tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv
-  tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv $pair_netlist $top_netlist tb/dbf_tb.sv tests/power/power_dump.sv"
+  tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv $pair_netlist $top_netlist tb/dbf_tb.sv tests/power/power_dump.sv tests/power/power_access.sv"
 
 # Slow (start-up and trace declaration) files stay at -O0. At -O1 each of
 # them takes minutes on a netlist of this size.
@@ -68,7 +73,7 @@ if [ ! -x $out/obj/bench ] || [ "$(cat $out/bench.stamp 2>/dev/null)" != "$stamp
   rm -rf $out/obj $out/bench.stamp
   TMPDIR=/tmp yosys -q -l $out/cells.log \
     -p "read_liberty -ignore_miss_func $cell_lib; proc; opt_clean; write_verilog -noattr $out/cells_liberty.v"
-  verilator $flags -j 4 --Mdir $out/obj -o bench -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+  verilator $flags -j $threads --Mdir $out/obj -o bench -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
     -v $out/cells_liberty.v $sources > $out/build.log 2>&1 || fail "bench build, see $out/build.log"
   echo $stamp > $out/bench.stamp
 fi
@@ -80,32 +85,33 @@ fi
 # ----------------------------------------------------------------------------
 
 # Each workload runs once whole. It must pass, and it gives the frame starts.
-for workload in full_load partial_load idle; do
-  $out/obj/bench +test=$workload +period_ns=$period_ns > $out/$workload.log 2>&1 &
-done
-wait
+printf "%s\n" full_load partial_load idle \
+  | xargs -P $threads -I{} sh -c "$out/obj/bench $seed +test={} +period_ns=$period_ns > $out/{}.log 2>&1" || true
 
 # ----------------------------------------------------------------------------
 # Dump windows
 # ----------------------------------------------------------------------------
 
-# Waived bench errors, if any, are kept beside the windows for the report
+# Waived bench errors and notes on the windows are kept for the report
 python3 scripts/power_windows.py $out > $out/windows 2> $out/waived || { cat $out/waived >&2; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Dumps
 # ----------------------------------------------------------------------------
 
-# The window dump and a 1 ns dump from the same start, for the start rises
+# The window dump and a 1 ns dump from the same start, for the start rises.
+# The window dump also counts the SRAM accesses.
 while read workload from to; do
   echo "$workload $from $to $out/$workload.raw.saif"
   echo "$workload $from $(echo "$from + 1" | bc) $out/$workload.start.saif"
 done < $out/windows > $out/dumps
-xargs -P 4 -L 1 sh -c "$out/obj/bench +test=\$0 +period_ns=$period_ns +dump=\$3 +from_ns=\$1 +to_ns=\$2 > \$3.log 2>&1" \
+xargs -P $threads -L 1 sh -c "$out/obj/bench $seed +test=\$0 +period_ns=$period_ns +dump=\$3 +from_ns=\$1 +to_ns=\$2 > \$3.log 2>&1" \
   < $out/dumps || fail "a dump run failed"
 while read workload from to; do
   grep -q POWER_DUMP_END $out/$workload.raw.saif.log || fail "$workload dump did not reach its window end"
   python3 scripts/power_saif.py $out/$workload.raw.saif $out/$workload.start.saif $out/$workload.saif $from $to
+  grep "^POWER_ACCESS window " $out/$workload.raw.saif.log > $out/$workload.counts \
+    || fail "$workload dump counted no SRAM accesses"
   rm -f $out/$workload.raw.saif $out/$workload.start.saif
 done < $out/windows
 cat $out/windows

@@ -8,12 +8,14 @@ module power_dump;
   real   from_ns;
   real   to_ns;
   int    frame_starts = 0;
+  event  frame_started;
 
   // Frame starts as the partitions capture them, to place the dump windows
   always @(posedge dbf_tb.clk)
     if (dbf_tb.dut.u_pair0.ctl_frame_start) begin
       $display("POWER_FRAME_START %0d %0.3f", frame_starts, $realtime);
       frame_starts++;
+      -> frame_started;
     end
 
   // A second top beside the bench, so that the bench itself writes no file.
