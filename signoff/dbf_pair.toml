@@ -69,3 +69,15 @@ input_ns  = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 driver    = "sg13g2_buf_2"
 load_ff   = 20
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The power check takes each SRAM enable as independent of the others and
+# reads the macros 24% low. Counted by access in the full-load window (the
+# specification, SRAM power), each bank is 0.972 mW and the weight RAM
+# 2.055 mW above that figure, so IR is judged at the counted power.
+[power.macro_mw]
+RM_IHPSG13_2P_256x32_c2_bm_bist = 0.972
+RM_IHPSG13_1P_512x64_c2_bm_bist = 2.055

@@ -139,3 +139,13 @@ load_ff   = 20
 what   = "constant_output"
 names  = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
 reason = "AXI4-Lite responses are OKAY or SLVERR only, so bit 0 of BRESP and RRESP is always 0"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Beam banks counted by access in the full-load window are 0.020 mW each
+# above the power check's figure (the specification, SRAM power). Each
+# partition comes at its own run's power, which holds its SRAMs' shortfall.
+[power.macro_mw]
+RM_IHPSG13_2P_256x32_c2_bm_bist = 0.020

@@ -78,21 +78,32 @@ set supply_pin_layer   TopMetal2
 # Power grid
 # ----------------------------------------------------------------------------
 
-set ring_width          6.0
+# Full-load power is 274 mW, fed by three taps a rail on each of the north
+# and south rings (R11, SRAMs counted by access). With 6 um rings, 2.2 um
+# TopMetal1 straps, 4 um TopMetal2 straps and 20 um taps the worst drop was
+# 30 mV (2.5%), 16 mV of it between the taps and the nearest cells. Over
+# the partitions only TopMetal2 belongs to the top, so the current for them
+# rises on TopMetal1 in the spine and the rings. On the placed top, drop
+# analysis of the grid alone read 1.17% with 4.4 um TopMetal1 straps and
+# 16 um TopMetal2 straps, 1.02% with 200 um taps as well, and 0.70% with
+# 8.8 um TopMetal1 straps on top of that. TopMetal2 carries no signals at
+# the top, so its straps take two thirds of the layer.
+set ring_width          9.0
 set ring_spacing        2.0
 set ring_offset         8.0
 set rail_width          0.44
-set strap_width         2.2
+set strap_width         8.8
 set strap_pitch         50.4
 set strap_offset        18.9
-set top_strap_width     4.0
+set top_strap_width     16.0
+set top_strap_spacing   9.0
 set top_strap_pitch     50.0
 set top_strap_offset    20.0
 set sram_strap_width    1.6
 set sram_strap_pitch    12.6
 set sram_strap_offset   4.0
 set taps_per_edge       3
-set tap_length          20.0
+set tap_length          200.0
 
 # ----------------------------------------------------------------------------
 # Placement
