@@ -1172,28 +1172,39 @@ module dbf_tb;
   task automatic test_full_load();
     longint longest = 0;
     int first = 4;
+    int frames = 18;
     watchdog_cycles = 100000;
     load_plan(0);
     load_plan(1);
     read_expect(ADDR_STATUS, 32'h30, 32'h30);
     sink_ready_percent = 100;
     stream_timing = TIMING_MIXED;
-    start_run(CTRL_RESET, 18, 1'b0);
-    while (frames_checked < 3)
-      @(posedge clk);
+    start_run(CTRL_RESET, frames, 1'b0);
 
     // Sustained window: the source keeps ahead of the block, so that the
-    // frame interval measures the block and not the source's jitter
+    // frame interval measures the block and not the source's jitter. The
+    // source turns fast two frames before the window opens, because a source
+    // still behind at the switch stretches the next slot to 544 cycles.
+    while (frames_checked < 1)
+      @(posedge clk);
     stream_timing = TIMING_FAST;
+    while (frames_checked < 3)
+      @(posedge clk);
     $display("FIGURE window_start_ns %0.1f", $realtime);
     while (frames_checked < 6)
       @(posedge clk);
     swap_after(1);
+
+    // The window closes while the source still sends, so that every SRAM
+    // runs at its sustained rate to the end. Frame F leaves in slot F + 4,
+    // and the source sends frame F + 1 during slot F.
+    while (frames_checked < frames - 5)
+      @(posedge clk);
+    $display("FIGURE window_end_ns %0.1f", $realtime);
     drain_run();
     for (int frame = first + 1; frame < out_frame; frame++)
       if (frame_done_cycle[frame] - frame_done_cycle[frame - 1] > longest)
         longest = frame_done_cycle[frame] - frame_done_cycle[frame - 1];
-    $display("FIGURE window_end_ns %0.1f", last_frame_time);
     $display("FIGURE frame_cycles %0d", longest);
     if (out_frame < first + 8)
       fail($sformatf("sustained window holds %0d frames", out_frame - first));
