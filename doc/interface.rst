@@ -123,7 +123,9 @@ port                  dir  width  function
 ``ctl_`` signals other than ``ctl_frame_start`` are valid in the cycle of
 ``ctl_frame_start`` and held until the next one. The top sends the ring
 address with every sample, one index for all partitions, so every enabled
-partition writes the same instant into the same word.
+partition writes the same instant into the same word. ``wl_addr`` and
+``wl_data`` are read only in a cycle with ``wl_valid`` high, and may take any
+value otherwise.
 
 4 Streams
 =========

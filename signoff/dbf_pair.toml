@@ -81,3 +81,14 @@ load_ff   = 20
 [power.macro_mw]
 RM_IHPSG13_2P_256x32_c2_bm_bist = 0.972
 RM_IHPSG13_1P_512x64_c2_bm_bist = 2.055
+
+# ----------------------------------------------------------------------------
+# Partition bench
+# ----------------------------------------------------------------------------
+
+# Weight loads with the address moving while wl_valid is low, and BIST
+# reads of each bank port on its own, which the top never drives
+[[extra_bench]]
+top      = "dbf_pair_tb"
+files    = ["tb/dbf_tb_pkg.sv", "tb/dbf_pair_tb.sv"]
+plusargs = ["+test=weights", "+test=bist_ports"]

@@ -1343,15 +1343,29 @@ module dbf_tb;
     end while (status[0] && cycle < limit);
   endtask
 
+  longint bist_fail_rise = -1;
+  logic   bist_fail_last = 1'b0;
+
+  always @(posedge clk) begin
+    if (bist_fail && !bist_fail_last)
+      bist_fail_rise <= cycle;
+    bist_fail_last <= bist_fail;
+  end
+
+  // A fault that only a later element can reach must leave bist_fail low
+  // for quiet_cycles after the BIST_CTRL write.
   task automatic bist_fault(int kind, string macro_path, int address, int bit_index, int macro,
-                            int aggressor = 0);
+                            int aggressor = 0, int quiet_cycles = 0);
     logic [31:0] status;
     logic [31:0] expected = {7'b0, 9'(address), 8'b0, 4'(macro), 4'b0110};
+    longint      written;
     fault_kind      = kind;
     fault_instance  = macro_path;
     fault_address   = address;
     fault_bit       = bit_index;
     fault_aggressor = aggressor;
+    bist_fail_rise  = -1;
+    written         = cycle;
     bist_complete(status);
     fault_kind      = FAULT_NONE;
     if ((status & 32'h01FF_00FF) != expected)
@@ -1359,6 +1373,11 @@ module dbf_tb;
                      status, kind, macro_path, address, bit_index, expected));
     if (!bist_done || !bist_fail)
       fail($sformatf("bist_done %b bist_fail %b after a failing run", bist_done, bist_fail));
+    if (quiet_cycles > 0 && bist_fail_rise < 0)
+      fail($sformatf("no rise of bist_fail seen with fault %0d in %s", kind, macro_path));
+    else if (bist_fail_rise >= 0 && bist_fail_rise - written < quiet_cycles)
+      fail($sformatf("fault %0d in %s word %h seen %0d cycles into the run, before cycle %0d",
+                     kind, macro_path, address, bist_fail_rise - written, quiet_cycles));
   endtask
 
   task automatic test_bist();
@@ -1422,6 +1441,9 @@ module dbf_tb;
     // Only the write pairs of element 6 stress the write driver
     bist_fault(FAULT_SLOW_WRITE, "u_ifft1.u_bank0.u_macro", 9'h09C,  5, 14);
     bist_fault(FAULT_SLOW_WRITE, "u_pair3.u_wram.u_macro",  9'h0F0, 33, 11);
+
+    // Group 0 reads port B only in element 6, after 10 requests per word
+    bist_fault(FAULT_B_READ_1,   "u_pair2.u_bank0.u_macro", 9'h040,  6,  6, 0, 10 * 256);
 
     // reload word held in the pair 1 port flops across the run
     write_expect(ADDR_WL_ADDR, 32'h0000_1045);

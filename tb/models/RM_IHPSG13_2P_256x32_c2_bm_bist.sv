@@ -72,11 +72,15 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   // Faults
   // ==========================================================================
 
-  function automatic logic [31:0] sensed(int address, logic [31:0] word);
+  // FAULT_B_READ_1 is a bit that reads 1 through port B alone, as a weak
+  // sense amplifier of that port would. The cell itself holds its value.
+  function automatic logic [31:0] sensed(int address, logic [31:0] word, bit port_b);
     if (fault_here(path) && address == fault_address) begin
       if (fault_kind == FAULT_STUCK_0)
         word[fault_bit] = 1'b0;
       if (fault_kind == FAULT_STUCK_1)
+        word[fault_bit] = 1'b1;
+      if (fault_kind == FAULT_B_READ_1 && port_b)
         word[fault_bit] = 1'b1;
     end
     return word;
@@ -114,9 +118,9 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
       if (coupled(a_addr, memory[a_addr], word))
         memory[fault_address][fault_bit] <= 1'b1;
       if (a_ren)
-        A_DOUT <= sensed(a_addr, word);
+        A_DOUT <= sensed(a_addr, word, 1'b0);
     end else if (a_men && a_ren) begin
-      A_DOUT <= sensed(a_addr, memory[a_addr]);
+      A_DOUT <= sensed(a_addr, memory[a_addr], 1'b0);
     end
     a_wrote        <= a_men && a_wen;
     a_last_address <= a_addr;
@@ -135,9 +139,9 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
       if (coupled(b_addr, memory[b_addr], word))
         memory[fault_address][fault_bit] <= 1'b1;
       if (b_ren)
-        B_DOUT <= sensed(b_addr, word);
+        B_DOUT <= sensed(b_addr, word, 1'b1);
     end else if (b_men && b_ren) begin
-      B_DOUT <= sensed(b_addr, memory[b_addr]);
+      B_DOUT <= sensed(b_addr, memory[b_addr], 1'b1);
     end
     b_wrote        <= b_men && b_wen;
     b_last_address <= b_addr;

@@ -1,0 +1,356 @@
+// ============================================================================
+// dbf_pair_tb.sv -- self-checking testbench of the partition ports
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module dbf_pair_tb;
+
+  import dbf_pkg::*;
+  import dbf_tb_pkg::*;
+
+  // ==========================================================================
+  // Clock and cycle count
+  // ==========================================================================
+
+  real    period_ns = 8.333;
+  logic   clk       = 1'b0;
+  longint cycle     = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic              rst_n           = 1'b0;
+
+  logic              ctl_frame_start = 1'b0;
+  logic              ctl_enable      = 1'b0;
+  logic              ctl_contrib     = 1'b0;
+  logic [1:0]        ctl_quarter     = '0;
+  logic              ctl_plan        = 1'b0;
+  logic [3:0]        ctl_beam_en     = '0;
+
+  logic              smp_valid       = 1'b0;
+  logic              smp_elem        = 1'b0;
+  logic [6:0]        smp_addr        = '0;
+  logic [23:0]       smp_data        = '0;
+
+  logic              pb_valid;
+  logic [39:0]       pb_data;
+
+  logic              wl_valid        = 1'b0;
+  logic [8:0]        wl_addr         = '0;
+  logic [63:0]       wl_data         = '0;
+
+  logic              bist_en         = 1'b0;
+  logic              bist_req        = 1'b0;
+  logic              bist_group      = 1'b0;
+  logic              bist_port       = 1'b0;
+  logic              bist_we         = 1'b0;
+  logic [8:0]        bist_addr       = '0;
+  logic [1:0]        bist_pattern    = '0;
+  logic [2:0]        bist_fail;
+
+  logic [PSCAN-1:0]  scan_out;
+
+  dbf_pair dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .ctl_frame_start (ctl_frame_start),
+    .ctl_enable      (ctl_enable),
+    .ctl_contrib     (ctl_contrib),
+    .ctl_quarter     (ctl_quarter),
+    .ctl_plan        (ctl_plan),
+    .ctl_beam_en     (ctl_beam_en),
+    .smp_valid       (smp_valid),
+    .smp_elem        (smp_elem),
+    .smp_addr        (smp_addr),
+    .smp_data        (smp_data),
+    .pb_valid        (pb_valid),
+    .pb_data         (pb_data),
+    .wl_valid        (wl_valid),
+    .wl_addr         (wl_addr),
+    .wl_data         (wl_data),
+    .bist_en         (bist_en),
+    .bist_req        (bist_req),
+    .bist_group      (bist_group),
+    .bist_port       (bist_port),
+    .bist_we         (bist_we),
+    .bist_addr       (bist_addr),
+    .bist_pattern    (bist_pattern),
+    .bist_fail       (bist_fail),
+    .scan_en         (1'b0),
+    .scan_mode       (1'b0),
+    .scan_in         ('0),
+    .scan_out        (scan_out)
+  );
+
+  // ==========================================================================
+  // Error reporting and watchdog
+  // ==========================================================================
+
+  localparam longint WATCHDOG_CYCLES = 20000;
+
+  string test_name   = "";
+  int    error_count = 0;
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= 30)
+      $display("[%0d] ERROR %s", cycle, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0d] %s", cycle, message);
+  endfunction
+
+  initial begin
+    wait (cycle > WATCHDOG_CYCLES);
+    $display("[%0d] ERROR watchdog expired in %s", cycle, test_name);
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  // No frame starts in these runs, so no MAC step can finish
+  always @(posedge clk) begin
+    if (rst_n && pb_valid)
+      fail("pb_valid high with no frame started");
+  end
+
+  // ==========================================================================
+  // Fail counts
+  // ==========================================================================
+
+  localparam int BANK0 = 0;
+  localparam int BANK1 = 1;
+  localparam int WRAM  = 2;
+
+  int fail_cycles [3];
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int macro = 0; macro < 3; macro++)
+        fail_cycles[macro] += int'(bist_fail[macro]);
+    end
+  end
+
+  function automatic void clear_fails();
+    for (int macro = 0; macro < 3; macro++)
+      fail_cycles[macro] = 0;
+  endfunction
+
+  function automatic string macro_name(int macro);
+    case (macro)
+      BANK0:   return "u_bank0";
+      BANK1:   return "u_bank1";
+      default: return "u_wram";
+    endcase
+  endfunction
+
+  // Expected failing cycles of each macro: 0 for none, -1 for at least one
+  function automatic void expect_fails(string step, int bank0, int bank1, int wram);
+    int wanted [3] = '{bank0, bank1, wram};
+    for (int macro = 0; macro < 3; macro++) begin
+      if (wanted[macro] == 0 && fail_cycles[macro] != 0)
+        fail($sformatf("%s: %s failed in %0d cycles, expected none",
+                       step, macro_name(macro), fail_cycles[macro]));
+      if (wanted[macro] < 0 && fail_cycles[macro] == 0)
+        fail($sformatf("%s: %s never failed, expected a compare fail", step, macro_name(macro)));
+    end
+  endfunction
+
+  // ==========================================================================
+  // Port drivers
+  // ==========================================================================
+
+  // Inputs change on the falling edge, half a cycle ahead of their capture
+  task automatic core_reset(int cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (cycles)
+      @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4)
+      @(negedge clk);
+  endtask
+
+  // Requests start well after the guard cycles that follow a BIST_EN rise
+  task automatic bist_enter();
+    bist_en = 1'b1;
+    repeat (4)
+      @(negedge clk);
+  endtask
+
+  // The last compare returns before BIST_EN falls, and the collars see it
+  // fall before the next functional access
+  task automatic bist_leave();
+    repeat (16)
+      @(negedge clk);
+    bist_en = 1'b0;
+    repeat (8)
+      @(negedge clk);
+  endtask
+
+  // Wait for the compares still in flight
+  task automatic bist_drain();
+    repeat (16)
+      @(negedge clk);
+  endtask
+
+  task automatic bist_access(bit group, bit port, bit write, int address, bit value);
+    bist_req     = 1'b1;
+    bist_group   = group;
+    bist_port    = port;
+    bist_we      = write;
+    bist_addr    = 9'(address);
+    bist_pattern = {1'b0, value};
+    @(negedge clk);
+    bist_req     = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Weight words
+  // ==========================================================================
+
+  localparam int WORDS = 48;
+
+  // Words are sent 8 to 15 cycles apart, so they reach both phases of the
+  // write slot. Between words the address and data buses carry random
+  // values with wl_valid low.
+  task automatic test_weights();
+    int          order [$];
+    bit          loaded [512];
+    logic [63:0] all_ones = '1;
+
+    test_name = "weights";
+    core_reset(10);
+
+    // background of zeros
+    bist_enter();
+    for (int address = 0; address < 512; address++)
+      bist_access(1'b1, 1'b0, 1'b1, address, 1'b0);
+    bist_leave();
+
+    // words of ones at shuffled addresses
+    for (int address = 0; address < 512; address++)
+      order.push_back(address);
+    order.shuffle();
+    for (int word = 0; word < WORDS; word++) begin
+      wl_valid = 1'b1;
+      wl_addr  = 9'(order[word]);
+      wl_data  = all_ones;
+      loaded[order[word]] = 1'b1;
+      @(negedge clk);
+      wl_valid = 1'b0;
+      repeat ($urandom_range(7, 14)) begin
+        wl_addr = 9'($urandom);
+        wl_data = {$urandom, $urandom};
+        @(negedge clk);
+      end
+    end
+    repeat (8)
+      @(negedge clk);
+
+    // every word read back through the weight RAM compare
+    bist_enter();
+    clear_fails();
+    for (int word = 0; word < WORDS; word++)
+      bist_access(1'b1, 1'b0, 1'b0, order[word], 1'b1);
+    bist_drain();
+    expect_fails("loaded words read as ones", 0, 0, 0);
+
+    clear_fails();
+    for (int address = 0; address < 512; address++) begin
+      if (!loaded[address])
+        bist_access(1'b1, 1'b0, 1'b0, address, 1'b0);
+    end
+    bist_drain();
+    expect_fails("other words read as zeros", 0, 0, 0);
+
+    // the compare itself, on one loaded word
+    clear_fails();
+    bist_access(1'b1, 1'b0, 1'b0, order[0], 1'b0);
+    bist_drain();
+    expect_fails("loaded word read as zeros", 0, 0, -1);
+    bist_leave();
+  endtask
+
+  // ==========================================================================
+  // BIST ports of the banks
+  // ==========================================================================
+
+  localparam int FAULT_WORD = 9'h05A;
+  localparam int FAULT_BIT  = 3;
+
+  // Bank 0 word 05A reads 1 in bit 3 through port B alone
+  task automatic test_bist_ports();
+    test_name = "bist_ports";
+    core_reset(10);
+    fault_kind     = FAULT_B_READ_1;
+    fault_instance = "u_bank0.u_macro";
+    fault_address  = FAULT_WORD;
+    fault_bit      = FAULT_BIT;
+
+    bist_enter();
+    for (int address = 0; address < 256; address++)
+      bist_access(1'b0, 1'b0, 1'b1, address, 1'b0);
+
+    clear_fails();
+    for (int address = 0; address < 256; address++)
+      bist_access(1'b0, 1'b0, 1'b0, address, 1'b0);
+    bist_drain();
+    expect_fails("zeros read through port A", 0, 0, 0);
+
+    clear_fails();
+    for (int address = 0; address < 256; address++)
+      bist_access(1'b0, 1'b1, 1'b0, address, 1'b0);
+    bist_drain();
+    expect_fails("zeros read through port B", -1, 0, 0);
+
+    // ones written through port B hide the fault on both ports
+    for (int address = 0; address < 256; address++)
+      bist_access(1'b0, 1'b1, 1'b1, address, 1'b1);
+    clear_fails();
+    for (int address = 0; address < 256; address++)
+      bist_access(1'b0, address[0], 1'b0, address, 1'b1);
+    bist_drain();
+    expect_fails("ones read through both ports", 0, 0, 0);
+    bist_leave();
+    fault_kind = FAULT_NONE;
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin
+    string test;
+    if (!$value$plusargs("test=%s", test))
+      test = "";
+    case (test)
+      "weights":    test_weights();
+      "bist_ports": test_bist_ports();
+      default:      fail($sformatf("unknown test '%s'", test));
+    endcase
+    note($sformatf("%s: %0d errors", test, error_count));
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", error_count);
+    $finish;
+  end
+
+endmodule
