@@ -86,7 +86,11 @@ $(PAIR_OUT)/5_eco2.stamp: $(PAIR_OUT)/5_eco1.stamp constraints/dbf_pair/shift.sd
 $(PAIR_OUT)/5_eco.stamp: $(PAIR_OUT)/5_eco2.stamp FORCE
 	$(stamp)
 
-$(PAIR_OUT)/final.stamp: $(PAIR_OUT)/5_eco.stamp flow/dbf_pair/finish.tcl FORCE
+# Delay cells at the hold misses that the rounds leave
+$(PAIR_OUT)/5_hold.stamp: $(PAIR_OUT)/5_eco.stamp flow/lib/hold_eco.tcl FORCE
+	$(stamp)
+
+$(PAIR_OUT)/final.stamp: $(PAIR_OUT)/5_hold.stamp flow/dbf_pair/finish.tcl FORCE
 	$(stamp)
 
 $(PAIR_OUT)/abstract.stamp: $(PAIR_OUT)/$(PAIR_ABSTRACT).stamp flow/dbf_pair/abstract.tcl FORCE
@@ -121,7 +125,11 @@ $(PAIR_OUT)/5_eco2.odb: $(PAIR_OUT)/5_eco2.stamp $(PAIR_OUT)/5_eco1.odb
 $(PAIR_OUT)/5_eco.odb: $(PAIR_OUT)/5_eco.stamp $(PAIR_OUT)/5_eco2.odb
 	$(PAIR_ENV) PD_ECO_IN=5_eco2 PD_ECO_OUT=5_eco $(PD_RUN) $(PAIR_OUT)/5_eco.log flow/dbf_pair/eco.tcl
 
-$(PAIR_OUT)/final.gds: $(PAIR_OUT)/final.stamp $(PAIR_OUT)/5_eco.odb
+$(PAIR_OUT)/5_hold.odb: $(PAIR_OUT)/5_hold.stamp $(PAIR_OUT)/5_eco.odb
+	PD_SETUP=flow/dbf_pair/setup.tcl $(PAIR_ENV) PD_ECO_IN=5_eco PD_ECO_OUT=5_hold \
+	  $(PD_RUN) $(PAIR_OUT)/5_hold.log flow/lib/hold_eco.tcl
+
+$(PAIR_OUT)/final.gds: $(PAIR_OUT)/final.stamp $(PAIR_OUT)/5_hold.odb
 	$(PAIR_ENV) KLAYOUT=$(KLAYOUT) $(PD_RUN) $(PAIR_OUT)/final.log flow/dbf_pair/finish.tcl
 
 $(PAIR_OUT)/final.odb: $(PAIR_OUT)/final.gds
@@ -178,7 +186,10 @@ $(TOP_OUT)/5_eco2.stamp: $(TOP_OUT)/5_eco1.stamp constraints/dbf_top/shift.sdc F
 $(TOP_OUT)/5_eco.stamp: $(TOP_OUT)/5_eco2.stamp FORCE
 	$(stamp)
 
-$(TOP_OUT)/final.stamp: $(TOP_OUT)/5_eco.stamp $(PAIR_OUT)/final.stamp flow/dbf_top/finish.tcl FORCE
+$(TOP_OUT)/5_hold.stamp: $(TOP_OUT)/5_eco.stamp flow/lib/hold_eco.tcl FORCE
+	$(stamp)
+
+$(TOP_OUT)/final.stamp: $(TOP_OUT)/5_hold.stamp $(PAIR_OUT)/final.stamp flow/dbf_top/finish.tcl FORCE
 	$(stamp)
 
 $(TOP_OUT)/2_floorplan.odb: $(TOP_OUT)/2_floorplan.stamp
@@ -208,7 +219,11 @@ $(TOP_OUT)/5_eco2.odb: $(TOP_OUT)/5_eco2.stamp $(TOP_OUT)/5_eco1.odb
 $(TOP_OUT)/5_eco.odb: $(TOP_OUT)/5_eco.stamp $(TOP_OUT)/5_eco2.odb
 	$(TOP_ENV) PD_ECO_IN=5_eco2 PD_ECO_OUT=5_eco $(PD_RUN) $(TOP_OUT)/5_eco.log flow/dbf_top/eco.tcl
 
-$(TOP_OUT)/final.gds: $(TOP_OUT)/final.stamp $(TOP_OUT)/5_eco.odb $(PAIR_OUT)/final.gds
+$(TOP_OUT)/5_hold.odb: $(TOP_OUT)/5_hold.stamp $(TOP_OUT)/5_eco.odb
+	PD_SETUP=flow/dbf_top/setup.tcl $(TOP_ENV) PD_ECO_IN=5_eco PD_ECO_OUT=5_hold \
+	  $(PD_RUN) $(TOP_OUT)/5_hold.log flow/lib/hold_eco.tcl
+
+$(TOP_OUT)/final.gds: $(TOP_OUT)/final.stamp $(TOP_OUT)/5_hold.odb $(PAIR_OUT)/final.gds
 	$(TOP_ENV) KLAYOUT=$(KLAYOUT) $(PD_RUN) $(TOP_OUT)/final.log flow/dbf_top/finish.tcl
 
 $(TOP_OUT)/final.odb: $(TOP_OUT)/final.gds
@@ -222,6 +237,16 @@ $(TOP_OUT)/dbf_top.lef: $(TOP_OUT)/dbf_top_slow.lib
 $(TOP_OUT)/place.png: $(TOP_OUT)/3_place.odb flow/lib/layout_image.py
 	$(KLAYOUT) -zz -r flow/lib/layout_image.py -rd def=$(TOP_OUT)/3_place.def \
 	  -rd lefs="$(PD_LEFS) $(PAIR_OUT)/dbf_pair.lef" -rd lyp=$(PD_PLATFORM)/sg13g2.lyp -rd out=$@
+
+# Global-route demand of the top and the nets over each bank
+.PHONY: dbf_top_congestion
+dbf_top_congestion: $(TOP_OUT)/congestion.png
+
+$(TOP_OUT)/congestion.png: $(TOP_OUT)/5_route.odb flow/lib/congestion_map.tcl flow/lib/congestion_image.py
+	mkdir -p $(TOP_OUT)/congestion
+	PD_MAP_DB=$(TOP_OUT)/5_1_grt.odb PD_MAP_OUT=$(TOP_OUT)/congestion \
+	  $(OPENROAD) -no_init -exit flow/lib/congestion_map.tcl > $(TOP_OUT)/congestion/map.log
+	python3 flow/lib/congestion_image.py $(TOP_OUT)/congestion $@
 
 # From the GDS, so that the partitions show with their own layout
 $(TOP_OUT)/route.png: $(TOP_OUT)/final.gds flow/lib/layout_image.py
@@ -264,12 +289,12 @@ handoff: $(PAIR_OUT)/final.gds $(PAIR_VIEWS) $(TOP_OUT)/final.gds $(TOP_VIEWS)
 	mkdir -p $(HANDOFF)/dbf_pair $(HANDOFF)/dbf_top
 	cp $(PAIR_OUT)/final.gds $(HANDOFF)/dbf_pair/dbf_pair.gds
 	cp $(PAIR_OUT)/final.v $(HANDOFF)/dbf_pair/dbf_pair.v
-	cp $(PAIR_OUT)/5_eco.spef $(HANDOFF)/dbf_pair/dbf_pair.spef
+	cp $(PAIR_OUT)/5_hold.spef $(HANDOFF)/dbf_pair/dbf_pair.spef
 	cp $(PAIR_VIEWS) $(HANDOFF)/dbf_pair/
 	for mode in func shift bist; do cp constraints/dbf_pair/$$mode.sdc $(HANDOFF)/dbf_pair/dbf_pair_$$mode.sdc; done
 	cp $(TOP_OUT)/final.gds $(HANDOFF)/dbf_top/dbf_top.gds
 	cp $(TOP_OUT)/final.v $(HANDOFF)/dbf_top/dbf_top.v
-	cp $(TOP_OUT)/5_eco.spef $(HANDOFF)/dbf_top/dbf_top.spef
+	cp $(TOP_OUT)/5_hold.spef $(HANDOFF)/dbf_top/dbf_top.spef
 	cp $(TOP_VIEWS) $(HANDOFF)/dbf_top/
 	for mode in func shift bist; do cp constraints/dbf_top/$$mode.sdc $(HANDOFF)/dbf_top/dbf_top_$$mode.sdc; done
 	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST

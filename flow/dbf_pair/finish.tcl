@@ -5,7 +5,7 @@
 source [file dirname [info script]]/setup.tcl
 
 read_views $corners $sram_masters
-read_db $out_dir/5_eco.odb
+read_db $out_dir/5_hold.odb
 
 # ----------------------------------------------------------------------------
 # Database and netlist

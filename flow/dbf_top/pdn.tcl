@@ -29,7 +29,11 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pit
   -offset $strap_offset -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width $top_strap_width -spacing $top_strap_spacing \
   -pitch $top_strap_pitch -offset $top_strap_offset -extend_to_core_ring
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# The rails reach the straps through via stacks on Metal2 to Metal5. Full
+# stacks under 8.8 um straps closed 19% of the Metal2 and Metal4 tracks,
+# and the global route of the clock then detoured to 1.5 ns a net (R12a).
+# Five cuts a row keep the stacks as narrow as under the 2.2 um straps.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 5
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,144 @@
+# ============================================================================
+# hold_eco.tcl -- last hold misses mended on the routed database
+# ============================================================================
+
+# Run as: PD_SETUP=flow/LEVEL/setup.tcl PD_ECO_IN=NAME PD_ECO_OUT=NAME
+#         openroad -no_init -exit hold_eco.tcl
+source $::env(PD_SETUP)
+set eco_in  $::env(PD_ECO_IN)
+set eco_out $::env(PD_ECO_OUT)
+
+read_views $corners $sram_masters [expr {[info exists block_views] ? $block_views : {}}]
+read_db $out_dir/$eco_in.odb
+set ::clock_tree_built 1
+timing_setup $sdc
+unset_case_analysis [get_ports scan_en]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+read_spef -corner slow $out_dir/${eco_in}_max.spef
+read_spef -corner fast $out_dir/${eco_in}_min.spef
+
+proc report_corners {stage} {
+  foreach corner $::corners {
+    set scene [sta::find_scene $corner]
+    puts [format "%-24s %-5s setup WNS %7.3f TNS %9.2f  hold WNS %7.3f TNS %8.2f" $stage $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+}
+report_corners "$eco_in, extracted"
+
+# ----------------------------------------------------------------------------
+# Delay cells at the missing endpoints
+# ----------------------------------------------------------------------------
+
+# repair_timing -hold leaves an endpoint now and then, and the last ECO
+# round's detailed route moves hold by a few ps: the partition's third round
+# left one BIST address flop of the weight RAM collar 9 ps short at the fast
+# corner (R12). Each endpoint within the margin gets a delay cell in front of
+# its pin, where its setup slack at the slow corner allows one.
+set block       [ord::get_db_block]
+set hold_margin 0.03
+set setup_floor 1.0
+set delay_cell  sg13g2_dlygate4sd1_1
+
+remove_fillers
+global_route -start_incremental
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+set inserted 0
+set skipped  0
+foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+                    -slack_max $hold_margin -sort_by_slack] {
+  set pin   [$path_end pin]
+  set name  [get_full_name $pin]
+  set hold  [sta::time_sta_ui [$path_end slack]]
+  set setup [get_property $pin slack_max]
+  if {$setup eq "" || $setup < $setup_floor} {
+    puts [format "hold eco: %s hold %.3f ns left, setup %s ns" $name $hold $setup]
+    incr skipped
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {![string match *dbITerm $iterm]} {
+    utl::error FLW 170 "hold eco: $name is not an instance pin"
+  }
+  lassign [$iterm getAvgXY] found x y
+  insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list $name] \
+    -buffer_cell $delay_cell -location [list [microns $x] [microns $y]] \
+    -buffer_name hold_eco -net_name hold_eco_net
+  puts [format "hold eco: %s hold %.3f ns, setup %.3f ns, delay cell added" $name $hold $setup]
+  incr inserted
+}
+puts "hold eco: $inserted delay cells, $skipped endpoints left"
+
+# ----------------------------------------------------------------------------
+# Legalisation and routing of the touched nets
+# ----------------------------------------------------------------------------
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq \
+      [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "hold eco: [dict size $touched] nets rerouted"
+global_route -end_incremental -congestion_report_file $out_dir/${eco_out}_congestion.rpt
+
+detailed_route -output_drc $out_dir/${eco_out}_drc.rpt -verbose 1
+set antenna_nets [check_antennas -report_file $out_dir/${eco_out}_antenna.rpt]
+puts "hold eco: $antenna_nets antenna nets"
+
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+check_placement
+global_connect
+
+write_db  $out_dir/$eco_out.odb
+write_sdc $out_dir/$eco_out.sdc
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+write_spef $out_dir/$eco_out.spef
+adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
+write_spef $out_dir/${eco_out}_max.spef
+adjust_rc -res_factor 1.0 -cc_factor 0.88 -gndc_factor 0.88
+write_spef $out_dir/${eco_out}_min.spef
+read_spef -corner slow $out_dir/${eco_out}_max.spef
+read_spef -corner fast $out_dir/${eco_out}_min.spef
+report_corners "$eco_out, extracted"
