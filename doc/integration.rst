@@ -112,8 +112,9 @@ because their removal against ``scan_clk`` is not timed.
 =======
 
 The block has one supply pair, VDD and VSS. Its supply pins are six taps of
-each rail on TopMetal2, three at the north edge and three at the south
-edge, which the chip grid must reach. The block routes signals up to
+each rail on TopMetal2, each 200 um long on the block's ring, three at the
+north edge and three at the south edge (over the left partitions, the spine
+and the right partitions), which the chip grid must reach. The block routes signals up to
 TopMetal1 and keeps TopMetal2 for power, so chip signals must not be routed
 over the block on TopMetal2. The static IR drop inside the block is
 specified from the taps, and the drop up to the taps belongs to the chip.
@@ -141,3 +142,44 @@ SDC         constraints per mode (``func``, ``shift``, ``bist``)
 The die outline is to be measured on the routed block. The first estimate
 is 3,060 um by 1,810 um, with the sample pins on the west edge, the beam
 pins on the east edge and every other pin on the south edge.
+
+11 Timing across the partition boundary
+=======================================
+
+The top is timed and repaired against the partition's Liberty views, and
+each partition is closed against port budgets of 3.0 ns on each side,
+counted from the mean clock arrival at its registers. The block is also
+timed flat (``make flat_timing``): the top's netlist with the four partition
+netlists, each with the extraction of its corner, maximum RC at the slow
+corner and minimum RC at the fast corner. Each failing path is put in one
+class: inside the top, inside a partition, or across the boundary. Only the
+last class is seen by neither level's own sign-off.
+
+``make view_check`` times the partition netlist at each corner in a session
+of its own, under the partition's functional SDC with the top's clock slew
+on ``clk``, and compares every input margin and clock-to-output figure with
+the view of that corner. Each view is first timed again under the
+conditions it was written in, and all 556 input margins come back within
+1 ps. The largest optimism of the views, on the databases of run R11, is
+listed below (positive figures are on the unsafe side).
+
+======  ===========  ==========  ==============  ===============
+corner  input setup  input hold  output, late    output, early
+======  ===========  ==========  ==============  ===============
+slow    0.592 ns     0.537 ns    0.752 ns        -0.179 ns
+typ     0.302 ns     0.290 ns    0.378 ns        -0.032 ns
+fast    0.123 ns     0.218 ns    0.156 ns        0.102 ns
+======  ===========  ==========  ==============  ===============
+
+The views are written with no slew on ``clk``, whereas the top's clock
+gates drive each partition's clock pin with 0.37 to 1.43 ns of slew. They
+are also written without the 5% derating of the SDC, from the nominal
+extraction at every corner, with one late clock-to-output figure for both
+arcs, and without the delay of the partition's own port wires. On the R11
+databases no failing path crossed the boundary in any mode or corner, and
+the thinnest boundary path was a hold path at the fast corner from
+``u_pair1/u_mac/pb_data[9]`` to ``u_beam_sum`` with 0.005 ns. The top's hold
+repair against the views keeps 0.05 ns, which the fast view's 0.044 ns of
+early optimism on ``pb_data`` nearly takes up, so the view check is part of
+the hand-off checks.
+

@@ -654,6 +654,33 @@ Outside BIST the BIST controller is clock gated, and the beam sum and output
 stream are gated by their enables, so that idle power is held by the clock
 trunk, the register file and leakage.
 
+12.7 SRAM power
+---------------
+
+The full-load window holds only sustained frames, in which every SRAM port
+cycles at its steady rate. An SRAM's internal power is counted by access:
+each rising edge of a macro clock with the macro enabled is one read or one
+write, charged with the typical Liberty's energy for that access, and
+every other clock edge with the Liberty's idle-state energy. The energies
+and the rates in the full-load window are listed below (measured on the
+netlists of run R11 at the sign-off command's seed).
+
+==============================  =========  ==========  ===================
+macro, level                    read (pJ)  write (pJ)  accesses per us
+==============================  =========  ==========  ===================
+two-port bank, partition        26.006     33.450      104.43 R, 96.34 W
+weight RAM, partition           68.897     --          59.67 R
+two-port bank, top              26.006     33.450      96.96 R, 104.43 W
+==============================  =========  ==========  ===================
+
+The power check of the sign-off command takes each enable as independent of
+the clock and of the other pins, and gives 5.220 mW for a partition bank,
+2.138 mW for the weight RAM and about 6.276 mW for a top bank. The count
+gives 6.192 mW, 4.193 mW and 6.297 mW, pins and idle-state edges included.
+The differences, 0.972 mW, 2.055 mW and 0.020 mW for each instance, are
+added to each level's power with ``[power] macro_mw``, so that the power and
+IR checks are at no less than the counted power.
+
 13 Workloads
 ============
 

@@ -289,12 +289,16 @@ handoff: $(PAIR_OUT)/final.gds $(PAIR_VIEWS) $(TOP_OUT)/final.gds $(TOP_VIEWS)
 	mkdir -p $(HANDOFF)/dbf_pair $(HANDOFF)/dbf_top
 	cp $(PAIR_OUT)/final.gds $(HANDOFF)/dbf_pair/dbf_pair.gds
 	cp $(PAIR_OUT)/final.v $(HANDOFF)/dbf_pair/dbf_pair.v
-	cp $(PAIR_OUT)/5_hold.spef $(HANDOFF)/dbf_pair/dbf_pair.spef
+	cp $(PAIR_OUT)/5_hold.spef $(HANDOFF)/dbf_pair/dbf_pair_typ.spef
+	cp $(PAIR_OUT)/5_hold_max.spef $(HANDOFF)/dbf_pair/dbf_pair_slow.spef
+	cp $(PAIR_OUT)/5_hold_min.spef $(HANDOFF)/dbf_pair/dbf_pair_fast.spef
 	cp $(PAIR_VIEWS) $(HANDOFF)/dbf_pair/
 	for mode in func shift bist; do cp constraints/dbf_pair/$$mode.sdc $(HANDOFF)/dbf_pair/dbf_pair_$$mode.sdc; done
 	cp $(TOP_OUT)/final.gds $(HANDOFF)/dbf_top/dbf_top.gds
 	cp $(TOP_OUT)/final.v $(HANDOFF)/dbf_top/dbf_top.v
-	cp $(TOP_OUT)/5_hold.spef $(HANDOFF)/dbf_top/dbf_top.spef
+	cp $(TOP_OUT)/5_hold.spef $(HANDOFF)/dbf_top/dbf_top_typ.spef
+	cp $(TOP_OUT)/5_hold_max.spef $(HANDOFF)/dbf_top/dbf_top_slow.spef
+	cp $(TOP_OUT)/5_hold_min.spef $(HANDOFF)/dbf_top/dbf_top_fast.spef
 	cp $(TOP_VIEWS) $(HANDOFF)/dbf_top/
 	for mode in func shift bist; do cp constraints/dbf_top/$$mode.sdc $(HANDOFF)/dbf_top/dbf_top_$$mode.sdc; done
 	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST

@@ -5,7 +5,7 @@
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
-threads=${THREADS:-8}
+threads=${THREADS:-4}
 log_dir=build/signoff_logs
 mkdir -p "$log_dir"
 passed=0
