@@ -84,6 +84,25 @@ for mode in "${modes[@]}"; do
 done
 echo
 
+# Mean clock arrival behind the top's port budgets, over the top's own
+# registers, with the mean over every register beside it
+echo "Port budget reference (mean clock arrival in ns, registers reached)"
+printf "%-6s %-5s %-9s %8s %6s %8s %6s %7s  %s\n" mode corner clock "top own" regs every regs delays "reference pin"
+for mode in "${modes[@]}"; do
+  for corner in "${corners[@]}"; do
+    lines=$(grep '^REFERENCE' "$out/${mode}_$corner.log" 2>/dev/null)
+    if [ -z "$lines" ]; then
+      printf "%-6s %-5s %s\n" "$mode" "$corner" "no reference"
+      continue
+    fi
+    while read -r _ _ _ clock own own_count every every_count delays pin; do
+      printf "%-6s %-5s %-9s %8s %6s %8s %6s %7s  %s\n" "$mode" "$corner" "$clock" "$own" "$own_count" \
+        "$every" "$every_count" "$delays" "$pin"
+    done <<< "$lines"
+  done
+done
+echo
+
 if [ "$failed" -gt 0 ]; then
   echo "flat_timing: $failed of $(( ${#modes[@]} * ${#corners[@]} )) sessions failed, logs in $out"
   exit 1

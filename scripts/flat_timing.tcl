@@ -242,6 +242,15 @@ foreach cell $partitions {
 }
 puts "  linked   [llength [get_cells -hierarchical *]] instances, partitions [join $partition_names { }]"
 
+# Partition instance that holds a pin or cell, empty for the top's own
+proc owner {name} {
+  set first [lindex [split $name /] 0]
+  if {$first in $::partition_names && [string length $name] > [string length $first]} {
+    return $first
+  }
+  return ""
+}
+
 if {[catch {read_spef $top_spef} message]} {
   abort "cannot read $top_spef: $message"
 }
@@ -257,6 +266,30 @@ foreach name $partition_names {
 
 # The netlists hold the built tree, so the SDC propagates the clocks.
 set ::clock_tree_built 1
+
+# The top's SDC sets its port budgets against the mean clock arrival of the
+# registers it can see, and the top's own sign-off sees the partitions as
+# views. The clock is therefore stopped at the first cells inside each
+# partition while the SDC is read, so that the mean and its reference pin
+# come from the top's own registers. The partitions get their clock back
+# before any path is timed. Unlike the sign-off session, the measure here
+# also counts the top's SRAM clock pins, which sign-off leaves out as macros.
+set partition_clock_loads {}
+foreach name $partition_names {
+  set net [get_nets -quiet $name/clk]
+  set loads {}
+  if {[llength $net] == 1} {
+    set loads [lmap pin [get_pins -quiet -of_objects $net] {
+      expr {[get_property $pin is_hierarchical] ? [continue] : $pin}
+    }]
+  }
+  if {![llength $loads]} {
+    abort "no cell inside $name takes its clk pin"
+  }
+  lappend partition_clock_loads {*}$loads
+}
+set_disable_timing $partition_clock_loads
+
 foreach sdc $top_sdc {
   if {[catch {read_sdc $repo/$sdc} message]} {
     abort "cannot read $sdc: $message"
@@ -266,6 +299,120 @@ if {$extra_sdc ne ""} {
   puts "  extra    $extra_sdc"
   if {[catch {read_sdc $extra_sdc} message]} {
     abort "cannot read $extra_sdc: $message"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Port budget reference
+# ----------------------------------------------------------------------------
+
+# Mean arrivals are taken as the SDC takes them, first with the partitions
+# stopped and then with every register.
+proc clock_means {} {
+  set means [dict create]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    if {[catch {mean_clock_arrival $name} value]} {
+      dict set means $name "not measured ($value)"
+    } else {
+      dict set means $name $value
+    }
+  }
+  return $means
+}
+
+proc clocked_registers {} {
+  set counts [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set place [expr {[owner [get_full_name $pin]] eq "" ? "top" : "partition"}]
+    foreach clock [get_property $pin clocks] {
+      dict incr counts [list [get_name $clock] $place]
+    }
+  }
+  return $counts
+}
+
+proc register_count {counts clock place} {
+  set key [list $clock $place]
+  return [expr {[dict exists $counts $key] ? [dict get $counts $key] : 0}]
+}
+
+set own_means  [clock_means]
+set own_counts [clocked_registers]
+unset_disable_timing $partition_clock_loads
+
+# The timer keeps its set of clock pins from while the partitions were
+# stopped, and check_setup would then count their flops as unconstrained.
+# Setting the propagated clocks again makes it collect the set anew.
+foreach clock [all_clocks] {
+  if {[get_property $clock is_propagated]} {
+    set_propagated_clock $clock
+  }
+}
+set every_means  [clock_means]
+set every_counts [clocked_registers]
+
+# Clocks and reference pins of the port delays, from the constraints as read
+set constraints_file [file rootname $report_file]_constraints.sdc
+file mkdir [file dirname $constraints_file]
+write_sdc -no_timestamp $constraints_file
+set references [dict create]
+set handle [open $constraints_file]
+foreach line [split [read $handle] \n] {
+  if {![regexp {^set_(?:input|output)_delay\s} $line]} {
+    continue
+  }
+  set clock ""
+  set pin ""
+  regexp {\s-clock \[get_clocks \{([^\}]+)\}\]} $line -> clock
+  regexp {\s-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> pin
+  dict incr references [list $clock $pin]
+}
+close $handle
+if {![dict size $references]} {
+  abort "no port delay in $constraints_file"
+}
+
+proc mean_text {value} {
+  if {[string is double -strict $value]} {
+    return [format %.3f $value]
+  }
+  return "-"
+}
+
+puts ""
+puts "Port budget reference (mean clock arrival in ns, registers reached)"
+puts [format "%-9s %8s %6s %8s %6s %7s  %s" clock "top own" regs every regs delays "reference pin"]
+set reference_lines {}
+foreach key [lsort [dict keys $references]] {
+  lassign $key clock pin
+  set delays [dict get $references $key]
+  if {$clock eq ""} {
+    fail "$delays port delays have no clock, so they count from no register"
+    continue
+  }
+  set own   [dict get $own_means $clock]
+  set every [dict get $every_means $clock]
+  set own_registers [register_count $own_counts $clock top]
+  set every_registers [expr {[register_count $every_counts $clock top] + [register_count $every_counts $clock partition]}]
+  set own_text   [mean_text $own]
+  set every_text [mean_text $every]
+  set pin_text   [expr {$pin eq "" ? "none" : $pin}]
+  puts [format "%-9s %8s %6d %8s %6d %7d  %s" $clock $own_text $own_registers $every_text $every_registers \
+    $delays $pin_text]
+  lappend reference_lines "$clock $own_text $own_registers $every_text $every_registers $delays $pin_text"
+  if {$own_registers == 0} {
+    fail "$clock reaches no register of the top, so its port budgets have no reference"
+  } elseif {![string is double -strict $own]} {
+    fail "$clock: mean arrival over the top's own registers $own"
+  }
+  if {[register_count $own_counts $clock partition]} {
+    fail "$clock reaches [register_count $own_counts $clock partition] partition registers while the partitions are stopped"
+  }
+  if {$pin eq ""} {
+    fail "$delays port delays on $clock count from the clock edge, not from a register"
+  } elseif {[owner $pin] ne ""} {
+    fail "$delays port delays on $clock count from $pin, inside [owner $pin]"
   }
 }
 
@@ -375,7 +522,10 @@ proc stopped {pin} {
 }
 
 # Unconstrained path searches return nothing once check_setup has run first,
-# so one search is made before it.
+# so one search is made before it. They also miss paths after a full search
+# on the final constraints, such as the mean arrivals above, so the arrivals
+# are dropped first.
+sta::arrivals_invalid
 find_timing_paths -unconstrained -path_delay max -group_path_count 1
 set text [captured {check_setup -verbose -unconstrained_endpoints}]
 set endpoints [dict create open {} constant {} stopped {} bounded {}]
@@ -493,18 +643,6 @@ foreach name $partition_names {
 # Failing paths by class
 # ----------------------------------------------------------------------------
 
-# Every failing path is put in one class by the cells its data path touches:
-# top (the top's own cells and ports only, seen by the top's sign-off),
-# partition (one partition instance only, seen by the partition's), or
-# boundary (both, seen by neither level's sign-off).
-proc owner {name} {
-  set first [lindex [split $name /] 0]
-  if {$first in $::partition_names && [string length $name] > [string length $first]} {
-    return $first
-  }
-  return ""
-}
-
 # Mean clock arrival at each partition's flops, midway between early and late
 # as the partition's SDC takes it. The SRAM clock pins are left out as the flow
 # leaves them out.
@@ -531,19 +669,11 @@ foreach name [concat top $partition_names] {
   dict set mean_arrival $name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
-# The top's SDC counts its port budgets from the mean arrival of every flop
-# it sees. Here that takes in the partitions' flops too, which the top's own
-# sign-off times as views, so its port budgets sit apart from sign-off's by
-# about the difference printed.
-set every_flop [concat {*}[dict values $arrival_sums]]
-set every_mean [expr {[tcl::mathop::+ {*}$every_flop] / [llength $every_flop]}]
 puts ""
 puts "Mean clock arrival at the flops"
 dict for {name value} $mean_arrival {
   puts [format "  %-9s %7.3f ns (%d flops)" $name $value [llength [dict get $arrival_sums $name]]]
 }
-puts [format "  %-9s %7.3f ns (%d flops), %+.3f ns from the top's own" every $every_mean [llength $every_flop] \
-  [expr {$every_mean - [dict get $mean_arrival top]}]]
 
 proc terminal {name} {
   set pin [get_pins -quiet $name]
@@ -576,6 +706,11 @@ proc budget_split {check way partition arrival slack period} {
   return [list $share [expr {$slack - $inside}] $inside]
 }
 
+# Every failing path is put in one class by the cells its data path touches:
+# top (the top's own cells and ports only, seen by the top's sign-off),
+# partition (one partition instance only, seen by the partition's), or
+# boundary (both, seen by neither level's sign-off).
+#
 # Path ends go stale once another search runs, so each one is read out whole
 # before the next search. Paths are unique by pins, so rise and fall of the
 # same pins count once. A search that reaches either limit leaves paths out
@@ -809,6 +944,9 @@ set verdict [expr {$failures ? "FAIL" : "PASS"}]
 puts "full paths in $report_file"
 foreach line $class_lines {
   puts "CLASS $mode $corner $line"
+}
+foreach line $reference_lines {
+  puts "REFERENCE $mode $corner $line"
 }
 puts [format "SUMMARY %-5s %-4s setup %s %s hold %s %s unannotated %d unconstrained %d %s" $mode $corner \
   $setup_wns $setup_tns $hold_wns $hold_tns [llength $unannotated] [llength $open_endpoints] $verdict]

@@ -51,11 +51,11 @@ top_spef=
 propagated=1
 case $stage in
   final)
-    pair_spef=${POWER_PAIR_SPEF:-build/dbf_pair/5_eco.spef}
-    top_spef=${POWER_TOP_SPEF:-build/dbf_top/5_eco.spef}
+    pair_spef=${POWER_PAIR_SPEF:-build/dbf_pair/5_hold.spef}
+    top_spef=${POWER_TOP_SPEF:-build/dbf_top/5_hold.spef}
     ;;
   mixed)
-    pair_spef=${POWER_PAIR_SPEF:-build/dbf_pair/5_eco.spef}
+    pair_spef=${POWER_PAIR_SPEF:-build/dbf_pair/5_hold.spef}
     placement_spef dbf_top
     top_spef=$out/dbf_top.placement.spef
     ;;

@@ -18,8 +18,8 @@ TIMING_SESSIONS ?= 2
 TIMING_PAIR_NETLIST ?= $(TIMING_PAIR_DIR)/final.v
 TIMING_TOP_NETLIST  ?= $(TIMING_TOP_DIR)/final.v
 # The final database of a level follows its ECO stage where the flow has one
-TIMING_PAIR_SPEF    ?= $(firstword $(wildcard $(TIMING_PAIR_DIR)/5_eco.spef) $(TIMING_PAIR_DIR)/5_route.spef)
-TIMING_TOP_SPEF     ?= $(firstword $(wildcard $(TIMING_TOP_DIR)/5_eco.spef) $(TIMING_TOP_DIR)/5_route.spef)
+TIMING_PAIR_SPEF    ?= $(firstword $(wildcard $(TIMING_PAIR_DIR)/5_hold.spef) $(TIMING_PAIR_DIR)/5_route.spef)
+TIMING_TOP_SPEF     ?= $(firstword $(wildcard $(TIMING_TOP_DIR)/5_hold.spef) $(TIMING_TOP_DIR)/5_route.spef)
 # Each corner reads its own extraction: maximum RC at slow, minimum RC at
 # fast, named after the nominal SPEF unless given
 TIMING_PAIR_SPEF_SLOW ?= $(TIMING_PAIR_SPEF:.spef=_max.spef)
@@ -152,6 +152,9 @@ flat_timing_fault:
 	  $(FLAT_CASE) FLAT_TOP_SPEF=$(TIMING_TOP_SPEF) sta -no_init -exit scripts/flat_timing.tcl)
 	$(call expect_failure,flat_boundary_path,^FAIL  setup: [0-9]+ endpoints fail across the partition boundary, \
 	  $(FLAT_CASE) FLAT_EXTRA_SDC=$(CASES)/boundary_max_delay.sdc FLAT_REPORT=$(FAULT_DIR)/flat_boundary_path.rpt \
+	  sta -no_init -exit scripts/flat_timing.tcl)
+	$(call expect_failure,flat_idle_reference,^FAIL  scan_clk reaches no register of the top, \
+	  $(FLAT_CASE) FLAT_EXTRA_SDC=$(CASES)/idle_scan_reference.sdc FLAT_REPORT=$(FAULT_DIR)/flat_idle_reference.rpt \
 	  sta -no_init -exit scripts/flat_timing.tcl)
 
 # A view whose margin moved off its database, and a view that is not there
