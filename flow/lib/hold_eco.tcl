@@ -51,13 +51,18 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-set inserted 0
-set skipped  0
+# The endpoints are listed before anything else is asked of the timer,
+# which frees the paths it found (using them then crashed in Path::vertex).
+set endpoints {}
 foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
                     -slack_max $hold_margin -sort_by_slack] {
-  set pin   [$path_end pin]
-  set name  [get_full_name $pin]
-  set hold  [sta::time_sta_ui [$path_end slack]]
+  lappend endpoints [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]]
+}
+
+set inserted 0
+set skipped  0
+foreach {name hold} $endpoints {
+  set pin [sta::find_pin $name]
   set setup [get_property $pin slack_max]
   if {$setup eq "" || $setup < $setup_floor} {
     puts [format "hold eco: %s hold %.3f ns left, setup %s ns" $name $hold $setup]
