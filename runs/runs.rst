@@ -42,6 +42,15 @@ R11a   dbf_top   glob. rt.  b6c8f1f     -1.453    -53.10    -0.145     --     --
 R11    dbf_top   ECO 2      b6c8f1f     -1.226    -30.29    +0.008     1      593,066
 R11    dbf_pair  sign-off   ddecd5a     +0.236    --        +0.040     0      380,670
 R11    dbf_top   sign-off   b6c8f1f     -1.226    --        -0.075     4      593,066
+R12a   dbf_top   det. rt.   b78e328     -1.450    -48.24    +0.010     0      --
+R12b   dbf_top   glob. rt.  b33d967     -30.439   -2311.44  -3.923     0 ov.  --
+R12    dbf_pair  ECO 3      033f957     +0.214    0.00      -0.009     0      380,449
+R12    dbf_pair  hold       a3a1594     +0.214    0.00      +0.052     0      --
+R12    dbf_pair  sign-off   a3a1594     +0.214    --        +0.052     0      380,460
+R12    dbf_top   glob. rt.  a3a1594     -0.783    -22.70    +0.050     0 ov.  --
+R12    dbf_top   det. rt.   a3a1594     -0.613    -15.77    -0.005     0      577,415
+R12    dbf_top   ECO 1      a3a1594     --        --        --         4-32   --
+R12    dbf_top   hold       145f341     -0.559    -13.74    +0.030     0      --
 =====  ========  =========  ==========  ========  ========  =========  =====  ===========
 
 Hold in R06 and later is the worst of the slow and fast corners. From R07
@@ -68,4 +77,12 @@ ECO rounds (R11, flow extraction; R11a is a second round routed whole and
 stopped at its global route, hold there at the fast corner), and both
 sign-off runs of R11 (the top's row is worst of all modes, DRC there counts
 the router checker's markers). The pictures are now those of R10's
-placement and R11's routed databases.
+placement and R11's routed databases. r12_closure.rst gives R12: the
+full-load power and IR studies, the grid variants, the engine bands, the
+layer RC fit, the hold stage and both levels' runs. R12a is the first top
+with engine bands, routed with the platform's layer RC (its figure is the
+first ECO probe's extraction). R12b is the top with full rail stacks under
+8.8 um straps, stopped in its route-stage repair. The top's R12 ECO round 1
+was stopped after 26 detailed-route iterations between 4 and 32 violations,
+and its hold stage ran on the route stage's database.
+
