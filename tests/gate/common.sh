@@ -75,9 +75,21 @@ label() {
 snapshot() {
   local file=$1 out=$2 name=$3
   need_file "$file" "$name netlist"
-  cp "$file" "$out/${name}_$(basename "$file")" || fail "cannot copy $file"
-  echo "$name netlist: $(absolute "$file"), $(date -r "$file" '+%Y-%m-%d %H:%M')" >> "$out/netlists.txt"
-  echo "$out/${name}_$(basename "$file")"
+  local copy=$out/${name}_$(basename "$file")
+  cp "$file" "$copy" || fail "cannot copy $file"
+  local stamp hash
+  stamp=$(date -u -r "$file" '+%Y-%m-%d %H:%M UTC')
+  hash=$(sha256sum < "$copy" | cut -c1-64)
+  echo "$name netlist: $(absolute "$file"), $stamp, sha256 $hash" >> "$out/netlists.txt"
+  echo "$copy"
+}
+
+# Width of scan_in on the top, for the benches that tie it off
+set_scan_width() {
+  local highest
+  highest=$(sed -n '/^module dbf_top /,/endmodule/s/^ *input \[\([0-9]*\):0\] scan_in;/\1/p' "$1" | head -n 1)
+  [[ $highest =~ ^[0-9]+$ ]] || fail "no scan_in port found on dbf_top in $1"
+  scan_width=$((highest + 1))
 }
 
 # ----------------------------------------------------------------------------

@@ -499,6 +499,75 @@ def command_macros(arguments):
 
 
 # ----------------------------------------------------------------------------
+# BIST watchers
+# ----------------------------------------------------------------------------
+
+# Macro numbers as reported in BIST_STATUS.FAIL_MACRO
+MACRO_NUMBER = [
+    (re.compile(r"^u_pair(\d)\.u_bank([01])/u_macro$"), lambda m: 3 * int(m[1]) + int(m[2])),
+    (re.compile(r"^u_pair(\d)\.u_wram/u_macro$"),        lambda m: 3 * int(m[1]) + 2),
+    (re.compile(r"^u_ifft(\d)/u_bank([01])/u_macro$"),    lambda m: 12 + 2 * int(m[1]) + int(m[2])),
+]
+
+MACRO_SHAPE = {
+    "RM_IHPSG13_2P_256x32_c2_bm_bist": (256, 32, 1),
+    "RM_IHPSG13_1P_512x64_c2_bm_bist": (512, 64, 0),
+}
+
+
+def reference(path):
+    parts = [f"\\{part} " if "/" in part else part for part in path.split(".")]
+    return ".".join(["dut"] + parts)
+
+
+def command_watchers(arguments):
+    lines = []
+    numbers = set()
+    with open(arguments.macros) as listing:
+        for row in listing:
+            fields = row.split()
+            if len(fields) != 2:
+                raise NetlistError(f"unparsed macro line: {row.strip()}")
+            path, cell = fields
+            number = None
+            for pattern, value in MACRO_NUMBER:
+                match = pattern.match(path)
+                if match:
+                    number = value(match)
+            if number is None:
+                raise NetlistError(f"no macro number for {path}")
+            if number in numbers:
+                raise NetlistError(f"macro number {number} given twice, the second time to {path}")
+            if cell not in MACRO_SHAPE:
+                raise NetlistError(f"unknown macro {cell} at {path}")
+            numbers.add(number)
+            words, width, two_ports = MACRO_SHAPE[cell]
+            macro = reference(path)
+            ports = []
+            for port in "ab":
+                own = port == "a" or two_ports
+                for pin in ("men", "wen", "ren", "addr", "din", "bm"):
+                    ports.append((f"{port}_{pin}", f"{macro}.{port}_{pin}" if own else "'0"))
+                ports.append((f"{port}_dout", f"{macro}.{port.upper()}_DOUT" if own else "'0"))
+            connections = [("bist_en", f"{macro}.A_BIST_EN"), ("clk", f"{macro}.a_clk")] + ports
+            lines.append(f"  // {path}, macro {number}")
+            lines.append(f"  bist_watch #(.NUMBER({number}), .WORDS({words}), .WIDTH({width}), "
+                         f".TWO_PORTS(1'b{two_ports})) watch_{number} (")
+            lines.append(",\n".join(f"    .{pin:<8} ({signal})" for pin, signal in connections))
+            lines.append("  );")
+            lines.append(f"  always @(watch_{number}.hold_count)")
+            lines.append(f"    {macro}.memory[watch_{number}.hold_address] =")
+            lines.append(f"      ({macro}.memory[watch_{number}.hold_address] & ~watch_{number}.hold_mask) |")
+            lines.append(f"      watch_{number}.hold_word;")
+            lines.append("")
+    if len(numbers) != arguments.count:
+        raise NetlistError(f"{len(numbers)} macros listed, expected {arguments.count}")
+    with open(arguments.out, "w") as output:
+        output.write("\n".join(lines))
+    print(f"{len(numbers)} macro watchers written to {arguments.out}")
+
+
+# ----------------------------------------------------------------------------
 # Patching
 # ----------------------------------------------------------------------------
 
@@ -567,6 +636,12 @@ def command_patch(arguments):
         module = graph.module
     elif kind == "driver":
         module, instance = port_driver(modules, tracer, top, where)
+    elif kind == "instance":
+        module = modules[top]
+        named = [instance for instance in module.instances if instance.name == where]
+        if len(named) != 1:
+            raise NetlistError(f"{len(named)} instances named {where} in {top}")
+        instance, = named
     else:
         raise NetlistError(f"unknown target {case['target']}")
     if module.path != arguments.netlist:
@@ -610,6 +685,12 @@ def main():
     macros = commands.add_parser("macros")
     macros.add_argument("netlist", nargs="+")
     macros.set_defaults(run=command_macros)
+
+    watchers = commands.add_parser("watchers")
+    watchers.add_argument("macros")
+    watchers.add_argument("--out", required=True)
+    watchers.add_argument("--count", type=int, default=16)
+    watchers.set_defaults(run=command_watchers)
 
     patch = commands.add_parser("patch")
     patch.add_argument("netlist")

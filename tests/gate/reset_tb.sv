@@ -99,9 +99,9 @@ module reset_tb;
     data_unknown = 0;
     for (int bit_index = 0; bit_index < 32; bit_index++)
       data_unknown += $isunknown(m_axis_tdata[bit_index]);
-    $display("data outputs with unknown bits at the end: m_axis_tdata %0d of 32, m_axis_tid %0d of 2, m_axis_tlast %0d, scan_out %0d of 25",
+    $display("data outputs with unknown bits at the end: m_axis_tdata %0d of 32, m_axis_tid %0d of 2, m_axis_tlast %0d, scan_out %0d of %0d",
              data_unknown, $isunknown(m_axis_tid[1]) + $isunknown(m_axis_tid[0]), $isunknown(m_axis_tlast),
-             count_unknown(scan_out));
+             count_unknown(scan_out), $bits(scan_out));
 
     if (errors == 0)
       $display("RESET PASS %0d control outputs known for %0d cycles after release, idle values at the end, %0s",
@@ -112,10 +112,10 @@ module reset_tb;
     $finish;
   end
 
-  function automatic int count_unknown(logic [24:0] value);
+  function automatic int count_unknown(logic [`TOP_SCAN_WIDTH-1:0] value);
     int count;
     count = 0;
-    for (int bit_index = 0; bit_index < 25; bit_index++)
+    for (int bit_index = 0; bit_index < `TOP_SCAN_WIDTH; bit_index++)
       count += $isunknown(value[bit_index]);
     return count;
   endfunction

@@ -11,13 +11,15 @@ pair=$repo/build/dbf_pair/final.v
 top=$repo/build/dbf_top/final.v
 levels="pair top"
 case_file=""
+out_root=$repo/build/gate
 while [ $# -gt 0 ]; do
   case $1 in
     --pair)  pair=$2; shift 2 ;;
     --top)   top=$2; shift 2 ;;
     --level) levels=$2; shift 2 ;;
+    --out)   out_root=$2; shift 2 ;;
     --case)  case_file=$2; shift 2 ;;
-    *)       fail "unknown argument $1 (--pair FILE --top FILE --level pair|top --case FILE)" ;;
+    *)       fail "unknown argument $1 (--pair FILE --top FILE --level pair|top --case FILE --out DIR)" ;;
   esac
 done
 
@@ -28,7 +30,7 @@ fi
 
 name=scan
 [ -n "$case_file" ] && name=$(basename "$case_file" .case)
-out=$repo/build/gate/$name
+out=$out_root/$name
 rm -rf "$out"
 mkdir -p "$out"
 pair_label=$(label "$pair")

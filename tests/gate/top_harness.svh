@@ -63,7 +63,7 @@
   wire  [31:0]  s_axil_rdata;
   wire  [1:0]   s_axil_rresp;
   wire          s_axil_rvalid;
-  wire  [24:0]  scan_out;
+  wire  [`TOP_SCAN_WIDTH-1:0] scan_out;
   wire          bist_done;
   wire          bist_fail;
 
@@ -101,7 +101,7 @@
     .scan_clk       (1'b0),
     .scan_en        (1'b0),
     .scan_mode      (1'b0),
-    .scan_in        (25'd0),
+    .scan_in        ('0),
     .scan_out       (scan_out),
     .bist_done      (bist_done),
     .bist_fail      (bist_fail)
