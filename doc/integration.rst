@@ -119,6 +119,17 @@ TopMetal1 and keeps TopMetal2 for power, so chip signals must not be routed
 over the block on TopMetal2. The static IR drop inside the block is
 specified from the taps, and the drop up to the taps belongs to the chip.
 
+The block's power at full load (typical corner, the bench's sustained
+frames, SRAMs counted by access) and the worst static drops are listed
+below, from the sign-off runs of R12.
+
+=========  ===========  ===================  ===================  ========
+level      power        drop VDD             drop VSS             limit
+=========  ===========  ===================  ===================  ========
+partition  49.0 mW      1.03 mV (0.09%)      1.03 mV (0.09%)      0.6%
+block      273.2 mW     9.26 mV (0.77%)      8.95 mV (0.75%)      1.0%
+=========  ===========  ===================  ===================  ========
+
 9 Views
 =======
 

@@ -52,6 +52,19 @@ section 12.7) is added with ``[power] macro_mw``. At full load with the
 count, the R11 databases read 48.58 mW a partition and 273.73 mW for the
 block, against 5.07 mW and 35.15 mW over the whole run before.
 
+With the corrected count, ``make power-ratios`` on the R11 netlists gave
+idle standard-cell power at 4.4% of full load (limit 15%) and partial load
+at 64.4% (limit 65%), full load 275.79 mW with 91.52 mW of counted SRAM
+power (75.42 mW by the independent-enable figure). The script takes the
+partial-load power over slot 7 of the bench's partial run. Over the bench's
+own partial window the ratio is 75.6%, because the partitions are then
+already working on frames 8 and 9, which have every beam and pair on: the
+slot is the window in which every stage works on partial frames, and the
+bench's window is not. In slot 7 pair 3's macros get one clock edge,
+u_ifft1's banks none, and no macro is enabled in a cycle without an
+access; the partition's clock tree draws 10.1 mW with beams 2 and 3 off, as
+with them on. The ratios have not been run on the R12 netlists.
+
 3 Static IR at full load and the top grid
 =========================================
 
@@ -228,3 +241,54 @@ SIGNOFF PASS with 29 checks: setup +0.214 ns, hold +0.052 ns, power
 49.0 mW at full load, IR 0.09% (1.03 mV on each rail), mutants 26 of 30
 and 17 of 20 (86.7% by the design's own bench alone), coverage 97.8% of
 lines and branches by the design's own bench.
+
+The top's ECO round 1 of R12 (667 nets rerouted, 54 hold buffers, 75
+electrical buffers, the ``scan_mode`` port buffer) left its incremental
+detailed route between 4 and 32 violations after 26 iterations, shorts on
+Metal4 and TopMetal1 at the inner banks' edges (for example
+``u_ifft1/a_addr[5]`` to VSS at 1533, 705 um), and was stopped for time. The
+hold stage then ran on the route stage's database: 18 delay cells, 36 nets
+rerouted, no router violation, setup -0.559 ns and hold +0.030 ns by the
+flow's extraction. Its GDS is the top's final database of R12; it was made
+by running the hold stage and ``finish.tcl`` on the route stage, not by
+``make dbf_top_final``, which would run the ECO rounds first.
+
+The top's R12 sign-off run (``runs/r12_signoff_dbf_top.txt``) is SIGNOFF
+FAIL with 23 checks passing. Before and after, by check:
+
+============  ==========================================  ==========================================
+check         R11 (ECO round 2)                           R12 (route stage and hold stage)
+============  ==========================================  ==========================================
+routing       1 short, 3 TopMetal1 spacing markers        clean
+lvs           the short                                   clean
+drc           1 TM1.b                                     clean
+ir            0.41% over the whole run (35 mW)            0.77% VDD, 0.75% VSS at full load (273 mW)
+power         35.15 mW (whole run)                        273.19 mW (sustained frames, counted SRAMs)
+slack         setup -1.226 ns (engine), shift hold        setup -0.568 ns (stream input ports),
+              -0.075 ns                                   shift hold -0.093 ns (register port inputs)
+electrical    19 slew pins on scan_mode, 1 load pin       73 slew pins (scan_mode), 18 load pins
+antenna       2 nets                                      162 nets (no ECO round)
+clocks        pass                                        13 leaf pins at 243 ps (no ECO round)
+mutants       28 of 30, 18 of 20                          28 of 30, 18 of 20
+============  ==========================================  ==========================================
+
+The open checks are what the ECO rounds repair; none of them was repaired
+on this database. Flat timing on the R12 databases (each corner's
+extraction, port budgets from the top's own registers) fails func slow
+setup at -0.568 ns in the top and at -0.378 ns across the boundary on four
+``scan_in`` paths into the partitions' first chain flops, and shift hold at
+-0.027 ns (slow) and -0.092 ns (fast) at the top's ``s_axil`` inputs; func
+fast hold passes at +0.030 ns.
+
+The netlist simulations on the R12 final netlists (partition sha256
+ff868ddf..., top 4843654e...) pass scan through all 30 chains (98 and nine
+of 438 flops at the top, 467 to 468 in the partitions) with the broken
+chain failing, reset with 9 control outputs known, and BIST clean and with
+six planted faults each reported at its macro and word: stuck-at faults in
+a partition bank (found first by element 2), a weight RAM and a beam bank
+(element 1), and slow write drivers in each kind, found only by element 6.
+A write that fails after a write to the address complement is not found,
+since element 6 finishes each word before it steps to the complement; the
+case stays in ``make gate`` as a failing check. The bad cases ran on the
+previous top netlist only.
+

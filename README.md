@@ -12,116 +12,116 @@ root. The block has 16 SRAM macros.
 
 ![dbf_top routed](runs/dbf_top_route.png)
 
-The routed top (run R11, commit b6c8f1f, the database of its second ECO
-round): the four partitions in the corners, the spine between them with the
-two inverse engines and their eight beam banks, the ports on the south edge.
+The routed top (run R12, commit 145f341, route stage and hold stage): the
+four partitions in the corners, the spine between them with the two inverse
+units in their bands between their beam banks, the ports on the south edge.
 
 ![dbf_pair routed](runs/dbf_pair_route.png)
 
 The routed partition, macros against the west edge (`u_wram`, `u_bank1`,
-`u_bank0`) and the port edge to the east (run R10b, commit ddecd5a).
+`u_bank0`) and the port edge to the east (run R12, commit a3a1594).
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
 measured figure, with the run and commit that made it. Sign-off figures are
 from `signoff run` on the routed database; flow figures are the flow's own
-extraction and are marked so. All implementation runs are at `THREADS=8`.
-The partition is that of commit ddecd5a after its three ECO rounds (R10b);
-the top is that of commit b6c8f1f after two of its three ECO rounds (R11).
-Records: runs/r10_second_pass.rst, runs/r11_signoff_dbf_pair.txt and
-runs/r11_signoff_dbf_top.txt.
+extraction and are marked so. The runs of R12 are at `THREADS=4`, the
+Makefile's default; the partition's route stage is still that of R10b, made
+at eight threads. Records: runs/r12_closure.rst, runs/r12_signoff_dbf_pair.txt
+and runs/r12_signoff_dbf_top.txt; power at full load is over the bench's
+sustained frames with the SRAMs counted by access.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| frame interval, full load | at most 512 cycles | 512 cycles | sign-off runs R11, both levels |
-| bench runs | all pass | 17 of 17 (top), 15 of 15 (partition) | sign-off runs R11 |
-| mutants caught, all / control (top) | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | top sign-off run R11 |
-| coverage, lines / branches | 90% | top 98.31% / 97.85%; partition 97.81% / 97.84% | sign-off runs R11 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | partition sign-off run R11 (partition of ddecd5a) |
-| setup, slow corner, partition | WNS >= 0 | +0.236 ns | partition sign-off run R11 |
-| hold, fast corner, partition | WNS >= 0 | +0.040 ns | partition sign-off run R11 |
-| DRC, LVS, routing, antennas, partition | clean | clean | partition sign-off run R11 |
-| static IR drop, partition | 0.6% (its share of 2%) | 0.019% | partition sign-off run R11 |
-| power, partition, own run | | 5.07 mW | partition sign-off run R11 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; routing, drc and lvs fail on one short and one TopMetal1 spacing place; antenna, electrical and slack are open; gatesim, rtl and clocks pass all their items and failed only on the pending rows of R09, since removed | top sign-off run R11 (top of b6c8f1f, second ECO round) |
-| setup, slow corner, top | WNS >= 0 | -1.226 ns (func and bist) | top sign-off run R11 |
-| hold, top | WNS >= 0 | func met at every corner; shift -0.075 ns (fast) | top sign-off run R11 |
-| flat timing, top with its partitions | WNS >= 0 | func slow setup -0.708 ns, hold -0.021 ns; func fast hold -0.102 ns; shift hold -0.265 ns (slow), -0.191 ns (fast) | `make flat_timing`, R11 databases, nominal extraction |
-| DRC, top | clean | 1 TM1.b marker | top sign-off run R11 |
-| LVS and routing, top | clean | 1 short (VDD to `u_ifft1/a_men_in[1]`, Metal5), 3 TopMetal1 spacing markers | top sign-off run R11 |
-| antennas, top | clean | 2 nets over the ratio | top sign-off run R11 |
-| electrical limits, top | none over | 19 pins over their slew limit, all on the `scan_mode` port net; 1 over its load limit | top sign-off run R11 |
-| clock-pin slew, top | 150 ps at the typical corner | met | top sign-off run R11 |
-| total power, full load | | top 35.15 mW with each partition at 5.07 mW of its own run | top sign-off run R11 |
-| static IR drop, top | 1% (the top's limit) | 0.41% | top sign-off run R11 |
-| partition utilization | 56% | 56.6% routed (core less macros) | `make outline_report`, R11 databases |
-| partition outline | 1.3:1 | die 1,163.52 x 895.86 um, core 1,152.00 x 880.74 um (1.308:1) | `make outline_report`, R11 databases |
-| top outline | | die 3,211.20 x 1,874.88 um, core 3,150.72 x 1,814.40 um | `make outline_report`, R11 databases |
-| channels between partitions | at most 25 um | 22.68 um | `make outline_report`, R11 databases |
-| partition cells | 32,000 at most | 20,023 after synthesis | partition sign-off run R11 |
-| top cells (own logic) | 32,000 at most | 25,172 after synthesis | top sign-off run R11 |
-| idle standard-cell power | 15% of full load | 4.4% | `make power-ratios`, R11 netlists and SPEFs |
-| partial-load power | 65% of full load | 63.9% | `make power-ratios`, R11 netlists and SPEFs |
-| scan shift, every chain at 25 MHz | pattern back after the chain length | pass: partition 5 chains of 467 to 468 flops, top 25 chains of 98 to 986 | `make gate`, R11 netlists |
-| four-state reset | no control output unknown | pass, 9 control outputs | `make gate`, R11 netlists |
-| memory BIST on the netlists | pass clean, right macro and address with a fault | pass, fault in macro 8 word 0b7 found | `make gate`, R11 netlists |
-| gate-level bench (sign-off gatesim) | every run from every start | partition 24 of 24; top 24 of 24 | sign-off runs R11 |
-| registers against the RTL (sign-off rtl) | all | partition 2,327 of 2,327; top all items pass, 30 of 13,930 points on random cycles | sign-off runs R11 |
+| frame interval, full load | at most 512 cycles | 512 cycles | sign-off runs R12, both levels |
+| bench runs | all pass | 17 of 17 (top), 15 of 15 (partition) | sign-off runs R12 |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | partition 26 of 30 / 17 of 20 (86.7% by the design's own bench alone); top 28 of 30 / 18 of 20 | sign-off runs R12 |
+| coverage, lines / branches | 90% | partition 97.8% / 97.8%; top 98.31% / 97.85% | sign-off runs R12 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | partition sign-off run R12 (commit a3a1594) |
+| setup, slow corner, partition | WNS >= 0 | +0.214 ns | partition sign-off run R12 |
+| hold, fast corner, partition | WNS >= 0 | +0.052 ns | partition sign-off run R12 |
+| DRC, LVS, routing, antennas, partition | clean | clean | partition sign-off run R12 |
+| static IR drop, partition, full load | 0.6% | 0.09% (1.03 mV VDD, 1.03 mV VSS) | partition sign-off run R12 |
+| power, partition, full load | | 49.0 mW | partition sign-off run R12 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; routing, DRC and LVS clean (they fail only on pending rows of R11 that are now removed); antenna, electrical and slack open; clocks fail on 13 leaf pins | top sign-off run R12 (commit 145f341) |
+| setup, slow corner, top | WNS >= 0 | -0.568 ns (func, 43 endpoints from `s_axis_tvalid` into `u_stream_in`) | top sign-off run R12 |
+| hold, top, every mode | WNS >= 0 | func and bist met; shift -0.093 ns (fast, `s_axil_*` inputs) | top sign-off run R12 |
+| DRC, LVS, routing, top | clean | clean | top sign-off run R12 |
+| antennas, top | clean | 162 nets over the ratio (the ECO rounds that repair them did not finish) | top sign-off run R12 |
+| electrical limits, top | none over | 73 slew and 18 load pins over at the slow corner (`scan_mode` net unbuffered, `m_axis_tdata` flops on 397 fF) | top sign-off run R12 |
+| total power, full load | | 273.2 mW, each partition at 49.0 mW of its own run | top sign-off run R12 |
+| static IR drop, top, full load | 1.0% | 0.77% VDD (9.26 mV), 0.75% VSS (8.95 mV) | top sign-off run R12 |
+| flat timing, top with its partitions | WNS >= 0 | func slow setup -0.568 ns (top), -0.378 ns across the boundary (`scan_in` into the partitions' first chain flops); func fast hold +0.030 ns; shift hold -0.027 ns (slow), -0.092 ns (fast) | `make flat_timing`, R12 databases, each corner's extraction |
+| die area | 1,042,400 um2 (partition), 6,020,700 um2 (top) | 1,042,351 um2; 6,020,600 um2 (goal check passes) | sign-off runs R12 |
+| partition outline | 1.3:1 | die 1,163.52 x 895.86 um, core 1,152.00 x 880.74 um (1.308:1) | `make outline_report`, R11 databases (outline unchanged) |
+| channels between partitions | at most 25 um | 22.68 um | `make outline_report`, R11 databases (outline unchanged) |
+| partition cells | 32,000 at most | 20,023 after synthesis | partition sign-off run R12 |
+| idle standard-cell power | 15% of full load | 4.4% | `make power-ratios` with the corrected script, R11 netlists (runs/r12_closure.rst, section 2) |
+| partial-load power | 65% of full load | 64.4% with SRAMs counted by access (75.6% over the bench's own partial window) | `make power-ratios` with the corrected script, R11 netlists |
+| scan chains | longest chain sets the shift count | partition 5 of 467 to 468; top 1 of 98 and 9 of 438 | flow (R12) |
+| scan shift, reset and BIST on the netlists | pass | scan: partition 5 chains, top 30 chains (20 through the partitions, 98 and 9 x 438 of its own), broken chain fails; reset: 9 control outputs known; BIST: clean pass and six planted faults (bank, weight RAM, beam bank, each stuck-at and slow write) reported at the right macro and word; an address-complement write fault is missed and kept as a failing check, so `make gate` fails | `make gate` |
 
 ## Status
 
-Closed: the specification with its bit-exact arithmetic and cycle schedule,
-the reference model and its schedule check, the full RTL of both levels with
-all 16 macros, the self-checking testbench (mutants and coverage above the
-bars, coverage in CI), the constraints of the three modes, synthesis with
-one flop per RTL register bit, and the partition from synthesis to GDS with
-its LEF abstract and one timing view per corner. The partition's sign-off
-run is SIGNOFF PASS (R11, on the same database as R10b). Both levels are
-routed at full size and have GDS. The netlist simulations (scan shift of
-every chain, four-state reset, memory BIST with a planted fault), the power
-ratios, the clock report and the outline report pass on the final netlists
-and databases of both levels; flat timing has run on them and fails.
+The partition is signed off: its R12 sign-off run is SIGNOFF PASS with the
+locked limits of full-load power and the outline goal. The top is not
+signed off.
 
-**RTL freeze.** The RTL is frozen at commit 538a34d: no file under `rtl/`
-has changed since. A later RTL change needs a reason from a report, a
-review or a failing test.
+Closed in R12 (runs/r12_closure.rst): power and IR over the bench's
+sustained frames with the SRAMs counted by access (the power check's
+shortfall added per macro, derived in the specification, section 12.7);
+the top grid redesigned for 273 mW (IR 2.53% before, 0.77% now); the
+inverse units held in bands between their banks, so that the lower spine
+routes clean (the short and spacing markers of R11 are gone); layer RC
+fitted to the extraction for the route stage's repair (repaired global
+route -0.783 ns, maximum-RC extraction -0.613 ns, no loss); a shift-mode
+ECO round and a hold stage in the flow; ten top scan chains of at most 438
+flops; the two constant registers removed from the RTL; the frame
+sequencer's unit test and the unit tests in CI; two partition mutants
+killed by a port fault and a partition bench; flat timing with each
+corner's extraction and path classes; netlist simulations with a planted
+fault in each macro kind.
+
+**RTL.** The RTL was frozen at commit 538a34d and changed twice since, each
+with its reason: the two registers that only ever loaded a constant, which
+the sign-off `rtl` check could not compare (e98b931), and the scan port
+count, so that no top chain is longer than a partition's (1d61327).
 
 Open, each with its figure in `signoff/pending`:
 
-* top timing: setup -1.226 ns at the slow corner in `u_ifft1`'s engine,
-  where size-1 drivers drive about 200 fF of wire each, and shift-mode hold
-  -0.075 ns from `s_axil_araddr[0]` (the ECO rounds repair hold under the
-  func-mode constraints only). A step that grows slow drivers on failing
-  paths is in the flow after R11 and has run only in a copy (R11b,
-  runs/r10_second_pass.rst); it is not in the signed database;
-* top routing, DRC and LVS: one Metal5 short (VDD to `u_ifft1/a_men_in[1]`)
-  and three TopMetal1 spacing markers (one of them also a TM1.b marker)
-  that the second ECO round's detailed route left; the third round has not
-  run on this database;
-* top electrical: the `scan_mode` port net reaches the root clock gates,
-  clock muxes, reset bypasses and partitions unbuffered (6.04 ns of slew
-  against 2.51 ns); one buffer over its load limit;
-* top antennas: 2 nets over the ratio;
-* flat timing fails on the same databases;
-* the SRAM power of the project's netlist power script is 24% below a count
-  from the kit's Liberty, and the partition's sign-off power lists its
-  macros 13 times below the whole-run count; the script's correction has
-  not been made (runs/r10_second_pass.rst, section 9);
-* the sign-off `rtl` check rests 30 of its 13,930 compare points on random
-  cycles, and the points behind the two registers that synthesis folds into
-  constants (listed under `[[retimed]]`) never changed in those cycles;
-* `make handoff` has not run to the end, since it would first run the
-  third ECO round. The hand-off set of R11 (GDS, LEF, Liberty per corner,
-  netlist, SPEF, SDC per mode and a SHA-256 manifest) was put together in
-  `build/handoff` with the target's own commands, the top's round-2 SPEF
-  in place of the third round's, and the top's LEF and Liberty views
-  written from R11's final database by `flow/dbf_top/abstract.tcl`, one
-  corner a session (runs/r10_second_pass.rst, section 8);
-* `tests/unit/top` `tb_frame_seq` fails two checks written for an earlier
-  contribution rule (not in CI).
-
-The block is not signed off.
+* the top's ECO rounds did not finish in R12: round 1's incremental
+  detailed route ran 26 iterations between 4 and 32 violations near the
+  inner banks' edges and was stopped, so the top's final database is its
+  route stage with the hold stage (`make dbf_top_final` would run the
+  rounds). What the rounds repair stays open: 162 antenna nets, the
+  unbuffered `scan_mode` net and 18 overloaded pins, 13 clock leaf pins at
+  243 ps, setup -0.568 ns on the stream input ports and shift-mode hold
+  -0.093 ns on the register port inputs;
+* flat timing: besides the top's own misses, four `scan_in` paths into the
+  partitions' first chain flops fail setup by up to 0.378 ns in func mode,
+  where the top's port budget of 4.2 ns and its wire to the partition use
+  more than the top's share;
+* the partition views are optimistic against the partition's netlist by up
+  to 0.75 ns at the slow corner, chiefly because the top's x1 clock gates
+  drive each partition clock pin with up to 1.43 ns of slew
+  (doc/integration.rst, section 11);
+* the memory BIST misses a write that fails after a write to the address
+  complement, since element 6 finishes each word before it steps to the
+  complement (kept as a failing case in `make gate`); the BIST also passes
+  when a partition's macros are never accessed, which the netlist bench
+  catches by counting operations;
+* the power ratios were measured on the R11 netlists with the corrected
+  SRAM count (idle 4.4%, partial 64.4% over slot 7), not on R12's; over the
+  bench's own partial window partial load reads 75.6%;
+* mutant survivors that change no output under the specification's
+  stimulus: partition 20, 23, 25, 30, 93, 100, 102 and top 4, 7, 90, 108
+  (shown by comparing every output, not by proof); the partition's extra
+  bench does not count at a release, where the design's own bench reaches
+  86.7% and 80.0%;
+* `make handoff` and `make signoff` have not run end to end on R12, and the
+  top's views, power reports of the three workloads and release runs are
+  not made.
 
 ## Use
 
@@ -135,7 +135,7 @@ The test command is:
 
     make ci
 
-It runs the model checks, the power-ratio check on its bad cases, the
+It runs the model checks, the unit tests, the power-ratio check on its bad cases, the
 sign-off bench, mutants, coverage and design checks on both levels,
 synthesis, the partition through placement, the floorplan check with its
 seeded faults, and the early sign-off run of both levels. Other targets:
@@ -143,8 +143,8 @@ seeded faults, and the early sign-off run of both levels. Other targets:
 | target | does |
 |---|---|
 | `make synth` | synthesis of both levels into `build/<level>/synth.v` |
-| `make pd THREADS=8` | both levels through placement, partition views, pictures |
-| `make final THREADS=8` | both levels to GDS, through three ECO rounds each |
+| `make pd` | both levels through placement, partition views, pictures |
+| `make final` | both levels to GDS, through three ECO rounds and the hold stage each |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/handoff` |
 | `make signoff` | full rebuild, both sign-off runs and every check below (hours) |
 | `make bench` | the testbench through the sign-off command at both levels |
@@ -156,9 +156,12 @@ seeded faults, and the early sign-off run of both levels. Other targets:
 | `make outline_report` | outlines, utilization and channels against the specification |
 | `make timing_faults` | the bad inputs of the three timing and outline checks |
 | `make power-ratios` | netlist bench of the three workloads, power and the two ratios |
+| `make power-reports` | the same, with each workload's power split by level and part |
+| `make view_check` | the partition's timing views against its netlist at each corner |
+| `make dbf_top_congestion` | global-route demand map of the top and the nets over each bank |
 | `make power-ratios-faults` | the ratio check on its bad cases |
 | `make model-check` | model tests and the schedule check |
-| `make unit` | unit testbenches (the `tb_frame_seq` test fails two checks written for an earlier contribution rule) |
+| `make unit` | unit testbenches |
 
 `build/` is a scratch folder. Link it to a cache folder before a long run.
 
