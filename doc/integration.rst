@@ -150,9 +150,12 @@ SDC         constraints per mode (``func``, ``shift``, ``bist``)
 10 Outline
 ==========
 
-The die outline is to be measured on the routed block. The first estimate
-is 3,060 um by 1,810 um, with the sample pins on the west edge, the beam
-pins on the east edge and every other pin on the south edge.
+The block's die is 3,211.20 um by 1,874.88 um (6,020,600 um2), and each
+partition's die is 1,163.52 um by 895.86 um, as measured on the databases of
+the sign-off runs R12. The sample pins lie on the west edge,
+the beam pins on the east edge and every other pin on the south edge. The
+derivation of both outlines is given in *mazurka-dbf beamformer block:
+specification*, section 11.
 
 11 Timing across the partition boundary
 =======================================

@@ -22,8 +22,31 @@ element pair 2p and 2p+1 and is instantiated four times (``u_pair0`` to
 ``u_pair3``). The top ``dbf_top`` holds the stream ports, the frame
 sequencer, the beam sum, two inverse transform engines with four beam banks,
 the register file, the weight reload, the memory BIST controller and the
-clock root. The block has about 80,000 cells, planned as 16,000 in each
-partition and 16,000 in the top's own logic, and 16 SRAM macros.
+clock root. The block contains 16 SRAM macros.
+
+The block was planned at about 80,000 cells, 16,000 in each partition and
+16,000 in the top's own logic. The synthesized counts are listed below as
+the size checks of the partition and top sign-off runs R12 counted them,
+with the cell area of the synthesis report (macros excluded). The block
+row counts four partitions and the top.
+
+=========  ========  ========  ================  ===========
+level      planned   cells     buffers and ties  area (um2)
+                               aside
+=========  ========  ========  ================  ===========
+dbf_pair   16,000    20,023    18,837            290,209
+dbf_top    16,000    25,161    23,786            402,359
+block      80,000    105,253   99,134            1,563,197
+=========  ========  ========  ================  ===========
+
+The top is 9,161 cells over its plan. Most of the difference is the second
+inverse unit (``u_ifft1``, 10,335 cells with its collars and bank
+wrappers), which transforms beams 2 and 3. The full-load workload (section
+13) forms four beams, so ``BEAMS`` stays at 4 and the unit stays in. A
+partition does not depend on ``BEAMS``, because its MAC takes one step
+every two cycles whatever the beam count. Its FFT engine (9,466 cells,
+6,837 of them in the complex multiplier) and its MAC (8,713 cells) hold
+18,179 of its 20,023 cells.
 
 The partitions run in lockstep. The frame sequencer starts every slot in all
 four partitions in the same cycle, and every partition produces the same bin
@@ -330,6 +353,33 @@ engine e   a frame starts whose inverse transform uses an enabled beam of
            throughout BIST
 =========  ================================================================
 
+The tree of each level is built after placement from an ``sg13g2_buf_16``
+root through ``sg13g2_buf_4`` and ``sg13g2_buf_8`` buffers, in clusters of
+at most eight sinks within 50 um, because the kit's fanout limit of 8 binds
+the tree too. In the top, each partition's ``clk`` pin is a sink whose
+insertion delay is taken from the minimum and maximum clock-tree paths of
+the partition's timing view, so the top's tree reaches that pin early by
+the partition's tree delay. The slow view of the partition of run R12
+gives 1.409 ns (minimum) and 2.541 ns (maximum) on the rising edge. The
+``axil_clk`` tree is far smaller than the core tree, so a chain of
+``sg13g2_buf_16`` stages at its root brings the mean arrival at its flops
+to that of the core flops, as the synchronous paths between the two clocks
+require.
+
+The partition's routed tree is summarized below (partition sign-off run
+R12, func mode, slow corner unless stated). The top's tree is not
+characterized here, because its ECO rounds have not finished.
+
+==========================================  =================  ========
+figure                                      value              limit
+==========================================  =================  ========
+clock pins on the tree                      2,344
+mean clock arrival at the 2,339 flops       2.565 ns
+range of arrival at the flops               2.386 to 3.072 ns
+largest port-register offset from the mean  0.453 ns           0.5 ns
+worst clock slew (typical corner)           125 ps             150 ps
+==========================================  =================  ========
+
 6.3 Unit gates and SRAM enables
 -------------------------------
 
@@ -343,6 +393,25 @@ The SRAM clock pins are clocked about 0.5 ns ahead of the surrounding flops.
 The SRAM inputs need 0.7 to 1.05 ns of hold at the slow corner, more than a
 flop's clock-to-output delay, and the earlier macro clock removes most hold
 buffers and widens the read margin (section 12.3).
+
+The clock pins of each macro are left off the tree while it is built and
+are then driven by a tap buffer of their own (``sg13g2_buf_8``), placed
+just outside the macro's halo on its pin edge. The tap is fed from a tree
+buffer chosen for a short wire and an arrival near 0.8 ns before the mean
+flop arrival, which is the 0.5 ns lead plus about 0.3 ns of tap delay. In
+the top, the tap of a bank hangs below its engine's root gate, so the banks
+stay gated with their engine. The macro clock arrivals at the partition's
+tree stage (R10b, placement parasitics, slow corner) are listed below,
+against a mean flop arrival of 2.591 ns. No routed figure of the lead is
+reported.
+
+=========  =============  ========
+macro      clock arrival  lead
+=========  =============  ========
+u_bank0    2.077 ns       0.514 ns
+u_bank1    2.040 ns       0.551 ns
+u_wram     1.874 ns       0.717 ns
+=========  =============  ========
 
 7 Resets
 ========
@@ -401,7 +470,10 @@ domain, and no chain is longer than 1,000 flops. The top ports carry
 ``NSCAN`` = 30 chains, five through each partition (``PSCAN``) and ten
 through the top's own logic. The top's ten chains are held to the length of
 a partition's chains (468 flops), because the longest chain sets the
-tester's shift count. The flop count of each level is to be measured at first synthesis.
+tester's shift count. Synthesis gives 2,339 flops in a partition and 4,040
+in the top's own logic (size checks of the sign-off runs R12), so a
+partition's five chains hold 467 or 468 flops. The top's ten chains hold
+98 flops on the register clock and nine of 438 on the core clock.
 
 10 Memory BIST
 ==============
@@ -480,33 +552,57 @@ test patterns overwrite.
 11.1 Partition
 --------------
 
-Utilization is the standard-cell area (fill excluded) over the core area
-less the macro area, measured on the routed partition, and is 56% in each
-partition. The partition is a 1.3:1 rectangle, wider than tall, and is
-drawn here in R0 with its port edge east.
+The partition is a 1.3:1 rectangle, wider than tall, and is drawn here in
+R0 with its port edge east. Utilization is the standard-cell area (fill
+excluded) over the core area less the macro area, and the floorplan sizes
+the core for 56% on the routed partition.
 
 The macro area of a partition is 2 x 96,267 um2 (two-port banks, 702.83 by
 136.97 um) plus 150,102 um2 (weight RAM, 784.48 by 191.34 um), 342,636 um2
-in all. The partition core is that area plus the cell area divided by 0.56.
-With the planning estimate of about 350,000 um2 of cells after clock tree
-and repair, the core is about 968,000 um2, or 1,122 um by 863 um. Measured on the
-routed partition, the core is 1,146.24 by 880.74 um (die 1,157.76 by
-895.86 um) for 370,000 um2 of cells after the tree and repair. The
-floorplan sizes the core from the synthesized cell area with 3% for
-placement repair and 10% for the tree, scan and later repair.
+in all. The core area is the macro area plus the cell area at the
+floorplan, grown by 3% for placement repair and by 10% for the tree, scan
+and later repair, over 0.56. The floorplan of the partition of sign-off run
+R12 (made in R10b) started from 332,311 um2 of cells, after the synthesis
+buffers were removed and the scan flops, port buffers and tie cells were
+added, which gives
 
-The macros stand against the west edge with their pin edges toward the
-logic. From north to south the column holds ``u_wram`` (pins facing south),
-a band of about 60 um for the weight capture flops, ``u_bank1`` (pins facing
-south), the FFT band of about 280 um, and ``u_bank0`` (MX, pins facing
-north), so that the butterfly sits between the pins of both banks. The
-column is 191 + 60 + 137 + 280 + 137 = 805 um tall, which fits the 863 um
-height. The MAC, the port registers, the input stage, the sequencer, the
-weight write and the collars fill the column of about 340 um (1,122 less
-the 784 um weight RAM) between the macros and the port edge, the MAC next
-to the port edge and the ``pb_`` ports. Band sizes follow the units' cell
-area from the first synthesis. Macros keep R0, MX, MY or R180, never a 90
-degree turn.
+``332,311 x 1.03 x 1.10 / 0.56 + 342,636 = 1,014,972 um2``.
+
+At 1.3:1 this is 883.60 um tall. Rounded down to whole rows of 3.78 um and
+to the 1.44 um grid (the width of ``sg13g2_inv_1``), the core is 1,152.00 by
+880.74 um (233 rows), or 1,014,612 um2. The core is inset from the die by
+5 um rounded up to the grid (5.76 um east and west, two rows or 7.56 um
+north and south), so the die is 1,163.52 by 895.86 um. As routed in
+sign-off run R12 the partition holds 380,463 um2 of cells, which fill 56.6%
+of the 671,977 um2 of core outside the macros (section 12.2).
+
+The macros stand against the west core edge with their pin edges toward the
+logic. The weight RAM takes the highest row that fits, ``u_bank1`` stands at
+least 60 um below it on the row grid, ``u_bank0`` takes the south core
+edge, and the FFT band between the banks takes the rest, which must be at
+least 280 um. The column is listed below from north to south (partition of
+sign-off run R12). Its items add up to the 880.74 um core height.
+
+===============  =========  ===========  ===================================
+item             height     orientation  content
+===============  =========  ===========  ===================================
+gap              1.44 um
+``u_wram``       191.34 um  R0           pins facing south
+weight band      63.37 um                weight capture flops
+``u_bank1``      136.97 um  R0           pins facing south
+FFT band         350.65 um               butterfly, between the pins of
+                                         both banks
+``u_bank0``      136.97 um  MX           pins facing north
+===============  =========  ===========  ===================================
+
+Each macro has a halo of 10 um east and west and 5 um north and south, which
+keeps cells out and cuts the rows. The logic column between the macros and
+the port edge is 1,152.00 - 784.48 = 367.52 um wide beside the weight RAM
+and 1,152.00 - 702.83 = 449.17 um beside the banks, less the 10 um halo.
+The floorplan requires at least 200 um. The column holds the MAC next to the
+port edge and the ``pb_`` ports, the port registers, the input stage, the
+sequencer, the weight write and the collars. Macros keep R0, MX, MY or
+R180, never a 90 degree turn.
 
 Every SRAM read port is captured in flops placed at the macro's pin edge,
 with no logic before the flop. Unused mask inputs are tied.
@@ -517,32 +613,64 @@ with no logic before the flop. Unused mask inputs are tied.
 The four partitions stand two by two, the left column in R0 and MX and the
 right column in MY and R180, so that every port edge faces the vertical
 spine. Every partition's ports lie at the end of its port edge nearest the
-die's horizontal center line. The spine is set by the 703 um beam banks
-with 60 um of routing on each side, 823.68 um in all, and holds the top's
-logic and its four banks, two above and two below the center with the pin
-edges of each pair facing the engine between them. Each inverse unit is
-held in its band between its two banks, 420 um tall, so that its own nets
-never cross a bank. The centre between the inner banks, about 425 um tall,
-holds the beam sum, the two streams, the register file, the sequencer and
-the BIST controller. The spine's height is 4 x 137 um of banks, two bands
-and the centre, 1,814.40 um in all. Placed without a band, an engine spread
-across its inner bank, and thousands of its nets crossed that bank on
-TopMetal1, the only layer that runs upright over a bank. Each engine's nets
-to the center of the spine pass its inner bank on both sides. With about 29 um
-on each side, the planned 760 um spine, global routing left 1,274
-overflows beside the lower banks.
+die's horizontal center line. The slots are listed below (top sign-off run
+R12).
+
+===========  ===========  ===========  ========================
+partition    slot         orientation  lower left corner (um)
+===========  ===========  ===========  ========================
+``u_pair0``  lower left   R0           30.24, 30.24
+``u_pair1``  upper left   MX           30.24, 948.78
+``u_pair2``  lower right  MY           2,017.44, 30.24
+``u_pair3``  upper right  R180         2,017.44, 948.78
+===========  ===========  ===========  ========================
+
+The spine is the 702.83 um width of a beam bank with 60 um of routing on
+each side, rounded up to the 1.44 um grid, 823.68 um in all. The banks are
+centered on the spine and rounded down to the grid, so they stand 59.04 um
+from the west partitions and 61.81 um from the east ones. Each engine's
+nets to the center of the spine pass its inner bank on both sides. With
+about 29 um on each side, the planned 760 um spine, global routing left
+1,274 overflows beside the lower banks.
+
+The spine holds the top's logic and its four banks, two above and two below
+the center, with the pin edges of each pair facing the engine between them.
+Its height is that of the partition columns, 1,814.40 um, and the center
+takes what the banks and bands leave. The spine is listed below from north
+to south (top sign-off run R12).
+
+===================  =========  ===========  ============================
+item                 height     orientation  content
+===================  =========  ===========  ============================
+gap                  2.89 um
+``u_ifft0/u_bank0``  136.97 um  R0           pins facing south
+band 0               422.47 um               inverse unit ``u_ifft0``
+``u_ifft0/u_bank1``  136.97 um  MX           pins facing north
+center               418.69 um               beam sum, both streams,
+                                             register file, sequencer,
+                                             BIST controller
+``u_ifft1/u_bank0``  136.97 um  R0           pins facing south
+band 1               422.47 um               inverse unit ``u_ifft1``
+``u_ifft1/u_bank1``  136.97 um  MX           pins facing north
+===================  =========  ===========  ============================
+
+Each band is 420 um rounded up to whole rows. The placer holds each inverse
+unit in a region of its band less the bank halos, 803.68 by 412.47 um, so
+that its own nets never cross a bank. Placed without a band, an engine
+spread across its inner bank, and thousands of its nets crossed that bank
+on TopMetal1, the only layer that runs upright over a bank. The banks have
+the partition's halos of 10 um east and west and 5 um north and south.
 
 The upper and lower partitions of a column are separated by a plain channel
-of at most 25 um, which carries the sample stream from the west edge pins
-and the beam stream to the east edge pins. A ring margin of 30 um surrounds
-the partitions. The first estimate of the die follows from the partition
-size:
+of 22.68 um (20 um rounded up to six rows, at most 25 um), which carries
+the sample stream from the west edge pins and the beam stream to the east
+edge pins. A ring margin of 30.24 um (30 um rounded up to the grid)
+surrounds the partitions. The die follows from the partition size:
 
-* width 2 x 1,122 + 760 + 2 x 30, about 3,060 um
-* height 2 x 863 + 25 + 2 x 30, about 1,810 um
+* width 2 x 1,163.52 + 823.68 + 2 x 30.24 = 3,211.20 um
+* height 2 x 895.86 + 22.68 + 2 x 30.24 = 1,874.88 um
 
-Measured from the routed partition, the die is 3,199.68 by 1,874.88 um,
-with a 22.68 um channel (six rows) and a 30.24 um ring margin.
+The core is 3,150.72 by 1,814.40 um (top sign-off run R12).
 
 11.3 Pins
 ---------
@@ -602,7 +730,23 @@ that no access is lost.
 -------------------
 
 The partition area is derived in section 11.1 from the macro area and the
-cell area. The cell area is to be measured at first synthesis.
+cell area. The cell count and area at each stage are listed below (fill
+excluded).
+
+===================================  ======  ==========  ==================
+stage                                cells   area (um2)  run
+===================================  ======  ==========  ==================
+synthesis                            20,023  290,209     partition sign-off
+                                                         run R12
+floorplan, scan flops and tie cells  21,722  332,311     R10b
+routed, after the hold stage         24,711  380,463     partition sign-off
+                                                         run R12
+===================================  ======  ==========  ==================
+
+The routed cells fill 380,463 / 671,977 = 56.6% of the core outside the
+macros, against the 56% planned. From the floorplan they grew by 14.5%,
+where the core sizing allowed 13.3% (1.03 x 1.10). The sign-off report's
+utilization of 71.3% counts the macros with the cells over the whole core.
 
 12.3 SRAM read paths
 --------------------
@@ -612,8 +756,21 @@ edge. At the slow corner the period of 8.333 ns less 0.25 ns setup
 uncertainty leaves 8.083 ns. The two-port banks read in 5.25 ns, or 5.51 ns
 with the 5% late derate, which leaves about 2.5 ns. The weight RAM reads in
 6.4 to 6.7 ns, or up to 7.04 ns derated, which leaves about 1 ns. The early
-macro clock (section 6.3) widens both margins by the same amount. The routed figures and the hold buffer count are to be
-measured.
+macro clock (section 6.3) adds its lead to both margins. The routed worst
+slacks of the read paths at the slow corner in func mode are listed below
+(partition sign-off run R12).
+
+=====================  ===========  ===========================
+read path              worst slack  endpoint
+=====================  ===========  ===========================
+two-port bank, port A  2.498 ns     ``u_bank0/a_rdata[13]``
+two-port bank, port B  2.343 ns     ``u_bank1/b_rdata[31]``
+weight RAM             1.374 ns     ``u_wram/rdata[16]``
+=====================  ===========  ===========================
+
+The partition of that run holds 341 hold delay cells, 340 from the flow's
+hold repair (``sg13g2_dlygate4sd3_1``) and one from the hold stage
+(``sg13g2_dlygate4sd1_1``). Of these, 35 drive a macro input.
 
 12.4 Partition ports
 --------------------
@@ -623,9 +780,10 @@ each port 3.0 ns outside the partition, in both directions. The top then
 has at most 3.0 ns from its launching flop to the partition edge and from
 the edge to its capturing flop, and the partition keeps 8.333 - 0.25 - 3.0
 = 5.08 ns, more than 5 ns on either side of the boundary. The flat paths
-across both levels are checked by the project's own script and are to be
-measured. The budgets of the top ports are given in *mazurka-dbf beamformer
-block: integration notes*.
+across both levels are checked by the project's flat timing script, whose
+figures are kept in *mazurka-dbf beamformer block: integration notes*,
+section 11. The budgets of the top ports are given in the same notes,
+section 4.
 
 12.5 IR drop
 ------------
@@ -633,22 +791,42 @@ block: integration notes*.
 The static IR-drop limit is 2% per rail at 1.25 times full-load power,
 which is 2% / 1.25 = 1.6% at full-load power. The drops of the two levels
 add, so the limit is shared as 1.0% for the top (taps to partition pins)
-and 0.6% inside a partition. The drops are to be measured on the routed
-databases.
+and 0.6% inside a partition. The static drops at full load on the routed
+databases are listed below, from the partition and top sign-off runs R12.
+The partition's drop is taken from its TopMetal1 supply pins at its own
+power, and the top's from its TopMetal2 taps at the power of the whole
+block.
+
+=========  ========  ===============  ===============  =====  ==========
+level      power     VDD drop         VSS drop         limit  limit used
+=========  ========  ===============  ===============  =====  ==========
+partition  49.0 mW   1.03 mV (0.09%)  1.03 mV (0.09%)  0.6%   14%
+top        273.2 mW  9.26 mV (0.77%)  8.95 mV (0.75%)  1.0%   77%, 75%
+=========  ========  ===============  ===============  =====  ==========
+
+The two levels add to 0.86% on VDD at full-load power, 54% of the 1.6%
+limit. A static drop scales with the current, so at 1.25 times full-load
+power the block drops about 1.07% against the 2% limit.
 
 12.6 Power
 ----------
 
 Power is taken at the typical corner on the routed, extracted netlists with
-the activity of each workload. The limits are listed below, and the
-measured figures are to be measured.
+the activity of each workload. The partial-load power is taken over slot 7
+of the partial-load run, in which every stage works on partial frames. The
+limits are listed below with the ratios measured on the netlists of run
+R11, SRAMs counted by access (section 12.7). The ratios have not been run
+on the netlists of R12.
 
-==========================  =================================================
-ratio                       limit
-==========================  =================================================
-idle to full load           standard-cell power at most 15%
-partial to full load        total power, SRAMs included, at most 65%
-==========================  =================================================
+======================  ========================================  =====
+ratio                   limit                                     R11
+======================  ========================================  =====
+idle to full load       standard-cell power at most 15%           4.4%
+partial to full load    total power, SRAMs included, at most 65%  64.4%
+======================  ========================================  =====
+
+The block drew 275.79 mW at full load, 177.60 mW at partial load and
+8.10 mW idle in that run.
 
 Outside BIST the BIST controller is clock gated, and the beam sum and output
 stream are gated by their enables, so that idle power is held by the clock
