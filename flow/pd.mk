@@ -189,7 +189,11 @@ $(TOP_OUT)/5_eco.stamp: $(TOP_OUT)/5_eco2.stamp FORCE
 $(TOP_OUT)/5_hold.stamp: $(TOP_OUT)/5_eco.stamp flow/lib/hold_eco.tcl FORCE
 	$(stamp)
 
-$(TOP_OUT)/final.stamp: $(TOP_OUT)/5_hold.stamp $(PAIR_OUT)/final.stamp flow/dbf_top/finish.tcl FORCE
+# Diodes on the nets still over the antenna ratio
+$(TOP_OUT)/5_antenna.stamp: $(TOP_OUT)/5_hold.stamp flow/dbf_top/antenna.tcl FORCE
+	$(stamp)
+
+$(TOP_OUT)/final.stamp: $(TOP_OUT)/5_antenna.stamp $(PAIR_OUT)/final.stamp flow/dbf_top/finish.tcl FORCE
 	$(stamp)
 
 $(TOP_OUT)/2_floorplan.odb: $(TOP_OUT)/2_floorplan.stamp
@@ -223,7 +227,10 @@ $(TOP_OUT)/5_hold.odb: $(TOP_OUT)/5_hold.stamp $(TOP_OUT)/5_eco.odb
 	PD_SETUP=flow/dbf_top/setup.tcl $(TOP_ENV) PD_ECO_IN=5_eco PD_ECO_OUT=5_hold \
 	  $(PD_RUN) $(TOP_OUT)/5_hold.log flow/lib/hold_eco.tcl
 
-$(TOP_OUT)/final.gds: $(TOP_OUT)/final.stamp $(TOP_OUT)/5_hold.odb $(PAIR_OUT)/final.gds
+$(TOP_OUT)/5_antenna.odb: $(TOP_OUT)/5_antenna.stamp $(TOP_OUT)/5_hold.odb
+	$(TOP_ENV) PD_ECO_IN=5_hold PD_ECO_OUT=5_antenna $(PD_RUN) $(TOP_OUT)/5_antenna.log flow/dbf_top/antenna.tcl
+
+$(TOP_OUT)/final.gds: $(TOP_OUT)/final.stamp $(TOP_OUT)/5_antenna.odb $(PAIR_OUT)/final.gds
 	$(TOP_ENV) KLAYOUT=$(KLAYOUT) $(PD_RUN) $(TOP_OUT)/final.log flow/dbf_top/finish.tcl
 
 $(TOP_OUT)/final.odb: $(TOP_OUT)/final.gds
@@ -296,9 +303,9 @@ handoff: $(PAIR_OUT)/final.gds $(PAIR_VIEWS) $(TOP_OUT)/final.gds $(TOP_VIEWS)
 	for mode in func shift bist; do cp constraints/dbf_pair/$$mode.sdc $(HANDOFF)/dbf_pair/dbf_pair_$$mode.sdc; done
 	cp $(TOP_OUT)/final.gds $(HANDOFF)/dbf_top/dbf_top.gds
 	cp $(TOP_OUT)/final.v $(HANDOFF)/dbf_top/dbf_top.v
-	cp $(TOP_OUT)/5_hold.spef $(HANDOFF)/dbf_top/dbf_top_typ.spef
-	cp $(TOP_OUT)/5_hold_max.spef $(HANDOFF)/dbf_top/dbf_top_slow.spef
-	cp $(TOP_OUT)/5_hold_min.spef $(HANDOFF)/dbf_top/dbf_top_fast.spef
+	cp $(TOP_OUT)/5_antenna.spef $(HANDOFF)/dbf_top/dbf_top_typ.spef
+	cp $(TOP_OUT)/5_antenna_max.spef $(HANDOFF)/dbf_top/dbf_top_slow.spef
+	cp $(TOP_OUT)/5_antenna_min.spef $(HANDOFF)/dbf_top/dbf_top_fast.spef
 	cp $(TOP_VIEWS) $(HANDOFF)/dbf_top/
 	for mode in func shift bist; do cp constraints/dbf_top/$$mode.sdc $(HANDOFF)/dbf_top/dbf_top_$$mode.sdc; done
 	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST

@@ -14,14 +14,27 @@ set eco_reset_roots {u_core_reset_sync/u_bypass/X u_axil_reset_sync/u_bypass/X}
 # Metal2 and Metal3 as the route stage offers them (route.tcl)
 set eco_lower_adjustment 0.1
 
-# With the inverse units in their bands the route stage's detailed route
-# ends clean, and every round routes only the nets it touches, from the
-# guides of the round before. (Before the bands, the incremental route of
-# the first round ran an hour and stopped with GRT-0232, and the first round
-# routed the whole level again, R10 and R11.) Overflow left after ten rounds
-# of the global router goes to the detailed router.
-set eco_full_route 0
+# The first round routes the whole level again from a fresh global route.
+# In R12 it routed its 667 touched nets in place from the incremental
+# guides and stalled at 4 to 32 violations on TopMetal1 and Metal4 over the
+# inner banks (u_ifft0/u_bank1 and u_ifft1/u_bank0) for 26 iterations.
+# Reroutes of the violating nets only, or of every net on the same guides,
+# stalled there too, at 9 to 46. A fresh global route reached 0 in 23
+# iterations (R13). The later rounds touch a few hundred nets and route
+# them in place.
+set eco_full_route [expr {$eco_in eq "5_route"}]
 set eco_incremental_args {-allow_congestion -congestion_iterations 10}
+set eco_droute_end_iter 30
+
+# Antennas: the routed nets run longer than their global routes, and with
+# diodes for a margin of 20 in one iteration 73 nets were still over the
+# ratio after the detailed route. Repair after it, with jumpers or with
+# diodes only, began detailed routes at 4,103 and 1,035 violations that
+# stalled at 131 and 176, most of them TopMetal1 shorts (R13). Diodes go in
+# before the detailed route for a margin of 50, and the nets still over are
+# mended after the hold stage (flow/dbf_top/antenna.tcl).
+set eco_route_antenna_args {-iterations 3 -ratio_margin 50}
+set eco_antenna_passes     0
 
 # scan_mode is under case analysis in every mode, so buffer_ports left it
 # without a buffer (flow/lib/eco.tcl)

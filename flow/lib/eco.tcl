@@ -377,7 +377,10 @@ if {$eco_full_route} {
   # Diodes on the new global route, as in the route stage, so that the
   # detailed router places its wires around them from the start
   global_route -start_incremental
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  if {![info exists eco_route_antenna_args]} {
+    set eco_route_antenna_args {-iterations 1 -ratio_margin 20}
+  }
+  repair_antennas sg13g2_antennanp {*}$eco_route_antenna_args
   detailed_placement
   global_route -end_incremental -congestion_report_file $out_dir/${eco_out}_congestion_antenna.rpt
   estimate_parasitics -global_routing
@@ -397,6 +400,11 @@ if {$eco_full_route} {
 # ----------------------------------------------------------------------------
 
 set route_args [list -output_drc $out_dir/${eco_out}_drc.rpt -drc_report_iter_step 10 -verbose 1]
+# eco_droute_end_iter (set by a level's eco.tcl) ends each detailed route
+# after that many iterations; what is left goes to the reroute passes below
+if {[info exists eco_droute_end_iter]} {
+  lappend route_args -droute_end_iter $eco_droute_end_iter
+}
 
 # Signal nets named in the router's violation report
 proc violating_nets {report} {
@@ -436,12 +444,19 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 }
 
 # Antenna repair after the last detailed route, until no net is over
+# (eco_antenna_passes and eco_antenna_args may be set by a level's eco.tcl)
+if {![info exists eco_antenna_passes]} {
+  set eco_antenna_passes 3
+}
+if {![info exists eco_antenna_args]} {
+  set eco_antenna_args {-iterations 3}
+}
 set diode sg13g2_antennanp
-for {set pass 1} {$pass <= 3} {incr pass} {
+for {set pass 1} {$pass <= $eco_antenna_passes} {incr pass} {
   if {![check_antennas -report_file $out_dir/${eco_out}_antenna.rpt]} {
     break
   }
-  repair_antennas $diode -iterations 3
+  repair_antennas $diode {*}$eco_antenna_args
   detailed_route {*}$route_args
 }
 set antenna_nets [check_antennas -report_file $out_dir/${eco_out}_antenna.rpt]
