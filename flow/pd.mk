@@ -158,7 +158,7 @@ dbf_top_floorplan: $(TOP_OUT)/2_floorplan.odb
 dbf_top_place:     $(TOP_OUT)/3_place.odb
 dbf_top_clock:     $(TOP_OUT)/4_cts.odb
 dbf_top_route:     $(TOP_OUT)/5_route.odb
-dbf_top_eco:       $(TOP_OUT)/5_eco.odb
+dbf_top_eco:       $(TOP_OUT)/5_eco2.odb
 dbf_top_final:     $(TOP_OUT)/final.gds $(TOP_OUT)/route.png
 dbf_top_image:     $(TOP_OUT)/place.png
 
@@ -179,21 +179,17 @@ $(TOP_OUT)/5_eco1.stamp: $(TOP_OUT)/5_route.stamp flow/dbf_top/eco.tcl flow/lib/
                          flow/lib/extract.tcl FORCE
 	$(stamp)
 
-# Shift-mode hold in the second round, func again in the third
-$(TOP_OUT)/5_eco2.stamp: $(TOP_OUT)/5_eco1.stamp constraints/dbf_top/shift.sdc FORCE
+# One repair round in func, then delay cells at the hold misses of shift
+# and of func. A second round of repair routed in place stalled over the
+# inner banks (R13), and what the third round repaired in R11 and R12 was
+# the stream input's port paths, which it could not mend.
+$(TOP_OUT)/5_eco2.stamp: $(TOP_OUT)/5_eco1.stamp flow/lib/hold_eco.tcl constraints/dbf_top/shift.sdc FORCE
 	$(stamp)
 
-$(TOP_OUT)/5_eco.stamp: $(TOP_OUT)/5_eco2.stamp FORCE
+$(TOP_OUT)/5_hold.stamp: $(TOP_OUT)/5_eco2.stamp FORCE
 	$(stamp)
 
-$(TOP_OUT)/5_hold.stamp: $(TOP_OUT)/5_eco.stamp flow/lib/hold_eco.tcl FORCE
-	$(stamp)
-
-# Diodes on the nets still over the antenna ratio
-$(TOP_OUT)/5_antenna.stamp: $(TOP_OUT)/5_hold.stamp flow/dbf_top/antenna.tcl FORCE
-	$(stamp)
-
-$(TOP_OUT)/final.stamp: $(TOP_OUT)/5_antenna.stamp $(PAIR_OUT)/final.stamp flow/dbf_top/finish.tcl FORCE
+$(TOP_OUT)/final.stamp: $(TOP_OUT)/5_hold.stamp $(PAIR_OUT)/final.stamp flow/dbf_top/finish.tcl FORCE
 	$(stamp)
 
 $(TOP_OUT)/2_floorplan.odb: $(TOP_OUT)/2_floorplan.stamp
@@ -217,20 +213,14 @@ $(TOP_OUT)/5_eco1.odb: $(TOP_OUT)/5_eco1.stamp $(TOP_OUT)/5_route.odb $(TOP_OUT)
 	$(TOP_ENV) PD_ECO_IN=5_route PD_ECO_OUT=5_eco1 $(PD_RUN) $(TOP_OUT)/5_eco1.log flow/dbf_top/eco.tcl
 
 $(TOP_OUT)/5_eco2.odb: $(TOP_OUT)/5_eco2.stamp $(TOP_OUT)/5_eco1.odb
-	$(TOP_ENV) PD_SDC=$(abspath constraints/dbf_top/shift.sdc) PD_ECO_IN=5_eco1 PD_ECO_OUT=5_eco2 \
-	  $(PD_RUN) $(TOP_OUT)/5_eco2.log flow/dbf_top/eco.tcl
+	PD_SETUP=flow/dbf_top/setup.tcl $(TOP_ENV) PD_SDC=$(abspath constraints/dbf_top/shift.sdc) \
+	  PD_ECO_IN=5_eco1 PD_ECO_OUT=5_eco2 $(PD_RUN) $(TOP_OUT)/5_eco2.log flow/lib/hold_eco.tcl
 
-$(TOP_OUT)/5_eco.odb: $(TOP_OUT)/5_eco.stamp $(TOP_OUT)/5_eco2.odb
-	$(TOP_ENV) PD_ECO_IN=5_eco2 PD_ECO_OUT=5_eco $(PD_RUN) $(TOP_OUT)/5_eco.log flow/dbf_top/eco.tcl
-
-$(TOP_OUT)/5_hold.odb: $(TOP_OUT)/5_hold.stamp $(TOP_OUT)/5_eco.odb
-	PD_SETUP=flow/dbf_top/setup.tcl $(TOP_ENV) PD_ECO_IN=5_eco PD_ECO_OUT=5_hold \
+$(TOP_OUT)/5_hold.odb: $(TOP_OUT)/5_hold.stamp $(TOP_OUT)/5_eco2.odb
+	PD_SETUP=flow/dbf_top/setup.tcl $(TOP_ENV) PD_ECO_IN=5_eco2 PD_ECO_OUT=5_hold \
 	  $(PD_RUN) $(TOP_OUT)/5_hold.log flow/lib/hold_eco.tcl
 
-$(TOP_OUT)/5_antenna.odb: $(TOP_OUT)/5_antenna.stamp $(TOP_OUT)/5_hold.odb
-	$(TOP_ENV) PD_ECO_IN=5_hold PD_ECO_OUT=5_antenna $(PD_RUN) $(TOP_OUT)/5_antenna.log flow/dbf_top/antenna.tcl
-
-$(TOP_OUT)/final.gds: $(TOP_OUT)/final.stamp $(TOP_OUT)/5_antenna.odb $(PAIR_OUT)/final.gds
+$(TOP_OUT)/final.gds: $(TOP_OUT)/final.stamp $(TOP_OUT)/5_hold.odb $(PAIR_OUT)/final.gds
 	$(TOP_ENV) KLAYOUT=$(KLAYOUT) $(PD_RUN) $(TOP_OUT)/final.log flow/dbf_top/finish.tcl
 
 $(TOP_OUT)/final.odb: $(TOP_OUT)/final.gds
@@ -303,9 +293,9 @@ handoff: $(PAIR_OUT)/final.gds $(PAIR_VIEWS) $(TOP_OUT)/final.gds $(TOP_VIEWS)
 	for mode in func shift bist; do cp constraints/dbf_pair/$$mode.sdc $(HANDOFF)/dbf_pair/dbf_pair_$$mode.sdc; done
 	cp $(TOP_OUT)/final.gds $(HANDOFF)/dbf_top/dbf_top.gds
 	cp $(TOP_OUT)/final.v $(HANDOFF)/dbf_top/dbf_top.v
-	cp $(TOP_OUT)/5_antenna.spef $(HANDOFF)/dbf_top/dbf_top_typ.spef
-	cp $(TOP_OUT)/5_antenna_max.spef $(HANDOFF)/dbf_top/dbf_top_slow.spef
-	cp $(TOP_OUT)/5_antenna_min.spef $(HANDOFF)/dbf_top/dbf_top_fast.spef
+	cp $(TOP_OUT)/5_hold.spef $(HANDOFF)/dbf_top/dbf_top_typ.spef
+	cp $(TOP_OUT)/5_hold_max.spef $(HANDOFF)/dbf_top/dbf_top_slow.spef
+	cp $(TOP_OUT)/5_hold_min.spef $(HANDOFF)/dbf_top/dbf_top_fast.spef
 	cp $(TOP_VIEWS) $(HANDOFF)/dbf_top/
 	for mode in func shift bist; do cp constraints/dbf_top/$$mode.sdc $(HANDOFF)/dbf_top/dbf_top_$$mode.sdc; done
 	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST

@@ -28,11 +28,11 @@ set eco_droute_end_iter 30
 
 # Antennas: the routed nets run longer than their global routes, and with
 # diodes for a margin of 20 in one iteration 73 nets were still over the
-# ratio after the detailed route. Repair after it, with jumpers or with
-# diodes only, began detailed routes at 4,103 and 1,035 violations that
-# stalled at 131 and 176, most of them TopMetal1 shorts (R13). Diodes go in
-# before the detailed route for a margin of 50, and the nets still over are
-# mended after the hold stage (flow/dbf_top/antenna.tcl).
+# ratio after the detailed route. Repair after it, with jumpers, with
+# diodes only, or with diodes only and every other cell locked, began
+# detailed routes at 4,103, 1,035 and 1,285 violations that stalled at 131,
+# 176 and 61, most of them TopMetal1 shorts (R13). Diodes go in before the
+# detailed route for a margin of 50, and none after it.
 set eco_route_antenna_args {-iterations 3 -ratio_margin 50}
 set eco_antenna_passes     0
 

@@ -41,7 +41,12 @@ report_corners "$eco_in, extracted"
 set block       [ord::get_db_block]
 set hold_margin 0.03
 set setup_floor 1.0
+# The smallest delay cell gave the top's register port about 0.08 ns at
+# the fast corner, where its shift-mode inputs missed by up to 0.174 ns
+# (R13), so larger misses get the three-stage cell.
 set delay_cell  sg13g2_dlygate4sd1_1
+set long_delay_cell sg13g2_dlygate4sd3_1
+set long_delay_from -0.06
 
 remove_fillers
 global_route -start_incremental
@@ -74,10 +79,11 @@ foreach {name hold} $endpoints {
     utl::error FLW 170 "hold eco: $name is not an instance pin"
   }
   lassign [$iterm getAvgXY] found x y
+  set cell [expr {$hold < $long_delay_from ? $long_delay_cell : $delay_cell}]
   insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list $name] \
-    -buffer_cell $delay_cell -location [list [microns $x] [microns $y]] \
+    -buffer_cell $cell -location [list [microns $x] [microns $y]] \
     -buffer_name hold_eco -net_name hold_eco_net
-  puts [format "hold eco: %s hold %.3f ns, setup %.3f ns, delay cell added" $name $hold $setup]
+  puts [format "hold eco: %s hold %.3f ns, setup %.3f ns, %s added" $name $hold $setup $cell]
   incr inserted
 }
 puts "hold eco: $inserted delay cells, $skipped endpoints left"
