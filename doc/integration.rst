@@ -119,15 +119,41 @@ TopMetal1 and keeps TopMetal2 for power, so chip signals must not be routed
 over the block on TopMetal2. The static IR drop inside the block is
 specified from the taps, and the drop up to the taps belongs to the chip.
 
-The block's power at full load (typical corner, the bench's sustained
-frames, SRAMs counted by access) and the worst static drops are listed
-below, from the sign-off runs of R12.
+The power of the three workloads is listed below (typical corner, the
+routed netlists of both levels with their nominal extraction, each over
+its bench window, ``make power-reports`` on the databases of run R13). The
+figures rest on zero-delay activity and, for the SRAMs, on accesses
+counted from the enable waveforms with the kit's typical-only Liberty, so
+they are estimates.
+
+=======================  =========  ============  ======
+part                     full load  partial load  idle
+=======================  =========  ============  ======
+each of pairs 0 to 2     49.3 mW    44.1 mW       0.0 mW
+pair 3                   49.4 mW    0.1 mW        0.0 mW
+inverse engines          25.0 mW    12.4 mW       0.0 mW
+beam banks               25.3 mW    12.7 mW       0.0 mW
+top clock tree           22.3 mW    14.7 mW       6.2 mW
+register file            0.2 mW     0.3 mW        0.3 mW
+rest of the top          5.9 mW     3.9 mW        1.0 mW
+leakage                  0.03 mW    0.03 mW       0.03 mW
+total                    275.9 mW   176.2 mW      7.5 mW
+=======================  =========  ============  ======
+
+Of the full-load total, 92.3 mW is SRAM power. Idle standard-cell power is
+4.1% of full load (limit 15%) and partial load is 63.9% of full load with
+the SRAMs (limit 65%), over slot 7 of the partial-load run, in which every
+stage works on partial frames.
+
+The worst static drops at full load are listed below, from the partition
+sign-off run R12 and the top sign-off run R13. The top's drop is taken
+from its taps at the power of the whole block.
 
 =========  ===========  ===================  ===================  ========
 level      power        drop VDD             drop VSS             limit
 =========  ===========  ===================  ===================  ========
 partition  49.0 mW      1.03 mV (0.09%)      1.03 mV (0.09%)      0.6%
-block      273.2 mW     9.26 mV (0.77%)      8.95 mV (0.75%)      1.0%
+block      274 mW       9.18 mV (0.76%)      8.98 mV (0.75%)      1.0%
 =========  ===========  ===================  ===================  ========
 
 9 Views
@@ -146,6 +172,14 @@ netlist     gate-level Verilog of the top and the partitions
 SPEF        extracted parasitics of the top and the partitions
 SDC         constraints per mode (``func``, ``shift``, ``bist``)
 ==========  ================================================================
+
+``make handoff`` also writes a SHA-256 manifest of every file. The
+partition's views are the ones that the top was signed with, each written
+in a session of its own corner. The top's SDCs count their port budgets from
+the mean clock arrival at the block's registers, with a script of the
+sign-off tool (``/opt/signoff/sdc.tcl``) that the SDC sources. An
+integrator without that tool needs the budgets as resolved delays, which
+the hand-off does not yet contain.
 
 10 Outline
 ==========
@@ -174,19 +208,24 @@ of its own, under the partition's functional SDC with the top's clock slew
 on ``clk``, and compares every input margin and clock-to-output figure with
 the view of that corner. Each view is first timed again under the
 conditions it was written in, and all 556 input margins come back within
-1 ps. The largest optimism of the views, on the databases of run R11, is
-listed below (positive figures are on the unsafe side).
+1 ps. The largest optimism of the views is listed below (positive figures
+are on the unsafe side), on the databases of run R11 and of run R13, whose
+partition is that of R12 and whose top clock drives the partition pins
+with 0.87 to 1.76 ns of slew at the slow corner.
 
-======  ===========  ==========  ==============  ===============
-corner  input setup  input hold  output, late    output, early
-======  ===========  ==========  ==============  ===============
-slow    0.592 ns     0.537 ns    0.752 ns        -0.179 ns
-typ     0.302 ns     0.290 ns    0.378 ns        -0.032 ns
-fast    0.123 ns     0.218 ns    0.156 ns        0.102 ns
-======  ===========  ==========  ==============  ===============
+======  ===========  ==========  ==============  ===============  =====
+corner  input setup  input hold  output, late    output, early    run
+======  ===========  ==========  ==============  ===============  =====
+slow    0.592 ns     0.537 ns    0.752 ns        -0.179 ns        R11
+typ     0.302 ns     0.290 ns    0.378 ns        -0.032 ns        R11
+fast    0.123 ns     0.218 ns    0.156 ns        0.102 ns         R11
+slow    0.615 ns     0.580 ns    0.798 ns        -0.180 ns        R13
+typ     0.307 ns     0.314 ns    0.403 ns        -0.033 ns        R13
+fast    0.150 ns     0.207 ns    0.198 ns        0.053 ns         R13
+======  ===========  ==========  ==============  ===============  =====
 
 The views are written with no slew on ``clk``, whereas the top's clock
-gates drive each partition's clock pin with 0.37 to 1.43 ns of slew. They
+gates drive each partition's clock pin with up to 1.76 ns of slew. They
 are also written without the 5% derating of the SDC, from the nominal
 extraction at every corner, with one late clock-to-output figure for both
 arcs, and without the delay of the partition's own port wires. On the R11
@@ -196,4 +235,13 @@ the thinnest boundary path was a hold path at the fast corner from
 repair against the views keeps 0.05 ns, which the fast view's 0.044 ns of
 early optimism on ``pb_data`` nearly takes up, so the view check is part of
 the hand-off checks.
+
+On the databases of run R13 flat timing passes hold in every mode and
+corner. Setup fails at the slow corner in func mode by 0.519 ns on the
+top's own sample-port paths, which the top's sign-off also reports, and by
+0.052 ns across the boundary on ``scan_in[5]`` into ``u_pair1``'s first
+chain flop. In func mode the top gives ``scan_in`` 4.2 ns outside the
+block, and its wire to the partition then leaves less than the partition's
+own 3.0 ns, so the two budgets do not add up. In bist mode the top's
+complex multiplier in ``u_ifft0`` fails setup by 0.112 ns.
 

@@ -792,7 +792,8 @@ The static IR-drop limit is 2% per rail at 1.25 times full-load power,
 which is 2% / 1.25 = 1.6% at full-load power. The drops of the two levels
 add, so the limit is shared as 1.0% for the top (taps to partition pins)
 and 0.6% inside a partition. The static drops at full load on the routed
-databases are listed below, from the partition and top sign-off runs R12.
+databases are listed below, from the partition sign-off run R12 and the top
+sign-off run R13.
 The partition's drop is taken from its TopMetal1 supply pins at its own
 power, and the top's from its TopMetal2 taps at the power of the whole
 block.
@@ -801,12 +802,12 @@ block.
 level      power     VDD drop         VSS drop         limit  limit used
 =========  ========  ===============  ===============  =====  ==========
 partition  49.0 mW   1.03 mV (0.09%)  1.03 mV (0.09%)  0.6%   14%
-top        273.2 mW  9.26 mV (0.77%)  8.95 mV (0.75%)  1.0%   77%, 75%
+top        274 mW    9.18 mV (0.76%)  8.98 mV (0.75%)  1.0%   76%, 75%
 =========  ========  ===============  ===============  =====  ==========
 
-The two levels add to 0.86% on VDD at full-load power, 54% of the 1.6%
+The two levels add to 0.85% on VDD at full-load power, 53% of the 1.6%
 limit. A static drop scales with the current, so at 1.25 times full-load
-power the block drops about 1.07% against the 2% limit.
+power the block drops about 1.06% against the 2% limit.
 
 12.6 Power
 ----------
@@ -814,19 +815,20 @@ power the block drops about 1.07% against the 2% limit.
 Power is taken at the typical corner on the routed, extracted netlists with
 the activity of each workload. The partial-load power is taken over slot 7
 of the partial-load run, in which every stage works on partial frames. The
-limits are listed below with the ratios measured on the netlists of run
-R11, SRAMs counted by access (section 12.7). The ratios have not been run
-on the netlists of R12.
+limits are listed below with the ratios measured on the routed netlists of
+run R13 (``make power-reports``), SRAMs counted by access (section 12.7).
 
 ======================  ========================================  =====
-ratio                   limit                                     R11
+ratio                   limit                                     R13
 ======================  ========================================  =====
-idle to full load       standard-cell power at most 15%           4.4%
-partial to full load    total power, SRAMs included, at most 65%  64.4%
+idle to full load       standard-cell power at most 15%           4.1%
+partial to full load    total power, SRAMs included, at most 65%  63.9%
 ======================  ========================================  =====
 
-The block drew 275.79 mW at full load, 177.60 mW at partial load and
-8.10 mW idle in that run.
+The block drew 275.89 mW at full load, 176.16 mW at partial load and
+7.47 mW idle in that run. Over the bench's own partial-load window, in
+which the partitions already work on the next frames with every beam and
+pair on, the partial ratio read 75.6% on the netlists of R11.
 
 Outside BIST the BIST controller is clock gated, and the beam sum and output
 stream are gated by their enables, so that idle power is held by the clock

@@ -298,4 +298,4 @@ handoff: $(PAIR_OUT)/final.gds $(PAIR_VIEWS) $(TOP_OUT)/final.gds $(TOP_VIEWS)
 	cp $(TOP_OUT)/5_hold_min.spef $(HANDOFF)/dbf_top/dbf_top_fast.spef
 	cp $(TOP_VIEWS) $(HANDOFF)/dbf_top/
 	for mode in func shift bist; do cp constraints/dbf_top/$$mode.sdc $(HANDOFF)/dbf_top/dbf_top_$$mode.sdc; done
-	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST
+	cd $(HANDOFF) && find . -type f ! -name 'MANIFEST*' | sort | xargs sha256sum > MANIFEST.new && mv MANIFEST.new MANIFEST

@@ -48,6 +48,9 @@ R12    dbf_pair  ECO 3      033f957     +0.214    0.00      -0.009     0      38
 R12    dbf_pair  hold       a3a1594     +0.214    0.00      +0.052     0      --
 R12    dbf_pair  sign-off   a3a1594     +0.214    --        +0.052     0      380,460
 R12    dbf_top   glob. rt.  a3a1594     -0.783    -22.70    +0.050     0 ov.  --
+R13e   dbf_top   ECO 1      206b421     -0.335    -5.15     -0.098     0      --
+R13    dbf_top   hold       eee9143     -0.471    -10.28    +0.033     0      --
+R13    dbf_top   sign-off   eee9143     -0.520    --        +0.033     0      585,950
 R12    dbf_top   det. rt.   a3a1594     -0.613    -15.77    -0.005     0      577,415
 R12    dbf_top   ECO 1      a3a1594     --        --        --         4-32   --
 R12    dbf_top   hold       145f341     -0.559    -13.74    +0.030     0      --
@@ -84,5 +87,11 @@ with engine bands, routed with the platform's layer RC (its figure is the
 first ECO probe's extraction). R12b is the top with full rail stacks under
 8.8 um straps, stopped in its route-stage repair. The top's R12 ECO round 1
 was stopped after 26 detailed-route iterations between 4 and 32 violations,
-and its hold stage ran on the route stage's database.
+and its hold stage ran on the route stage's database. r13_closure.rst gives
+R13: the top's ECO round routed whole from a fresh global route (R13e, its
+hold figure at the fast corner), the stopped routing and antenna variants
+R13a to R13d, R13f and R13g, the shift-mode and func-mode hold stages (the
+R13 hold row, func mode) and the top's sign-off run, worst of all modes;
+its hold figure is the worst of all modes and corners. The routed top
+picture is now that of R13.
 
