@@ -245,3 +245,27 @@ block, and its wire to the partition then leaves less than the partition's
 own 3.0 ns, so the two budgets do not add up. In bist mode the top's
 complex multiplier in ``u_ifft0`` fails setup by 0.112 ns.
 
+
+12 Open items
+=============
+
+The partition is signed off (partition sign-off run R12). The top is not:
+its sign-off run R13 fails on the items listed below, which stand as open
+in the project's pending list.
+
+=================  =========================================================
+item               state in run R13
+=================  =========================================================
+antennas           70 nets over the antenna ratio, worst 305 against 200
+electrical         19 pins over their slew limit and 4 over their load
+                   limit at the slow corner
+setup              -0.520 ns in func on the ``s_axis_`` port paths, -0.112 ns
+                   in bist inside ``u_ifft0``
+clock-pin slew     one register at 156.8 ps against 150 ps at typical
+flat timing        ``scan_in[5]`` into ``u_pair1`` fails setup by 0.052 ns
+                   in func, besides the top's own misses
+timing views       optimistic by up to 0.80 ns at the slow corner (section
+                   11)
+memory BIST        a write fault that follows a write to the address
+                   complement is not detected
+=================  =========================================================
