@@ -33,6 +33,8 @@ R13f   antenna repair on R13e with every other cell locked; stopped
 R13g   ECO round 2 under the shift constraints, routed in place; stopped
 R13    shift-mode and func-mode hold stages on R13e (commit eee9143),
        final database and GDS, the top's sign-off run
+R13h   slew, load and clock-leaf repair on R13's hold stage, routed in
+       place; stopped
 =====  ==================================================================
 
 2 ECO routing over the inner banks
@@ -198,7 +200,11 @@ address-complement write fault is missed, so ``make gate`` fails as in R12.
 * The stream input's port paths, -0.520 ns, and the bist-mode path in
   ``u_ifft0``'s multiplier, -0.112 ns.
 * 19 slew and 4 load pins and one clock pin at 156.8 ps, left by the single
-  repair round, whose loads moved when the level was routed again.
+  repair round, whose loads moved when the level was routed again. R13h
+  repaired them on the final hold stage's database (two clock leaves
+  buffered, 11 drivers buffered and one grown, 28 nets routed in place),
+  and its detailed route went from 204 violations to 5 in 15 iterations
+  and stayed there, so it was stopped and not kept.
 * The ``scan_in`` budget of the top's func mode against the partition's.
 * The release runs were not made. The partition's database and views are
   those of R12, and its ECO stamps were renewed by hand after flow-library
