@@ -173,6 +173,17 @@ SPEF        extracted parasitics of the top and the partitions
 SDC         constraints per mode (``func``, ``shift``, ``bist``)
 ==========  ================================================================
 
+The partition's abstract (``dbf_pair.lef``, 1,163.52 by 895.86 um) holds
+191 signal pins on Metal3 along its port edge and its supply pins on
+TopMetal1, 23 straps of VDD and 24 of VSS that run the partition's height
+at a pitch of 50.4 um. Its obstructions cover the whole outline on Metal1 to
+TopMetal1, so nothing of the top is routed across a partition below
+TopMetal2. The top joins the partition's supply straps from its own
+TopMetal2 straps through a macro grid with vias only. The views' corners
+are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
+How the views were checked against the partition's netlist, and what they
+leave out, is given in section 11.
+
 ``make handoff`` also writes a SHA-256 manifest of every file. The
 partition's views are the ones that the top was signed with, each written
 in a session of its own corner. The top's SDCs count their port budgets from
