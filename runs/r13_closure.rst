@@ -206,7 +206,9 @@ address-complement write fault is missed, so ``make gate`` fails as in R12.
   and its detailed route went from 204 violations to 5 in 15 iterations
   and stayed there, so it was stopped and not kept.
 * The ``scan_in`` budget of the top's func mode against the partition's.
-* The release runs were not made. The partition's database and views are
+* ``signoff run --release`` on the partition's database of R12 is SIGNOFF
+  PASS with 30 checks (``runs/r13_release_dbf_pair.txt``). The top's
+  release run and ``make signoff`` from a clean checkout were not made. The partition's database and views are
   those of R12, and its ECO stamps were renewed by hand after flow-library
   changes that leave its path unchanged (every new setting defaults to the
   partition's former behaviour).

@@ -41,7 +41,7 @@ access.
 | bench runs | all pass | 17 of 17 (top), 15 of 15 (partition) | top sign-off run R13, partition sign-off run R12 |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | partition 26 of 30 / 17 of 20 (86.7% by the design's own bench alone); top 28 of 30 / 18 of 20 | partition sign-off run R12, top sign-off run R13 |
 | coverage, lines / branches | 90% | partition 97.8% / 97.8%; top 98.31% / 97.85% | partition sign-off run R12, top sign-off run R13 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | partition sign-off run R12 (commit a3a1594) |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; with the release bars (`--release`), SIGNOFF PASS, 30 checks | partition sign-off run R12 (commit a3a1594); release run R13 on the same database (runs/r13_release_dbf_pair.txt) |
 | setup, slow corner, partition | WNS >= 0 | +0.214 ns | partition sign-off run R12 |
 | hold, fast corner, partition | WNS >= 0 | +0.052 ns | partition sign-off run R12 |
 | DRC, LVS, routing, antennas, partition | clean | clean | partition sign-off run R12 |
@@ -138,8 +138,8 @@ Open, each with its figure in `signoff/pending`:
 * the hand-off SDCs source the sign-off tool's port-budget script, so an
   integrator without it has no resolved budgets;
 * release 1.0 is not made: `make signoff` has not run end to end from a
-  clean checkout, and `signoff run --release` was not run, since items are
-  open. The partition's database and views are those of R12; its ECO
+  clean checkout, and `signoff run --release` passed on the partition only
+  (the top's items are open). The partition's database and views are those of R12; its ECO
   stamps were renewed by hand after flow-library changes whose new settings
   all default to its former behaviour.
 
