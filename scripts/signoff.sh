@@ -35,9 +35,9 @@ verdict() {
 # Build
 step build        make synth final handoff THREADS="$threads"
 
-# Sign-off command, partition first
-step signoff_pair verdict signoff/dbf_pair.toml --out build/signoff/dbf_pair -j "$threads"
-step signoff_top  verdict signoff/dbf_top.toml  --out build/signoff/dbf_top  -j "$threads"
+# Sign-off command with the release bars, partition first
+step signoff_pair verdict signoff/dbf_pair.toml --release --out build/signoff/dbf_pair -j "$threads"
+step signoff_top  verdict signoff/dbf_top.toml  --release --out build/signoff/dbf_top  -j "$threads"
 
 # Own checks on the routed databases and final netlists
 step floorplan    make check_floorplan check_floorplan_fault

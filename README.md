@@ -166,7 +166,7 @@ seeded faults, and the early sign-off run of both levels. Other targets:
 | `make pd` | both levels through placement, partition views, pictures |
 | `make final` | both levels to GDS: the partition through three ECO rounds and a hold stage, the top through one ECO round and hold stages in shift and func |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/handoff` |
-| `make signoff` | full rebuild, both sign-off runs and every check below (hours) |
+| `make signoff` | full rebuild, both sign-off runs with the release bars (`--release`) and every check below (hours) |
 | `make bench` | the testbench through the sign-off command at both levels |
 | `make bench-faults` | the `source_stop` run on the RTL and on three seeded faults |
 | `make gate` | scan shift of every chain, four-state reset and BIST on the final netlists |
