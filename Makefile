@@ -59,7 +59,7 @@ synth: $(BUILD)/dbf_pair/synth.v $(BUILD)/dbf_top/synth.v
 # Model, schedule and unit tests
 # ----------------------------------------------------------------------------
 
-.PHONY: model-check cases unit
+.PHONY: model-check cases unit equiv
 model-check:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/schedule.py
@@ -74,6 +74,10 @@ unit:
 	tests/unit/top/run.sh
 	tests/unit/regs/run.sh
 	tests/unit/bist/run.sh
+
+# The restructured stream input against its frozen RTL, and the bad case
+equiv:
+	tests/equiv/run.sh
 
 # ----------------------------------------------------------------------------
 # Sign-off

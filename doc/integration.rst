@@ -106,7 +106,10 @@ so that reset is controlled from the pins. ``scan_en`` selects shift, and
 capture happens with ``scan_en`` low and ``scan_mode`` still at 1. In
 functional use ``scan_mode`` and ``scan_en`` must be tied to 0. In scan mode
 ``rst_n`` and ``axil_rst_n`` must change only while ``scan_clk`` is stopped,
-because their removal against ``scan_clk`` is not timed.
+because their removal against ``scan_clk`` is not timed. In functional mode
+the chains are idle but their ports stay timed against ``clk``, with 2.5 ns
+outside the block on ``scan_in`` and ``scan_out``, so that with the top's
+wires each partition keeps its own 3.0 ns port budget.
 
 8 Power
 =======

@@ -36,6 +36,9 @@ step model       make model-check
 # Unit tests of the datapath, register and BIST units
 step unit        make unit
 
+# The restructured stream input proven equal to its frozen RTL
+step equiv       make equiv
+
 # Power ratio check on its bad cases
 step power_cases make power-ratios-faults
 

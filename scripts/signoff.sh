@@ -40,6 +40,7 @@ step signoff_pair verdict signoff/dbf_pair.toml --release --out build/signoff/db
 step signoff_top  verdict signoff/dbf_top.toml  --release --out build/signoff/dbf_top  -j "$threads"
 
 # Own checks on the routed databases and final netlists
+step equiv        make equiv
 step floorplan    make check_floorplan check_floorplan_fault
 step gate         make gate
 step gate_cases   make gate-cases

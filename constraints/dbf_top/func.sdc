@@ -104,9 +104,13 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports {bist_done bist_fail}]
 
 # In functional mode the chains are idle, but scan_out is still driven by the
 # last flop of each chain, so it keeps a budget against the core clock.
-set_input_delay  {*}$core_outside -max 4.2 [get_ports scan_in*]
+# Twenty chains run straight from these ports into the partitions, whose
+# own budget leaves the top at most 3.0 ns on each side: with 4.2 ns outside
+# and the top's wire, flat timing failed by 0.052 ns on scan_in[5] into
+# u_pair1 (R13). The ports get 2.5 ns outside in this mode.
+set_input_delay  {*}$core_outside -max 2.5 [get_ports scan_in*]
 set_input_delay  {*}$core_outside -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 4.2 [get_ports scan_out*]
+set_output_delay {*}$core_outside -max 2.5 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
 
 # ----------------------------------------------------------------------------

@@ -32,9 +32,18 @@ set eco_droute_end_iter 30
 # diodes only, or with diodes only and every other cell locked, began
 # detailed routes at 4,103, 1,035 and 1,285 violations that stalled at 131,
 # 176 and 61, most of them TopMetal1 shorts (R13). Diodes go in before the
-# detailed route for a margin of 50, and none after it.
-set eco_route_antenna_args {-iterations 3 -ratio_margin 50}
+# detailed route, and none after it. With a margin of 50 and jumpers, 70
+# nets were over the ratio (R13): 17 of them among the 193 nets whose
+# global route had a jumper, which the detailed route need not keep, and
+# the routed ratio of the others reached 2.8 times (median) the 100 that
+# the margin allowed. Diodes only, for a margin of 70.
+set eco_route_antenna_args {-iterations 3 -ratio_margin 70 -diode_only}
 set eco_antenna_passes     0
+
+# The level routed again moved the loads of 19 slew and 4 load pins past
+# their limits, which the repair had not seen within 12% of them (R13): every
+# pin within 30% of a limit counts here.
+set eco_electrical_margin 0.3
 
 # scan_mode is under case analysis in every mode, so buffer_ports left it
 # without a buffer (flow/lib/eco.tcl)

@@ -311,7 +311,12 @@ proc repair_electrical {report {margin 0.12}} {
   }
   puts "electrical: $near pins within [expr {round($margin * 100)}]% of a limit, [dict size $drivers] drivers, $grown grown, $buffered buffered"
 }
-repair_electrical $out_dir/${eco_out}_electrical.rpt
+# eco_electrical_margin (set by a level's eco.tcl) widens the margin where
+# the level's routes move by more than 12% after the repair
+if {![info exists eco_electrical_margin]} {
+  set eco_electrical_margin 0.12
+}
+repair_electrical $out_dir/${eco_out}_electrical.rpt $eco_electrical_margin
 
 repair_timing -setup -setup_margin $setup_margin -sequence $repair_sequence -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose

@@ -71,6 +71,18 @@ module dbf_stream_in (
   logic [3:0] odd_counted;
   logic [5:0] pair_instants [4];
   logic [3:0] whole_now;
+
+  // Next state of a cycle that takes the expected sample (index 1) and of
+  // any other cycle (index 0), each from registers only
+  logic       done_case     [2];
+  logic       ahead_case    [2];
+  logic [5:0] instants_case [2];
+  logic [3:0] position_case [2];
+  logic [3:0] age_case      [2];
+  logic       ready_case    [2];
+  logic       collection_case [2];
+  logic [3:0] odd_take;
+  logic [3:0] whole_case    [2];
   logic [1:0] whole_valid;
   logic [3:0] whole_queue [2];
 
@@ -106,18 +118,25 @@ module dbf_stream_in (
   // Acceptance
   // --------------------------------------------------------------------------
 
+  // The port's budget leaves a few gates between the sample port and the
+  // registers: a sample is taken only with the expected tag, so every next
+  // state below is computed from registers for both outcomes, with
+  // expected_tag standing for s_axis_tid, and accept only selects. An open
+  // instant's expected element is enabled, so accept needs no tag_enabled.
   assign transfer    = s_axis_tvalid && s_axis_tready;
   assign tag_enabled = element_mask[s_axis_tid];
-  assign accept      = transfer && tag_enabled && instant_open && (s_axis_tid == expected_tag);
+  assign accept      = transfer && instant_open && (s_axis_tid == expected_tag);
   assign wrong_tag   = transfer && tag_enabled && !accept;
 
   // An instant also closes when a mask change leaves no element to wait for.
   // With no pair enabled at all no instant is open, and none is counted.
-  assign instant_done = !full && ((accept && expected_last) || (!instant_open && position != 4'd0));
+  assign done_case[0] = !full && !instant_open && position != 4'd0;
+  assign done_case[1] = !full && expected_last;
+  assign instant_done = accept ? done_case[1] : done_case[0];
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      accept_pair[p] = accept && (s_axis_tid[2:1] == 2'(p));
+      accept_pair[p] = accept && (expected_tag[2:1] == 2'(p));
     end
   end
 
@@ -126,48 +145,56 @@ module dbf_stream_in (
   // --------------------------------------------------------------------------
 
   always_comb begin
-    ahead_next    = ahead;
-    instants_next = instants + 6'(instant_done);
-    position_next = position;
-    age_next      = age;
+    for (int c = 0; c < 2; c++) begin
+      ahead_case[c]    = ahead;
+      instants_case[c] = instants + 6'(done_case[c]);
+      position_case[c] = position;
+      age_case[c]      = age;
 
-    if (instant_done) begin
-      position_next = 4'd0;
-    end else if (accept) begin
-      position_next = {1'b0, s_axis_tid} + 4'd1;
-    end
-
-    if (accept && position == 4'd0) begin
-      age_next = 4'd1;
-    end else if (age < 4'(INSTANT_GAP)) begin
-      age_next = age + 4'd1;
-    end
-
-    // Frame s complete, collection runs ahead into frame s+1
-    if (!ahead && instants_next == 6'(INSTANTS)) begin
-      ahead_next    = 1'b1;
-      instants_next = 6'd0;
-    end
-
-    if (frame_advance) begin
-      if (ahead_next && instants_next == 6'(INSTANTS)) begin
-        instants_next = 6'd0;
-      end else begin
-        ahead_next = 1'b0;
+      if (done_case[c]) begin
+        position_case[c] = 4'd0;
+      end else if (c == 1) begin
+        position_case[c] = {1'b0, expected_tag} + 4'd1;
       end
+
+      if (c == 1 && position == 4'd0) begin
+        age_case[c] = 4'd1;
+      end else if (age < 4'(INSTANT_GAP)) begin
+        age_case[c] = age + 4'd1;
+      end
+
+      // Frame s complete, collection runs ahead into frame s+1
+      if (!ahead && instants_case[c] == 6'(INSTANTS)) begin
+        ahead_case[c]    = 1'b1;
+        instants_case[c] = 6'd0;
+      end
+
+      if (frame_advance) begin
+        if (ahead_case[c] && instants_case[c] == 6'(INSTANTS)) begin
+          instants_case[c] = 6'd0;
+        end else begin
+          ahead_case[c] = 1'b0;
+        end
+      end
+
+      if (!run || bist_active) begin
+        ahead_case[c]    = 1'b1;
+        instants_case[c] = 6'd0;
+        position_case[c] = 4'd0;
+        age_case[c]      = 4'(INSTANT_GAP);
+      end
+
+      // No sample is taken before the first start applies a pair mask
+      ready_case[c] = run && started && !bist_active
+                   && !(ahead_case[c] && instants_case[c] == 6'(INSTANTS))
+                   && !(position_case[c] == 4'd0 && age_case[c] < 4'(INSTANT_GAP));
     end
 
-    if (!run || bist_active) begin
-      ahead_next    = 1'b1;
-      instants_next = 6'd0;
-      position_next = 4'd0;
-      age_next      = 4'(INSTANT_GAP);
-    end
-
-    // No sample is taken before the first start applies a pair mask
-    ready_next = run && started && !bist_active
-              && !(ahead_next && instants_next == 6'(INSTANTS))
-              && !(position_next == 4'd0 && age_next < 4'(INSTANT_GAP));
+    ahead_next    = accept ? ahead_case[1]    : ahead_case[0];
+    instants_next = accept ? instants_case[1] : instants_case[0];
+    position_next = accept ? position_case[1] : position_case[0];
+    age_next      = accept ? age_case[1]      : age_case[0];
+    ready_next    = accept ? ready_case[1]    : ready_case[0];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -194,13 +221,18 @@ module dbf_stream_in (
 
   // A pair's quarter is whole when both of its elements were written in all
   // 32 instants. Only then may a frame that reads the quarter use the pair.
-  assign collection_done = instant_done && (instants == 6'(INSTANTS - 1));
+  assign collection_case[0] = done_case[0] && (instants == 6'(INSTANTS - 1));
+  assign collection_case[1] = done_case[1] && (instants == 6'(INSTANTS - 1));
+  assign collection_done    = accept ? collection_case[1] : collection_case[0];
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      odd_counted[p] = accept && (s_axis_tid == 3'(2 * p + 1)) && even_seen[p];
-      whole_now[p]   = (pair_instants[p] + 6'(odd_counted[p])) == 6'(INSTANTS);
+      odd_take[p]      = (expected_tag == 3'(2 * p + 1)) && even_seen[p];
+      odd_counted[p]   = accept && odd_take[p];
+      whole_case[0][p] = pair_instants[p] == 6'(INSTANTS);
+      whole_case[1][p] = (pair_instants[p] + 6'(odd_take[p])) == 6'(INSTANTS);
     end
+    whole_now = accept ? whole_case[1] : whole_case[0];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -218,7 +250,7 @@ module dbf_stream_in (
       for (int p = 0; p < 4; p++) begin
         if (instant_done) begin
           even_seen[p] <= 1'b0;
-        end else if (accept && s_axis_tid == 3'(2 * p)) begin
+        end else if (accept && expected_tag == 3'(2 * p)) begin
           even_seen[p] <= 1'b1;
         end
         if (collection_done) begin

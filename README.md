@@ -89,10 +89,15 @@ killed by a port fault and a partition bench; flat timing with each
 corner's extraction and path classes; netlist simulations with a planted
 fault in each macro kind.
 
-**RTL.** The RTL was frozen at commit 538a34d and changed twice since, each
-with its reason: the two registers that only ever loaded a constant, which
-the sign-off `rtl` check could not compare (e98b931), and the scan port
-count, so that no top chain is longer than a partition's (1d61327).
+**RTL.** The RTL was frozen at commit 538a34d and changed three times since,
+each with its reason: the two registers that only ever loaded a constant,
+which the sign-off `rtl` check could not compare (e98b931); the scan port
+count, so that no top chain is longer than a partition's (1d61327); and the
+stream input's next-state logic, computed from registers for both outcomes
+of a sample so that the sample port only selects, since the port's 3.3 ns
+budget left 20 gates too few (setup -0.520 ns in the top's sign-off run
+R13). `make equiv` proves the restructured module equal to the frozen one,
+register by register, and fails on its bad case.
 
 Closed in R13 (runs/r13_closure.rst): the top's ECO round now routes the
 whole level from a fresh global route and ends with no router violation
@@ -155,7 +160,7 @@ The test command is:
 
     make ci
 
-It runs the model checks, the unit tests, the power-ratio check on its bad cases, the
+It runs the model checks, the unit tests, the stream input's equivalence proof, the power-ratio check on its bad cases, the
 sign-off bench, mutants, coverage and design checks on both levels,
 synthesis, the partition through placement, the floorplan check with its
 seeded faults, and the early sign-off run of both levels. Other targets:
@@ -182,6 +187,7 @@ seeded faults, and the early sign-off run of both levels. Other targets:
 | `make power-ratios-faults` | the ratio check on its bad cases |
 | `make model-check` | model tests and the schedule check |
 | `make unit` | unit testbenches |
+| `make equiv` | the restructured stream input proven equal to its frozen RTL, and its bad case |
 
 `build/` is a scratch folder. Link it to a cache folder before a long run.
 
