@@ -83,15 +83,18 @@ reason = "scan flops and chains are inserted by the physical flow after synthesi
 # Ports outside the stream and register budgets
 # ----------------------------------------------------------------------------
 
-# Scan and BIST status pins of the south edge, given the beam stream's budget
+# Scan pins of the south edge outside shift: twenty chains run straight
+# into the partitions, whose own budget leaves the top at most 3.0 ns, and
+# with 4.2 ns outside flat timing failed on scan_in[5] by 0.052 ns (R13)
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func", "bist"]
-input_ns  = [0.0, 4.2]
-output_ns = [0.0, 4.2]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
 driver    = "sg13g2_buf_2"
 load_ff   = 20
 
+# BIST status pins of the south edge, given the beam stream's budget
 [[timing.port]]
 name      = "bist_*"
 modes     = ["func", "bist"]
