@@ -190,6 +190,9 @@ seeded faults, and the early sign-off run of both levels. Other targets:
 | `make equiv` | the restructured stream input proven equal to its frozen RTL, and its bad case |
 
 `build/` is a scratch folder. Link it to a cache folder before a long run.
+A release whose changes move the sign-off figures runs
+`SIGNOFF_RECORD=1 make signoff`, which writes them to `runs/signoff.csv`
+for the `record` check; the file is then committed with the release.
 
 ## Contents
 
