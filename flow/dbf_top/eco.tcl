@@ -44,6 +44,7 @@ set eco_antenna_passes     0
 # their limits, which the repair had not seen within 12% of them (R13): every
 # pin within 30% of a limit counts here.
 set eco_electrical_margin 0.3
+set eco_no_delay_buffers  1
 
 # scan_mode is under case analysis in every mode, so buffer_ports left it
 # without a buffer (flow/lib/eco.tcl)

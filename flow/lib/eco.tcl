@@ -185,6 +185,16 @@ repair_clock_leaves 0.17
 # 1.3 ns of slew on the bank address path, -0.386 ns once extracted (R09).
 # New buffers are x4 and up.
 set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
+# With those barred, the top's round took a one-stage delay cell for a
+# fanout buffer on the multiplier's operand, 1.28 ns on 248 fF at the slow
+# corner (R14). eco_no_delay_buffers (set by a level's eco.tcl) bars the
+# delay cells from the electrical and setup repairs; hold repair gets them back.
+if {![info exists eco_no_delay_buffers]} {
+  set eco_no_delay_buffers 0
+}
+if {$eco_no_delay_buffers} {
+  set_dont_use [get_lib_cells sg13g2_dlygate*]
+}
 
 # buffer_ports leaves inputs under case analysis without a buffer, and the
 # repairs leave nets driven from a port: the top's scan_mode net reached the
@@ -319,6 +329,9 @@ if {![info exists eco_electrical_margin]} {
 repair_electrical $out_dir/${eco_out}_electrical.rpt $eco_electrical_margin
 
 repair_timing -setup -setup_margin $setup_margin -sequence $repair_sequence -verbose
+if {$eco_no_delay_buffers} {
+  unset_dont_use [get_lib_cells sg13g2_dlygate*]
+}
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Unchanged cells stay locked while new and resized ones are legalised, so

@@ -74,12 +74,37 @@ foreach {name hold} $endpoints {
     incr skipped
     continue
   }
+  set cell [expr {$hold < $long_delay_from ? $long_delay_cell : $delay_cell}]
   set iterm [sta::sta_to_db_pin $pin]
   if {![string match *dbITerm $iterm]} {
-    utl::error FLW 170 "hold eco: $name is not an instance pin"
+    # An output port of the level (a scan_out of the top in R14): the delay
+    # cell goes in front of the port, on a net that drives nothing else
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      utl::error FLW 170 "hold eco: $name is neither an instance pin nor a port"
+    }
+    set net [$bterm getNet]
+    set loads 0
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 0 || [llength [$net getBTerms]] != 1} {
+      puts [format "hold eco: port %s hold %.3f ns left, its net has %d other loads" $name $hold $loads]
+      incr skipped
+      continue
+    }
+    set box [$bterm getBBox]
+    insert_buffer -net [$net getName] -buffer_cell $cell \
+      -location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                      [microns [expr {([$box yMin] + [$box yMax]) / 2}]]] \
+      -buffer_name hold_eco -net_name hold_eco_net
+    puts [format "hold eco: port %s hold %.3f ns, setup %.3f ns, %s added" $name $hold $setup $cell]
+    incr inserted
+    continue
   }
   lassign [$iterm getAvgXY] found x y
-  set cell [expr {$hold < $long_delay_from ? $long_delay_cell : $delay_cell}]
   insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list $name] \
     -buffer_cell $cell -location [list [microns $x] [microns $y]] \
     -buffer_name hold_eco -net_name hold_eco_net
