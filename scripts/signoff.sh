@@ -6,12 +6,9 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 threads=${THREADS:-4}
-# SIGNOFF_RECORD=1 writes the runs' figures to runs/signoff.csv, for a
-# release whose changes move them; the file is then committed
-record=()
-if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
-  record=(--record)
-fi
+# The release runs compare their figures with runs/signoff.csv and refuse
+# --record (the release run R14 stopped on it): after a change that moves
+# them, renew the file in a sign-off run of its own and commit it first.
 log_dir=build/signoff_logs
 mkdir -p "$log_dir"
 passed=0
@@ -42,8 +39,8 @@ verdict() {
 step build        make synth final handoff THREADS="$threads"
 
 # Sign-off command with the release bars, partition first
-step signoff_pair verdict signoff/dbf_pair.toml --release "${record[@]}" --out build/signoff/dbf_pair -j "$threads"
-step signoff_top  verdict signoff/dbf_top.toml  --release "${record[@]}" --out build/signoff/dbf_top  -j "$threads"
+step signoff_pair verdict signoff/dbf_pair.toml --release --out build/signoff/dbf_pair -j "$threads"
+step signoff_top  verdict signoff/dbf_top.toml  --release --out build/signoff/dbf_top  -j "$threads"
 
 # Own checks on the routed databases and final netlists
 step equiv        make equiv

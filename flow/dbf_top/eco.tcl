@@ -46,6 +46,14 @@ set eco_antenna_passes     0
 set eco_electrical_margin 0.3
 set eco_no_delay_buffers  1
 
+# The round's hold repair put a three-stage delay cell (1.19 ns at the slow
+# corner) between s_axis_tid[0] and its port buffer, for the one flop that
+# takes the tag straight from the port, and so onto the sample acceptance
+# paths, which then missed setup by 0.511 ns (R14). Hold is left to the
+# hold stages after the round, which put each delay cell in front of its
+# endpoint.
+set eco_hold_repair 0
+
 # scan_mode is under case analysis in every mode, so buffer_ports left it
 # without a buffer (flow/lib/eco.tcl)
 set eco_port_buffers {scan_mode}

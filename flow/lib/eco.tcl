@@ -332,7 +332,14 @@ repair_timing -setup -setup_margin $setup_margin -sequence $repair_sequence -ver
 if {$eco_no_delay_buffers} {
   unset_dont_use [get_lib_cells sg13g2_dlygate*]
 }
-repair_timing -hold -hold_margin $hold_margin -verbose
+# eco_hold_repair 0 (set by a level's eco.tcl) leaves hold to the level's
+# hold stages, which put each delay cell in front of its endpoint
+if {![info exists eco_hold_repair]} {
+  set eco_hold_repair 1
+}
+if {$eco_hold_repair} {
+  repair_timing -hold -hold_margin $hold_margin -verbose
+}
 
 # Unchanged cells stay locked while new and resized ones are legalised, so
 # that few routed nets lose their wires (a free legalisation at the top

@@ -78,7 +78,9 @@ foreach {name hold} $endpoints {
   set iterm [sta::sta_to_db_pin $pin]
   if {![string match *dbITerm $iterm]} {
     # An output port of the level (a scan_out of the top in R14): the delay
-    # cell goes in front of the port, on a net that drives nothing else
+    # cell goes on the port's net, which must drive nothing else, beside
+    # its driver. Cells at the ports of the south edge left TopMetal1 and
+    # Metal5 shorts among the scan_out wires there (release run R14).
     set bterm [$block findBTerm $name]
     if {$bterm eq "NULL"} {
       utl::error FLW 170 "hold eco: $name is neither an instance pin nor a port"
@@ -95,10 +97,18 @@ foreach {name hold} $endpoints {
       incr skipped
       continue
     }
-    set box [$bterm getBBox]
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      utl::error FLW 171 "hold eco: port $name has no driving instance pin"
+    }
+    lassign [$driver getAvgXY] found x y
     insert_buffer -net [$net getName] -buffer_cell $cell \
-      -location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-                      [microns [expr {([$box yMin] + [$box yMax]) / 2}]]] \
+      -location [list [microns $x] [microns $y]] \
       -buffer_name hold_eco -net_name hold_eco_net
     puts [format "hold eco: port %s hold %.3f ns, setup %.3f ns, %s added" $name $hold $setup $cell]
     incr inserted
@@ -154,6 +164,42 @@ puts "hold eco: [dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file $out_dir/${eco_out}_congestion.rpt
 
 detailed_route -output_drc $out_dir/${eco_out}_drc.rpt -verbose 1
+
+# What the router leaves is routed again from scratch on the nets involved,
+# twice at most: the release run's func-mode stage ended on a TopMetal1
+# short between scan_out[19] and scan_out[14] and a Metal5 short of
+# scan_out[18] to VDD beside the port delay cells (R14).
+proc hold_violating_nets {report} {
+  set nets [dict create]
+  set stream [open $report]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*srcs:} $line]} {
+      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  close $stream
+  return $nets
+}
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set nets [hold_violating_nets $out_dir/${eco_out}_drc.rpt]
+  if {[dict size $nets] == 0} {
+    break
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "hold eco: router violations left on [dict size $nets] nets, routed again (pass $pass)"
+  detailed_route -output_drc $out_dir/${eco_out}_drc.rpt -verbose 1
+}
+set left [dict size [hold_violating_nets $out_dir/${eco_out}_drc.rpt]]
+puts "hold eco: $left nets with router violations"
 set antenna_nets [check_antennas -report_file $out_dir/${eco_out}_antenna.rpt]
 puts "hold eco: $antenna_nets antenna nets"
 

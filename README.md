@@ -190,9 +190,10 @@ seeded faults, and the early sign-off run of both levels. Other targets:
 | `make equiv` | the restructured stream input proven equal to its frozen RTL, and its bad case |
 
 `build/` is a scratch folder. Link it to a cache folder before a long run.
-A release whose changes move the sign-off figures runs
-`SIGNOFF_RECORD=1 make signoff`, which writes them to `runs/signoff.csv`
-for the `record` check; the file is then committed with the release.
+The release runs of `make signoff` compare their figures with
+`runs/signoff.csv` (the `record` check) and cannot write it: after a change
+that moves them, renew the file in a sign-off run of its own
+(`signoff run signoff/LEVEL.toml --record`) and commit it before the release.
 
 ## Contents
 
