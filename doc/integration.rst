@@ -148,16 +148,20 @@ Of the full-load total, 92.3 mW is SRAM power. Idle standard-cell power is
 the SRAMs (limit 65%), over slot 7 of the partial-load run, in which every
 stage works on partial frames.
 
-The worst static drops at full load are listed below, from the partition
-sign-off run R12 and the top sign-off run R13. The top's drop is taken
-from its taps at the power of the whole block.
+The worst static drops at full load are listed below, from the sign-off
+runs of release run R14 (release 1.0). The top's drop is taken from its
+taps at the power of the whole block.
 
 =========  ===========  ===================  ===================  ========
 level      power        drop VDD             drop VSS             limit
 =========  ===========  ===================  ===================  ========
 partition  49.0 mW      1.03 mV (0.09%)      1.03 mV (0.09%)      0.6%
-block      274 mW       9.18 mV (0.76%)      8.98 mV (0.75%)      1.0%
+block      274.7 mW     9.31 mV (0.78%)      8.99 mV (0.75%)      1.0%
 =========  ===========  ===================  ===================  ========
+
+The power ratios of release run R14 (``make power-ratios`` on its routed
+netlists) are 4.1% and 63.9%, as in R13; the split by part above was not
+made again on the release databases.
 
 9 Views
 =======
@@ -259,27 +263,35 @@ block, and its wire to the partition then leaves less than the partition's
 own 3.0 ns, so the two budgets do not add up. In bist mode the top's
 complex multiplier in ``u_ifft0`` fails setup by 0.112 ns.
 
+On the databases of release run R14 no failing path crosses the boundary
+in any mode or corner: in func and bist mode the scan ports now have 2.5 ns
+outside the block (section 7). Hold passes in every mode and corner. Setup
+fails at the slow corner in func (15 endpoints) and bist (4) by 0.489 ns on
+the top's own sample-port paths, which the top's sign-off also reports. The
+view check was not run on the release databases.
+
 
 12 Open items
 =============
 
-The partition is signed off (partition sign-off run R12). The top is not:
-its sign-off run R13 fails on the items listed below, which stand as open
-in the project's pending list.
+The partition is signed off (release run R14, with the release bars). The
+top is not: its sign-off run in release run R14 fails on the items listed
+below, which stand as open in the project's pending list.
 
 =================  =========================================================
-item               state in run R13
+item               state in release run R14
 =================  =========================================================
-antennas           70 nets over the antenna ratio, worst 305 against 200
-electrical         19 pins over their slew limit and 4 over their load
-                   limit at the slow corner
-setup              -0.520 ns in func on the ``s_axis_`` port paths, -0.112 ns
-                   in bist inside ``u_ifft0``
-clock-pin slew     one register at 156.8 ps against 150 ps at typical
-flat timing        ``scan_in[5]`` into ``u_pair1`` fails setup by 0.052 ns
-                   in func, besides the top's own misses
+antennas           58 nets over the antenna ratio, worst 457.9 against 200
+electrical         22 pins over their slew limit, worst 3.427 ns on the
+                   ``scan_mode`` net, and 3 over their load limit at the
+                   slow corner
+setup              -0.489 ns in func and bist on the ``s_axis_tid`` port
+                   paths, through a hold delay cell at the port
+clock-pin slew     two registers at 167.8 ps against 150 ps at typical
+routing, LVS       two shorts among the ``scan_out`` wires at the south edge
+flat timing        the top's own setup misses; none across the boundary
 timing views       optimistic by up to 0.80 ns at the slow corner (section
-                   11)
+                   11, R13 figure)
 memory BIST        a write fault that follows a write to the address
                    complement is not detected
 =================  =========================================================

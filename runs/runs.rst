@@ -54,6 +54,14 @@ R13    dbf_top   sign-off   eee9143     -0.520    --        +0.033     0      58
 R12    dbf_top   det. rt.   a3a1594     -0.613    -15.77    -0.005     0      577,415
 R12    dbf_top   ECO 1      a3a1594     --        --        --         4-32   --
 R12    dbf_top   hold       145f341     -0.559    -13.74    +0.030     0      --
+R14a   dbf_top   tree       5b78453     +0.023    0.00      +0.050     --     --
+R14a   dbf_top   glob. rt.  5b78453     -0.203    -0.52     +0.027     0 ov.  --
+R14a   dbf_top   ECO 1      5b78453     -0.839    -4.87     -0.153     0      --
+R14b   dbf_top   ECO 1      00f94c4     -0.524    -2.69     -0.129     0      --
+R14c   dbf_top   ECO 1      7927133     -0.037    -0.04     -0.232     2      --
+R14c   dbf_top   hold       7927133     -0.037    -0.04     +0.030     0      --
+R14    dbf_pair  sign-off   00f94c4     +0.214    --        +0.052     0      380,463
+R14    dbf_top   sign-off   00f94c4     -0.489    --        +0.031     2      593,909
 =====  ========  =========  ==========  ========  ========  =========  =====  ===========
 
 Hold in R06 and later is the worst of the slow and fast corners. From R07
@@ -94,4 +102,12 @@ R13a to R13d, R13f and R13g, the shift-mode and func-mode hold stages (the
 R13 hold row, func mode) and the top's sign-off run, worst of all modes;
 its hold figure is the worst of all modes and corners. The routed top
 picture is now that of R13.
-
+r14_release.rst gives R14: the top from synthesis with the restructured
+stream input (R14a, run stage by stage at six threads on the partition of
+R12), its ECO round with delay cells barred from repair (R14b, which the
+release run's ECO round equals) and with no hold repair (R14c, the flow
+after the release, with its two hold stages; its ECO row counts the
+router's leftover shorts), and the release run R14 (``make signoff`` from
+a clean checkout; both sign-off runs with the release bars, the top's DRC
+column counting its two shorts). The routed top picture is now that of
+R14.

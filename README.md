@@ -12,82 +12,92 @@ root. The block has 16 SRAM macros.
 
 ![dbf_top routed](runs/dbf_top_route.png)
 
-The routed top (run R13, commit eee9143, after its ECO round and hold
-stages): the four partitions in the corners, the spine between them with
-the two inverse units in their bands between their beam banks, the ports on
-the south edge.
+The routed top of release 1.0 (release run R14, commit 00f94c4, after its
+ECO round and hold stages): the four partitions in the corners, the spine
+between them with the two inverse units in their bands between their beam
+banks, the ports on the south edge.
 
 ![dbf_pair routed](runs/dbf_pair_route.png)
 
 The routed partition, macros against the west edge (`u_wram`, `u_bank1`,
-`u_bank0`) and the port edge to the east (run R12, commit a3a1594).
+`u_bank0`) and the port edge to the east (release run R14, commit 00f94c4;
+the same layout as run R12).
+
+## Release 1.0
+
+Release 1.0 is commit 00f94c4. Its release run R14
+(runs/r14_release.rst) is `THREADS=8 make signoff` from a clean checkout:
+both levels rebuilt from RTL to GDS and hand-off views (5,452 s), then the
+two sign-off runs with the release bars, then the project's own checks. The
+script passed `--record` with `--release`, which the sign-off command
+refuses, so both sign-off steps stopped at once; the two runs
+(`signoff run signoff/LEVEL.toml --release`) were then made by hand on the
+same checkout and build, the partition first. The script no longer passes
+the flag (commit 7927133).
+
+* The partition is signed off: SIGNOFF PASS with the release bars, 30
+  checks.
+* The top is not signed off: SIGNOFF FAIL with 24 checks passing. Open are
+  setup (-0.489 ns), antennas (58 nets), electrical limits (22 slew and 3
+  load pins), clock-pin slew (2 pins at 167.8 ps), two shorts among the
+  `scan_out` wires (routing and LVS) and the `record` figures, renewed
+  after the run. Each stands in `signoff/pending`.
+* Own checks of the run: the equivalence proof, floorplan, netlist bad
+  cases, outlines, clock report, timing bad cases, power ratios and their
+  bad cases pass; `make gate` fails on the address-complement BIST case
+  (scan shift and reset pass), and flat timing fails on the top's own setup
+  paths (no path fails across the boundary).
+
+The figures below come from that run unless a row says otherwise.
 
 ## Targets and results
 
-The table gives each target of the specification against the latest
-measured figure, with the run and commit that made it. Sign-off figures are
-from `signoff run` on the routed database; flow figures are the flow's own
-extraction and are marked so. The partition's runs of R12 are at
-`THREADS=4`, the Makefile's default, on a route stage of R10b made at eight
-threads; the top's runs of R13 are at eight threads (its ECO round at six).
-Records: runs/r12_closure.rst, runs/r13_closure.rst,
-runs/r12_signoff_dbf_pair.txt and runs/r13_signoff_dbf_top.txt; power at
-full load is over the bench's sustained frames with the SRAMs counted by
-access.
+Sign-off figures are from `signoff run` on the routed database; flow
+figures are the flow's own extraction and are marked so. Power at full load
+is over the bench's sustained frames with the SRAMs counted by access.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| frame interval, full load | at most 512 cycles | 512 cycles | sign-off runs R12, both levels |
-| bench runs | all pass | 17 of 17 (top), 15 of 15 (partition) | top sign-off run R13, partition sign-off run R12 |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | partition 26 of 30 / 17 of 20 (86.7% by the design's own bench alone); top 28 of 30 / 18 of 20 | partition sign-off run R12, top sign-off run R13 |
-| coverage, lines / branches | 90% | partition 97.8% / 97.8%; top 98.31% / 97.85% | partition sign-off run R12, top sign-off run R13 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; with the release bars (`--release`), SIGNOFF PASS, 30 checks | partition sign-off run R12 (commit a3a1594); release run R13 on the same database (runs/r13_release_dbf_pair.txt) |
-| setup, slow corner, partition | WNS >= 0 | +0.214 ns | partition sign-off run R12 |
-| hold, fast corner, partition | WNS >= 0 | +0.052 ns | partition sign-off run R12 |
-| DRC, LVS, routing, antennas, partition | clean | clean | partition sign-off run R12 |
-| static IR drop, partition, full load | 0.6% | 0.09% (1.03 mV VDD, 1.03 mV VSS) | partition sign-off run R12 |
-| power, partition, full load | | 49.0 mW | partition sign-off run R12 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; routing, DRC, LVS, IR and power clean; antenna, electrical, slack and clocks open; `record` failed on the count of excepted endpoints (figures renewed after the run) | top sign-off run R13 (commit eee9143) |
-| setup, slow corner, top | WNS >= 0 | -0.520 ns (func, 41 endpoints from the `s_axis_` ports into `u_stream_in`); -0.112 ns (bist, 4 endpoints in `u_ifft0`'s multiplier) | top sign-off run R13 |
-| hold, top, every mode | WNS >= 0 | met in func, shift and bist at every corner (worst +0.033 ns) | top sign-off run R13 |
-| DRC, LVS, routing, top | clean | clean | top sign-off run R13 |
-| antennas, top | clean | 70 nets over the ratio (162 in R12) | top sign-off run R13 |
-| electrical limits, top | none over | 19 slew pins and 4 load pins over at the slow corner | top sign-off run R13 |
-| clock-pin slew, top | 150 ps at typical | 156.8 ps on one register | top sign-off run R13 |
-| total power, full load | | 274.3 mW, each partition at 49.0 mW of its own run | top sign-off run R13 |
-| static IR drop, top, full load | 1.0% | 0.76% VDD (9.18 mV), 0.75% VSS (8.98 mV) | top sign-off run R13 |
-| flat timing, top with its partitions | WNS >= 0 | func slow setup -0.519 ns (top) and -0.052 ns across the boundary (`scan_in[5]`); bist slow setup -0.112 ns (top); hold met in every mode and corner | `make flat_timing`, R13 databases, each corner's extraction |
-| die area | 1,042,400 um2 (partition), 6,020,700 um2 (top) | 1,042,351 um2; 6,020,600 um2 (goal check passes) | partition sign-off run R12, top sign-off run R13 |
-| partition outline | 1.3:1 | die 1,163.52 x 895.86 um, core 1,152.00 x 880.74 um (1.308:1) | `make outline_report`, R13 databases |
-| channels between partitions | at most 25 um | 22.68 um | `make outline_report`, R13 databases |
-| partition cells | 32,000 at most | 20,023 after synthesis | partition sign-off run R12 |
-| idle standard-cell power | 15% of full load | 4.1% | `make power-reports`, R13 netlists (runs/r13_power_reports.txt) |
-| partial-load power | 65% of full load | 63.9% with SRAMs counted by access, over slot 7 (75.6% over the bench's own partial window on the R11 netlists) | `make power-reports`, R13 netlists |
-| workload power, full / partial / idle | | 275.9 / 176.2 / 7.5 mW (estimates: zero-delay activity, SRAMs by access) | `make power-reports`, R13 netlists |
-| scan chains | longest chain sets the shift count | partition 5 of 467 to 468; top 1 of 98 and 9 of 438 | flow (R12) |
-| scan shift, reset and BIST on the netlists | pass | scan: partition 5 chains, top 30 chains (20 through the partitions, 98 and 9 x 438 of its own), broken chain fails; reset: 9 control outputs known; BIST: clean pass and six planted faults (bank, weight RAM, beam bank, each stuck-at and slow write) reported at the right macro and word; an address-complement write fault is missed and kept as a failing check, so `make gate` fails | `make gate`, R13 netlists |
+| frame interval, full load | at most 512 cycles | 512 cycles | release run R14, both levels, 00f94c4 |
+| bench runs | all pass | 17 of 17 (top), 15 of 15 (partition) | release run R14 |
+| mutants caught, all / control | 85% / 70% at a release | partition 26 of 30 / 16 of 20 (86.7% / 80.0%); top 27 of 30 / 18 of 20 (90% / 90%) | release run R14 |
+| coverage, lines / branches | 90% | partition 97.8% / 97.8%; top 98.3% / 97.9% | release run R14 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks | release run R14 |
+| setup, slow corner, partition | WNS >= 0 | +0.214 ns | release run R14 |
+| hold, fast corner, partition | WNS >= 0 | +0.052 ns | release run R14 |
+| DRC, LVS, routing, antennas, partition | clean | clean | release run R14 |
+| static IR drop, partition, full load | 0.6% | 0.09% (1.03 mV VDD, 1.03 mV VSS) | release run R14 |
+| power, partition, full load | | 49.0 mW | release run R14 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; routing, antenna, LVS, slack, clocks, electrical and record open | release run R14 |
+| setup, slow corner, top | WNS >= 0 | -0.489 ns in func (15 endpoints) and bist (4), `s_axis_tid[0]` to `u_stream_in/order_err` through a 1.19 ns hold delay cell at the port | release run R14 |
+| setup, top, flow after the release | WNS >= 0 | -0.037 ns in func and bist (one endpoint), from the run's reports (its DRC had not ended) | sign-off run of R14c (the ECO round of commit 7927133), on R14a's route stage |
+| hold, top, every mode | WNS >= 0 | met in func, shift and bist at every corner (worst +0.031 ns) | release run R14 |
+| DRC, top | clean | clean | release run R14 |
+| routing and LVS, top | clean | 2 shorts among the `scan_out` wires beside the hold stage's port delay cells | release run R14 |
+| antennas, top | clean | 58 nets over the ratio (70 in R13) | release run R14 |
+| electrical limits, top | none over | 22 slew pins (worst on the `scan_mode` net, 3.427 ns against 2.507 ns) and 3 load pins at the slow corner | release run R14 |
+| clock-pin slew, top | 150 ps at typical | 167.8 ps on 2 pins | release run R14 |
+| total power, full load | | 274.7 mW, each partition at 49.0 mW of its own run | release run R14 |
+| static IR drop, top, full load | 1.0% | 0.78% VDD (9.31 mV), 0.75% VSS (8.99 mV) | release run R14 |
+| flat timing, top with its partitions | WNS >= 0 | func and bist slow setup -0.489 ns (the top's own paths); no failing path across the boundary; hold met in every mode and corner | release run R14 (`make flat_timing`) |
+| die area | 1,042,400 um2 (partition), 6,020,700 um2 (top) | 1,042,351 um2; 6,020,600 um2 (goal check passes) | release run R14 |
+| partition outline | 1.3:1 | die 1,163.52 x 895.86 um (1.308:1 core) | release run R14 (`make outline_report`) |
+| channels between partitions | at most 25 um | 22.68 um | release run R14 (`make outline_report`) |
+| partition cells | 32,000 at most | 20,023 after synthesis (top 25,287) | release run R14 |
+| idle standard-cell power | 15% of full load | 4.1% | release run R14 (`make power-ratios`) |
+| partial-load power | 65% of full load | 63.9% with SRAMs counted by access, over slot 7 | release run R14 (`make power-ratios`) |
+| scan chains | longest chain sets the shift count | partition 5 of 467 to 468; top 30 of 98 to 468 | release run R14 (`make gate`) |
+| scan shift, reset and BIST on the netlists | pass | scan shift of every chain and the four-state reset pass; BIST misses the address-complement write fault, so `make gate` fails | release run R14 (`make gate`) |
 
 ## Status
 
-The partition is signed off: its R12 sign-off run is SIGNOFF PASS with the
-locked limits of full-load power and the outline goal. The top is not
-signed off. The figures above come from commit eee9143 for the top and
-a3a1594 for the partition.
-
-Closed in R12 (runs/r12_closure.rst): power and IR over the bench's
-sustained frames with the SRAMs counted by access (the power check's
-shortfall added per macro, derived in the specification, section 12.7);
-the top grid redesigned for 273 mW (IR 2.53% before, 0.77% now); the
-inverse units held in bands between their banks, so that the lower spine
-routes clean (the short and spacing markers of R11 are gone); layer RC
-fitted to the extraction for the route stage's repair (repaired global
-route -0.783 ns, maximum-RC extraction -0.613 ns, no loss); a shift-mode
-ECO round and a hold stage in the flow; ten top scan chains of at most 438
-flops; the two constant registers removed from the RTL; the frame
-sequencer's unit test and the unit tests in CI; two partition mutants
-killed by a port fault and a partition bench; flat timing with each
-corner's extraction and path classes; netlist simulations with a planted
-fault in each macro kind.
+Closed in R14 (runs/r14_release.rst): the stream input's port paths, whose
+next state is now computed from registers for both outcomes of a sample
+(-0.547 ns after the tree in R13, +0.023 ns in R14a), proven equal to the
+frozen RTL; the scan ports' func budget, so that flat timing has no failing
+path across the boundary; fewer antenna nets (58, from 70) with diodes only
+on the ECO round's global route; hold at output ports in the hold stages;
+the partition signed off with the release bars from a clean rebuild.
 
 **RTL.** The RTL was frozen at commit 538a34d and changed three times since,
 each with its reason: the two registers that only ever loaded a constant,
@@ -96,37 +106,33 @@ count, so that no top chain is longer than a partition's (1d61327); and the
 stream input's next-state logic, computed from registers for both outcomes
 of a sample so that the sample port only selects, since the port's 3.3 ns
 budget left 20 gates too few (setup -0.520 ns in the top's sign-off run
-R13). `make equiv` proves the restructured module equal to the frozen one,
-register by register, and fails on its bad case.
+R13, commit 5b78453). `make equiv` proves the restructured module equal to
+the frozen one, register by register, and fails on its bad case.
 
-Closed in R13 (runs/r13_closure.rst): the top's ECO round now routes the
-whole level from a fresh global route and ends with no router violation
-(routed in place it stalled over the inner banks); the top's final
-database comes from `make`'s stages again (one repair round, then delay
-cells at the hold misses of shift and of func); hold passes in every mode
-and corner at the top and in flat timing; the `scan_mode` net is buffered;
-antenna nets fell from 162 to 70 and overloaded pins from 91 to 23; the
-power reports of the three workloads and both power ratios on the routed
-netlists (4.1% and 63.9%); `make handoff` with the top's own views and a
-manifest; netlist simulations on the final netlists.
+**After the release** (commit 7927133, flow only, not yet through
+`make signoff`): the top's ECO round leaves hold to the hold stages, whose
+delay cells sit at the endpoints; a port's hold delay cell sits beside its
+driver, and what the hold stage's router leaves is routed again. On R14a's
+route stage the ECO round and hold stages then read setup -0.037 ns and
+hold met in func (flow extraction, R14c, whose hold stages still put port cells at the ports), and the sign-off run on that
+database gave the same setup figure with 58 antenna nets; the hold stages
+run again on the release's ECO round with the new port placement routed to
+0 violations (R14d).
 
 Open, each with its figure in `signoff/pending`:
 
-* the top is SIGNOFF FAIL in its sign-off run R13: 70 antenna nets, whose
-  repair after the detailed route stalled in three variants over the inner
-  banks; 19 slew and 4 load pins and one clock pin at 156.8 ps, left by the
-  single repair round; setup -0.520 ns on the `s_axis_` port paths, where
-  the stream input's registers are clocked 0.44 ns before the mean arrival
-  that the port budget counts from and the path's first gate drives 212 fF,
-  and -0.112 ns in bist mode in `u_ifft0`'s multiplier; its `record` check
-  failed on a moved figure, renewed after the run;
-* flat timing: besides the top's own misses, `scan_in[5]` into `u_pair1`
-  fails setup by 0.052 ns in func mode, because the top's 4.2 ns port
-  budget and its wire leave less than the partition's 3.0 ns;
+* the top is SIGNOFF FAIL in the release run: setup -0.489 ns on the sample
+  port's tag through the ECO round's hold delay cell (the flow after the
+  release removes that repair); 58 antenna nets; the `scan_mode` net, which
+  repair leaves under case analysis, at 3.4 ns of slew on one x8 buffer,
+  and 21 other slew and 3 load pins; two clock pins at 167.8 ps; two shorts
+  among the `scan_out` wires;
+* flat timing fails on the top's own setup paths (-0.489 ns);
 * the partition views are optimistic against the partition's netlist by up
-  to 0.80 ns at the slow corner, chiefly because the top's x1 clock gates
-  drive each partition clock pin with up to 1.76 ns of slew
-  (doc/integration.rst, section 11), so `make view_check` fails;
+  to 0.80 ns at the slow corner (R13 figure), chiefly because the top's x1
+  clock gates drive each partition clock pin with up to 1.76 ns of slew
+  (doc/integration.rst, section 11), so `make view_check` fails; it is not
+  part of `make signoff` and was not run on the release;
 * the memory BIST misses a write that fails after a write to the address
   complement, since element 6 finishes each word before it steps to the
   complement (kept as a failing case in `make gate`); the BIST also passes
@@ -135,18 +141,13 @@ Open, each with its figure in `signoff/pending`:
 * over the bench's own partial window partial load read 75.6% (R11
   netlists); the ratio is taken over slot 7, in which every stage works on
   partial frames;
-* mutant survivors that change no output under the specification's
-  stimulus: partition 20, 23, 25, 30, 93, 100, 102 and top 4, 7, 90, 108
-  (shown by comparing every output, not by proof); the partition's extra
-  bench does not count at a release, where the design's own bench reaches
-  86.7% and 80.0%;
+* mutant survivors: in the release run partition 4 of 30 and 4 of 20, top
+  3 of 30 (3, 6, 14) and 2 of 20 (90, 109); the top's draw changed with the
+  stream input's RTL, and the new survivors have no better test yet;
 * the hand-off SDCs source the sign-off tool's port-budget script, so an
   integrator without it has no resolved budgets;
-* release 1.0 is not made: `make signoff` has not run end to end from a
-  clean checkout, and `signoff run --release` passed on the partition only
-  (the top's items are open). The partition's database and views are those of R12; its ECO
-  stamps were renewed by hand after flow-library changes whose new settings
-  all default to its former behaviour.
+* the power reports split by part (`make power-reports`) were not run on the
+  release databases; the figures in the integration notes are from R13.
 
 ## Use
 
