@@ -124,23 +124,25 @@ specified from the taps, and the drop up to the taps belongs to the chip.
 
 The power of the three workloads is listed below (typical corner, the
 routed netlists of both levels with their nominal extraction, each over
-its bench window, ``make power-reports`` on the databases of run R13). The
-figures rest on zero-delay activity and, for the SRAMs, on accesses
-counted from the enable waveforms with the kit's typical-only Liberty, so
-they are estimates.
+its bench window, ``make power-reports`` on the databases of release run
+R14, runs/r14_power_reports.txt). The figures rest on zero-delay activity
+and, for the SRAMs, on accesses counted from the enable waveforms with the
+kit's typical-only Liberty, so they are estimates.
 
 =======================  =========  ============  ======
 part                     full load  partial load  idle
 =======================  =========  ============  ======
-each of pairs 0 to 2     49.3 mW    44.1 mW       0.0 mW
+pair 0                   49.3 mW    44.1 mW       0.0 mW
+pair 1                   49.3 mW    44.2 mW       0.0 mW
+pair 2                   49.3 mW    43.9 mW       0.0 mW
 pair 3                   49.4 mW    0.1 mW        0.0 mW
-inverse engines          25.0 mW    12.4 mW       0.0 mW
+inverse engines          24.9 mW    12.4 mW       0.0 mW
 beam banks               25.3 mW    12.7 mW       0.0 mW
-top clock tree           22.3 mW    14.7 mW       6.2 mW
-register file            0.2 mW     0.3 mW        0.3 mW
-rest of the top          5.9 mW     3.9 mW        1.0 mW
+top clock tree           22.5 mW    15.1 mW       6.2 mW
+register file            0.3 mW     0.3 mW        0.3 mW
+rest of the top          6.2 mW     4.0 mW        1.0 mW
 leakage                  0.03 mW    0.03 mW       0.03 mW
-total                    275.9 mW   176.2 mW      7.5 mW
+total                    276.3 mW   176.6 mW      7.5 mW
 =======================  =========  ============  ======
 
 Of the full-load total, 92.3 mW is SRAM power. Idle standard-cell power is
@@ -160,8 +162,7 @@ block      274.7 mW     9.31 mV (0.78%)      8.99 mV (0.75%)      1.0%
 =========  ===========  ===================  ===================  ========
 
 The power ratios of release run R14 (``make power-ratios`` on its routed
-netlists) are 4.1% and 63.9%, as in R13; the split by part above was not
-made again on the release databases.
+netlists) are 4.1% and 63.9%, as in R13.
 
 9 Views
 =======

@@ -817,17 +817,17 @@ Power is taken at the typical corner on the routed, extracted netlists with
 the activity of each workload. The partial-load power is taken over slot 7
 of the partial-load run, in which every stage works on partial frames. The
 limits are listed below with the ratios measured on the routed netlists of
-run R13 (``make power-reports``), SRAMs counted by access (section 12.7).
+release run R14 (``make power-reports``), SRAMs counted by access (section 12.7).
 
 ======================  ========================================  =====
-ratio                   limit                                     R13
+ratio                   limit                                     R14
 ======================  ========================================  =====
 idle to full load       standard-cell power at most 15%           4.1%
 partial to full load    total power, SRAMs included, at most 65%  63.9%
 ======================  ========================================  =====
 
-The block drew 275.89 mW at full load, 176.16 mW at partial load and
-7.47 mW idle in that run. Over the bench's own partial-load window, in
+The block drew 276.33 mW at full load, 176.62 mW at partial load and
+7.50 mW idle in that run. Over the bench's own partial-load window, in
 which the partitions already work on the next frames with every beam and
 pair on, the partial ratio read 75.6% on the netlists of R11.
 

@@ -220,6 +220,10 @@ reset pass). ``flat_timing`` fails on the top's own setup paths, func and
 bist -0.489 ns; no path fails across the boundary, and hold passes in
 every mode and corner.
 
+``make power-reports`` on the release databases
+(``runs/r14_power_reports.txt``) gave 276.33 mW at full load, 176.62 mW at
+partial load and 7.50 mW idle, and the same two ratios.
+
 The ``record`` figures were renewed after the run with
 ``signoff run signoff/dbf_top.toml --only size,placement,exceptions --record``
 and ``--only slack,power,routing --record`` on its database.
@@ -255,6 +259,6 @@ load on ``u_ifft1/u_bank1/a_rdata[16]`` (348.9 fF); routing passed.
 * The two ``scan_out`` shorts of the release database.
 * Mutant survivors 3, 6 and 14 (all) and 90 and 109 (control) of the top's
   new draw have no better test yet.
-* ``make gate``'s address-complement BIST case, ``make view_check``, the
-  power reports split by part on the release databases, and the hand-off
-  SDCs' dependence on the sign-off tool's port-budget script.
+* ``make gate``'s address-complement BIST case, ``make view_check`` (not
+  run on the release databases), and the hand-off SDCs' dependence on the
+  sign-off tool's port-budget script.

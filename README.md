@@ -86,6 +86,7 @@ is over the bench's sustained frames with the SRAMs counted by access.
 | partition cells | 32,000 at most | 20,023 after synthesis (top 25,287) | release run R14 |
 | idle standard-cell power | 15% of full load | 4.1% | release run R14 (`make power-ratios`) |
 | partial-load power | 65% of full load | 63.9% with SRAMs counted by access, over slot 7 | release run R14 (`make power-ratios`) |
+| workload power, full / partial / idle | | 276.3 / 176.6 / 7.5 mW (estimates: zero-delay activity, SRAMs by access) | `make power-reports` on the release databases (runs/r14_power_reports.txt) |
 | scan chains | longest chain sets the shift count | partition 5 of 467 to 468; top 30 of 98 to 468 | release run R14 (`make gate`) |
 | scan shift, reset and BIST on the netlists | pass | scan shift of every chain and the four-state reset pass; BIST misses the address-complement write fault, so `make gate` fails | release run R14 (`make gate`) |
 
@@ -146,8 +147,6 @@ Open, each with its figure in `signoff/pending`:
   stream input's RTL, and the new survivors have no better test yet;
 * the hand-off SDCs source the sign-off tool's port-budget script, so an
   integrator without it has no resolved budgets;
-* the power reports split by part (`make power-reports`) were not run on the
-  release databases; the figures in the integration notes are from R13.
 
 ## Use
 
