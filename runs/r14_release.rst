@@ -249,6 +249,18 @@ corner (one endpoint), hold met in every mode and corner (worst +0.030 ns),
 58 antenna nets, slew over its limit on the ``scan_mode`` net (4.04 ns) and
 load on ``u_ifft1/u_bank1/a_rdata[16]`` (348.9 fF); routing passed.
 
+R14e repeats R14c's ECO round with the ``scan_mode`` constant lifted for
+``repair_design`` (commit after 9f10cf6), which then builds a tree behind
+the port's x8 buffer (13 buffers in 39 nets, against 9 in 37). On its
+extraction no pin of the ``scan_mode`` net is over its slew limit, where
+R14c's had ten between 2.58 and 4.05 ns. What is left at the slow corner:
+the BIST enables of ``u_ifft0/u_bank1`` at 1.59 ns against the macro's
+1.00 ns, nine pins of one ``u_ifft1`` bank net at 2.82 to 2.83 ns, three
+``u_stream_out`` pins at 2.56 ns and three load pins (worst
+``u_ifft1/u_bank1/a_rdata[16]``, 0.39 pF). Its setup read -0.250 ns in
+``u_ifft0``'s multiplier (+0.096 ns on the same endpoint in R14c), with 65
+antenna nets and no router violation; its hold stages were not run.
+
 8 Open
 ======
 

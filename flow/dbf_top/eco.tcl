@@ -57,6 +57,7 @@ set eco_hold_repair 0
 # scan_mode is under case analysis in every mode, so buffer_ports left it
 # without a buffer (flow/lib/eco.tcl)
 set eco_port_buffers {scan_mode}
+set eco_tree_ports   {scan_mode 0}
 
 read_views $corners $sram_masters $block_views
 read_db $out_dir/$eco_in.odb

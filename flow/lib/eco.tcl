@@ -224,7 +224,21 @@ if {[info exists eco_port_buffers]} {
     puts "port buffers: $port_name ($loads loads) buffered by an x8"
   }
 }
+# eco_tree_ports (set by a level's eco.tcl) lists ports with the constant
+# that the SDC gives them: repair leaves a net under case analysis alone, so
+# the top's scan_mode net kept one x8 buffer for its 22 loads across the
+# die, 3.43 ns of slew at a partition pin (release run R14). The constant
+# is lifted for repair_design, which then builds the tree, and set again.
+if {![info exists eco_tree_ports]} {
+  set eco_tree_ports {}
+}
+foreach {port_name value} $eco_tree_ports {
+  unset_case_analysis [get_ports $port_name]
+}
 repair_design -verbose
+foreach {port_name value} $eco_tree_ports {
+  set_case_analysis $value [get_ports $port_name]
+}
 
 # repair_design reads the extracted parasitics of untouched nets only in
 # part (EST-0027) and left, on the partition, a x1 fanout buffer giving

@@ -118,7 +118,11 @@ route stage the ECO round and hold stages then read setup -0.037 ns and
 hold met in func (flow extraction, R14c, whose hold stages still put port cells at the ports), and the sign-off run on that
 database gave the same setup figure with 58 antenna nets; the hold stages
 run again on the release's ECO round with the new port placement routed to
-0 violations (R14d).
+0 violations (R14d). A later commit lifts the `scan_mode` constant while the
+ECO round's `repair_design` runs, so that the net gets a buffer tree; its
+round (R14e, flow extraction) has no `scan_mode` pin over the slew limit,
+and read setup -0.250 ns in `u_ifft0`'s multiplier, where R14c read +0.096
+ns on the same endpoint.
 
 Open, each with its figure in `signoff/pending`:
 
