@@ -250,7 +250,7 @@ corner (one endpoint), hold met in every mode and corner (worst +0.030 ns),
 load on ``u_ifft1/u_bank1/a_rdata[16]`` (348.9 fF); routing passed.
 
 R14e repeats R14c's ECO round with the ``scan_mode`` constant lifted for
-``repair_design`` (commit after 9f10cf6), which then builds a tree behind
+``repair_design`` (commit c4442eb), which then builds a tree behind
 the port's x8 buffer (13 buffers in 39 nets, against 9 in 37). On its
 extraction no pin of the ``scan_mode`` net is over its slew limit, where
 R14c's had ten between 2.58 and 4.05 ns. What is left at the slow corner:
