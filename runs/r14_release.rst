@@ -24,7 +24,10 @@ R14b   R14a's ECO round again from its route stage with delay cells barred
 R14c   R14a's ECO round again with no hold repair in it, then the two hold
        stages (flow after the release, not in it)
 R14d   R14a's shift-mode hold stage again with the port case of commit
-       00f94c4
+       00f94c4, and both hold stages on the release run's ECO round with
+       the port cells beside their drivers (commit 7927133)
+R14e   R14c's ECO round with the ``scan_mode`` net's constant lifted for
+       its repair (commit c4442eb); hold stages not run
 R14    ``SIGNOFF_RECORD=1 THREADS=8 make signoff`` from a clean checkout of
        commit 00f94c4: both levels rebuilt, both sign-off runs with the
        release bars, and the project's own checks

@@ -60,6 +60,7 @@ R14a   dbf_top   ECO 1      5b78453     -0.839    -4.87     -0.153     0      --
 R14b   dbf_top   ECO 1      00f94c4     -0.524    -2.69     -0.129     0      --
 R14c   dbf_top   ECO 1      7927133     -0.037    -0.04     -0.232     2      --
 R14c   dbf_top   hold       7927133     -0.037    -0.04     +0.030     0      --
+R14e   dbf_top   ECO 1      c4442eb     -0.250    -0.75     -0.163     0      --
 R14    dbf_pair  sign-off   00f94c4     +0.214    --        +0.052     0      380,463
 R14    dbf_top   sign-off   00f94c4     -0.489    --        +0.031     2      593,909
 =====  ========  =========  ==========  ========  ========  =========  =====  ===========
@@ -107,7 +108,7 @@ stream input (R14a, run stage by stage at six threads on the partition of
 R12), its ECO round with delay cells barred from repair (R14b, which the
 release run's ECO round equals) and with no hold repair (R14c, the flow
 after the release, with its two hold stages; its ECO row counts the
-router's leftover shorts), and the release run R14 (``make signoff`` from
+router's leftover shorts), R14e (the ``scan_mode`` tree) and the release run R14 (``make signoff`` from
 a clean checkout; both sign-off runs with the release bars, the top's DRC
 column counting its two shorts). The routed top picture is now that of
 R14.
