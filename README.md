@@ -48,6 +48,10 @@ the flag (commit 7927133).
   (scan shift and reset pass), and flat timing fails on the top's own setup
   paths (no path fails across the boundary).
 
+* Hand-off: the build step ran `make handoff` (24 files with a SHA-256
+  manifest); the partition's GDS and LEF there have the same hashes as the
+  ones that the top's sign-off run read.
+
 The figures below come from that run unless a row says otherwise.
 
 ## Targets and results
