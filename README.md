@@ -47,7 +47,6 @@ the flag (commit 7927133).
   bad cases pass; `make gate` fails on the address-complement BIST case
   (scan shift and reset pass), and flat timing fails on the top's own setup
   paths (no path fails across the boundary).
-
 * Hand-off: the build step ran `make handoff` (24 files with a SHA-256
   manifest); the partition's GDS and LEF there have the same hashes as the
   ones that the top's sign-off run read.
@@ -98,7 +97,7 @@ is over the bench's sustained frames with the SRAMs counted by access.
 
 Closed in R14 (runs/r14_release.rst): the stream input's port paths, whose
 next state is now computed from registers for both outcomes of a sample
-(-0.547 ns after the tree in R13, +0.023 ns in R14a), proven equal to the
+(-0.547 ns after the tree stage that R12 made and R13 used, +0.023 ns in R14a), proven equal to the
 frozen RTL; the scan ports' func budget, so that flat timing has no failing
 path across the boundary; fewer antenna nets (58, from 70) with diodes only
 on the ECO round's global route; hold at output ports in the hold stages;
@@ -111,7 +110,7 @@ count, so that no top chain is longer than a partition's (1d61327); and the
 stream input's next-state logic, computed from registers for both outcomes
 of a sample so that the sample port only selects, since the port's 3.3 ns
 budget left 20 gates too few (setup -0.520 ns in the top's sign-off run
-R13, commit 5b78453). `make equiv` proves the restructured module equal to
+R13; changed in commit 5b78453). `make equiv` proves the restructured module equal to
 the frozen one, register by register, and fails on its bad case.
 
 **After the release** (commit 7927133, flow only, not yet through
@@ -120,7 +119,8 @@ delay cells sit at the endpoints; a port's hold delay cell sits beside its
 driver, and what the hold stage's router leaves is routed again. On R14a's
 route stage the ECO round and hold stages then read setup -0.037 ns and
 hold met in func (flow extraction, R14c, whose hold stages still put port cells at the ports), and the sign-off run on that
-database gave the same setup figure with 58 antenna nets; the hold stages
+database gave the same setup figure with 58 antenna nets, read from its
+reports while its DRC was still running; the hold stages
 run again on the release's ECO round with the new port placement routed to
 0 violations (R14d). A later commit lifts the `scan_mode` constant while the
 ECO round's `repair_design` runs, so that the net gets a buffer tree; its
@@ -154,7 +154,7 @@ Open, each with its figure in `signoff/pending`:
   3 of 30 (3, 6, 14) and 2 of 20 (90, 109); the top's draw changed with the
   stream input's RTL, and the new survivors have no better test yet;
 * the hand-off SDCs source the sign-off tool's port-budget script, so an
-  integrator without it has no resolved budgets;
+  integrator without it has no resolved budgets.
 
 ## Use
 
