@@ -245,12 +245,18 @@ R14c's chain, flow extraction: ECO round -0.037 ns setup, hold -0.232 ns
 slow and -0.167 ns fast, 61 antenna nets and 2 TopMetal1 shorts over
 ``u_ifft1``'s inner bank; the shift-mode stage (130 cells) routed them to 0,
 and the func-mode stage (1 cell) left setup -0.037 ns and hold +0.098 ns
-slow and +0.030 ns fast. The top's sign-off run on R14c's final database,
-with the partition of R12 and its release run, read from its reports while
-its DRC was still running: setup -0.037 ns in func and bist at the slow
-corner (one endpoint), hold met in every mode and corner (worst +0.030 ns),
-58 antenna nets, slew over its limit on the ``scan_mode`` net (4.04 ns) and
-load on ``u_ifft1/u_bank1/a_rdata[16]`` (348.9 fF); routing passed.
+slow and +0.030 ns fast. The top's sign-off run on R14c's final database
+(``signoff run signoff/dbf_top.toml -j 6``, no release bars, with the
+partition of R12) ended SIGNOFF FAIL with 23 checks passing: setup
+-0.037 ns in func and bist at the slow corner (one endpoint,
+``u_ifft1/u_engine/multiplier_sum[15]``), hold met in every mode and corner
+(worst +0.030 ns), routing clean, 58 antenna nets, slew over its limit on
+the ``scan_mode`` net (4.04 ns) and three load pins (worst
+``u_ifft1/u_bank1/a_rdata[16]``, 348.9 fF), and a port register clocked
+0.519 ns after the mean against 0.5 ns (``u_stream_in/smp_valid[3]``). Its
+DRC ended with KLayout killed (exit -9) in the kit's extra rules, which a
+release run leaves out; its LVS and ``levels`` found no sign-off run of the
+partition's GDS in that build, and ``record`` compared with the old figures.
 
 R14e repeats R14c's ECO round with the ``scan_mode`` constant lifted for
 ``repair_design`` (commit c4442eb), which then builds a tree behind

@@ -73,7 +73,7 @@ is over the bench's sustained frames with the SRAMs counted by access.
 | power, partition, full load | | 49.0 mW | release run R14 |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; routing, antenna, LVS, slack, clocks, electrical and record open | release run R14 |
 | setup, slow corner, top | WNS >= 0 | -0.489 ns in func (15 endpoints) and bist (4), `s_axis_tid[0]` to `u_stream_in/order_err` through a 1.19 ns hold delay cell at the port | release run R14 |
-| setup, top, flow after the release | WNS >= 0 | -0.037 ns in func and bist (one endpoint), from the run's reports (its DRC had not ended) | sign-off run of R14c (the ECO round of commit 7927133), on R14a's route stage |
+| setup, top, flow after the release | WNS >= 0 | -0.037 ns in func and bist (one endpoint); the run was SIGNOFF FAIL (antenna, electrical, port skew 0.519 ns, and DRC, LVS and levels not judged in that build) | sign-off run of R14c (the ECO round of commit 7927133), on R14a's route stage |
 | hold, top, every mode | WNS >= 0 | met in func, shift and bist at every corner (worst +0.031 ns) | release run R14 |
 | DRC, top | clean | clean | release run R14 |
 | routing and LVS, top | clean | 2 shorts among the `scan_out` wires beside the hold stage's port delay cells | release run R14 |
@@ -119,8 +119,7 @@ delay cells sit at the endpoints; a port's hold delay cell sits beside its
 driver, and what the hold stage's router leaves is routed again. On R14a's
 route stage the ECO round and hold stages then read setup -0.037 ns and
 hold met in func (flow extraction, R14c, whose hold stages still put port cells at the ports), and the sign-off run on that
-database gave the same setup figure with 58 antenna nets, read from its
-reports while its DRC was still running; the hold stages
+database gave the same setup figure with 58 antenna nets and no short; the hold stages
 run again on the release's ECO round with the new port placement routed to
 0 violations (R14d). A later commit lifts the `scan_mode` constant while the
 ECO round's `repair_design` runs, so that the net gets a buffer tree; its
