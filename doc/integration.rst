@@ -88,7 +88,7 @@ weight word is in the RAM, so a reload is paced by the block.
 
 BIST is started by writing BIST_CTRL.START as 1, only with CTRL.RUN clear
 and STATUS.BUSY reading 0. A start at any other time is answered SLVERR and
-has no effect. A run takes about 0.1 ms. The
+has no effect. A run takes 13,840 core clock cycles, about 0.12 ms. The
 result is read from BIST_STATUS (BUSY, DONE, FAIL, ABORTED, FAIL_MACRO,
 FAIL_ADDR) and is also shown on the ``bist_done`` and ``bist_fail`` ports.
 Both ports come from flops in the ``clk`` domain and are given 4.2 ns

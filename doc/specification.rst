@@ -485,7 +485,7 @@ partition's five chains hold 467 or 468 flops. The top's ten chains hold
 One controller in the top tests all 16 macros through their BIST ports at
 the core clock. Group 0 is the twelve two-port banks, 256 words each, tested
 together. Group 1 is the four weight RAMs, 512 words each, tested together
-after group 0. Each group runs the seven elements listed below. Value 0 is
+after group 0. Each group runs the eight elements listed below. Value 0 is
 the background of the element and value 1 its complement.
 
 =======  ==================  ======================  ============
@@ -498,6 +498,7 @@ element  address order       operations              background
 4        down                r1 w0                   solid
 5        up                  r0                      solid
 6        address complement  w1 w0 r0 w0 w1 r1       checkerboard
+7        address complement  w0 r0                   checkerboard
 =======  ==================  ======================  ============
 
 Elements 0 to 5 are March C-. Element 6 visits the words in the order a,
@@ -510,24 +511,38 @@ as in section VI-B. Weak faults of this kind pass a plain march test, as
 section II of *DFT Scheme for Hard-to-Detect Faults in FinFET SRAMs*
 explains. Each write pair is checked by the read after it.
 
+Element 6 finishes each word before it steps to the complement, so its
+first write to ~a, the one right after the row change, is overwritten
+before any read, and a write that a late word line made fail there goes
+unseen. Element 7 makes that write the one that is read: every word holds 1
+from element 6, the write of 0 to ~a comes two cycles after the write of 0
+to a, with opposite data on the bit lines since a and ~a hold opposite
+checkerboard phases, and the read right after it sees whether the write
+took. It is the transition write and read in address-complement order of
+the combined test of section VI-B of *A New Test Paradigm for Semiconductor
+Memories in the Nano-Era*. In this order a word of the lower half follows
+~(a-1), not its complement, so the complement-write condition arises only
+at the words of the upper half, each right after its complement.
+
 The checkerboard background inverts alternate bits of a word and inverts
 the whole pattern on odd addresses. Words a and ~a then hold opposite data,
 so the step from a to ~a also reverses the data on the bit lines at the row
 change. In group 0, elements 0 to 5 use port A. In element 6 the first
 write pair goes through port A and is read through port B, and the second
 goes through port B and is read through port A, so the write driver of
-port B, the datapath's write port, gets the same stress.
+port B, the datapath's write port, gets the same stress. Element 7 writes
+and reads through port A.
 
 10.2 Run length
 ---------------
 
-Every element touches every word, and the seven elements hold 16 operations
-per word. Group 0 takes 256 x 16 = 4,096 cycles and group 1 takes
-512 x 16 = 8,192 cycles. The run adds 16 cycles to enter and leave: the
+Every element touches every word, and the eight elements hold 18 operations
+per word. Group 0 takes 256 x 18 = 4,608 cycles and group 1 takes
+512 x 18 = 9,216 cycles. The run adds 16 cycles to enter and leave: the
 start cycle, four cycles to open the root gates, one cycle of BIST_EN ahead
 of the first request, six cycles for the last compare to return and four
-cycles for every collar to see BIST_EN fall. A full run is 12,304 cycles,
-about 102.5 us at 120 MHz.
+cycles for every collar to see BIST_EN fall. A full run is 13,840 cycles,
+about 115.3 us at 120 MHz.
 
 10.3 Collars and fail capture
 -----------------------------

@@ -1445,6 +1445,12 @@ module dbf_tb;
     // Group 0 reads port B only in element 6, after 10 requests per word
     bist_fault(FAULT_B_READ_1,   "u_pair2.u_bank0.u_macro", 9'h040,  6,  6, 0, 10 * 256);
 
+    // A write that fails right after a write to the address complement is
+    // read back only in element 7, after 14 requests per word of group 0 or
+    // 18 per word of group 0 and 14 per word of group 1
+    bist_fault(FAULT_COMPLEMENT, "u_pair2.u_bank1.u_macro", 9'h0C4,  9,  7, 0, 14 * 256);
+    bist_fault(FAULT_COMPLEMENT, "u_pair3.u_wram.u_macro",  9'h1C4, 33, 11, 0, 18 * 256 + 14 * 512);
+
     // reload word held in the pair 1 port flops across the run
     write_expect(ADDR_WL_ADDR, 32'h0000_1045);
     write_expect(ADDR_WL_DATA0, 32'h89AB_CDEF);
@@ -1491,9 +1497,9 @@ module dbf_tb;
     read_expect(ADDR_STATUS, 32'h0, 32'h30);
     note($sformatf("BIST took about %0d cycles", cycle - run_start));
 
-    // Pair 1 alone on the weights that the run left, the final w1 of element 6
+    // Pair 1 alone on the weights that the run left, the final w0 of element 7
     for (int address = 0; address < 512; address++)
-      model.weight[1][address] = address[0] ? {32{2'b10}} : {32{2'b01}};
+      model.weight[1][address] = address[0] ? {32{2'b01}} : {32{2'b10}};
     image_keep      = 9'h0C3;
     image_keep_word = 64'h2468_ACE0_1357_9BDF;
     model.weight[1][image_keep] = image_keep_word;

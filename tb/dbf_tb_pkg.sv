@@ -46,6 +46,7 @@ package dbf_tb_pkg;
   localparam int FAULT_COUPLING   = 3;
   localparam int FAULT_SLOW_WRITE = 4;
   localparam int FAULT_B_READ_1   = 5;
+  localparam int FAULT_COMPLEMENT = 6;
 
   int    fault_kind      = FAULT_NONE;
   string fault_instance  = "";

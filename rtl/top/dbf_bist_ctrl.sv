@@ -52,13 +52,13 @@ module dbf_bist_ctrl
   // two cycles. An earlier request would fall in the guard and be dropped.
   localparam int ENTER_WAIT = 1;
 
-  localparam logic [2:0] LAST_ELEMENT = 3'd6;
+  localparam logic [2:0] LAST_ELEMENT = 3'd7;
 
   // ==========================================================================
   // Test sequence
   // ==========================================================================
   //
-  // Every group runs seven elements. Value 0 is the background of the
+  // Every group runs eight elements. Value 0 is the background of the
   // element and value 1 its complement.
   //
   //   element  order               operations          pattern
@@ -69,6 +69,7 @@ module dbf_bist_ctrl
   //   4        down                r1 w0               solid
   //   5        up                  r0                  solid
   //   6        address complement  w1 w0 r0 w0 w1 r1   checkerboard
+  //   7        address complement  w0 r0               checkerboard
   //
   // Elements 0 to 5 are March C-. Element 6 combines two detection
   // conditions of Table I in "A New Test Paradigm for Semiconductor Memories
@@ -89,6 +90,15 @@ module dbf_bist_ctrl
   // port B, and the second goes through port B and is read through port A.
   // Port B is the write port of the datapath, so its write driver gets the
   // same stress.
+  //
+  // Element 6 finishes each word before it steps to the complement, so the
+  // first write to ~a, the one right after the row change, is overwritten
+  // before any read. Element 7 makes that write the one that is read: every
+  // word holds 1 from element 6, the write of 0 to ~a follows the write of
+  // 0 to a two cycles earlier (opposite data on the bit lines, since a and
+  // ~a hold opposite checkerboard phases), and the read right after it sees
+  // a write that the row change made fail. It is the transition write and
+  // read in address complement order of the combined test of section VI-B.
 
   typedef enum logic [2:0] {
     IDLE,
@@ -145,6 +155,10 @@ module dbf_bist_ctrl
       3'd5: begin
         operation_last  = 1'b1;
       end
+      3'd7: begin
+        operation_write = ~operation[0];
+        operation_last  = operation[0];
+      end
       default: begin
         case (operation)
           3'd0: begin
@@ -177,7 +191,7 @@ module dbf_bist_ctrl
 
   // Address order
   assign descending       = (element == 3'd3) | (element == 3'd4);
-  assign complement_order = (element == LAST_ELEMENT);
+  assign complement_order = (element == 3'd6) | (element == 3'd7);
 
   always_comb begin
     if (complement_order & group) begin

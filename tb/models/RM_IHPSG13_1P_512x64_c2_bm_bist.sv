@@ -67,6 +67,21 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
     return new_word;
   endfunction
 
+  // FAULT_COMPLEMENT is a word line that rises late after a row change to
+  // the address complement: a write to the victim word right after a write
+  // to its complement with the opposite value on the bit leaves the cell
+  // unchanged, as the activation delay fault of Table I in "A New Test
+  // Paradigm for Semiconductor Memories in the Nano-Era", section VI-A.
+  int          any_last_address = -1;
+  logic [63:0] any_last_word;
+
+  function automatic logic [63:0] complemented(int address, logic [63:0] old_word, logic [63:0] new_word);
+    if (fault_here(path) && fault_kind == FAULT_COMPLEMENT && address == fault_address &&
+        any_last_address == ((~address) & 511) && any_last_word[fault_bit] != new_word[fault_bit])
+      new_word[fault_bit] = old_word[fault_bit];
+    return new_word;
+  endfunction
+
   // A falling aggressor bit sets the same bit of the victim word
   function automatic bit coupled(int address, logic [63:0] old_word, logic [63:0] new_word);
     return fault_here(path) && fault_kind == FAULT_COUPLING && address == fault_aggressor &&
@@ -85,7 +100,11 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
     logic [63:0] word;
     word = (memory[a_addr] & ~a_bm) | (a_din & a_bm);
     if (a_men && a_wen) begin
-      memory[a_addr] <= driven(a_addr, memory[a_addr], word, a_wrote, a_last_address, a_last_word);
+      memory[a_addr] <= complemented(a_addr, memory[a_addr],
+                                  driven(a_addr, memory[a_addr], word, a_wrote, a_last_address,
+                                         a_last_word));
+      any_last_address = a_addr;
+      any_last_word    = word;
       if (coupled(a_addr, memory[a_addr], word))
         memory[fault_address][fault_bit] <= 1'b1;
       if (a_ren)

@@ -96,6 +96,21 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     return new_word;
   endfunction
 
+  // FAULT_COMPLEMENT is a word line that rises late after a row change to
+  // the address complement: a write to the victim word right after a write
+  // to its complement with the opposite value on the bit leaves the cell
+  // unchanged, as the activation delay fault of Table I in "A New Test
+  // Paradigm for Semiconductor Memories in the Nano-Era", section VI-A.
+  int          any_last_address = -1;
+  logic [31:0] any_last_word;
+
+  function automatic logic [31:0] complemented(int address, logic [31:0] old_word, logic [31:0] new_word);
+    if (fault_here(path) && fault_kind == FAULT_COMPLEMENT && address == fault_address &&
+        any_last_address == ((~address) & 255) && any_last_word[fault_bit] != new_word[fault_bit])
+      new_word[fault_bit] = old_word[fault_bit];
+    return new_word;
+  endfunction
+
   // A falling aggressor bit sets the same bit of the victim word
   function automatic bit coupled(int address, logic [31:0] old_word, logic [31:0] new_word);
     return fault_here(path) && fault_kind == FAULT_COUPLING && address == fault_aggressor &&
@@ -114,7 +129,11 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     logic [31:0] word;
     word = (memory[a_addr] & ~a_bm) | (a_din & a_bm);
     if (a_men && a_wen) begin
-      memory[a_addr] <= driven(a_addr, memory[a_addr], word, a_wrote, a_last_address, a_last_word);
+      memory[a_addr] <= complemented(a_addr, memory[a_addr],
+                                  driven(a_addr, memory[a_addr], word, a_wrote, a_last_address,
+                                         a_last_word));
+      any_last_address = a_addr;
+      any_last_word    = word;
       if (coupled(a_addr, memory[a_addr], word))
         memory[fault_address][fault_bit] <= 1'b1;
       if (a_ren)
@@ -135,7 +154,11 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     logic [31:0] word;
     word = (memory[b_addr] & ~b_bm) | (b_din & b_bm);
     if (b_men && b_wen) begin
-      memory[b_addr] <= driven(b_addr, memory[b_addr], word, b_wrote, b_last_address, b_last_word);
+      memory[b_addr] <= complemented(b_addr, memory[b_addr],
+                                  driven(b_addr, memory[b_addr], word, b_wrote, b_last_address,
+                                         b_last_word));
+      any_last_address = b_addr;
+      any_last_word    = word;
       if (coupled(b_addr, memory[b_addr], word))
         memory[fault_address][fault_bit] <= 1'b1;
       if (b_ren)

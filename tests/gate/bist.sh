@@ -82,7 +82,7 @@ for fault_file in "${fault_files[@]}"; do
   esac
   [[ $number =~ ^[0-9]+$ && $bit =~ ^[0-9]+$ && $address =~ ^(0x[0-9a-fA-F]+|[0-9]+)$ ]] ||
     fail "number, address or bit missing in $fault_file"
-  [[ $element =~ ^[0-6]$ && $elements =~ ^[0-6]+$ ]] ||
+  [[ $element =~ ^[0-7]$ && $elements =~ ^[0-7]+$ ]] ||
     fail "element or elements missing in $fault_file"
   instance=$(awk -v want="$macro" '{ path = $1; gsub("/", ".", path) } path == want { print $1 }' "$out/macros.txt")
   [ "$(echo "$instance" | grep -c .)" -eq 1 ] || fail "macro $macro not found once in the netlists"

@@ -60,19 +60,19 @@ module bist_tb;
     return listed;
   endfunction
 
-  // Seven elements hold 16 operations per word
+  // Eight elements hold 18 operations per word
   task automatic check_operations();
     int shortfall = 0;
     if (watchers != MACROS)
       error($sformatf("%0d macro watchers, expected %0d", watchers, MACROS));
     for (int macro = 0; macro < MACROS; macro++)
-      if (operations[macro] != 16 * words[macro]) begin
+      if (operations[macro] != 18 * words[macro]) begin
         shortfall++;
-        error($sformatf("macro %0d (%s): %0d BIST operations, expected 16 x %0d", macro, macro_path[macro],
+        error($sformatf("macro %0d (%s): %0d BIST operations, expected 18 x %0d", macro, macro_path[macro],
                         operations[macro], words[macro]));
       end
     if (shortfall == 0)
-      $display("operations: 16 per word in all %0d macros (4096 per bank, 8192 per weight RAM)", MACROS);
+      $display("operations: 18 per word in all %0d macros (4608 per bank, 9216 per weight RAM)", MACROS);
   endtask
 
   // ==========================================================================
@@ -151,9 +151,9 @@ module bist_tb;
     $display("fault run: %s %s word %h bit %0d, BIST_STATUS %h after %0d cycles, macro %0d word %h",
              macro_path_name, kind_name, 9'(address), bit_index, status, cycles, status[7:4], status[24:16]);
     if (first_element[macro] < 0)
-      $display("failing reads of macro %0d per element 0 to 6:%s", macro, failure_counts(macro));
+      $display("failing reads of macro %0d per element 0 to 7:%s", macro, failure_counts(macro));
     else
-      $display("failing reads of macro %0d per element 0 to 6:%s, first in element %0d at word %h (operation %0d, port %s)",
+      $display("failing reads of macro %0d per element 0 to 7:%s, first in element %0d at word %h (operation %0d, port %s)",
                macro, failure_counts(macro), first_element[macro], 9'(first_address[macro]),
                first_operation[macro], first_port[macro]);
     if (kind == KIND_COMPLEMENT) begin

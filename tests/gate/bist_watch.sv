@@ -7,7 +7,7 @@
 package bist_watch_pkg;
 
   localparam int MACROS   = 16;
-  localparam int ELEMENTS = 7;
+  localparam int ELEMENTS = 8;
 
   // Operations per word ahead of each element of the March sequence
   function automatic int element_start(int element);
@@ -18,7 +18,8 @@ package bist_watch_pkg;
       3:       return 5;
       4:       return 7;
       5:       return 9;
-      default: return 10;
+      6:       return 10;
+      default: return 16;
     endcase
   endfunction
 

@@ -479,16 +479,24 @@ module bist_tb;
       int index;
       int pair_index;
       int expected;
+      bit boundary;
       step = (bist_group == complement_group) ? complement_step : 0;
       words = bist_group ? 512 : 256;
-      index = step / 6;
+      // element 6 takes six requests a word, element 7 two
+      if (step < 6 * words) begin
+        index = step / 6;
+        boundary = (step % 6 == 0);
+      end else begin
+        index = (step - 6 * words) / 2;
+        boundary = ((step - 6 * words) % 2 == 0);
+      end
       pair_index = index / 2;
       expected = (index % 2 == 1) ? (words - 1 - pair_index) : pair_index;
       if (int'(bist_addr) != expected) begin
         $display("ERROR cycle %0d: complement step %0d at address %0d, expected %0d", cycle, step, bist_addr, expected);
         errors++;
       end
-      if ((step % 6 == 0) && (step != 0) && (bist_addr[8:2] == previous_word[8:2])) begin
+      if (boundary && (step != 0) && (bist_addr[8:2] == previous_word[8:2])) begin
         $display("ERROR cycle %0d: row unchanged at address %0d", cycle, bist_addr);
         errors++;
       end
@@ -582,12 +590,12 @@ module bist_tb;
     // Clean run
     run_bist("clean run", 1'b0, 0, 0);
     for (int m = 0; m < 2; m++) begin
-      check_counts(m, 1536, 1792, 256, 512);
+      check_counts(m, 1792, 2048, 256, 512);
     end
     for (int m = 12; m < 16; m++) begin
-      check_counts(m, 1536, 1792, 256, 512);
+      check_counts(m, 1792, 2048, 256, 512);
     end
-    check_counts(2, 3584, 4608, 0, 0);
+    check_counts(2, 4096, 5120, 0, 0);
     $display("TOTAL_CYCLES %0d", done_cycle - start_cycle);
 
     // Stuck bits
@@ -677,8 +685,8 @@ module bist_tb;
         start = 1'b0;
       end
     join
-    check_counts(12, 1536, 1792, 256, 512);
-    check_counts(2, 3584, 4608, 0, 0);
+    check_counts(12, 1792, 2048, 256, 512);
+    check_counts(2, 4096, 5120, 0, 0);
 
     if (errors == 0) begin
       $display("RESULT PASS");
