@@ -75,7 +75,7 @@ $(PAIR_OUT)/5_route.stamp: $(PAIR_OUT)/4_cts.stamp flow/dbf_pair/route.tcl FORCE
 # Three rounds of repair on extracted parasitics: each catches what the
 # round before gave back with its new routes and buffers.
 $(PAIR_OUT)/5_eco1.stamp: $(PAIR_OUT)/5_route.stamp flow/dbf_pair/eco.tcl flow/lib/eco.tcl \
-                          flow/lib/extract.tcl FORCE
+                          flow/lib/electrical.tcl flow/lib/extract.tcl FORCE
 	$(stamp)
 
 # The second round repairs hold under the shift mode's constraints, and the
@@ -87,7 +87,7 @@ $(PAIR_OUT)/5_eco.stamp: $(PAIR_OUT)/5_eco2.stamp FORCE
 	$(stamp)
 
 # Delay cells at the hold misses that the rounds leave
-$(PAIR_OUT)/5_hold.stamp: $(PAIR_OUT)/5_eco.stamp flow/lib/hold_eco.tcl FORCE
+$(PAIR_OUT)/5_hold.stamp: $(PAIR_OUT)/5_eco.stamp flow/lib/hold_eco.tcl flow/lib/electrical.tcl FORCE
 	$(stamp)
 
 $(PAIR_OUT)/final.stamp: $(PAIR_OUT)/5_hold.stamp flow/dbf_pair/finish.tcl FORCE
@@ -176,20 +176,25 @@ $(TOP_OUT)/5_route.stamp: $(TOP_OUT)/4_cts.stamp flow/dbf_top/route.tcl flow/lib
 	$(stamp)
 
 $(TOP_OUT)/5_eco1.stamp: $(TOP_OUT)/5_route.stamp flow/dbf_top/eco.tcl flow/lib/eco.tcl \
-                         flow/lib/extract.tcl FORCE
+                         flow/lib/electrical.tcl flow/lib/extract.tcl FORCE
 	$(stamp)
 
 # One repair round in func, then delay cells at the hold misses of shift
 # and of func. A second round of repair routed in place stalled over the
 # inner banks (R13), and what the third round repaired in R11 and R12 was
 # the stream input's port paths, which it could not mend.
-$(TOP_OUT)/5_eco2.stamp: $(TOP_OUT)/5_eco1.stamp flow/lib/hold_eco.tcl constraints/dbf_top/shift.sdc FORCE
+$(TOP_OUT)/5_eco2.stamp: $(TOP_OUT)/5_eco1.stamp flow/lib/hold_eco.tcl flow/lib/electrical.tcl \
+                         constraints/dbf_top/shift.sdc FORCE
 	$(stamp)
 
 $(TOP_OUT)/5_hold.stamp: $(TOP_OUT)/5_eco2.stamp FORCE
 	$(stamp)
 
-$(TOP_OUT)/final.stamp: $(TOP_OUT)/5_hold.stamp $(PAIR_OUT)/final.stamp flow/dbf_top/finish.tcl FORCE
+# Diodes at the pins over the antenna ratio, in a session of their own
+$(TOP_OUT)/5_ant.stamp: $(TOP_OUT)/5_hold.stamp FORCE
+	$(stamp)
+
+$(TOP_OUT)/final.stamp: $(TOP_OUT)/5_ant.stamp $(PAIR_OUT)/final.stamp flow/dbf_top/finish.tcl FORCE
 	$(stamp)
 
 $(TOP_OUT)/2_floorplan.odb: $(TOP_OUT)/2_floorplan.stamp
@@ -217,10 +222,14 @@ $(TOP_OUT)/5_eco2.odb: $(TOP_OUT)/5_eco2.stamp $(TOP_OUT)/5_eco1.odb
 	  PD_ECO_IN=5_eco1 PD_ECO_OUT=5_eco2 $(PD_RUN) $(TOP_OUT)/5_eco2.log flow/lib/hold_eco.tcl
 
 $(TOP_OUT)/5_hold.odb: $(TOP_OUT)/5_hold.stamp $(TOP_OUT)/5_eco2.odb
-	PD_SETUP=flow/dbf_top/setup.tcl $(TOP_ENV) PD_ECO_IN=5_eco2 PD_ECO_OUT=5_hold \
+	PD_SETUP=flow/dbf_top/setup.tcl $(TOP_ENV) PD_ECO_IN=5_eco2 PD_ECO_OUT=5_hold PD_HOLD_SETUP=0.05 \
 	  $(PD_RUN) $(TOP_OUT)/5_hold.log flow/lib/hold_eco.tcl
 
-$(TOP_OUT)/final.gds: $(TOP_OUT)/final.stamp $(TOP_OUT)/5_hold.odb $(PAIR_OUT)/final.gds
+$(TOP_OUT)/5_ant.odb: $(TOP_OUT)/5_ant.stamp $(TOP_OUT)/5_hold.odb
+	PD_SETUP=flow/dbf_top/setup.tcl $(TOP_ENV) PD_ECO_IN=5_hold PD_ECO_OUT=5_ant PD_ECO_MODE=antenna \
+	  $(PD_RUN) $(TOP_OUT)/5_ant.log flow/lib/hold_eco.tcl
+
+$(TOP_OUT)/final.gds: $(TOP_OUT)/final.stamp $(TOP_OUT)/5_ant.odb $(PAIR_OUT)/final.gds
 	$(TOP_ENV) KLAYOUT=$(KLAYOUT) $(PD_RUN) $(TOP_OUT)/final.log flow/dbf_top/finish.tcl
 
 $(TOP_OUT)/final.odb: $(TOP_OUT)/final.gds

@@ -8,7 +8,7 @@ read_views $corners $sram_masters $block_views
 
 # PD_FINISH_FROM=5_route writes the GDS of the routed database before the
 # ECO rounds, for an early sign-off look
-read_db $out_dir/[env_or PD_FINISH_FROM 5_hold].odb
+read_db $out_dir/[env_or PD_FINISH_FROM 5_ant].odb
 
 # ----------------------------------------------------------------------------
 # Database and netlist

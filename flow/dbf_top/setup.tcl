@@ -116,3 +116,11 @@ set engine_bands {
   u_ifft0 u_ifft0/u_bank1/u_macro u_ifft0/u_bank0/u_macro
   u_ifft1 u_ifft1/u_bank1/u_macro u_ifft1/u_bank0/u_macro
 }
+
+# ----------------------------------------------------------------------------
+# Hold stages
+# ----------------------------------------------------------------------------
+
+# Slew and load pins within 5% of their limits on the level's last routes
+# are repaired in each hold stage (flow/lib/hold_eco.tcl)
+set hold_electrical_margin 0.05

@@ -56,72 +56,178 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# The endpoints are listed before anything else is asked of the timer,
-# which frees the paths it found (using them then crashed in Path::vertex).
-set endpoints {}
-foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
-                    -slack_max $hold_margin -sort_by_slack] {
-  lappend endpoints [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]]
+# PD_ECO_MODE=antenna (a level's last stage) puts diodes in place of the
+# delay cells. Diodes that go in on a global route miss the nets that the
+# detailed route runs long: 58 nets were over the ratio after the top's last
+# stage (release run R14). Diodes put in by repair_antennas after the
+# detailed route, with its in-place route, stalled over the inner banks
+# (R13); a fresh route of the whole level after diodes at the routed
+# violations mended the 61 nets it was given but ran 45 others long (46
+# left, R15a on R14c's ECO round); and diodes put in after a stage's own
+# detailed route, in the same session, met 612 nets without wires after its
+# second incremental global route, 65 of them the diodes' (3,610 violations
+# at the first iteration, R15b). Here, in a session of its own, each pin that
+# check_antennas names gets a diode beside it, legalised with every other
+# cell locked, and only the diodes' nets are routed again, as the delay
+# cells' are.
+proc antenna_pins {report} {
+  set pins [dict create]
+  set stream [open $report]
+  set net ""
+  set pin ""
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {[string match *VIOLATED* $line]} {
+      if {$net eq "" || $pin eq ""} {
+        close $stream
+        utl::error FLW 172 "antenna: violation without net or pin in $report: $line"
+      }
+      dict set pins $pin $net
+    }
+  }
+  close $stream
+  return $pins
 }
 
-set inserted 0
-set skipped  0
-foreach {name hold} $endpoints {
-  set pin [sta::find_pin $name]
-  set setup [get_property $pin slack_max]
-  if {$setup eq "" || $setup < $setup_floor} {
-    puts [format "hold eco: %s hold %.3f ns left, setup %s ns" $name $hold $setup]
-    incr skipped
-    continue
+proc find_iterm {name} {
+  set block [ord::get_db_block]
+  set slash [string last / $name]
+  set inst_name [string range $name 0 [expr {$slash - 1}]]
+  set term [string range $name [expr {$slash + 1}] end]
+  foreach candidate [list $inst_name [string map {\\ ""} $inst_name]] {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL"} {
+      return [$inst findITerm $term]
+    }
   }
-  set cell [expr {$hold < $long_delay_from ? $long_delay_cell : $delay_cell}]
-  set iterm [sta::sta_to_db_pin $pin]
-  if {![string match *dbITerm $iterm]} {
-    # An output port of the level (a scan_out of the top in R14): the delay
-    # cell goes on the port's net, which must drive nothing else, beside
-    # its driver. Cells at the ports of the south edge left TopMetal1 and
-    # Metal5 shorts among the scan_out wires there (release run R14).
-    set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL"} {
-      utl::error FLW 170 "hold eco: $name is neither an instance pin nor a port"
+  return NULL
+}
+
+set eco_mode [env_or PD_ECO_MODE hold]
+if {$eco_mode eq "antenna"} {
+  set over [check_antennas -report_file $out_dir/${eco_in}_antenna.rpt]
+  set diode_master [[$block getDataBase] findMaster sg13g2_antennanp]
+  set added 0
+  dict for {name net_name} [antenna_pins $out_dir/${eco_in}_antenna.rpt] {
+    set iterm [find_iterm $name]
+    if {$iterm eq "NULL"} {
+      utl::error FLW 173 "antenna: pin $name of the report not found in the database"
     }
-    set net [$bterm getNet]
-    set loads 0
-    foreach other [$net getITerms] {
-      if {[$other isInputSignal]} {
-        incr loads
-      }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set x [$box xMin]
+      set y [$box yMin]
     }
-    if {$loads > 0 || [llength [$net getBTerms]] != 1} {
-      puts [format "hold eco: port %s hold %.3f ns left, its net has %d other loads" $name $hold $loads]
+    set diode [odb::dbInst_create $block $diode_master antenna_eco_$added]
+    [$diode findITerm A] connect [$iterm getNet]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    incr added
+  }
+  puts "antenna eco: $over nets over the ratio, $added diodes"
+} elseif {$eco_mode eq "hold"} {
+  # Slew and load pins near their limits on the level's last routes. The
+  # top's ECO round repairs them on the route stage's extraction and then
+  # routes the whole level again, which moved new pins past their limits: the
+  # BIST enables of u_ifft0/u_bank1 at 1.59 ns of slew against 1.00 ns, a
+  # u_ifft1 bank net at 2.83 ns against 2.51 ns and a bank output flop at
+  # 0.39 pF against 0.30 pF (R14e). These stages route in place, so the
+  # loads they see are the final ones. hold_electrical_margin is set by a
+  # level's setup.tcl.
+  if {[info exists hold_electrical_margin]} {
+    source [file dirname [info script]]/electrical.tcl
+    repair_electrical $out_dir/${eco_out}_electrical.rpt $hold_electrical_margin
+  }
+
+  # Setup misses on the level's last routes. The top's ECO round repairs
+  # setup on the route stage's extraction and then routes the whole level
+  # again, which moved the worst endpoint by up to 0.3 ns either way: the
+  # same multiplier endpoint read +0.096 ns in R14c and -0.250 ns in R14e.
+  # PD_HOLD_SETUP (the margin, set for a level's last hold stage) repairs
+  # them here on the final extraction, by sizing and pin swaps alone, before
+  # the delay cells go in (buffering needs the global route's trees, which a
+  # routed level has not: RSZ-0074 in R15b). x1 and x2 buffers and the delay
+  # cells are barred, as in the ECO round.
+  set hold_setup_margin [env_or PD_HOLD_SETUP ""]
+  if {$hold_setup_margin ne ""} {
+    set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}]
+    repair_timing -setup -setup_margin $hold_setup_margin -sequence sizeup,swap -verbose
+    unset_dont_use [get_lib_cells sg13g2_dlygate*]
+    report_corners "$eco_out, setup repaired"
+  }
+
+  # The endpoints are listed before anything else is asked of the timer,
+  # which frees the paths it found (using them then crashed in Path::vertex).
+  set endpoints {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+                      -slack_max $hold_margin -sort_by_slack] {
+    lappend endpoints [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]]
+  }
+
+  set inserted 0
+  set skipped  0
+  foreach {name hold} $endpoints {
+    set pin [sta::find_pin $name]
+    set setup [get_property $pin slack_max]
+    if {$setup eq "" || $setup < $setup_floor} {
+      puts [format "hold eco: %s hold %.3f ns left, setup %s ns" $name $hold $setup]
       incr skipped
       continue
     }
-    set driver ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver $other
+    set cell [expr {$hold < $long_delay_from ? $long_delay_cell : $delay_cell}]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![string match *dbITerm $iterm]} {
+      # An output port of the level (a scan_out of the top in R14): the delay
+      # cell goes on the port's net, which must drive nothing else, beside
+      # its driver. Cells at the ports of the south edge left TopMetal1 and
+      # Metal5 shorts among the scan_out wires there (release run R14).
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} {
+        utl::error FLW 170 "hold eco: $name is neither an instance pin nor a port"
       }
+      set net [$bterm getNet]
+      set loads 0
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads > 0 || [llength [$net getBTerms]] != 1} {
+        puts [format "hold eco: port %s hold %.3f ns left, its net has %d other loads" $name $hold $loads]
+        incr skipped
+        continue
+      }
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver $other
+        }
+      }
+      if {$driver eq ""} {
+        utl::error FLW 171 "hold eco: port $name has no driving instance pin"
+      }
+      lassign [$driver getAvgXY] found x y
+      insert_buffer -net [$net getName] -buffer_cell $cell \
+        -location [list [microns $x] [microns $y]] \
+        -buffer_name hold_eco -net_name hold_eco_net
+      puts [format "hold eco: port %s hold %.3f ns, setup %.3f ns, %s added" $name $hold $setup $cell]
+      incr inserted
+      continue
     }
-    if {$driver eq ""} {
-      utl::error FLW 171 "hold eco: port $name has no driving instance pin"
-    }
-    lassign [$driver getAvgXY] found x y
-    insert_buffer -net [$net getName] -buffer_cell $cell \
-      -location [list [microns $x] [microns $y]] \
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list $name] \
+      -buffer_cell $cell -location [list [microns $x] [microns $y]] \
       -buffer_name hold_eco -net_name hold_eco_net
-    puts [format "hold eco: port %s hold %.3f ns, setup %.3f ns, %s added" $name $hold $setup $cell]
+    puts [format "hold eco: %s hold %.3f ns, setup %.3f ns, %s added" $name $hold $setup $cell]
     incr inserted
-    continue
   }
-  lassign [$iterm getAvgXY] found x y
-  insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list $name] \
-    -buffer_cell $cell -location [list [microns $x] [microns $y]] \
-    -buffer_name hold_eco -net_name hold_eco_net
-  puts [format "hold eco: %s hold %.3f ns, setup %.3f ns, %s added" $name $hold $setup $cell]
-  incr inserted
+  puts "hold eco: $inserted delay cells, $skipped endpoints left"
+} else {
+  utl::error FLW 174 "PD_ECO_MODE is hold or antenna, not $eco_mode"
 }
-puts "hold eco: $inserted delay cells, $skipped endpoints left"
 
 # ----------------------------------------------------------------------------
 # Legalisation and routing of the touched nets
@@ -140,6 +246,8 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+# New cells' supply pins join the rails before the route
+global_connect
 
 set touched [dict create]
 foreach inst [$block getInsts] {
@@ -198,6 +306,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   puts "hold eco: router violations left on [dict size $nets] nets, routed again (pass $pass)"
   detailed_route -output_drc $out_dir/${eco_out}_drc.rpt -verbose 1
 }
+
 set left [dict size [hold_violating_nets $out_dir/${eco_out}_drc.rpt]]
 puts "hold eco: $left nets with router violations"
 set antenna_nets [check_antennas -report_file $out_dir/${eco_out}_antenna.rpt]
