@@ -190,8 +190,12 @@ $(TOP_OUT)/5_eco2.stamp: $(TOP_OUT)/5_eco1.stamp flow/lib/hold_eco.tcl flow/lib/
 $(TOP_OUT)/5_hold.stamp: $(TOP_OUT)/5_eco2.stamp FORCE
 	$(stamp)
 
-# Diodes at the pins over the antenna ratio, in a session of their own
-$(TOP_OUT)/5_ant.stamp: $(TOP_OUT)/5_hold.stamp FORCE
+# Diodes at the pins over the antenna ratio, in a session of their own,
+# twice: a new route can run another net long (R15c)
+$(TOP_OUT)/5_ant1.stamp: $(TOP_OUT)/5_hold.stamp FORCE
+	$(stamp)
+
+$(TOP_OUT)/5_ant.stamp: $(TOP_OUT)/5_ant1.stamp FORCE
 	$(stamp)
 
 $(TOP_OUT)/final.stamp: $(TOP_OUT)/5_ant.stamp $(PAIR_OUT)/final.stamp flow/dbf_top/finish.tcl FORCE
@@ -225,8 +229,12 @@ $(TOP_OUT)/5_hold.odb: $(TOP_OUT)/5_hold.stamp $(TOP_OUT)/5_eco2.odb
 	PD_SETUP=flow/dbf_top/setup.tcl $(TOP_ENV) PD_ECO_IN=5_eco2 PD_ECO_OUT=5_hold PD_HOLD_SETUP=0.05 \
 	  $(PD_RUN) $(TOP_OUT)/5_hold.log flow/lib/hold_eco.tcl
 
-$(TOP_OUT)/5_ant.odb: $(TOP_OUT)/5_ant.stamp $(TOP_OUT)/5_hold.odb
-	PD_SETUP=flow/dbf_top/setup.tcl $(TOP_ENV) PD_ECO_IN=5_hold PD_ECO_OUT=5_ant PD_ECO_MODE=antenna \
+$(TOP_OUT)/5_ant1.odb: $(TOP_OUT)/5_ant1.stamp $(TOP_OUT)/5_hold.odb
+	PD_SETUP=flow/dbf_top/setup.tcl $(TOP_ENV) PD_ECO_IN=5_hold PD_ECO_OUT=5_ant1 PD_ECO_MODE=antenna \
+	  $(PD_RUN) $(TOP_OUT)/5_ant1.log flow/lib/hold_eco.tcl
+
+$(TOP_OUT)/5_ant.odb: $(TOP_OUT)/5_ant.stamp $(TOP_OUT)/5_ant1.odb
+	PD_SETUP=flow/dbf_top/setup.tcl $(TOP_ENV) PD_ECO_IN=5_ant1 PD_ECO_OUT=5_ant PD_ECO_MODE=antenna \
 	  $(PD_RUN) $(TOP_OUT)/5_ant.log flow/lib/hold_eco.tcl
 
 $(TOP_OUT)/final.gds: $(TOP_OUT)/final.stamp $(TOP_OUT)/5_ant.odb $(PAIR_OUT)/final.gds

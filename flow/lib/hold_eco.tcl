@@ -69,7 +69,8 @@ foreach inst [$block getInsts] {
 # at the first iteration, R15b). Here, in a session of its own, each pin that
 # check_antennas names gets a diode beside it, legalised with every other
 # cell locked, and only the diodes' nets are routed again, as the delay
-# cells' are.
+# cells' are: 65 nets over the ratio became 1 (R15c), whose new route ran
+# long, so the level runs the stage twice.
 proc antenna_pins {report} {
   set pins [dict create]
   set stream [open $report]
@@ -110,7 +111,8 @@ if {$eco_mode eq "antenna"} {
   set over [check_antennas -report_file $out_dir/${eco_in}_antenna.rpt]
   set diode_master [[$block getDataBase] findMaster sg13g2_antennanp]
   set added 0
-  dict for {name net_name} [antenna_pins $out_dir/${eco_in}_antenna.rpt] {
+  set pins [expr {$over > 0 ? [antenna_pins $out_dir/${eco_in}_antenna.rpt] : [dict create]}]
+  dict for {name net_name} $pins {
     set iterm [find_iterm $name]
     if {$iterm eq "NULL"} {
       utl::error FLW 173 "antenna: pin $name of the report not found in the database"
@@ -121,7 +123,7 @@ if {$eco_mode eq "antenna"} {
       set x [$box xMin]
       set y [$box yMin]
     }
-    set diode [odb::dbInst_create $block $diode_master antenna_eco_$added]
+    set diode [odb::dbInst_create $block $diode_master antenna_${eco_out}_$added]
     [$diode findITerm A] connect [$iterm getNet]
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
@@ -269,9 +271,14 @@ dict for {name net} $touched {
   }
 }
 puts "hold eco: [dict size $touched] nets rerouted"
-global_route -end_incremental -congestion_report_file $out_dir/${eco_out}_congestion.rpt
-
-detailed_route -output_drc $out_dir/${eco_out}_drc.rpt -verbose 1
+if {[dict size $touched] == 0} {
+  # Nothing to route (an antenna stage after a clean one): the router's
+  # report is written empty
+  close [open $out_dir/${eco_out}_drc.rpt w]
+} else {
+  global_route -end_incremental -congestion_report_file $out_dir/${eco_out}_congestion.rpt
+  detailed_route -output_drc $out_dir/${eco_out}_drc.rpt -verbose 1
+}
 
 # What the router leaves is routed again from scratch on the nets involved,
 # twice at most: the release run's func-mode stage ended on a TopMetal1
