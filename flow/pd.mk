@@ -310,9 +310,9 @@ handoff: $(PAIR_OUT)/final.gds $(PAIR_VIEWS) $(TOP_OUT)/final.gds $(TOP_VIEWS)
 	for mode in func shift bist; do cp constraints/dbf_pair/$$mode.sdc $(HANDOFF)/dbf_pair/dbf_pair_$$mode.sdc; done
 	cp $(TOP_OUT)/final.gds $(HANDOFF)/dbf_top/dbf_top.gds
 	cp $(TOP_OUT)/final.v $(HANDOFF)/dbf_top/dbf_top.v
-	cp $(TOP_OUT)/5_hold.spef $(HANDOFF)/dbf_top/dbf_top_typ.spef
-	cp $(TOP_OUT)/5_hold_max.spef $(HANDOFF)/dbf_top/dbf_top_slow.spef
-	cp $(TOP_OUT)/5_hold_min.spef $(HANDOFF)/dbf_top/dbf_top_fast.spef
+	cp $(TOP_OUT)/5_ant.spef $(HANDOFF)/dbf_top/dbf_top_typ.spef
+	cp $(TOP_OUT)/5_ant_max.spef $(HANDOFF)/dbf_top/dbf_top_slow.spef
+	cp $(TOP_OUT)/5_ant_min.spef $(HANDOFF)/dbf_top/dbf_top_fast.spef
 	cp $(TOP_VIEWS) $(HANDOFF)/dbf_top/
 	for mode in func shift bist; do cp constraints/dbf_top/$$mode.sdc $(HANDOFF)/dbf_top/dbf_top_$$mode.sdc; done
 	cd $(HANDOFF) && find . -type f ! -name 'MANIFEST*' | sort | xargs sha256sum > MANIFEST.new && mv MANIFEST.new MANIFEST

@@ -52,7 +52,7 @@ propagated=1
 case $stage in
   final)
     pair_spef=${POWER_PAIR_SPEF:-build/dbf_pair/5_hold.spef}
-    top_spef=${POWER_TOP_SPEF:-build/dbf_top/5_hold.spef}
+    top_spef=${POWER_TOP_SPEF:-build/dbf_top/5_ant.spef}
     ;;
   mixed)
     pair_spef=${POWER_PAIR_SPEF:-build/dbf_pair/5_hold.spef}

@@ -17,9 +17,11 @@ TIMING_SESSIONS ?= 2
 
 TIMING_PAIR_NETLIST ?= $(TIMING_PAIR_DIR)/final.v
 TIMING_TOP_NETLIST  ?= $(TIMING_TOP_DIR)/final.v
-# The final database of a level follows its ECO stage where the flow has one
+# The final database of a level follows its last stage: the partition's
+# hold stage, the top's second antenna stage
 TIMING_PAIR_SPEF    ?= $(firstword $(wildcard $(TIMING_PAIR_DIR)/5_hold.spef) $(TIMING_PAIR_DIR)/5_route.spef)
-TIMING_TOP_SPEF     ?= $(firstword $(wildcard $(TIMING_TOP_DIR)/5_hold.spef) $(TIMING_TOP_DIR)/5_route.spef)
+TIMING_TOP_SPEF     ?= $(firstword $(wildcard $(TIMING_TOP_DIR)/5_ant.spef $(TIMING_TOP_DIR)/5_hold.spef) \
+                         $(TIMING_TOP_DIR)/5_route.spef)
 # Each corner reads its own extraction: maximum RC at slow, minimum RC at
 # fast, named after the nominal SPEF unless given
 TIMING_PAIR_SPEF_SLOW ?= $(TIMING_PAIR_SPEF:.spef=_max.spef)
