@@ -315,4 +315,25 @@ handoff: $(PAIR_OUT)/final.gds $(PAIR_VIEWS) $(TOP_OUT)/final.gds $(TOP_VIEWS)
 	cp $(TOP_OUT)/5_ant_min.spef $(HANDOFF)/dbf_top/dbf_top_fast.spef
 	cp $(TOP_VIEWS) $(HANDOFF)/dbf_top/
 	for mode in func shift bist; do cp constraints/dbf_top/$$mode.sdc $(HANDOFF)/dbf_top/dbf_top_$$mode.sdc; done
+	$(MAKE) handoff_resolved_sdc
 	cd $(HANDOFF) && find . -type f ! -name 'MANIFEST*' | sort | xargs sha256sum > MANIFEST.new && mv MANIFEST.new MANIFEST
+
+# Each mode's SDC with its port budgets resolved on the signed database, one
+# corner a session (flow/lib/resolve_sdc.tcl): SPEF at maximum RC for slow,
+# minimum RC for fast, nominal for typical
+.PHONY: handoff_resolved_sdc
+handoff_resolved_sdc:
+	set -e; for mode in func shift bist; do for corner in slow typ fast; do \
+	  case $$mode in func) files="func.sdc";; shift) files="shift.sdc";; bist) files="func.sdc bist.sdc";; esac; \
+	  case $$corner in slow) suffix=_max;; typ) suffix=;; fast) suffix=_min;; esac; \
+	  PD_SETUP=flow/dbf_pair/setup.tcl $(PAIR_ENV) PD_CORNERS=$$corner \
+	    PD_MODE_SDC="$$(for f in $$files; do printf '%s ' $(abspath constraints/dbf_pair)/$$f; done)" \
+	    PD_SPEF=$(abspath $(PAIR_OUT))/5_hold$$suffix.spef \
+	    PD_RESOLVED=$(abspath $(HANDOFF))/dbf_pair/dbf_pair_$${mode}_$$corner.resolved.sdc \
+	    $(PD_RUN) $(PAIR_OUT)/resolve_$${mode}_$$corner.log flow/lib/resolve_sdc.tcl > /dev/null; \
+	  PD_SETUP=flow/dbf_top/setup.tcl $(TOP_ENV) PD_CORNERS=$$corner \
+	    PD_MODE_SDC="$$(for f in $$files; do printf '%s ' $(abspath constraints/dbf_top)/$$f; done)" \
+	    PD_SPEF=$(abspath $(TOP_OUT))/5_ant$$suffix.spef \
+	    PD_RESOLVED=$(abspath $(HANDOFF))/dbf_top/dbf_top_$${mode}_$$corner.resolved.sdc \
+	    $(PD_RUN) $(TOP_OUT)/resolve_$${mode}_$$corner.log flow/lib/resolve_sdc.tcl > /dev/null; \
+	done; done
