@@ -191,11 +191,19 @@ $(TOP_OUT)/5_hold.stamp: $(TOP_OUT)/5_eco2.stamp FORCE
 	$(stamp)
 
 # Diodes at the pins over the antenna ratio, in a session of their own,
-# twice: a new route can run another net long (R15c)
+# twice: a new route can run another net long (R15c). Then the last
+# electrical, clock-leaf and port-buffer fixes, whose new routes get a last
+# antenna stage.
 $(TOP_OUT)/5_ant1.stamp: $(TOP_OUT)/5_hold.stamp FORCE
 	$(stamp)
 
-$(TOP_OUT)/5_ant.stamp: $(TOP_OUT)/5_ant1.stamp FORCE
+$(TOP_OUT)/5_ant2.stamp: $(TOP_OUT)/5_ant1.stamp FORCE
+	$(stamp)
+
+$(TOP_OUT)/5_fix.stamp: $(TOP_OUT)/5_ant2.stamp flow/lib/fix_eco.tcl FORCE
+	$(stamp)
+
+$(TOP_OUT)/5_ant.stamp: $(TOP_OUT)/5_fix.stamp FORCE
 	$(stamp)
 
 $(TOP_OUT)/final.stamp: $(TOP_OUT)/5_ant.stamp $(PAIR_OUT)/final.stamp flow/dbf_top/finish.tcl FORCE
@@ -233,8 +241,16 @@ $(TOP_OUT)/5_ant1.odb: $(TOP_OUT)/5_ant1.stamp $(TOP_OUT)/5_hold.odb
 	PD_SETUP=flow/dbf_top/setup.tcl $(TOP_ENV) PD_ECO_IN=5_hold PD_ECO_OUT=5_ant1 PD_ECO_MODE=antenna \
 	  $(PD_RUN) $(TOP_OUT)/5_ant1.log flow/lib/hold_eco.tcl
 
-$(TOP_OUT)/5_ant.odb: $(TOP_OUT)/5_ant.stamp $(TOP_OUT)/5_ant1.odb
-	PD_SETUP=flow/dbf_top/setup.tcl $(TOP_ENV) PD_ECO_IN=5_ant1 PD_ECO_OUT=5_ant PD_ECO_MODE=antenna \
+$(TOP_OUT)/5_ant2.odb: $(TOP_OUT)/5_ant2.stamp $(TOP_OUT)/5_ant1.odb
+	PD_SETUP=flow/dbf_top/setup.tcl $(TOP_ENV) PD_ECO_IN=5_ant1 PD_ECO_OUT=5_ant2 PD_ECO_MODE=antenna \
+	  $(PD_RUN) $(TOP_OUT)/5_ant2.log flow/lib/hold_eco.tcl
+
+$(TOP_OUT)/5_fix.odb: $(TOP_OUT)/5_fix.stamp $(TOP_OUT)/5_ant2.odb
+	PD_SETUP=flow/dbf_top/setup.tcl $(TOP_ENV) PD_ECO_IN=5_ant2 PD_ECO_OUT=5_fix \
+	  $(PD_RUN) $(TOP_OUT)/5_fix.log flow/lib/fix_eco.tcl
+
+$(TOP_OUT)/5_ant.odb: $(TOP_OUT)/5_ant.stamp $(TOP_OUT)/5_fix.odb
+	PD_SETUP=flow/dbf_top/setup.tcl $(TOP_ENV) PD_ECO_IN=5_fix PD_ECO_OUT=5_ant PD_ECO_MODE=antenna \
 	  $(PD_RUN) $(TOP_OUT)/5_ant.log flow/lib/hold_eco.tcl
 
 $(TOP_OUT)/final.gds: $(TOP_OUT)/final.stamp $(TOP_OUT)/5_ant.odb $(PAIR_OUT)/final.gds
