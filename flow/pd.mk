@@ -246,7 +246,7 @@ $(TOP_OUT)/5_ant2.odb: $(TOP_OUT)/5_ant2.stamp $(TOP_OUT)/5_ant1.odb
 	  $(PD_RUN) $(TOP_OUT)/5_ant2.log flow/lib/hold_eco.tcl
 
 $(TOP_OUT)/5_fix.odb: $(TOP_OUT)/5_fix.stamp $(TOP_OUT)/5_ant2.odb
-	PD_SETUP=flow/dbf_top/setup.tcl $(TOP_ENV) PD_ECO_IN=5_ant2 PD_ECO_OUT=5_fix \
+	PD_SETUP=flow/dbf_top/setup.tcl $(TOP_ENV) PD_ECO_IN=5_ant2 PD_ECO_OUT=5_fix PD_FIX_PORTS=m_axis_tready \
 	  $(PD_RUN) $(TOP_OUT)/5_fix.log flow/lib/fix_eco.tcl
 
 $(TOP_OUT)/5_ant.odb: $(TOP_OUT)/5_ant.stamp $(TOP_OUT)/5_fix.odb

@@ -45,24 +45,29 @@ foreach inst [$block getInsts] {
 # The placer drew the buffer of m_axis_tready 1,580 um from its pin on the
 # east edge towards the stream output in the spine, so the port itself
 # drove 0.446 pF of wire (1.10 ns at the slow corner) and the path into
-# the output FIFO's count missed setup by 0.074 ns (release run R16). An
-# input buffer farther than fix_port_distance from its pin goes beside
-# the pin, and drives the long wire itself.
+# the output FIFO's count missed setup by 0.074 ns (release run R16). The
+# buffer of each input in PD_FIX_PORTS goes beside its pin, when it lies
+# farther than fix_port_distance from it, and drives the long wire itself.
+# Only listed ports move, since a buffer at its pin makes the port's paths
+# faster and so moves their hold.
 set fix_port_distance 500.0
 set core [$block getCoreArea]
 set moved 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
-    continue
+foreach port_name [env_or PD_FIX_PORTS ""] {
+  set bterm [$block findBTerm $port_name]
+  if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+    utl::error FLW 183 "port buffers: $port_name is not a connected input"
   }
-  set loads [[$bterm getNet] getITerms]
-  if {[llength $loads] != 1} {
-    continue
+  set buffers {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      lappend buffers [$iterm getInst]
+    }
   }
-  set inst [[lindex $loads 0] getInst]
-  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-    continue
+  if {[llength $buffers] != 1} {
+    utl::error FLW 184 "port buffers: $port_name drives [llength $buffers] buffers, expected one"
   }
+  set inst [lindex $buffers 0]
   set pin [$bterm getBBox]
   set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
@@ -70,6 +75,16 @@ foreach bterm [$block getBTerms] {
   set distance [microns [expr {abs($inst_x - $x) + abs($inst_y - $y)}]]
   if {$distance <= $fix_port_distance} {
     continue
+  }
+  # A diode on the port's net was put for the buffer's gate at its old
+  # place and would keep the port's wire long; the last antenna stage puts
+  # diodes where the new routes need them
+  foreach iterm [[$bterm getNet] getITerms] {
+    set diode [$iterm getInst]
+    if {[[$diode getMaster] getName] eq "sg13g2_antennanp"} {
+      puts "port buffers: diode [$diode getName] on $port_name removed"
+      odb::dbInst_destroy $diode
+    }
   }
   set width [[$inst getMaster] getWidth]
   set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
