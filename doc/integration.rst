@@ -125,7 +125,7 @@ specified from the taps, and the drop up to the taps belongs to the chip.
 The power of the three workloads is listed below (typical corner, the
 routed netlists of both levels with their nominal extraction, each over
 its bench window, ``make power-reports`` on the databases of release run
-R14, runs/r14_power_reports.txt). The figures rest on zero-delay activity
+R16, runs/r16_power_reports.txt). The figures rest on zero-delay activity
 and, for the SRAMs, on accesses counted from the enable waveforms with the
 kit's typical-only Liberty, so they are estimates.
 
@@ -136,33 +136,32 @@ pair 0                   49.3 mW    44.1 mW       0.0 mW
 pair 1                   49.3 mW    44.2 mW       0.0 mW
 pair 2                   49.3 mW    43.9 mW       0.0 mW
 pair 3                   49.4 mW    0.1 mW        0.0 mW
-inverse engines          24.9 mW    12.4 mW       0.0 mW
+inverse engines          24.9 mW    12.3 mW       0.0 mW
 beam banks               25.3 mW    12.7 mW       0.0 mW
-top clock tree           22.5 mW    15.1 mW       6.2 mW
-register file            0.3 mW     0.3 mW        0.3 mW
-rest of the top          6.2 mW     4.0 mW        1.0 mW
+top clock tree           22.7 mW    15.1 mW       6.6 mW
+register file            0.2 mW     0.2 mW        0.3 mW
+rest of the top          5.9 mW     3.9 mW        0.9 mW
 leakage                  0.03 mW    0.03 mW       0.03 mW
-total                    276.3 mW   176.6 mW      7.5 mW
+total                    276.3 mW   176.5 mW      7.9 mW
 =======================  =========  ============  ======
 
-Of the full-load total, 92.3 mW is SRAM power. Idle standard-cell power is
-4.1% of full load (limit 15%) and partial load is 63.9% of full load with
+Idle standard-cell power is 4.3% of full load (limit 15%) and partial load is 63.9% of full load with
 the SRAMs (limit 65%), over slot 7 of the partial-load run, in which every
 stage works on partial frames.
 
 The worst static drops at full load are listed below, from the sign-off
-runs of release run R14 (release 1.0). The top's drop is taken from its
+runs of release run R16 (release 1.1). The top's drop is taken from its
 taps at the power of the whole block.
 
 =========  ===========  ===================  ===================  ========
 level      power        drop VDD             drop VSS             limit
 =========  ===========  ===================  ===================  ========
 partition  49.0 mW      1.03 mV (0.09%)      1.03 mV (0.09%)      0.6%
-block      274.7 mW     9.31 mV (0.78%)      8.99 mV (0.75%)      1.0%
+block      274.7 mW     9.29 mV (0.77%)      8.99 mV (0.75%)      1.0%
 =========  ===========  ===================  ===================  ========
 
-The power ratios of release run R14 (``make power-ratios`` on its routed
-netlists) are 4.1% and 63.9%, as in R13.
+The power ratios of release run R16 (``make power-ratios`` on its routed
+netlists) are 4.3% and 63.9%.
 
 9 Views
 =======
@@ -178,7 +177,9 @@ LEF         abstract with pins, obstructions and the supply taps
 Liberty     timing model at the slow, typical and fast corners
 netlist     gate-level Verilog of the top and the partitions
 SPEF        extracted parasitics of the top and the partitions
-SDC         constraints per mode (``func``, ``shift``, ``bist``)
+SDC         constraints per mode (``func``, ``shift``, ``bist``), as
+            written, and resolved at each corner
+            (``LEVEL_MODE_CORNER.resolved.sdc``)
 ==========  ================================================================
 
 The partition's abstract (``dbf_pair.lef``, 1,163.52 by 895.86 um) holds
@@ -196,9 +197,13 @@ leave out, is given in section 11.
 partition's views are the ones that the top was signed with, each written
 in a session of its own corner. The top's SDCs count their port budgets from
 the mean clock arrival at the block's registers, with a script of the
-sign-off tool (``/opt/signoff/sdc.tcl``) that the SDC sources. An
-integrator without that tool needs the budgets as resolved delays, which
-the hand-off does not yet contain.
+sign-off tool (``/opt/signoff/sdc.tcl``) that the SDC sources. For an
+integrator without that tool, the hand-off also holds each mode's SDC
+resolved at each corner: OpenSTA's ``write_sdc`` of the mode's SDC files,
+read on the final database after the corner's extraction
+(``flow/lib/resolve_sdc.tcl``). Each port budget there is a number, given
+against the clock pin of the register at the mean arrival
+(``-reference_pin``), so these files belong to the handed-over netlist.
 
 10 Outline
 ==========
@@ -268,31 +273,34 @@ On the databases of release run R14 no failing path crosses the boundary
 in any mode or corner: in func and bist mode the scan ports now have 2.5 ns
 outside the block (section 7). Hold passes in every mode and corner. Setup
 fails at the slow corner in func (15 endpoints) and bist (4) by 0.489 ns on
-the top's own sample-port paths, which the top's sign-off also reports. The
-view check was not run on the release databases.
+the top's own sample-port paths, which the top's sign-off also reports.
+
+On the databases of release run R16 no failing path crosses the boundary
+either, and hold passes in every mode and corner. Setup fails at the slow
+corner in func and bist by 0.072 ns on two of the top's own endpoints
+behind ``m_axis_tready``, which the top's sign-off also reports. The view
+check was not run on the release databases.
 
 
 12 Open items
 =============
 
-The partition is signed off (release run R14, with the release bars). The
-top is not: its sign-off run in release run R14 fails on the items listed
+The partition is signed off (release run R16, with the release bars). The
+top is not: its sign-off run in release run R16 fails on the items listed
 below, which stand as open in the project's pending list.
 
 =================  =========================================================
-item               state in release run R14
+item               state in release run R16
 =================  =========================================================
-antennas           58 nets over the antenna ratio, worst 457.9 against 200
-electrical         22 pins over their slew limit, worst 3.427 ns on the
-                   ``scan_mode`` net, and 3 over their load limit at the
-                   slow corner
-setup              -0.489 ns in func and bist on the ``s_axis_tid`` port
-                   paths, through a hold delay cell at the port
-clock-pin slew     two registers at 167.8 ps against 150 ps at typical
-routing, LVS       two shorts among the ``scan_out`` wires at the south edge
+setup              -0.074 ns in func and bist on two endpoints behind
+                   ``m_axis_tready``, whose input buffer lies 1,580 um from
+                   its pin
+electrical         one load pin, ``u_ifft1/u_bank1/a_rdata[20]``, at
+                   307.7 fF against 300 fF at the slow corner
+clock-pin slew     three registers at 153.1 ps against 150 ps at typical
+record             setup slack and excepted endpoints moved from the
+                   recorded figures
 flat timing        the top's own setup misses; none across the boundary
 timing views       optimistic by up to 0.80 ns at the slow corner (section
                    11, R13 figure)
-memory BIST        a write fault that follows a write to the address
-                   complement is not detected
 =================  =========================================================

@@ -12,46 +12,49 @@ root. The block has 16 SRAM macros.
 
 ![dbf_top routed](runs/dbf_top_route.png)
 
-The routed top of release 1.0 (release run R14, commit 00f94c4, after its
-ECO round and hold stages): the four partitions in the corners, the spine
-between them with the two inverse units in their bands between their beam
-banks, the ports on the south edge.
+The routed top of release 1.1 (release run R16, commit 1f83844, after its
+ECO round, hold stages and antenna stages): the four partitions in the
+corners, the spine between them with the two inverse units in their bands
+between their beam banks, the ports on the south edge.
 
 ![dbf_pair routed](runs/dbf_pair_route.png)
 
 The routed partition, macros against the west edge (`u_wram`, `u_bank1`,
-`u_bank0`) and the port edge to the east (release run R14, commit 00f94c4;
-the same layout as run R12).
+`u_bank0`) and the port edge to the east (release run R16; the same layout
+as runs R12 and R14).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 00f94c4. Its release run R14
-(runs/r14_release.rst) is `THREADS=8 make signoff` from a clean checkout:
-both levels rebuilt from RTL to GDS and hand-off views (5,452 s), then the
-two sign-off runs with the release bars, then the project's own checks. The
-script passed `--record` with `--release`, which the sign-off command
-refuses, so both sign-off steps stopped at once; the two runs
-(`signoff run signoff/LEVEL.toml --release`) were then made by hand on the
-same checkout and build, the partition first. The script no longer passes
-the flag (commit 7927133).
+Release 1.1 is commit 1f83844. Its release run R16 (runs/r16_release.rst)
+is `THREADS=8 make signoff` from a clean checkout: both levels rebuilt from
+RTL to GDS and hand-off views (6,661 s), then the two sign-off runs with the
+release bars. The project's own checks were run by hand on the same build,
+in parallel with the sign-off runs, with the same `make` targets as the
+script.
 
 * The partition is signed off: SIGNOFF PASS with the release bars, 30
   checks.
 * The top is not signed off: SIGNOFF FAIL with 24 checks passing. Open are
-  setup (-0.489 ns), antennas (58 nets), electrical limits (22 slew and 3
-  load pins), clock-pin slew (2 pins at 167.8 ps), two shorts among the
-  `scan_out` wires (routing and LVS) and the `record` figures, renewed
-  after the run. Each stands in `signoff/pending`.
-* Own checks of the run: the equivalence proof, floorplan, netlist bad
-  cases, outlines, clock report, timing bad cases, power ratios and their
-  bad cases pass; `make gate` fails on the address-complement BIST case
-  (scan shift and reset pass), and flat timing fails on the top's own setup
-  paths (no path fails across the boundary).
+  setup (-0.074 ns on two endpoints behind `m_axis_tready`), one load pin
+  (307.7 fF against 300 fF), three clock pins at 153.1 ps against 150 ps at
+  the typical corner, and the `record` figures (setup slack and excepted
+  endpoints moved). Antennas, routing, LVS and DRC are clean; those three
+  checks failed only on pending rows that named failures of release 1.0.
+* Own checks: the equivalence proof, floorplan, `make gate` (scan shift,
+  reset, and BIST with every planted fault, the address-complement write
+  included), netlist bad cases, outlines, clock report, timing bad cases,
+  power ratios, their bad cases and the power reports pass. Flat timing
+  fails on the top's own setup paths (-0.072 ns); no path fails across the
+  boundary.
 * Hand-off: the build step ran `make handoff` (24 files with a SHA-256
-  manifest); the partition's GDS and LEF there have the same hashes as the
-  ones that the top's sign-off run read.
+  manifest).
 
-The figures below come from that run unless a row says otherwise.
+Release 1.0 is commit 00f94c4 (release run R14, runs/r14_release.rst): the
+partition signed off, the top SIGNOFF FAIL with setup -0.489 ns, 58 antenna
+nets, 22 slew pins, 2 shorts and a BIST that missed the address-complement
+write fault.
+
+The figures below come from release run R16 unless a row says otherwise.
 
 ## Targets and results
 
@@ -61,99 +64,88 @@ is over the bench's sustained frames with the SRAMs counted by access.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| frame interval, full load | at most 512 cycles | 512 cycles | release run R14, both levels, 00f94c4 |
-| bench runs | all pass | 17 of 17 (top), 15 of 15 (partition) | release run R14 |
-| mutants caught, all / control | 85% / 70% at a release | partition 26 of 30 / 16 of 20 (86.7% / 80.0%); top 27 of 30 / 18 of 20 (90% / 90%) | release run R14 |
-| coverage, lines / branches | 90% | partition 97.8% / 97.8%; top 98.3% / 97.9% | release run R14 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks | release run R14 |
-| setup, slow corner, partition | WNS >= 0 | +0.214 ns | release run R14 |
-| hold, fast corner, partition | WNS >= 0 | +0.052 ns | release run R14 |
-| DRC, LVS, routing, antennas, partition | clean | clean | release run R14 |
-| static IR drop, partition, full load | 0.6% | 0.09% (1.03 mV VDD, 1.03 mV VSS) | release run R14 |
-| power, partition, full load | | 49.0 mW | release run R14 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; routing, antenna, LVS, slack, clocks, electrical and record open | release run R14 |
-| setup, slow corner, top | WNS >= 0 | -0.489 ns in func (15 endpoints) and bist (4), `s_axis_tid[0]` to `u_stream_in/order_err` through a 1.19 ns hold delay cell at the port | release run R14 |
-| setup, top, flow after the release | WNS >= 0 | -0.037 ns in func and bist (one endpoint); the run was SIGNOFF FAIL (antenna, electrical, port skew 0.519 ns, and DRC, LVS and levels not judged in that build) | sign-off run of R14c (the ECO round of commit 7927133), on R14a's route stage |
-| hold, top, every mode | WNS >= 0 | met in func, shift and bist at every corner (worst +0.031 ns) | release run R14 |
-| DRC, top | clean | clean | release run R14 |
-| routing and LVS, top | clean | 2 shorts among the `scan_out` wires beside the hold stage's port delay cells | release run R14 |
-| antennas, top | clean | 58 nets over the ratio (70 in R13) | release run R14 |
-| electrical limits, top | none over | 22 slew pins (worst on the `scan_mode` net, 3.427 ns against 2.507 ns) and 3 load pins at the slow corner | release run R14 |
-| clock-pin slew, top | 150 ps at typical | 167.8 ps on 2 pins | release run R14 |
-| total power, full load | | 274.7 mW, each partition at 49.0 mW of its own run | release run R14 |
-| static IR drop, top, full load | 1.0% | 0.78% VDD (9.31 mV), 0.75% VSS (8.99 mV) | release run R14 |
-| flat timing, top with its partitions | WNS >= 0 | func and bist slow setup -0.489 ns (the top's own paths); no failing path across the boundary; hold met in every mode and corner | release run R14 (`make flat_timing`) |
-| die area | 1,042,400 um2 (partition), 6,020,700 um2 (top) | 1,042,351 um2; 6,020,600 um2 (goal check passes) | release run R14 |
-| partition outline | 1.3:1 | die 1,163.52 x 895.86 um (1.308:1 core) | release run R14 (`make outline_report`) |
-| channels between partitions | at most 25 um | 22.68 um | release run R14 (`make outline_report`) |
-| partition cells | 32,000 at most | 20,023 after synthesis (top 25,287) | release run R14 |
-| idle standard-cell power | 15% of full load | 4.1% | release run R14 (`make power-ratios`) |
-| partial-load power | 65% of full load | 63.9% with SRAMs counted by access, over slot 7 | release run R14 (`make power-ratios`) |
-| workload power, full / partial / idle | | 276.3 / 176.6 / 7.5 mW (estimates: zero-delay activity, SRAMs by access) | `make power-reports` on the release databases (runs/r14_power_reports.txt) |
-| scan chains | longest chain sets the shift count | partition 5 of 467 to 468; top 30 of 98 to 468 | release run R14 (`make gate`) |
-| scan shift, reset and BIST on the netlists | pass | scan shift of every chain and the four-state reset pass; BIST misses the address-complement write fault, so `make gate` fails | release run R14 (`make gate`) |
+| frame interval, full load | at most 512 cycles | 512 cycles | release run R16, both levels, 1f83844 |
+| bench runs | all pass | 17 of 17 (top), 15 of 15 (partition) | release run R16 |
+| mutants caught, all / control | 85% / 70% at a release | partition 26 of 30 / 16 of 20 (86.7% / 80.0%); top 28 of 30 / 18 of 20 (93.3% / 90%) | release run R16 |
+| coverage, lines / branches | 90% | partition 97.8% / 97.8%; top 98.3% / 97.9% | release run R16 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks | release run R16 |
+| setup, slow corner, partition | WNS >= 0 | +0.214 ns | release run R16 |
+| hold, fast corner, partition | WNS >= 0 | +0.052 ns | release run R16 |
+| DRC, LVS, routing, antennas, partition | clean | clean | release run R16 |
+| static IR drop, partition, full load | 0.6% | 0.09% (1.03 mV) | release run R16 |
+| power, partition, full load | | 49.0 mW | release run R16 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; slack, electrical, clocks and record open (antenna, routing and LVS clean but failed on stale pending rows) | release run R16 |
+| setup, slow corner, top | WNS >= 0 | -0.074 ns in func and bist, 2 endpoints, `m_axis_tready` to `u_stream_out/fifo_count[2]` | release run R16 |
+| hold, top, every mode | WNS >= 0 | met in func, shift and bist at every corner (worst +0.002 ns) | release run R16 |
+| DRC, routing and LVS, top | clean | clean | release run R16 |
+| antennas, top | clean | clean (58 nets in release 1.0) | release run R16 |
+| electrical limits, top | none over | no slew pin; 1 load pin, `u_ifft1/u_bank1/a_rdata[20]` at 307.7 fF against 300 fF | release run R16 |
+| clock-pin slew, top | 150 ps at typical | 153.1 ps on 3 pins | release run R16 |
+| total power, full load | | 274.7 mW, each partition at 49.0 mW of its own run | release run R16 |
+| static IR drop, top, full load | 1.0% | 0.77% (9.29 mV) | release run R16 |
+| flat timing, top with its partitions | WNS >= 0 | func and bist slow setup -0.072 ns (the top's own paths); no failing path across the boundary; hold met in every mode and corner | release run R16 (`make flat_timing`) |
+| die area | 1,042,400 um2 (partition), 6,020,700 um2 (top) | 1,042,351 um2; 6,020,615 um2 (goal check passes) | release run R16 |
+| partition outline | 1.3:1 | die 1,163.52 x 895.86 um (1.308:1 core) | release run R16 (`make outline_report`) |
+| channels between partitions | at most 25 um | 22.68 um | release run R16 (`make outline_report`) |
+| partition cells | 32,000 at most | 20,023 after synthesis (top 25,304) | release run R16 |
+| idle standard-cell power | 15% of full load | 4.3% | release run R16 (`make power-ratios`) |
+| partial-load power | 65% of full load | 63.9% with SRAMs counted by access, over slot 7 | release run R16 (`make power-ratios`) |
+| workload power, full / partial / idle | | 276.3 / 176.5 / 7.9 mW (estimates: zero-delay activity, SRAMs by access) | `make power-reports` on the release databases (runs/r16_power_reports.txt) |
+| scan chains | longest chain sets the shift count | partition 5 of 467 to 468; top 30 of 98 to 468 | release run R16 (`make gate`) |
+| scan shift, reset and BIST on the netlists | pass | every chain shifts, no control output unknown after reset, BIST clean and with 7 planted faults each reported at its macro and word | release run R16 (`make gate`) |
 
 ## Status
 
-Closed in R14 (runs/r14_release.rst): the stream input's port paths, whose
-next state is now computed from registers for both outcomes of a sample
-(-0.547 ns after the tree stage that R12 made and R13 used, +0.023 ns in R14a), proven equal to the
-frozen RTL; the scan ports' func budget, so that flat timing has no failing
-path across the boundary; fewer antenna nets (58, from 70) with diodes only
-on the ECO round's global route; hold at output ports in the hold stages;
-the partition signed off with the release bars from a clean rebuild.
+Closed in release 1.1 (runs/r16_release.rst):
 
-**RTL.** The RTL was frozen at commit 538a34d and changed three times since,
+* the memory BIST's address-complement write fault, found by a new element 7
+  (`w0 r0` in address-complement order over the 1 that element 6 leaves),
+  in the bench, the unit bench and `make gate`; a run is 13,840 cycles;
+* the top's antennas, by a diode beside each pin over the ratio routed in a
+  session of its own (58 nets in release 1.0, none now);
+* the `scan_mode` slew, by a tree built behind its port buffer;
+* the electrical limits that the ECO round's full reroute moved, repaired
+  in the hold stages on the last routes (22 slew and 3 load pins in release
+  1.0, one load pin now);
+* the `scan_out` shorts, with the hold stage's port delay cells beside their
+  drivers;
+* the top's setup at the sample port (-0.489 ns in release 1.0), with hold
+  left to the hold stages.
+
+**RTL.** The RTL was frozen at commit 538a34d and changed four times since,
 each with its reason: the two registers that only ever loaded a constant,
 which the sign-off `rtl` check could not compare (e98b931); the scan port
-count, so that no top chain is longer than a partition's (1d61327); and the
-stream input's next-state logic, computed from registers for both outcomes
-of a sample so that the sample port only selects, since the port's 3.3 ns
-budget left 20 gates too few (setup -0.520 ns in the top's sign-off run
-R13; changed in commit 5b78453). `make equiv` proves the restructured module equal to
-the frozen one, register by register, and fails on its bad case.
+count, so that no top chain is longer than a partition's (1d61327); the
+stream input's next-state logic (5b78453; `make equiv` proves the module
+equal to the frozen one); and the BIST's element 7, for the write fault at
+the address-complement step that `make gate` failed on (a6e007f).
 
-**After the release** (commit 7927133, flow only, not yet through
-`make signoff`): the top's ECO round leaves hold to the hold stages, whose
-delay cells sit at the endpoints; a port's hold delay cell sits beside its
-driver, and what the hold stage's router leaves is routed again. On R14a's
-route stage the ECO round and hold stages then read setup -0.037 ns and
-hold met in func (flow extraction, R14c, whose hold stages still put port cells at the ports), and the sign-off run on that
-database gave the same setup figure with 58 antenna nets and no short; the hold stages
-run again on the release's ECO round with the new port placement routed to
-0 violations (R14d). A later commit lifts the `scan_mode` constant while the
-ECO round's `repair_design` runs, so that the net gets a buffer tree; its
-round (R14e, flow extraction) has no `scan_mode` pin over the slew limit,
-and read setup -0.250 ns in `u_ifft0`'s multiplier, where R14c read +0.096
-ns on the same endpoint.
+**After the release.** Commit e2f8e76 adds a last fix stage on the routed
+top (port buffers beside their pins, electrical limits with the diodes'
+load, clock leaves) and a last antenna stage; its run R17 is
+recorded in runs/r16_release.rst, section 6. Commit b5ab30a adds the
+hand-off SDCs with resolved port budgets.
 
 Open, each with its figure in `signoff/pending`:
 
-* the top is SIGNOFF FAIL in the release run: setup -0.489 ns on the sample
-  port's tag through the ECO round's hold delay cell (the flow after the
-  release removes that repair); 58 antenna nets; the `scan_mode` net, which
-  repair leaves under case analysis, at 3.4 ns of slew on one x8 buffer,
-  and 21 other slew and 3 load pins; two clock pins at 167.8 ps; two shorts
-  among the `scan_out` wires;
-* flat timing fails on the top's own setup paths (-0.489 ns);
+* the top is SIGNOFF FAIL: setup -0.074 ns behind `m_axis_tready`, whose
+  input buffer the placer drew 1,580 um from its pin; one load pin at
+  307.7 fF after the antenna diodes; three clock pins at 153.1 ps; the
+  `record` figures;
+* flat timing fails on the same setup paths (-0.072 ns);
 * the partition views are optimistic against the partition's netlist by up
   to 0.80 ns at the slow corner (R13 figure), chiefly because the top's x1
   clock gates drive each partition clock pin with up to 1.76 ns of slew
   (doc/integration.rst, section 11), so `make view_check` fails; it is not
   part of `make signoff` and was not run on the release;
-* the memory BIST misses a write that fails after a write to the address
-  complement, since element 6 finishes each word before it steps to the
-  complement (kept as a failing case in `make gate`); the BIST also passes
-  when a partition's macros are never accessed, which the netlist bench
-  catches by counting operations;
 * over the bench's own partial window partial load read 75.6% (R11
   netlists); the ratio is taken over slot 7, in which every stage works on
   partial frames;
-* mutant survivors: in the release run partition 4 of 30 and 4 of 20, top
-  3 of 30 (3, 6, 14) and 2 of 20 (90, 109); the top's draw changed with the
-  stream input's RTL, and the new survivors have no better test yet;
-* the hand-off SDCs source the sign-off tool's port-budget script, so an
-  integrator without it has no resolved budgets.
+* mutant survivors: partition 4 of 30 and 4 of 20; top 2 of 30 (3, 6) and
+  2 of 20 (90, 111). The top's four change only clock activity inside the
+  block, which a bench at the ports cannot see, and the sign-off's design
+  check refuses a bench that reaches inside (runs/r16_release.rst,
+  section 4).
 
 ## Use
 
@@ -176,8 +168,8 @@ seeded faults, and the early sign-off run of both levels. Other targets:
 |---|---|
 | `make synth` | synthesis of both levels into `build/<level>/synth.v` |
 | `make pd` | both levels through placement, partition views, pictures |
-| `make final` | both levels to GDS: the partition through three ECO rounds and a hold stage, the top through one ECO round and hold stages in shift and func |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/handoff` |
+| `make final` | both levels to GDS: the partition through three ECO rounds and a hold stage, the top through one ECO round, hold stages in shift and func (with electrical and setup repair), two antenna stages, a fix stage and a last antenna stage |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode and resolved per mode and corner, in `build/handoff` |
 | `make signoff` | full rebuild, both sign-off runs with the release bars (`--release`) and every check below (hours) |
 | `make bench` | the testbench through the sign-off command at both levels |
 | `make bench-faults` | the `source_stop` run on the RTL and on three seeded faults |
