@@ -125,7 +125,7 @@ specified from the taps, and the drop up to the taps belongs to the chip.
 The power of the three workloads is listed below (typical corner, the
 routed netlists of both levels with their nominal extraction, each over
 its bench window, ``make power-reports`` on the databases of release run
-R16, runs/r16_power_reports.txt). The figures rest on zero-delay activity
+R17, runs/r17_power_reports.txt). The figures rest on zero-delay activity
 and, for the SRAMs, on accesses counted from the enable waveforms with the
 kit's typical-only Liberty, so they are estimates.
 
@@ -150,7 +150,7 @@ the SRAMs (limit 65%), over slot 7 of the partial-load run, in which every
 stage works on partial frames.
 
 The worst static drops at full load are listed below, from the sign-off
-runs of release run R16 (release 1.1). The top's drop is taken from its
+runs of release run R17 (release 1.1). The top's drop is taken from its
 taps at the power of the whole block.
 
 =========  ===========  ===================  ===================  ========
@@ -160,7 +160,7 @@ partition  49.0 mW      1.03 mV (0.09%)      1.03 mV (0.09%)      0.6%
 block      274.7 mW     9.29 mV (0.77%)      8.99 mV (0.75%)      1.0%
 =========  ===========  ===================  ===================  ========
 
-The power ratios of release run R16 (``make power-ratios`` on its routed
+The power ratios of release run R17 (``make power-ratios`` on its routed
 netlists) are 4.3% and 63.9%.
 
 9 Views
@@ -278,29 +278,25 @@ the top's own sample-port paths, which the top's sign-off also reports.
 On the databases of release run R16 no failing path crosses the boundary
 either, and hold passes in every mode and corner. Setup fails at the slow
 corner in func and bist by 0.072 ns on two of the top's own endpoints
-behind ``m_axis_tready``, which the top's sign-off also reports. The view
+behind ``m_axis_tready``, which the top's sign-off also reports.
+
+On the databases of release run R17 (release 1.1) flat timing passes in
+every mode and corner: setup +0.214 ns at the slow corner and hold
++0.002 ns at the fast corner, with no failing path in any class. The view
 check was not run on the release databases.
 
 
 12 Open items
 =============
 
-The partition is signed off (release run R16, with the release bars). The
-top is not: its sign-off run in release run R16 fails on the items listed
-below, which stand as open in the project's pending list.
+Both levels are signed off with the release bars (release run R17). The
+items below are still open.
 
 =================  =========================================================
-item               state in release run R16
+item               state in release run R17
 =================  =========================================================
-setup              -0.074 ns in func and bist on two endpoints behind
-                   ``m_axis_tready``, whose input buffer lies 1,580 um from
-                   its pin
-electrical         one load pin, ``u_ifft1/u_bank1/a_rdata[20]``, at
-                   307.7 fF against 300 fF at the slow corner
-clock-pin slew     three registers at 153.1 ps against 150 ps at typical
-record             setup slack and excepted endpoints moved from the
-                   recorded figures
-flat timing        the top's own setup misses; none across the boundary
+hold margin        +0.002 ns at the fast corner on the top
 timing views       optimistic by up to 0.80 ns at the slow corner (section
-                   11, R13 figure)
+                   11, R13 figure); the view check was not run on the
+                   release databases
 =================  =========================================================

@@ -244,3 +244,100 @@ and with 7 planted faults, the complement write found by element 7 alone),
 runs/r16_power_reports.txt) pass. ``flat_timing`` fails on the top's own
 setup paths, func and bist -0.072 ns at the slow corner (2 endpoints); no
 path fails across the boundary, and hold passes in every mode and corner.
+
+6 Fix stage and run R17
+=======================
+
+Three of the top's failures in R16 came from the last stages, after the
+repairs that would have caught them:
+
+* ``m_axis_tready``'s input buffer lay 1,580 um from its pin, so the port
+  drove the long wire itself (setup -0.074 ns);
+* the antenna stages' diodes loaded a bank output flop to 307.7 fF after the
+  hold stages' electrical repair had run;
+* the ECO round's full reroute moved a clock leaf net after its clock-leaf
+  repair (153.1 ps at typical, 0.19 ns at the slow corner).
+
+``flow/lib/fix_eco.tcl`` (commits e2f8e76 and 5b00cff) runs on the routed
+top after the antenna stages: it moves the buffer of each listed input
+(``m_axis_tready``) beside its pin and removes the port net's diode,
+repairs pins within 3% of an electrical limit, buffers clock leaves over
+0.17 ns at the slow corner, and routes the touched nets in place. A last
+antenna stage follows. A first version moved every input buffer farther
+than 500 um from its pin; it moved ``s_axis_tid[2]``'s buffer and skipped
+``m_axis_tready``, whose net also held a diode, and was stopped. Only listed
+ports move now, since a buffer at its pin makes the port's paths faster and
+so moves their hold.
+
+R17 is ``THREADS=8 make signoff`` again in R16's checkout, pulled to commit
+5b00cff, and build. The stamps kept every stage whose inputs had not
+changed (the partition, and the top up to ``5_ant1``); the build step
+redid ``5_ant2``, ``5_fix``, ``5_ant``, the final database, the views and
+the hand-off (1,767 s), and both sign-off runs followed.
+
+======================  ========  ========  ========  =======  =======
+stage                   setup     hold,     hold,     antenna  router
+                                  slow      fast      nets     viol.
+======================  ========  ========  ========  =======  =======
+``5_ant2``              -0.188    +0.061    +0.002    0        --
+``5_fix``               +0.350    +0.061    +0.002    0        1
+``5_ant``               +0.350    +0.061    +0.002    0        --
+======================  ========  ========  ========  =======  =======
+
+The fix stage moved ``input2`` 1,600 um to the pin, buffered the bank output
+flop with an x8, buffered one clock leaf net (4 pins at 0.180 to 0.191 ns)
+and routed 6 nets. One Metal5 short to VDD on ``u_ifft1/b_addr[1]`` over the
+inner bank stayed in the router's report after two reroute passes.
+
+The sign-off runs of R17 (``make signoff``'s steps, release bars):
+
+=================  ===============================  ===============================
+check              partition                        top
+=================  ===============================  ===============================
+verdict            SIGNOFF PASS, 30 checks          SIGNOFF FAIL: pending rows of
+                                                    release 1.0 with nothing under
+                                                    them (antenna, electrical,
+                                                    slack, clocks, routing, LVS),
+                                                    and ``record``
+setup, slow        +0.214 ns                        +0.358 ns
+hold               +0.052 ns                        +0.002 ns, every mode
+IR, full load      0.09%                            0.77% (9.29 mV) at 274.7 mW
+mutants            26 of 30, 16 of 20               28 of 30, 18 of 20
+=================  ===============================  ===============================
+
+The pending rows were removed, and the record renewed from R17's databases
+in runs of their own:
+
+.. code-block:: text
+
+   signoff run signoff/dbf_top.toml --only size,placement,exceptions --record --out build/signoff/rec_a -j 8
+   signoff run signoff/dbf_top.toml --only slack,power,routing --record --out build/signoff/rec_b -j 8
+   signoff run signoff/dbf_top.toml --release --out build/signoff/dbf_top -j 8
+
+The record moved on setup slack (-0.489 to +0.358 ns), hold slack, excepted
+endpoints (1,400 to 1,440), power, wire length and the synthesis cell
+count. The top's sign-off run made again with the release bars gave
+SIGNOFF PASS with 31 checks passing (frozen, rebuilt and faults not applicable) (runs/r17_signoff_dbf_top.txt).
+
+Own checks of R17, run by hand on the same build in parallel groups:
+``equiv``, ``floorplan``, ``outline``, ``clocks``, ``gate``,
+``gate_cases``, ``flat_timing`` (setup +0.214 ns, hold +0.002 ns, no failing
+path in any class), ``timing_cases``, ``power`` (4.3% and 63.9%),
+``power_cases`` and ``power_reports`` (276.29, 176.54 and 7.88 mW,
+runs/r17_power_reports.txt) pass.
+
+7 Open
+======
+
+* R17 continued R16's build at a later commit, and its top sign-off run was
+  made again after the record renewal; the release has not been rebuilt in
+  one run from a clean checkout at its commit.
+* The top's hold margin is +0.002 ns at the fast corner.
+* The fix stage's router report kept one Metal5 short to VDD on
+  ``u_ifft1/b_addr[1]`` after two reroute passes (R16's first antenna stage
+  had one on ``u_ifft0/u_engine/u_complex_mult/net5444``); the sign-off
+  routing, LVS and DRC checks found none on the final databases.
+* A stage that routes nothing wrote an empty router report (R16's second
+  antenna stage); it now carries its input's report (after the release).
+* Mutant survivors 3, 6, 90 and 111 of the top (section 4).
+* ``make view_check`` was not run on the release databases.

@@ -63,6 +63,16 @@ R14c   dbf_top   hold       7927133     -0.037    -0.04     +0.030     0      --
 R14e   dbf_top   ECO 1      c4442eb     -0.250    -0.75     -0.163     0      --
 R14    dbf_pair  sign-off   00f94c4     +0.214    --        +0.052     0      380,463
 R14    dbf_top   sign-off   00f94c4     -0.489    --        +0.031     2      593,909
+R15a   dbf_top   ECO 1      --          -0.190    --        -0.196     0      --
+R15c   dbf_top   antenna    --          -0.224    -0.67     -0.065     0      --
+R16    dbf_top   ECO 1      1f83844     +0.072    0.00      -0.193     0      --
+R16    dbf_top   hold       1f83844     -0.189    -0.39     +0.026     0      --
+R16    dbf_top   antenna    1f83844     -0.188    -0.37     +0.002     1      --
+R16    dbf_pair  sign-off   1f83844     +0.214    --        +0.052     0      380,463
+R16    dbf_top   sign-off   1f83844     -0.074    --        +0.002     0      593,849
+R17    dbf_top   fix        5b00cff     +0.350    0.00      +0.002     1      --
+R17    dbf_pair  sign-off   5b00cff     +0.214    --        +0.052     0      380,463
+R17    dbf_top   sign-off   5b00cff     +0.358    --        +0.002     0      593,913
 =====  ========  =========  ==========  ========  ========  =========  =====  ===========
 
 Hold in R06 and later is the worst of the slow and fast corners. From R07
@@ -112,3 +122,11 @@ router's leftover shorts), R14e (the ``scan_mode`` tree) and the release run R14
 a clean checkout; both sign-off runs with the release bars, the top's DRC
 column counting its two shorts). The routed top picture is now that of
 R14.
+r16_release.rst gives R15, R16 and R17: the antenna experiments on R14's
+databases (R15a, a fresh route of the whole level after diodes, on R14c's
+ECO round; R15c, the antenna stage on R14e's shift-mode hold stage; their
+commit is a dash, since they ran with scripts later folded into the flow),
+the release run R16 from a clean checkout, and R17, R16's build continued
+at the fix stage's commit. R16's antenna row and R17's fix row count the
+router's report (one Metal5 short each, which the sign-off runs did not
+find). The routed pictures are now those of R17.

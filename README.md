@@ -12,49 +12,49 @@ root. The block has 16 SRAM macros.
 
 ![dbf_top routed](runs/dbf_top_route.png)
 
-The routed top of release 1.1 (release run R16, commit 1f83844, after its
-ECO round, hold stages and antenna stages): the four partitions in the
+The routed top of release 1.1 (release run R17): the four partitions in the
 corners, the spine between them with the two inverse units in their bands
 between their beam banks, the ports on the south edge.
 
 ![dbf_pair routed](runs/dbf_pair_route.png)
 
 The routed partition, macros against the west edge (`u_wram`, `u_bank1`,
-`u_bank0`) and the port edge to the east (release run R16; the same layout
-as runs R12 and R14).
+`u_bank0`) and the port edge to the east (release run R17; the same layout
+as runs R12, R14 and R16).
 
 ## Release 1.1
 
-Release 1.1 is commit 1f83844. Its release run R16 (runs/r16_release.rst)
-is `THREADS=8 make signoff` from a clean checkout: both levels rebuilt from
-RTL to GDS and hand-off views (6,661 s), then the two sign-off runs with the
-release bars. The project's own checks were run by hand on the same build,
-in parallel with the sign-off runs, with the same `make` targets as the
-script.
+Release 1.1 is the commit tagged `release-1.1`. Both levels are signed off: SIGNOFF PASS
+with the release bars for the partition (30 checks) and for the top (31
+checks), and every own check of `make signoff` passes.
 
-* The partition is signed off: SIGNOFF PASS with the release bars, 30
-  checks.
-* The top is not signed off: SIGNOFF FAIL with 24 checks passing. Open are
-  setup (-0.074 ns on two endpoints behind `m_axis_tready`), one load pin
-  (307.7 fF against 300 fF), three clock pins at 153.1 ps against 150 ps at
-  the typical corner, and the `record` figures (setup slack and excepted
-  endpoints moved). Antennas, routing, LVS and DRC are clean; those three
-  checks failed only on pending rows that named failures of release 1.0.
-* Own checks: the equivalence proof, floorplan, `make gate` (scan shift,
-  reset, and BIST with every planted fault, the address-complement write
-  included), netlist bad cases, outlines, clock report, timing bad cases,
-  power ratios, their bad cases and the power reports pass. Flat timing
-  fails on the top's own setup paths (-0.072 ns); no path fails across the
-  boundary.
-* Hand-off: the build step ran `make handoff` (24 files with a SHA-256
-  manifest).
+The release run is R17 (runs/r16_release.rst, sections 5 and 6). Run R16
+was `THREADS=8 make signoff` from a clean checkout of commit 1f83844 (the
+build step 6,661 s). Its partition signed off, and its top failed on
+setup behind `m_axis_tready` (-0.074 ns), one load pin, three clock pins
+and the record. Commit 5b00cff adds a last fix stage on the routed top for
+those three, and R17 is `THREADS=8 make signoff` again in R16's checkout and
+build at that commit: the stamps kept every stage whose inputs had not
+changed (the partition and the top up to its first antenna stage), and
+the build step redid the top's last stages, views and hand-off (1,767 s).
+Both sign-off runs followed; the top's failed only on its pending rows,
+which named failures it no longer had, and on the `record` figures. The
+pending rows were removed, the record renewed from R17's databases with
+`signoff run signoff/dbf_top.toml --only size,placement,exceptions --record`
+and `--only slack,power,routing --record`, and the top's sign-off run made
+again with the release bars on the same build, which gave SIGNOFF PASS.
+That commit holds the renewed record and the empty pending list. The project's
+own checks were run by hand on the same build, in parallel, with the same
+`make` targets as `scripts/signoff.sh`. The build step's `make handoff` wrote
+42 files with a SHA-256 manifest, among them each mode's SDC resolved at
+each corner.
 
 Release 1.0 is commit 00f94c4 (release run R14, runs/r14_release.rst): the
 partition signed off, the top SIGNOFF FAIL with setup -0.489 ns, 58 antenna
 nets, 22 slew pins, 2 shorts and a BIST that missed the address-complement
 write fault.
 
-The figures below come from release run R16 unless a row says otherwise.
+The figures below come from release run R17 unless a row says otherwise.
 
 ## Targets and results
 
@@ -64,40 +64,36 @@ is over the bench's sustained frames with the SRAMs counted by access.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| frame interval, full load | at most 512 cycles | 512 cycles | release run R16, both levels, 1f83844 |
-| bench runs | all pass | 17 of 17 (top), 15 of 15 (partition) | release run R16 |
-| mutants caught, all / control | 85% / 70% at a release | partition 26 of 30 / 16 of 20 (86.7% / 80.0%); top 28 of 30 / 18 of 20 (93.3% / 90%) | release run R16 |
-| coverage, lines / branches | 90% | partition 97.8% / 97.8%; top 98.3% / 97.9% | release run R16 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks | release run R16 |
-| setup, slow corner, partition | WNS >= 0 | +0.214 ns | release run R16 |
-| hold, fast corner, partition | WNS >= 0 | +0.052 ns | release run R16 |
-| DRC, LVS, routing, antennas, partition | clean | clean | release run R16 |
-| static IR drop, partition, full load | 0.6% | 0.09% (1.03 mV) | release run R16 |
-| power, partition, full load | | 49.0 mW | release run R16 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; slack, electrical, clocks and record open (antenna, routing and LVS clean but failed on stale pending rows) | release run R16 |
-| setup, slow corner, top | WNS >= 0 | -0.074 ns in func and bist, 2 endpoints, `m_axis_tready` to `u_stream_out/fifo_count[2]` | release run R16 |
-| hold, top, every mode | WNS >= 0 | met in func, shift and bist at every corner (worst +0.002 ns) | release run R16 |
-| DRC, routing and LVS, top | clean | clean | release run R16 |
-| antennas, top | clean | clean (58 nets in release 1.0) | release run R16 |
-| electrical limits, top | none over | no slew pin; 1 load pin, `u_ifft1/u_bank1/a_rdata[20]` at 307.7 fF against 300 fF | release run R16 |
-| clock-pin slew, top | 150 ps at typical | 153.1 ps on 3 pins | release run R16 |
-| total power, full load | | 274.7 mW, each partition at 49.0 mW of its own run | release run R16 |
-| static IR drop, top, full load | 1.0% | 0.77% (9.29 mV) | release run R16 |
-| flat timing, top with its partitions | WNS >= 0 | func and bist slow setup -0.072 ns (the top's own paths); no failing path across the boundary; hold met in every mode and corner | release run R16 (`make flat_timing`) |
-| die area | 1,042,400 um2 (partition), 6,020,700 um2 (top) | 1,042,351 um2; 6,020,615 um2 (goal check passes) | release run R16 |
-| partition outline | 1.3:1 | die 1,163.52 x 895.86 um (1.308:1 core) | release run R16 (`make outline_report`) |
-| channels between partitions | at most 25 um | 22.68 um | release run R16 (`make outline_report`) |
-| partition cells | 32,000 at most | 20,023 after synthesis (top 25,304) | release run R16 |
-| idle standard-cell power | 15% of full load | 4.3% | release run R16 (`make power-ratios`) |
-| partial-load power | 65% of full load | 63.9% with SRAMs counted by access, over slot 7 | release run R16 (`make power-ratios`) |
-| workload power, full / partial / idle | | 276.3 / 176.5 / 7.9 mW (estimates: zero-delay activity, SRAMs by access) | `make power-reports` on the release databases (runs/r16_power_reports.txt) |
-| scan chains | longest chain sets the shift count | partition 5 of 467 to 468; top 30 of 98 to 468 | release run R16 (`make gate`) |
-| scan shift, reset and BIST on the netlists | pass | every chain shifts, no control output unknown after reset, BIST clean and with 7 planted faults each reported at its macro and word | release run R16 (`make gate`) |
+| frame interval, full load | at most 512 cycles | 512 cycles | release run R17, both levels, 5b00cff |
+| bench runs | all pass | 17 of 17 (top), 15 of 15 (partition) | release run R17 |
+| mutants caught, all / control | 85% / 70% at a release | partition 26 of 30 / 16 of 20 (86.7% / 80.0%); top 28 of 30 / 18 of 20 (93.3% / 90%) | release run R17 |
+| coverage, lines / branches | 90% | partition 97.8% / 97.8%; top 98.3% / 97.9% | release run R17 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks | release run R17 (and R16) |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks | release run R17, after the record renewal |
+| setup, slow corner | WNS >= 0 | partition +0.214 ns; top +0.358 ns | release run R17 |
+| hold, every mode and corner | WNS >= 0 | partition +0.052 ns; top +0.002 ns (fast corner) | release run R17 |
+| DRC, LVS, routing, antennas | clean | clean at both levels | release run R17 |
+| electrical limits | none over | none over at both levels | release run R17 |
+| clock-pin slew | 150 ps at typical | partition 125.2 ps; top 104.1 ps | release run R17 |
+| static IR drop, full load | 0.6% (partition), 1.0% (top) | partition 0.09% (1.03 mV); top 0.77% VDD (9.29 mV), 0.75% VSS (8.99 mV) | release run R17 |
+| power, full load | | partition 49.0 mW; block 274.7 mW, each partition at 49.0 mW of its own run | release run R17 |
+| flat timing, top with its partitions | WNS >= 0 | passes in every mode and corner: setup +0.214 ns, hold +0.002 ns; no failing path in any class | release run R17 (`make flat_timing`) |
+| die area | 1,042,400 um2 (partition), 6,020,700 um2 (top) | 1,042,351 um2; 6,020,615 um2 (goal check passes) | release run R17 |
+| partition outline | 1.3:1 | die 1,163.52 x 895.86 um (1.308:1 core) | release run R17 (`make outline_report`) |
+| channels between partitions | at most 25 um | 22.68 um | release run R17 (`make outline_report`) |
+| partition cells | 32,000 at most | 20,023 after synthesis (top 25,304) | release run R17 |
+| idle standard-cell power | 15% of full load | 4.3% | release run R17 (`make power-ratios`) |
+| partial-load power | 65% of full load | 63.9% with SRAMs counted by access, over slot 7 | release run R17 (`make power-ratios`) |
+| workload power, full / partial / idle | | 276.3 / 176.5 / 7.9 mW (estimates: zero-delay activity, SRAMs by access) | `make power-reports` on the release databases (runs/r17_power_reports.txt) |
+| scan chains | longest chain sets the shift count | partition 5 of 467 to 468; top 30 of 98 to 468 | release run R17 (`make gate`) |
+| scan shift, reset and BIST on the netlists | pass | every chain shifts, no control output unknown after reset, BIST clean and with 7 planted faults each reported at its macro and word | release run R17 (`make gate`) |
 
 ## Status
 
 Closed in release 1.1 (runs/r16_release.rst):
 
+* both levels signed off with the release bars, and every own check of
+  `make signoff` passing on the same build (release run R17);
 * the memory BIST's address-complement write fault, found by a new element 7
   (`w0 r0` in address-complement order over the 1 that element 6 leaves),
   in the bench, the unit bench and `make gate`; a run is 13,840 cycles;
@@ -105,12 +101,15 @@ Closed in release 1.1 (runs/r16_release.rst):
   session of its own (58 nets in release 1.0, none now);
 * the `scan_mode` slew, by a tree built behind its port buffer;
 * the electrical limits that the ECO round's full reroute moved, repaired
-  in the hold stages on the last routes (22 slew and 3 load pins in release
-  1.0, one load pin now);
+  in the hold stages and the fix stage on the last routes;
 * the `scan_out` shorts, with the hold stage's port delay cells beside their
   drivers;
-* the top's setup at the sample port (-0.489 ns in release 1.0), with hold
-  left to the hold stages.
+* the top's setup: at the sample port (-0.489 ns in release 1.0) with hold
+  left to the hold stages, and behind `m_axis_tready` with its input buffer
+  beside its pin (+0.358 ns now);
+* flat timing, which passes in every mode and corner;
+* the hand-off SDCs, now also resolved per mode and corner, so that an
+  integrator needs no script of the sign-off tool.
 
 **RTL.** The RTL was frozen at commit 538a34d and changed four times since,
 each with its reason: the two registers that only ever loaded a constant,
@@ -120,19 +119,16 @@ stream input's next-state logic (5b78453; `make equiv` proves the module
 equal to the frozen one); and the BIST's element 7, for the write fault at
 the address-complement step that `make gate` failed on (a6e007f).
 
-**After the release.** Commit e2f8e76 adds a last fix stage on the routed
-top (port buffers beside their pins, electrical limits with the diodes'
-load, clock leaves) and a last antenna stage; its run R17 is
-recorded in runs/r16_release.rst, section 6. Commit b5ab30a adds the
-hand-off SDCs with resolved port budgets.
+Open:
 
-Open, each with its figure in `signoff/pending`:
-
-* the top is SIGNOFF FAIL: setup -0.074 ns behind `m_axis_tready`, whose
-  input buffer the placer drew 1,580 um from its pin; one load pin at
-  307.7 fF after the antenna diodes; three clock pins at 153.1 ps; the
-  `record` figures;
-* flat timing fails on the same setup paths (-0.072 ns);
+* release run R17 is not one run from a clean checkout: it continued R16's
+  build at a later commit, with the stages whose inputs had not changed
+  kept, and the top's sign-off run was made again after the record
+  renewal (above);
+* the top's hold margin is thin: +0.002 ns at the fast corner;
+* the fix stage's router report kept one Metal5 short to VDD on
+  `u_ifft1/b_addr[1]` after its two reroute passes; the sign-off routing,
+  LVS and DRC checks found none on the final database;
 * the partition views are optimistic against the partition's netlist by up
   to 0.80 ns at the slow corner (R13 figure), chiefly because the top's x1
   clock gates drive each partition clock pin with up to 1.76 ns of slew
