@@ -272,9 +272,14 @@ dict for {name net} $touched {
 }
 puts "hold eco: [dict size $touched] nets rerouted"
 if {[dict size $touched] == 0} {
-  # Nothing to route (an antenna stage after a clean one): the router's
-  # report is written empty
-  close [open $out_dir/${eco_out}_drc.rpt w]
+  # Nothing to route (an antenna stage after a clean one): the input stage's
+  # router report stands, since its violations are still in the database
+  # (release run R16 carried a Metal5 short of 5_ant1 through 5_ant, whose
+  # empty report read 0)
+  if {![file exists $out_dir/${eco_in}_drc.rpt]} {
+    utl::error FLW 175 "no router report of $eco_in to carry into $eco_out"
+  }
+  file copy -force $out_dir/${eco_in}_drc.rpt $out_dir/${eco_out}_drc.rpt
 } else {
   global_route -end_incremental -congestion_report_file $out_dir/${eco_out}_congestion.rpt
   detailed_route -output_drc $out_dir/${eco_out}_drc.rpt -verbose 1

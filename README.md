@@ -24,7 +24,7 @@ as runs R12, R14 and R16).
 
 ## Release 1.1
 
-Release 1.1 is the commit tagged `release-1.1`. Both levels are signed off: SIGNOFF PASS
+Release 1.1 is commit 15b2de0 (tag `release-1.1`). Both levels are signed off: SIGNOFF PASS
 with the release bars for the partition (30 checks) and for the top (31
 checks), and every own check of `make signoff` passes.
 
@@ -118,6 +118,12 @@ count, so that no top chain is longer than a partition's (1d61327); the
 stream input's next-state logic (5b78453; `make equiv` proves the module
 equal to the frozen one); and the BIST's element 7, for the write fault at
 the address-complement step that `make gate` failed on (a6e007f).
+
+**After the release.** A stage that routes nothing (an antenna stage after
+a clean one) now carries its input stage's router report instead of an
+empty one (`flow/lib/hold_eco.tcl`); R16's second antenna stage had written
+an empty report over the first one's Metal5 short. The change reruns the
+partition's hold stage at the next build, with no change to its routes.
 
 Open:
 
