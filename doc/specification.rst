@@ -26,21 +26,22 @@ clock root. The block contains 16 SRAM macros.
 
 The block was planned at about 80,000 cells, 16,000 in each partition and
 16,000 in the top's own logic. The synthesized counts are listed below as
-the size checks of the sign-off runs of release run R14 counted them,
+the size checks of the sign-off runs of release run R17 counted them,
 with the cell area of the synthesis report (macros excluded). The block
 row counts four partitions and the top. The top grew by 126 cells with
-the stream input's restructure (25,161 in R12).
+the stream input's restructure (25,161 in R12) and by 17 with the BIST's
+element 7 (25,287 in R14).
 
 =========  ========  ========  ================  ===========
 level      planned   cells     buffers and ties  area (um2)
                                aside
 =========  ========  ========  ================  ===========
 dbf_pair   16,000    20,023    18,837            290,209
-dbf_top    16,000    25,287    23,914            402,896
-block      80,000    105,379   99,262            1,563,732
+dbf_top    16,000    25,304    23,928            402,852
+block      80,000    105,396   99,276            1,563,690
 =========  ========  ========  ================  ===========
 
-The top is 9,287 cells over its plan. Most of the difference is the second
+The top is 9,304 cells over its plan. Most of the difference is the second
 inverse unit (``u_ifft1``, 10,335 cells with its collars and bank
 wrappers), which transforms beams 2 and 3. The full-load workload (section
 13) forms four beams, so ``BEAMS`` stays at 4 and the unit stays in. A
@@ -808,8 +809,8 @@ The static IR-drop limit is 2% per rail at 1.25 times full-load power,
 which is 2% / 1.25 = 1.6% at full-load power. The drops of the two levels
 add, so the limit is shared as 1.0% for the top (taps to partition pins)
 and 0.6% inside a partition. The static drops at full load on the routed
-databases are listed below, from the sign-off runs of release run R14
-(release 1.0).
+databases are listed below, from the sign-off runs of release run R17
+(release 1.1).
 The partition's drop is taken from its TopMetal1 supply pins at its own
 power, and the top's from its TopMetal2 taps at the power of the whole
 block.
@@ -818,12 +819,12 @@ block.
 level      power     VDD drop         VSS drop         limit  limit used
 =========  ========  ===============  ===============  =====  ==========
 partition  49.0 mW   1.03 mV (0.09%)  1.03 mV (0.09%)  0.6%   14%
-top        274.7 mW  9.31 mV (0.78%)  8.99 mV (0.75%)  1.0%   78%, 75%
+top        274.7 mW  9.29 mV (0.77%)  8.99 mV (0.75%)  1.0%   77%, 75%
 =========  ========  ===============  ===============  =====  ==========
 
-The two levels add to 0.87% on VDD at full-load power, 54% of the 1.6%
+The two levels add to 0.86% on VDD at full-load power, 54% of the 1.6%
 limit. A static drop scales with the current, so at 1.25 times full-load
-power the block drops about 1.09% against the 2% limit.
+power the block drops about 1.08% against the 2% limit.
 
 12.6 Power
 ----------
@@ -832,17 +833,17 @@ Power is taken at the typical corner on the routed, extracted netlists with
 the activity of each workload. The partial-load power is taken over slot 7
 of the partial-load run, in which every stage works on partial frames. The
 limits are listed below with the ratios measured on the routed netlists of
-release run R14 (``make power-reports``), SRAMs counted by access (section 12.7).
+release run R17 (``make power-reports``), SRAMs counted by access (section 12.7).
 
 ======================  ========================================  =====
-ratio                   limit                                     R14
+ratio                   limit                                     R17
 ======================  ========================================  =====
-idle to full load       standard-cell power at most 15%           4.1%
+idle to full load       standard-cell power at most 15%           4.3%
 partial to full load    total power, SRAMs included, at most 65%  63.9%
 ======================  ========================================  =====
 
-The block drew 276.33 mW at full load, 176.62 mW at partial load and
-7.50 mW idle in that run. Over the bench's own partial-load window, in
+The block drew 276.29 mW at full load, 176.54 mW at partial load and
+7.88 mW idle in that run. Over the bench's own partial-load window, in
 which the partitions already work on the next frames with every beam and
 pair on, the partial ratio read 75.6% on the netlists of R11.
 
