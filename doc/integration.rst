@@ -125,7 +125,8 @@ specified from the taps, and the drop up to the taps belongs to the chip.
 The power of the three workloads is listed below (typical corner, the
 routed netlists of both levels with their nominal extraction, each over
 its bench window, ``make power-reports`` on the databases of release run
-R17, runs/r17_power_reports.txt). The figures rest on zero-delay activity
+R17, runs/r17_power_reports.txt, and of release run R18, which gave the
+same figures, runs/r18_power_reports.txt). The figures rest on zero-delay activity
 and, for the SRAMs, on accesses counted from the enable waveforms with the
 kit's typical-only Liberty, so they are estimates.
 
@@ -150,8 +151,9 @@ the SRAMs (limit 65%), over slot 7 of the partial-load run, in which every
 stage works on partial frames.
 
 The worst static drops at full load are listed below, from the sign-off
-runs of release run R17 (release 1.1). The top's drop is taken from its
-taps at the power of the whole block.
+runs of release run R17 (release 1.1), which those of release run R18
+(release 1.2) repeat. The top's drop is taken from its taps at the power
+of the whole block.
 
 =========  ===========  ===================  ===================  ========
 level      power        drop VDD             drop VSS             limit
@@ -160,8 +162,8 @@ partition  49.0 mW      1.03 mV (0.09%)      1.03 mV (0.09%)      0.6%
 block      274.7 mW     9.29 mV (0.77%)      8.99 mV (0.75%)      1.0%
 =========  ===========  ===================  ===================  ========
 
-The power ratios of release run R17 (``make power-ratios`` on its routed
-netlists) are 4.3% and 63.9%.
+The power ratios of release runs R17 and R18 (``make power-ratios`` on
+their routed netlists) are 4.3% and 63.9%.
 
 9 Views
 =======
@@ -282,21 +284,44 @@ behind ``m_axis_tready``, which the top's sign-off also reports.
 
 On the databases of release run R17 (release 1.1) flat timing passes in
 every mode and corner: setup +0.214 ns at the slow corner and hold
-+0.002 ns at the fast corner, with no failing path in any class. The view
-check was not run on the release databases.
++0.002 ns at the fast corner, with no failing path in any class. Release
+run R18 (release 1.2) gives the same figures.
+
+The view check was run on the databases of release run R18 after that run
+(it is not part of ``make signoff``), and fails. The top's clock reaches
+the partition pins at the slow corner with 0.860 ns of slew at
+``u_pair0``, 1.116 ns at ``u_pair1``, 0.203 ns at ``u_pair2`` and 0.270 ns
+at ``u_pair3``: the pins of ``u_pair0`` and ``u_pair1`` hang straight on
+their x1 root gates, and the long wires to the other two got a buffer in
+the top's electrical repair. The largest optimism of the views:
+
+======  ===========  ==========  ==============  ===============  =====
+corner  input setup  input hold  output, late    output, early    run
+======  ===========  ==========  ==============  ===============  =====
+slow    0.769 ns     0.492 ns    0.708 ns        -0.031 ns        R18
+typ     0.391 ns     0.266 ns    0.355 ns        0.047 ns         R18
+fast    0.191 ns     0.180 ns    0.172 ns        0.094 ns         R18
+======  ===========  ==========  ==============  ===============  =====
+
+Hold and clock-to-output are worst at ``u_pair1``, whose flops see the
+clock 0.34 ns later from the pin than the view's conditions give (2.386
+against 2.043 ns at the slow corner). The worst input setup figure,
+``bist_en`` at ``u_pair2``, is at a partition with a sharp clock; its cause
+was not traced. An integrator who times the top with these views should
+keep these margins, or time flat as ``make flat_timing`` does.
 
 
 12 Open items
 =============
 
-Both levels are signed off with the release bars (release run R17). The
-items below are still open.
+Both levels are signed off with the release bars (release run R17, and
+release run R18 from a clean checkout). The items below are still open.
 
 =================  =========================================================
-item               state in release run R17
+item               state in release run R18
 =================  =========================================================
 hold margin        +0.002 ns at the fast corner on the top
-timing views       optimistic by up to 0.80 ns at the slow corner (section
-                   11, R13 figure); the view check was not run on the
-                   release databases
+timing views       optimistic by up to 0.769 ns at the slow corner
+                   (section 11, release run R18); ``make view_check``
+                   fails
 =================  =========================================================

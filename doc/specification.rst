@@ -810,7 +810,8 @@ which is 2% / 1.25 = 1.6% at full-load power. The drops of the two levels
 add, so the limit is shared as 1.0% for the top (taps to partition pins)
 and 0.6% inside a partition. The static drops at full load on the routed
 databases are listed below, from the sign-off runs of release run R17
-(release 1.1).
+(release 1.1); those of release run R18 (release 1.2) give the same
+figures.
 The partition's drop is taken from its TopMetal1 supply pins at its own
 power, and the top's from its TopMetal2 taps at the power of the whole
 block.
@@ -833,7 +834,8 @@ Power is taken at the typical corner on the routed, extracted netlists with
 the activity of each workload. The partial-load power is taken over slot 7
 of the partial-load run, in which every stage works on partial frames. The
 limits are listed below with the ratios measured on the routed netlists of
-release run R17 (``make power-reports``), SRAMs counted by access (section 12.7).
+release run R17 (``make power-reports``; release run R18 gives the same
+figures), SRAMs counted by access (section 12.7).
 
 ======================  ========================================  =====
 ratio                   limit                                     R17

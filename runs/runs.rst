@@ -73,6 +73,9 @@ R16    dbf_top   sign-off   1f83844     -0.074    --        +0.002     0      59
 R17    dbf_top   fix        5b00cff     +0.350    0.00      +0.002     1      --
 R17    dbf_pair  sign-off   5b00cff     +0.214    --        +0.052     0      380,463
 R17    dbf_top   sign-off   5b00cff     +0.358    --        +0.002     0      593,913
+R18    dbf_pair  sign-off   af7f187     +0.214    --        +0.052     0      380,463
+R18    dbf_top   sign-off   af7f187     +0.358    --        +0.002     0      593,913
+R18a   dbf_top   antenna    --          -0.177    -0.33     +0.031     1      --
 =====  ========  =========  ==========  ========  ========  =========  =====  ===========
 
 Hold in R06 and later is the worst of the slow and fast corners. From R07
@@ -130,3 +133,9 @@ the release run R16 from a clean checkout, and R17, R16's build continued
 at the fix stage's commit. R16's antenna row and R17's fix row count the
 router's report (one Metal5 short each, which the sign-off runs did not
 find). The routed pictures are now those of R17.
+r18_release.rst gives R18, ``make signoff`` from a clean checkout of
+commit af7f187, whose figures and databases repeat R17's, and R18a, a
+buffer at each partition clock pin, whose row is its first antenna stage
+(flow extraction; DRC counts the router's report, one short); its second antenna stage stopped with 5 router
+markers, and the change was not merged. The routed pictures are those of
+R17, which R18 repeats.

@@ -12,49 +12,46 @@ root. The block has 16 SRAM macros.
 
 ![dbf_top routed](runs/dbf_top_route.png)
 
-The routed top of release 1.1 (release run R17): the four partitions in the
+The routed top of release 1.1 (release run R17; release run R18 of
+release 1.2 repeats it): the four partitions in the
 corners, the spine between them with the two inverse units in their bands
 between their beam banks, the ports on the south edge.
 
 ![dbf_pair routed](runs/dbf_pair_route.png)
 
 The routed partition, macros against the west edge (`u_wram`, `u_bank1`,
-`u_bank0`) and the port edge to the east (release run R17; the same layout
+`u_bank0`) and the port edge to the east (release run R17, repeated by R18; the same layout
 as runs R12, R14 and R16).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 15b2de0 (tag `release-1.1`). Both levels are signed off: SIGNOFF PASS
-with the release bars for the partition (30 checks) and for the top (31
-checks), and every own check of `make signoff` passes.
+Release 1.2 is commit af7f187 (tag `release-1.2`). Both levels are signed
+off: SIGNOFF PASS with the release bars for the partition (30 checks) and
+for the top (31 checks), and every own check of `make signoff` passes.
 
-The release run is R17 (runs/r16_release.rst, sections 5 and 6). Run R16
-was `THREADS=8 make signoff` from a clean checkout of commit 1f83844 (the
-build step 6,661 s). Its partition signed off, and its top failed on
-setup behind `m_axis_tready` (-0.074 ns), one load pin, three clock pins
-and the record. Commit 5b00cff adds a last fix stage on the routed top for
-those three, and R17 is `THREADS=8 make signoff` again in R16's checkout and
-build at that commit: the stamps kept every stage whose inputs had not
-changed (the partition and the top up to its first antenna stage), and
-the build step redid the top's last stages, views and hand-off (1,767 s).
-Both sign-off runs followed; the top's failed only on its pending rows,
-which named failures it no longer had, and on the `record` figures. The
-pending rows were removed, the record renewed from R17's databases with
-`signoff run signoff/dbf_top.toml --only size,placement,exceptions --record`
-and `--only slack,power,routing --record`, and the top's sign-off run made
-again with the release bars on the same build, which gave SIGNOFF PASS.
-That commit holds the renewed record and the empty pending list. The project's
-own checks were run by hand on the same build, in parallel, with the same
-`make` targets as `scripts/signoff.sh`. The build step's `make handoff` wrote
-42 files with a SHA-256 manifest, among them each mode's SDC resolved at
-each corner.
+The release run is R18 (runs/r18_release.rst): `THREADS=8 make signoff`
+from a clean clone of commit af7f187, with `build` linked to an empty
+folder. The script ran every step itself and passed all 13 (build 8,613 s,
+11,312 s in all; runs/r18_make_signoff.txt). The build step's `make
+handoff` wrote 42 files with a SHA-256 manifest, among them each mode's SDC
+resolved at each corner. The `record` check passed against the record of
+release 1.1, and R18's figures and databases repeat R17's (the partition's
+database byte for byte; the hand-off netlists, views and SDCs by SHA-256).
+The commits after af7f187 hold records and documents only.
+
+Release 1.1 is commit 15b2de0 (tag `release-1.1`, release run R17,
+runs/r16_release.rst, sections 5 and 6). R17 was `make signoff` continued in
+the build of release run R16 at a later commit, with the top's sign-off run
+made again after the record renewal, so it was not one run from a clean
+checkout; R18 is.
 
 Release 1.0 is commit 00f94c4 (release run R14, runs/r14_release.rst): the
 partition signed off, the top SIGNOFF FAIL with setup -0.489 ns, 58 antenna
 nets, 22 slew pins, 2 shorts and a BIST that missed the address-complement
 write fault.
 
-The figures below come from release run R17 unless a row says otherwise.
+The figures below come from release run R18 (commit af7f187) unless a row
+says otherwise.
 
 ## Targets and results
 
@@ -64,31 +61,41 @@ is over the bench's sustained frames with the SRAMs counted by access.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| frame interval, full load | at most 512 cycles | 512 cycles | release run R17, both levels, 5b00cff |
-| bench runs | all pass | 17 of 17 (top), 15 of 15 (partition) | release run R17 |
-| mutants caught, all / control | 85% / 70% at a release | partition 26 of 30 / 16 of 20 (86.7% / 80.0%); top 28 of 30 / 18 of 20 (93.3% / 90%) | release run R17 |
-| coverage, lines / branches | 90% | partition 97.8% / 97.8%; top 98.3% / 97.9% | release run R17 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks | release run R17 (and R16) |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks | release run R17, after the record renewal |
-| setup, slow corner | WNS >= 0 | partition +0.214 ns; top +0.358 ns | release run R17 |
-| hold, every mode and corner | WNS >= 0 | partition +0.052 ns; top +0.002 ns (fast corner) | release run R17 |
-| DRC, LVS, routing, antennas | clean | clean at both levels | release run R17 |
-| electrical limits | none over | none over at both levels | release run R17 |
-| clock-pin slew | 150 ps at typical | partition 125.2 ps; top 104.1 ps | release run R17 |
-| static IR drop, full load | 0.6% (partition), 1.0% (top) | partition 0.09% (1.03 mV); top 0.77% VDD (9.29 mV), 0.75% VSS (8.99 mV) | release run R17 |
-| power, full load | | partition 49.0 mW; block 274.7 mW, each partition at 49.0 mW of its own run | release run R17 |
-| flat timing, top with its partitions | WNS >= 0 | passes in every mode and corner: setup +0.214 ns, hold +0.002 ns; no failing path in any class | release run R17 (`make flat_timing`) |
-| die area | 1,042,400 um2 (partition), 6,020,700 um2 (top) | 1,042,351 um2; 6,020,615 um2 (goal check passes) | release run R17 |
-| partition outline | 1.3:1 | die 1,163.52 x 895.86 um (1.308:1 core) | release run R17 (`make outline_report`) |
-| channels between partitions | at most 25 um | 22.68 um | release run R17 (`make outline_report`) |
-| partition cells | 32,000 at most | 20,023 after synthesis (top 25,304) | release run R17 |
-| idle standard-cell power | 15% of full load | 4.3% | release run R17 (`make power-ratios`) |
-| partial-load power | 65% of full load | 63.9% with SRAMs counted by access, over slot 7 | release run R17 (`make power-ratios`) |
-| workload power, full / partial / idle | | 276.3 / 176.5 / 7.9 mW (estimates: zero-delay activity, SRAMs by access) | `make power-reports` on the release databases (runs/r17_power_reports.txt) |
-| scan chains | longest chain sets the shift count | partition 5 of 467 to 468; top 30 of 98 to 468 | release run R17 (`make gate`) |
-| scan shift, reset and BIST on the netlists | pass | every chain shifts, no control output unknown after reset, BIST clean and with 7 planted faults each reported at its macro and word | release run R17 (`make gate`) |
+| frame interval, full load | at most 512 cycles | 512 cycles | release run R18, both levels, af7f187 |
+| bench runs | all pass | 17 of 17 (top), 15 of 15 (partition) | release run R18 |
+| mutants caught, all / control | 85% / 70% at a release | partition 26 of 30 / 16 of 20 (86.7% / 80.0%); top 28 of 30 / 18 of 20 (93.3% / 90%) | release run R18 |
+| coverage, lines / branches | 90% | partition 97.8% / 97.8%; top 98.3% / 97.9% | release run R18 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks | release run R18 (and R16, R17) |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks | release run R18 (and R17, after its record renewal) |
+| setup, slow corner | WNS >= 0 | partition +0.214 ns; top +0.358 ns | release run R18 |
+| hold, every mode and corner | WNS >= 0 | partition +0.052 ns; top +0.002 ns (fast corner) | release run R18 |
+| DRC, LVS, routing, antennas | clean | clean at both levels | release run R18 |
+| electrical limits | none over | none over at both levels | release run R18 |
+| clock-pin slew | 150 ps at typical | partition 125.2 ps; top 104.1 ps | release run R18 |
+| static IR drop, full load | 0.6% (partition), 1.0% (top) | partition 0.09% (1.03 mV); top 0.77% VDD (9.29 mV), 0.75% VSS (8.99 mV) | release run R18 |
+| power, full load | | partition 49.0 mW; block 274.7 mW, each partition at 49.0 mW of its own run | release run R18 |
+| flat timing, top with its partitions | WNS >= 0 | passes in every mode and corner: setup +0.214 ns, hold +0.002 ns; no failing path in any class | release run R18 (`make flat_timing`) |
+| die area | 1,042,400 um2 (partition), 6,020,700 um2 (top) | 1,042,351 um2; 6,020,615 um2 (goal check passes) | release run R18 |
+| partition outline | 1.3:1 | die 1,163.52 x 895.86 um (1.308:1 core) | release run R18 (`make outline_report`) |
+| channels between partitions | at most 25 um | 22.68 um | release run R18 (`make outline_report`) |
+| partition cells | 32,000 at most | 20,023 after synthesis (top 25,304) | release run R18 |
+| idle standard-cell power | 15% of full load | 4.3% | release run R18 (`make power-ratios`) |
+| partial-load power | 65% of full load | 63.9% with SRAMs counted by access, over slot 7 | release run R18 (`make power-ratios`) |
+| workload power, full / partial / idle | | 276.3 / 176.5 / 7.9 mW (estimates: zero-delay activity, SRAMs by access) | `make power-reports` on the databases of release run R18 (runs/r18_power_reports.txt) |
+| scan chains | longest chain sets the shift count | partition 5 of 467 to 468; top 30 of 98 to 468 | release run R18 (`make gate`) |
+| scan shift, reset and BIST on the netlists | pass | every chain shifts, no control output unknown after reset, BIST clean and with 7 planted faults each reported at its macro and word | release run R18 (`make gate`) |
 
 ## Status
+
+Closed in release 1.2 (runs/r18_release.rst):
+
+* one `make signoff` from a clean checkout gives SIGNOFF PASS at both
+  levels with the release bars, and every own check of the script passes
+  in the same run (release run R18);
+* a stage that routes nothing (an antenna stage after a clean one) carries
+  its input stage's router report instead of an empty one
+  (`flow/lib/hold_eco.tcl`); R16's second antenna stage had written an
+  empty report over the first one's Metal5 short.
 
 Closed in release 1.1 (runs/r16_release.rst):
 
@@ -119,35 +126,35 @@ stream input's next-state logic (5b78453; `make equiv` proves the module
 equal to the frozen one); and the BIST's element 7, for the write fault at
 the address-complement step that `make gate` failed on (a6e007f).
 
-**After the release.** A stage that routes nothing (an antenna stage after
-a clean one) now carries its input stage's router report instead of an
-empty one (`flow/lib/hold_eco.tcl`); R16's second antenna stage had written
-an empty report over the first one's Metal5 short. The change reruns the
-partition's hold stage at the next build, with no change to its routes.
-
 Open:
 
-* release run R17 is not one run from a clean checkout: it continued R16's
-  build at a later commit, with the stages whose inputs had not changed
-  kept, and the top's sign-off run was made again after the record
-  renewal (above);
 * the top's hold margin is thin: +0.002 ns at the fast corner;
-* the fix stage's router report kept one Metal5 short to VDD on
-  `u_ifft1/b_addr[1]` after its two reroute passes; the sign-off routing,
-  LVS and DRC checks found none on the final database;
+* the fix stage's router report keeps one Metal5 short to VDD on
+  `u_ifft1/b_addr[1]` after its two reroute passes (R17, R18); the sign-off
+  routing, LVS and DRC checks found none on the final database;
 * the partition views are optimistic against the partition's netlist by up
-  to 0.80 ns at the slow corner (R13 figure), chiefly because the top's x1
-  clock gates drive each partition clock pin with up to 1.76 ns of slew
-  (doc/integration.rst, section 11), so `make view_check` fails; it is not
-  part of `make signoff` and was not run on the release;
+  to 0.769 ns at the slow corner, so `make view_check` fails (run on R18's
+  databases after the release run; it is not part of `make signoff`). The
+  top's x1 root gates drive the clock pins of `u_pair0` and `u_pair1` with
+  0.86 and 1.12 ns of slew, and the views are written with a sharp clock;
+  the worst figure, `bist_en` setup at `u_pair2`, has a cause not traced.
+  A buffer at each partition clock pin took the slews under 0.2 ns, but
+  that top (experiment R18a) left router markers in its antenna stages and
+  was not merged (runs/r18_release.rst, sections 3 and 4). Flat timing,
+  which times the partition netlists with their real clock, passes;
 * over the bench's own partial window partial load read 75.6% (R11
   netlists); the ratio is taken over slot 7, in which every stage works on
   partial frames;
-* mutant survivors: partition 4 of 30 and 4 of 20; top 2 of 30 (3, 6) and
-  2 of 20 (90, 111). The top's four change only clock activity inside the
-  block, which a bench at the ports cannot see, and the sign-off's design
-  check refuses a bench that reaches inside (runs/r16_release.rst,
-  section 4).
+* mutant survivors: partition 4 of 30 (20, 23, 25, 30) and 4 of 20 (93,
+  100, 102, 107); top 2 of 30 (3, 6) and 2 of 20 (90, 111). The top's four
+  change only clock activity inside the block, which a bench at the ports
+  cannot see, and the sign-off's design check refuses a bench that reaches
+  inside (runs/r16_release.rst, section 4). Partition
+  mutant 107 (`wl_valid` stuck at 1 as the load condition of
+  `word_addr_q`) is caught by the partition's own bench (`+test=weights`,
+  17 of 20 without the release bars, runs/r18_mutants_dbf_pair.txt), which
+  the release bars do not count; the sign-off bench, the top's, holds the
+  address until the word's acknowledge, so it cannot see the mutant
 
 ## Use
 
