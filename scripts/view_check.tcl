@@ -170,7 +170,11 @@ if {$level eq "dbf_top"} {
 # pin, and clock-to-output arrivals, with no uncertainty and the clock edge
 # at zero on the pin. VIEW_CONDITIONS=view times them as the view was
 # written, with no derating, no driver and no load; netlist times them under
-# the partition's own SDC at this corner with the top's clock on the pin.
+# the partition's own SDC at this corner with the top's clock on the pin,
+# and with no driving cell on any port either: the view gives each input its
+# pin capacitance, and the top times its own driver into it, so a driver
+# here would count that delay twice (0.64 ns on bist_en, 0.178 pF, at the
+# slow corner of release run R18).
 if {$level eq "dbf_pair"} {
   set conditions   [setting VIEW_CONDITIONS netlist]
   set pair_netlist [readable [required VIEW_PAIR_NETLIST]]
@@ -200,7 +204,7 @@ if {$level eq "dbf_pair"} {
   if {$conditions eq "view"} {
     lappend dropped {^\s*set_driving_cell\s} {^\s*set_timing_derate\s} {^\s*set_load\s}
   } else {
-    lappend dropped {^\s*set_driving_cell\s.*\[get_ports clk\]}
+    lappend dropped {^\s*set_driving_cell\s}
   }
   file mkdir [file dirname $out]
   set copy [filtered_sdc $pair_sdc [file rootname $out].sdc $dropped]
