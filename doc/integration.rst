@@ -231,7 +231,8 @@ last class is seen by neither level's own sign-off.
 
 ``make view_check`` times the partition netlist at each corner in a session
 of its own, under the partition's functional SDC with the top's clock slew
-on ``clk``, and compares every input margin and clock-to-output figure with
+on ``clk`` and no driving cell on any port (the view gives each input its
+pin capacitance, and the top times its own driver into it), and compares every input margin and clock-to-output figure with
 the view of that corner. Each view is first timed again under the
 conditions it was written in, and all 556 input margins come back within
 1 ps. The largest optimism of the views is listed below (positive figures
@@ -293,22 +294,30 @@ the partition pins at the slow corner with 0.860 ns of slew at
 ``u_pair0``, 1.116 ns at ``u_pair1``, 0.203 ns at ``u_pair2`` and 0.270 ns
 at ``u_pair3``: the pins of ``u_pair0`` and ``u_pair1`` hang straight on
 their x1 root gates, and the long wires to the other two got a buffer in
-the top's electrical repair. The largest optimism of the views:
+the top's electrical repair. The largest optimism of the views, first
+with the check as it stood at the release (each input driven by the
+partition SDC's ``sg13g2_buf_2``, as in the R11 and R13 rows above), then
+with the check of commit b7ba822, which leaves the drivers out
+(runs/r18_view_check.txt and runs/r18_view_check_b.txt):
 
-======  ===========  ==========  ==============  ===============  =====
+======  ===========  ==========  ==============  ===============  =========
 corner  input setup  input hold  output, late    output, early    run
-======  ===========  ==========  ==============  ===============  =====
+======  ===========  ==========  ==============  ===============  =========
 slow    0.769 ns     0.492 ns    0.708 ns        -0.031 ns        R18
 typ     0.391 ns     0.266 ns    0.355 ns        0.047 ns         R18
 fast    0.191 ns     0.180 ns    0.172 ns        0.094 ns         R18
-======  ===========  ==========  ==============  ===============  =====
+slow    0.135 ns     0.520 ns    0.708 ns        -0.031 ns        R18, b7ba822
+typ     0.055 ns     0.301 ns    0.355 ns        0.047 ns         R18, b7ba822
+fast    0.049 ns     0.199 ns    0.172 ns        0.094 ns         R18, b7ba822
+======  ===========  ==========  ==============  ===============  =========
 
-Hold and clock-to-output are worst at ``u_pair1``, whose flops see the
-clock 0.34 ns later from the pin than the view's conditions give (2.386
-against 2.043 ns at the slow corner). The worst input setup figure,
-``bist_en`` at ``u_pair2``, is at a partition with a sharp clock; its cause
-was not traced. An integrator who times the top with these views should
-keep these margins, or time flat as ``make flat_timing`` does.
+With the driver, 0.642 ns of the worst input setup figure (``bist_en``,
+0.178 pF behind its pin) was the driver's delay, which the top counts on
+its own side. Without it, hold and clock-to-output are worst at
+``u_pair1``, whose flops see the clock 0.34 ns later from the pin than the
+view's conditions give (2.386 against 2.043 ns at the slow corner). An
+integrator who times the top with these views should keep these margins,
+or time flat as ``make flat_timing`` does.
 
 
 12 Open items
@@ -321,7 +330,8 @@ release run R18 from a clean checkout). The items below are still open.
 item               state in release run R18
 =================  =========================================================
 hold margin        +0.002 ns at the fast corner on the top
-timing views       optimistic by up to 0.769 ns at the slow corner
-                   (section 11, release run R18); ``make view_check``
-                   fails
+timing views       optimistic by up to 0.708 ns at the slow corner
+                   (section 11, release run R18, check of commit
+                   b7ba822), from the top's clock slew at the pins of
+                   ``u_pair0`` and ``u_pair1``; ``make view_check`` fails
 =================  =========================================================

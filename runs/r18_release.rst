@@ -97,10 +97,10 @@ bytes, which were not decoded.
 
 ``make view_check`` is not part of ``make signoff``. It was run on R18's
 databases afterwards (``make -f scripts/timing.mk view_check
-TIMING_SESSIONS=3``, runs/r18_view_check.txt) and fails, as on R11 and R13.
-The same command on R17's build gave the same report. The worst optimism
-of the partition's views against the partition netlist, with the top's
-clock at the partition pins:
+TIMING_SESSIONS=3``) and fails, as on R11 and R13. The same command on
+R17's build gave the same report. The worst optimism of the partition's
+views against the partition netlist, with the top's clock at the partition
+pins (runs/r18_view_check.txt):
 
 ======  ===========  ==========  ==============  ===============
 corner  input setup  input hold  output, late    output, early
@@ -110,17 +110,37 @@ typ     0.391 ns     0.266 ns    0.355 ns        0.047 ns
 fast    0.191 ns     0.180 ns    0.172 ns        0.094 ns
 ======  ===========  ==========  ==============  ===============
 
-The largest figures of hold and clock-to-output come from ``u_pair1`` and
-``u_pair0``, whose ``clk`` pins (0.1315 pF in the view) hang straight on
-their x1 root gates (``sg13g2_slgcp_1``) 10 um away. Their slews at the
-slow corner are 0.860 and 1.116 ns, against 0.203 and 0.270 ns at
-``u_pair2`` and ``u_pair3``, whose long wires got a ``sg13g2_buf_8`` from
-the ECO's electrical repair. The views are written with a sharp clock, so
-the mean clock arrival at the flops reads 2.043 ns from the pin in the
-view's conditions and 2.341 and 2.386 ns in the netlist of ``u_pair0`` and
-``u_pair1``. The worst input-setup figure, ``bist_en`` at ``u_pair2``
-(0.769 ns), is at a partition with a sharp clock and has another cause,
-which was not traced.
+The worst input-setup figure, ``bist_en`` at ``u_pair2``, came from the
+check itself. It timed the partition netlist with the partition SDC's
+``sg13g2_buf_2`` driving each input, and ``bist_en`` has 0.178 pF behind
+its pin, whereas the view gives that pin capacitance and the top times its
+own driver into it. Timed without the driver, ``bist_en`` setup reads
+-0.208 ns against the view's -0.335 ns, so 0.642 ns of the 0.769 ns was
+the driver. Commit b7ba822 drops every driving cell from the netlist side
+of the check, and its bad cases still fail (``make -f scripts/timing.mk
+view_check_fault``). Run again on R18's databases it gives the figures
+below (runs/r18_view_check_b.txt), and still fails:
+
+======  ===========  ==========  ==============  ===============
+corner  input setup  input hold  output, late    output, early
+======  ===========  ==========  ==============  ===============
+slow    0.135 ns     0.520 ns    0.708 ns        -0.031 ns
+typ     0.055 ns     0.301 ns    0.355 ns        0.047 ns
+fast    0.049 ns     0.199 ns    0.172 ns        0.094 ns
+======  ===========  ==========  ==============  ===============
+
+Input hold got larger, since without the driver the data reaches the
+flops earlier. The largest figures of hold and clock-to-output are at
+``u_pair1`` and ``u_pair0``, whose ``clk`` pins (0.1315 pF in the view)
+hang straight on their x1 root gates (``sg13g2_slgcp_1``) 10 um away.
+Their slews at the slow corner are 0.860 and 1.116 ns, against 0.203 and
+0.270 ns at ``u_pair2`` and ``u_pair3``, whose long wires got a
+``sg13g2_buf_8`` from the ECO's electrical repair. The views are written
+with a sharp clock, so the mean clock arrival at the flops reads 2.043 ns
+from the pin in the view's conditions and 2.341 and 2.386 ns in the
+netlists of ``u_pair0`` and ``u_pair1``. The clock arrives late inside the
+partition, so its outputs come late and its inputs must be held longer
+than the views say.
 
 Flat timing times the four partition netlists with their real clock and
 passes in every mode and corner (hold +0.002 ns at the fast corner). The
@@ -178,8 +198,9 @@ it. The fix stage, last antenna stage and sign-off were not run.
 
 * The top's hold margin is +0.002 ns at the fast corner.
 * The partition's views are optimistic against its netlist by up to
-  0.769 ns at the slow corner (section 3), and ``make view_check`` fails.
-  A buffer at each partition clock pin (R18a) sharpened the edge, but that
+  0.708 ns at the slow corner (clock-to-output of ``u_pair1``, section 3,
+  with the check of commit b7ba822), and ``make view_check`` fails. A
+  buffer at each partition clock pin (R18a) sharpened the edge, but that
   top was not routed clean.
 * The fix stage's router report keeps one Metal5 short to VDD on
   ``u_ifft1/b_addr[1]`` (R17 and R18); the sign-off routing, LVS and DRC

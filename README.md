@@ -97,6 +97,12 @@ Closed in release 1.2 (runs/r18_release.rst):
   (`flow/lib/hold_eco.tcl`); R16's second antenna stage had written an
   empty report over the first one's Metal5 short.
 
+**After the release.** `make view_check` times the partition netlist
+without the partition SDC's input drivers (commit b7ba822), since the top
+times its own driver into each view pin's capacitance; its bad cases still
+fail. The check is not part of `make signoff` and reads no file that the
+build writes differently, so release 1.2's figures stand.
+
 Closed in release 1.1 (runs/r16_release.rst):
 
 * both levels signed off with the release bars, and every own check of
@@ -133,15 +139,16 @@ Open:
   `u_ifft1/b_addr[1]` after its two reroute passes (R17, R18); the sign-off
   routing, LVS and DRC checks found none on the final database;
 * the partition views are optimistic against the partition's netlist by up
-  to 0.769 ns at the slow corner, so `make view_check` fails (run on R18's
+  to 0.708 ns at the slow corner, so `make view_check` fails (run on R18's
   databases after the release run; it is not part of `make signoff`). The
   top's x1 root gates drive the clock pins of `u_pair0` and `u_pair1` with
-  0.86 and 1.12 ns of slew, and the views are written with a sharp clock;
-  the worst figure, `bist_en` setup at `u_pair2`, has a cause not traced.
-  A buffer at each partition clock pin took the slews under 0.2 ns, but
-  that top (experiment R18a) left router markers in its antenna stages and
-  was not merged (runs/r18_release.rst, sections 3 and 4). Flat timing,
-  which times the partition netlists with their real clock, passes;
+  0.86 and 1.12 ns of slew, and the views are written with a sharp clock.
+  The check itself counted each input's driver twice until commit b7ba822
+  (0.769 ns before, at `bist_en`). A buffer at each partition clock pin
+  took the slews under 0.2 ns, but that top (experiment R18a) left router
+  markers in its antenna stages and was not merged (runs/r18_release.rst,
+  sections 3 and 4). Flat timing, which times the partition netlists with
+  their real clock, passes;
 * over the bench's own partial window partial load read 75.6% (R11
   netlists); the ratio is taken over slot 7, in which every stage works on
   partial frames;
