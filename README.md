@@ -99,9 +99,11 @@ Closed in release 1.2 (runs/r18_release.rst):
 
 **After the release.** `make view_check` times the partition netlist
 without the partition SDC's input drivers (commit b7ba822), since the top
-times its own driver into each view pin's capacitance; its bad cases still
-fail. The check is not part of `make signoff` and reads no file that the
-build writes differently, so release 1.2's figures stand.
+times its own driver into each view pin's capacitance. The check itself is
+not part of `make signoff`; its bad cases are (the `timing_cases` step), and
+they still fail as they should when run on R18's build after the change
+(runs/r18_view_check_b.txt). No sign-off figure of release 1.2 depends on
+it.
 
 Closed in release 1.1 (runs/r16_release.rst):
 
