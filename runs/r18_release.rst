@@ -26,7 +26,7 @@ R18a   commit af7f187 with a ``sg13g2_buf_16`` put in the top's clock
        in its second antenna stage (section 4); not merged
 =====  ==================================================================
 
-R18a ran beside R18 for R18's first 2 h 10 min, so the two had 16 threads
+R18a ran beside R18 for 2 h 23 min of its build step, so the two had 16 threads
 on the machine's 15 cores for that time. R18's build step took 8,613 s
 against R16's 6,661 s from a clean checkout; the flow's results do not
 depend on the load at a fixed thread count (section 2).
