@@ -65,14 +65,14 @@ differed from the RTL. The register now has the product's own 17-bit width
 The figures of the flow are listed below, slow setup at maximum RC and fast
 hold at minimum RC.
 
-=====================  ============  ============  ==========  ==============
-stage                  slow setup    fast hold     overflow    DRC (router)
-=====================  ============  ============  ==========  ==============
-global route, repaired +0.013 ns     +0.050 ns     0           --
-detailed route (nom.)  -1.217 ns     -0.037 ns     --          0
-ECO round 1            +0.373 ns     -0.008 ns     --          0
-ECO round 2            +0.400 ns     +0.043 ns     --          0
-=====================  ============  ============  ==========  ==============
+======================  ============  ============  ==========  ==============
+stage                   slow setup    fast hold     overflow    DRC (router)
+======================  ============  ============  ==========  ==============
+global route, repaired  +0.013 ns     +0.050 ns     0           --
+detailed route (nom.)   -1.217 ns     -0.037 ns     --          0
+ECO round 1             +0.373 ns     -0.008 ns     --          0
+ECO round 2             +0.400 ns     +0.043 ns     --          0
+======================  ============  ============  ==========  ==============
 
 The routed partition has 374,062 um2 of standard cells, 56.1% of the core
 less the macros.

@@ -80,18 +80,18 @@ Drop analysis of the grid alone (the kit's resistances, the per-instance
 power of the R11 run on the names that match, 248 mW) on the placed top of
 R12 gave the figures below.
 
-=====================================================  ===========
-grid                                                   VDD drop
-=====================================================  ===========
-R11 grid: 6 um rings, 2.2 um TopMetal1, 4 um TopMetal2  2.22%
-9 um rings, 4.4 um TopMetal1, 16 um TopMetal2           1.17%
-the same with 200 um taps                               1.02%
-the same with 120 um taps and 6.6 um TopMetal1          0.87%
-9 um rings, 8.8 um TopMetal1, 16 um TopMetal2           0.84%
-the same with 120 um taps                               0.77%
-the same with 200 um taps (kept)                        0.70%
-the same, rail stacks of five cuts (kept)               0.70%
-=====================================================  ===========
+======================================================  ===========
+grid                                                    VDD drop
+======================================================  ===========
+R11 grid: 6 um rings, 2.2 um TopMetal1, 4 um TopMetal2   2.22%
+9 um rings, 4.4 um TopMetal1, 16 um TopMetal2            1.17%
+the same with 200 um taps                                1.02%
+the same with 120 um taps and 6.6 um TopMetal1           0.87%
+9 um rings, 8.8 um TopMetal1, 16 um TopMetal2            0.84%
+the same with 120 um taps                                0.77%
+the same with 200 um taps (kept)                         0.70%
+the same, rail stacks of five cuts (kept)                0.70%
+======================================================  ===========
 
 Full via stacks under the 8.8 um straps closed a fifth of the Metal2 and
 Metal4 tracks (282,620 of 349,577 on Metal2), and the clock's global route

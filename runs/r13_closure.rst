@@ -85,13 +85,13 @@ After R13c's clean detailed route 73 nets were over the antenna ratio. The
 route stage had put diodes in for a margin of 20 on its global route. Three
 ways of repairing after the detailed route stalled:
 
-==========================================  ================  =========
-repair after the detailed route             first iteration   stalled at
-==========================================  ================  =========
-diodes and jumpers (R13c)                   4,103             131
-diodes only, cells free (R13d)              1,035             176
-diodes only, every other cell locked (R13f) 1,285             61
-==========================================  ================  =========
+===========================================  ================  =========
+repair after the detailed route              first iteration   stalled at
+===========================================  ================  =========
+diodes and jumpers (R13c)                    4,103             131
+diodes only, cells free (R13d)               1,035             176
+diodes only, every other cell locked (R13f)  1,285             61
+===========================================  ================  =========
 
 Most of the stalled markers were TopMetal1 shorts. R13e puts diodes in for
 a margin of 50 in three iterations on the global route and none after the

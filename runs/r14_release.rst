@@ -3,10 +3,9 @@
    r14_release.rst -- stream input restructure, top ECO changes, release run
    ===========================================================================
 
-###########################################################################
-R14 Release 1.0: the stream input's port paths, the top's ECO round, and
-the release run
-###########################################################################
+########################################################################################
+R14 Release 1.0: the stream input's port paths, the top's ECO round, and the release run
+########################################################################################
 
 1 Runs
 ======

@@ -3,10 +3,9 @@
    r16_release.rst -- BIST element 7, repairs on the last routes, release run
    ===========================================================================
 
-###########################################################################
-R15 and R16: the BIST's address-complement element, repairs on the top's
-last routes, and release run R16
-###########################################################################
+#########################################################################################################
+R15 and R16: the BIST's address-complement element, repairs on the top's last routes, and release run R16
+#########################################################################################################
 
 1 Runs
 ======
@@ -56,17 +55,17 @@ address-complement order of the combined test in section VI-B of *A New
 Test Paradigm for Semiconductor Memories in the Nano-Era*. A run is now 18
 operations per word and 13,840 cycles (specification, section 10).
 
-========================================  ==========================  ==========================
-test                                      RTL of release 1.0           RTL of commit a6e007f
-========================================  ==========================  ==========================
-unit BIST bench (``tests/unit/bist``)     --                          pass, 13,840 cycles a run
-top bench ``+test=bist`` with the         fails: BIST_STATUS 00000002  pass, 17 of 17 runs
+========================================  ============================  ==========================
+test                                      RTL of release 1.0             RTL of commit a6e007f
+========================================  ============================  ==========================
+unit BIST bench (``tests/unit/bist``)     --                            pass, 13,840 cycles a run
+top bench ``+test=bist`` with the         fails: BIST_STATUS 00000002    pass, 17 of 17 runs
 complement fault in a bank and a          for both faults (6 errors)
 weight RAM
-``make gate`` BIST, 8 runs, on the top's  complement case fails        pass; the complement case
-synthesised netlist flattened with the    (R14 on the final netlist)  is found by element 7 only
+``make gate`` BIST, 8 runs, on the top's  complement case fails          pass; the complement case
+synthesised netlist flattened with the    (R14 on the final netlist)    is found by element 7 only
 partition of R12
-========================================  ==========================  ==========================
+========================================  ============================  ==========================
 
 The bench's SRAM models gained the fault (``FAULT_COMPLEMENT``); the top
 bench plants it at 0x0C4 of ``u_pair2.u_bank1`` and 0x1C4 of

@@ -4,10 +4,9 @@
    partition clock-pin experiment R18a
    ===========================================================================
 
-###########################################################################
-R18: one ``make signoff`` from a clean checkout, and the partition clock
-pins
-###########################################################################
+#####################################################################
+R18: make signoff from a clean checkout, and the partition clock pins
+#####################################################################
 
 1 Runs
 ======
