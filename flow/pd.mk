@@ -110,8 +110,12 @@ $(PAIR_OUT)/5_route.odb: $(PAIR_OUT)/5_route.stamp $(PAIR_OUT)/4_cts.odb
 	$(PAIR_ENV) $(PD_RUN) $(PAIR_OUT)/5_route.log flow/dbf_pair/route.tcl
 
 # Nominal, maximum and minimum RC of the routed partition, in a session of
-# its own
-$(PAIR_OUT)/5_route_max.spef: $(PAIR_OUT)/5_route.odb flow/lib/extract.tcl
+# its own. It follows the content of its script, as the stages do, so that a
+# checkout that only touches the script's date extracts nothing again.
+$(PAIR_OUT)/extract.stamp: flow/lib/extract.tcl FORCE
+	$(stamp)
+
+$(PAIR_OUT)/5_route_max.spef: $(PAIR_OUT)/5_route.odb $(PAIR_OUT)/extract.stamp
 	PD_SETUP=flow/dbf_pair/setup.tcl PD_STAGE=5_route $(PAIR_ENV) $(PD_RUN) $(PAIR_OUT)/5_route_extract.log \
 	  flow/lib/extract.tcl
 
@@ -222,7 +226,10 @@ $(TOP_OUT)/4_cts.odb: $(TOP_OUT)/4_cts.stamp $(TOP_OUT)/3_place.odb
 $(TOP_OUT)/5_route.odb: $(TOP_OUT)/5_route.stamp $(TOP_OUT)/4_cts.odb
 	$(TOP_ENV) $(PD_RUN) $(TOP_OUT)/5_route.log flow/dbf_top/route.tcl
 
-$(TOP_OUT)/5_route_max.spef: $(TOP_OUT)/5_route.odb flow/lib/extract.tcl
+$(TOP_OUT)/extract.stamp: flow/lib/extract.tcl FORCE
+	$(stamp)
+
+$(TOP_OUT)/5_route_max.spef: $(TOP_OUT)/5_route.odb $(TOP_OUT)/extract.stamp
 	PD_SETUP=flow/dbf_top/setup.tcl PD_STAGE=5_route $(TOP_ENV) $(PD_RUN) $(TOP_OUT)/5_route_extract.log \
 	  flow/lib/extract.tcl
 
@@ -259,7 +266,10 @@ $(TOP_OUT)/final.gds: $(TOP_OUT)/final.stamp $(TOP_OUT)/5_ant.odb $(PAIR_OUT)/fi
 $(TOP_OUT)/final.odb: $(TOP_OUT)/final.gds
 
 # The top's own views for chip integration, one corner a session
-$(TOP_OUT)/dbf_top_%.lib: $(TOP_OUT)/final.gds flow/dbf_top/abstract.tcl
+$(TOP_OUT)/views.stamp: flow/dbf_top/abstract.tcl FORCE
+	$(stamp)
+
+$(TOP_OUT)/dbf_top_%.lib: $(TOP_OUT)/final.gds $(TOP_OUT)/views.stamp
 	$(TOP_ENV) PD_CORNERS=$* $(PD_RUN) $(TOP_OUT)/abstract_$*.log flow/dbf_top/abstract.tcl
 
 $(TOP_OUT)/dbf_top.lef: $(TOP_OUT)/dbf_top_slow.lib
