@@ -74,6 +74,42 @@ foreach inst [$block getInsts] {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Partition clock pins
+# ----------------------------------------------------------------------------
+
+# Each partition's clk pin (0.1315 pF in its view) hangs alone on its x1 root
+# gate, a net of one sink that the tree builder skips. Left so, the pins of
+# u_pair0 and u_pair1 read 0.86 and 1.12 ns of slew at the slow corner (run
+# R18), and the partitions' flops see their clock later than the views say.
+# A strong buffer beside each gate drives the pin and its wire. It is in place
+# before the tree, so that the tree balances the partitions with it.
+set pair_clock_master [[$block getDataBase] findMaster sg13g2_buf_16]
+foreach inst [instances_of $partition_master] {
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || [llength [$net getITerms]] != 2} {
+    utl::error FLW 242 "[$net getName] is not one root gate driving [$inst getName]/clk"
+  }
+  set buffer [odb::dbInst_create $block $pair_clock_master [$inst getName]_clock_buf]
+  set buffer_net [odb::dbNet_create $block [$inst getName]_clock]
+  $buffer_net setSigType CLOCK
+  $pin disconnect
+  $pin connect $buffer_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffer_net
+  lassign [$driver getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+detailed_placement
+
 repair_clock_inverters
 
 # The partitions' clk pins are sinks whose insertion delay comes from the
