@@ -207,7 +207,15 @@ $(TOP_OUT)/5_ant2.stamp: $(TOP_OUT)/5_ant1.stamp FORCE
 $(TOP_OUT)/5_fix.stamp: $(TOP_OUT)/5_ant2.stamp flow/lib/fix_eco.tcl FORCE
 	$(stamp)
 
-$(TOP_OUT)/5_ant.stamp: $(TOP_OUT)/5_fix.stamp FORCE
+# A last hold stage on the fix stage's routes, with setup repaired by sizing
+# first. The antenna stages route in place and repair no timing: in run R19
+# the first one took the top from +0.124 ns of setup and +0.030 ns of hold
+# to -0.009 ns and -0.026 ns (a scan-data flop's hold and a multiplier
+# endpoint's setup), and the fix stage left them so.
+$(TOP_OUT)/5_hold2.stamp: $(TOP_OUT)/5_fix.stamp FORCE
+	$(stamp)
+
+$(TOP_OUT)/5_ant.stamp: $(TOP_OUT)/5_hold2.stamp FORCE
 	$(stamp)
 
 $(TOP_OUT)/final.stamp: $(TOP_OUT)/5_ant.stamp $(PAIR_OUT)/final.stamp flow/dbf_top/finish.tcl FORCE
@@ -256,8 +264,12 @@ $(TOP_OUT)/5_fix.odb: $(TOP_OUT)/5_fix.stamp $(TOP_OUT)/5_ant2.odb
 	PD_SETUP=flow/dbf_top/setup.tcl $(TOP_ENV) PD_ECO_IN=5_ant2 PD_ECO_OUT=5_fix PD_FIX_PORTS=m_axis_tready \
 	  $(PD_RUN) $(TOP_OUT)/5_fix.log flow/lib/fix_eco.tcl
 
-$(TOP_OUT)/5_ant.odb: $(TOP_OUT)/5_ant.stamp $(TOP_OUT)/5_fix.odb
-	PD_SETUP=flow/dbf_top/setup.tcl $(TOP_ENV) PD_ECO_IN=5_fix PD_ECO_OUT=5_ant PD_ECO_MODE=antenna \
+$(TOP_OUT)/5_hold2.odb: $(TOP_OUT)/5_hold2.stamp $(TOP_OUT)/5_fix.odb
+	PD_SETUP=flow/dbf_top/setup.tcl $(TOP_ENV) PD_ECO_IN=5_fix PD_ECO_OUT=5_hold2 PD_HOLD_SETUP=0.05 \
+	  $(PD_RUN) $(TOP_OUT)/5_hold2.log flow/lib/hold_eco.tcl
+
+$(TOP_OUT)/5_ant.odb: $(TOP_OUT)/5_ant.stamp $(TOP_OUT)/5_hold2.odb
+	PD_SETUP=flow/dbf_top/setup.tcl $(TOP_ENV) PD_ECO_IN=5_hold2 PD_ECO_OUT=5_ant PD_ECO_MODE=antenna \
 	  $(PD_RUN) $(TOP_OUT)/5_ant.log flow/lib/hold_eco.tcl
 
 $(TOP_OUT)/final.gds: $(TOP_OUT)/final.stamp $(TOP_OUT)/5_ant.odb $(PAIR_OUT)/final.gds
