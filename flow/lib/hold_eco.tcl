@@ -51,9 +51,24 @@ set long_delay_from -0.06
 remove_fillers
 global_route -start_incremental
 
+# Each instance's master, place and the nets on its pins. Setup repair may
+# swap the pins of an instance without moving or resizing it, and its nets'
+# wires must then go to the new pins: in run R19b three swaps stayed on their
+# old wires, and the slack that they were made for (-0.009 ns to +0.092 ns
+# at the slow corner) was not in the routed database.
+proc pin_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $nets
+}
 set before [dict create]
+set before_nets [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before_nets [$inst getName] [pin_nets $inst]
 }
 
 # PD_ECO_MODE=antenna (a level's last stage) puts diodes in place of the
@@ -256,6 +271,18 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq \
       [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    # In place: only the nets that changed pins, old and new
+    foreach old [dict get $before_nets $name] new [pin_nets $inst] {
+      if {$old eq $new} {
+        continue
+      }
+      foreach net_name [list $old $new] {
+        set net [expr {$net_name eq "" ? "NULL" : [$block findNet $net_name]}]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
     continue
   }
   foreach iterm [$inst getITerms] {
