@@ -362,7 +362,14 @@ the tree too. In the top, each partition's ``clk`` pin is a sink whose
 insertion delay is taken from the minimum and maximum clock-tree paths of
 the partition's timing view, so the top's tree reaches that pin early by
 the partition's tree delay. The slow view of the partition of run R12
-gives 1.409 ns (minimum) and 2.541 ns (maximum) on the rising edge. The
+gives 1.409 ns (minimum) and 2.541 ns (maximum) on the rising edge.
+Each partition's ``clk`` pin (0.1315 pF in the view) is driven by an
+``sg13g2_buf_16`` beside the partition's root gate. The buffer is put in
+before the tree is built, so that the tree balances the partitions with
+it. Without it, the x1 root gates drove the pins of ``u_pair0`` and
+``u_pair1`` with 0.860 and 1.116 ns of slew at the slow corner (release
+run R18), and the flops of those partitions saw their clock up to 0.34 ns
+later from the pin than the views give. The
 ``axil_clk`` tree is far smaller than the core tree, so a chain of
 ``sg13g2_buf_16`` stages at its root brings the mean arrival at its flops
 to that of the core flops, as the synchronous paths between the two clocks

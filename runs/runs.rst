@@ -76,6 +76,10 @@ R17    dbf_top   sign-off   5b00cff     +0.358    --        +0.002     0      59
 R18    dbf_pair  sign-off   af7f187     +0.214    --        +0.052     0      380,463
 R18    dbf_top   sign-off   af7f187     +0.358    --        +0.002     0      593,913
 R18a   dbf_top   antenna    --          -0.177    -0.33     +0.031     1      --
+R19    dbf_top   tree       22d54b9     +0.051    0.00      +0.050     --     --
+R19    dbf_top   fix        22d54b9     -0.009    -0.03     -0.026     0      --
+R19b   dbf_top   antenna    818a7af     -0.000    -0.00     +0.031     0      --
+R19b   dbf_top   sign-off   818a7af     -0.000    --        +0.013     0      588,813
 =====  ========  =========  ==========  ========  ========  =========  =====  ===========
 
 Hold in R06 and later is the worst of the slow and fast corners. From R07
@@ -139,3 +143,10 @@ buffer at each partition clock pin, whose row is its first antenna stage
 (flow extraction; DRC counts the router's report, one short); its second antenna stage stopped with 5 router
 markers, and the change was not merged. The routed pictures are those of
 R17, which R18 repeats.
+r21_release.rst gives R19, a ``sg13g2_buf_16`` at each partition clock
+pin put in before the top's tree (its tree row is the tree stage's
+repaired figure, placement parasitics; its fix row the fix stage), R19b
+with a last hold stage after the fix stage (its antenna row is the last
+stage, flow extraction; its sign-off row the sign-off run without the
+release bars, worst of all modes, -0.000377 ns), and the release run
+R21.

@@ -107,6 +107,61 @@ source [file dirname [info script]]/electrical.tcl
 repair_electrical $out_dir/${eco_out}_electrical.rpt 0.03
 
 # ----------------------------------------------------------------------------
+# Slow drivers on setup paths
+# ----------------------------------------------------------------------------
+
+# The hold stages repair setup by sizing and pin swaps only, and a gate
+# with no larger size stays on its wire: in run R19 an sg13g2_a21oi_2 of
+# u_ifft0's complex multiplier drove 0.191 pF with 1.24 ns of slew at the
+# slow corner, and its endpoints missed by 0.009 ns; sizing and swaps in a
+# last hold stage read +0.092 and +0.169 ns on the loaded extraction and
+# -0.000 and -0.009 ns once routed (R19b). Each logic gate (not a buffer or
+# inverter) on a path within fix_setup_margin of its setup check whose
+# output slew exceeds fix_setup_slew gets an x8 buffer beside its output
+# pin, which takes over all its loads. Names are listed before any edit,
+# since an edit frees the paths that the timer found.
+set fix_setup_margin 0.05
+set fix_setup_slew   0.4
+set slow_drivers [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+                    -slack_max $fix_setup_margin -sort_by_slack] {
+  foreach pin [[$path_end path] pins] {
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $fix_setup_slew} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![string match *dbITerm $iterm]} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    # Data path only: the launch clock's tree and gates are on the path too
+    if {[regexp {^sg13g2_(buf|inv|dly|.*lgcp)} $master] || [[[$iterm getInst] getMaster] isBlock]
+        || [[$iterm getNet] getSigType] eq "CLOCK"} {
+      continue
+    }
+    dict set slow_drivers [get_full_name $pin] [list $iterm $master $slew]
+  }
+}
+dict for {name entry} $slow_drivers {
+  lassign $entry iterm master slew
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} {
+    set box [[$iterm getInst] getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+  }
+  insert_buffer -net [[$iterm getNet] getName] -buffer_cell sg13g2_buf_8 \
+    -location [list [microns $x] [microns $y]] \
+    -buffer_name eco_setup_buf -net_name eco_setup_net
+  puts [format "setup drivers: %s (%s, %.3f ns of slew) buffered by an x8" $name $master $slew]
+}
+puts "setup drivers: [dict size $slow_drivers] buffered"
+
+# ----------------------------------------------------------------------------
 # Clock leaves
 # ----------------------------------------------------------------------------
 
