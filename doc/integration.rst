@@ -124,9 +124,9 @@ specified from the taps, and the drop up to the taps belongs to the chip.
 
 The power of the three workloads is listed below (typical corner, the
 routed netlists of both levels with their nominal extraction, each over
-its bench window, ``make power-reports`` on the databases of release run
-R17, runs/r17_power_reports.txt, and of release run R18, which gave the
-same figures, runs/r18_power_reports.txt). The figures rest on zero-delay activity
+its bench window, ``make power-reports`` on the databases of run R22,
+runs/r22_power_reports.txt; release runs R17 and R18 gave 276.3, 176.5
+and 7.9 mW in all, runs/r18_power_reports.txt). The figures rest on zero-delay activity
 and, for the SRAMs, on accesses counted from the enable waveforms with the
 kit's typical-only Liberty, so they are estimates.
 
@@ -139,14 +139,14 @@ pair 2                   49.3 mW    43.9 mW       0.0 mW
 pair 3                   49.4 mW    0.1 mW        0.0 mW
 inverse engines          24.9 mW    12.3 mW       0.0 mW
 beam banks               25.3 mW    12.7 mW       0.0 mW
-top clock tree           22.7 mW    15.1 mW       6.6 mW
+top clock tree           21.9 mW    14.3 mW       5.6 mW
 register file            0.2 mW     0.2 mW        0.3 mW
-rest of the top          5.9 mW     3.9 mW        0.9 mW
+rest of the top          5.7 mW     3.8 mW        0.9 mW
 leakage                  0.03 mW    0.03 mW       0.03 mW
-total                    276.3 mW   176.5 mW      7.9 mW
+total                    275.3 mW   175.6 mW      6.9 mW
 =======================  =========  ============  ======
 
-Idle standard-cell power is 4.3% of full load (limit 15%) and partial load is 63.9% of full load with
+Idle standard-cell power is 3.8% of full load (limit 15%) and partial load is 63.8% of full load with
 the SRAMs (limit 65%), over slot 7 of the partial-load run, in which every
 stage works on partial frames.
 
@@ -163,7 +163,8 @@ block      274.7 mW     9.29 mV (0.77%)      8.99 mV (0.75%)      1.0%
 =========  ===========  ===================  ===================  ========
 
 The power ratios of release runs R17 and R18 (``make power-ratios`` on
-their routed netlists) are 4.3% and 63.9%.
+their routed netlists) were 4.3% and 63.9%; those of run R22 are 3.8% and
+63.8%, the top's clock tree being smaller.
 
 9 Views
 =======
@@ -319,19 +320,44 @@ view's conditions give (2.386 against 2.043 ns at the slow corner). An
 integrator who times the top with these views should keep these margins,
 or time flat as ``make flat_timing`` does.
 
+Since run R19 (commit 22d54b9) an ``sg13g2_buf_16`` beside each root gate
+drives the partition's ``clk`` pin, and the top's tree is built around
+it. On the databases of run R22 the pins see 0.077, 0.112, 0.168 and
+0.187 ns of slew at the slow corner (``u_pair0`` to ``u_pair3``), and the
+partitions' flops see their clock 2.134 to 2.179 ns after the pin against
+2.043 ns in the view's conditions. The view check still fails, with these
+largest optimisms (runs/r22_view_check.txt):
+
+======  ===========  ==========  ==============  ===============  =====
+corner  input setup  input hold  output, late    output, early    run
+======  ===========  ==========  ==============  ===============  =====
+slow    0.186 ns     0.304 ns    0.486 ns        0.017 ns         R22
+typ     0.093 ns     0.191 ns    0.245 ns        0.079 ns         R22
+fast    0.074 ns     0.144 ns    0.121 ns        0.122 ns         R22
+======  ===========  ==========  ==============  ===============  =====
+
+What is left comes from how the views are written (nominal extraction at
+every corner, no derating, one late clock-to-output figure, no port
+wires), not from the clock at the pins. How much each of these gives was
+not measured. Flat timing of run R22 passes in every mode and corner:
+setup +0.195 ns at the slow corner, hold +0.013 ns in shift mode and
++0.031 ns in func mode at the fast corner.
+
 
 12 Open items
 =============
 
 Both levels are signed off with the release bars (release run R17, and
-release run R18 from a clean checkout). The items below are still open.
+release run R18 from a clean checkout), and the present flow in run R22
+(R21's clean build continued from the top's fix stage). The items below
+are still open.
 
 =================  =========================================================
-item               state in release run R18
+item               state in run R22
 =================  =========================================================
-hold margin        +0.002 ns at the fast corner on the top
-timing views       optimistic by up to 0.708 ns at the slow corner
-                   (section 11, release run R18, check of commit
-                   b7ba822), from the top's clock slew at the pins of
-                   ``u_pair0`` and ``u_pair1``; ``make view_check`` fails
+hold margin        +0.013 ns in shift mode at the fast corner on the top
+                   (+0.002 ns in release run R18)
+timing views       optimistic by up to 0.486 ns at the slow corner
+                   (section 11), from how the views are written;
+                   ``make view_check`` fails
 =================  =========================================================

@@ -80,6 +80,11 @@ R19    dbf_top   tree       22d54b9     +0.051    0.00      +0.050     --     --
 R19    dbf_top   fix        22d54b9     -0.009    -0.03     -0.026     0      --
 R19b   dbf_top   antenna    818a7af     -0.000    -0.00     +0.031     0      --
 R19b   dbf_top   sign-off   818a7af     -0.000    --        +0.013     0      588,813
+R19c   dbf_top   fix        --          +0.195    0.00      -0.026     0      --
+R21    dbf_pair  sign-off   c14e32a     +0.214    --        +0.052     0      380,463
+R21    dbf_top   hold 2     c14e32a     -0.000    -0.00     +0.031     0      --
+R22    dbf_top   fix        1f570bf     +0.195    0.00      -0.026     0      --
+R22    dbf_top   sign-off   1f570bf     +0.195    --        +0.013     0      588,860
 =====  ========  =========  ==========  ========  ========  =========  =====  ===========
 
 Hold in R06 and later is the worst of the slow and fast corners. From R07
@@ -148,5 +153,10 @@ pin put in before the top's tree (its tree row is the tree stage's
 repaired figure, placement parasitics; its fix row the fix stage), R19b
 with a last hold stage after the fix stage (its antenna row is the last
 stage, flow extraction; its sign-off row the sign-off run without the
-release bars, worst of all modes, -0.000377 ns), and the release run
-R21.
+release bars, worst of all modes, -0.000377 ns), R19c (a trial of the
+fix stage's buffering of slow gates on R19's second antenna stage, under
+another stage name; its commit is a dash), the release run R21 from a
+clean checkout (its hold 2 row is the top's last hold stage, after which
+the run was stopped) and R22, R21's build continued at commit 1f570bf
+from the top's fix stage (its sign-off row is the run with the release
+bars, worst of all modes). The routed top picture is now that of R22.

@@ -12,8 +12,7 @@ root. The block has 16 SRAM macros.
 
 ![dbf_top routed](runs/dbf_top_route.png)
 
-The routed top of release 1.1 (release run R17; release run R18 of
-release 1.2 repeats it): the four partitions in the
+The routed top of run R22: the four partitions in the
 corners, the spine between them with the two inverse units in their bands
 between their beam banks, the ports on the south edge.
 
@@ -22,6 +21,36 @@ between their beam banks, the ports on the south edge.
 The routed partition, macros against the west edge (`u_wram`, `u_bank1`,
 `u_bank0`) and the port edge to the east (release run R17, repeated by R18; the same layout
 as runs R12, R14 and R16).
+
+## Present state
+
+Main's flow is that of commit 1f570bf (the commits after it hold records
+and documents only), and it differs from release 1.2 in the top's flow
+alone (runs/r21_release.rst):
+
+* a `sg13g2_buf_16` beside each partition's root gate drives the
+  partition's `clk` pin, put in before the tree so that the tree balances
+  the partitions with it. The partition pins' slew at the slow corner went
+  from 0.860 / 1.116 / 0.203 / 0.270 ns to 0.077 / 0.112 / 0.168 / 0.187
+  ns, and the top's tree is 0.66 ns shorter;
+* the fix stage buffers a logic gate whose output slew passes 0.4 ns on a
+  setup path within 0.05 ns (two multiplier gates of `u_ifft0`), and a
+  last hold stage follows it, since the antenna stages repair no timing;
+* the hold stages route again the nets of pins that setup repair swapped;
+* extraction and the top's views follow their scripts' content through
+  stamps.
+
+Both levels sign off on it in run R22: SIGNOFF PASS with the release bars
+for the top (31 checks), and for the partition (30 checks) in
+R21, whose build R22 continues, and every own check of `make signoff`
+passes. R22 is not one run from a clean checkout: R21 was `THREADS=8 make
+signoff` from a clean clone of commit c14e32a, stopped in its top sign-off
+step once the top's last hold stage read -0.000 ns of setup. Its build
+was then continued at commit 1f570bf (`make synth final handoff` redid
+the top from its fix stage), the record renewed from that build, and the
+top's sign-off and the own checks run by hand (runs/r22_checks.txt). No
+tag is set for it; release 1.2 stays the last release made from a clean
+checkout.
 
 ## Release 1.2
 
@@ -37,7 +66,7 @@ handoff` wrote 42 files with a SHA-256 manifest, among them each mode's SDC
 resolved at each corner. The `record` check passed against the record of
 release 1.1, and R18's figures and databases repeat R17's (the partition's
 database byte for byte; the hand-off netlists, views and SDCs by SHA-256).
-The commits after af7f187 hold records and documents only.
+The commits from af7f187 to af94ce5 hold records and documents only.
 
 Release 1.1 is commit 15b2de0 (tag `release-1.1`, release run R17,
 runs/r16_release.rst, sections 5 and 6). R17 was `make signoff` continued in
@@ -50,8 +79,8 @@ partition signed off, the top SIGNOFF FAIL with setup -0.489 ns, 58 antenna
 nets, 22 slew pins, 2 shorts and a BIST that missed the address-complement
 write fault.
 
-The figures below come from release run R18 (commit af7f187) unless a row
-says otherwise.
+The figures below come from run R22 (commit 1f570bf; the partition's
+sign-off from R21 in the same build) unless a row says otherwise.
 
 ## Targets and results
 
@@ -61,31 +90,46 @@ is over the bench's sustained frames with the SRAMs counted by access.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| frame interval, full load | at most 512 cycles | 512 cycles | release run R18, both levels, af7f187 |
-| bench runs | all pass | 17 of 17 (top), 15 of 15 (partition) | release run R18 |
-| mutants caught, all / control | 85% / 70% at a release | partition 26 of 30 / 16 of 20 (86.7% / 80.0%); top 28 of 30 / 18 of 20 (93.3% / 90%) | release run R18 |
-| coverage, lines / branches | 90% | partition 97.8% / 97.8%; top 98.3% / 97.9% | release run R18 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks | release run R18 (and R16, R17) |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks | release run R18 (and R17, after its record renewal) |
-| setup, slow corner | WNS >= 0 | partition +0.214 ns; top +0.358 ns | release run R18 |
-| hold, every mode and corner | WNS >= 0 | partition +0.052 ns; top +0.002 ns (fast corner) | release run R18 |
-| DRC, LVS, routing, antennas | clean | clean at both levels | release run R18 |
-| electrical limits | none over | none over at both levels | release run R18 |
-| clock-pin slew | 150 ps at typical | partition 125.2 ps; top 104.1 ps | release run R18 |
-| static IR drop, full load | 0.6% (partition), 1.0% (top) | partition 0.09% (1.03 mV); top 0.77% VDD (9.29 mV), 0.75% VSS (8.99 mV) | release run R18 |
-| power, full load | | partition 49.0 mW; block 274.7 mW, each partition at 49.0 mW of its own run | release run R18 |
-| flat timing, top with its partitions | WNS >= 0 | passes in every mode and corner: setup +0.214 ns, hold +0.002 ns; no failing path in any class | release run R18 (`make flat_timing`) |
-| die area | 1,042,400 um2 (partition), 6,020,700 um2 (top) | 1,042,351 um2; 6,020,615 um2 (goal check passes) | release run R18 |
-| partition outline | 1.3:1 | die 1,163.52 x 895.86 um (1.308:1 core) | release run R18 (`make outline_report`) |
-| channels between partitions | at most 25 um | 22.68 um | release run R18 (`make outline_report`) |
-| partition cells | 32,000 at most | 20,023 after synthesis (top 25,304) | release run R18 |
-| idle standard-cell power | 15% of full load | 4.3% | release run R18 (`make power-ratios`) |
-| partial-load power | 65% of full load | 63.9% with SRAMs counted by access, over slot 7 | release run R18 (`make power-ratios`) |
-| workload power, full / partial / idle | | 276.3 / 176.5 / 7.9 mW (estimates: zero-delay activity, SRAMs by access) | `make power-reports` on the databases of release run R18 (runs/r18_power_reports.txt) |
-| scan chains | longest chain sets the shift count | partition 5 of 467 to 468; top 30 of 98 to 468 | release run R18 (`make gate`) |
-| scan shift, reset and BIST on the netlists | pass | every chain shifts, no control output unknown after reset, BIST clean and with 7 planted faults each reported at its macro and word | release run R18 (`make gate`) |
+| frame interval, full load | at most 512 cycles | 512 cycles | run R22 (top), R21 (partition), 1f570bf |
+| bench runs | all pass | 17 of 17 (top), 15 of 15 (partition) | run R22, R21 |
+| mutants caught, all / control | 85% / 70% at a release | partition 26 of 30 / 16 of 20 (86.7% / 80.0%); top 28 of 30 / 18 of 20 (93.3% / 90%) | run R21 (partition), R22 (top) |
+| coverage, lines / branches | 90% | partition 97.8% / 97.8%; top 98.3% / 97.9% | run R21, R22 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks | run R21 (and release runs R16 to R18) |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks | run R22, after its record renewal |
+| setup, slow corner | WNS >= 0 | partition +0.214 ns; top +0.195 ns | run R21, R22 |
+| hold, every mode and corner | WNS >= 0 | partition +0.052 ns; top +0.013 ns (shift mode, fast corner; +0.031 ns in func) | run R21, R22 |
+| DRC, LVS, routing, antennas | clean | clean at both levels | run R21, R22 |
+| electrical limits | none over | none over at both levels | run R21, R22 |
+| clock-pin slew | 150 ps at typical | partition 125.2 ps; top 98.0 ps | run R21, R22 |
+| static IR drop, full load | 0.6% (partition), 1.0% (top) | partition 0.09% (1.03 mV); top 0.77% VDD (9.25 mV), 0.75% VSS (8.96 mV) | run R21, R22 |
+| power, full load | | partition 49.0 mW; block 273.7 mW, each partition at 49.0 mW of its own run | run R21, R22 |
+| flat timing, top with its partitions | WNS >= 0 | passes in every mode and corner: setup +0.195 ns, hold +0.013 ns; no failing path in any class | run R22 (`make flat_timing`) |
+| die area | 1,042,400 um2 (partition), 6,020,700 um2 (top) | 1,042,351 um2; 6,020,615 um2 (goal check passes) | run R21, R22 |
+| partition outline | 1.3:1 | die 1,163.52 x 895.86 um (1.308:1 core) | run R22 (`make outline_report`) |
+| channels between partitions | at most 25 um | 22.68 um | run R22 (`make outline_report`) |
+| partition cells | 32,000 at most | 20,023 after synthesis (top 25,304) | run R21 |
+| idle standard-cell power | 15% of full load | 3.8% | run R22 (`make power-ratios`) |
+| partial-load power | 65% of full load | 63.8% with SRAMs counted by access, over slot 7 | run R22 (`make power-ratios`) |
+| workload power, full / partial / idle | | 275.3 / 175.6 / 6.9 mW (estimates: zero-delay activity, SRAMs by access) | `make power-reports` on the databases of run R22 (runs/r22_power_reports.txt) |
+| scan chains | longest chain sets the shift count | partition 5 of 467 to 468; top 30 of 98 to 468 | run R22 (`make gate`) |
+| scan shift, reset and BIST on the netlists | pass | every chain shifts, no control output unknown after reset, BIST clean and with 7 planted faults each reported at its macro and word | run R22 (`make gate`, `make gate-cases`) |
 
 ## Status
+
+Closed after release 1.2, in run R22 (runs/r21_release.rst):
+
+* the partition clock pins' slew, by an `sg13g2_buf_16` at each pin put in
+  before the top's tree (0.077 to 0.187 ns at the slow corner, against up
+  to 1.116 ns), which took the top's clock-pin slew from 104.1 to 98.0 ps
+  and its tree's power at full load from 22.7 to 21.9 mW;
+* the timing that the top's antenna stages lose: the fix stage buffers
+  slow logic gates on setup paths and a last hold stage follows it (top
+  setup +0.195 ns, hold +0.013 ns, against +0.358 and +0.002 ns in
+  release 1.2);
+* the fix stage's Metal5 short in its router report: every stage of R22
+  ended with no router violation;
+* the hold stages route again the nets of pins that setup repair swapped
+  (commit c14e32a).
 
 Closed in release 1.2 (runs/r18_release.rst):
 
@@ -136,21 +180,27 @@ the address-complement step that `make gate` failed on (a6e007f).
 
 Open:
 
-* the top's hold margin is thin: +0.002 ns at the fast corner;
-* the fix stage's router report keeps one Metal5 short to VDD on
-  `u_ifft1/b_addr[1]` after its two reroute passes (R17, R18); the sign-off
-  routing, LVS and DRC checks found none on the final database;
+* the present flow has not been run as one `make signoff` from a clean
+  checkout: R21 was, and stopped in its top sign-off step; R22 continued
+  its build at the fix stage's commit and ran the sign-off and the own
+  checks by hand (section Present state);
+* the top's hold margin is +0.013 ns (shift mode, fast corner);
 * the partition views are optimistic against the partition's netlist by up
-  to 0.708 ns at the slow corner, so `make view_check` fails (run on R18's
-  databases after the release run; it is not part of `make signoff`). The
-  top's x1 root gates drive the clock pins of `u_pair0` and `u_pair1` with
-  0.86 and 1.12 ns of slew, and the views are written with a sharp clock.
-  The check itself counted each input's driver twice until commit b7ba822
-  (0.769 ns before, at `bist_en`). A buffer at each partition clock pin
-  took the slews under 0.2 ns, but that top (experiment R18a) left router
-  markers in its antenna stages and was not merged (runs/r18_release.rst,
-  sections 3 and 4). Flat timing, which times the partition netlists with
-  their real clock, passes;
+  to 0.486 ns at the slow corner, so `make view_check` fails (run on R22's
+  databases; it is not part of `make signoff`). Since the partition clock
+  pins are buffered, the clock's share is gone (the flops see their clock
+  0.09 to 0.14 ns after the view's conditions, not 0.30 to 0.34 ns); the
+  rest comes from how the views are written (nominal extraction, no
+  derating, one late clock-to-output figure, no port wires), which was
+  not changed, since it would rebuild the top (runs/r21_release.rst,
+  section 4, and runs/r22_view_check.txt). Flat timing, which times the
+  partition netlists with their real clock, passes;
+* the ECO rounds' script (`flow/lib/eco.tcl`) routes again only the nets
+  of new, resized or moved cells in its incremental rounds, so the
+  partition's first round left the nets of six instances whose pins it
+  swapped on their old wires; the partition's LVS and timing pass on that
+  database, and the script is unchanged since a change would rebuild the
+  partition (runs/r21_release.rst, section 3);
 * over the bench's own partial window partial load read 75.6% (R11
   netlists); the ratio is taken over slot 7, in which every stage works on
   partial frames;
@@ -186,7 +236,7 @@ seeded faults, and the early sign-off run of both levels. Other targets:
 |---|---|
 | `make synth` | synthesis of both levels into `build/<level>/synth.v` |
 | `make pd` | both levels through placement, partition views, pictures |
-| `make final` | both levels to GDS: the partition through three ECO rounds and a hold stage, the top through one ECO round, hold stages in shift and func (with electrical and setup repair), two antenna stages, a fix stage and a last antenna stage |
+| `make final` | both levels to GDS: the partition through three ECO rounds and a hold stage, the top through one ECO round, hold stages in shift and func (with electrical and setup repair), two antenna stages, a fix stage, a last hold stage and a last antenna stage |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode and resolved per mode and corner, in `build/handoff` |
 | `make signoff` | full rebuild, both sign-off runs with the release bars (`--release`) and every check below (hours) |
 | `make bench` | the testbench through the sign-off command at both levels |
