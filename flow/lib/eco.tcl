@@ -49,9 +49,23 @@ report_corners "routed, extracted"
 # ----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
+# Setup repair can swap the pins of an instance without moving or resizing
+# it, and its nets' wires must then go to the new pins: the partition's first
+# round of release run R21 swapped six instances (five in u_mac, one in
+# u_seq) whose nets kept their old wires. The hold stages have the same rule.
+proc pin_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $nets
+}
 set before [dict create]
+set before_nets [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before_nets [$inst getName] [pin_nets $inst]
 }
 
 # eco_full_route (set by a level's eco.tcl) reroutes every signal net after
@@ -288,18 +302,52 @@ foreach inst $locked {
 }
 
 # Wires of every net at a new, resized or moved cell go, so that the
-# detailed router routes them again from the new guides.
+# detailed router routes them again from the new guides; at an instance left
+# in place, those of the nets that changed pins, old and new.
 set touched [dict create]
+set swapped 0
+set rewired 0
+set swapped_nets [dict create]
+set moved_nets [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq \
       [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    set old_nets [dict get $before_nets $name]
+    set new_nets [pin_nets $inst]
+    if {$old_nets eq $new_nets} {
+      continue
+    }
+    # A swap keeps the instance's nets and changes only their pins; other
+    # changes are buffers put in or taken out at the instance
+    set swap [expr {[lsort $old_nets] eq [lsort $new_nets]}]
+    foreach old $old_nets new $new_nets {
+      if {$old eq $new} {
+        continue
+      }
+      foreach net_name [list $old $new] {
+        set net [expr {$net_name eq "" ? "NULL" : [$block findNet $net_name]}]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+          if {$swap} {
+            dict set swapped_nets [$net getName] 1
+          }
+        }
+      }
+    }
+    if {$swap} {
+      incr swapped
+      puts "eco: pins swapped at $name"
+    } else {
+      incr rewired
+    }
     continue
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set touched [$net getName] $net
+      dict set moved_nets [$net getName] 1
     }
   }
 }
@@ -316,6 +364,15 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
+set swapped_only 0
+dict for {name flag} $swapped_nets {
+  if {![dict exists $moved_nets $name]} {
+    incr swapped_only
+  }
+}
+puts "eco: $swapped instances with swapped pins, [dict size $swapped_nets] of their nets rerouted,\
+  $swapped_only of them at no new, resized or moved cell"
+puts "eco: $rewired instances left in place with nets changed by new or removed cells"
 puts "eco: [dict size $touched] nets rerouted"
 
 if {$eco_full_route} {
