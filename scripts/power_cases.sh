@@ -20,7 +20,9 @@ for case in tests/cases/power/{ratios,windows,saif,access}/*/; do
     windows)
       waiver=
       [ -f $case/waiver ] && waiver=$(cat $case/waiver)
-      output=$(POWER_WAIVE_ERRORS="$waiver" python3 scripts/power_windows.py $case 2>&1)
+      rm -f $scratch/slots
+      output=$(POWER_WAIVE_ERRORS="$waiver" python3 scripts/power_windows.py $case --slots $scratch/slots 2>&1 \
+               && cat $scratch/slots)
       ;;
     saif)
       read from to < $case/window

@@ -1219,16 +1219,20 @@ module dbf_tb;
     sink_ready_percent = 70;
     stream_timing   = TIMING_FAST;
     stream_disabled = 1'b1;
-    start_run(CTRL_RESET, 16, 1'b1);
+    start_run(CTRL_RESET, 26, 1'b1);
+
+    // Frames 3 to 17 hold the partial setting. Frame F leaves in slot F + 4,
+    // so slots 7 to 16 work on partial frames in every stage, a window as
+    // long as the full load's. Pairs and beams come back from frame 18 on.
     schedule_ctrl[3]  = 32'h0000_0371;  schedule_valid[3]  = 1'b1;
-    schedule_ctrl[8]  = 32'h0000_0FF1;  schedule_valid[8]  = 1'b1;
-    schedule_ctrl[10] = 32'h0000_0EF1;  schedule_valid[10] = 1'b1;
-    schedule_ctrl[11] = 32'h0000_0FB1;  schedule_valid[11] = 1'b1;
-    schedule_ctrl[12] = 32'h0000_0FF1;  schedule_valid[12] = 1'b1;
+    schedule_ctrl[18] = 32'h0000_0FF1;  schedule_valid[18] = 1'b1;
+    schedule_ctrl[20] = 32'h0000_0EF1;  schedule_valid[20] = 1'b1;
+    schedule_ctrl[21] = 32'h0000_0FB1;  schedule_valid[21] = 1'b1;
+    schedule_ctrl[22] = 32'h0000_0FF1;  schedule_valid[22] = 1'b1;
     while (out_frame < 4)
       @(posedge clk);
     $display("FIGURE window_start_ns %0.1f", $realtime);
-    while (out_frame < 8)
+    while (out_frame < 14)
       @(posedge clk);
     $display("FIGURE window_end_ns %0.1f", $realtime);
     drain_run();
@@ -1240,6 +1244,7 @@ module dbf_tb;
     logic [31:0] frames_before;
     logic [31:0] data;
     longint beats_before;
+    longint window_end;
     watchdog_cycles = 90000;
     load_plan(0);
     load_plan(1);
@@ -1250,8 +1255,11 @@ module dbf_tb;
 
     read_value(ADDR_FRAMES, frames_before);
     beats_before = beats_out;
+    // Register traffic for eleven slots, so that the power window can take
+    // as many cycles as the full-load window
+    window_end = cycle + 11 * 512;
     $display("FIGURE window_start_ns %0.1f", $realtime);
-    repeat (120) begin
+    while (cycle < window_end) begin
       logic [31:0] value = {18'b0, 2'($urandom), 3'b0, 9'($urandom)};
       read_expect(ADDR_STATUS, 32'h30, 32'h3B);
       write_expect(ADDR_WL_ADDR, value);
