@@ -117,7 +117,8 @@ power-ratios:
 power-ratios-faults:
 	scripts/power_cases.sh
 
-# The same runs, with the split of each workload by level and part
+# The same runs, with the split of each workload by level and part and its
+# power slot by slot
 power-reports:
 	tests/power/build.sh
 	POWER_REPORTS=1 scripts/power_ratios.sh

@@ -12,7 +12,7 @@ trap 'rm -rf $scratch' EXIT
 misses=0
 cases=0
 
-for case in tests/cases/power/{ratios,windows,saif,access}/*/; do
+for case in tests/cases/power/{ratios,windows,saif,access,slots}/*/; do
   kind=$(basename $(dirname $case))
   read expected_code expected_line < $case/expect
   case $kind in
@@ -32,6 +32,7 @@ for case in tests/cases/power/{ratios,windows,saif,access}/*/; do
       read from to < $case/window
       output=$(python3 scripts/power_access.py $case/counts $case/report $from $to 2>&1)
       ;;
+    slots)   output=$(python3 scripts/power_slots.py $case 2>&1) ;;
   esac
   code=$?
   cases=$((cases + 1))

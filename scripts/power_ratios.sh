@@ -105,8 +105,27 @@ fi
 grep "^POWER_NOTE" $out/waived >> $out/ratios.txt || true
 cat $out/ratios.txt
 
-if [ "${POWER_REPORTS:-0}" = 1 ]; then
-  python3 scripts/power_reports.py $out > $out/reports.txt || fail "workload reports, see $out/reports.txt"
-  cat $out/reports.txt
-fi
+[ "${POWER_REPORTS:-0}" = 1 ] || exit $code
+python3 scripts/power_reports.py $out > $out/reports.txt || fail "workload reports, see $out/reports.txt"
+cat $out/reports.txt
+
+# ----------------------------------------------------------------------------
+# One power run per slot, for the reports
+# ----------------------------------------------------------------------------
+
+[ -s $out/slots ] || fail "no slots in $out, run tests/power/build.sh again"
+while read workload index from to; do
+  [ -f $out/$workload.slot$index.saif ] || fail "missing $out/$workload.slot$index.saif"
+done < $out/slots
+awk '{print $1 ".slot" $2}' $out/slots | xargs -P $threads -I{} sh -c \
+  "POWER_WORKLOAD={} POWER_ACTIVITY=$out/{}.saif POWER_REPORT=$out/{}.power \
+   sta -no_init -threads 1 -exit scripts/power_estimate.tcl > $out/{}.sta.log 2>&1" || true
+while read workload index from to; do
+  name=$workload.slot$index
+  grep -q "^POWER_DONE $name" $out/$name.sta.log || fail "power run of $name, see $out/$name.sta.log"
+  python3 scripts/power_access.py $out/$name.counts $out/$name.power $from $to > $out/$name.access \
+    || fail "SRAM count of $name"
+done < $out/slots
+python3 scripts/power_slots.py $out > $out/slots.txt || { cat $out/slots.txt; fail "slot power, see $out/slots.txt"; }
+cat $out/slots.txt
 exit $code

@@ -93,25 +93,38 @@ printf "%s\n" full_load partial_load idle \
 # ----------------------------------------------------------------------------
 
 # Waived bench errors and notes on the windows are kept for the report
-python3 scripts/power_windows.py $out > $out/windows 2> $out/waived || { cat $out/waived >&2; exit 1; }
+python3 scripts/power_windows.py $out --slots $out/slots > $out/windows 2> $out/waived \
+  || { cat $out/waived >&2; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Dumps
 # ----------------------------------------------------------------------------
 
-# The window dump and a 1 ns dump from the same start, for the start rises.
-# The window dump also counts the SRAM accesses.
-while read workload from to; do
-  echo "$workload $from $to $out/$workload.raw.saif"
-  echo "$workload $from $(echo "$from + 1" | bc) $out/$workload.start.saif"
-done < $out/windows > $out/dumps
+# Each window, and each slot of it, is dumped once over its span and once
+# for 1 ns from the same start, for the start rises. The span dump also
+# counts the SRAM accesses.
+{
+  while read workload from to; do
+    echo "$workload $from $to $out/$workload"
+  done < $out/windows
+  while read workload index from to; do
+    echo "$workload $from $to $out/$workload.slot$index"
+  done < $out/slots
+} > $out/spans
+while read workload from to name; do
+  echo "$workload $from $to $name.raw.saif"
+  echo "$workload $from $(echo "$from + 1" | bc) $name.start.saif"
+done < $out/spans > $out/dumps
 xargs -P $threads -L 1 sh -c "$out/obj/bench $seed +test=\$0 +period_ns=$period_ns +dump=\$3 +from_ns=\$1 +to_ns=\$2 > \$3.log 2>&1" \
   < $out/dumps || fail "a dump run failed"
-while read workload from to; do
-  grep -q POWER_DUMP_END $out/$workload.raw.saif.log || fail "$workload dump did not reach its window end"
-  python3 scripts/power_saif.py $out/$workload.raw.saif $out/$workload.start.saif $out/$workload.saif $from $to
-  grep "^POWER_ACCESS window " $out/$workload.raw.saif.log > $out/$workload.counts \
-    || fail "$workload dump counted no SRAM accesses"
-  rm -f $out/$workload.raw.saif $out/$workload.start.saif
-done < $out/windows
+
+# Window correction and SRAM counts
+xargs -P $threads -L 1 sh -c '
+  workload=$0 from=$1 to=$2 name=$3
+  grep -q POWER_DUMP_END $name.raw.saif.log || { echo "POWER_ERROR $name dump did not reach its end" >&2; exit 1; }
+  python3 scripts/power_saif.py $name.raw.saif $name.start.saif $name.saif $from $to || exit 1
+  grep "^POWER_ACCESS window " $name.raw.saif.log > $name.counts \
+    || { echo "POWER_ERROR $name dump counted no SRAM accesses" >&2; exit 1; }
+  rm -f $name.raw.saif $name.start.saif' < $out/spans > $out/saif.log || { cat $out/saif.log; fail "a dump correction failed"; }
+grep -c "^POWER_SAIF " $out/saif.log | grep -qx "$(wc -l < $out/spans)" || fail "not every dump was corrected, see $out/saif.log"
 cat $out/windows

@@ -248,7 +248,7 @@ seeded faults, and the early sign-off run of both levels. Other targets:
 | `make outline_report` | outlines, utilization and channels against the specification |
 | `make timing_faults` | the bad inputs of the three timing and outline checks |
 | `make power-ratios` | netlist bench of the three workloads, power and the two ratios |
-| `make power-reports` | the same, with each workload's power split by level and part |
+| `make power-reports` | the same, with each workload's power split by level and part and slot by slot |
 | `make view_check` | the partition's timing views against its netlist at each corner |
 | `make dbf_top_congestion` | global-route demand map of the top and the nets over each bank |
 | `make power-ratios-faults` | the ratio check on its bad cases |
