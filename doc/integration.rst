@@ -123,32 +123,43 @@ over the block on TopMetal2. The static IR drop inside the block is
 specified from the taps, and the drop up to the taps belongs to the chip.
 
 The power of the three workloads is listed below (typical corner, the
-routed netlists of both levels with their nominal extraction, each over
-its bench window, ``make power-reports`` on the databases of run R22,
-runs/r22_power_reports.txt; release runs R17 and R18 gave 276.3, 176.5
-and 7.9 mW in all, runs/r18_power_reports.txt). The figures rest on zero-delay activity
+routed netlists of both levels with their nominal extraction, each over a
+sustained window of ten frame slots, ``make power-reports`` on the
+databases of run R22, runs/r22_power_windows.txt; release runs R17 and R18
+gave 276.3, 176.5 and 7.9 mW in all over a partial window of one slot and
+a shorter idle window, runs/r18_power_reports.txt). The figures rest on zero-delay activity
 and, for the SRAMs, on accesses counted from the enable waveforms with the
 kit's typical-only Liberty, so they are estimates.
 
 =======================  =========  ============  ======
 part                     full load  partial load  idle
 =======================  =========  ============  ======
-pair 0                   49.3 mW    44.1 mW       0.0 mW
-pair 1                   49.3 mW    44.2 mW       0.0 mW
+pair 0                   49.3 mW    44.0 mW       0.0 mW
+pair 1                   49.3 mW    44.1 mW       0.0 mW
 pair 2                   49.3 mW    43.9 mW       0.0 mW
 pair 3                   49.4 mW    0.1 mW        0.0 mW
-inverse engines          24.9 mW    12.3 mW       0.0 mW
+inverse engines          24.9 mW    12.5 mW       0.0 mW
 beam banks               25.3 mW    12.7 mW       0.0 mW
 top clock tree           21.9 mW    14.3 mW       5.6 mW
 register file            0.2 mW     0.2 mW        0.3 mW
-rest of the top          5.7 mW     3.8 mW        0.9 mW
+rest of the top          5.7 mW     3.6 mW        0.9 mW
 leakage                  0.03 mW    0.03 mW       0.03 mW
-total                    275.3 mW   175.6 mW      6.9 mW
+total                    275.3 mW   175.4 mW      6.9 mW
 =======================  =========  ============  ======
 
-Idle standard-cell power is 3.8% of full load (limit 15%) and partial load is 63.8% of full load with
-the SRAMs (limit 65%), over slot 7 of the partial-load run, in which every
-stage works on partial frames.
+Idle standard-cell power is 3.8% of full load (limit 15%) and partial
+load is 63.7% of full load with the SRAMs (limit 65%). The partial-load
+window is slots 7 to 16 of its run, in which every stage works on partial
+frames, and the idle window is as long as the full-load window. The power
+of single slots stays close to each window's mean, as listed below.
+
+=============  ==========  ==========  ==========  ==========
+workload       min         max         mean        std/mean
+=============  ==========  ==========  ==========  ==========
+full load      274.74 mW   278.13 mW   275.41 mW   0.34%
+partial load   175.12 mW   176.11 mW   175.47 mW   0.19%
+idle           6.88 mW     6.89 mW     6.89 mW     0.06%
+=============  ==========  ==========  ==========  ==========
 
 The worst static drops at full load are listed below, from the sign-off
 runs of release run R17 (release 1.1), which those of release run R18
@@ -163,8 +174,10 @@ block      274.7 mW     9.29 mV (0.77%)      8.99 mV (0.75%)      1.0%
 =========  ===========  ===================  ===================  ========
 
 The power ratios of release runs R17 and R18 (``make power-ratios`` on
-their routed netlists) were 4.3% and 63.9%; those of run R22 are 3.8% and
-63.8%, the top's clock tree being smaller.
+their routed netlists, partial load over slot 7 alone) were 4.3% and
+63.9%; those of run R22 are 3.8% and 63.8% over the same windows, the
+top's clock tree being smaller, and 3.8% and 63.7% over the sustained
+windows.
 
 9 Views
 =======

@@ -838,11 +838,14 @@ power the block drops about 1.08% against the 2% limit.
 ----------
 
 Power is taken at the typical corner on the routed, extracted netlists with
-the activity of each workload. The partial-load power is taken over slot 7
-of the partial-load run, in which every stage works on partial frames. The
-limits are listed below with the ratios measured on the routed netlists of
-release run R17 (``make power-reports``; release run R18 gives the same
-figures), SRAMs counted by access (section 12.7).
+the activity of each workload, each over a window as long as the
+full-load window of the testbench (ten frame slots). The partial-load
+window is slots 7 to 16 of its run, which holds the partial setting from
+frame 3 to frame 17, so every stage works on partial frames. The idle
+window starts after the last frame has left. The limits are listed below
+with the ratios measured on the routed netlists of release run R17
+(``make power-reports``; release run R18 gives the same figures), SRAMs
+counted by access (section 12.7).
 
 ======================  ========================================  =====
 ratio                   limit                                     R17
@@ -852,9 +855,13 @@ partial to full load    total power, SRAMs included, at most 65%  63.9%
 ======================  ========================================  =====
 
 The block drew 276.29 mW at full load, 176.54 mW at partial load and
-7.88 mW idle in that run. Over the bench's own partial-load window, in
-which the partitions already work on the next frames with every beam and
-pair on, the partial ratio read 75.6% on the netlists of R11.
+7.88 mW idle in that run, with partial load taken over slot 7 alone and
+idle over 26 us. Over the sustained windows the routed netlists of run
+R22 give 3.8% and 63.7% (275.29, 175.38 and 6.89 mW), and no single slot
+of partial load exceeds 64.1% of a full-load slot. Over the bench's
+earlier partial-load window, in which the partitions already worked on
+the next frames with every beam and pair on, the partial ratio read 75.6%
+on the netlists of R11.
 
 Outside BIST the BIST controller is clock gated, and the beam sum and output
 stream are gated by their enables, so that idle power is held by the clock

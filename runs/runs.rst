@@ -160,3 +160,6 @@ clean checkout (its hold 2 row is the top's last hold stage, after which
 the run was stopped) and R22, R21's build continued at commit 1f570bf
 from the top's fix stage (its sign-off row is the run with the release
 bars, worst of all modes). The routed top picture is now that of R22.
+r22_power_windows.rst gives the workload power of R22's routed netlists
+over sustained partial-load and idle windows as long as the full-load
+window, slot by slot (no row, since no stage ran).

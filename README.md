@@ -108,9 +108,9 @@ is over the bench's sustained frames with the SRAMs counted by access.
 | partition outline | 1.3:1 | die 1,163.52 x 895.86 um (1.308:1 core) | run R22 (`make outline_report`) |
 | channels between partitions | at most 25 um | 22.68 um | run R22 (`make outline_report`) |
 | partition cells | 32,000 at most | 20,023 after synthesis (top 25,304) | run R21 |
-| idle standard-cell power | 15% of full load | 3.8% | run R22 (`make power-ratios`) |
-| partial-load power | 65% of full load | 63.8% with SRAMs counted by access, over slot 7 | run R22 (`make power-ratios`) |
-| workload power, full / partial / idle | | 275.3 / 175.6 / 6.9 mW (estimates: zero-delay activity, SRAMs by access) | `make power-reports` on the databases of run R22 (runs/r22_power_reports.txt) |
+| idle standard-cell power | 15% of full load | 3.8% over a window as long as the full load's (42.67 us) | run R22 (`make power-ratios`, runs/r22_power_windows.rst) |
+| partial-load power | 65% of full load | 63.7% with SRAMs counted by access, over slots 7 to 16 (63.8% over slot 7 alone) | run R22 (`make power-ratios`, runs/r22_power_windows.rst) |
+| workload power, full / partial / idle | | 275.3 / 175.4 / 6.9 mW (estimates: zero-delay activity, SRAMs by access); the ten slots of each window spread over 1.2%, 0.6% and 0.2% of its mean | `make power-reports` on the databases of run R22 (runs/r22_power_windows.txt) |
 | scan chains | longest chain sets the shift count | partition 5 of 467 to 468; top 30 of 98 to 468 | run R22 (`make gate`) |
 | scan shift, reset and BIST on the netlists | pass | every chain shifts, no control output unknown after reset, BIST clean and with 7 planted faults each reported at its macro and word | run R22 (`make gate`, `make gate-cases`) |
 
@@ -129,7 +129,13 @@ Closed after release 1.2, in run R22 (runs/r21_release.rst):
 * the fix stage's Metal5 short in its router report: every stage of R22
   ended with no router violation;
 * the hold stages route again the nets of pins that setup repair swapped
-  (commit c14e32a).
+  (commit c14e32a);
+* the power ratios over short windows: the partial-load test holds its
+  setting from frame 3 to frame 17, so that the ratio is taken over slots
+  7 to 16 (63.7%, against 63.8% over slot 7 alone), and idle over as many
+  cycles as the full-load window (runs/r22_power_windows.rst). Over the
+  bench's own partial window of the old test it read 75.6% (R11
+  netlists), because the partitions were already back on.
 
 Closed in release 1.2 (runs/r18_release.rst):
 
@@ -201,9 +207,6 @@ Open:
   swapped on their old wires; the partition's LVS and timing pass on that
   database, and the script is unchanged since a change would rebuild the
   partition (runs/r21_release.rst, section 3);
-* over the bench's own partial window partial load read 75.6% (R11
-  netlists); the ratio is taken over slot 7, in which every stage works on
-  partial frames;
 * mutant survivors: partition 4 of 30 (20, 23, 25, 30) and 4 of 20 (93,
   100, 102, 107); top 2 of 30 (3, 6) and 2 of 20 (90, 111). The top's four
   change only clock activity inside the block, which a bench at the ports
