@@ -93,7 +93,8 @@ $(PAIR_OUT)/5_hold.stamp: $(PAIR_OUT)/5_eco.stamp flow/lib/hold_eco.tcl flow/lib
 $(PAIR_OUT)/final.stamp: $(PAIR_OUT)/5_hold.stamp flow/dbf_pair/finish.tcl FORCE
 	$(stamp)
 
-$(PAIR_OUT)/abstract.stamp: $(PAIR_OUT)/$(PAIR_ABSTRACT).stamp flow/dbf_pair/abstract.tcl FORCE
+$(PAIR_OUT)/abstract.stamp: $(PAIR_OUT)/$(PAIR_ABSTRACT).stamp flow/dbf_pair/abstract.tcl \
+                            flow/lib/timing_view.tcl FORCE
 	$(stamp)
 
 $(PAIR_OUT)/2_floorplan.odb: $(PAIR_OUT)/2_floorplan.stamp
@@ -138,10 +139,21 @@ $(PAIR_OUT)/final.gds: $(PAIR_OUT)/final.stamp $(PAIR_OUT)/5_hold.odb
 
 $(PAIR_OUT)/final.odb: $(PAIR_OUT)/final.gds
 
-# One corner a session
-$(PAIR_OUT)/dbf_pair_%.lib: $(PAIR_OUT)/abstract.stamp $(PAIR_OUT)/$(PAIR_ABSTRACT).odb
-	$(PAIR_ENV) PD_CORNERS=$* PD_ABSTRACT_STAGE=$(PAIR_ABSTRACT) $(PD_RUN) $(PAIR_OUT)/abstract_$*.log \
-	  flow/dbf_pair/abstract.tcl
+$(PAIR_OUT)/5_hold.spef $(PAIR_OUT)/5_hold_max.spef $(PAIR_OUT)/5_hold_min.spef: $(PAIR_OUT)/5_hold.odb
+
+# One corner a session, each timed on the extraction that sign-off uses
+# there. A view of the placed partition takes placement estimates.
+PAIR_VIEW_SPEF_slow = $(PAIR_OUT)/5_hold_max.spef
+PAIR_VIEW_SPEF_typ  = $(PAIR_OUT)/5_hold.spef
+PAIR_VIEW_SPEF_fast = $(PAIR_OUT)/5_hold_min.spef
+PAIR_VIEW_ROUTED    = $(filter-out 3_place 4_cts,$(PAIR_ABSTRACT))
+
+.SECONDEXPANSION:
+$(PAIR_OUT)/dbf_pair_%.lib: $(PAIR_OUT)/abstract.stamp $(PAIR_OUT)/$(PAIR_ABSTRACT).odb \
+                            $$(if $(PAIR_VIEW_ROUTED),$$(PAIR_VIEW_SPEF_$$*))
+	$(PAIR_ENV) PD_CORNERS=$* PD_ABSTRACT_STAGE=$(PAIR_ABSTRACT) \
+	  PD_VIEW_SPEF=$(if $(PAIR_VIEW_ROUTED),$(abspath $(PAIR_VIEW_SPEF_$*))) \
+	  $(PD_RUN) $(PAIR_OUT)/abstract_$*.log flow/dbf_pair/abstract.tcl
 
 $(PAIR_OUT)/dbf_pair.lef: $(PAIR_OUT)/dbf_pair_slow.lib
 

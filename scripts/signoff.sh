@@ -50,6 +50,7 @@ step gate_cases   make gate-cases
 step outline      make outline_report
 step clocks       make clock_report
 step flat_timing  make flat_timing
+step views        make view_check
 step timing_cases make timing_faults
 step power        make power-ratios
 step power_cases  make power-ratios-faults

@@ -51,9 +51,9 @@ IMAGE = $(KLAYOUT) -zz -r flow/lib/layout_image.py -rd lyp=$(TIMING_PLATFORM)/sg
 TIMING_PAIR_VIEW_SLOW      ?= $(TIMING_PAIR_DIR)/dbf_pair_slow.lib
 TIMING_PAIR_VIEW_TYP       ?= $(TIMING_PAIR_DIR)/dbf_pair_typ.lib
 TIMING_PAIR_VIEW_FAST      ?= $(TIMING_PAIR_DIR)/dbf_pair_fast.lib
-TIMING_PAIR_VIEW_SPEF_SLOW ?= $(TIMING_PAIR_DIR)/abstract_slow.spef
-TIMING_PAIR_VIEW_SPEF_TYP  ?= $(TIMING_PAIR_DIR)/abstract_typ.spef
-TIMING_PAIR_VIEW_SPEF_FAST ?= $(TIMING_PAIR_DIR)/abstract_fast.spef
+TIMING_PAIR_VIEW_SPEF_SLOW ?= $(TIMING_PAIR_DIR)/5_hold_max.spef
+TIMING_PAIR_VIEW_SPEF_TYP  ?= $(TIMING_PAIR_DIR)/5_hold.spef
+TIMING_PAIR_VIEW_SPEF_FAST ?= $(TIMING_PAIR_DIR)/5_hold_min.spef
 
 VIEW_ARGS = --top-netlist $(TIMING_TOP_NETLIST) --pair-netlist $(TIMING_PAIR_NETLIST) \
             --top-spef slow=$(TIMING_TOP_SPEF_SLOW) typ=$(TIMING_TOP_SPEF_TYP) fast=$(TIMING_TOP_SPEF_FAST) \
@@ -159,7 +159,8 @@ flat_timing_fault:
 	  $(FLAT_CASE) FLAT_EXTRA_SDC=$(CASES)/idle_scan_reference.sdc FLAT_REPORT=$(FAULT_DIR)/flat_idle_reference.rpt \
 	  sta -no_init -exit scripts/flat_timing.tcl)
 
-# A view whose margin moved off its database, and a view that is not there
+# A view whose margin moved off its database, one padded past the pessimism
+# limit, and a view that is not there
 view_check_fault:
 	@mkdir -p $(FAULT_DIR)
 	$(PYTHON) $(CASES)/shift_view.py $(TIMING_PAIR_VIEW_TYP) $(FAULT_DIR)/view_shifted_typ.lib ctl_plan -0.2 \
@@ -167,6 +168,11 @@ view_check_fault:
 	$(call expect_failure,view_shifted_margin,^FAIL  typ: ctl_plan rise setup: .* does not reproduce, \
 	  $(PYTHON) scripts/view_check.py --out $(FAULT_DIR)/view_shifted --corners typ --jobs $(TIMING_SESSIONS) $(VIEW_ARGS) \
 	  --view typ=$(FAULT_DIR)/view_shifted_typ.lib)
+	$(PYTHON) $(CASES)/shift_view.py $(TIMING_PAIR_VIEW_TYP) $(FAULT_DIR)/view_padded_typ.lib ctl_plan 0.2 hold \
+	  > $(FAULT_DIR)/view_padded_make.log 2>&1
+	$(call expect_failure,view_padded_margin,^FAIL  typ: the view is pessimistic by more than, \
+	  $(PYTHON) scripts/view_check.py --out $(FAULT_DIR)/view_padded --corners typ --jobs $(TIMING_SESSIONS) $(VIEW_ARGS) \
+	  --view typ=$(FAULT_DIR)/view_padded_typ.lib)
 	$(call expect_failure,view_missing,^ERROR cannot read .*absent_typ.lib, \
 	  $(PYTHON) scripts/view_check.py --out $(FAULT_DIR)/view_missing --corners typ $(VIEW_ARGS) \
 	  --view typ=$(CASES)/absent_typ.lib)

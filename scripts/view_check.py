@@ -14,9 +14,11 @@ from pathlib import Path
 CORNERS = ("slow", "typ", "fast")
 
 # A view reproduces from its database within this, and a view figure may be
-# optimistic against the netlist by at most this
+# optimistic against the netlist by at most the second and pessimistic by at
+# most the third, so that the top is not held back at its boundary
 REPRODUCE_NS = 0.005
 OPTIMISM_NS = 0.010
+PESSIMISM_NS = 0.100
 
 
 class CheckError(Exception):
@@ -96,9 +98,25 @@ def numbers(args):
     return [float(value) for value in " ".join(args).replace(",", " ").split()]
 
 
+def table_of(path, name, table):
+    """A Liberty table as (index_1, index_2, values); a scalar has empty indices."""
+    index_1 = [numbers(a) for k, a, _, _ in table if k == "index_1"]
+    index_2 = [numbers(a) for k, a, _, _ in table if k == "index_2"]
+    values = [numbers(a) for k, a, _, _ in table if k == "values"]
+    if len(values) != 1 or len(index_1) > 1 or len(index_2) > 1:
+        raise CheckError(f"{path}: {name} is not a table")
+    index_1 = index_1[0] if index_1 else []
+    index_2 = index_2[0] if index_2 else []
+    expected = max(1, len(index_1)) * max(1, len(index_2))
+    if len(values[0]) != expected:
+        raise CheckError(f"{path}: {name} has {len(values[0])} values for {expected} points")
+    return index_1, index_2, values[0]
+
+
 def read_view(path):
-    """Pins of the view: direction, setup and hold margins, and clock-to-output tables."""
-    text = Path(path).read_text()
+    """Pins of the view: direction, setup and hold margins over the clock slew, and
+    late and early clock-to-output tables over clock slew and load."""
+    text = Path(path).read_text().replace("\\\n", " ")
     statements, _ = parse_group(tokens(text), 0)
     cells = [cell_body for name, _, body, _ in statements if name == "library" and body
              for inner, _, cell_body, _ in body if inner == "cell" and cell_body]
@@ -106,8 +124,8 @@ def read_view(path):
         raise CheckError(f"{path}: expected one cell, found {len(cells)}")
     pins = {}
 
-    def read_pin(name, body):
-        pin = {"direction": None, "setup": {}, "hold": {}, "output": {}}
+    def read_pin(name, body, direction):
+        pin = {"direction": direction, "setup": {}, "hold": {}, "late": {}, "early": {}}
         for key, args, inner, value in body:
             if key == "direction":
                 pin["direction"] = value
@@ -122,30 +140,35 @@ def read_view(path):
                     table = tables.get(f"{edge}_constraint")
                     if table is None:
                         continue
-                    values = [numbers(a) for k, a, _, _ in table if k == "values"]
-                    if len(values) != 1 or len(values[0]) != 1:
-                        raise CheckError(f"{path}: {name} {kind} {edge} is not a scalar")
-                    pin[side][edge] = values[0][0]
+                    index_1, index_2, values = table_of(path, f"{name} {kind} {edge}", table)
+                    if index_2:
+                        raise CheckError(f"{path}: {name} {kind} {edge} depends on more than the clock slew")
+                    pin[side][edge] = (index_1, index_2, values)
             elif kind == "rising_edge":
+                side = "early" if attributes.get("min_delay_flag") == "true" else "late"
                 for edge in ("rise", "fall"):
                     table = tables.get(f"cell_{edge}")
                     if table is None:
                         continue
-                    index = [numbers(a) for k, a, _, _ in table if k == "index_1"]
-                    values = [numbers(a) for k, a, _, _ in table if k == "values"]
-                    if len(index) != 1 or len(values) != 1 or len(index[0]) != len(values[0]):
-                        raise CheckError(f"{path}: {name} cell_{edge} is not a table over load")
-                    pin["output"][edge] = (index[0], values[0])
+                    if edge in pin[side]:
+                        raise CheckError(f"{path}: {name} has two {side} cell_{edge} arcs")
+                    pin[side][edge] = table_of(path, f"{name} {side} cell_{edge}", table)
             elif kind not in ("min_clock_tree_path", "max_clock_tree_path"):
                 raise CheckError(f"{path}: {name} has an arc of type {kind}")
+        # A single arc serves both sides, as the top reads it
+        if pin["direction"] == "output" and not pin["early"]:
+            pin["early"] = dict(pin["late"])
+        if pin["direction"] == "output" and set(pin["late"]) != set(pin["early"]):
+            raise CheckError(f"{path}: {name} lacks a late or an early clock-to-output arc")
         pins[name] = pin
 
-    def walk(body):
-        for key, args, inner, _ in body:
+    def walk(body, direction=None):
+        for key, args, inner, value in body:
             if key == "pin" and inner is not None:
-                read_pin(args[0], inner)
+                read_pin(args[0], inner, direction)
             elif key == "bus" and inner is not None:
-                walk(inner)
+                bus_direction = next((v for k, _, b, v in inner if k == "direction" and b is None), None)
+                walk(inner, bus_direction)
 
     walk(cells[0])
     if not pins:
@@ -153,17 +176,28 @@ def read_view(path):
     return pins
 
 
-def at_load(table, load):
-    """The table read at a load, straight-line beyond its ends."""
-    index, values = table
-    if load <= index[0]:
+def linear(index, values, x):
+    """Straight-line reading of a table, beyond its ends too."""
+    if len(index) < 2:
+        return values[0]
+    if x <= index[0]:
         low = 0
-    elif load >= index[-1]:
+    elif x >= index[-1]:
         low = len(index) - 2
     else:
-        low = max(i for i in range(len(index) - 1) if index[i] <= load)
+        low = max(i for i in range(len(index) - 1) if index[i] <= x)
     x0, x1, y0, y1 = index[low], index[low + 1], values[low], values[low + 1]
-    return y0 + (y1 - y0) * (load - x0) / (x1 - x0)
+    return y0 + (y1 - y0) * (x - x0) / (x1 - x0)
+
+
+def at(table, slew, load=None):
+    """A table read at a clock slew, and at a load where it has one."""
+    index_1, index_2, values = table
+    if not index_2:
+        return linear(index_1, values, slew) if index_1 else values[0]
+    width = len(index_2)
+    rows = [linear(index_2, values[row * width:(row + 1) * width], load) for row in range(max(1, len(index_1)))]
+    return linear(index_1, rows, slew) if index_1 else rows[0]
 
 
 # ----------------------------------------------------------------------------
@@ -248,18 +282,26 @@ def group_of(port):
     return re.sub(r"\[\d+\]$", "", port)
 
 
-def compare(corner, view, reproduction, netlists):
-    """Rows of the view table and the list of failures for one corner."""
+def compare(corner, view, reproduction, netlists, derates):
+    """Rows of the view table and the list of failures for one corner. Each
+    instance reads the view at its own clock slew and the SDC's output load;
+    clock-to-output is derated as the top's SDC derates the view's arcs."""
     failures = []
     bits = {}
-    figures, _ = reproduction
-    load = None
+    figures, reproduction_facts = reproduction
+    load = reproduction_facts["load"]
     for instance, (netlist, netlist_facts) in netlists.items():
-        if load is None:
-            load = netlist_facts["load"]
-        elif abs(load - netlist_facts["load"]) > 1e-9:
+        if abs(load - netlist_facts["load"]) > 1e-9:
             raise CheckError(f"{corner}: output loads differ between sessions")
 
+    def view_figure(pin, kind, edge, slew):
+        if kind in ("setup", "hold"):
+            return at(pin[kind][edge], slew)
+        side = "late" if kind == "output_max" else "early"
+        return at(pin[side][edge], slew, load) * derates[side]
+
+    labels = {"setup": "setup", "hold": "hold", "output_max": "clock to output, late",
+              "output_min": "clock to output, early"}
     seen = set()
     residuals = {"input": [], "output": []}
     for port, pin in sorted(view.items()):
@@ -267,60 +309,67 @@ def compare(corner, view, reproduction, netlists):
             continue
         checks = []
         if pin["direction"] == "input":
-            for side in ("setup", "hold"):
-                for edge, value in pin[side].items():
-                    checks.append((side, edge, value, value, side))
+            checks = [(side, edge) for side in ("setup", "hold") for edge in pin[side]]
         elif pin["direction"] == "output":
-            for edge, table in pin["output"].items():
-                checks.append(("output_max", edge, at_load(table, 0.0), at_load(table, load), "clock to output, late"))
-                checks.append(("output_min", edge, at_load(table, 0.0), at_load(table, load), "clock to output, early"))
-        for kind, edge, view_bare, view_loaded, label in checks:
+            checks = [(kind, edge) for edge in pin["late"] for kind in ("output_max", "output_min")]
+        for kind, edge in checks:
+            label = labels[kind]
             seen.add((kind, port, edge))
-            reproduced_kind = "output_max" if kind.startswith("output") else kind
-            reproduced = figures[reproduced_kind].get((port, edge))
+            reproduced = figures[kind].get((port, edge))
             if reproduced is None:
                 failures.append(f"{corner}: {port} {edge} {label}: the view has an arc the netlist does not")
                 continue
-            # Input margins must come back exactly. The writer takes the
-            # delay of the partition's own port wire out of its load tables,
-            # so clock-to-output at zero load is only listed.
-            residual = view_bare - reproduced
-            if kind in ("setup", "hold"):
-                residuals["input"].append(residual)
-                if abs(residual) > REPRODUCE_NS:
-                    failures.append(f"{corner}: {port} {edge} {label}: view {view_bare:.3f} ns, its own database "
-                                    f"gives {reproduced:.3f} ns, so the view does not reproduce")
-            elif kind == "output_max":
-                residuals["output"].append(residual)
-            for instance, (netlist, _) in netlists.items():
+
+            # At one of its own clock slews and loads the view must give
+            # back its database's figures
+            residual = view_figure(pin, kind, edge, reproduction_facts["clock_slew"]) - reproduced
+            residuals["input" if kind in ("setup", "hold") else "output"].append(residual)
+            if abs(residual) > REPRODUCE_NS:
+                failures.append(f"{corner}: {port} {edge} {label}: view "
+                                f"{residual + reproduced:.3f} ns, its own database gives {reproduced:.3f} ns, "
+                                "so the view does not reproduce")
+
+            for instance, (netlist, facts) in netlists.items():
                 value = netlist[kind].get((port, edge))
                 if value is None:
                     failures.append(f"{corner}: {instance} {port} {edge} {label}: no netlist figure")
                     continue
-                optimism = view_loaded - value if kind == "output_min" else value - view_loaded
+                view_value = view_figure(pin, kind, edge, facts["clock_slew"])
+                optimism = view_value - value if kind == "output_min" else value - view_value
                 key = (group_of(port), label)
-                entry = bits.setdefault(key, {"bits": set(), "worst": None})
+                entry = bits.setdefault(key, {"bits": set(), "worst": None, "pessimism": None})
                 entry["bits"].add(port)
                 if entry["worst"] is None or optimism > entry["worst"][0]:
-                    entry["worst"] = (optimism, view_loaded, value, f"{instance}/{port} {edge}")
+                    entry["worst"] = (optimism, view_value, value, f"{instance}/{port} {edge}")
+                if entry["pessimism"] is None or -optimism > entry["pessimism"][0]:
+                    entry["pessimism"] = (-optimism, f"{instance}/{port} {edge}")
 
     # Arcs of the netlist that the view lacks
-    for kind in ("setup", "hold"):
+    for kind in labels:
         for (port, edge) in figures[kind]:
             if (kind, port, edge) not in seen:
-                failures.append(f"{corner}: {port} {edge} {kind}: the netlist has an arc the view does not")
+                failures.append(f"{corner}: {port} {edge} {labels[kind]}: the netlist has an arc the view does not")
 
     rows = []
     optimistic = []
+    pessimistic = []
     for (group, label), entry in sorted(bits.items()):
         optimism, view_value, netlist_value, where = entry["worst"]
-        rows.append((group, len(entry["bits"]), label, view_value, netlist_value, optimism, where))
+        pessimism, pessimism_where = entry["pessimism"]
+        rows.append((group, len(entry["bits"]), label, view_value, netlist_value, optimism, where,
+                     pessimism, pessimism_where))
         if optimism > OPTIMISM_NS:
             optimistic.append((optimism, f"{group} {label}, {where}"))
+        if pessimism > PESSIMISM_NS:
+            pessimistic.append((pessimism, f"{group} {label}, {pessimism_where}"))
     if optimistic:
         worst, where = max(optimistic)
         failures.append(f"{corner}: the view is optimistic by more than {OPTIMISM_NS:.3f} ns in {len(optimistic)} "
                         f"of {len(rows)} port figures, worst {worst:.3f} ns ({where})")
+    if pessimistic:
+        worst, where = max(pessimistic)
+        failures.append(f"{corner}: the view is pessimistic by more than {PESSIMISM_NS:.3f} ns in "
+                        f"{len(pessimistic)} of {len(rows)} port figures, worst {worst:.3f} ns ({where})")
     if not residuals["input"] or not residuals["output"]:
         raise CheckError(f"{corner}: the view has no input margin or no clock-to-output arc")
     return rows, failures, residuals
@@ -379,6 +428,7 @@ def main():
     parser.add_argument("--view-spef", nargs="+", required=True, help="CORNER=PATH, the view's own extraction")
     parser.add_argument("--view", nargs="+", required=True, help="CORNER=PATH of the Liberty view")
     parser.add_argument("--pair-sdc", default="constraints/dbf_pair/func.sdc")
+    parser.add_argument("--top-sdc", default="constraints/dbf_top/func.sdc")
     options = parser.parse_args()
 
     out = Path(options.out)
@@ -395,7 +445,7 @@ def main():
                     raise CheckError(f"--{name} names nothing for the {corner} corner")
                 if not Path(table[corner]).is_file():
                     raise CheckError(f"cannot read {table[corner]}")
-        for path in (options.top_netlist, options.pair_netlist, options.pair_sdc):
+        for path in (options.top_netlist, options.pair_netlist, options.pair_sdc, options.top_sdc):
             if not Path(path).is_file():
                 raise CheckError(f"cannot read {path}")
         budget = {
@@ -407,6 +457,18 @@ def main():
             "uncertainty_min": sdc_value(options.pair_sdc, "set_clock_uncertainty", "-hold"),
         }
         views = {corner: read_view(paths["view"][corner]) for corner in options.corners}
+        derates = {"late": sdc_value(options.top_sdc, "set_timing_derate", "-late"),
+                   "early": sdc_value(options.top_sdc, "set_timing_derate", "-early")}
+
+        # The view gives back its own database at the clock slew of its
+        # index nearest 0.1 ns
+        grid_slews = {}
+        for corner, view in views.items():
+            indices = [pin["setup"][edge][0] for pin in view.values() if pin["direction"] == "input"
+                       for edge in pin["setup"] if pin["setup"][edge][0]]
+            if not indices:
+                raise CheckError(f"{corner}: the view's setup margins have no clock slew index")
+            grid_slews[corner] = min(indices[0], key=lambda slew: abs(slew - 0.1))
 
         # Top and view-condition sessions first; the netlist sessions need the
         # top's clock slew at each partition copy
@@ -416,7 +478,8 @@ def main():
                 "VIEW_LEVEL": "dbf_top", "VIEW_CORNER": corner, "VIEW_TOP_NETLIST": options.top_netlist,
                 "VIEW_TOP_SPEF": paths["top-spef"][corner], "VIEW_PAIR_LIB": paths["view"][corner]}))
             first.append((f"pair_{corner}_view", {
-                "VIEW_LEVEL": "dbf_pair", "VIEW_CORNER": corner, "VIEW_CONDITIONS": "view",
+                "VIEW_LEVEL": "dbf_pair", "VIEW_CORNER": corner, "VIEW_CONDITIONS": "netlist",
+                "VIEW_CLOCK_SLEW": f"{grid_slews[corner]:.5f}",
                 "VIEW_PAIR_NETLIST": options.pair_netlist, "VIEW_PAIR_SPEF": paths["view-spef"][corner]}))
 
         def launch(job):
@@ -450,7 +513,7 @@ def main():
         reproduction = pair_figures(out / f"pair_{corner}_view.tsv")
         netlists = {instance: pair_figures(out / f"pair_{corner}_{instance}.tsv") for instance in sorted(clock)}
         try:
-            rows, corner_failures, residuals = compare(corner, views[corner], reproduction, netlists)
+            rows, corner_failures, residuals = compare(corner, views[corner], reproduction, netlists, derates)
         except CheckError as error:
             print(f"ERROR {error}")
             return 2
@@ -462,19 +525,24 @@ def main():
         lines.append("  clock at the partition pins from the top (ns): " + ", ".join(
             f"{instance} {value['early']:.3f} to {value['late']:.3f}, slew {value['slew']:.3f}"
             for instance, value in sorted(clock.items())))
-        lines.append("  mean clock arrival at the flops from the pin (ns): view conditions "
-                     f"{reproduction[1]['mean_arrival']:.3f}, netlist " + ", ".join(
+        lines.append(f"  mean clock arrival at the flops from the pin (ns): at a clock slew of "
+                     f"{grid_slews[corner]:.3f} ns {reproduction[1]['mean_arrival']:.3f}, netlist " + ", ".join(
                          f"{instance} {facts['mean_arrival']:.3f}" for instance, (_, facts) in sorted(netlists.items())))
         inputs, outputs = residuals["input"], residuals["output"]
-        lines.append(f"  view against its own database and conditions: {len(inputs)} input margins within "
-                     f"{max(abs(value) for value in inputs):.3f} ns; clock-to-output at zero load "
-                     f"{-max(outputs):.3f} to {-min(outputs):.3f} ns below the database")
-        lines.append(f"  clock-to-output read at {load:.3f} pF; optimism is how far the view is on the "
-                     "unsafe side of the netlist (ns)")
-        lines.append(f"  {'port group':<16} {'bits':>4}  {'figure':<24} {'view':>8} {'netlist':>8} {'optimism':>8}  worst bit")
-        for group, count, label, view_value, netlist_value, optimism, where in rows:
+        lines.append(f"  view against its own database at a clock slew of {grid_slews[corner]:.3f} ns: "
+                     f"{len(inputs)} input margins within {max(abs(value) for value in inputs):.4f} ns, "
+                     f"{len(outputs)} clock-to-output figures within {max(abs(value) for value in outputs):.4f} ns")
+        lines.append(f"  clock-to-output read at {load:.3f} pF and derated by {derates['late']:.2f} late and "
+                     f"{derates['early']:.2f} early; optimism is how far the view is on the unsafe side of the "
+                     "netlist, pessimism how far on the safe side (ns)")
+        lines.append(f"  {'port group':<16} {'bits':>4}  {'figure':<24} {'view':>8} {'netlist':>8} {'optimism':>8}"
+                     f"  {'worst bit':<36} {'pessimism':>9}  worst bit")
+        for group, count, label, view_value, netlist_value, optimism, where, pessimism, pessimism_where in rows:
             lines.append(f"  {group:<16} {count:>4}  {label:<24} {view_value:8.3f} {netlist_value:8.3f} "
-                         f"{optimism:8.3f}  {where}")
+                         f"{optimism:8.3f}  {where:<36} {pessimism:9.3f}  {pessimism_where}")
+        worst_optimism = max(row[5] for row in rows)
+        worst_pessimism = max(row[7] for row in rows)
+        lines.append(f"  worst optimism {worst_optimism:.3f} ns, worst pessimism {worst_pessimism:.3f} ns")
 
         lines.append("")
         lines.append(f"  What the top gives each port, timed against this view, less the port budget (ns; "

@@ -20,34 +20,68 @@ read_db $out_dir/$stage.odb
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# Once the tree is built it is propagated, so the model's arcs carry the
-# partition's insertion delay. A routed database is extracted.
+# Once the tree is built it is propagated, so the view's arcs carry the
+# partition's insertion delay. A routed database takes the extraction that
+# sign-off uses at this corner (maximum RC at slow, minimum at fast).
 set routed [expr {$stage ni {3_place 4_cts}}]
 if {$stage ne "3_place"} {
   set ::clock_tree_built 1
 }
-timing_setup [sdc_without_drivers $sdc $out_dir/abstract_$corner.sdc]
+source $::repo_dir/flow/lib/timing_view.tcl
+timing_setup [view_sdc $sdc $out_dir/abstract_$corner.sdc]
 
-if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $out_dir/abstract_$corner.spef
-  read_spef $out_dir/abstract_$corner.spef
-} else {
-  estimate_parasitics -placement
+set spef [env_or PD_VIEW_SPEF ""]
+if {$routed && ($spef eq "" || ![file readable $spef])} {
+  utl::error FLW 111 "abstract of a routed stage needs PD_VIEW_SPEF, got '$spef'"
 }
+proc refresh_parasitics {} {
+  if {$::routed} {
+    read_spef $::spef
+  } else {
+    estimate_parasitics -placement
+  }
+}
+refresh_parasitics
 
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 
-# The clock source latency and the input driver would otherwise be folded
-# into every arc of the model (the SDC's driving cells are left out above).
-set_clock_latency -source 0 [all_clocks]
-set_drive 0 [all_inputs]
+# The top's SDC derates the view's arcs as cells, by the same factors
+proc sdc_derate {sdc side} {
+  set handle [open $sdc r]
+  set text [read $handle]
+  close $handle
+  if {![regexp "set_timing_derate\\s+-$side\\s+(\[0-9.\]+)\\s+-cell_delay" $text -> value]} {
+    utl::error FLW 112 "no $side cell derate in $sdc"
+  }
+  return $value
+}
+set late_derate  [sdc_derate $sdc late]
+set early_derate [sdc_derate $sdc early]
 
-write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $design \
-  $out_dir/${design}_$corner.lib
+# Clock slews span the top's tree at the partition pins; loads the top's
+# port nets and the SDC's 0.020 pF
+set clock_slews [env_or PD_VIEW_CLOCK_SLEWS {0.02 0.06 0.10 0.14 0.18 0.24 0.32 0.45}]
+set loads       {0.0 0.005 0.020 0.050 0.100 0.200 0.400}
+
+# One property of the view undone at a time, for the run record's table
+set ::view_port_wires [env_or PD_VIEW_PORT_WIRES 1]
+set ::view_arcs       [env_or PD_VIEW_ARCS split]
+if {![env_or PD_VIEW_DERATE 1]} {
+  foreach side {early late} {
+    set_timing_derate -$side 1.0 -cell_delay
+    set_timing_derate -$side 1.0 -net_delay
+  }
+}
+
+set view [view_characterise $clock_slews $loads $sram_masters refresh_parasitics]
+set area [expr {[ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]] * \
+                [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]}]
+view_write $out_dir/${design}_$corner.lib ${design}_$corner $design $area $view $clock_slews $loads \
+  $late_derate $early_derate
+puts "views: $design $corner written, [dict size [dict get $view inputs]] input figures,\
+  [dict size [dict get $view outputs]] output tables"
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
