@@ -124,9 +124,11 @@ module dbf_pair_tb;
     $finish;
   end
 
-  // No frame starts in these runs, so no MAC step can finish
+  // Only a frame start lets a MAC step finish
+  bit frame_started = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n && pb_valid)
+    if (rst_n && pb_valid && !frame_started)
       fail("pb_valid high with no frame started");
   end
 
@@ -185,6 +187,7 @@ module dbf_pair_tb;
     rst_n = 1'b1;
     repeat (4)
       @(negedge clk);
+    guard_check = 1'b1;
   endtask
 
   // Requests start well after the guard cycles that follow a BIST_EN rise
@@ -330,6 +333,44 @@ module dbf_pair_tb;
     expect_fails("ones read through both ports", 0, 0, 0);
     bist_leave();
     fault_kind = FAULT_NONE;
+
+    bist_under_traffic();
+  endtask
+
+  // ==========================================================================
+  // BIST_EN changes under traffic
+  // ==========================================================================
+
+  // A frame with every beam keeps the MAC reading the weight RAM in even
+  // cycles and port A of both banks in every eighth. BIST_EN rises and falls
+  // every 33 cycles, so its changes meet all eight phases within the 512
+  // cycles of the frame, and the SRAM models see whether a functional
+  // enable reaches a macro next to a change.
+  localparam int GUARD_ROUNDS = 8;
+  localparam int GUARD_HIGH   = 12;
+  localparam int GUARD_LOW    = 21;
+
+  task automatic bist_under_traffic();
+    frame_started   = 1'b1;
+    ctl_enable      = 1'b1;
+    ctl_contrib     = 1'b1;
+    ctl_beam_en     = 4'hF;
+    ctl_frame_start = 1'b1;
+    @(negedge clk);
+    ctl_frame_start = 1'b0;
+    repeat (8)
+      @(negedge clk);
+
+    clear_fails();
+    for (int round = 0; round < GUARD_ROUNDS; round++) begin
+      bist_en = 1'b1;
+      repeat (GUARD_HIGH)
+        @(negedge clk);
+      bist_en = 1'b0;
+      repeat (GUARD_LOW)
+        @(negedge clk);
+    end
+    expect_fails("BIST_EN changes under traffic", 0, 0, 0);
   endtask
 
   // ==========================================================================

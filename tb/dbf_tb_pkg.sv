@@ -54,6 +54,11 @@ package dbf_tb_pkg;
   int    fault_bit       = 0;
   int    fault_aggressor = 0;
 
+  // Set by a test once its reset has acted. The SRAM models then require
+  // MEN low at the clock edges on each side of a BIST_EN change, as the
+  // macro datasheet does.
+  bit    guard_check     = 1'b0;
+
   // In a flattened netlist the macro's name holds the hierarchy, with '/'
   // (u_bank0/u_macro) or with '.' and one more prefix (u_u_bank0.u_macro).
   // Both compare as the RTL path.

@@ -89,6 +89,20 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   endfunction
 
   // ==========================================================================
+  // BIST_EN guard
+  // ==========================================================================
+
+  logic guard_bist_en = 1'b0;
+  logic guard_men     = 1'b0;
+
+  always @(posedge A_CLK) begin
+    if (guard_check && A_BIST_EN != guard_bist_en && (A_MEN || guard_men))
+      $error("A_MEN high next to a BIST_EN change");
+    guard_bist_en <= A_BIST_EN;
+    guard_men     <= A_MEN;
+  end
+
+  // ==========================================================================
   // Ports
   // ==========================================================================
 

@@ -118,6 +118,24 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   endfunction
 
   // ==========================================================================
+  // BIST_EN guard
+  // ==========================================================================
+
+  logic guard_bist_en = 1'b0;
+  logic guard_a_men   = 1'b0;
+  logic guard_b_men   = 1'b0;
+
+  always @(posedge A_CLK) begin
+    if (guard_check && A_BIST_EN != guard_bist_en && (A_MEN || guard_a_men))
+      $error("A_MEN high next to a BIST_EN change");
+    if (guard_check && A_BIST_EN != guard_bist_en && (B_MEN || guard_b_men))
+      $error("B_MEN high next to a BIST_EN change");
+    guard_bist_en <= A_BIST_EN;
+    guard_a_men   <= A_MEN;
+    guard_b_men   <= B_MEN;
+  end
+
+  // ==========================================================================
   // Ports
   // ==========================================================================
 
