@@ -332,16 +332,23 @@ proc hold_violating_nets {report} {
   close $stream
   return $nets
 }
+# Each pass gives the nets new guides first. On their old ones, the top's
+# first antenna stage of run R23 left u_ifft1/_035_ and a clock net of the
+# inverse engine on the same TopMetal1 track over the engine's bank
+# (132 um), and the first pass ended on that short again after 64
+# iterations.
 for {set pass 1} {$pass <= 2} {incr pass} {
   set nets [hold_violating_nets $out_dir/${eco_out}_drc.rpt]
   if {[dict size $nets] == 0} {
     break
   }
+  global_route -start_incremental
   dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  global_route -end_incremental -congestion_report_file $out_dir/${eco_out}_congestion_pass$pass.rpt
   puts "hold eco: router violations left on [dict size $nets] nets, routed again (pass $pass)"
   detailed_route -output_drc $out_dir/${eco_out}_drc.rpt -verbose 1
 }
