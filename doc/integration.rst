@@ -243,134 +243,88 @@ corner and minimum RC at the fast corner. Each failing path is put in one
 class: inside the top, inside a partition, or across the boundary. Only the
 last class is seen by neither level's own sign-off.
 
-``make view_check`` times the partition netlist at each corner in a session
-of its own, under the partition's functional SDC with the top's clock slew
-on ``clk`` and no driving cell on any port (the view gives each input its
-pin capacitance, and the top times its own driver into it), and compares every input margin and clock-to-output figure with
-the view of that corner. Each view is first timed again under the
-conditions it was written in, and all 556 input margins come back within
-1 ps. The largest optimism of the views is listed below (positive figures
-are on the unsafe side), on the databases of run R11 and of run R13, whose
-partition is that of R12 and whose top clock drives the partition pins
-with 0.87 to 1.76 ns of slew at the slow corner.
+Each view is measured from the partition's routed netlist, in a session of
+its own corner (``flow/lib/timing_view.tcl``), with the extraction that
+sign-off uses at that corner, the 5% derates of the partition's SDC and the
+partition's port wires. Its figures are tables over the clock slew at
+``clk`` (0.02 to 0.45 ns), because the four copies see different slews
+from the top's tree and their flops' clock follows it. The figures are
+listed below.
 
-======  ===========  ==========  ==============  ===============  =====
-corner  input setup  input hold  output, late    output, early    run
-======  ===========  ==========  ==============  ===============  =====
-slow    0.592 ns     0.537 ns    0.752 ns        -0.179 ns        R11
-typ     0.302 ns     0.290 ns    0.378 ns        -0.032 ns        R11
-fast    0.123 ns     0.218 ns    0.156 ns        0.102 ns         R11
-slow    0.615 ns     0.580 ns    0.798 ns        -0.180 ns        R13
-typ     0.307 ns     0.314 ns    0.403 ns        -0.033 ns        R13
-fast    0.150 ns     0.207 ns    0.198 ns        0.053 ns         R13
-======  ===========  ==========  ==============  ===============  =====
+===================  =======================================================
+figure               content
+===================  =======================================================
+input setup, hold    ``setup_rising`` and ``hold_rising`` margins to
+                     ``clk``, over the clock slew, derated as inside the
+                     partition
+clock to output      two ``rising_edge`` arcs, late and early (the early one
+                     with ``min_delay_flag``), over the clock slew and the
+                     load (0 to 0.4 pF), with the output slew
+clock tree           ``min_clock_tree_path`` and ``max_clock_tree_path``,
+                     the earliest and latest clock at the partition's flops
+capacitance          each input's pins and port wire; outputs 0, since the
+                     arcs already hold the port wire
+===================  =======================================================
 
-The views are written with no slew on ``clk``, whereas the top's clock
-gates drive each partition's clock pin with up to 1.76 ns of slew. They
-are also written without the 5% derating of the SDC, from the nominal
-extraction at every corner, with one late clock-to-output figure for both
-arcs, and without the delay of the partition's own port wires. On the R11
-databases no failing path crossed the boundary in any mode or corner, and
-the thinnest boundary path was a hold path at the fast corner from
-``u_pair1/u_mac/pb_data[9]`` to ``u_beam_sum`` with 0.005 ns. The top's hold
-repair against the views keeps 0.05 ns, which the fast view's 0.044 ns of
-early optimism on ``pb_data`` nearly takes up, so the view check is part of
-the hand-off checks.
+The clock-to-output arcs are stored without the 5% cell derate, because
+the block's SDC derates the view's arcs as it derates any cell
+(``set_timing_derate -cell_delay``, 1.05 late and 0.95 early). Chip timing
+must apply the same cell derate to the partition copies, or the arcs are
+optimistic by 5%. The input margins already hold the partition's derate,
+and no ``-cell_check`` derate is set, so they are used as they stand.
 
-On the databases of run R13 flat timing passes hold in every mode and
-corner. Setup fails at the slow corner in func mode by 0.519 ns on the
-top's own sample-port paths, which the top's sign-off also reports, and by
-0.052 ns across the boundary on ``scan_in[5]`` into ``u_pair1``'s first
-chain flop. In func mode the top gives ``scan_in`` 4.2 ns outside the
-block, and its wire to the partition then leaves less than the partition's
-own 3.0 ns, so the two budgets do not add up. In bist mode the top's
-complex multiplier in ``u_ifft0`` fails setup by 0.112 ns.
+``make view_check`` times the partition netlist at each corner with the
+clock slew that the top gives each copy at its pin and no driving cell,
+and reads each view at that slew. It fails on any figure that is more than
+0.010 ns optimistic or more than 0.100 ns pessimistic against any copy, and
+it is a step of ``make signoff``. The views written by
+``write_timing_model`` up to run R22 were optimistic by up to 0.486 ns at
+the slow corner. Most of that came from the missing derates and the
+nominal extraction (runs/r23_views.rst, section 3.2).
 
-On the databases of release run R14 no failing path crosses the boundary
-in any mode or corner: in func and bist mode the scan ports now have 2.5 ns
-outside the block (section 7). Hold passes in every mode and corner. Setup
-fails at the slow corner in func (15 endpoints) and bist (4) by 0.489 ns on
-the top's own sample-port paths, which the top's sign-off also reports.
+The largest optimism and pessimism of the views of run R23 against the
+partition netlist are listed below, by figure class, with R22's top
+giving the clock (slews at the four pins 0.082 to 0.196 ns at the slow
+corner and 0.034 to 0.124 ns at the fast corner; runs/r23_view_check.txt).
+Each view gives its own database back at a clock slew of 0.1 ns to within
+0.1 ps.
 
-On the databases of release run R16 no failing path crosses the boundary
-either, and hold passes in every mode and corner. Setup fails at the slow
-corner in func and bist by 0.072 ns on two of the top's own endpoints
-behind ``m_axis_tready``, which the top's sign-off also reports.
+======  ===========  ==========  ==============  ===============  ==========
+corner  input setup  input hold  output, late    output, early    pessimism
+======  ===========  ==========  ==============  ===============  ==========
+slow    0.000 ns     0.001 ns    0.001 ns        0.000 ns         0.001 ns
+typ     0.000 ns     0.002 ns    0.002 ns        0.000 ns         0.001 ns
+fast    0.000 ns     0.000 ns    0.000 ns        0.000 ns         0.000 ns
+======  ===========  ==========  ==============  ===============  ==========
 
-On the databases of release run R17 (release 1.1) flat timing passes in
-every mode and corner: setup +0.214 ns at the slow corner and hold
-+0.002 ns at the fast corner, with no failing path in any class. Release
-run R18 (release 1.2) gives the same figures.
-
-The view check was run on the databases of release run R18 after that run
-(it is not part of ``make signoff``), and fails. The top's clock reaches
-the partition pins at the slow corner with 0.860 ns of slew at
-``u_pair0``, 1.116 ns at ``u_pair1``, 0.203 ns at ``u_pair2`` and 0.270 ns
-at ``u_pair3``: the pins of ``u_pair0`` and ``u_pair1`` hang straight on
-their x1 root gates, and the long wires to the other two got a buffer in
-the top's electrical repair. The largest optimism of the views, first
-with the check as it stood at the release (each input driven by the
-partition SDC's ``sg13g2_buf_2``, as in the R11 and R13 rows above), then
-with the check of commit b7ba822, which leaves the drivers out
-(runs/r18_view_check.txt and runs/r18_view_check_b.txt):
-
-======  ===========  ==========  ==============  ===============  =========
-corner  input setup  input hold  output, late    output, early    run
-======  ===========  ==========  ==============  ===============  =========
-slow    0.769 ns     0.492 ns    0.708 ns        -0.031 ns        R18
-typ     0.391 ns     0.266 ns    0.355 ns        0.047 ns         R18
-fast    0.191 ns     0.180 ns    0.172 ns        0.094 ns         R18
-slow    0.135 ns     0.520 ns    0.708 ns        -0.031 ns        R18, b7ba822
-typ     0.055 ns     0.301 ns    0.355 ns        0.047 ns         R18, b7ba822
-fast    0.049 ns     0.199 ns    0.172 ns        0.094 ns         R18, b7ba822
-======  ===========  ==========  ==============  ===============  =========
-
-With the driver, 0.642 ns of the worst input setup figure (``bist_en``,
-0.178 pF behind its pin) was the driver's delay, which the top counts on
-its own side. Without it, hold and clock-to-output are worst at
-``u_pair1``, whose flops see the clock 0.34 ns later from the pin than the
-view's conditions give (2.386 against 2.043 ns at the slow corner). An
-integrator who times the top with these views should keep these margins,
-or time flat as ``make flat_timing`` does.
-
-Since run R19 (commit 22d54b9) an ``sg13g2_buf_16`` beside each root gate
-drives the partition's ``clk`` pin, and the top's tree is built around
-it. On the databases of run R22 the pins see 0.077, 0.112, 0.168 and
-0.187 ns of slew at the slow corner (``u_pair0`` to ``u_pair3``), and the
-partitions' flops see their clock 2.134 to 2.179 ns after the pin against
-2.043 ns in the view's conditions. The view check still fails, with these
-largest optimisms (runs/r22_view_check.txt):
-
-======  ===========  ==========  ==============  ===============  =====
-corner  input setup  input hold  output, late    output, early    run
-======  ===========  ==========  ==============  ===============  =====
-slow    0.186 ns     0.304 ns    0.486 ns        0.017 ns         R22
-typ     0.093 ns     0.191 ns    0.245 ns        0.079 ns         R22
-fast    0.074 ns     0.144 ns    0.121 ns        0.122 ns         R22
-======  ===========  ==========  ==============  ===============  =====
-
-What is left comes from how the views are written (nominal extraction at
-every corner, no derating, one late clock-to-output figure, no port
-wires), not from the clock at the pins. How much each of these gives was
-not measured. Flat timing of run R22 passes in every mode and corner:
-setup +0.195 ns at the slow corner, hold +0.013 ns in shift mode and
-+0.031 ns in func mode at the fast corner.
-
+Flat timing of run R22 passes in every mode and corner: setup +0.195 ns at
+the slow corner, hold +0.013 ns in shift mode and +0.031 ns in func mode at
+the fast corner. The top of run R23, built against the new views, was not
+timed flat, because its first antenna stage did not finish (section 12).
 
 12 Open items
 =============
 
-Both levels are signed off with the release bars (release run R17, and
-release run R18 from a clean checkout), and the present flow in run R22
-(R21's clean build continued from the top's fix stage). The items below
-are still open.
+Both levels are signed off with the release bars in release 1.2 (release
+run R18, from a clean checkout). Main's flow has changed since (the
+partition clock-pin buffers, the last hold stage, swapped pins routed again
+and the partition views of section 11), and its partition signs off in run
+R23. The items below are still open.
 
 =================  =========================================================
-item               state in run R22
+item               state
 =================  =========================================================
+release            main's flow has not been run as one ``make signoff``
+                   from a clean checkout
 hold margin        +0.013 ns in shift mode at the fast corner on the top
-                   (+0.002 ns in release run R18)
-timing views       optimistic by up to 0.486 ns at the slow corner
-                   (section 11), from how the views are written;
-                   ``make view_check`` fails
+                   (run R22)
+view input slew    the views' input margins are taken with an ideal edge
+                   at the data pin, so they do not follow the slew that the
+                   top's drivers give; the effect was not measured
+top of main        run R23 stopped in the top's first antenna stage, whose
+                   detailed route ended on a TopMetal1 short between
+                   ``u_ifft1/_035_`` and a clock net of ``u_ifft1`` over
+                   its bank; the stage's repair passes now give such nets
+                   new guides (commit 55ce143), not yet run to their end;
+                   the top of main has no sign-off run
 =================  =========================================================

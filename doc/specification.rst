@@ -361,9 +361,10 @@ at most eight sinks within 50 um, because the kit's fanout limit of 8 binds
 the tree too. In the top, each partition's ``clk`` pin is a sink whose
 insertion delay is taken from the minimum and maximum clock-tree paths of
 the partition's timing view, so the top's tree reaches that pin early by
-the partition's tree delay. The slow view of the partition of run R12
-gives 1.409 ns (minimum) and 2.541 ns (maximum) on the rising edge.
-Each partition's ``clk`` pin (0.1315 pF in the view) is driven by an
+the partition's tree delay. The slow view of the partition of run R23
+gives 1.926 to 2.079 ns (minimum) and 2.603 to 2.756 ns (maximum) on the
+rising edge, over clock slews of 0.02 to 0.45 ns at the pin.
+Each partition's ``clk`` pin (0.143 pF in the view) is driven by an
 ``sg13g2_buf_16`` beside the partition's root gate. The buffer is put in
 before the tree is built, so that the tree balances the partitions with
 it. Without it, the x1 root gates drove the pins of ``u_pair0`` and

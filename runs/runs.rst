@@ -85,6 +85,13 @@ R21    dbf_pair  sign-off   c14e32a     +0.214    --        +0.052     0      38
 R21    dbf_top   hold 2     c14e32a     -0.000    -0.00     +0.031     0      --
 R22    dbf_top   fix        1f570bf     +0.195    0.00      -0.026     0      --
 R22    dbf_top   sign-off   1f570bf     +0.195    --        +0.013     0      588,860
+R23    dbf_pair  ECO 1      fe848a6     -0.440    -1.56     -0.104     0      --
+R23    dbf_pair  hold       fe848a6     +0.248    0.00      +0.050     0      --
+R23    dbf_pair  sign-off   a04f3f3     +0.248    --        +0.050     0      380,550
+R23    dbf_top   det. rt.   caefbb1     +0.231    0.00      -0.002     0      --
+R23    dbf_top   ECO 1      caefbb1     +0.260    0.00      -0.040     0      --
+R23    dbf_top   hold       caefbb1     +0.260    0.00      +0.012     0      --
+R23    dbf_top   antenna    caefbb1     --        --        --         1      --
 =====  ========  =========  ==========  ========  ========  =========  =====  ===========
 
 Hold in R06 and later is the worst of the slow and fast corners. From R07
@@ -163,3 +170,12 @@ bars, worst of all modes). The routed top picture is now that of R22.
 r22_power_windows.rst gives the workload power of R22's routed netlists
 over sustained partial-load and idle windows as long as the full-load
 window, slot by slot (no row, since no stage ran).
+r23_views.rst gives R23: the partition redone from its first ECO round with
+swapped pins routed again (its ECO 1 and hold rows, flow extraction) and its
+sign-off run with ``--record``; the partition views written from its own
+timing, and the top built against them (detailed route, ECO round and
+hold stage, flow extraction). Its antenna row is the first antenna
+stage's detailed route, which ended on one TopMetal1 short after 64
+iterations; R23 was stopped in that stage's repair passes. R23v, the views
+with one property undone at a time, has no row. r23_mutants.rst gives the
+partition's mutant survivors read against the RTL.

@@ -24,33 +24,46 @@ as runs R12, R14 and R16).
 
 ## Present state
 
-Main's flow is that of commit 1f570bf (the commits after it hold records
-and documents only), and it differs from release 1.2 in the top's flow
-alone (runs/r21_release.rst):
+Main's flow is that of commit 55ce143, and it differs from release 1.2
+in these points (runs/r21_release.rst and runs/r23_views.rst):
 
 * a `sg13g2_buf_16` beside each partition's root gate drives the
-  partition's `clk` pin, put in before the tree so that the tree balances
-  the partitions with it. The partition pins' slew at the slow corner went
-  from 0.860 / 1.116 / 0.203 / 0.270 ns to 0.077 / 0.112 / 0.168 / 0.187
-  ns, and the top's tree is 0.66 ns shorter;
-* the fix stage buffers a logic gate whose output slew passes 0.4 ns on a
-  setup path within 0.05 ns (two multiplier gates of `u_ifft0`), and a
-  last hold stage follows it, since the antenna stages repair no timing;
-* the hold stages route again the nets of pins that setup repair swapped;
-* extraction and the top's views follow their scripts' content through
-  stamps.
+  partition's `clk` pin, put in before the top's tree;
+* the top's fix stage buffers slow logic gates on setup paths, and a last
+  hold stage follows it;
+* the hold stages and the ECO rounds route again the nets of pins that
+  setup repair swapped (six instances and twelve nets in the partition's
+  first round);
+* the partition's timing views are measured from the partition's own
+  timing (`flow/lib/timing_view.tcl`): the corner's sign-off extraction,
+  the SDC's derates, the port wires, late and early clock-to-output arcs,
+  and every figure a table over the clock slew at `clk`. `make
+  view_check` is a step of `make signoff`;
+* the power ratios are taken over sustained windows (partial load over
+  ten slots with its setting held from four frames before, idle over as
+  many cycles as full load);
+* the hold and antenna stages give the nets of a router violation new
+  guides before routing them again (commit 55ce143, made after R23
+  stopped and not yet run to its end).
 
-Both levels sign off on it in run R22: SIGNOFF PASS with the release bars
-for the top (31 checks), and for the partition (30 checks) in
-R21, whose build R22 continues, and every own check of `make signoff`
-passes. R22 is not one run from a clean checkout: R21 was `THREADS=8 make
-signoff` from a clean clone of commit c14e32a, stopped in its top sign-off
-step once the top's last hold stage read -0.000 ns of setup. Its build
-was then continued at commit 1f570bf (`make synth final handoff` redid
-the top from its fix stage), the record renewed from that build, and the
-top's sign-off and the own checks run by hand (runs/r22_checks.txt). No
-tag is set for it; release 1.2 stays the last release made from a clean
-checkout.
+The partition of main signs off in run R23 (`signoff run` of commit
+a04f3f3 on the partition of R23, with `--record`): SIGNOFF PASS, setup
++0.248 ns and hold +0.050 ns, against +0.214 and +0.052 ns in release 1.2.
+Its views check against R22's top with at most 0.002 ns of optimism and
+0.001 ns of pessimism at any corner (runs/r23_view_check.txt).
+The top of R23 was placed, repaired and routed against the new views, and
+through its hold stage it read setup +0.260 ns and hold +0.012 ns on its
+own extraction (R21: -0.017 and +0.030 ns). Its first antenna stage did not
+finish: the detailed route after the diodes needed all 64 iterations to
+come down to one TopMetal1 short between `u_ifft1/_035_` and a clock net
+of the same engine, over that engine's bank, and the stage's repair passes
+routed the two nets again on their old guides into the same short. R23
+was stopped there, so the top of main has no sign-off run yet
+(runs/r23_views.rst, section 4).
+
+No tag is set after release 1.2, which stays the last release made from a
+clean checkout. The release of main needs one `make signoff` from a clean
+checkout of a commit that holds the record of its figures.
 
 ## Release 1.2
 
@@ -79,8 +92,8 @@ partition signed off, the top SIGNOFF FAIL with setup -0.489 ns, 58 antenna
 nets, 22 slew pins, 2 shorts and a BIST that missed the address-complement
 write fault.
 
-The figures below come from run R22 (commit 1f570bf; the partition's
-sign-off from R21 in the same build) unless a row says otherwise.
+The figures below come from run R22 (commit 1f570bf) for the top and from
+run R23 (commit a04f3f3) for the partition, unless a row says otherwise.
 
 ## Targets and results
 
@@ -90,24 +103,25 @@ is over the bench's sustained frames with the SRAMs counted by access.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| frame interval, full load | at most 512 cycles | 512 cycles | run R22 (top), R21 (partition), 1f570bf |
-| bench runs | all pass | 17 of 17 (top), 15 of 15 (partition) | run R22, R21 |
-| mutants caught, all / control | 85% / 70% at a release | partition 26 of 30 / 16 of 20 (86.7% / 80.0%); top 28 of 30 / 18 of 20 (93.3% / 90%) | run R21 (partition), R22 (top) |
-| coverage, lines / branches | 90% | partition 97.8% / 97.8%; top 98.3% / 97.9% | run R21, R22 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks | run R21 (and release runs R16 to R18) |
+| frame interval, full load | at most 512 cycles | 512 cycles | run R22 (top, 1f570bf), R23 (partition, a04f3f3) |
+| bench runs | all pass | 17 of 17 (top), 15 of 15 (partition) | run R22, R23 |
+| mutants caught, all / control | 85% / 70% at a release | partition 26 of 30 / 16 of 20 (86.7% / 80.0%) by the top's bench, 27 of 30 / 19 of 20 with the partition's own bench; top 28 of 30 / 18 of 20 (93.3% / 90%) | run R23 (partition), R22 (top) |
+| coverage, lines / branches | 90% | partition 97.8% / 97.8%; top 98.3% / 97.9% | run R23, R22 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks | run R23 (and release runs R16 to R18) |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks | run R22, after its record renewal |
-| setup, slow corner | WNS >= 0 | partition +0.214 ns; top +0.195 ns | run R21, R22 |
-| hold, every mode and corner | WNS >= 0 | partition +0.052 ns; top +0.013 ns (shift mode, fast corner; +0.031 ns in func) | run R21, R22 |
-| DRC, LVS, routing, antennas | clean | clean at both levels | run R21, R22 |
-| electrical limits | none over | none over at both levels | run R21, R22 |
-| clock-pin slew | 150 ps at typical | partition 125.2 ps; top 98.0 ps | run R21, R22 |
-| static IR drop, full load | 0.6% (partition), 1.0% (top) | partition 0.09% (1.03 mV); top 0.77% VDD (9.25 mV), 0.75% VSS (8.96 mV) | run R21, R22 |
-| power, full load | | partition 49.0 mW; block 273.7 mW, each partition at 49.0 mW of its own run | run R21, R22 |
+| setup, slow corner | WNS >= 0 | partition +0.248 ns; top +0.195 ns | run R23, R22 |
+| hold, every mode and corner | WNS >= 0 | partition +0.050 ns; top +0.013 ns (shift mode, fast corner; +0.031 ns in func) | run R23, R22 |
+| DRC, LVS, routing, antennas | clean | clean at both levels | run R23, R22 |
+| electrical limits | none over | none over at both levels | run R23, R22 |
+| clock-pin slew | 150 ps at typical | partition 120.5 ps; top 98.0 ps | run R23, R22 |
+| static IR drop, full load | 0.6% (partition), 1.0% (top) | partition 0.09% (1.02 mV); top 0.77% VDD (9.25 mV), 0.75% VSS (8.96 mV) | run R23, R22 |
+| power, full load | | partition 49.0 mW; block 273.7 mW, each partition at 49.0 mW of its own run | run R23, R22 |
 | flat timing, top with its partitions | WNS >= 0 | passes in every mode and corner: setup +0.195 ns, hold +0.013 ns; no failing path in any class | run R22 (`make flat_timing`) |
-| die area | 1,042,400 um2 (partition), 6,020,700 um2 (top) | 1,042,351 um2; 6,020,615 um2 (goal check passes) | run R21, R22 |
+| partition views against the partition netlist | optimism at most 0.010 ns, pessimism at most 0.100 ns | at most 0.002 ns optimistic and 0.001 ns pessimistic at every corner | views of run R23 with R22's top giving the clock (`make view_check` equivalent, runs/r23_view_check.txt) |
+| die area | 1,042,400 um2 (partition), 6,020,700 um2 (top) | 1,042,351 um2; 6,020,615 um2 (goal check passes) | run R23, R22 |
 | partition outline | 1.3:1 | die 1,163.52 x 895.86 um (1.308:1 core) | run R22 (`make outline_report`) |
 | channels between partitions | at most 25 um | 22.68 um | run R22 (`make outline_report`) |
-| partition cells | 32,000 at most | 20,023 after synthesis (top 25,304) | run R21 |
+| partition cells | 32,000 at most | 20,023 after synthesis (top 25,304) | run R23 |
 | idle standard-cell power | 15% of full load | 3.8% over a window as long as the full load's (42.67 us) | run R22 (`make power-ratios`, runs/r22_power_windows.rst) |
 | partial-load power | 65% of full load | 63.7% with SRAMs counted by access, over slots 7 to 16 (63.8% over slot 7 alone) | run R22 (`make power-ratios`, runs/r22_power_windows.rst) |
 | workload power, full / partial / idle | | 275.3 / 175.4 / 6.9 mW (estimates: zero-delay activity, SRAMs by access); the ten slots of each window spread over 1.2%, 0.6% and 0.2% of its mean | `make power-reports` on the databases of run R22 (runs/r22_power_windows.txt) |
@@ -115,6 +129,26 @@ is over the bench's sustained frames with the SRAMs counted by access.
 | scan shift, reset and BIST on the netlists | pass | every chain shifts, no control output unknown after reset, BIST clean and with 7 planted faults each reported at its macro and word | run R22 (`make gate`, `make gate-cases`) |
 
 ## Status
+
+Closed after release 1.2, in run R23 (runs/r23_views.rst,
+runs/r23_mutants.rst):
+
+* the partition views, measured now from the partition's own timing:
+  against the partition netlist at each copy's clock slew they are at most
+  0.002 ns optimistic and 0.001 ns pessimistic at every corner (0.486 ns
+  optimistic before). The missing derates (0.201 ns) and the nominal
+  extraction (0.176 ns) gave most of the old optimism, the clock slew
+  0.102 ns and the port wires 0.011 ns. `make view_check` is a step of
+  `make signoff`, and fails past 0.100 ns of pessimism too;
+* the ECO rounds route again the nets of pins that setup repair swapped:
+  the partition's first round swapped six instances, and their twelve
+  nets, which the old rule left on their old wires, were routed again
+  (partition setup +0.248 ns against +0.214 ns);
+* the partition's own bench catches partition mutants 20, 100 and 102 (a
+  RAM enable at a BIST_EN change), with both benches 27 of 30 and 19 of
+  20; the release counts, which take the top's bench alone, stay 26 of 30
+  and 16 of 20, and the five other partition survivors cannot be seen at
+  any port (runs/r23_mutants.rst).
 
 Closed after release 1.2, in run R22 (runs/r21_release.rst):
 
@@ -149,8 +183,9 @@ Closed in release 1.2 (runs/r18_release.rst):
 
 **After the release.** `make view_check` times the partition netlist
 without the partition SDC's input drivers (commit b7ba822), since the top
-times its own driver into each view pin's capacitance. The check itself is
-not part of `make signoff`; its bad cases are (the `timing_cases` step), and
+times its own driver into each view pin's capacitance. The check itself
+was not part of `make signoff` then (it is since commit caefbb1); its bad
+cases were (the `timing_cases` step), and
 they still fail as they should when run on R18's build after the change
 (runs/r18_view_check_b.txt). No sign-off figure of release 1.2 depends on
 it.
@@ -187,36 +222,24 @@ the address-complement step that `make gate` failed on (a6e007f).
 Open:
 
 * the present flow has not been run as one `make signoff` from a clean
-  checkout: R21 was, and stopped in its top sign-off step; R22 continued
-  its build at the fix stage's commit and ran the sign-off and the own
-  checks by hand (section Present state);
-* the top's hold margin is +0.013 ns (shift mode, fast corner);
-* the partition views are optimistic against the partition's netlist by up
-  to 0.486 ns at the slow corner, so `make view_check` fails (run on R22's
-  databases; it is not part of `make signoff`). Since the partition clock
-  pins are buffered, the clock's share is gone (the flops see their clock
-  0.09 to 0.14 ns after the view's conditions, not 0.30 to 0.34 ns); the
-  rest comes from how the views are written (nominal extraction, no
-  derating, one late clock-to-output figure, no port wires), which was
-  not changed, since it would rebuild the top (runs/r21_release.rst,
-  section 4, and runs/r22_view_check.txt). Flat timing, which times the
-  partition netlists with their real clock, passes;
-* the ECO rounds' script (`flow/lib/eco.tcl`) routes again only the nets
-  of new, resized or moved cells in its incremental rounds, so the
-  partition's first round left the nets of six instances whose pins it
-  swapped on their old wires; the partition's LVS and timing pass on that
-  database, and the script is unchanged since a change would rebuild the
-  partition (runs/r21_release.rst, section 3);
-* mutant survivors: partition 4 of 30 (20, 23, 25, 30) and 4 of 20 (93,
-  100, 102, 107); top 2 of 30 (3, 6) and 2 of 20 (90, 111). The top's four
-  change only clock activity inside the block, which a bench at the ports
-  cannot see, and the sign-off's design check refuses a bench that reaches
-  inside (runs/r16_release.rst, section 4). Partition
-  mutant 107 (`wl_valid` stuck at 1 as the load condition of
-  `word_addr_q`) is caught by the partition's own bench (`+test=weights`,
-  17 of 20 without the release bars, runs/r18_mutants_dbf_pair.txt), which
-  the release bars do not count; the sign-off bench, the top's, holds the
-  address until the word's acknowledge, so it cannot see the mutant
+  checkout, so no release follows 1.2. R23, on the flow of commit caefbb1,
+  signed off the partition and stopped in the top's first antenna stage on a
+  TopMetal1 short; the repair passes' new guides (commit 55ce143) are meant
+  to clear it and have not been run to their end. The next step is the
+  top from its second ECO round (the stamps redo the partition's hold
+  stage, views and the top from there), then the top's `--record` run and
+  one `make signoff` from a clean checkout;
+* the top's hold margin is +0.013 ns in shift mode at the fast corner
+  (run R22);
+* the partition views' input margins are taken with an ideal edge on the
+  data pin, so they do not follow the slew that the top's drivers give
+  there; how much that moves them was not measured;
+* mutant survivors of the release counts: partition 20, 23, 25 and 30 (all)
+  and 93, 100, 102 and 107 (control), of which 20, 100, 102 and 107 are
+  caught by the partition's own bench, which the release bars do not
+  count; top 3 and 6 (all) and 90 and 111 (control). None of them changes
+  a port of the block that the top's bench can see (runs/r16_release.rst,
+  section 4, and runs/r23_mutants.rst).
 
 ## Use
 
