@@ -187,6 +187,8 @@ section 5.
   hold +0.050 ns, 48.997 mW).
 * ``make power-ratios``, ``make gate`` and the other own checks were not
   run on R23, since its top did not finish.
-* Trial R23t had not reached its repair passes when this record was
-  written (its detailed route after the diodes repeats R23's, 64
-  iterations), so the new guides are not yet shown to clear the short.
+* Trial R23t repeated R23's detailed route after the diodes (64
+  iterations, the same one short at the end). Its first repair pass, with
+  new guides, began at 44 violations in its first iteration (R23's pass on
+  the old guides: 39), and the trial was stopped there, before the
+  session's end. The new guides are not shown to clear the short.
