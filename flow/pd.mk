@@ -87,7 +87,8 @@ $(PAIR_OUT)/5_eco.stamp: $(PAIR_OUT)/5_eco2.stamp FORCE
 	$(stamp)
 
 # Delay cells at the hold misses that the rounds leave
-$(PAIR_OUT)/5_hold.stamp: $(PAIR_OUT)/5_eco.stamp flow/lib/hold_eco.tcl flow/lib/electrical.tcl FORCE
+$(PAIR_OUT)/5_hold.stamp: $(PAIR_OUT)/5_eco.stamp flow/lib/hold_eco.tcl flow/lib/electrical.tcl \
+                           flow/lib/strap_halo.tcl FORCE
 	$(stamp)
 
 $(PAIR_OUT)/final.stamp: $(PAIR_OUT)/5_hold.stamp flow/dbf_pair/finish.tcl FORCE
@@ -200,7 +201,7 @@ $(TOP_OUT)/5_eco1.stamp: $(TOP_OUT)/5_route.stamp flow/dbf_top/eco.tcl flow/lib/
 # inner banks (R13), and what the third round repaired in R11 and R12 was
 # the stream input's port paths, which it could not mend.
 $(TOP_OUT)/5_eco2.stamp: $(TOP_OUT)/5_eco1.stamp flow/lib/hold_eco.tcl flow/lib/electrical.tcl \
-                         constraints/dbf_top/shift.sdc FORCE
+                         flow/lib/strap_halo.tcl constraints/dbf_top/shift.sdc FORCE
 	$(stamp)
 
 $(TOP_OUT)/5_hold.stamp: $(TOP_OUT)/5_eco2.stamp FORCE
@@ -216,7 +217,7 @@ $(TOP_OUT)/5_ant1.stamp: $(TOP_OUT)/5_hold.stamp FORCE
 $(TOP_OUT)/5_ant2.stamp: $(TOP_OUT)/5_ant1.stamp FORCE
 	$(stamp)
 
-$(TOP_OUT)/5_fix.stamp: $(TOP_OUT)/5_ant2.stamp flow/lib/fix_eco.tcl FORCE
+$(TOP_OUT)/5_fix.stamp: $(TOP_OUT)/5_ant2.stamp flow/lib/fix_eco.tcl flow/lib/strap_halo.tcl FORCE
 	$(stamp)
 
 # A last hold stage on the fix stage's routes, with setup repaired by sizing

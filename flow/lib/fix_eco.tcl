@@ -5,6 +5,7 @@
 # Run as: PD_SETUP=flow/LEVEL/setup.tcl PD_ECO_IN=NAME PD_ECO_OUT=NAME
 #         openroad -no_init -exit fix_eco.tcl
 source $::env(PD_SETUP)
+source [file dirname [info script]]/strap_halo.tcl
 set eco_in  $::env(PD_ECO_IN)
 set eco_out $::env(PD_ECO_OUT)
 
@@ -31,6 +32,7 @@ report_corners "$eco_in, extracted"
 
 set block [ord::get_db_block]
 remove_fillers
+strap_halos_create
 global_route -start_incremental
 
 set before [dict create]
@@ -246,6 +248,7 @@ dict for {name net} $touched {
 }
 puts "fix eco: [dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file $out_dir/${eco_out}_congestion.rpt
+strap_halos_destroy
 detailed_route -output_drc $out_dir/${eco_out}_drc.rpt -verbose 1
 
 proc fix_violating_nets {report} {

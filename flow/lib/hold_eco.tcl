@@ -5,6 +5,7 @@
 # Run as: PD_SETUP=flow/LEVEL/setup.tcl PD_ECO_IN=NAME PD_ECO_OUT=NAME
 #         openroad -no_init -exit hold_eco.tcl
 source $::env(PD_SETUP)
+source [file dirname [info script]]/strap_halo.tcl
 set eco_in  $::env(PD_ECO_IN)
 set eco_out $::env(PD_ECO_OUT)
 
@@ -49,6 +50,7 @@ set long_delay_cell sg13g2_dlygate4sd3_1
 set long_delay_from -0.06
 
 remove_fillers
+strap_halos_create
 global_route -start_incremental
 
 # Each instance's master, place and the nets on its pins. Setup repair may
@@ -307,8 +309,10 @@ if {[dict size $touched] == 0} {
     utl::error FLW 175 "no router report of $eco_in to carry into $eco_out"
   }
   file copy -force $out_dir/${eco_in}_drc.rpt $out_dir/${eco_out}_drc.rpt
+  strap_halos_destroy
 } else {
   global_route -end_incremental -congestion_report_file $out_dir/${eco_out}_congestion.rpt
+  strap_halos_destroy
   detailed_route -output_drc $out_dir/${eco_out}_drc.rpt -verbose 1
 }
 
@@ -342,6 +346,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   if {[dict size $nets] == 0} {
     break
   }
+  strap_halos_create
   global_route -start_incremental
   dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {
@@ -349,6 +354,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     }
   }
   global_route -end_incremental -congestion_report_file $out_dir/${eco_out}_congestion_pass$pass.rpt
+  strap_halos_destroy
   puts "hold eco: router violations left on [dict size $nets] nets, routed again (pass $pass)"
   detailed_route -output_drc $out_dir/${eco_out}_drc.rpt -verbose 1
 }
