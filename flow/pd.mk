@@ -228,7 +228,18 @@ $(TOP_OUT)/5_fix.stamp: $(TOP_OUT)/5_ant2.stamp flow/lib/fix_eco.tcl flow/lib/st
 $(TOP_OUT)/5_hold2.stamp: $(TOP_OUT)/5_fix.stamp FORCE
 	$(stamp)
 
-$(TOP_OUT)/5_ant.stamp: $(TOP_OUT)/5_hold2.stamp FORCE
+# Shift-mode hold on the last routes. The stages after the second ECO round
+# repair func alone, and the fix stage's clock-leaf fixes move the clocks
+# that the port budgets refer to: in run R25 shift-mode hold at the fast
+# corner went from +0.025 ns after the second antenna stage to -0.011 ns
+# after the fix stage (flow extraction), and sign-off found 25 AXI-Lite
+# input endpoints short by up to 0.062 ns. This stage reads the SDC after
+# the parasitics, as sign-off picks the budgets' reference (see
+# flow/lib/hold_eco.tcl).
+$(TOP_OUT)/5_shift.stamp: $(TOP_OUT)/5_hold2.stamp constraints/dbf_top/shift.sdc FORCE
+	$(stamp)
+
+$(TOP_OUT)/5_ant.stamp: $(TOP_OUT)/5_shift.stamp FORCE
 	$(stamp)
 
 $(TOP_OUT)/final.stamp: $(TOP_OUT)/5_ant.stamp $(PAIR_OUT)/final.stamp flow/dbf_top/finish.tcl FORCE
@@ -281,8 +292,12 @@ $(TOP_OUT)/5_hold2.odb: $(TOP_OUT)/5_hold2.stamp $(TOP_OUT)/5_fix.odb
 	PD_SETUP=flow/dbf_top/setup.tcl $(TOP_ENV) PD_ECO_IN=5_fix PD_ECO_OUT=5_hold2 PD_HOLD_SETUP=0.05 \
 	  $(PD_RUN) $(TOP_OUT)/5_hold2.log flow/lib/hold_eco.tcl
 
-$(TOP_OUT)/5_ant.odb: $(TOP_OUT)/5_ant.stamp $(TOP_OUT)/5_hold2.odb
-	PD_SETUP=flow/dbf_top/setup.tcl $(TOP_ENV) PD_ECO_IN=5_hold2 PD_ECO_OUT=5_ant PD_ECO_MODE=antenna \
+$(TOP_OUT)/5_shift.odb: $(TOP_OUT)/5_shift.stamp $(TOP_OUT)/5_hold2.odb
+	PD_SETUP=flow/dbf_top/setup.tcl $(TOP_ENV) PD_SDC=$(abspath constraints/dbf_top/shift.sdc) PD_SPEF_FIRST=1 \
+	  PD_ECO_IN=5_hold2 PD_ECO_OUT=5_shift $(PD_RUN) $(TOP_OUT)/5_shift.log flow/lib/hold_eco.tcl
+
+$(TOP_OUT)/5_ant.odb: $(TOP_OUT)/5_ant.stamp $(TOP_OUT)/5_shift.odb
+	PD_SETUP=flow/dbf_top/setup.tcl $(TOP_ENV) PD_ECO_IN=5_shift PD_ECO_OUT=5_ant PD_ECO_MODE=antenna \
 	  $(PD_RUN) $(TOP_OUT)/5_ant.log flow/lib/hold_eco.tcl
 
 $(TOP_OUT)/final.gds: $(TOP_OUT)/final.stamp $(TOP_OUT)/5_ant.odb $(PAIR_OUT)/final.gds

@@ -12,11 +12,29 @@ set eco_out $::env(PD_ECO_OUT)
 read_views $corners $sram_masters [expr {[info exists block_views] ? $block_views : {}}]
 read_db $out_dir/$eco_in.odb
 set ::clock_tree_built 1
-timing_setup $sdc
-unset_case_analysis [get_ports scan_en]
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
-read_spef -corner slow $out_dir/${eco_in}_max.spef
-read_spef -corner fast $out_dir/${eco_in}_min.spef
+# PD_SPEF_FIRST=1 reads the input stage's parasitics before the SDC. The
+# SDC's port budgets refer to the register whose clock arrives closest to
+# the mean (at_mean_arrival), and read before the parasitics it picks that
+# register on unannotated clock arrivals. In run R25 the top's shift mode
+# then took one whose clock came 0.059 ns later at the fast corner than the
+# one picked with them (2.158 against 2.099 ns), so the flow read -0.011 ns
+# of hold at the AXI-Lite inputs where sign-off read -0.062 ns (with them,
+# the flow reads -0.070 ns). Stages without it keep the order of their
+# signed runs.
+if {[env_or PD_SPEF_FIRST 0]} {
+  read_spef -corner slow $out_dir/${eco_in}_max.spef
+  read_spef -corner fast $out_dir/${eco_in}_min.spef
+  timing_setup $sdc
+  unset_case_analysis [get_ports scan_en]
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer
+  puts "hold eco: SDC read after the parasitics"
+} else {
+  timing_setup $sdc
+  unset_case_analysis [get_ports scan_en]
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer
+  read_spef -corner slow $out_dir/${eco_in}_max.spef
+  read_spef -corner fast $out_dir/${eco_in}_min.spef
+}
 
 proc report_corners {stage} {
   foreach corner $::corners {
