@@ -286,6 +286,8 @@ The largest optimism and pessimism of the views of run R23 against the
 partition netlist are listed below, by figure class, with R22's top
 giving the clock (slews at the four pins 0.082 to 0.196 ns at the slow
 corner and 0.034 to 0.124 ns at the fast corner; runs/r23_view_check.txt).
+Run R25b's top, built against these views (0.080 to 0.194 ns and 0.033
+to 0.126 ns at the pins), gives the same table (runs/r25b_checks.txt).
 Each view gives its own database back at a clock slew of 0.1 ns to within
 0.1 ps.
 
@@ -297,34 +299,33 @@ typ     0.000 ns     0.002 ns    0.002 ns        0.000 ns         0.001 ns
 fast    0.000 ns     0.000 ns    0.000 ns        0.000 ns         0.000 ns
 ======  ===========  ==========  ==============  ===============  ==========
 
-Flat timing of run R22 passes in every mode and corner: setup +0.195 ns at
-the slow corner, hold +0.013 ns in shift mode and +0.031 ns in func mode at
-the fast corner. The top of run R23, built against the new views, was not
-timed flat, because its first antenna stage did not finish (section 12).
+Flat timing of run R25b, whose top was placed, repaired and signed off
+against these views, passes in every mode and corner: setup +0.248 ns at
+the slow corner (a path inside a partition; the top's own worst is +0.279
+ns), hold +0.033 ns at the fast corner in every mode (runs/r25b_checks.txt).
+Run R22, on the old views, read +0.195 ns and +0.013 ns.
 
 12 Open items
 =============
 
 Both levels are signed off with the release bars in release 1.2 (release
 run R18, from a clean checkout). Main's flow has changed since (the
-partition clock-pin buffers, the last hold stage, swapped pins routed again
-and the partition views of section 11), and its partition signs off in run
-R23. The items below are still open.
+partition clock-pin buffers, the last hold stages, swapped pins routed
+again, the partition views of section 11, TopMetal1 capacity beside the
+straps in the top's repair stages and a shift-mode hold stage on the top's
+last routes). Both levels of main sign off in run R25b, a continued build
+(runs/r25_top_routes.rst). The items below are still open.
 
 =================  =========================================================
 item               state
 =================  =========================================================
 release            main's flow has not been run as one ``make signoff``
                    from a clean checkout
-hold margin        +0.013 ns in shift mode at the fast corner on the top
-                   (run R22)
 view input slew    the views' input margins are taken with an ideal edge
                    at the data pin, so they do not follow the slew that the
                    top's drivers give; the effect was not measured
-top of main        run R23 stopped in the top's first antenna stage, whose
-                   detailed route ended on a TopMetal1 short between
-                   ``u_ifft1/_035_`` and a clock net of ``u_ifft1`` over
-                   its bank; the stage's repair passes now give such nets
-                   new guides (commit 55ce143), not yet run to their end;
-                   the top of main has no sign-off run
+port budgets in    the partition's stages and the ECO rounds read the SDC
+the flow           before the parasitics, so their port budgets may refer
+                   to another register than sign-off's; only the top's
+                   shift-mode hold stage reads them first
 =================  =========================================================

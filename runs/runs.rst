@@ -92,6 +92,12 @@ R23    dbf_top   det. rt.   caefbb1     +0.231    0.00      -0.002     0      --
 R23    dbf_top   ECO 1      caefbb1     +0.260    0.00      -0.040     0      --
 R23    dbf_top   hold       caefbb1     +0.260    0.00      +0.012     0      --
 R23    dbf_top   antenna    caefbb1     --        --        --         1      --
+R25t   dbf_top   antenna    e33fdfc     +0.279    0.00      -0.027     0      --
+R25    dbf_top   antenna    e33fdfc     +0.279    0.00      -0.027     0      --
+R25    dbf_top   sign-off   e33fdfc     --        --        -0.062     --     --
+R25b   dbf_top   antenna    7352d45     +0.279    0.00      +0.033     0      --
+R25b   dbf_pair  sign-off   7352d45     +0.248    --        +0.050     0      380,550
+R25b   dbf_top   sign-off   7352d45     +0.279    --        +0.033     0      589,110
 =====  ========  =========  ==========  ========  ========  =========  =====  ===========
 
 Hold in R06 and later is the worst of the slow and fast corners. From R07
@@ -179,3 +185,13 @@ stage's detailed route, which ended on one TopMetal1 short after 64
 iterations; R23 was stopped in that stage's repair passes. R23v, the views
 with one property undone at a time, has no row. r23_mutants.rst gives the
 partition's mutant survivors read against the RTL.
+r25_top_routes.rst gives R25t, the top's first antenna stage on R23's
+hold-stage database with TopMetal1 obstructions beside the straps for its
+global route (flow extraction after the stage), R25, R23's build continued
+at commit e33fdfc (its antenna row is the first antenna stage; its
+sign-off row the run with ``--record``, stopped in drc, whose one failing
+item was shift-mode hold at the fast corner) and R25b, R25's build
+continued at commit 7352d45 with a shift-mode hold stage (its antenna row
+is the last stage; its sign-off rows the partition's run on its new GDS
+and the top's run with ``--record``; runs/r25b_checks.txt). The routed top
+picture is now that of R25b.

@@ -12,7 +12,7 @@ root. The block has 16 SRAM macros.
 
 ![dbf_top routed](runs/dbf_top_route.png)
 
-The routed top of run R22: the four partitions in the
+The routed top of run R25b: the four partitions in the
 corners, the spine between them with the two inverse units in their bands
 between their beam banks, the ports on the south edge.
 
@@ -24,8 +24,9 @@ as runs R12, R14 and R16).
 
 ## Present state
 
-Main's flow is that of commit 55ce143, and it differs from release 1.2
-in these points (runs/r21_release.rst and runs/r23_views.rst):
+Main's flow is that of commit 7352d45, and it differs from release 1.2
+in these points (runs/r21_release.rst, runs/r23_views.rst and
+runs/r25_top_routes.rst):
 
 * a `sg13g2_buf_16` beside each partition's root gate drives the
   partition's `clk` pin, put in before the top's tree;
@@ -43,27 +44,29 @@ in these points (runs/r21_release.rst and runs/r23_views.rst):
   ten slots with its setting held from four frames before, idle over as
   many cycles as full load);
 * the hold and antenna stages give the nets of a router violation new
-  guides before routing them again (commit 55ce143, made after R23
-  stopped and not yet run to its end).
+  guides before routing them again;
+* the top's repair stages put a routing obstruction beside each TopMetal1
+  strap for their incremental global routes (`flow/lib/strap_halo.tcl`),
+  since the global router took the track next to a strap, which the
+  spacing rule bars, as free. R23's first antenna stage had ended on a
+  TopMetal1 short after 64 iterations; with the halos it routed clean in
+  four;
+* a shift-mode hold stage (`5_shift`) follows the last func hold stage,
+  and reads the SDC after the parasitics, so that the port budgets'
+  reference register is picked as sign-off picks it. Without it R25's top
+  missed shift-mode hold by 0.062 ns at 25 AXI-Lite inputs.
 
-The partition of main signs off in run R23 (`signoff run` of commit
-a04f3f3 on the partition of R23, with `--record`): SIGNOFF PASS, setup
-+0.248 ns and hold +0.050 ns, against +0.214 and +0.052 ns in release 1.2.
-Its views check against R22's top with at most 0.002 ns of optimism and
-0.001 ns of pessimism at any corner (runs/r23_view_check.txt).
-The top of R23 was placed, repaired and routed against the new views, and
-through its hold stage it read setup +0.260 ns and hold +0.012 ns on its
-own extraction (R21: -0.017 and +0.030 ns). Its first antenna stage did not
-finish: the detailed route after the diodes needed all 64 iterations to
-come down to one TopMetal1 short between `u_ifft1/_035_` and a clock net
-of the same engine, over that engine's bank, and the stage's repair passes
-routed the two nets again on their old guides into the same short. R23
-was stopped there, so the top of main has no sign-off run yet
-(runs/r23_views.rst, section 4).
+Both levels of main sign off in run R25b (R23's build continued at commit
+7352d45; runs/r25_top_routes.rst): the partition SIGNOFF PASS with R23's
+figures (setup +0.248 ns, hold +0.050 ns), the top SIGNOFF PASS with
+`--record` (setup +0.279 ns, hold +0.033 ns, 273.6 mW), and every own check
+of `make signoff` passing on that build, flat timing and `view_check`
+among them. The top rows of runs/signoff.csv come from that run (commit
+310bfa1).
 
 No tag is set after release 1.2, which stays the last release made from a
-clean checkout. The release of main needs one `make signoff` from a clean
-checkout of a commit that holds the record of its figures.
+clean checkout. Release 1.3 needs one `make signoff` from a clean checkout
+of a commit that holds this record; R25b was a continued build, not one.
 
 ## Release 1.2
 
@@ -92,8 +95,9 @@ partition signed off, the top SIGNOFF FAIL with setup -0.489 ns, 58 antenna
 nets, 22 slew pins, 2 shorts and a BIST that missed the address-complement
 write fault.
 
-The figures below come from run R22 (commit 1f570bf) for the top and from
-run R23 (commit a04f3f3) for the partition, unless a row says otherwise.
+The figures below come from run R25b (commit 7352d45, a continued build)
+for the top and from run R23 (commit a04f3f3) for the partition, unless a
+row says otherwise. R25b's partition sign-off repeated R23's figures.
 
 ## Targets and results
 
@@ -103,32 +107,45 @@ is over the bench's sustained frames with the SRAMs counted by access.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| frame interval, full load | at most 512 cycles | 512 cycles | run R22 (top, 1f570bf), R23 (partition, a04f3f3) |
-| bench runs | all pass | 17 of 17 (top), 15 of 15 (partition) | run R22, R23 |
-| mutants caught, all / control | 85% / 70% at a release | partition 26 of 30 / 16 of 20 (86.7% / 80.0%) by the top's bench, 27 of 30 / 19 of 20 with the partition's own bench; top 28 of 30 / 18 of 20 (93.3% / 90%) | run R23 (partition), R22 (top) |
-| coverage, lines / branches | 90% | partition 97.8% / 97.8%; top 98.3% / 97.9% | run R23, R22 |
+| frame interval, full load | at most 512 cycles | 512 cycles | run R25b (top, 7352d45), R23 (partition, a04f3f3) |
+| bench runs | all pass | 17 of 17 (top), 15 of 15 (partition) | run R25b, R23 |
+| mutants caught, all / control | 85% / 70% at a release | partition 26 of 30 / 16 of 20 (86.7% / 80.0%) by the top's bench, 27 of 30 / 19 of 20 with the partition's own bench; top 28 of 30 / 18 of 20 (93.3% / 90%) | run R23 (partition), R25b (top) |
+| coverage, lines / branches | 90% | partition 97.8% / 97.8%; top 98.3% / 97.9% | run R23, R25b |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks | run R23 (and release runs R16 to R18) |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks | run R22, after its record renewal |
-| setup, slow corner | WNS >= 0 | partition +0.248 ns; top +0.195 ns | run R23, R22 |
-| hold, every mode and corner | WNS >= 0 | partition +0.050 ns; top +0.013 ns (shift mode, fast corner; +0.031 ns in func) | run R23, R22 |
-| DRC, LVS, routing, antennas | clean | clean at both levels | run R23, R22 |
-| electrical limits | none over | none over at both levels | run R23, R22 |
-| clock-pin slew | 150 ps at typical | partition 120.5 ps; top 98.0 ps | run R23, R22 |
-| static IR drop, full load | 0.6% (partition), 1.0% (top) | partition 0.09% (1.02 mV); top 0.77% VDD (9.25 mV), 0.75% VSS (8.96 mV) | run R23, R22 |
-| power, full load | | partition 49.0 mW; block 273.7 mW, each partition at 49.0 mW of its own run | run R23, R22 |
-| flat timing, top with its partitions | WNS >= 0 | passes in every mode and corner: setup +0.195 ns, hold +0.013 ns; no failing path in any class | run R22 (`make flat_timing`) |
-| partition views against the partition netlist | optimism at most 0.010 ns, pessimism at most 0.100 ns | at most 0.002 ns optimistic and 0.001 ns pessimistic at every corner | views of run R23 with R22's top giving the clock (`make view_check` equivalent, runs/r23_view_check.txt) |
-| die area | 1,042,400 um2 (partition), 6,020,700 um2 (top) | 1,042,351 um2; 6,020,615 um2 (goal check passes) | run R23, R22 |
-| partition outline | 1.3:1 | die 1,163.52 x 895.86 um (1.308:1 core) | run R22 (`make outline_report`) |
-| channels between partitions | at most 25 um | 22.68 um | run R22 (`make outline_report`) |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, with `--record` (the release bars not yet run on this flow) | run R25b |
+| setup, slow corner | WNS >= 0 | partition +0.248 ns; top +0.279 ns | run R23, R25b |
+| hold, every mode and corner | WNS >= 0 | partition +0.050 ns; top +0.033 ns (func, shift and bist, fast corner) | run R23, R25b |
+| DRC, LVS, routing, antennas | clean | clean at both levels | run R23, R25b |
+| electrical limits | none over | none over at both levels | run R23, R25b |
+| clock-pin slew | 150 ps at typical | partition 120.5 ps; top 102.6 ps | run R23, R25b |
+| static IR drop, full load | 0.6% (partition), 1.0% (top) | partition 0.09% (1.02 mV); top 0.78% VDD (9.32 mV), 0.75% VSS (8.96 mV) | run R23, R25b |
+| power, full load | | partition 49.0 mW; block 273.6 mW, each partition at 49.0 mW of its own run | run R23, R25b |
+| flat timing, top with its partitions | WNS >= 0 | passes in every mode and corner: setup +0.248 ns (a partition path), hold +0.033 ns; no failing path in any class | run R25b (`make flat_timing`) |
+| partition views against the partition netlist | optimism at most 0.010 ns, pessimism at most 0.100 ns | at most 0.002 ns optimistic and 0.001 ns pessimistic at every corner | run R25b (`make view_check`; the same views as R23) |
+| die area | 1,042,400 um2 (partition), 6,020,700 um2 (top) | 1,042,351 um2; 6,020,615 um2 (goal check passes) | run R23, R25b |
+| partition outline | 1.3:1 | die 1,163.52 x 895.86 um (1.308:1 core) | run R25b (`make outline_report`) |
+| channels between partitions | at most 25 um | 22.68 um | run R25b (`make outline_report`) |
 | partition cells | 32,000 at most | 20,023 after synthesis (top 25,304) | run R23 |
-| idle standard-cell power | 15% of full load | 3.8% over a window as long as the full load's (42.67 us) | run R22 (`make power-ratios`, runs/r22_power_windows.rst) |
-| partial-load power | 65% of full load | 63.7% with SRAMs counted by access, over slots 7 to 16 (63.8% over slot 7 alone) | run R22 (`make power-ratios`, runs/r22_power_windows.rst) |
+| idle standard-cell power | 15% of full load | 3.8% over a window as long as the full load's (42.67 us) | run R25b (`make power-ratios`; method in runs/r22_power_windows.rst) |
+| partial-load power | 65% of full load | 63.7% with SRAMs counted by access, over slots 7 to 16 (63.8% over slot 7 alone, R22) | run R25b (`make power-ratios`; method in runs/r22_power_windows.rst) |
 | workload power, full / partial / idle | | 275.3 / 175.4 / 6.9 mW (estimates: zero-delay activity, SRAMs by access); the ten slots of each window spread over 1.2%, 0.6% and 0.2% of its mean | `make power-reports` on the databases of run R22 (runs/r22_power_windows.txt) |
-| scan chains | longest chain sets the shift count | partition 5 of 467 to 468; top 30 of 98 to 468 | run R22 (`make gate`) |
-| scan shift, reset and BIST on the netlists | pass | every chain shifts, no control output unknown after reset, BIST clean and with 7 planted faults each reported at its macro and word | run R22 (`make gate`, `make gate-cases`) |
+| scan chains | longest chain sets the shift count | partition 5 of 467 to 468; top 30 of 98 to 468 | run R25b (`make gate`) |
+| scan shift, reset and BIST on the netlists | pass | every chain shifts, no control output unknown after reset, BIST clean and with 7 planted faults each reported at its macro and word | run R25b (`make gate`, `make gate-cases`) |
 
 ## Status
+
+Closed after release 1.2, in runs R25 and R25b (runs/r25_top_routes.rst):
+
+* the top's first antenna stage's TopMetal1 short (R23): the global router
+  took the TopMetal1 track beside each strap, which the spacing rule bars,
+  as free; the repair stages' incremental routes now see a routing
+  obstruction there, and the stage routed clean in four iterations;
+* the top's hold margin: +0.033 ns in every mode at the fast corner,
+  against +0.013 ns in shift mode in R22, after a shift-mode hold stage
+  on the last routes (R25 had missed by 0.062 ns at 25 AXI-Lite inputs
+  without it);
+* the top signs off against the new partition views, with flat timing
+  passing in every mode and corner and `make view_check` passing.
 
 Closed after release 1.2, in run R23 (runs/r23_views.rst,
 runs/r23_mutants.rst):
@@ -221,16 +238,19 @@ the address-complement step that `make gate` failed on (a6e007f).
 
 Open:
 
-* the present flow has not been run as one `make signoff` from a clean
-  checkout, so no release follows 1.2. R23, on the flow of commit caefbb1,
-  signed off the partition and stopped in the top's first antenna stage on a
-  TopMetal1 short; the repair passes' new guides (commit 55ce143) are meant
-  to clear it and have not been run to their end. The next step is the
-  top from its second ECO round (the stamps redo the partition's hold
-  stage, views and the top from there), then the top's `--record` run and
-  one `make signoff` from a clean checkout;
-* the top's hold margin is +0.013 ns in shift mode at the fast corner
-  (run R22);
+* the present flow (commit 7352d45) has not been run as one `make
+  signoff` from a clean checkout, so no release follows 1.2. Both levels
+  sign off on it in R25b, a continued build, with the record renewed from
+  that run (commit 310bfa1); the release run is the next step;
+* the partition's stages and every ECO round read the SDC before the
+  parasitics, so their port budgets may refer to another register than
+  sign-off's (the top's shift-mode stage alone reads them first); the
+  partition signs off with +0.050 ns of hold (runs/r25_top_routes.rst,
+  section 5);
+* the top's clock-pin slew rose from 98.0 to 102.6 ps between R22 and
+  R25b (limit 150 ps), not traced to a stage;
+* a GDS written again from the same database has new dates in its header
+  and needs its own sign-off run before the top's `lvs` passes (R25);
 * the partition views' input margins are taken with an ideal edge on the
   data pin, so they do not follow the slew that the top's drivers give
   there; how much that moves them was not measured;
