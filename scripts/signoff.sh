@@ -38,9 +38,23 @@ verdict() {
 # Build
 step build        make synth final handoff THREADS="$threads"
 
-# Sign-off command with the release bars, partition first
-step signoff_pair verdict signoff/dbf_pair.toml --release --out build/signoff/dbf_pair -j "$threads"
-step signoff_top  verdict signoff/dbf_top.toml  --release --out build/signoff/dbf_top  -j "$threads"
+# Sign-off command with the release bars, partition first. The two runs
+# write under build/signoff and the own checks below under their own
+# folders, and neither reads what the other writes, so they go side by
+# side once the build is done: one after the other they took 45 and 35
+# minutes in run R22. The sign-off track keeps its own counts and hands
+# them over in a file; a track that leaves no file counts as a failure.
+track_result="$log_dir/signoff_track.result"
+rm -f "$track_result"
+(
+  passed=0
+  failed=0
+  failures=()
+  step signoff_pair verdict signoff/dbf_pair.toml --release --out build/signoff/dbf_pair -j "$threads"
+  step signoff_top  verdict signoff/dbf_top.toml  --release --out build/signoff/dbf_top  -j "$threads"
+  echo "$passed $failed ${failures[*]}" > "$track_result"
+) &
+track=$!
 
 # Own checks on the routed databases and final netlists
 step equiv        make equiv
@@ -54,6 +68,20 @@ step views        make view_check
 step timing_cases make timing_faults
 step power        make power-ratios
 step power_cases  make power-ratios-faults
+
+wait "$track"
+if [ -s "$track_result" ]; then
+  read -r track_passed track_failed track_failures < "$track_result"
+  passed=$((passed + track_passed))
+  failed=$((failed + track_failed))
+  if [ -n "${track_failures:-}" ]; then
+    failures+=($track_failures)
+  fi
+else
+  failed=$((failed + 1))
+  failures+=("signoff_track")
+  echo "FAIL  signoff_track: the sign-off runs left no result in $track_result"
+fi
 
 echo "signoff: $passed passed, $failed failed ${failures[*]}"
 [ "$failed" -eq 0 ]
