@@ -30,6 +30,8 @@ R25b   R25's build continued at commit 7352d45 with ``THREADS=8 make synth
        final handoff``; then the partition's sign-off run on its new GDS,
        the top's sign-off run with ``--record``, and the own checks named
        in section 4
+R25c   ``THREADS=8 make signoff`` in R25b's built tree at commit a5c9664,
+       with ``scripts/signoff.sh`` as in commit 2eedc5b
 =====  ==================================================================
 
 2 The first antenna stage's TopMetal1 short
@@ -234,6 +236,15 @@ check                                 result  figures
 
 The top's flat setup (+0.248 ns) is the partition's own worst path; the
 top alone reads +0.279 ns in sign-off.
+
+R25c, ``THREADS=8 make signoff`` in R25b's built tree once the record was
+committed (commit a5c9664, with the script change of commit 2eedc5b that
+runs the two sign-off runs beside the own checks), passed all 14 steps in
+47 minutes: both levels SIGNOFF PASS with the release bars (partition 30
+checks, top 31, ``record`` 17 of 17 and 18 of 18 against the renewed
+file), and every own check, ``views`` among them (runs/r25c_make_signoff.txt).
+Its build step found every stage up to date. It was not a clean checkout,
+so it is no release run.
 
 5 Not done or not checked
 =========================

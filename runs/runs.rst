@@ -193,5 +193,7 @@ sign-off row the run with ``--record``, stopped in drc, whose one failing
 item was shift-mode hold at the fast corner) and R25b, R25's build
 continued at commit 7352d45 with a shift-mode hold stage (its antenna row
 is the last stage; its sign-off rows the partition's run on its new GDS
-and the top's run with ``--record``; runs/r25b_checks.txt). The routed top
-picture is now that of R25b.
+and the top's run with ``--record``; runs/r25b_checks.txt). R25c, ``make
+signoff`` in R25b's built tree, has no row of its own: its figures are
+R25b's (runs/r25c_make_signoff.txt). The routed top picture is now that
+of R25b.

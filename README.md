@@ -24,7 +24,8 @@ as runs R12, R14 and R16).
 
 ## Present state
 
-Main's flow is that of commit 7352d45, and it differs from release 1.2
+Main's flow is that of commit 7352d45 (`make signoff`'s script that of
+commit 2eedc5b), and it differs from release 1.2
 in these points (runs/r21_release.rst, runs/r23_views.rst and
 runs/r25_top_routes.rst):
 
@@ -62,7 +63,10 @@ figures (setup +0.248 ns, hold +0.050 ns), the top SIGNOFF PASS with
 `--record` (setup +0.279 ns, hold +0.033 ns, 273.6 mW), and every own check
 of `make signoff` passing on that build, flat timing and `view_check`
 among them. The top rows of runs/signoff.csv come from that run (commit
-310bfa1).
+310bfa1). With that record committed, `make signoff` in the same built
+tree (run R25c) passed all 14 steps in 47 minutes, both levels SIGNOFF
+PASS with the release bars (runs/r25c_make_signoff.txt); `make signoff`
+now runs the two sign-off runs beside the own checks.
 
 No tag is set after release 1.2, which stays the last release made from a
 clean checkout. Release 1.3 needs one `make signoff` from a clean checkout
@@ -111,8 +115,8 @@ is over the bench's sustained frames with the SRAMs counted by access.
 | bench runs | all pass | 17 of 17 (top), 15 of 15 (partition) | run R25b, R23 |
 | mutants caught, all / control | 85% / 70% at a release | partition 26 of 30 / 16 of 20 (86.7% / 80.0%) by the top's bench, 27 of 30 / 19 of 20 with the partition's own bench; top 28 of 30 / 18 of 20 (93.3% / 90%) | run R23 (partition), R25b (top) |
 | coverage, lines / branches | 90% | partition 97.8% / 97.8%; top 98.3% / 97.9% | run R23, R25b |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks | run R23 (and release runs R16 to R18) |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, with `--record` (the release bars not yet run on this flow) | run R25b |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks | run R23, R25c (and release runs R16 to R18) |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks | run R25c (`make signoff` in R25b's built tree, after the record renewal of run R25b) |
 | setup, slow corner | WNS >= 0 | partition +0.248 ns; top +0.279 ns | run R23, R25b |
 | hold, every mode and corner | WNS >= 0 | partition +0.050 ns; top +0.033 ns (func, shift and bist, fast corner) | run R23, R25b |
 | DRC, LVS, routing, antennas | clean | clean at both levels | run R23, R25b |
@@ -240,8 +244,8 @@ Open:
 
 * the present flow (commit 7352d45) has not been run as one `make
   signoff` from a clean checkout, so no release follows 1.2. Both levels
-  sign off on it in R25b, a continued build, with the record renewed from
-  that run (commit 310bfa1); the release run is the next step;
+  sign off on it in R25b and R25c, in a continued build, with the record
+  renewed from R25b (commit 310bfa1); the release run is the next step;
 * the partition's stages and every ECO round read the SDC before the
   parasitics, so their port budgets may refer to another register than
   sign-off's (the top's shift-mode stage alone reads them first); the
