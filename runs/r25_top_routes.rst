@@ -252,8 +252,13 @@ so it is no release run.
 * No ``make signoff`` from a clean checkout of these commits has been
   run; release 1.3 is not tagged.
 * The partition's stages and every ECO round still read the SDC before
-  the parasitics. The partition signs off with +0.050 ns of hold, but its
-  hold stage repairs against a reference that sign-off may not pick.
+  the parasitics. On R25b's partition hold-stage database (flow
+  extraction, both orders in a scratch session), reading the parasitics
+  first picks another reference register (``u_fft/u_complex_mult/
+  high_low_1[1][6]`` for ``u_fft/difference0[0]``) and leaves the worst
+  setup and hold where they were in func and shift (+0.248 and +0.050 ns);
+  only port-bound figures away from the worst move (fast-corner setup in
+  func 3.748 to 3.709 ns). The ECO rounds of both levels were not probed.
 * The fix stage's own repair passes route their nets again on their old
   guides (only the hold and antenna stages give new guides).
 * The strap halos cover TopMetal1 alone; Metal5 straps have the same

@@ -248,9 +248,10 @@ Open:
   renewed from R25b (commit 310bfa1); the release run is the next step;
 * the partition's stages and every ECO round read the SDC before the
   parasitics, so their port budgets may refer to another register than
-  sign-off's (the top's shift-mode stage alone reads them first); the
-  partition signs off with +0.050 ns of hold (runs/r25_top_routes.rst,
-  section 5);
+  sign-off's (the top's shift-mode stage alone reads them first). On the
+  partition's hold-stage database the other order moves neither its worst
+  setup nor its worst hold; the ECO rounds were not probed
+  (runs/r25_top_routes.rst, section 5);
 * the top's clock-pin slew rose from 98.0 to 102.6 ps between R22 and
   R25b (limit 150 ps), not traced to a stage;
 * a GDS written again from the same database has new dates in its header
