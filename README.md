@@ -287,9 +287,9 @@ seeded faults, and the early sign-off run of both levels. Other targets:
 |---|---|
 | `make synth` | synthesis of both levels into `build/<level>/synth.v` |
 | `make pd` | both levels through placement, partition views, pictures |
-| `make final` | both levels to GDS: the partition through three ECO rounds and a hold stage, the top through one ECO round, hold stages in shift and func (with electrical and setup repair), two antenna stages, a fix stage, a last hold stage and a last antenna stage |
+| `make final` | both levels to GDS: the partition through three ECO rounds and a hold stage, the top through one ECO round, hold stages in shift and func (with electrical and setup repair), two antenna stages, a fix stage, a last hold stage, a shift-mode hold stage and a last antenna stage |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode and resolved per mode and corner, in `build/handoff` |
-| `make signoff` | full rebuild, both sign-off runs with the release bars (`--release`) and every check below (hours) |
+| `make signoff` | full rebuild, then both sign-off runs with the release bars (`--release`) beside every check below (hours) |
 | `make bench` | the testbench through the sign-off command at both levels |
 | `make bench-faults` | the `source_stop` run on the RTL and on three seeded faults |
 | `make gate` | scan shift of every chain, four-state reset and BIST on the final netlists |
