@@ -268,4 +268,9 @@ so it is no release run.
   from the same database needs a new sign-off run before the level above
   can pass ``lvs`` (R25).
 * The clock-pin slew of the top rose from 98.0 to 102.6 ps (limit
-  150 ps); it was not traced to a stage.
+  150 ps), at the same pin as in R22 (``u_ifft0/u_engine/index_pipe[6][4]``,
+  on leaf net ``clknet_5_1__leaf_engine_clk[0]_regs``). The fix stage
+  routed that net again: its extracted capacitance (the stage's SPEF) was
+  0.131 pF from the first ECO round through the last hold stage and
+  0.140 pF from the fix stage on (R22's last stage: 0.131 pF). Why the new
+  route is longer was not looked into.

@@ -253,7 +253,8 @@ Open:
   setup nor its worst hold; the ECO rounds were not probed
   (runs/r25_top_routes.rst, section 5);
 * the top's clock-pin slew rose from 98.0 to 102.6 ps between R22 and
-  R25b (limit 150 ps), not traced to a stage;
+  R25b (limit 150 ps): the fix stage routed the leaf net of the worst pin
+  again, 0.131 to 0.140 pF; why that route is longer was not looked into;
 * a GDS written again from the same database has new dates in its header
   and needs its own sign-off run before the top's `lvs` passes (R25);
 * the partition views' input margins are taken with an ideal edge on the
