@@ -160,7 +160,8 @@ flat_timing_fault:
 	  sta -no_init -exit scripts/flat_timing.tcl)
 
 # A view whose margin moved off its database, one padded past the pessimism
-# limit, and a view that is not there
+# limit, one whose input margins forget the data slew (an ideal data edge,
+# as the views were written up to run R25b), and a view that is not there
 view_check_fault:
 	@mkdir -p $(FAULT_DIR)
 	$(PYTHON) $(CASES)/shift_view.py $(TIMING_PAIR_VIEW_TYP) $(FAULT_DIR)/view_shifted_typ.lib ctl_plan -0.2 \
@@ -173,6 +174,11 @@ view_check_fault:
 	$(call expect_failure,view_padded_margin,^FAIL  typ: the view is pessimistic by more than, \
 	  $(PYTHON) scripts/view_check.py --out $(FAULT_DIR)/view_padded --corners typ --jobs $(TIMING_SESSIONS) $(VIEW_ARGS) \
 	  --view typ=$(FAULT_DIR)/view_padded_typ.lib)
+	$(PYTHON) $(CASES)/ideal_edge_view.py $(TIMING_PAIR_VIEW_TYP) $(FAULT_DIR)/view_ideal_edge_typ.lib \
+	  > $(FAULT_DIR)/view_ideal_edge_make.log 2>&1
+	$(call expect_failure,view_ideal_edge,^FAIL  typ: the view is optimistic by more than .* .scan_in setup, \
+	  $(PYTHON) scripts/view_check.py --out $(FAULT_DIR)/view_ideal_edge --corners typ --jobs $(TIMING_SESSIONS) $(VIEW_ARGS) \
+	  --view typ=$(FAULT_DIR)/view_ideal_edge_typ.lib)
 	$(call expect_failure,view_missing,^ERROR cannot read .*absent_typ.lib, \
 	  $(PYTHON) scripts/view_check.py --out $(FAULT_DIR)/view_missing --corners typ $(VIEW_ARGS) \
 	  --view typ=$(CASES)/absent_typ.lib)

@@ -114,8 +114,9 @@ def table_of(path, name, table):
 
 
 def read_view(path):
-    """Pins of the view: direction, setup and hold margins over the clock slew, and
-    late and early clock-to-output tables over clock slew and load."""
+    """Pins of the view: direction, setup and hold margins over the clock slew
+    (and the data slew where the table has a second index), and late and early
+    clock-to-output tables over clock slew and load."""
     text = Path(path).read_text().replace("\\\n", " ")
     statements, _ = parse_group(tokens(text), 0)
     cells = [cell_body for name, _, body, _ in statements if name == "library" and body
@@ -140,10 +141,7 @@ def read_view(path):
                     table = tables.get(f"{edge}_constraint")
                     if table is None:
                         continue
-                    index_1, index_2, values = table_of(path, f"{name} {kind} {edge}", table)
-                    if index_2:
-                        raise CheckError(f"{path}: {name} {kind} {edge} depends on more than the clock slew")
-                    pin[side][edge] = (index_1, index_2, values)
+                    pin[side][edge] = table_of(path, f"{name} {kind} {edge}", table)
             elif kind == "rising_edge":
                 side = "early" if attributes.get("min_delay_flag") == "true" else "late"
                 for edge in ("rise", "fall"):
@@ -191,7 +189,8 @@ def linear(index, values, x):
 
 
 def at(table, slew, load=None):
-    """A table read at a clock slew, and at a load where it has one."""
+    """A table read at a clock slew, and at a load (or, for a margin, a data
+    slew) where it has a second index."""
     index_1, index_2, values = table
     if not index_2:
         return linear(index_1, values, slew) if index_1 else values[0]
@@ -226,6 +225,7 @@ def read_figures(path):
 def top_figures(path):
     clock = {}
     pins = {}
+    slews = {}
     period = None
     for row in read_figures(path):
         if row[0] == "period":
@@ -235,11 +235,17 @@ def top_figures(path):
         elif row[0] == "pin":
             _, instance, port, direction, side, edge, arrival, slack = row
             pins[(instance, port, side, edge)] = (direction, float(arrival), float(slack))
+        elif row[0] == "input_slew":
+            _, instance, port, max_rise, max_fall, min_rise, min_fall = row
+            slews.setdefault(instance, {})[port] = (max_rise, max_fall, min_rise, min_fall)
         elif row[0] != "corner":
             raise CheckError(f"{path}: unknown row {row[0]}")
     if period is None or not clock:
         raise CheckError(f"{path}: no clock period or partition clock")
-    return period, clock, pins
+    for instance in clock:
+        if not slews.get(instance):
+            raise CheckError(f"{path}: no input slews at {instance}")
+    return period, clock, pins, slews
 
 
 def pair_figures(path):
@@ -248,7 +254,7 @@ def pair_figures(path):
     for row in read_figures(path):
         if row[0] in figures:
             figures[row[0]][(row[1], row[2])] = float(row[3])
-        elif row[0] in ("corner", "conditions", "spef"):
+        elif row[0] in ("corner", "conditions", "spef", "data_slews"):
             facts[row[0]] = row[1]
         elif row[0] in ("clock_slew", "load"):
             facts[row[0]] = float(row[1])
@@ -282,10 +288,12 @@ def group_of(port):
     return re.sub(r"\[\d+\]$", "", port)
 
 
-def compare(corner, view, reproduction, netlists, derates):
+def compare(corner, view, reproduction, netlists, derates, slews):
     """Rows of the view table and the list of failures for one corner. Each
-    instance reads the view at its own clock slew and the SDC's output load;
-    clock-to-output is derated as the top's SDC derates the view's arcs."""
+    instance reads the view at its own clock slew, its inputs' margins at the
+    data slews that the top gives them (late for setup, early for hold), and
+    clock-to-output at the SDC's output load, derated as the top's SDC
+    derates the view's arcs."""
     failures = []
     bits = {}
     figures, reproduction_facts = reproduction
@@ -294,9 +302,9 @@ def compare(corner, view, reproduction, netlists, derates):
         if abs(load - netlist_facts["load"]) > 1e-9:
             raise CheckError(f"{corner}: output loads differ between sessions")
 
-    def view_figure(pin, kind, edge, slew):
+    def view_figure(pin, kind, edge, slew, data_slew=0.0):
         if kind in ("setup", "hold"):
-            return at(pin[kind][edge], slew)
+            return at(pin[kind][edge], slew, data_slew)
         side = "late" if kind == "output_max" else "early"
         return at(pin[side][edge], slew, load) * derates[side]
 
@@ -334,7 +342,14 @@ def compare(corner, view, reproduction, netlists, derates):
                 if value is None:
                     failures.append(f"{corner}: {instance} {port} {edge} {label}: no netlist figure")
                     continue
-                view_value = view_figure(pin, kind, edge, facts["clock_slew"])
+                data_slew = 0.0
+                if kind in ("setup", "hold"):
+                    given = slews.get(instance, {}).get(port)
+                    if given is None:
+                        failures.append(f"{corner}: {instance} {port}: no input slew from the top")
+                        continue
+                    data_slew = float(given[("setup", "hold").index(kind) * 2 + ("rise", "fall").index(edge)])
+                view_value = view_figure(pin, kind, edge, facts["clock_slew"], data_slew)
                 optimism = view_value - value if kind == "output_min" else value - view_value
                 key = (group_of(port), label)
                 entry = bits.setdefault(key, {"bits": set(), "worst": None, "pessimism": None})
@@ -377,7 +392,7 @@ def compare(corner, view, reproduction, netlists, derates):
 
 def budgets(corner, top, netlists, budget):
     """What the top gives each partition port group, against the port budgets."""
-    period, clock, pins = top
+    period, clock, pins, _ = top
     worst = {}
     for (instance, port, side, edge), (direction, arrival, slack) in pins.items():
         if instance not in netlists:
@@ -495,10 +510,14 @@ def main():
         second = []
         for corner in options.corners:
             for instance, clock in sorted(tops[corner][1].items()):
+                # The data slews that the top gives this copy's inputs
+                slew_file = out / f"pair_{corner}_{instance}_slews.tsv"
+                slew_file.write_text("".join("\t".join((port,) + values) + "\n"
+                                             for port, values in sorted(tops[corner][3][instance].items())))
                 second.append((f"pair_{corner}_{instance}", {
                     "VIEW_LEVEL": "dbf_pair", "VIEW_CORNER": corner, "VIEW_CONDITIONS": "netlist",
                     "VIEW_PAIR_NETLIST": options.pair_netlist, "VIEW_PAIR_SPEF": paths["pair-spef"][corner],
-                    "VIEW_CLOCK_SLEW": f"{clock['slew']:.5f}"}))
+                    "VIEW_CLOCK_SLEW": f"{clock['slew']:.5f}", "VIEW_DATA_SLEWS": str(slew_file)}))
         with ThreadPoolExecutor(max_workers=max(1, options.jobs)) as pool:
             list(pool.map(launch, second))
     except CheckError as error:
@@ -509,11 +528,11 @@ def main():
     failures = []
     lines = []
     for corner in options.corners:
-        period, clock, _ = tops[corner]
+        period, clock, _, slews = tops[corner]
         reproduction = pair_figures(out / f"pair_{corner}_view.tsv")
         netlists = {instance: pair_figures(out / f"pair_{corner}_{instance}.tsv") for instance in sorted(clock)}
         try:
-            rows, corner_failures, residuals = compare(corner, views[corner], reproduction, netlists, derates)
+            rows, corner_failures, residuals = compare(corner, views[corner], reproduction, netlists, derates, slews)
         except CheckError as error:
             print(f"ERROR {error}")
             return 2
@@ -525,6 +544,10 @@ def main():
         lines.append("  clock at the partition pins from the top (ns): " + ", ".join(
             f"{instance} {value['early']:.3f} to {value['late']:.3f}, slew {value['slew']:.3f}"
             for instance, value in sorted(clock.items())))
+        lines.append("  data slew at the partition inputs from the top, late / early, largest (ns): " + ", ".join(
+            f"{instance} {max(max(float(v) for v in values[:2]) for values in ports.values()):.3f} / "
+            f"{max(max(float(v) for v in values[2:]) for values in ports.values()):.3f}"
+            for instance, ports in sorted(slews.items())))
         lines.append(f"  mean clock arrival at the flops from the pin (ns): at a clock slew of "
                      f"{grid_slews[corner]:.3f} ns {reproduction[1]['mean_arrival']:.3f}, netlist " + ", ".join(
                          f"{instance} {facts['mean_arrival']:.3f}" for instance, (_, facts) in sorted(netlists.items())))

@@ -4,7 +4,7 @@
 
 # Run as: VIEW_LEVEL=dbf_top|dbf_pair VIEW_CORNER=slow|typ|fast VIEW_OUT=file ... sta -no_init -exit scripts/view_check.tcl
 set repo [file normalize [file dirname [info script]]/..]
-set usage "usage: VIEW_LEVEL=dbf_top|dbf_pair VIEW_CORNER=slow|typ|fast VIEW_OUT= VIEW_TOP_NETLIST= VIEW_TOP_SPEF= VIEW_PAIR_NETLIST= VIEW_PAIR_SPEF= VIEW_PAIR_LIB= \[VIEW_CONDITIONS=netlist|view VIEW_CLOCK_SLEW=\] sta -no_init -exit scripts/view_check.tcl"
+set usage "usage: VIEW_LEVEL=dbf_top|dbf_pair VIEW_CORNER=slow|typ|fast VIEW_OUT= VIEW_TOP_NETLIST= VIEW_TOP_SPEF= VIEW_PAIR_NETLIST= VIEW_PAIR_SPEF= VIEW_PAIR_LIB= \[VIEW_CONDITIONS=netlist|view VIEW_CLOCK_SLEW= VIEW_DATA_SLEWS=\] sta -no_init -exit scripts/view_check.tcl"
 
 proc abort {message} {
   puts "ERROR $message"
@@ -147,6 +147,21 @@ if {$level eq "dbf_top"} {
         continue
       }
       set direction [get_property $pin direction]
+      # The slew the top's driver gives each input, late and early, at
+      # which the view's margins are read
+      if {$direction eq "input"} {
+        set slews {}
+        foreach side {max min} {
+          foreach edge {rise fall} {
+            set slew [get_property $pin slew_${side}_$edge]
+            if {![string is double -strict $slew]} {
+              abort "$name/$port: no $side $edge slew"
+            }
+            lappend slews [ns $slew]
+          }
+        }
+        record input_slew $name $port {*}$slews
+      }
       foreach side {max min} {
         foreach edge {rise fall} {
           set arrival [get_property $pin arrival_${side}_$edge]
@@ -226,6 +241,45 @@ if {$level eq "dbf_pair"} {
   set_input_transition $clock_slew [get_ports clk]
 
   set data_inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
+
+  # The slews that the top's drivers give the data inputs of one copy, late
+  # and early: lines of port, late rise, late fall, early rise, early fall.
+  # Without the file every data edge is ideal, as the view's own database
+  # is read at a data slew of zero.
+  set data_slews [setting VIEW_DATA_SLEWS]
+  if {$data_slews ne ""} {
+    array set input_port {}
+    foreach port $data_inputs {
+      set input_port([get_full_name $port]) $port
+    }
+    set handle [open [readable $data_slews]]
+    set given 0
+    foreach line [split [read $handle] \n] {
+      if {$line eq ""} {
+        continue
+      }
+      set fields [split $line \t]
+      if {[llength $fields] != 5} {
+        abort "$data_slews: unparsed line '$line'"
+      }
+      lassign $fields name max_rise max_fall min_rise min_fall
+      if {![info exists input_port($name)]} {
+        abort "$data_slews: no data input $name"
+      }
+      set port $input_port($name)
+      foreach {side edge value} [list max rise $max_rise max fall $max_fall min rise $min_rise min fall $min_fall] {
+        if {![string is double -strict $value] || $value < 0} {
+          abort "$data_slews: '$value' is not a slew in ns ($name)"
+        }
+        set_input_transition -$side -$edge $value $port
+      }
+      incr given
+    }
+    close $handle
+    if {$given != [llength $data_inputs]} {
+      abort "$data_slews: slews for $given of [llength $data_inputs] data inputs"
+    }
+  }
   set_input_delay  0.0 -clock clk $data_inputs
   set_output_delay 0.0 -clock clk [all_outputs]
   set period [get_property [get_clocks clk] period]
@@ -234,6 +288,7 @@ if {$level eq "dbf_pair"} {
   record conditions $conditions
   record spef $pair_spef
   record clock_slew $clock_slew
+  record data_slews [expr {$data_slews eq "" ? "ideal" : $data_slews}]
 
   # Output load of the SDC copy, at which the view's tables are read
   set loads {}

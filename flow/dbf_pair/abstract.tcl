@@ -64,6 +64,9 @@ set early_derate [sdc_derate $sdc early]
 # port nets and the SDC's 0.020 pF
 set clock_slews [env_or PD_VIEW_CLOCK_SLEWS {0.02 0.06 0.10 0.14 0.18 0.24 0.32 0.45}]
 set loads       {0.0 0.005 0.020 0.050 0.100 0.200 0.400}
+# Data slews span the top's drivers at the partition inputs: up to 1.66 ns
+# at the slow corner (run R25b), under the kit's 2.5 ns limit
+set data_slews  [env_or PD_VIEW_DATA_SLEWS {0.0 0.1 0.2 0.35 0.5 0.65 0.8 1.0 1.25 1.6 2.0}]
 
 # One property of the view undone at a time, for the run record's table
 set ::view_port_wires [env_or PD_VIEW_PORT_WIRES 1]
@@ -75,10 +78,10 @@ if {![env_or PD_VIEW_DERATE 1]} {
   }
 }
 
-set view [view_characterise $clock_slews $loads $sram_masters refresh_parasitics]
+set view [view_characterise $clock_slews $data_slews $loads $sram_masters refresh_parasitics]
 set area [expr {[ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]] * \
                 [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]}]
-view_write $out_dir/${design}_$corner.lib ${design}_$corner $design $area $view $clock_slews $loads \
+view_write $out_dir/${design}_$corner.lib ${design}_$corner $design $area $view $clock_slews $data_slews $loads \
   $late_derate $early_derate
 puts "views: $design $corner written, [dict size [dict get $view inputs]] input figures,\
   [dict size [dict get $view outputs]] output tables"

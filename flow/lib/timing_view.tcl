@@ -7,9 +7,13 @@
 # port delays against the clock edge on the pin. Every figure is a table
 # over the clock slew at the pin, since the copies of a block see different
 # slews from the top's tree (0.077 to 0.187 ns at the slow corner, run R22),
-# and the insertion delay follows it. Clock-to-output comes as a late and
-# an early arc. Each is stored without the cell derate of the top's SDC,
-# which applies it again to the view's arcs.
+# and the insertion delay follows it. Input margins are tables over the
+# data slew at the pin too: the top's drivers give its partition inputs
+# slews up to 1.66 ns at the slow corner (run R25b), and a margin taken at
+# an ideal data edge read up to 0.51 ns too small for setup there.
+# Clock-to-output comes as a late and an early arc. Each is stored without
+# the cell derate of the top's SDC, which applies it again to the view's
+# arcs.
 
 # Settings that undo one property of the view at a time, to measure what
 # each is worth against the netlist: view_port_wires 0 times outputs at
@@ -153,8 +157,9 @@ proc view_port_capacitance {port} {
 # ----------------------------------------------------------------------------
 
 # Returns a dict of tables: input margins, outputs and clock tree, each
-# figure a list over clock_slews (outputs a list over loads within that)
-proc view_characterise {clock_slews loads skip_masters refresh_parasitics} {
+# figure a list over clock_slews (input margins a list over data_slews within
+# that, outputs a list over loads)
+proc view_characterise {clock_slews data_slews loads skip_masters refresh_parasitics} {
   set clock [get_ports clk]
   set inputs [lsearch -all -inline -not -exact [all_inputs] $clock]
   set outputs [all_outputs]
@@ -184,9 +189,21 @@ proc view_characterise {clock_slews loads skip_masters refresh_parasitics} {
     set_input_transition $slew $clock
     set_load 0.0 $outputs
     $refresh_parasitics
-    dict for {name edges} [view_input_margins $inputs $period] {
-      dict for {edge pair} $edges {
-        dict lappend margins [list $name $edge] $pair
+    set row [dict create]
+    foreach data_slew $data_slews {
+      set_input_transition $data_slew $inputs
+      dict for {name edges} [view_input_margins $inputs $period] {
+        dict for {edge pair} $edges {
+          dict lappend row [list $name $edge] $pair
+        }
+      }
+    }
+    set_input_transition 0.0 $inputs
+    # A margin that some data slew lacks leaves the whole row out, so that
+    # every table is complete
+    dict for {key pairs} $row {
+      if {[llength $pairs] == [llength $data_slews]} {
+        dict lappend margins $key $pairs
       }
     }
     lappend tree [view_clock_tree $skip_masters]
@@ -244,7 +261,7 @@ proc view_bus_of {name} {
 
 # late_derate and early_derate are the cell derates that the top applies to
 # the view's arcs
-proc view_write {path library cell area view clock_slews loads late_derate early_derate} {
+proc view_write {path library cell area view clock_slews data_slews loads late_derate early_derate} {
   set handle [open $path w]
   puts $handle "library ($library) \{"
   puts $handle "  delay_model : table_lookup;"
@@ -266,9 +283,11 @@ proc view_write {path library cell area view clock_slews loads late_derate early
   }
   puts $handle "  slew_derate_from_library : 1.0;"
   puts $handle ""
-  puts $handle "  lu_table_template(clock_slew) \{"
+  puts $handle "  lu_table_template(clock_data_slew) \{"
   puts $handle "    variable_1 : related_pin_transition;"
+  puts $handle "    variable_2 : constrained_pin_transition;"
   puts $handle "    index_1(\"[view_numbers $clock_slews]\");"
+  puts $handle "    index_2(\"[view_numbers $data_slews]\");"
   puts $handle "  \}"
   puts $handle "  lu_table_template(clock_slew_load) \{"
   puts $handle "    variable_1 : input_net_transition;"
@@ -334,13 +353,14 @@ proc view_write {path library cell area view clock_slews loads late_derate early
       puts $handle "      direction : $direction;"
       foreach member [lsort -dictionary [dict keys $ports]] {
         if {[lindex [view_bus_of $member] 0] eq $bus && [lindex [view_bus_of $member] 1] ne ""} {
-          view_write_pin $handle "      " $member $direction $view $clock_slews $loads \
+          view_write_pin $handle "      " $member $direction $view $clock_slews $data_slews $loads \
             $late_derate $early_derate
         }
       }
       puts $handle "    \}"
     } elseif {$bit eq ""} {
-      view_write_pin $handle "    " $name $direction $view $clock_slews $loads $late_derate $early_derate
+      view_write_pin $handle "    " $name $direction $view $clock_slews $data_slews $loads \
+        $late_derate $early_derate
     }
   }
   puts $handle "  \}"
@@ -348,7 +368,7 @@ proc view_write {path library cell area view clock_slews loads late_derate early
   close $handle
 }
 
-proc view_write_pin {handle indent name direction view clock_slews loads late_derate early_derate} {
+proc view_write_pin {handle indent name direction view clock_slews data_slews loads late_derate early_derate} {
   puts $handle "${indent}pin (\"$name\") \{"
   puts $handle "$indent  direction : $direction;"
   if {$direction eq "input"} {
@@ -366,8 +386,12 @@ proc view_write_pin {handle indent name direction view clock_slews loads late_de
         if {![dict exists $view inputs $key]} {
           continue
         }
-        set values [lmap pair [dict get $view inputs $key] {lindex $pair $column}]
-        view_table $handle "$indent    " ${edge}_constraint clock_slew $clock_slews {} $values
+        set rows [dict get $view inputs $key]
+        if {[llength $rows] != [llength $clock_slews]} {
+          utl::error FLW 195 "view: $name $edge has margins at [llength $rows] of [llength $clock_slews] clock slews"
+        }
+        set values [lmap row $rows {lmap pair $row {lindex $pair $column}}]
+        view_table $handle "$indent    " ${edge}_constraint clock_data_slew $clock_slews $data_slews $values
       }
       puts $handle "$indent  \}"
     }

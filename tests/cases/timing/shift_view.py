@@ -26,14 +26,23 @@ for index, line in enumerate(lines):
     if inside_pin and f"timing_type : {check}_rising" in line:
         inside_setup = True
     if inside_setup and "rise_constraint" in line:
-        # Every point of the table over the clock slew moves
-        for offset in range(1, 4):
-            match = re.search(r'values\("([-0-9., ]+)"\)', lines[index + offset])
-            if match:
-                shifted = ", ".join(f"{float(value) + shift:.5f}" for value in match.group(1).split(","))
-                lines[index + offset] = lines[index + offset].replace(match.group(1), shifted)
-                moved += 1
-                break
+        # Every point of the table moves, over the clock slew and, in a
+        # table of two indices, the data slew, whose rows run over lines
+        offset = 1
+        while index + offset < len(lines) and "values(" not in lines[index + offset] \
+                and "}" not in lines[index + offset]:
+            offset += 1
+        if index + offset < len(lines) and "values(" in lines[index + offset]:
+            while index + offset < len(lines):
+                row = lines[index + offset]
+                for group in re.findall(r'"([-0-9., ]+)"', row):
+                    shifted = ", ".join(f"{float(value) + shift:.5f}" for value in group.split(","))
+                    row = row.replace(f'"{group}"', f'"{shifted}"', 1)
+                    moved += 1
+                lines[index + offset] = row
+                if ");" in row:
+                    break
+                offset += 1
         if not moved:
             sys.exit(f"{source}: no {check} margin values under {pin}")
         break
