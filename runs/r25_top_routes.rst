@@ -269,8 +269,11 @@ so it is no release run.
   can pass ``lvs`` (R25).
 * The clock-pin slew of the top rose from 98.0 to 102.6 ps (limit
   150 ps), at the same pin as in R22 (``u_ifft0/u_engine/index_pipe[6][4]``,
-  on leaf net ``clknet_5_1__leaf_engine_clk[0]_regs``). The fix stage
-  routed that net again: its extracted capacitance (the stage's SPEF) was
-  0.131 pF from the first ECO round through the last hold stage and
-  0.140 pF from the fix stage on (R22's last stage: 0.131 pF). Why the new
-  route is longer was not looked into.
+  on leaf net ``clknet_5_1__leaf_engine_clk[0]_regs``). Its extracted
+  capacitance rose from 0.131 to 0.140 pF. This bullet first put the rise
+  at the fix stage and called the route longer; run R27 read every
+  stage's SPEF and database of R25b and found otherwise: the rise comes at
+  the first antenna stage, the net's own route is the same in every stage
+  (682.56 um, 21 vias), and the added capacitance is coupling to
+  ``bist_addr[6]``, which that stage routed again beside it
+  (runs/r27_view_data_slew.rst, section 5).

@@ -197,3 +197,9 @@ and the top's run with ``--record``; runs/r25b_checks.txt). R25c, ``make
 signoff`` in R25b's built tree, has no row of its own: its figures are
 R25b's (runs/r25c_make_signoff.txt). The routed top picture is now that
 of R25b.
+r27_view_data_slew.rst gives R27, which ran no stage and has no row: the
+view check timing each partition copy with the data slews that the top
+gives its inputs, R25b's views failing it (0.513 ns optimistic at the slow
+corner), views over the data slew written on R25b's partition database
+passing it (0.002 ns), and the cause of the top's clock-pin slew rise
+(coupling to a net that the first antenna stage routed again).
