@@ -248,15 +248,18 @@ its own corner (``flow/lib/timing_view.tcl``), with the extraction that
 sign-off uses at that corner, the 5% derates of the partition's SDC and the
 partition's port wires. Its figures are tables over the clock slew at
 ``clk`` (0.02 to 0.45 ns), because the four copies see different slews
-from the top's tree and their flops' clock follows it. The figures are
-listed below.
+from the top's tree and their flops' clock follows it. Each input margin
+is a table over the data slew at the pin as well (0 to 2.0 ns, eleven
+points), because the top's drivers give the partition inputs slews up to
+1.67 ns at the slow corner, and a slow edge needs more setup and less
+hold. The figures are listed below.
 
 ===================  =======================================================
 figure               content
 ===================  =======================================================
 input setup, hold    ``setup_rising`` and ``hold_rising`` margins to
-                     ``clk``, over the clock slew, derated as inside the
-                     partition
+                     ``clk``, over the clock slew and the data slew,
+                     derated as inside the partition
 clock to output      two ``rising_edge`` arcs, late and early (the early one
                      with ``min_delay_flag``), over the clock slew and the
                      load (0 to 0.4 pF), with the output slew
@@ -274,36 +277,39 @@ optimistic by 5%. The input margins already hold the partition's derate,
 and no ``-cell_check`` derate is set, so they are used as they stand.
 
 ``make view_check`` times the partition netlist at each corner with the
-clock slew that the top gives each copy at its pin and no driving cell,
-and reads each view at that slew. It fails on any figure that is more than
+clock slew that the top gives each copy at its pin, the slews that the
+top gives its inputs (late for setup, early for hold) and no driving
+cell, and reads each view at those slews. It fails on any figure that is more than
 0.010 ns optimistic or more than 0.100 ns pessimistic against any copy, and
 it is a step of ``make signoff``. The views written by
 ``write_timing_model`` up to run R22 were optimistic by up to 0.486 ns at
 the slow corner. Most of that came from the missing derates and the
 nominal extraction (runs/r23_views.rst, section 3.2).
 
-The largest optimism and pessimism of the views of run R23 against the
-partition netlist are listed below, by figure class, with R22's top
-giving the clock (slews at the four pins 0.082 to 0.196 ns at the slow
-corner and 0.034 to 0.124 ns at the fast corner; runs/r23_view_check.txt).
-Run R25b's top, built against these views (0.080 to 0.194 ns and 0.033
-to 0.126 ns at the pins), gives the same table (runs/r25b_checks.txt).
-Each view gives its own database back at a clock slew of 0.1 ns to within
-0.1 ps.
+Up to run R26 the input margins were taken at an ideal data edge. Read
+at the slews that the top gives, those views were optimistic by up to
+0.513 ns at the slow corner (``scan_in`` setup at ``u_pair3``, 1.656 ns of
+slew) and pessimistic by up to 0.465 ns for hold (run R27,
+runs/r27_view_data_slew.rst). The largest optimism and pessimism of the
+views over the data slew against the partition netlist are listed below,
+by figure class, from run R28 (``make signoff`` from a clean checkout of
+commit 85e7eec; its top was placed, repaired and signed off against these
+views; clock slews at the four pins 0.08 to 0.19 ns at the slow corner,
+data slews up to 1.669 ns at the slow corner and 0.698 ns at the fast
+corner). Each view gives its own database back at a clock slew of 0.1 ns
+and a data slew of zero to within 0.1 ps.
 
-======  ===========  ==========  ==============  ===============  ==========
-corner  input setup  input hold  output, late    output, early    pessimism
-======  ===========  ==========  ==============  ===============  ==========
-slow    0.000 ns     0.001 ns    0.001 ns        0.000 ns         0.001 ns
-typ     0.000 ns     0.002 ns    0.002 ns        0.000 ns         0.001 ns
-fast    0.000 ns     0.000 ns    0.000 ns        0.000 ns         0.000 ns
-======  ===========  ==========  ==============  ===============  ==========
+======  ==================  ==================
+corner  worst optimism      worst pessimism
+======  ==================  ==================
+slow    0.003 ns            0.003 ns
+typ     0.002 ns            0.002 ns
+fast    0.003 ns            0.003 ns
+======  ==================  ==================
 
-Flat timing of run R25b, whose top was placed, repaired and signed off
-against these views, passes in every mode and corner: setup +0.248 ns at
-the slow corner (a path inside a partition; the top's own worst is +0.279
-ns), hold +0.033 ns at the fast corner in every mode (runs/r25b_checks.txt).
-Run R22, on the old views, read +0.195 ns and +0.013 ns.
+Flat timing of run R28 passes in every mode and corner: setup +0.118 ns
+at the slow corner, hold +0.026 ns at the fast corner in shift mode. Run R26, on the views at
+an ideal data edge, read +0.248 ns and +0.033 ns.
 
 12 Open items
 =============
@@ -313,17 +319,22 @@ run R18, from a clean checkout). Main's flow has changed since (the
 partition clock-pin buffers, the last hold stages, swapped pins routed
 again, the partition views of section 11, TopMetal1 capacity beside the
 straps in the top's repair stages and a shift-mode hold stage on the top's
-last routes). Both levels of main sign off in run R25b, a continued build
-(runs/r25_top_routes.rst). The items below are still open.
+last routes). Two runs of ``make signoff`` from clean checkouts were made
+(runs/r26_clean_runs.rst): R26, before the views over the data slew,
+passed every step; R28, with them, failed only the top's ``record`` check,
+whose rows were then renewed from its build. The items below are still
+open.
 
 =================  =========================================================
 item               state
 =================  =========================================================
-release            main's flow has not been run as one ``make signoff``
-                   from a clean checkout
-view input slew    the views' input margins are taken with an ideal edge
-                   at the data pin, so they do not follow the slew that the
-                   top's drivers give; the effect was not measured
+release            no release follows 1.2: main's flow with the renewed
+                   record has not been run as one ``make signoff`` from a
+                   clean checkout
+top setup margin   +0.117 ns in R28 against +0.279 ns in R26: the fix stage
+                   left the ``m_axis_tready`` path at +0.073 ns (flow),
+                   above the 0.05 ns margin below which the last hold
+                   stage repairs setup
 port budgets in    the partition's stages and the ECO rounds read the SDC
 the flow           before the parasitics, so their port budgets may refer
                    to another register than sign-off's; only the top's

@@ -98,6 +98,10 @@ R25    dbf_top   sign-off   e33fdfc     --        --        -0.062     --     --
 R25b   dbf_top   antenna    7352d45     +0.279    0.00      +0.033     0      --
 R25b   dbf_pair  sign-off   7352d45     +0.248    --        +0.050     0      380,550
 R25b   dbf_top   sign-off   7352d45     +0.279    --        +0.033     0      589,110
+R26    dbf_pair  sign-off   a07b392     +0.248    --        +0.050     0      380,550
+R26    dbf_top   sign-off   a07b392     +0.279    --        +0.033     0      589,110
+R28    dbf_top   antenna    85e7eec     +0.073    0.00      +0.033     0      --
+R28    dbf_top   sign-off   85e7eec     +0.117    --        +0.027     0      589,265
 =====  ========  =========  ==========  ========  ========  =========  =====  ===========
 
 Hold in R06 and later is the worst of the slow and fast corners. From R07
@@ -203,3 +207,12 @@ gives its inputs, R25b's views failing it (0.513 ns optimistic at the slow
 corner), views over the data slew written on R25b's partition database
 passing it (0.002 ns), and the cause of the top's clock-pin slew rise
 (coupling to a net that the first antenna stage routed again).
+r26_clean_runs.rst gives R26, ``make signoff`` from a clean checkout of
+commit a07b392 (its sign-off rows are the runs with the release bars, all
+14 steps passed, R25b's databases byte for byte), and R28, the same from
+commit 85e7eec with the views over the data slew (its antenna row is the
+top's last stage, flow extraction; its sign-off row the run with the
+release bars, which failed only ``record``; its partition repeats R26's).
+R28r, the top's ``--record`` run on R28's build, gave the same figures as
+R28's own sign-off run and has no row. The routed top picture is now that
+of R28.
