@@ -149,8 +149,8 @@ is over the bench's sustained frames with the SRAMs counted by access.
 | partition outline | 1.3:1 | die 1,163.52 x 895.86 um (1.308:1 core) | run R28 (`make outline_report`) |
 | channels between partitions | at most 25 um | 22.68 um | run R28 (`make outline_report`) |
 | partition cells | 32,000 at most | 20,023 after synthesis (top 25,304) | run R23 |
-| idle standard-cell power | 15% of full load | 3.8% over a window as long as the full load's (42.67 us) | run R25b (`make power-ratios`; method in runs/r22_power_windows.rst) |
-| partial-load power | 65% of full load | 63.7% with SRAMs counted by access, over slots 7 to 16 (63.8% over slot 7 alone, R22) | run R25b (`make power-ratios`; method in runs/r22_power_windows.rst) |
+| idle standard-cell power | 15% of full load | 3.8% over a window as long as the full load's (42.67 us) | run R28 (`make power-ratios`; method in runs/r22_power_windows.rst) |
+| partial-load power | 65% of full load | 63.7% with SRAMs counted by access, over slots 7 to 16 (63.8% over slot 7 alone, R22) | run R28 (`make power-ratios`; method in runs/r22_power_windows.rst) |
 | workload power, full / partial / idle | | 275.2 / 175.3 / 6.9 mW (estimates: zero-delay activity, SRAMs by access); the ten slots of each window spread over 1.2%, 0.6% and 0.2% of its mean | `make power-reports` on the databases of run R26 (commit a07b392; runs/r26_power_reports.txt), the same as on R25b's |
 | scan chains | longest chain sets the shift count | partition 5 of 467 to 468; top 30 of 98 to 468 | run R28 (`make gate`) |
 | scan shift, reset and BIST on the netlists | pass | every chain shifts, no control output unknown after reset, BIST clean and with 7 planted faults each reported at its macro and word | run R28 (`make gate`, `make gate-cases`) |
@@ -309,6 +309,9 @@ Open:
   count; top 3 and 6 (all) and 90 and 111 (control). None of them changes
   a port of the block that the top's bench can see (runs/r16_release.rst,
   section 4, and runs/r23_mutants.rst).
+
+`signoff/pending` holds no row: no `tool:` item stands, and the locked
+limits are unchanged.
 
 ## Use
 
