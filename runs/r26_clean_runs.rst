@@ -144,6 +144,10 @@ hold +0.026782 ns, 273.8 mW, IR drop 0.786% VDD (9.43 mV) and 0.747% VSS
 Setup moved by 0.163 ns, within the record's tolerance of 2% of the
 period (0.167 ns); the endpoint count is the one figure outside it.
 
+``make power-reports`` on R28's build gave 275.42, 175.42 and 6.94 mW for
+full load, partial load and idle, the ten slots of each window within
+1.23%, 0.56% and 0.20% of its mean (runs/r28_power_reports.txt).
+
 4 Record renewed from R28
 =========================
 

@@ -151,7 +151,7 @@ is over the bench's sustained frames with the SRAMs counted by access.
 | partition cells | 32,000 at most | 20,023 after synthesis (top 25,304) | run R23 |
 | idle standard-cell power | 15% of full load | 3.8% over a window as long as the full load's (42.67 us) | run R28 (`make power-ratios`; method in runs/r22_power_windows.rst) |
 | partial-load power | 65% of full load | 63.7% with SRAMs counted by access, over slots 7 to 16 (63.8% over slot 7 alone, R22) | run R28 (`make power-ratios`; method in runs/r22_power_windows.rst) |
-| workload power, full / partial / idle | | 275.2 / 175.3 / 6.9 mW (estimates: zero-delay activity, SRAMs by access); the ten slots of each window spread over 1.2%, 0.6% and 0.2% of its mean | `make power-reports` on the databases of run R26 (commit a07b392; runs/r26_power_reports.txt), the same as on R25b's |
+| workload power, full / partial / idle | | 275.4 / 175.4 / 6.9 mW (estimates: zero-delay activity, SRAMs by access); the ten slots of each window spread over 1.2%, 0.6% and 0.2% of its mean; R26: 275.2 / 175.3 / 6.9 mW | `make power-reports` on the databases of run R28 (runs/r28_power_reports.txt) and R26 (runs/r26_power_reports.txt) |
 | scan chains | longest chain sets the shift count | partition 5 of 467 to 468; top 30 of 98 to 468 | run R28 (`make gate`) |
 | scan shift, reset and BIST on the netlists | pass | every chain shifts, no control output unknown after reset, BIST clean and with 7 planted faults each reported at its macro and word | run R28 (`make gate`, `make gate-cases`) |
 
