@@ -102,6 +102,8 @@ R26    dbf_pair  sign-off   a07b392     +0.248    --        +0.050     0      38
 R26    dbf_top   sign-off   a07b392     +0.279    --        +0.033     0      589,110
 R28    dbf_top   antenna    85e7eec     +0.073    0.00      +0.033     0      --
 R28    dbf_top   sign-off   85e7eec     +0.117    --        +0.027     0      589,265
+R29    dbf_pair  sign-off   e78dbd9     +0.248    --        +0.050     0      380,550
+R29    dbf_top   sign-off   e78dbd9     +0.117    --        +0.027     0      589,265
 =====  ========  =========  ==========  ========  ========  =========  =====  ===========
 
 Hold in R06 and later is the worst of the slow and fast corners. From R07
@@ -216,3 +218,7 @@ release bars, which failed only ``record``; its partition repeats R26's).
 R28r, the top's ``--record`` run on R28's build, gave the same figures as
 R28's own sign-off run and has no row. The routed top picture is now that
 of R28.
+r29_release13.rst gives R29, release 1.3: ``make signoff`` from a clean
+checkout of commit e78dbd9, all 14 steps passed, with R28's databases
+byte for byte (its sign-off rows are the runs with the release bars).
+The routed pictures of both levels are R29's.
