@@ -125,11 +125,12 @@ specified from the taps, and the drop up to the taps belongs to the chip.
 The power of the three workloads is listed below (typical corner, the
 routed netlists of both levels with their nominal extraction, each over a
 sustained window of ten frame slots, ``make power-reports`` on the
-databases of run R22, runs/r22_power_windows.txt; release runs R17 and R18
-gave 276.3, 176.5 and 7.9 mW in all over a partial window of one slot and
-a shorter idle window, runs/r18_power_reports.txt). The figures rest on zero-delay activity
-and, for the SRAMs, on accesses counted from the enable waveforms with the
-kit's typical-only Liberty, so they are estimates.
+databases of release run R29, runs/r29_power_reports.txt; release runs
+R17 and R18 gave 276.3, 176.5 and 7.9 mW in all over a partial window of
+one slot and a shorter idle window, runs/r18_power_reports.txt). The
+figures rest on zero-delay activity and, for the SRAMs, on accesses
+counted from the enable waveforms with the kit's typical-only Liberty, so
+they are estimates.
 
 =======================  =========  ============  ======
 part                     full load  partial load  idle
@@ -138,13 +139,13 @@ pair 0                   49.3 mW    44.0 mW       0.0 mW
 pair 1                   49.3 mW    44.1 mW       0.0 mW
 pair 2                   49.3 mW    43.9 mW       0.0 mW
 pair 3                   49.4 mW    0.1 mW        0.0 mW
-inverse engines          24.9 mW    12.5 mW       0.0 mW
+inverse engines          24.9 mW    12.4 mW       0.0 mW
 beam banks               25.3 mW    12.7 mW       0.0 mW
-top clock tree           21.9 mW    14.3 mW       5.6 mW
-register file            0.2 mW     0.2 mW        0.3 mW
-rest of the top          5.7 mW     3.6 mW        0.9 mW
+top clock tree           22.0 mW    14.3 mW       5.7 mW
+register file            0.3 mW     0.3 mW        0.3 mW
+rest of the top          5.8 mW     3.6 mW        0.9 mW
 leakage                  0.03 mW    0.03 mW       0.03 mW
-total                    275.3 mW   175.4 mW      6.9 mW
+total                    275.4 mW   175.4 mW      6.9 mW
 =======================  =========  ============  ======
 
 Idle standard-cell power is 3.8% of full load (limit 15%) and partial
@@ -156,27 +157,25 @@ of single slots stays close to each window's mean, as listed below.
 =============  ==========  ==========  ==========  ==========
 workload       min         max         mean        std/mean
 =============  ==========  ==========  ==========  ==========
-full load      274.74 mW   278.13 mW   275.41 mW   0.34%
-partial load   175.12 mW   176.11 mW   175.47 mW   0.19%
-idle           6.88 mW     6.89 mW     6.89 mW     0.06%
+full load      274.86 mW   278.25 mW   275.54 mW   0.34%
+partial load   175.17 mW   176.15 mW   175.51 mW   0.19%
+idle           6.93 mW     6.95 mW     6.94 mW     0.06%
 =============  ==========  ==========  ==========  ==========
 
 The worst static drops at full load are listed below, from the sign-off
-runs of release run R17 (release 1.1), which those of release run R18
-(release 1.2) repeat. The top's drop is taken from its taps at the power
-of the whole block.
+runs of release run R29 (release 1.3). The top's drop is taken from its
+taps at the power of the whole block.
 
 =========  ===========  ===================  ===================  ========
 level      power        drop VDD             drop VSS             limit
 =========  ===========  ===================  ===================  ========
-partition  49.0 mW      1.03 mV (0.09%)      1.03 mV (0.09%)      0.6%
-block      274.7 mW     9.29 mV (0.77%)      8.99 mV (0.75%)      1.0%
+partition  49.0 mW      1.02 mV (0.09%)      1.02 mV (0.09%)      0.6%
+block      273.8 mW     9.43 mV (0.79%)      8.97 mV (0.75%)      1.0%
 =========  ===========  ===================  ===================  ========
 
 The power ratios of release runs R17 and R18 (``make power-ratios`` on
 their routed netlists, partial load over slot 7 alone) were 4.3% and
-63.9%; those of run R22 are 3.8% and 63.8% over the same windows, the
-top's clock tree being smaller, and 3.8% and 63.7% over the sustained
+63.9%; those of release run R29 are 3.8% and 63.7% over the sustained
 windows.
 
 9 Views
@@ -292,9 +291,9 @@ at the slews that the top gives, those views were optimistic by up to
 slew) and pessimistic by up to 0.465 ns for hold (run R27,
 runs/r27_view_data_slew.rst). The largest optimism and pessimism of the
 views over the data slew against the partition netlist are listed below,
-by figure class, from run R28 (``make signoff`` from a clean checkout of
-commit 85e7eec; its top was placed, repaired and signed off against these
-views; clock slews at the four pins 0.08 to 0.19 ns at the slow corner,
+by figure class, from release run R29 (release 1.3, ``make signoff``
+from a clean checkout of commit e78dbd9; its top was placed, repaired and
+signed off against these views; clock slews at the four pins 0.08 to 0.19 ns at the slow corner,
 data slews up to 1.669 ns at the slow corner and 0.698 ns at the fast
 corner). Each view gives its own database back at a clock slew of 0.1 ns
 and a data slew of zero to within 0.1 ps.
@@ -307,36 +306,36 @@ typ     0.002 ns            0.002 ns
 fast    0.003 ns            0.003 ns
 ======  ==================  ==================
 
-Flat timing of run R28 passes in every mode and corner: setup +0.118 ns
-at the slow corner, hold +0.026 ns at the fast corner in shift mode. Run R26, on the views at
-an ideal data edge, read +0.248 ns and +0.033 ns.
+Flat timing of release run R29 passes in every mode and corner: setup
++0.118 ns at the slow corner, hold +0.026 ns at the fast corner in shift
+mode. Run R26, on the views at an ideal data edge, read +0.248 ns and
++0.033 ns.
 
 12 Open items
 =============
 
-Both levels are signed off with the release bars in release 1.2 (release
-run R18, from a clean checkout). Main's flow has changed since (the
-partition clock-pin buffers, the last hold stages, swapped pins routed
-again, the partition views of section 11, TopMetal1 capacity beside the
-straps in the top's repair stages and a shift-mode hold stage on the top's
-last routes). Two runs of ``make signoff`` from clean checkouts were made
-(runs/r26_clean_runs.rst): R26, before the views over the data slew,
-passed every step; R28, with them, failed only the top's ``record`` check,
-whose rows were then renewed from its build. The items below are still
-open.
+Both levels are signed off with the release bars in release 1.3 (release
+run R29, from a clean checkout of commit e78dbd9,
+runs/r29_release13.rst). The items below are open.
 
 =================  =========================================================
 item               state
 =================  =========================================================
-release            no release follows 1.2: main's flow with the renewed
-                   record has not been run as one ``make signoff`` from a
-                   clean checkout
-top setup margin   +0.117 ns in R28 against +0.279 ns in R26: the fix stage
-                   left the ``m_axis_tready`` path at +0.073 ns (flow),
-                   above the 0.05 ns margin below which the last hold
-                   stage repairs setup
+top setup margin   +0.117 ns in R29 (and R28) against +0.279 ns in run
+                   R26: the fix stage left the ``m_axis_tready`` path at
+                   +0.073 ns (flow), above the 0.05 ns margin below which
+                   the last hold stage repairs setup. The builds differ
+                   from the route stage's first global route on, whose one
+                   differing input is the partition views
 port budgets in    the partition's stages and the ECO rounds read the SDC
 the flow           before the parasitics, so their port budgets may refer
                    to another register than sign-off's; only the top's
-                   shift-mode hold stage reads them first
+                   shift-mode hold stage reads them first. On the first
+                   ECO rounds' input databases port-bound paths move by up
+                   to 0.057 ns; the worst register paths do not
+clock leaf nets    no spacing rule, so a signal routed beside a leaf net
+                   moves the clock-pin slew (103.7 ps against the 150 ps
+                   limit)
+GDS header         the GDS writer stamps the date, so the hand-off GDS
+                   files of two runs of the same database differ
 =================  =========================================================

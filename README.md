@@ -12,22 +12,33 @@ root. The block has 16 SRAM macros.
 
 ![dbf_top routed](runs/dbf_top_route.png)
 
-The routed top of run R28: the four partitions in the
+The routed top of release run R29: the four partitions in the
 corners, the spine between them with the two inverse units in their bands
 between their beam banks, the ports on the south edge.
 
 ![dbf_pair routed](runs/dbf_pair_route.png)
 
-The routed partition, macros against the west edge (`u_wram`, `u_bank1`,
-`u_bank0`) and the port edge to the east (release run R17, repeated by R18; the same layout
-as runs R12, R14 and R16).
+The routed partition of release run R29, macros against the west edge
+(`u_wram`, `u_bank1`, `u_bank0`) and the port edge to the east.
 
-## Present state
+## Release 1.3
 
-Main's flow is that of commit b04aad9 (`make signoff`'s script that of
-commit 2eedc5b), and it differs from release 1.2
-in these points (runs/r21_release.rst, runs/r23_views.rst,
-runs/r25_top_routes.rst and runs/r27_view_data_slew.rst):
+Release 1.3 is commit e78dbd9 (tag `release-1.3`). Both levels are signed
+off: SIGNOFF PASS with the release bars for the partition (30 checks) and
+for the top (31 checks), and every own check of `make signoff` passes,
+`view_check` among them.
+
+The release run is R29 (runs/r29_release13.rst): `THREADS=8 make signoff`
+from a clean clone of commit e78dbd9, with `build` linked to an empty
+folder. The script ran every step itself and passed all 14 (build 9,377 s, 15,437 s in all;
+runs/r29_make_signoff.txt). The build step's `make handoff` wrote 42
+files with a SHA-256 manifest (runs/r29_handoff_manifest.txt). Its
+databases repeat those of run R28 (commit 85e7eec, the same flow) byte for byte (both `final.odb` files; in the manifest only the GDS files, whose headers carry dates, and the SPEF files differ).
+The commits after e78dbd9 hold records and documents only.
+
+Release 1.3 differs from release 1.2 in these points of the flow
+(runs/r21_release.rst, runs/r23_views.rst, runs/r25_top_routes.rst and
+runs/r27_view_data_slew.rst); the RTL is release 1.2's:
 
 * a `sg13g2_buf_16` beside each partition's root gate drives the
   partition's `clk` pin, put in before the top's tree;
@@ -40,7 +51,7 @@ runs/r25_top_routes.rst and runs/r27_view_data_slew.rst):
   timing (`flow/lib/timing_view.tcl`): the corner's sign-off extraction,
   the SDC's derates, the port wires, late and early clock-to-output arcs,
   every figure a table over the clock slew at `clk`, and each input
-  margin a table over the data slew at the pin as well (commit b04aad9).
+  margin a table over the data slew at the pin as well.
   `make view_check` is a step of `make signoff`, and times each partition
   copy with the slews that the top gives its inputs;
 * the power ratios are taken over sustained windows (partial load over
@@ -51,44 +62,23 @@ runs/r25_top_routes.rst and runs/r27_view_data_slew.rst):
 * the top's repair stages put a routing obstruction beside each TopMetal1
   strap for their incremental global routes (`flow/lib/strap_halo.tcl`),
   since the global router took the track next to a strap, which the
-  spacing rule bars, as free. R23's first antenna stage had ended on a
-  TopMetal1 short after 64 iterations; with the halos it routed clean in
-  four;
+  spacing rule bars, as free;
 * a shift-mode hold stage (`5_shift`) follows the last func hold stage,
   and reads the SDC after the parasitics, so that the port budgets'
-  reference register is picked as sign-off picks it. Without it R25's top
-  missed shift-mode hold by 0.062 ns at 25 AXI-Lite inputs.
+  reference register is picked as sign-off picks it.
 
-Two runs of `THREADS=8 make signoff` from clean checkouts, each with
-`build` linked to an empty folder, were made (runs/r26_clean_runs.rst):
+Release 1.3 against release 1.2 (R18), from the release runs:
 
-* **R26, commit a07b392** (the flow before the views over the data
-  slew) passed all 14 steps in 10,384 s: both levels SIGNOFF PASS with
-  the release bars and every own check, with R25b's figures and
-  databases (both `final.odb` files byte for byte). It was not tagged:
-  run R27 found that its partition views, whose input margins were taken
-  at an ideal data edge, are optimistic by up to 0.513 ns at the slow
-  corner at the slews that the top gives the partition inputs (up to
-  1.656 ns). No path failed on it, since flat timing passes, but the
-  views are a hand-off item and miss their 0.010 ns target.
-* **R28, commit 85e7eec** (views over the data slew) gave the partition
-  SIGNOFF PASS with the release bars (R26's database) and the top 30
-  passing checks and one failing, `record`: the count of endpoints under
-  timing exceptions was 1,428 against the record's 1,412 (the top's
-  repairs differ from R26's from the route stage on; what moved that
-  count was not traced). Its top setup is +0.117 ns
-  (`m_axis_tready` to `u_stream_out/credits[2]`), against +0.279 ns in
-  R26. Every own check of the script passed on R28, `view_check`
-  among them (at most 0.003 ns optimistic and 0.003 ns pessimistic at
-  the top's slews), and flat timing in every mode and corner.
-* The top rows of runs/signoff.csv were renewed from R28's build (run
-  R28r, `signoff run --record`, SIGNOFF PASS, 30 checks), in commit
-  b958fc1.
-
-No tag is set after release 1.2, which stays the last release. Release
-1.3 needs one `make signoff` from a clean checkout of a commit that holds
-the renewed record; with R26 repeating R25b byte for byte, such a run is
-expected to repeat R28, but it has not been made.
+| class | release 1.2 (R18) | release 1.3 (R29) |
+|---|---|---|
+| views, worst optimism slow / typ / fast | 0.708 / 0.355 / 0.199 ns (check with ideal data edges, runs/r18_view_check_b.txt) | 0.003 / 0.002 / 0.003 ns at the top's data slews (pessimism at most 0.003 ns); `view_check` is a step of `make signoff` |
+| partition setup / hold | +0.214 / +0.052 ns | +0.248 / +0.050 ns |
+| partition power, IR drop | 49.0 mW, 0.09% | 49.0 mW, 0.09% |
+| top setup / hold | +0.358 / +0.002 ns | +0.117 / +0.027 ns |
+| top power, IR drop VDD / VSS | 274.7 mW, 0.77% / 0.75% | 273.8 mW, 0.79% / 0.75% |
+| flat timing setup / hold | +0.214 / +0.002 ns | +0.118 / +0.026 ns |
+| idle / partial-load ratio | 4.3% / 63.9% (partial over slot 7 alone) | 3.8% / 63.7% (partial over slots 7 to 16 with its setting held from frame 3, idle over as long a window) |
+| workload power full / partial / idle | 276.3 / 176.5 / 7.9 mW | 275.4 / 175.4 / 6.9 mW (runs/r29_power_reports.txt) |
 
 ## Release 1.2
 
@@ -117,47 +107,65 @@ partition signed off, the top SIGNOFF FAIL with setup -0.489 ns, 58 antenna
 nets, 22 slew pins, 2 shorts and a BIST that missed the address-complement
 write fault.
 
-The figures below are those of main's flow: run R28 (commit 85e7eec,
-`make signoff` from a clean checkout) and its record run R28r for the
-top, and run R23 (commit a04f3f3) for the partition, whose database R26
-and R28 repeat byte for byte, unless a row says otherwise.
+The figures below are those of release run R29 (commit e78dbd9, release
+1.3), unless a row says otherwise.
 
 ## Targets and results
 
-Sign-off figures are from `signoff run` on the routed database; flow
-figures are the flow's own extraction and are marked so. Power at full load
-is over the bench's sustained frames with the SRAMs counted by access.
+Sign-off figures are from `signoff run` on the routed database, with the
+release bars; the other rows are the own checks of the same `make signoff`.
+Power at full load is over the bench's sustained frames with the SRAMs
+counted by access.
 
-| target | limit | measured | run, commit |
+| target | limit | measured | run |
 |---|---|---|---|
-| frame interval, full load | at most 512 cycles | 512 cycles | run R28 (top, 85e7eec), R23 (partition, a04f3f3) |
-| bench runs | all pass | 17 of 17 (top), 15 of 15 (partition) | run R28, R23 |
-| mutants caught, all / control | 85% / 70% at a release | partition 26 of 30 / 16 of 20 (86.7% / 80.0%) by the top's bench, 27 of 30 / 19 of 20 with the partition's own bench; top 28 of 30 / 18 of 20 (93.3% / 90%) | run R23 (partition), R28 (top) |
-| coverage, lines / branches | 90% | partition 97.8% / 97.8%; top 98.3% / 97.9% | run R23, R28 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks | run R23, R26, R28 (and release runs R16 to R18) |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record`, 30 checks; with the release bars R28 failed only `record` (1,428 excepted endpoints against 1,412), which was then renewed from R28r; R26 (commit a07b392, the views at an ideal data edge) SIGNOFF PASS with the release bars, 31 checks | run R28r, R28, R26 |
-| setup, slow corner | WNS >= 0 | partition +0.248 ns; top +0.117 ns (`m_axis_tready` to `u_stream_out/credits[2]`; +0.279 ns in R26) | run R23, R28 |
-| hold, every mode and corner | WNS >= 0 | partition +0.050 ns; top +0.027 ns (shift, fast corner, `s_axil_wdata[21]`) | run R23, R28 |
-| DRC, LVS, routing, antennas | clean | clean at both levels | run R23, R28 |
-| electrical limits | none over | none over at both levels | run R23, R28 |
-| clock-pin slew | 150 ps at typical | partition 120.5 ps; top 103.7 ps | run R23, R28 |
-| static IR drop, full load | 0.6% (partition), 1.0% (top) | partition 0.09% (1.02 mV); top 0.79% VDD (9.43 mV), 0.75% VSS (8.97 mV) | run R23, R28 |
-| power, full load | | partition 49.0 mW; block 273.8 mW, each partition at 49.0 mW of its own run | run R23, R28 |
-| flat timing, top with its partitions | WNS >= 0 | passes in every mode and corner: setup +0.118 ns, hold +0.026 ns (shift, fast); no failing path in any class | run R28 (`make flat_timing`) |
-| partition views against the partition netlist | optimism at most 0.010 ns, pessimism at most 0.100 ns, each copy at its clock slew and at the slews that the top gives its inputs | at most 0.003 ns optimistic and 0.003 ns pessimistic at every corner (data slews up to 1.669 ns); R26's views, at an ideal data edge, 0.513 ns optimistic at the slow corner under the same check (R27) | run R28 (`make view_check`), R27 |
-| die area | 1,042,400 um2 (partition), 6,020,700 um2 (top) | 1,042,351 um2; 6,020,615 um2 (goal check passes) | run R23, R28 |
-| partition outline | 1.3:1 | die 1,163.52 x 895.86 um (1.308:1 core) | run R28 (`make outline_report`) |
-| channels between partitions | at most 25 um | 22.68 um | run R28 (`make outline_report`) |
-| partition cells | 32,000 at most | 20,023 after synthesis (top 25,304) | run R23 |
-| idle standard-cell power | 15% of full load | 3.8% over a window as long as the full load's (42.67 us) | run R28 (`make power-ratios`; method in runs/r22_power_windows.rst) |
-| partial-load power | 65% of full load | 63.7% with SRAMs counted by access, over slots 7 to 16 (63.8% over slot 7 alone, R22) | run R28 (`make power-ratios`; method in runs/r22_power_windows.rst) |
-| workload power, full / partial / idle | | 275.4 / 175.4 / 6.9 mW (estimates: zero-delay activity, SRAMs by access); the ten slots of each window spread over 1.2%, 0.6% and 0.2% of its mean; R26: 275.2 / 175.3 / 6.9 mW | `make power-reports` on the databases of run R28 (runs/r28_power_reports.txt) and R26 (runs/r26_power_reports.txt) |
-| scan chains | longest chain sets the shift count | partition 5 of 467 to 468; top 30 of 98 to 468 | run R28 (`make gate`) |
-| scan shift, reset and BIST on the netlists | pass | every chain shifts, no control output unknown after reset, BIST clean and with 7 planted faults each reported at its macro and word | run R28 (`make gate`, `make gate-cases`) |
+| frame interval, full load | at most 512 cycles | 512 cycles | R29 |
+| bench runs | all pass | 17 of 17 (top), 15 of 15 (partition) | R29 |
+| mutants caught, all / control | 85% / 70% at a release | partition 26 of 30 / 16 of 20 (86.7% / 80.0%) by the top's bench; top 28 of 30 / 18 of 20 (93.3% / 90%). The partition's own bench also catches partition mutants 20, 100, 102 and 107 (run R23, outside a release; the release bars count the top's bench) | R29 |
+| coverage, lines / branches | 90% | partition 97.8% / 97.8%; top 98.3% / 97.9% | R29 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks | R29 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks (`record` passes against the rows renewed from R28r) | R29 |
+| setup, slow corner | WNS >= 0 | partition +0.248 ns; top +0.117 ns (`m_axis_tready` to `u_stream_out/credits[2]`) | R29 |
+| hold, every mode and corner | WNS >= 0 | partition +0.050 ns; top +0.027 ns (shift, fast corner, `s_axil_wdata[21]`) | R29 |
+| DRC, LVS, routing, antennas | clean | clean at both levels | R29 |
+| electrical limits | none over | none over at both levels | R29 |
+| clock-pin slew | 150 ps at typical | partition 120.5 ps; top 103.7 ps | R29 |
+| static IR drop, full load | 0.6% (partition), 1.0% (top) | partition 0.09% (1.02 mV); top 0.79% VDD (9.43 mV), 0.75% VSS (8.97 mV) | R29 |
+| power, full load | | partition 49.0 mW; block 273.8 mW, each partition at 49.0 mW of its own run | R29 |
+| flat timing, top with its partitions | WNS >= 0 | passes in every mode and corner: setup +0.118 ns, hold +0.026 ns (shift, fast); no failing path in any class | R29 (`flat_timing` step) |
+| partition views against the partition netlist | optimism at most 0.010 ns, pessimism at most 0.100 ns, each copy at its clock slew and at the slews that the top gives its inputs | at most 0.003 ns optimistic and 0.003 ns pessimistic at every corner (data slews up to 1.669 ns); release 1.2's views were 0.708 ns optimistic at the slow corner at ideal data edges (runs/r18_view_check_b.txt) | R29 (`views` step) |
+| die area | 1,042,400 um2 (partition), 6,020,700 um2 (top) | 1,042,351 um2; 6,020,615 um2 (goal check passes) | R29 |
+| partition outline | 1.3:1 | die 1,163.52 x 895.86 um (1.308:1 core) | R29 (`outline` step) |
+| channels between partitions | at most 25 um | 22.68 um | R29 (`outline` step) |
+| partition cells | 32,000 at most | 20,023 after synthesis (top 25,304) | R29 |
+| idle standard-cell power | 15% of full load | 3.8% over a window as long as the full load's (42.67 us) | R29 (`power` step; method in runs/r22_power_windows.rst) |
+| partial-load power | 65% of full load | 63.7% with SRAMs counted by access, over slots 7 to 16, the partial setting held from frame 3 to frame 17 | R29 (`power` step; method in runs/r22_power_windows.rst) |
+| workload power, full / partial / idle | | 275.4 / 175.4 / 6.9 mW (estimates: zero-delay activity, SRAMs by access); the ten slots of each window spread over 1.2%, 0.6% and 0.2% of its mean | `make power-reports` on the databases of R29 (runs/r29_power_reports.txt) |
+| scan chains | longest chain sets the shift count | partition 5 of 467 to 468; top 30 of 98 to 468 | R29 (`gate` step) |
+| scan shift, reset and BIST on the netlists | pass | every chain shifts, no control output unknown after reset, BIST clean and with 7 planted faults each reported at its macro and word | R29 (`gate` and `gate_cases` steps) |
 
 ## Status
 
-Closed after release 1.2, in runs R26 to R28 (runs/r26_clean_runs.rst,
+Closed in release 1.3, in run R29 (runs/r29_release13.rst):
+
+* main's flow released from a clean checkout: R29 (commit e78dbd9)
+  passed all 14 steps of `make signoff`, both levels SIGNOFF PASS with
+  the release bars, with R28's databases byte for byte;
+* the rise of the count of endpoints under timing exceptions (1,412 in
+  R26, 1,428 in R28): the input pins of antenna diodes on the `rst_n`
+  net, which the antenna stages placed where each run's routes needed
+  them, are path ends of the reset exceptions; no exception or timed
+  path changed;
+* why R28's top differs from R26's: the route stage's inputs are the same
+  but for the partition views, and its first global route already
+  differs; the later repairs follow from it (why the views reach the
+  global route stays open, below);
+* R28's long `clocks` step (4,094 s against R26's 991 s, with a sign-off
+  run beside it): R29's took 4,057 s alone, so it is not the load; the
+  step has been this slow since the top times the partitions through the
+  views over the data slew (where it spends the time was not looked into).
+
+Closed in release 1.3, in runs R26 to R28 (runs/r26_clean_runs.rst,
 runs/r27_view_data_slew.rst):
 
 * the partition views' input margins at an ideal data edge: found
@@ -168,15 +176,16 @@ runs/r27_view_data_slew.rst):
   built against the new views, reads at most 0.003 ns either way; a new
   bad case (`view_ideal_edge`) fails as it should;
 * main's flow from a clean checkout: R26 (commit a07b392) passed all 14
-  steps of `make signoff` with R25b's databases byte for byte; R28
-  (commit 85e7eec) passed every step but the top's `record` check, whose
-  rows were renewed from its build (commit b958fc1);
+  steps of `make signoff` with R25b's databases byte for byte, but its
+  views missed their target; R28 (commit 85e7eec) passed every step but
+  the top's `record` check, whose rows were renewed from its build
+  (commit b958fc1);
 * the cause of the top's clock-pin slew rise (98.0 to 102.6 ps in R25b,
   103.7 ps in R28, limit 150 ps): not a longer route of the leaf net, as
   R25's record had it, but 0.0117 pF of coupling to `bist_addr[6]`, which
   the first antenna stage routed again beside it.
 
-Closed after release 1.2, in runs R25 and R25b (runs/r25_top_routes.rst):
+Closed in release 1.3, in runs R25 and R25b (runs/r25_top_routes.rst):
 
 * the top's first antenna stage's TopMetal1 short (R23): the global router
   took the TopMetal1 track beside each strap, which the spacing rule bars,
@@ -189,7 +198,7 @@ Closed after release 1.2, in runs R25 and R25b (runs/r25_top_routes.rst):
 * the top signs off against the new partition views, with flat timing
   passing in every mode and corner and `make view_check` passing.
 
-Closed after release 1.2, in run R23 (runs/r23_views.rst,
+Closed in release 1.3, in run R23 (runs/r23_views.rst,
 runs/r23_mutants.rst):
 
 * the partition views, measured now from the partition's own timing:
@@ -209,7 +218,7 @@ runs/r23_mutants.rst):
   and 16 of 20, and the five other partition survivors cannot be seen at
   any port (runs/r23_mutants.rst).
 
-Closed after release 1.2, in run R22 (runs/r21_release.rst):
+Closed in release 1.3, in run R22 (runs/r21_release.rst):
 
 * the partition clock pins' slew, by an `sg13g2_buf_16` at each pin put in
   before the top's tree (0.077 to 0.187 ns at the slow corner, against up
@@ -280,29 +289,27 @@ the address-complement step that `make gate` failed on (a6e007f).
 
 Open:
 
-* no release follows 1.2. Release 1.3 needs one `make signoff` from a
-  clean checkout of a commit that holds the renewed record (b958fc1 or
-  later); such a run has not been made. R26 is not a release, since its
-  views miss their target at the top's data slews, and R28 failed the
-  record check before the renewal;
-* the top's setup margin fell from +0.279 ns (R26) to +0.117 ns (R28):
-  in R28 the fix stage left the `m_axis_tready` path at +0.073 ns (flow),
-  above the 0.05 ns margin below which the last hold stage repairs setup,
-  whereas in R26 it left -0.049 ns, which that stage repaired. Why the two
-  fix stages differ was not looked into; the count of endpoints under
-  timing exceptions also rose from 1,412 to 1,428, not traced;
-* R28's `clocks` step took 4,094 s against R26's 991 s, with a sign-off
-  run beside it; not looked into;
+* the top's setup margin is +0.117 ns (R29), against +0.279 ns in R26:
+  R28's and R29's fix stage left the `m_axis_tready` path at +0.073 ns
+  (flow), above the 0.05 ns margin below which the last hold stage
+  repairs setup, whereas R26's left -0.049 ns, which that stage repaired.
+  The two builds differ from the route stage's first global route on,
+  whose one differing input is the partition views; why the global route
+  depends on the views was not looked into (runs/r29_release13.rst,
+  section 5.2);
 * the partition's stages and every ECO round read the SDC before the
-  parasitics, so their port budgets may refer to another register than
+  parasitics, so their port budgets refer to another register than
   sign-off's (the top's shift-mode stage alone reads them first). On the
-  partition's hold-stage database the other order moves neither its worst
-  setup nor its worst hold; the ECO rounds were not probed
-  (runs/r25_top_routes.rst, section 5);
+  input databases of the first ECO rounds of R28 the worst register paths
+  do not move, and port-bound paths move by up to 0.057 ns, the largest
+  on the path that sets the top's setup figure, which the round sees
+  better than sign-off's order gives (runs/r29_release13.rst, section
+  5.3). The order is not changed;
 * the top's clock leaf nets have no spacing rule, so a signal rerouted
   beside one moves the clock-pin slew (R27);
 * a GDS written again from the same database has new dates in its header
-  and needs its own sign-off run before the top's `lvs` passes (R25);
+  and needs its own sign-off run before the top's `lvs` passes (R25); the
+  hand-off GDS files of R29 differ from R28's for that reason alone;
 * mutant survivors of the release counts: partition 20, 23, 25 and 30 (all)
   and 93, 100, 102 and 107 (control), of which 20, 100, 102 and 107 are
   caught by the partition's own bench, which the release bars do not
