@@ -137,7 +137,9 @@ A sample instant is one sample for each enabled element, in ascending tag
 order. An element counts as enabled when its pair is set both in the
 current pair mask (the mask applied at the last frame start) and in
 CTRL.PAIR_EN, so a pair whose enable waits for the next start is treated as
-disabled. The samples of one instant need not be back to back.
+disabled. The samples of one instant need not be back to back. Clearing RUN
+ends the instant in progress, and after RUN is set the first enabled element
+is expected.
 
 The outcome of a sample transfer is listed below.
 
@@ -308,7 +310,8 @@ STATUS.CORE_RESET reads 1 during a core reset and 0 once the core is out of
 reset. The other STATUS fields read their reset values during a core
 reset. STATUS.BUSY is set from a frame start until 544 cycles after it, and
 also while an inverse transform or the drain of the output stream is in
-progress. WL_ADDR.ADDR advances by one, wrapping from 511 to 0, after each
+progress, until the last sample has left ``m_axis_``. A clear of ORDER_ERR
+acts at the second ``clk`` edge after ``s_axil_bvalid`` rises. WL_ADDR.ADDR advances by one, wrapping from 511 to 0, after each
 word is written. WL_DATA0 and WL_DATA1 keep their values after a word is
 sent. BIST_STATUS.ABORTED is held in the ``axil_clk`` domain and is cleared
 by ``axil_rst_n`` and by the next BIST start.
@@ -393,7 +396,8 @@ FAIL_ADDR        word address of the failing access
 ===============  ==========================================================
 
 A passing run reads BUSY 0, DONE 1, FAIL 0 and ABORTED 0. A run ended by a
-core reset reads DONE 0 and ABORTED 1.
+core reset reads DONE 0 and ABORTED 1. When ``rst_n`` and ``axil_rst_n`` are
+both asserted during a run, ABORTED may read 0 or 1 afterwards.
 
 The macro numbers used by FAIL_MACRO are listed below.
 
@@ -431,7 +435,8 @@ lasts are listed below.
        access refused in core reset by the map of 5.2 is answered SLVERR.
    * - ``axil_rst_n``
      - Clears the AXI4-Lite slave and BIST_STATUS.ABORTED. A transaction in
-       progress is dropped without a response. Core settings, the frame
+       progress is dropped without a response. A write presented when
+       ``axil_rst_n`` falls may or may not take effect. Core settings, the frame
        pipeline and the streams are not affected.
      - ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are
        low, and no response is given.
@@ -440,7 +445,8 @@ Core register accesses are refused from the cycle in which the synchronized
 core reset asserts, two ``clk`` edges after ``rst_n`` falls at the pin. They
 are served again once the register port's own copy of the core reset has
 released, two ``axil_clk`` edges after ``rst_n`` rises at the pin, and an
-access in that cycle is served normally. STATUS.CORE_RESET shows this copy.
+access in that cycle is served normally. A write is refused or served by
+the state in its cycle 1. STATUS.CORE_RESET shows this copy.
 After the core reset ``s_axis_tready`` stays low until RUN is set.
 
 After ``axil_rst_n`` rises at the pin, ``s_axil_arready`` rises at the

@@ -209,10 +209,11 @@ Frame start s+1 happens in the first phase-0 cycle in which all of the
 following hold:
 
 * RUN is set and the core is not in BIST.
-* At least 512 cycles have passed since start s (no condition for the first
-  start after RUN is set).
+* At least 512 cycles have passed since start s, also when RUN was cleared
+  and set again in between.
 * All 32 sample instants of frame s have been accepted, counting only the
-  elements enabled both in the current pair mask and in the requested one.
+  elements enabled both in the current pair mask and in the requested one
+  (no condition for the first start after reset, RUN or BIST).
 * The beam buffer filled in slot s+1 (buffer ``(s-1) mod 4``, last used
   by frame s-5) has been drained.
 
