@@ -75,7 +75,7 @@ unit:
 	tests/unit/regs/run.sh
 	tests/unit/bist/run.sh
 
-# The restructured stream input against its frozen RTL, and the bad case
+# The restructured stream input against its plain RTL, and the bad case
 equiv:
 	tests/equiv/run.sh
 

@@ -34,11 +34,19 @@ module dbf_pair_input (
   logic        head_q;
   logic        push0;
   logic        push1;
+  logic        replace0;
+  logic        slot0;
   logic [23:0] head_data0;
   logic [23:0] head_data1;
 
   assign push0 = sample_valid & ~sample_element;
   assign push1 = sample_valid & sample_element;
+
+  // An instant cut between its two elements leaves an element-2p entry that
+  // never gets its partner. The next element-2p sample takes that entry
+  // over, so that both elements of a ring word belong to one instant.
+  assign replace0 = have0_q[tail1_q] & ~have1_q[tail1_q];
+  assign slot0    = replace0 ? tail1_q : tail0_q;
 
   // ==========================================================================
   // Queue storage
@@ -48,8 +56,8 @@ module dbf_pair_input (
   // always arrives first, so its entry also keeps the ring address.
   always_ff @(posedge storage_clk) begin
     if (push0) begin
-      entry_addr[tail0_q]  <= sample_addr;
-      entry_data0[tail0_q] <= sample_data;
+      entry_addr[slot0]  <= sample_addr;
+      entry_data0[slot0] <= sample_data;
     end
     if (push1) begin
       entry_data1[tail1_q] <= sample_data;
@@ -82,8 +90,8 @@ module dbf_pair_input (
         head_q          <= ~head_q;
       end
       if (push0) begin
-        have0_q[tail0_q] <= 1'b1;
-        tail0_q          <= ~tail0_q;
+        have0_q[slot0] <= 1'b1;
+        tail0_q        <= slot0 ^ 1'b1;
       end
       if (push1) begin
         have1_q[tail1_q] <= 1'b1;

@@ -348,7 +348,9 @@ module dbf_axil_slave
   // --------------------------------------------------------------------------
 
   // Count a run as finished only after BUSY has been seen, because DONE of
-  // the previous run can still read 1 just after a start.
+  // the previous run can still read 1 just after a start. A run that the
+  // core still reports busy is tracked again after axil_rst_n, so that a
+  // core reset ending it is reported.
   always_ff @(posedge axil_clk or negedge axil_rst_n) begin
     if (!axil_rst_n) begin
       bist_running   <= 1'b0;
@@ -358,11 +360,12 @@ module dbf_axil_slave
       bist_running   <= 1'b1;
       bist_seen_busy <= 1'b0;
       bist_aborted   <= 1'b0;
-    end else if (bist_running) begin
+    end else if (bist_running || bist_busy) begin
       if (core_reset) begin
         bist_running <= 1'b0;
         bist_aborted <= 1'b1;
       end else if (bist_busy) begin
+        bist_running   <= 1'b1;
         bist_seen_busy <= 1'b1;
       end else if (bist_seen_busy && bist_done) begin
         bist_running <= 1'b0;

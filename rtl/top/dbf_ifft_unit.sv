@@ -234,4 +234,24 @@ module dbf_ifft_unit (
     .b_bist_din  (b_bist_din[1])
   );
 
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+  // The synchronized reset starts unknown in netlist runs from a random
+  // state, so the checks wait until it has been seen asserted.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Port sharing on both banks
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) !(drain_read && engine_rd_en));
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) !(fill_write && engine_wr_en));
+`endif
+
 endmodule

@@ -4,7 +4,7 @@
 // ============================================================================
 // Generated from rtl/top/dbf_stream_in.sv by
 //   sed -e 1,3d -e 's/^module dbf_stream_in (/module dbf_stream_in_bad (/' \
-//     -e 's/(expected_tag == 3.(2 \* p + 1)) \&\& even_seen\[p\];/(expected_tag == 3'"'"'(2 * p + 1));/'
+//     -e 's/(expected_tag\[v\] == 3.(2 \* p + 1)) \&\& even_seen\[p\];/(expected_tag[v] == 3'"'"'(2 * p + 1));/'
 // with this header added. Do not edit.
 
 
@@ -53,12 +53,22 @@ module dbf_stream_in_bad (
   logic [4:0] tail_timer;
   logic [3:0] tail_pairs;
 
-  logic [7:0] element_mask;
-  logic [7:0] remaining;
-  logic       instant_open;
-  logic [2:0] expected_tag;
-  logic       expected_last;
+  logic [3:0] pairs_enabled;
+  logic [3:0] pair_active;
+  logic [2:0] last_tag;
+  logic       settled;
+  logic       fresh;
+  logic       idle_instant;
   logic       full;
+
+  // Expected element under the pairs held for the source's instant (index
+  // 0) and under the pairs enabled now (index 1)
+  logic [7:0] element_mask  [2];
+  logic [7:0] remaining     [2];
+  logic       instant_open  [2];
+  logic [2:0] expected_tag  [2];
+  logic       expected_last [2];
+  logic       take          [2];
 
   logic       transfer;
   logic       tag_enabled;
@@ -78,17 +88,18 @@ module dbf_stream_in_bad (
   logic [5:0] pair_instants [4];
   logic [3:0] whole_now;
 
-  // Next state of a cycle that takes the expected sample (index 1) and of
-  // any other cycle (index 0), each from registers only
-  logic       done_case     [2];
-  logic       ahead_case    [2];
-  logic [5:0] instants_case [2];
-  logic [3:0] position_case [2];
-  logic [3:0] age_case      [2];
-  logic       ready_case    [2];
-  logic       collection_case [2];
-  logic [3:0] odd_take;
-  logic [3:0] whole_case    [2];
+  // Next state for each mask (first index) of a cycle that takes the
+  // expected sample (second index 1) and of any other cycle (index 0), each
+  // from registers only
+  logic       done_case       [2][2];
+  logic       ahead_case      [2][2];
+  logic [5:0] instants_case   [2][2];
+  logic [3:0] position_case   [2][2];
+  logic [3:0] age_case        [2][2];
+  logic       ready_case      [2][2];
+  logic       collection_case [2][2];
+  logic [3:0] odd_take        [2];
+  logic [3:0] whole_case      [2][2];
   logic [1:0] whole_valid;
   logic [3:0] whole_queue [2];
 
@@ -98,27 +109,36 @@ module dbf_stream_in_bad (
 
   // Only pairs enabled now and still requested are expected, because the
   // start condition counts only those. Samples of other pairs are dropped.
+  // A pair added by a start is expected from the source's next instant,
+  // whose first tag is not above the one before, so that the start never
+  // cuts into the expected order of an instant in progress.
+  assign pairs_enabled = pair_enable_current & pair_enable_request;
+  assign settled       = last_tag == 3'd7;
+
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      element_mask[2*p]   = pair_enable_current[p] & pair_enable_request[p];
-      element_mask[2*p+1] = pair_enable_current[p] & pair_enable_request[p];
+      element_mask[0][2*p]   = pairs_enabled[p] & pair_active[p];
+      element_mask[0][2*p+1] = pairs_enabled[p] & pair_active[p];
+      element_mask[1][2*p]   = pairs_enabled[p];
+      element_mask[1][2*p+1] = pairs_enabled[p];
     end
   end
-
-  assign remaining    = element_mask & (8'hFF << position);
-  assign instant_open = |remaining;
 
   always_comb begin
-    expected_tag = 3'd0;
-    for (int e = 7; e >= 0; e--) begin
-      if (remaining[e]) begin
-        expected_tag = 3'(e);
+    for (int v = 0; v < 2; v++) begin
+      remaining[v]    = element_mask[v] & (8'hFF << position);
+      instant_open[v] = |remaining[v];
+      expected_tag[v] = 3'd0;
+      for (int e = 7; e >= 0; e--) begin
+        if (remaining[v][e]) begin
+          expected_tag[v] = 3'(e);
+        end
       end
+      expected_last[v] = (remaining[v] & (8'hFE << expected_tag[v])) == 8'd0;
     end
   end
 
-  assign expected_last = (remaining & (8'hFE << expected_tag)) == 8'd0;
-  assign full          = ahead && (instants == 6'(INSTANTS));
+  assign full = ahead && (instants == 6'(INSTANTS));
 
   // --------------------------------------------------------------------------
   // Acceptance
@@ -126,23 +146,40 @@ module dbf_stream_in_bad (
 
   // The port's budget leaves a few gates between the sample port and the
   // registers: a sample is taken only with the expected tag, so every next
-  // state below is computed from registers for both outcomes, with
-  // expected_tag standing for s_axis_tid, and accept only selects. An open
-  // instant's expected element is enabled, so accept needs no tag_enabled.
-  assign transfer    = s_axis_tvalid && s_axis_tready;
-  assign tag_enabled = element_mask[s_axis_tid];
-  assign accept      = transfer && instant_open && (s_axis_tid == expected_tag);
+  // state below is computed from registers for both masks and outcomes, with
+  // expected_tag standing for s_axis_tid, and fresh and accept only select.
+  // An open instant's expected element is enabled, so accept needs no
+  // tag_enabled.
+  assign transfer = s_axis_tvalid && s_axis_tready;
+  assign fresh    = settled || (transfer && s_axis_tid <= last_tag);
+
+  always_comb begin
+    for (int v = 0; v < 2; v++) begin
+      take[v] = instant_open[v] && (s_axis_tid == expected_tag[v]);
+    end
+  end
+
+  assign tag_enabled = fresh ? element_mask[1][s_axis_tid] : element_mask[0][s_axis_tid];
+  assign accept      = transfer && (fresh ? take[1] : take[0]);
   assign wrong_tag   = transfer && tag_enabled && !accept;
 
   // An instant also closes when a mask change leaves no element to wait for.
-  // With no pair enabled at all no instant is open, and none is counted.
-  assign done_case[0] = !full && !instant_open && position != 4'd0;
-  assign done_case[1] = !full && expected_last;
-  assign instant_done = accept ? done_case[1] : done_case[0];
+  // With no pair enabled an instant needs no sample, so the instants of the
+  // running frame are counted one per cycle and the frames keep starting.
+  assign idle_instant = (pairs_enabled == 4'd0) && !ahead;
+
+  always_comb begin
+    for (int v = 0; v < 2; v++) begin
+      done_case[v][0] = !full && !instant_open[v] && (position != 4'd0 || idle_instant);
+      done_case[v][1] = !full && expected_last[v];
+    end
+  end
+
+  assign instant_done = done_case[fresh][accept];
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      accept_pair[p] = accept && (expected_tag[2:1] == 2'(p));
+      accept_pair[p] = accept && (expected_tag[fresh][2:1] == 2'(p));
     end
   end
 
@@ -151,56 +188,58 @@ module dbf_stream_in_bad (
   // --------------------------------------------------------------------------
 
   always_comb begin
-    for (int c = 0; c < 2; c++) begin
-      ahead_case[c]    = ahead;
-      instants_case[c] = instants + 6'(done_case[c]);
-      position_case[c] = position;
-      age_case[c]      = age;
+    for (int v = 0; v < 2; v++) begin
+      for (int c = 0; c < 2; c++) begin
+        ahead_case[v][c]    = ahead;
+        instants_case[v][c] = instants + 6'(done_case[v][c]);
+        position_case[v][c] = position;
+        age_case[v][c]      = age;
 
-      if (done_case[c]) begin
-        position_case[c] = 4'd0;
-      end else if (c == 1) begin
-        position_case[c] = {1'b0, expected_tag} + 4'd1;
-      end
-
-      if (c == 1 && position == 4'd0) begin
-        age_case[c] = 4'd1;
-      end else if (age < 4'(INSTANT_GAP)) begin
-        age_case[c] = age + 4'd1;
-      end
-
-      // Frame s complete, collection runs ahead into frame s+1
-      if (!ahead && instants_case[c] == 6'(INSTANTS)) begin
-        ahead_case[c]    = 1'b1;
-        instants_case[c] = 6'd0;
-      end
-
-      if (frame_advance) begin
-        if (ahead_case[c] && instants_case[c] == 6'(INSTANTS)) begin
-          instants_case[c] = 6'd0;
-        end else begin
-          ahead_case[c] = 1'b0;
+        if (done_case[v][c]) begin
+          position_case[v][c] = 4'd0;
+        end else if (c == 1) begin
+          position_case[v][c] = {1'b0, expected_tag[v]} + 4'd1;
         end
-      end
 
-      if (!run || bist_active) begin
-        ahead_case[c]    = 1'b1;
-        instants_case[c] = 6'd0;
-        position_case[c] = 4'd0;
-        age_case[c]      = 4'(INSTANT_GAP);
-      end
+        if (c == 1 && position == 4'd0) begin
+          age_case[v][c] = 4'd1;
+        end else if (age < 4'(INSTANT_GAP)) begin
+          age_case[v][c] = age + 4'd1;
+        end
 
-      // No sample is taken before the first start applies a pair mask
-      ready_case[c] = run && started && !bist_active
-                   && !(ahead_case[c] && instants_case[c] == 6'(INSTANTS))
-                   && !(position_case[c] == 4'd0 && age_case[c] < 4'(INSTANT_GAP));
+        // Frame s complete, collection runs ahead into frame s+1
+        if (!ahead && instants_case[v][c] == 6'(INSTANTS)) begin
+          ahead_case[v][c]    = 1'b1;
+          instants_case[v][c] = 6'd0;
+        end
+
+        if (frame_advance) begin
+          if (ahead_case[v][c] && instants_case[v][c] == 6'(INSTANTS)) begin
+            instants_case[v][c] = 6'd0;
+          end else begin
+            ahead_case[v][c] = 1'b0;
+          end
+        end
+
+        if (!run || bist_active) begin
+          ahead_case[v][c]    = 1'b1;
+          instants_case[v][c] = 6'd0;
+          position_case[v][c] = 4'd0;
+          age_case[v][c]      = 4'(INSTANT_GAP);
+        end
+
+        // No sample is taken before the first start applies a pair mask
+        ready_case[v][c] = run && started && !bist_active
+                        && !(ahead_case[v][c] && instants_case[v][c] == 6'(INSTANTS))
+                        && !(position_case[v][c] == 4'd0 && age_case[v][c] < 4'(INSTANT_GAP));
+      end
     end
 
-    ahead_next    = accept ? ahead_case[1]    : ahead_case[0];
-    instants_next = accept ? instants_case[1] : instants_case[0];
-    position_next = accept ? position_case[1] : position_case[0];
-    age_next      = accept ? age_case[1]      : age_case[0];
-    ready_next    = accept ? ready_case[1]    : ready_case[0];
+    ahead_next    = ahead_case[fresh][accept];
+    instants_next = instants_case[fresh][accept];
+    position_next = position_case[fresh][accept];
+    age_next      = age_case[fresh][accept];
+    ready_next    = ready_case[fresh][accept];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -219,6 +258,24 @@ module dbf_stream_in_bad (
     end
   end
 
+  // Source instant tracking
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_tag    <= 3'd7;
+      pair_active <= '0;
+    end else if (!run || bist_active) begin
+      last_tag    <= 3'd7;
+      pair_active <= '0;
+    end else begin
+      if (transfer) begin
+        last_tag <= s_axis_tid;
+      end
+      if (fresh) begin
+        pair_active <= pair_enable_current;
+      end
+    end
+  end
+
   assign frame_complete = ahead;
 
   // --------------------------------------------------------------------------
@@ -227,18 +284,20 @@ module dbf_stream_in_bad (
 
   // A pair's quarter is whole when both of its elements were written in all
   // 32 instants. Only then may a frame that reads the quarter use the pair.
-  assign collection_case[0] = done_case[0] && (instants == 6'(INSTANTS - 1));
-  assign collection_case[1] = done_case[1] && (instants == 6'(INSTANTS - 1));
-  assign collection_done    = accept ? collection_case[1] : collection_case[0];
-
   always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      odd_take[p]      = (expected_tag == 3'(2 * p + 1));
-      odd_counted[p]   = accept && odd_take[p];
-      whole_case[0][p] = pair_instants[p] == 6'(INSTANTS);
-      whole_case[1][p] = (pair_instants[p] + 6'(odd_take[p])) == 6'(INSTANTS);
+    for (int v = 0; v < 2; v++) begin
+      for (int c = 0; c < 2; c++) begin
+        collection_case[v][c] = done_case[v][c] && (instants == 6'(INSTANTS - 1));
+      end
+      for (int p = 0; p < 4; p++) begin
+        odd_take[v][p]      = (expected_tag[v] == 3'(2 * p + 1));
+        whole_case[v][0][p] = pair_instants[p] == 6'(INSTANTS);
+        whole_case[v][1][p] = (pair_instants[p] + 6'(odd_take[v][p])) == 6'(INSTANTS);
+      end
     end
-    whole_now = accept ? whole_case[1] : whole_case[0];
+    collection_done = collection_case[fresh][accept];
+    odd_counted     = accept ? odd_take[fresh] : 4'd0;
+    whole_now       = whole_case[fresh][accept];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -256,7 +315,7 @@ module dbf_stream_in_bad (
       for (int p = 0; p < 4; p++) begin
         if (instant_done) begin
           even_seen[p] <= 1'b0;
-        end else if (accept && expected_tag == 3'(2 * p)) begin
+        end else if (accept && expected_tag[fresh] == 3'(2 * p)) begin
           even_seen[p] <= 1'b1;
         end
         if (collection_done) begin

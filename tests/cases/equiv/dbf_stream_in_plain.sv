@@ -1,14 +1,8 @@
 // ============================================================================
-// dbf_stream_in_frozen.sv -- the stream input as frozen, for the equivalence
-// check of its timing restructure (tests/equiv/run.sh)
+// dbf_stream_in_plain.sv -- stream input in plain form, equivalence reference
 // ============================================================================
-// Generated from rtl/top/dbf_stream_in.sv at commit c1f8c49 by
-//   git show c1f8c49:rtl/top/dbf_stream_in.sv | sed -e 1,3d \
-//     -e 's/^module dbf_stream_in (/module dbf_stream_in_frozen (/'
-// with this header added. Do not edit.
 
-
-module dbf_stream_in_frozen (
+module dbf_stream_in_plain (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -53,6 +47,11 @@ module dbf_stream_in_frozen (
   logic [4:0] tail_timer;
   logic [3:0] tail_pairs;
 
+  logic [3:0] pairs_enabled;
+  logic [3:0] pair_active;
+  logic [2:0] last_tag;
+  logic       fresh;
+  logic       idle_instant;
   logic [7:0] element_mask;
   logic [7:0] remaining;
   logic       instant_open;
@@ -86,10 +85,34 @@ module dbf_stream_in_frozen (
 
   // Only pairs enabled now and still requested are expected, because the
   // start condition counts only those. Samples of other pairs are dropped.
+  // A pair added by a start is expected from the source's next instant,
+  // whose first tag is not above the one before, so that the start never
+  // cuts into the expected order of an instant in progress.
+  assign transfer      = s_axis_tvalid && s_axis_tready;
+  assign fresh         = (last_tag == 3'd7) || (transfer && s_axis_tid <= last_tag);
+  assign pairs_enabled = pair_enable_current & pair_enable_request;
+
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      element_mask[2*p]   = pair_enable_current[p] & pair_enable_request[p];
-      element_mask[2*p+1] = pair_enable_current[p] & pair_enable_request[p];
+      element_mask[2*p]   = pairs_enabled[p] & (fresh | pair_active[p]);
+      element_mask[2*p+1] = pairs_enabled[p] & (fresh | pair_active[p]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_tag    <= 3'd7;
+      pair_active <= '0;
+    end else if (!run || bist_active) begin
+      last_tag    <= 3'd7;
+      pair_active <= '0;
+    end else begin
+      if (transfer) begin
+        last_tag <= s_axis_tid;
+      end
+      if (fresh) begin
+        pair_active <= pair_enable_current;
+      end
     end
   end
 
@@ -112,14 +135,16 @@ module dbf_stream_in_frozen (
   // Acceptance
   // --------------------------------------------------------------------------
 
-  assign transfer    = s_axis_tvalid && s_axis_tready;
   assign tag_enabled = element_mask[s_axis_tid];
   assign accept      = transfer && tag_enabled && instant_open && (s_axis_tid == expected_tag);
   assign wrong_tag   = transfer && tag_enabled && !accept;
 
   // An instant also closes when a mask change leaves no element to wait for.
-  // With no pair enabled at all no instant is open, and none is counted.
-  assign instant_done = !full && ((accept && expected_last) || (!instant_open && position != 4'd0));
+  // With no pair enabled an instant needs no sample, so the instants of the
+  // running frame are counted one per cycle and the frames keep starting.
+  assign idle_instant = (pairs_enabled == 4'd0) && !ahead;
+  assign instant_done = !full && ((accept && expected_last)
+                               || (!instant_open && (position != 4'd0 || idle_instant)));
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
