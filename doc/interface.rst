@@ -134,12 +134,23 @@ value otherwise.
 ----------------
 
 A sample instant is one sample for each enabled element, in ascending tag
-order. An element counts as enabled when its pair is set both in the
-current pair mask (the mask applied at the last frame start) and in
-CTRL.PAIR_EN, so a pair whose enable waits for the next start is treated as
-disabled. The samples of one instant need not be back to back. Clearing RUN
-ends the instant in progress, and after RUN is set the first enabled element
-is expected.
+order. The samples of one instant need not be back to back. An element
+counts as enabled when its pair is set both in CTRL.PAIR_EN and in the
+current pair mask, so a pair whose enable waits for the next start is
+treated as disabled. A pair cleared in CTRL.PAIR_EN is disabled at once. A
+pair that a frame start adds to the current mask is enabled from the
+source's next instant, which begins with the first sample whose tag is not
+above the tag of the sample before. When the last sample taken had tag 7,
+or none was taken since RUN was set, the pair is enabled at once. A start
+therefore never changes the expected order inside an instant that the
+source has begun.
+
+An instant with no enabled element needs no sample, so frames keep
+starting every 512 cycles with zero output. Clearing RUN ends the instant
+in progress, and after RUN is set the first enabled element is expected.
+Both elements of a pair are written into one ring word. When an instant
+ends between them, the sample of element 2p is dropped once the next one
+of that element arrives.
 
 The outcome of a sample transfer is listed below.
 
@@ -151,8 +162,7 @@ The outcome of a sample transfer is listed below.
      - outcome
    * - tag of the next expected enabled element
      - written into the history ring
-   * - tag of an element whose pair is not enabled in both the current
-       and the requested pair mask
+   * - tag of an element that is not enabled
      - accepted and discarded, without an error
    * - tag of an enabled element other than the next expected one
      - accepted and discarded, and STATUS.ORDER_ERR is set. The expected

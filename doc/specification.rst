@@ -212,8 +212,9 @@ following hold:
 * At least 512 cycles have passed since start s, also when RUN was cleared
   and set again in between.
 * All 32 sample instants of frame s have been accepted, counting only the
-  elements enabled both in the current pair mask and in the requested one
-  (no condition for the first start after reset, RUN or BIST).
+  enabled elements of the interface specification, section 4.1 (no
+  condition for the first start after reset, RUN or BIST). While no
+  element is enabled, the instants of frame s are counted one per cycle.
 * The beam buffer filled in slot s+1 (buffer ``(s-1) mod 4``, last used
   by frame s-5) has been drained.
 
@@ -228,8 +229,8 @@ CTRL values and a swap request take effect at a frame start and belong to
 the frame that starts. A frame keeps its settings through all its slots,
 so the settings travel down the pipeline with the data.
 
-A pair's samples are written only while the pair is enabled in both the
-current mask and the requested one. The ring quarter of frame F is whole for
+A pair's samples are written only while its elements are enabled as the
+interface specification, section 4.1, defines. The ring quarter of frame F is whole for
 a pair when both of its elements were written in all 32 instants of F. A
 pair contributes to frame F when it is enabled for F and its quarters of F-1
 and F are both whole, because the FFT of F reads exactly these two. The

@@ -36,7 +36,7 @@ step model       make model-check
 # Unit tests of the datapath, register and BIST units
 step unit        make unit
 
-# The restructured stream input proven equal to its frozen RTL
+# The restructured stream input proven equal to its plain RTL
 step equiv       make equiv
 
 # Power ratio check on its bad cases

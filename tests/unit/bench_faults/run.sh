@@ -32,7 +32,7 @@ build() {
   fi
   local rtl
   rtl="$work/rtl/common/dbf_pkg.sv $(ls "$work"/rtl/*/*.sv | grep -v /dbf_pkg.sv)"
-  verilator --binary --timing --timescale 1ns/1ps --build-jobs "${THREADS:-4}" \
+  verilator --binary --timing --assert --timescale 1ns/1ps --build-jobs "${THREADS:-4}" \
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
     -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --x-initial unique --x-assign unique \
     --top-module dbf_tb --Mdir "$work/obj" -o bench \
@@ -45,7 +45,8 @@ build() {
 # ----------------------------------------------------------------------------
 
 # The clean RTL must pass. A seeded fault must end in BENCH FAIL; a crash or
-# a missing verdict is not taken as a catch.
+# a missing verdict is not taken as a catch. A fault named assert_* is
+# caught only by a failed assertion of the RTL, whatever the verdict.
 status=0
 for name in "${faults[@]}"; do
   if ! build "$name"; then
@@ -62,6 +63,13 @@ for name in "${faults[@]}"; do
       echo "PASS   rtl: $test passes"
     else
       echo "FAIL   rtl: $test gives '${verdict:-no verdict}', see $log"
+      status=1
+    fi
+  elif [[ "$name" == assert_* ]]; then
+    if grep -q 'Assertion failed in .*dut' "$log"; then
+      echo "PASS   $name: caught by $(grep -m 1 -o 'Assertion failed in [^:]*' "$log")"
+    else
+      echo "FAIL   $name: no assertion failed, $test gives '${verdict:-no verdict}'"
       status=1
     fi
   elif [[ "$verdict" == "BENCH FAIL"* ]]; then

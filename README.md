@@ -359,7 +359,7 @@ seeded faults, and the early sign-off run of both levels. Other targets:
 | `make power-ratios-faults` | the ratio check on its bad cases |
 | `make model-check` | model tests and the schedule check |
 | `make unit` | unit testbenches |
-| `make equiv` | the restructured stream input proven equal to its frozen RTL, and its bad case |
+| `make equiv` | the restructured stream input proven equal to its plain form, and its bad case |
 
 `build/` is a scratch folder. Link it to a cache folder before a long run.
 The release runs of `make signoff` compare their figures with
