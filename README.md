@@ -345,7 +345,7 @@ seeded faults, and the early sign-off run of both levels. Other targets:
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode and resolved per mode and corner, in `build/handoff` |
 | `make signoff` | full rebuild, then both sign-off runs with the release bars (`--release`) beside every check below (hours) |
 | `make bench` | the testbench through the sign-off command at both levels |
-| `make bench-faults` | the `source_stop` run on the RTL and on three seeded faults |
+| `make bench-faults` | the `source_stop` run on the RTL and on five seeded faults, two of them caught only by the port-sharing assertions |
 | `make gate` | scan shift of every chain, four-state reset and BIST on the final netlists |
 | `make gate-cases` | the netlist simulations on their bad cases |
 | `make flat_timing` | flat timing of the top with its four partitions, every mode and corner |
