@@ -86,9 +86,10 @@ RM_IHPSG13_1P_512x64_c2_bm_bist = 2.055
 # Partition bench
 # ----------------------------------------------------------------------------
 
-# Weight loads with the address moving while wl_valid is low, and BIST
-# reads of each bank port on its own, which the top never drives
+# Weight loads with the address moving while wl_valid is low, BIST reads
+# of each bank port on its own, which the top never drives, and instants
+# cut after element 2p with the pair kept enabled
 [[extra_bench]]
 top      = "dbf_pair_tb"
 files    = ["tb/dbf_tb_pkg.sv", "tb/dbf_pair_tb.sv"]
-plusargs = ["+test=weights", "+test=bist_ports"]
+plusargs = ["+test=weights", "+test=bist_ports", "+test=cut_instant"]

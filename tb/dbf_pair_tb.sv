@@ -374,6 +374,224 @@ module dbf_pair_tb;
   endtask
 
   // ==========================================================================
+  // Partial beam scoreboard
+  // ==========================================================================
+
+  typedef struct {
+    int          frame;
+    int          beam;
+    int          bin;
+    logic [39:0] data;
+  } partial_beam_t;
+
+  // Only tests that set pb_compare predict their partial beams
+  beamformer_model model      = new();
+  partial_beam_t   pb_expected [$];
+  bit              pb_compare = 1'b0;
+  int              pb_checked = 0;
+
+  always @(posedge clk) begin
+    partial_beam_t wanted;
+    if (rst_n && pb_compare && pb_valid) begin
+      if (pb_expected.size() == 0) begin
+        fail($sformatf("partial beam %h with none expected", pb_data));
+      end else begin
+        wanted = pb_expected.pop_front();
+        if (pb_data !== wanted.data)
+          fail($sformatf("frame %0d beam %0d bin %0d: partial beam %h, expected %h",
+                         wanted.frame, wanted.beam, wanted.bin, pb_data, wanted.data));
+        pb_checked++;
+      end
+    end
+  end
+
+  // Partial beams of one frame from the ring quarters that its transform
+  // reads, in bin order and ascending beam order within a bin
+  function automatic void expect_partial_beams(int frame, logic [3:0] beams, bit plan);
+    longint spectrum_real [2][POINTS];
+    longint spectrum_imag [2][POINTS];
+
+    for (int element = 0; element < 2; element++) begin
+      for (int n = 0; n < INSTANTS; n++) begin
+        model.work_real[n]      = model.ring_value(model.quarter[frame - 1][element][n][11:0]);
+        model.work_imag[n]      = model.ring_value(model.quarter[frame - 1][element][n][23:12]);
+        model.work_real[n + 32] = model.ring_value(model.quarter[frame][element][n][11:0]);
+        model.work_imag[n + 32] = model.ring_value(model.quarter[frame][element][n][23:12]);
+      end
+      model.transform(1'b0);
+      for (int point = 0; point < POINTS; point++) begin
+        spectrum_real[element][point] = model.work_real[point];
+        spectrum_imag[element][point] = model.work_imag[point];
+      end
+    end
+
+    for (int k = 0; k < POINTS; k++) begin
+      for (int beam = 0; beam < BEAM_COUNT; beam++) begin
+        logic [63:0]   word;
+        longint        product_real;
+        longint        product_imag;
+        logic [19:0]   beam_real;
+        logic [19:0]   beam_imag;
+        partial_beam_t entry;
+        int            point = bitrev6(k);
+
+        if (!beams[beam])
+          continue;
+        word = model.weight[0][int'(plan) * 256 + beam * 64 + k];
+        product_real = spectrum_real[0][point] * low16(word[31:0])
+                     - spectrum_imag[0][point] * high16(word[31:0])
+                     + spectrum_real[1][point] * low16(word[63:32])
+                     - spectrum_imag[1][point] * high16(word[63:32]);
+        product_imag = spectrum_real[0][point] * high16(word[31:0])
+                     + spectrum_imag[0][point] * low16(word[31:0])
+                     + spectrum_real[1][point] * high16(word[63:32])
+                     + spectrum_imag[1][point] * low16(word[63:32]);
+        beam_real = 20'(rnd(product_real, 14));
+        beam_imag = 20'(rnd(product_imag, 14));
+
+        entry.frame = frame;
+        entry.beam  = beam;
+        entry.bin   = k;
+        entry.data  = {beam_imag, beam_real};
+        pb_expected.push_back(entry);
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Instants cut between the elements of the pair
+  // ==========================================================================
+
+  // Both elements of a ring word must come from one instant (interface
+  // specification, section 4.1). An instant is cut by sending element 2p
+  // alone, as the top does when RUN is cleared between the two. The orphan
+  // must never reach the ring, so its word keeps what it held before, and
+  // every later word pairs the elements of its own instant. The pair stays
+  // enabled in every slot, so no flush clears the queue between a cut and
+  // the next element-2p sample.
+  //
+  // Cuts fall on the first instant of frame 1, on two instants in a row in
+  // frames 2 and 4, and on the last instant of frame 3, whose orphan waits
+  // across a frame start. Frames 5 and 6 carry no cut. The partial beams of
+  // frames 1 to 6 are compared with the model, which keeps an image of the
+  // ring written from the pairs that were completed.
+  localparam int         CUT_FRAMES = 7;
+  localparam logic [3:0] CUT_BEAMS  = 4'hF;
+
+  logic [23:0] ring_image [128][2];
+
+  function automatic bit instant_cut(int frame, int instant);
+    case (frame)
+      1:       return instant == 0;
+      2:       return instant == 13 || instant == 14;
+      3:       return instant == 31;
+      4:       return instant == 5 || instant == 22 || instant == 23;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  task automatic send_sample(bit element, int address, logic [23:0] data);
+    smp_valid = 1'b1;
+    smp_elem  = element;
+    smp_addr  = 7'(address);
+    smp_data  = data;
+    @(negedge clk);
+    smp_valid = 1'b0;
+  endtask
+
+  // Instants start 8 to 12 cycles apart, element 2p+1 up to 3 cycles after
+  // element 2p. A cut instant is followed by a longer pause.
+  task automatic send_instant(int frame, int instant);
+    int          address = (frame % 4) * 32 + instant;
+    int          spacing = $urandom_range(8, 12);
+    int          gap     = $urandom_range(0, 3);
+    logic [23:0] even    = 24'($urandom);
+    logic [23:0] odd     = 24'($urandom);
+
+    send_sample(1'b0, address, even);
+    if (instant_cut(frame, instant)) begin
+      repeat (spacing + $urandom_range(0, 24))
+        @(negedge clk);
+      return;
+    end
+    repeat (gap)
+      @(negedge clk);
+    send_sample(1'b1, address, odd);
+    ring_image[address][0] = even;
+    ring_image[address][1] = odd;
+    repeat (spacing - gap - 2)
+      @(negedge clk);
+  endtask
+
+  task automatic start_frame(int slot, bit contrib);
+    ctl_frame_start = 1'b1;
+    ctl_enable      = 1'b1;
+    ctl_quarter     = 2'(slot % 4);
+    ctl_contrib     = contrib;
+    ctl_plan        = 1'b0;
+    ctl_beam_en     = CUT_BEAMS;
+    @(negedge clk);
+    ctl_frame_start = 1'b0;
+  endtask
+
+  task automatic test_cut_instant();
+    test_name = "cut_instant";
+    core_reset(10);
+
+    // ring of zeros
+    bist_enter();
+    for (int address = 0; address < 128; address++)
+      bist_access(1'b0, 1'b0, 1'b1, address, 1'b0);
+    bist_leave();
+    foreach (ring_image[address, element])
+      ring_image[address][element] = '0;
+
+    // plan A weights
+    for (int address = 0; address < 256; address++) begin
+      logic [63:0] word = {$urandom, $urandom};
+      model.weight[0][address] = word;
+      wl_valid = 1'b1;
+      wl_addr  = 9'(address);
+      wl_data  = word;
+      @(negedge clk);
+      wl_valid = 1'b0;
+      repeat (5)
+        @(negedge clk);
+    end
+
+    // Frame 0 has no transform, because the pair was disabled in the slot
+    // before it, so the MAC starts with frame 1 in slot 3.
+    frame_started = 1'b1;
+    pb_compare    = 1'b1;
+    for (int slot = 0; slot < CUT_FRAMES + 2; slot++) begin
+      longint slot_start = cycle;
+      bit     contrib    = slot >= 3 && slot - 2 < CUT_FRAMES;
+
+      if (contrib)
+        expect_partial_beams(slot - 2, CUT_BEAMS, 1'b0);
+      start_frame(slot, contrib);
+
+      if (slot < CUT_FRAMES) begin
+        for (int instant = 0; instant < INSTANTS; instant++)
+          send_instant(slot, instant);
+        for (int instant = 0; instant < INSTANTS; instant++)
+          for (int element = 0; element < 2; element++)
+            model.quarter[slot][element][instant] = ring_image[(slot % 4) * 32 + instant][element];
+      end
+
+      while (cycle - slot_start < SLOT_CYCLES)
+        @(negedge clk);
+    end
+
+    // last partial beams
+    repeat (32)
+      @(negedge clk);
+    if (pb_expected.size() != 0)
+      fail($sformatf("%0d partial beams never came", pb_expected.size()));
+    note($sformatf("%0d partial beams compared", pb_checked));
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -382,9 +600,10 @@ module dbf_pair_tb;
     if (!$value$plusargs("test=%s", test))
       test = "";
     case (test)
-      "weights":    test_weights();
-      "bist_ports": test_bist_ports();
-      default:      fail($sformatf("unknown test '%s'", test));
+      "weights":     test_weights();
+      "bist_ports":  test_bist_ports();
+      "cut_instant": test_cut_instant();
+      default:       fail($sformatf("unknown test '%s'", test));
     endcase
     note($sformatf("%s: %0d errors", test, error_count));
     if (error_count == 0)
