@@ -52,9 +52,9 @@ the interface specification, section 6.
 Samples enter on the west edge and beams leave on the east edge, both on
 ``clk``. The source must send one sample per enabled element in ascending
 element order for each sample instant. A sample out of order is discarded
-and flagged in STATUS.ORDER_ERR. A pair enabled by a frame start is expected
-from the source's next instant, so the source need not know when the start
-falls (interface specification, section 4.1).
+and flagged in STATUS.ORDER_ERR. A pair that becomes enabled is expected from
+the source's next instant, so the source need not know when the frame start
+that applies it falls (interface specification, section 4.1).
 
 The port budgets are listed below. Each counts from the mean clock arrival
 at the block's registers, and every input is held with a minimum delay of

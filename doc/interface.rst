@@ -138,12 +138,12 @@ order. The samples of one instant need not be back to back. An element
 counts as enabled when its pair is set both in CTRL.PAIR_EN and in the
 current pair mask, so a pair whose enable waits for the next start is
 treated as disabled. A pair cleared in CTRL.PAIR_EN is disabled at once. A
-pair that a frame start adds to the current mask is enabled from the
-source's next instant, which begins with the first sample whose tag is not
-above the tag of the sample before. When the last sample taken had tag 7,
-or none was taken since RUN was set, the pair is enabled at once. A start
-therefore never changes the expected order inside an instant that the
-source has begun.
+pair that becomes enabled, at a frame start or by a write of CTRL.PAIR_EN,
+counts from the source's next instant, which begins with the first sample
+whose tag is not above the tag of the sample before. When the last sample
+taken had tag 7, or none was taken since RUN was set, it counts at once. A
+start or a write therefore never adds an element inside an instant that
+the source has begun.
 
 An instant with no enabled element needs no sample, so frames keep
 starting every 512 cycles with zero output. Clearing RUN ends the instant

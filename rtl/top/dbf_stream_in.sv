@@ -103,9 +103,11 @@ module dbf_stream_in (
 
   // Only pairs enabled now and still requested are expected, because the
   // start condition counts only those. Samples of other pairs are dropped.
-  // A pair added by a start is expected from the source's next instant,
-  // whose first tag is not above the one before, so that the start never
-  // cuts into the expected order of an instant in progress.
+  // A pair that becomes enabled, at a start or by a PAIR_EN write, is
+  // expected from the source's next instant, whose first tag is not above
+  // the one before, so that it never cuts into the expected order of an
+  // instant in progress. A pair disabled inside an instant stays out until
+  // then.
   assign pairs_enabled = pair_enable_current & pair_enable_request;
   assign settled       = last_tag == 3'd7;
 
@@ -264,9 +266,7 @@ module dbf_stream_in (
       if (transfer) begin
         last_tag <= s_axis_tid;
       end
-      if (fresh) begin
-        pair_active <= pair_enable_current;
-      end
+      pair_active <= fresh ? pairs_enabled : (pair_active & pairs_enabled);
     end
   end
 
