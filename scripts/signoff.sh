@@ -56,32 +56,53 @@ rm -f "$track_result"
 ) &
 track=$!
 
+# The clock report reads only the routed databases and took 4,057 s of
+# R29's 6,060 s of checks, so it gets a track of its own as well
+clock_result="$log_dir/clock_track.result"
+rm -f "$clock_result"
+(
+  passed=0
+  failed=0
+  failures=()
+  step clocks make clock_report
+  echo "$passed $failed ${failures[*]}" > "$clock_result"
+) &
+clock_track=$!
+
 # Own checks on the routed databases and final netlists
 step equiv        make equiv
 step floorplan    make check_floorplan check_floorplan_fault
 step gate         make gate
 step gate_cases   make gate-cases
 step outline      make outline_report
-step clocks       make clock_report
 step flat_timing  make flat_timing
 step views        make view_check
 step timing_cases make timing_faults
 step power        make power-ratios
 step power_cases  make power-ratios-faults
 
-wait "$track"
-if [ -s "$track_result" ]; then
-  read -r track_passed track_failed track_failures < "$track_result"
-  passed=$((passed + track_passed))
-  failed=$((failed + track_failed))
-  if [ -n "${track_failures:-}" ]; then
-    failures+=($track_failures)
+# Counts of a track, or a failure when it left no file
+collect() {
+  local name=$1 result=$2
+  local track_passed track_failed track_failures
+  if [ -s "$result" ]; then
+    read -r track_passed track_failed track_failures < "$result"
+    passed=$((passed + track_passed))
+    failed=$((failed + track_failed))
+    if [ -n "${track_failures:-}" ]; then
+      failures+=($track_failures)
+    fi
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name: it left no result in $result"
   fi
-else
-  failed=$((failed + 1))
-  failures+=("signoff_track")
-  echo "FAIL  signoff_track: the sign-off runs left no result in $track_result"
-fi
+}
+
+wait "$track"
+collect signoff_track "$track_result"
+wait "$clock_track"
+collect clock_track "$clock_result"
 
 echo "signoff: $passed passed, $failed failed ${failures[*]}"
 [ "$failed" -eq 0 ]
