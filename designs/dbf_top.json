@@ -78,10 +78,10 @@
       "+test=reset_core",
       "+test=reset_port",
       "+test=reset_both",
-      "+test=jitter",
-      "+test=reload_swap",
-      "+test=bist",
-      "+test=backpressure",
+      "+test=jitter,pair_handover,pairs_off",
+      "+test=reload_swap,run_cut,pair_cut",
+      "+test=bist,bist_abort",
+      "+test=backpressure,pair_join,pair_join_stall",
       "+test=vectors",
       "+test=scan,source_stop"
     ]

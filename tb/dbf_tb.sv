@@ -335,6 +335,10 @@ module dbf_tb;
 
   function automatic void sample_accepted(logic [2:0] tag, logic [23:0] data);
     int pair = int'(tag) / 2;
+    if (follow_mode) begin
+      sample_followed(tag, data);
+      return;
+    end
     if (!epoch_active || !run_expected)
       return;
     if (in_expected < 0)
@@ -366,6 +370,134 @@ module dbf_tb;
     in_expected = next_tag(in_mask, in_position);
     if (in_expected < 0 && in_position != 0)
       instant_closed();
+  endfunction
+
+  // ==========================================================================
+  // Sample monitor, pair masks applied at frame starts
+  // ==========================================================================
+
+  // The monitor of the pair mask tests. A start makes CTRL.PAIR_EN the current
+  // mask, and a pair that it adds is enabled from the source's next instant.
+  // The tests report a start with the source held, or arm the report for the
+  // next sample when the source waits on s_axis_tready across the start.
+  bit           follow_mode        = 1'b0;
+  logic [3:0]   follow_current     = '0;
+  logic [3:0]   follow_pending     = '0;
+  int           follow_last_tag    = -1;
+  bit           follow_armed       = 1'b0;
+  logic [3:0]   follow_armed_mask  = '0;
+  int           follow_armed_frame = 0;
+
+  function automatic logic [7:0] followed_elements();
+    return element_mask(follow_current & in_request & ~follow_pending);
+  endfunction
+
+  function automatic bit follow_idle();
+    return followed_elements() == 0 && follow_pending == 0;
+  endfunction
+
+  function automatic void follow_reset(logic [3:0] pairs);
+    follow_current  = pairs;
+    follow_pending  = '0;
+    follow_last_tag = -1;
+    follow_armed    = 1'b0;
+    in_frame        = 0;
+    in_instant      = 0;
+    in_position     = 0;
+    in_even_seen    = '0;
+    foreach (in_pair_instants[pair])
+      in_pair_instants[pair] = 0;
+  endfunction
+
+  function automatic void followed_instant_closed();
+    in_instant++;
+    in_position  = 0;
+    in_even_seen = '0;
+    if (in_instant == INSTANTS) begin
+      for (int pair = 0; pair < PAIR_COUNT; pair++) begin
+        model.quarter_whole[in_frame][pair] = (in_pair_instants[pair] == INSTANTS);
+        in_pair_instants[pair] = 0;
+      end
+      in_instant = 0;
+      in_frame++;
+    end
+  endfunction
+
+  // With no element enabled the block counts the instants of the frame of
+  // the last start one a cycle, so that frame ends without a whole quarter.
+  // The frame collected ahead of its start is not counted. The tests keep
+  // the mask idle long enough for the count to finish.
+  function automatic void follow_saturate(int limit);
+    while (in_frame < limit) begin
+      for (int pair = 0; pair < PAIR_COUNT; pair++) begin
+        model.quarter_whole[in_frame][pair] = 1'b0;
+        in_pair_instants[pair] = 0;
+      end
+      in_frame++;
+      in_instant   = 0;
+      in_position  = 0;
+      in_even_seen = '0;
+    end
+  endfunction
+
+  // CTRL.PAIR_EN written with the source held, after the given number of
+  // starts
+  function automatic void follow_request(logic [3:0] request, int started);
+    in_request = request;
+    if (in_position != 0 && next_tag(followed_elements(), in_position) < 0)
+      followed_instant_closed();
+    if (follow_idle())
+      follow_saturate(started);
+  endfunction
+
+  // Start of the given frame with its mask
+  function automatic void follow_start(logic [3:0] mask, int frame);
+    if (follow_idle())
+      follow_saturate(frame);
+    if (follow_last_tag >= 0 && follow_last_tag != 7)
+      follow_pending = (follow_pending | (mask & ~follow_current)) & mask;
+    else
+      follow_pending = '0;
+    follow_current = mask;
+    if (follow_idle())
+      follow_saturate(frame + 1);
+  endfunction
+
+  function automatic void sample_followed(logic [2:0] tag, logic [23:0] data);
+    int pair = int'(tag) / 2;
+    logic [7:0] elements;
+    if (!epoch_active || !run_expected)
+      return;
+    if (follow_armed) begin
+      follow_armed = 1'b0;
+      follow_start(follow_armed_mask, follow_armed_frame);
+    end
+    if (follow_pending != 0 && (follow_last_tag < 0 || int'(tag) <= follow_last_tag))
+      follow_pending = '0;
+    follow_last_tag = int'(tag);
+    elements = followed_elements();
+    if (!elements[tag])
+      return;
+    if (int'(tag) != next_tag(elements, in_position)) begin
+      order_error_seen = 1'b1;
+      return;
+    end
+    model.quarter[in_frame][tag][in_instant] = data;
+    if (!tag[0])
+      in_even_seen[pair] = 1'b1;
+    else if (in_even_seen[pair])
+      in_pair_instants[pair]++;
+    in_position = int'(tag) + 1;
+    if (next_tag(elements, in_position) < 0)
+      followed_instant_closed();
+  endfunction
+
+  // Frames whose samples are complete. While no element is enabled every
+  // started frame counts as complete.
+  function automatic int collected_frames();
+    if (follow_mode && follow_idle() && frames_started() > in_frame)
+      return frames_started();
+    return in_frame;
   endfunction
 
   // ==========================================================================
@@ -432,9 +564,9 @@ module dbf_tb;
     if (out_index == 0) begin
       while (out_frame < in_frame && model.beam_enable[out_frame] == 4'b0000)
         out_frame++;
-      if (in_frame < out_frame + 4)
+      if (collected_frames() < out_frame + 4)
         fail($sformatf("frame %0d leaves before slot %0d (samples complete for %0d frames)",
-                       out_frame, out_frame + 4, in_frame));
+                       out_frame, out_frame + 4, collected_frames()));
       out_beams = model.beam_enable[out_frame];
       out_total = INSTANTS * $countones(out_beams);
       if (vectors_active)
@@ -1953,20 +2085,25 @@ module dbf_tb;
   int           builder_elements  = ELEMENTS;
 
   // One instant of the given elements in tag order. The source stops after
-  // the beat of hold_tag and after the last beat when hold_last is set.
+  // the beat of hold_tag and after the last beat when hold_last is set, and
+  // waits gap cycles before the first beat.
   function automatic void push_instant(int frame, int instant, logic [7:0] elements,
-                                       int hold_tag = -1, bit hold_last = 1'b0);
+                                       int hold_tag = -1, bit hold_last = 1'b0, int gap = 0);
+    int first = -1;
     int last = -1;
     for (int element = 0; element < builder_elements; element++)
-      if (elements[element])
+      if (elements[element]) begin
+        if (first < 0)
+          first = element;
         last = element;
+      end
     for (int element = 0; element < builder_elements; element++) begin
       beat_t beat;
       if (!elements[element])
         continue;
       beat.tag  = 3'(element);
       beat.data = sample_value(frame, element, instant, 0);
-      beat.gap  = 0;
+      beat.gap  = (element == first) ? gap : 0;
       beat.hold = (element == hold_tag) || (hold_last && element == last);
       source_queue.push_back(beat);
     end
@@ -2205,6 +2342,470 @@ module dbf_tb;
   endtask
 
   // ==========================================================================
+  // Pair mask changes
+  // ==========================================================================
+
+  int           settings_limit = MAX_FRAMES;
+  int           unity_words    = 256;
+
+  function automatic void settings_from(int frame, logic [3:0] pairs, logic [3:0] beams);
+    for (int index = frame; index < settings_limit; index++) begin
+      model.pair_enable[index] = pairs;
+      model.beam_enable[index] = beams;
+    end
+  endfunction
+
+  // Every weight of plan A 0x0000_7FFF, so that an output sample is a quarter
+  // of the sum of the contributing elements of one instant
+  task automatic load_unity_plan();
+    logic [63:0] words [$];
+    for (int index = 0; index < unity_words; index++)
+      words.push_back(64'h0000_7FFF_0000_7FFF);
+    for (int pair = 0; pair < PAIR_COUNT; pair++)
+      write_weight_words(pair, 0, unity_words, words);
+  endtask
+
+  task automatic start_followed(logic [31:0] ctrl);
+    follow_mode = 1'b1;
+    start_run(ctrl, 0, 1'b0);
+    follow_reset(ctrl[7:4]);
+    settings_from(0, ctrl[7:4], ctrl[11:8]);
+    poll_enable = 1'b1;
+  endtask
+
+  function automatic void push_instants(int count, int gap, bit hold_end);
+    for (int index = 0; index < count; index++)
+      push_instant(0, index, 8'hFF, -1, hold_end && index == count - 1, gap);
+  endfunction
+
+  // Whole instants from the monitor's position up to the given instant of
+  // frame, then the source is held
+  task automatic feed_until(int frame, int instant, int gap);
+    int count = (frame - in_frame) * INSTANTS + instant + 1 - in_instant;
+    if (source_queue.size() != 0 || in_position != 0 || count <= 0) begin
+      fail($sformatf("source cannot be fed to frame %0d instant %0d from frame %0d instant %0d",
+                     frame, instant, in_frame, in_instant));
+      return;
+    end
+    push_instants(count, gap, 1'b1);
+    source_hold = 1'b0;
+    wait_hold();
+  endtask
+
+  task automatic wait_source_idle();
+    longint limit = cycle + 20000;
+    while (source_queue.size() != 0 && cycle < limit)
+      @(posedge clk);
+    if (source_queue.size() != 0)
+      fail("the source never sent its queued samples");
+  endtask
+
+  // Source waiting on s_axis_tready at the end of a frame with tag presented,
+  // and with queued beats left when queued is not negative. With refill set
+  // the queue is kept at least two frames long.
+  task automatic wait_blocked(int tag, int queued = -1, bit refill = 1'b0);
+    longint limit = cycle + 20000;
+    int stalled = 0;
+    while (stalled < 24 && cycle < limit) begin
+      @(posedge clk);
+      if (refill && source_queue.size() < 2 * INSTANTS * ELEMENTS)
+        push_instants(INSTANTS, 0, 1'b0);
+      if (s_axis_tvalid && !s_axis_tready && int'(s_axis_tid) == tag && in_instant == 0 && in_position == 0 &&
+          (queued < 0 || source_queue.size() == queued))
+        stalled++;
+      else
+        stalled = 0;
+    end
+    if (stalled < 24)
+      fail($sformatf("the source never waited at a frame end with element %0d presented", tag));
+  endtask
+
+  // CTRL written between two starts while the source is held or waits on
+  // s_axis_tready. Gives the number of starts before the write, or -1 when a
+  // start came during it.
+  task automatic ctrl_between(logic [31:0] ctrl, output int started);
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    read_value(ADDR_FRAMES, count_before);
+    write_expect(ADDR_CTRL, ctrl);
+    read_value(ADDR_FRAMES, count_after);
+    current_ctrl = ctrl;
+    started = int'(count_before - frames_base);
+    if (count_after != count_before) begin
+      fail($sformatf("CTRL %h written across a frame start (FRAMES %0d, %0d)", ctrl,
+                     count_before - frames_base, count_after - frames_base));
+      started = -1;
+      return;
+    end
+    follow_request(ctrl[7:4], started);
+    settings_from(started, ctrl[7:4], ctrl[11:8]);
+    note($sformatf("frame %0d: %s", started, control_text(ctrl)));
+  endtask
+
+  task automatic expect_start(int frame, int cycles, string reason);
+    longint limit = cycle + cycles;
+    while (frames_started() <= frame && cycle < limit)
+      @(posedge clk);
+    if (frames_started() <= frame)
+      fail($sformatf("frame %0d did not start within %0d cycles %s (FRAMES %0d)",
+                     frame, cycles, reason, frames_value));
+  endtask
+
+  // ORDER_ERR is cleared after a failing read, so that each round stands alone
+  task automatic expect_order_kept(string when);
+    logic [31:0] status;
+    read_value(ADDR_STATUS, status);
+    if (order_error_seen) begin
+      fail($sformatf("bench sent a sample out of order %s", when));
+    end else if (status[3]) begin
+      fail($sformatf("STATUS.ORDER_ERR set %s, although every instant was sent in order", when));
+      write_expect(ADDR_STATUS, 32'h8);
+    end
+  endtask
+
+  // One pair handed over to another inside a frame, the source at 7.5 MS/s.
+  // No element is enabled until the next start, which must still come 512
+  // cycles after the one before.
+  task automatic test_pair_handover();
+    logic [3:0] chain [6] = '{4'h2, 4'h1, 4'h4, 4'h2, 4'h4, 4'h1};
+    int started;
+    watchdog_cycles = 120000;
+    load_plan(0);
+    start_followed(32'h0000_0F21);
+    feed_until(5, 31, 8);
+
+    for (int step = 1; step < 6; step++) begin
+      int errors = error_count;
+      wait_started(in_frame);
+      feed_until(in_frame, $urandom_range(4, 16), 8);
+      ctrl_between({20'h0000_0, 4'hF, chain[step], 4'h1}, started);
+      if (started < 0)
+        return;
+      expect_start(started, 1100, $sformatf("after PAIR_EN %b replaced %b", chain[step], chain[step - 1]));
+      if (error_count != errors)
+        return;
+      follow_start(chain[step], started);
+      feed_until(in_frame + 4, 31, 8);
+    end
+    drain_run();
+    expect_order_kept("after the hand-overs");
+  endtask
+
+  // Every pair off while the source, one frame ahead, waits with the next
+  // start due, then every pair on again three slots later
+  task automatic test_pairs_off();
+    logic [31:0] count;
+    int started;
+    int resumed;
+    int errors = error_count;
+    watchdog_cycles = 80000;
+    load_plan(0);
+    start_followed(32'h0000_0FF1);
+    push_instants(6 * INSTANTS, 0, 1'b0);
+    push_instants(1, 0, 1'b1);
+    wait_blocked(0, ELEMENTS);
+    ctrl_between(32'h0000_0F01, started);
+    if (started < 0 || error_count != errors)
+      return;
+    if (in_frame != started + 1 || source_queue.size() != ELEMENTS) begin
+      fail($sformatf("source not one frame ahead when the pairs were cleared (frame %0d, %0d starts)",
+                     in_frame, started));
+      return;
+    end
+
+    // Starts go on every 512 cycles, and the samples are discarded
+    repeat (1536)
+      @(posedge clk);
+    read_value(ADDR_FRAMES, count);
+    if (int'(count - frames_base) < started + 3) begin
+      fail($sformatf("%0d frame starts in the 1536 cycles with no element enabled, expected 3 (FRAMES %0d)",
+                     int'(count - frames_base) - started, count));
+      return;
+    end
+    if (!source_hold) begin
+      fail("s_axis_tready still low after 1536 cycles with no element enabled");
+      return;
+    end
+    for (int frame = started; frame < int'(count - frames_base); frame++)
+      follow_start(model.pair_enable[frame], frame);
+
+    ctrl_between(32'h0000_0FF1, resumed);
+    if (resumed < 0)
+      return;
+    expect_start(resumed, 600, "after every pair was enabled again");
+    if (error_count != errors)
+      return;
+    follow_start(4'hF, resumed);
+    feed_until(in_frame + 5, 31, 0);
+    drain_run();
+    expect_order_kept("after the pairs were enabled again");
+  endtask
+
+  // Pairs added by a start that falls inside an instant. The source runs
+  // about half a frame ahead, stops after tag cut of an instant until the
+  // start and then sends the rest of it.
+  task automatic test_pair_join();
+    logic [3:0] joined [4] = '{4'h7, 4'hD, 4'h7, 4'hF};
+    int         cuts   [4] = '{2, 6, 1, 0};
+    logic [31:0] count;
+    int started;
+    watchdog_cycles = 120000;
+    load_unity_plan();
+    start_followed(32'h0000_0F51);
+    feed_until(2, 31, 0);
+
+    for (int round = 0; round < 4; round++) begin
+      int frame = in_frame;
+      int instant = $urandom_range(8, 24);
+      logic [7:0] head = 8'hFF >> (7 - cuts[round]);
+      int errors = error_count;
+
+      // source held at the end of frame - 1, collected ahead of its start
+      wait_started(frame - 1);
+      follow_start(model.pair_enable[frame - 1], frame - 1);
+      ctrl_between({20'h0000_0, 4'hF, joined[round], 4'h1}, started);
+      if (started < 0)
+        return;
+      if (started != frame) begin
+        fail($sformatf("source not ahead of frame %0d (%0d starts)", frame, started));
+        return;
+      end
+      feed_until(frame, instant - 1, 0);
+      push_instant(0, instant, head, -1, 1'b1);
+      source_hold = 1'b0;
+      wait_hold();
+      read_value(ADDR_FRAMES, count);
+      if (int'(count - frames_base) != frame) begin
+        fail($sformatf("frame %0d started before the source stopped in instant %0d", frame, instant));
+        return;
+      end
+      expect_start(frame, 1000, "with the source stopped inside an instant");
+      if (error_count != errors)
+        return;
+      follow_start(joined[round], frame);
+      push_instant(0, instant, ~head);
+      source_hold = 1'b0;
+      wait_source_idle();
+      feed_until(frame + 3, 31, 0);
+      expect_order_kept($sformatf("after pairs %b joined after tag %0d", joined[round], cuts[round]));
+
+      // back to pairs 0 and 2 for one frame
+      frame = in_frame;
+      wait_started(frame - 1);
+      follow_start(model.pair_enable[frame - 1], frame - 1);
+      ctrl_between(32'h0000_0F51, started);
+      if (started != frame) begin
+        if (started >= 0)
+          fail($sformatf("source not ahead of frame %0d (%0d starts)", frame, started));
+        return;
+      end
+      feed_until(frame, 31, 0);
+    end
+    feed_until(in_frame + 3, 31, 0);
+    drain_run();
+  endtask
+
+  // Pairs added by a start while the source waits on s_axis_tready inside an
+  // instant. The source, one frame ahead at full rate, has sent the last
+  // enabled element of the frame and presents the next tag of that instant.
+  task automatic test_pair_join_stall();
+    logic [3:0] masks [7] = '{4'h1, 4'h3, 4'h7, 4'h1, 4'h5, 4'h1, 4'h9};
+    logic [31:0] count;
+    int started;
+    longint accepted;
+    longint limit;
+    watchdog_cycles = 120000;
+    load_plan(0);
+    start_followed(32'h0000_0F11);
+
+    for (int step = 1; step < 7; step++) begin
+      int tag = 0;
+      int errors = error_count;
+      for (int pair = 0; pair < PAIR_COUNT; pair++)
+        if (masks[step - 1][pair])
+          tag = 2 * pair + 2;
+      wait_blocked(tag, -1, 1'b1);
+      if (error_count != errors)
+        return;
+      accepted = source_accepted;
+      ctrl_between({20'h0000_0, 4'hF, masks[step], 4'h1}, started);
+      if (started < 0)
+        return;
+      if (in_frame != started + 1 || source_accepted != accepted) begin
+        fail($sformatf("source not waiting at the end of frame %0d for its start", started));
+        return;
+      end
+      follow_armed_mask  = masks[step];
+      follow_armed_frame = started;
+      follow_armed       = 1'b1;
+      limit = cycle + 1000;
+      while (source_accepted == accepted && cycle < limit)
+        @(posedge clk);
+      read_value(ADDR_FRAMES, count);
+      if (source_accepted == accepted || int'(count - frames_base) <= started) begin
+        fail($sformatf("element %0d taken before the start of frame %0d, or never", tag, started));
+        return;
+      end
+      wait_started(started + 3);
+      expect_order_kept($sformatf("after pairs %b were applied with element %0d waiting", masks[step], tag));
+    end
+    push_instants(4 * INSTANTS, 0, 1'b0);
+    wait_source_idle();
+    drain_run();
+  endtask
+
+  // ==========================================================================
+  // Instants cut between the elements of a pair
+  // ==========================================================================
+
+  // RUN set again after a cut. The first start after RUN is the next frame,
+  // and the quarter before it is never whole.
+  task automatic restart_run(output int frame);
+    logic [31:0] count;
+    read_value(ADDR_FRAMES, count);
+    frame = int'(count - frames_base);
+    if (in_frame > frame)
+      fail($sformatf("frame %0d collected while only %0d frames started", in_frame, frame));
+    for (int pair = 0; pair < PAIR_COUNT; pair++) begin
+      model.quarter_whole[in_frame][pair] = 1'b0;
+      model.quarter_whole[frame - 1][pair] = 1'b0;
+    end
+    follow_reset(current_ctrl[7:4]);
+    in_frame     = frame;
+    current_ctrl = current_ctrl | 32'd1;
+    run_expected = 1'b1;
+    write_expect(ADDR_CTRL, current_ctrl);
+    note($sformatf("run set again, frame %0d next", frame));
+  endtask
+
+  // RUN cleared and set again with the source stopped after tag cut, which
+  // then goes on with the rest of the instant
+  task automatic test_run_cut();
+    int cuts [4] = '{4, 0, 2, 6};
+    int frame;
+    watchdog_cycles = 120000;
+    load_unity_plan();
+    start_followed(32'h0000_01F1);
+    feed_until(3, 31, 8);
+
+    for (int round = 0; round < 4; round++) begin
+      logic [7:0] head = 8'hFF >> (7 - cuts[round]);
+      wait_started(in_frame);
+      feed_until(in_frame, $urandom_range(2, 28), 8);
+      push_instant(0, 0, head, -1, 1'b1, 8);
+      source_hold = 1'b0;
+      wait_hold();
+      stop_run();
+      repeat ($urandom_range(60, 120))
+        @(posedge clk);
+      restart_run(frame);
+      push_instant(0, 0, ~head);
+      source_hold = 1'b0;
+      wait_source_idle();
+      feed_until(frame + 3, 31, 8);
+    end
+    feed_until(in_frame + 3, 31, 8);
+    drain_run();
+  endtask
+
+  // CTRL.PAIR_EN cleared with the source stopped after element 2p and set
+  // again before the next start, and the source then goes on with element
+  // 2p + 1. Even pairs are cut at full rate in a frame collected ahead of its
+  // start, odd pairs at 7.5 MS/s in the frame of the last start, which the
+  // idle mask lets the block count out.
+  task automatic test_pair_cut();
+    int started;
+    int again;
+    watchdog_cycles = 120000;
+    load_unity_plan();
+    start_followed(32'h0000_0FF1);
+    feed_until(2, 31, 0);
+
+    for (int pair = 0; pair < PAIR_COUNT; pair++) begin
+      bit ahead = (pair % 2 == 0);
+      int gap = ahead ? 0 : 8;
+      int instant = ahead ? $urandom_range(16, 26) : $urandom_range(2, 12);
+      int frame = in_frame;
+      logic [7:0] head = 8'hFF >> (7 - 2 * pair);
+      wait_started(ahead ? frame - 1 : frame);
+      feed_until(frame, instant - 1, gap);
+      push_instant(0, 0, head, -1, 1'b1, gap);
+      source_hold = 1'b0;
+      wait_hold();
+      ctrl_between(32'h0000_0F01, started);
+      if (started < 0)
+        return;
+      repeat (72)
+        @(posedge clk);
+      ctrl_between(32'h0000_0FF1, again);
+      if (again != started) begin
+        if (again >= 0)
+          fail($sformatf("frame %0d started between the PAIR_EN writes", started));
+        return;
+      end
+      push_instant(0, 0, ~head);
+      source_hold = 1'b0;
+      wait_source_idle();
+      feed_until(in_frame + 2, 31, 0);
+    end
+    feed_until(in_frame + 3, 31, 0);
+    drain_run();
+  endtask
+
+  // ==========================================================================
+  // BIST run ended by a core reset after a register port reset
+  // ==========================================================================
+
+  task automatic test_bist_abort();
+    logic [31:0] status;
+    logic [1:0] response;
+    watchdog_cycles = 250000;
+    for (int round = 0; round < 4; round++) begin
+      int port_delay = $urandom_range(100, 4100);
+      int core_delay = $urandom_range(100, 8000);
+      read_expect(ADDR_CTRL, 32'h0, 32'h1);
+      read_expect(ADDR_STATUS, 32'h0, 32'h41);
+      write_expect(ADDR_BIST_CTRL, 32'h1);
+      read_expect(ADDR_BIST_STATUS, 32'h1, 32'hF);
+
+      // The port reset leaves the core, so the run goes on
+      repeat (port_delay)
+        @(posedge clk);
+      port_reset($urandom_range(8, 17));
+      read_expect(ADDR_BIST_STATUS, 32'h1, 32'hF);
+
+      repeat (core_delay)
+        @(posedge clk);
+      read_value(ADDR_BIST_STATUS, status);
+      if (!status[0]) begin
+        fail($sformatf("BIST run over %0d cycles after its start, before the core reset",
+                       port_delay + core_delay));
+        return;
+      end
+      core_reset($urandom_range(8, 17));
+      repeat (10)
+        @(posedge clk);
+      register_read(ADDR_BIST_STATUS, status, response);
+      if (response != RESP_OKAY || status[3:0] != 4'b1000)
+        fail($sformatf("BIST_STATUS %h (%b) after a core reset ended a run that outlived a port reset, expected ABORTED alone",
+                       status, response));
+      wait_core_ready();
+      read_expect(ADDR_BIST_STATUS, 32'h8, 32'hF);
+      if (bist_done || bist_fail)
+        fail("bist_done or bist_fail high after an aborted run");
+    end
+
+    // ABORTED cleared by a port reset
+    port_reset(8);
+    read_expect(ADDR_BIST_STATUS, 32'h0, 32'hF);
+
+    // traffic again, the run overwrote the weights
+    load_plan(0);
+    start_run(CTRL_RESET, 6, 1'b0);
+    drain_run();
+  endtask
+
+  // ==========================================================================
   // Scan mode
   // ==========================================================================
 
@@ -2344,6 +2945,7 @@ module dbf_tb;
     image_pair         = -1;
     image_keep         = -1;
     vectors_active     = 1'b0;
+    follow_mode        = 1'b0;
     order_error_seen   = 1'b0;
     frames_checked     = 0;
   endtask
@@ -2375,20 +2977,27 @@ module dbf_tb;
       if (position > 0)
         next_test();
       case (test_name)
-        "full_load":    test_full_load();
-        "partial_load": test_partial_load();
-        "idle":         test_idle();
-        "jitter":       test_jitter();
-        "reload_swap":  test_reload_swap();
-        "bist":         test_bist();
-        "backpressure": test_backpressure();
-        "vectors":      test_vectors();
-        "reset_core":   test_reset_core();
-        "reset_port":   test_reset_port();
-        "reset_both":   test_reset_both();
-        "scan":         test_scan();
-        "source_stop":  test_source_stop();
-        default:        fail($sformatf("unknown test %s", test_name));
+        "full_load":       test_full_load();
+        "partial_load":    test_partial_load();
+        "idle":            test_idle();
+        "jitter":          test_jitter();
+        "reload_swap":     test_reload_swap();
+        "bist":            test_bist();
+        "backpressure":    test_backpressure();
+        "vectors":         test_vectors();
+        "reset_core":      test_reset_core();
+        "reset_port":      test_reset_port();
+        "reset_both":      test_reset_both();
+        "scan":            test_scan();
+        "source_stop":     test_source_stop();
+        "pair_handover":   test_pair_handover();
+        "pairs_off":       test_pairs_off();
+        "pair_join":       test_pair_join();
+        "pair_join_stall": test_pair_join_stall();
+        "run_cut":         test_run_cut();
+        "pair_cut":        test_pair_cut();
+        "bist_abort":      test_bist_abort();
+        default:           fail($sformatf("unknown test %s", test_name));
       endcase
 
       note($sformatf("%s: %0d frames checked, %0d output samples, %0d errors",
