@@ -214,7 +214,8 @@ following hold:
 * All 32 sample instants of frame s have been accepted, counting only the
   enabled elements of the interface specification, section 4.1 (no
   condition for the first start after reset, RUN or BIST). While no
-  element is enabled, the instants of frame s are counted one per cycle.
+  element is enabled, the instants of frame s are counted one per cycle (a
+  frame collected ahead of its start is not counted this way).
 * The beam buffer filled in slot s+1 (buffer ``(s-1) mod 4``, last used
   by frame s-5) has been drained.
 
