@@ -62,10 +62,12 @@ module dbf_stream_in (
   logic       instant_open  [2];
   logic [2:0] expected_tag  [2];
   logic       expected_last [2];
-  logic       take          [2];
+  logic       take          [2][8];
+  logic       fresh_for     [8];
+  logic       accept_for    [8];
+  logic       wrong_for     [8];
 
   logic       transfer;
-  logic       tag_enabled;
   logic       accept;
   logic       wrong_tag;
   logic       instant_done;
@@ -92,6 +94,11 @@ module dbf_stream_in (
   logic [3:0] age_case        [2][2];
   logic       ready_case      [2][2];
   logic       collection_case [2][2];
+  logic       ahead_for       [8];
+  logic [5:0] instants_for    [8];
+  logic [3:0] position_for    [8];
+  logic [3:0] age_for         [8];
+  logic       ready_for       [8];
   logic [3:0] odd_take        [2];
   logic [3:0] whole_case      [2][2];
   logic [1:0] whole_valid;
@@ -141,23 +148,27 @@ module dbf_stream_in (
   // --------------------------------------------------------------------------
 
   // The port's budget leaves a few gates between the sample port and the
-  // registers: a sample is taken only with the expected tag, so every next
-  // state below is computed from registers for both masks and outcomes, with
-  // expected_tag standing for s_axis_tid, and fresh and accept only select.
-  // An open instant's expected element is enabled, so accept needs no
-  // tag_enabled.
+  // registers, so the outcome of a transfer is computed from registers for
+  // each of the eight tags, and s_axis_tid only selects. Every next state
+  // below is computed for both masks and outcomes, with expected_tag
+  // standing for the tag. An open instant's expected element is enabled, so
+  // a taken tag needs no enable check.
   assign transfer = s_axis_tvalid && s_axis_tready;
-  assign fresh    = settled || (transfer && s_axis_tid <= last_tag);
 
   always_comb begin
-    for (int v = 0; v < 2; v++) begin
-      take[v] = instant_open[v] && (s_axis_tid == expected_tag[v]);
+    for (int t = 0; t < 8; t++) begin
+      for (int v = 0; v < 2; v++) begin
+        take[v][t] = instant_open[v] && (expected_tag[v] == 3'(t));
+      end
+      fresh_for[t]   = settled || (3'(t) <= last_tag);
+      accept_for[t]  = fresh_for[t] ? take[1][t] : take[0][t];
+      wrong_for[t]   = (fresh_for[t] ? element_mask[1][t] : element_mask[0][t]) && !accept_for[t];
     end
   end
 
-  assign tag_enabled = fresh ? element_mask[1][s_axis_tid] : element_mask[0][s_axis_tid];
-  assign accept      = transfer && (fresh ? take[1] : take[0]);
-  assign wrong_tag   = transfer && tag_enabled && !accept;
+  assign fresh       = transfer ? fresh_for[s_axis_tid] : settled;
+  assign accept      = transfer && accept_for[s_axis_tid];
+  assign wrong_tag   = transfer && wrong_for[s_axis_tid];
 
   // An instant also closes when a mask change leaves no element to wait for.
   // With no pair enabled an instant needs no sample, so the instants of the
@@ -231,11 +242,19 @@ module dbf_stream_in (
       end
     end
 
-    ahead_next    = ahead_case[fresh][accept];
-    instants_next = instants_case[fresh][accept];
-    position_next = position_case[fresh][accept];
-    age_next      = age_case[fresh][accept];
-    ready_next    = ready_case[fresh][accept];
+    for (int t = 0; t < 8; t++) begin
+      ahead_for[t]    = ahead_case[fresh_for[t]][accept_for[t]];
+      instants_for[t] = instants_case[fresh_for[t]][accept_for[t]];
+      position_for[t] = position_case[fresh_for[t]][accept_for[t]];
+      age_for[t]      = age_case[fresh_for[t]][accept_for[t]];
+      ready_for[t]    = ready_case[fresh_for[t]][accept_for[t]];
+    end
+
+    ahead_next    = transfer ? ahead_for[s_axis_tid]    : ahead_case[settled][0];
+    instants_next = transfer ? instants_for[s_axis_tid] : instants_case[settled][0];
+    position_next = transfer ? position_for[s_axis_tid] : position_case[settled][0];
+    age_next      = transfer ? age_for[s_axis_tid]      : age_case[settled][0];
+    ready_next    = transfer ? ready_for[s_axis_tid]    : ready_case[settled][0];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
