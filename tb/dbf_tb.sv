@@ -288,15 +288,52 @@ module dbf_tb;
   int           watch_tag         = -1;
   longint       watch_cycle       = -1;
 
+  // instant spacing
+  localparam int INSTANT_SPACING  = 8;
+  bit           instant_opened    = 1'b0;
+  longint       instant_opened_at = -1;
+  int           sample_wait       = 0;
+  longint       pairs_held        = 0;
+
   always @(posedge clk) begin
+    // A RUN clear, a core reset or a BIST run lets the next instant open at
+    // once, so the spacing is measured only within one run.
+    if (!rst_n || !epoch_active || !run_expected)
+      instant_opened_at = -1;
+
     if (s_axis_tvalid && s_axis_tready) begin
+      int frame;
+      int instant;
+      frame   = in_frame;
+      instant = in_instant;
       if (int'(s_axis_tid) == watch_tag) begin
         watch_cycle = cycle;
         watch_tag   = -1;
       end
+      instant_opened = 1'b0;
       sample_accepted(s_axis_tid, s_axis_tdata);
+      if (instant_opened)
+        instant_spacing_check(s_axis_tid, frame, instant);
+      sample_wait = 0;
+    end else if (s_axis_tvalid) begin
+      sample_wait++;
+    end else begin
+      sample_wait = 0;
     end
   end
+
+  // pairs_held counts instants of one pair sent at full rate, whose opening
+  // sample waits 6 cycles for s_axis_tready. A test reads it to show that
+  // its source reached the spacing rule.
+  function automatic void instant_spacing_check(logic [2:0] tag, int frame, int instant);
+    longint spacing = cycle - instant_opened_at;
+    if (instant_opened_at >= 0 && spacing < INSTANT_SPACING)
+      fail($sformatf("element %0d opens instant %0d of frame %0d %0d cycles after the instant before, expected %0d or more",
+                     tag, instant, frame, spacing, INSTANT_SPACING));
+    else if (instant_opened_at >= 0 && spacing == INSTANT_SPACING && sample_wait == INSTANT_SPACING - 2)
+      pairs_held++;
+    instant_opened_at = cycle;
+  endfunction
 
   function automatic void monitor_reset(logic [3:0] request);
     in_frame    = 0;
@@ -349,6 +386,7 @@ module dbf_tb;
       order_error_seen = 1'b1;
       return;
     end
+    instant_opened = (in_position == 0);
     model.quarter[in_frame][tag][in_instant] = data;
     if (!tag[0])
       in_even_seen[pair] = 1'b1;
@@ -482,6 +520,7 @@ module dbf_tb;
       order_error_seen = 1'b1;
       return;
     end
+    instant_opened = (in_position == 0);
     model.quarter[in_frame][tag][in_instant] = data;
     if (!tag[0])
       in_even_seen[pair] = 1'b1;
@@ -1346,21 +1385,25 @@ module dbf_tb;
 
   // Partial load, beams 2 and 3 off and pair 3 out of service
   task automatic test_partial_load();
+    longint held_before = pairs_held;
     watchdog_cycles = 70000;
     load_plan(0);
     sink_ready_percent = 70;
     stream_timing   = TIMING_FAST;
     stream_disabled = 1'b1;
-    start_run(CTRL_RESET, 26, 1'b1);
+    start_run(CTRL_RESET, 28, 1'b1);
 
     // Frames 3 to 17 hold the partial setting. Frame F leaves in slot F + 4,
     // so slots 7 to 16 work on partial frames in every stage, a window as
     // long as the full load's. Pairs and beams come back from frame 18 on.
+    // Pair 0 is alone from frame 24. The even frames send its two elements
+    // alone at full rate, so only s_axis_tready holds instants 8 cycles apart.
     schedule_ctrl[3]  = 32'h0000_0371;  schedule_valid[3]  = 1'b1;
     schedule_ctrl[18] = 32'h0000_0FF1;  schedule_valid[18] = 1'b1;
     schedule_ctrl[20] = 32'h0000_0EF1;  schedule_valid[20] = 1'b1;
     schedule_ctrl[21] = 32'h0000_0FB1;  schedule_valid[21] = 1'b1;
     schedule_ctrl[22] = 32'h0000_0FF1;  schedule_valid[22] = 1'b1;
+    schedule_ctrl[24] = 32'h0000_0F11;  schedule_valid[24] = 1'b1;
     while (out_frame < 4)
       @(posedge clk);
     $display("FIGURE window_start_ns %0.1f", $realtime);
@@ -1369,6 +1412,11 @@ module dbf_tb;
     $display("FIGURE window_end_ns %0.1f", $realtime);
     drain_run();
     read_expect(ADDR_STATUS, 32'h0, 32'h8);
+    note($sformatf("%0d instants of pair 0 alone held to the %0d-cycle spacing", pairs_held - held_before,
+                   INSTANT_SPACING));
+    if (pairs_held - held_before < INSTANTS)
+      fail($sformatf("only %0d instants of pair 0 alone held to the %0d-cycle spacing, expected %0d or more",
+                     pairs_held - held_before, INSTANT_SPACING, INSTANTS));
   endtask
 
   // Idle, stream stalled with both plans resident
