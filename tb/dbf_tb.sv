@@ -294,6 +294,8 @@ module dbf_tb;
   longint       instant_opened_at = -1;
   int           sample_wait       = 0;
   longint       pairs_held        = 0;
+  bit           stray_inside      = 1'b0;
+  longint       strays_held       = 0;
 
   always @(posedge clk) begin
     // A RUN clear, a core reset or a BIST run lets the next instant open at
@@ -323,8 +325,10 @@ module dbf_tb;
   end
 
   // pairs_held counts instants of one pair sent at full rate, whose opening
-  // sample waits 6 cycles for s_axis_tready. A test reads it to show that
-  // its source reached the spacing rule.
+  // sample waits 6 cycles for s_axis_tready. strays_held counts the instants
+  // that open on s_axis_tready after an instant with a disabled element's tag
+  // between its samples. A test reads them to show that its source reached
+  // the spacing rule.
   function automatic void instant_spacing_check(logic [2:0] tag, int frame, int instant);
     longint spacing = cycle - instant_opened_at;
     if (instant_opened_at >= 0 && spacing < INSTANT_SPACING)
@@ -332,7 +336,10 @@ module dbf_tb;
                      tag, instant, frame, spacing, INSTANT_SPACING));
     else if (instant_opened_at >= 0 && spacing == INSTANT_SPACING && sample_wait == INSTANT_SPACING - 2)
       pairs_held++;
+    else if (instant_opened_at >= 0 && spacing == INSTANT_SPACING && sample_wait > 0 && stray_inside)
+      strays_held++;
     instant_opened_at = cycle;
+    stray_inside      = 1'b0;
   endfunction
 
   function automatic void monitor_reset(logic [3:0] request);
@@ -380,8 +387,10 @@ module dbf_tb;
       return;
     if (in_expected < 0)
       frame_opened();
-    if (!in_mask[tag])
+    if (!in_mask[tag]) begin
+      stray_inside |= (in_position != 0);
       return;
+    end
     if (int'(tag) != in_expected) begin
       order_error_seen = 1'b1;
       return;
@@ -1046,6 +1055,9 @@ module dbf_tb;
   int           bursty_element    = -1;
   int           bad_tag_frame     = -1;
 
+  // disabled tags inside the instants of a lone pair
+  int           stray_frame       = -1;
+
   function automatic logic [23:0] sample_value(int frame, int element, int instant, int content);
     real angle;
     case (content)
@@ -1105,6 +1117,14 @@ module dbf_tb;
           repeat_beat.data = 24'($urandom);
           repeat_beat.gap  = 0;
           source_queue.push_back(repeat_beat);
+        end
+        if (stray_frame >= 0 && frame >= stray_frame && mask == 8'h03 && !(stream_disabled && frame % 2 == 1)
+            && instant % 4 == 2 && element == 1) begin
+          beat_t stray;
+          stray.tag  = 3'(2 + (frame + instant / 4) % 6);
+          stray.data = 24'($urandom);
+          stray.gap  = 0;
+          source_queue.push_back(stray);
         end
         source_queue.push_back(beat);
       end
@@ -1385,12 +1405,14 @@ module dbf_tb;
 
   // Partial load, beams 2 and 3 off and pair 3 out of service
   task automatic test_partial_load();
-    longint held_before = pairs_held;
+    longint held_before   = pairs_held;
+    longint strays_before = strays_held;
     watchdog_cycles = 70000;
     load_plan(0);
     sink_ready_percent = 70;
     stream_timing   = TIMING_FAST;
     stream_disabled = 1'b1;
+    stray_frame     = 24;
     start_run(CTRL_RESET, 28, 1'b1);
 
     // Frames 3 to 17 hold the partial setting. Frame F leaves in slot F + 4,
@@ -1398,6 +1420,10 @@ module dbf_tb;
     // long as the full load's. Pairs and beams come back from frame 18 on.
     // Pair 0 is alone from frame 24. The even frames send its two elements
     // alone at full rate, so only s_axis_tready holds instants 8 cycles apart.
+    // Every fourth instant of those frames carries the tag of a disabled pair
+    // between elements 0 and 1. That sample must be dropped without
+    // ORDER_ERR, element 1 must still land in the same instant, and the next
+    // instant must still wait its 8 cycles.
     schedule_ctrl[3]  = 32'h0000_0371;  schedule_valid[3]  = 1'b1;
     schedule_ctrl[18] = 32'h0000_0FF1;  schedule_valid[18] = 1'b1;
     schedule_ctrl[20] = 32'h0000_0EF1;  schedule_valid[20] = 1'b1;
@@ -1417,6 +1443,11 @@ module dbf_tb;
     if (pairs_held - held_before < INSTANTS)
       fail($sformatf("only %0d instants of pair 0 alone held to the %0d-cycle spacing, expected %0d or more",
                      pairs_held - held_before, INSTANT_SPACING, INSTANTS));
+    note($sformatf("%0d instants after a disabled tag inside an instant held to the %0d-cycle spacing",
+                   strays_held - strays_before, INSTANT_SPACING));
+    if (strays_held - strays_before < INSTANTS / 4)
+      fail($sformatf("only %0d instants after a disabled tag inside an instant held to the %0d-cycle spacing, expected %0d or more",
+                     strays_held - strays_before, INSTANT_SPACING, INSTANTS / 4));
   endtask
 
   // Idle, stream stalled with both plans resident
@@ -2989,6 +3020,7 @@ module dbf_tb;
     late_cycles        = 0;
     bursty_element     = -1;
     bad_tag_frame      = -1;
+    stray_frame        = -1;
     axil_slow_ready    = 1'b0;
     image_pair         = -1;
     image_keep         = -1;
