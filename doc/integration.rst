@@ -221,6 +221,9 @@ read on the final database after the corner's extraction
 (``flow/lib/resolve_sdc.tcl``). Each port budget there is a number, given
 against the clock pin of the register at the mean arrival
 (``-reference_pin``), so these files belong to the handed-over netlist.
+The ``bist`` mode reads ``LEVEL_bist.sdc`` before ``LEVEL_func.sdc``, so
+that the reference register is one that the clock reaches with the BIST
+case analysis in place.
 
 10 Outline
 ==========

@@ -390,7 +390,7 @@ handoff: $(PAIR_OUT)/final.gds $(PAIR_VIEWS) $(TOP_OUT)/final.gds $(TOP_VIEWS)
 .PHONY: handoff_resolved_sdc
 handoff_resolved_sdc:
 	set -e; for mode in func shift bist; do for corner in slow typ fast; do \
-	  case $$mode in func) files="func.sdc";; shift) files="shift.sdc";; bist) files="func.sdc bist.sdc";; esac; \
+	  case $$mode in func) files="func.sdc";; shift) files="shift.sdc";; bist) files="bist.sdc func.sdc";; esac; \
 	  case $$corner in slow) suffix=_max;; typ) suffix=;; fast) suffix=_min;; esac; \
 	  PD_SETUP=flow/dbf_pair/setup.tcl $(PAIR_ENV) PD_CORNERS=$$corner \
 	    PD_MODE_SDC="$$(for f in $$files; do printf '%s ' $(abspath constraints/dbf_pair)/$$f; done)" \

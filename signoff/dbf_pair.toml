@@ -22,9 +22,12 @@ sdc  = ["constraints/dbf_pair/func.sdc"]
 name = "shift"
 sdc  = ["constraints/dbf_pair/shift.sdc"]
 
+# The BIST case analysis is read first, so that the register at the mean
+# clock arrival, which func.sdc takes as the port budgets' reference, is
+# one that the clock still reaches in this mode
 [[mode]]
 name = "bist"
-sdc  = ["constraints/dbf_pair/func.sdc", "constraints/dbf_pair/bist.sdc"]
+sdc  = ["constraints/dbf_pair/bist.sdc", "constraints/dbf_pair/func.sdc"]
 
 # ----------------------------------------------------------------------------
 # Macros

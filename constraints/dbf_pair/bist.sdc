@@ -1,5 +1,5 @@
 # ============================================================================
-# bist.sdc -- dbf_pair memory BIST mode on top of functional timing
+# bist.sdc -- dbf_pair memory BIST mode, read before func.sdc
 # ============================================================================
 
 # The captured bist_en flop and the collars' BIST_EN flops select the BIST

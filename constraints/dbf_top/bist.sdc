@@ -1,5 +1,5 @@
 # ============================================================================
-# bist.sdc -- dbf_top memory BIST mode on top of functional timing
+# bist.sdc -- dbf_top memory BIST mode, read before func.sdc
 # ============================================================================
 
 # The macros' Liberty has no arc on BIST_EN, so the mode is set by the BIST
