@@ -296,6 +296,8 @@ module dbf_tb;
   longint       pairs_held        = 0;
   bit           stray_inside      = 1'b0;
   longint       strays_held       = 0;
+  int           closing_tag       = -1;
+  longint       trailing_held     = 0;
 
   always @(posedge clk) begin
     // A RUN clear, a core reset or a BIST run lets the next instant open at
@@ -327,8 +329,12 @@ module dbf_tb;
   // pairs_held counts instants of one pair sent at full rate, whose opening
   // sample waits 6 cycles for s_axis_tready. strays_held counts the instants
   // that open on s_axis_tready after an instant with a disabled element's tag
-  // between its samples. A test reads them to show that its source reached
-  // the spacing rule.
+  // between its samples. trailing_held counts the disabled tags that follow
+  // the closing sample of an instant at once, lower than it, and are taken on
+  // s_axis_tready exactly 8 cycles after the instant opened. The port cannot
+  // tell such a tag from the first of an instant, so it holds the tag, not the
+  // next instant. A test reads them to show that its source reached the
+  // spacing rule.
   function automatic void instant_spacing_check(logic [2:0] tag, int frame, int instant);
     longint spacing = cycle - instant_opened_at;
     if (instant_opened_at >= 0 && spacing < INSTANT_SPACING)
@@ -379,16 +385,22 @@ module dbf_tb;
 
   function automatic void sample_accepted(logic [2:0] tag, logic [23:0] data);
     int pair = int'(tag) / 2;
+    int closed_by;
     if (follow_mode) begin
       sample_followed(tag, data);
       return;
     end
     if (!epoch_active || !run_expected)
       return;
+    closed_by   = closing_tag;
+    closing_tag = -1;
     if (in_expected < 0)
       frame_opened();
     if (!in_mask[tag]) begin
       stray_inside |= (in_position != 0);
+      if (int'(tag) < closed_by && instant_opened_at >= 0 && cycle - instant_opened_at == INSTANT_SPACING
+          && sample_wait > 0)
+        trailing_held++;
       return;
     end
     if (int'(tag) != in_expected) begin
@@ -403,8 +415,10 @@ module dbf_tb;
       in_pair_instants[pair]++;
     in_position = int'(tag) + 1;
     in_expected = next_tag(in_mask, in_position);
-    if (in_expected < 0)
+    if (in_expected < 0) begin
+      closing_tag = int'(tag);
       instant_closed();
+    end
   endfunction
 
   // CTRL.PAIR_EN written while the source is held. An open instant whose
@@ -1127,6 +1141,14 @@ module dbf_tb;
           source_queue.push_back(stray);
         end
         source_queue.push_back(beat);
+        if (stray_frame >= 0 && frame >= stray_frame && (mask == 8'h0C || mask == 8'h3C) && !(stream_disabled && frame % 2 == 1)
+            && instant % 4 == 1 && element == 3) begin
+          beat_t stray;
+          stray.tag  = 3'd1;
+          stray.data = 24'($urandom);
+          stray.gap  = 0;
+          source_queue.push_back(stray);
+        end
       end
     end
   endfunction
@@ -1405,15 +1427,17 @@ module dbf_tb;
 
   // Partial load, beams 2 and 3 off and pair 3 out of service
   task automatic test_partial_load();
-    longint held_before   = pairs_held;
-    longint strays_before = strays_held;
+    longint held_before     = pairs_held;
+    longint strays_before   = strays_held;
+    longint trailing_before = trailing_held;
+    longint held_by_pair_0;
     watchdog_cycles = 70000;
     load_plan(0);
     sink_ready_percent = 70;
     stream_timing   = TIMING_FAST;
     stream_disabled = 1'b1;
     stray_frame     = 24;
-    start_run(CTRL_RESET, 28, 1'b1);
+    start_run(CTRL_RESET, 36, 1'b1);
 
     // Frames 3 to 17 hold the partial setting. Frame F leaves in slot F + 4,
     // so slots 7 to 16 work on partial frames in every stage, a window as
@@ -1424,30 +1448,53 @@ module dbf_tb;
     // between elements 0 and 1. That sample must be dropped without
     // ORDER_ERR, element 1 must still land in the same instant, and the next
     // instant must still wait its 8 cycles.
+    // Pair 1 is alone from frame 28, sent the same way. Every fourth instant
+    // of its even frames is followed at once by tag 1, a disabled element
+    // below the pair. That sample must also be dropped without ORDER_ERR. It
+    // waits for s_axis_tready as the first of an instant would, and the next
+    // instant must still open 8 cycles or more after element 2. Pairs 1 and
+    // 2 from frame 32 carry the same tag 1 between elements 3 and 4, inside
+    // the instant, where it must not shorten the wait for the next one.
     schedule_ctrl[3]  = 32'h0000_0371;  schedule_valid[3]  = 1'b1;
     schedule_ctrl[18] = 32'h0000_0FF1;  schedule_valid[18] = 1'b1;
     schedule_ctrl[20] = 32'h0000_0EF1;  schedule_valid[20] = 1'b1;
     schedule_ctrl[21] = 32'h0000_0FB1;  schedule_valid[21] = 1'b1;
     schedule_ctrl[22] = 32'h0000_0FF1;  schedule_valid[22] = 1'b1;
     schedule_ctrl[24] = 32'h0000_0F11;  schedule_valid[24] = 1'b1;
+    schedule_ctrl[28] = 32'h0000_0F21;  schedule_valid[28] = 1'b1;
+    schedule_ctrl[32] = 32'h0000_0F61;  schedule_valid[32] = 1'b1;
     while (out_frame < 4)
       @(posedge clk);
     $display("FIGURE window_start_ns %0.1f", $realtime);
     while (out_frame < 14)
       @(posedge clk);
     $display("FIGURE window_end_ns %0.1f", $realtime);
+    while (in_frame < 28)
+      @(posedge clk);
+    held_by_pair_0 = pairs_held - held_before;
     drain_run();
     read_expect(ADDR_STATUS, 32'h0, 32'h8);
-    note($sformatf("%0d instants of pair 0 alone held to the %0d-cycle spacing", pairs_held - held_before,
-                   INSTANT_SPACING));
-    if (pairs_held - held_before < INSTANTS)
+
+    // spacing reached by the lone pairs
+    note($sformatf("%0d instants of pair 0 alone held to the %0d-cycle spacing", held_by_pair_0, INSTANT_SPACING));
+    if (held_by_pair_0 < INSTANTS)
       fail($sformatf("only %0d instants of pair 0 alone held to the %0d-cycle spacing, expected %0d or more",
-                     pairs_held - held_before, INSTANT_SPACING, INSTANTS));
+                     held_by_pair_0, INSTANT_SPACING, INSTANTS));
+    note($sformatf("%0d instants of pair 1 alone held to the %0d-cycle spacing",
+                   pairs_held - held_before - held_by_pair_0, INSTANT_SPACING));
+    if (pairs_held - held_before - held_by_pair_0 < INSTANTS)
+      fail($sformatf("only %0d instants of pair 1 alone held to the %0d-cycle spacing, expected %0d or more",
+                     pairs_held - held_before - held_by_pair_0, INSTANT_SPACING, INSTANTS));
     note($sformatf("%0d instants after a disabled tag inside an instant held to the %0d-cycle spacing",
                    strays_held - strays_before, INSTANT_SPACING));
     if (strays_held - strays_before < INSTANTS / 4)
       fail($sformatf("only %0d instants after a disabled tag inside an instant held to the %0d-cycle spacing, expected %0d or more",
                      strays_held - strays_before, INSTANT_SPACING, INSTANTS / 4));
+    note($sformatf("%0d disabled tags behind an instant held to the %0d-cycle spacing",
+                   trailing_held - trailing_before, INSTANT_SPACING));
+    if (trailing_held - trailing_before < INSTANTS / 4)
+      fail($sformatf("only %0d disabled tags behind an instant held to the %0d-cycle spacing, expected %0d or more",
+                     trailing_held - trailing_before, INSTANT_SPACING, INSTANTS / 4));
   endtask
 
   // Idle, stream stalled with both plans resident
