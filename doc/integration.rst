@@ -127,9 +127,8 @@ specified from the taps, and the drop up to the taps belongs to the chip.
 The power of the three workloads is listed below (typical corner, the
 routed netlists of both levels with their nominal extraction, each over a
 sustained window of ten frame slots, ``make power-reports`` on the
-databases of release run R29, runs/r29_power_reports.txt; release runs
-R17 and R18 gave 276.3, 176.5 and 7.9 mW in all over a partial window of
-one slot and a shorter idle window, runs/r18_power_reports.txt). The
+databases of run R32, runs/r32_power_reports.txt; release 1.3 gave 275.4,
+175.4 and 6.9 mW, runs/r29_power_reports.txt). The
 figures rest on zero-delay activity and, for the SRAMs, on accesses
 counted from the enable waveforms with the kit's typical-only Liberty, so
 they are estimates.
@@ -137,21 +136,21 @@ they are estimates.
 =======================  =========  ============  ======
 part                     full load  partial load  idle
 =======================  =========  ============  ======
-pair 0                   49.3 mW    44.0 mW       0.0 mW
-pair 1                   49.3 mW    44.1 mW       0.0 mW
-pair 2                   49.3 mW    43.9 mW       0.0 mW
-pair 3                   49.4 mW    0.1 mW        0.0 mW
-inverse engines          24.9 mW    12.4 mW       0.0 mW
+pair 0                   49.2 mW    44.0 mW       0.0 mW
+pair 1                   49.1 mW    44.0 mW       0.0 mW
+pair 2                   49.1 mW    43.9 mW       0.0 mW
+pair 3                   49.3 mW    0.1 mW        0.0 mW
+inverse engines          24.7 mW    12.3 mW       0.0 mW
 beam banks               25.3 mW    12.7 mW       0.0 mW
-top clock tree           22.0 mW    14.3 mW       5.7 mW
-register file            0.3 mW     0.3 mW        0.3 mW
-rest of the top          5.8 mW     3.6 mW        0.9 mW
+top clock tree           21.8 mW    14.1 mW       5.5 mW
+register file            0.2 mW     0.2 mW        0.3 mW
+rest of the top          6.4 mW     4.0 mW        1.1 mW
 leakage                  0.03 mW    0.03 mW       0.03 mW
-total                    275.4 mW   175.4 mW      6.9 mW
+total                    275.2 mW   175.1 mW      6.9 mW
 =======================  =========  ============  ======
 
 Idle standard-cell power is 3.8% of full load (limit 15%) and partial
-load is 63.7% of full load with the SRAMs (limit 65%). The partial-load
+load is 63.6% of full load with the SRAMs (limit 65%). The partial-load
 window is slots 7 to 16 of its run, in which every stage works on partial
 frames, and the idle window is as long as the full-load window. The power
 of single slots stays close to each window's mean, as listed below.
@@ -159,26 +158,26 @@ of single slots stays close to each window's mean, as listed below.
 =============  ==========  ==========  ==========  ==========
 workload       min         max         mean        std/mean
 =============  ==========  ==========  ==========  ==========
-full load      274.86 mW   278.25 mW   275.54 mW   0.34%
-partial load   175.17 mW   176.15 mW   175.51 mW   0.19%
-idle           6.93 mW     6.95 mW     6.94 mW     0.06%
+full load      274.60 mW   278.15 mW   275.29 mW   0.36%
+partial load   174.80 mW   175.81 mW   175.16 mW   0.19%
+idle           6.93 mW     6.95 mW     6.94 mW     0.08%
 =============  ==========  ==========  ==========  ==========
 
 The worst static drops at full load are listed below, from the sign-off
-runs of release run R29 (release 1.3). The top's drop is taken from its
+runs of run R32s. The top's drop is taken from its
 taps at the power of the whole block.
 
 =========  ===========  ===================  ===================  ========
 level      power        drop VDD             drop VSS             limit
 =========  ===========  ===================  ===================  ========
-partition  49.0 mW      1.02 mV (0.09%)      1.02 mV (0.09%)      0.6%
-block      273.8 mW     9.43 mV (0.79%)      8.97 mV (0.75%)      1.0%
+partition  48.9 mW      1.17 mV (0.10%)      1.03 mV (0.09%)      0.6%
+block      273.6 mW     9.59 mV (0.80%)      8.92 mV (0.74%)      1.0%
 =========  ===========  ===================  ===================  ========
 
 The power ratios of release runs R17 and R18 (``make power-ratios`` on
 their routed netlists, partial load over slot 7 alone) were 4.3% and
-63.9%; those of release run R29 are 3.8% and 63.7% over the sustained
-windows.
+63.9%. Over the sustained windows release run R29 gave 3.8% and 63.7%,
+and run R32s gives 3.8% and 63.6%.
 
 9 Views
 =======
@@ -296,51 +295,53 @@ at the slews that the top gives, those views were optimistic by up to
 slew) and pessimistic by up to 0.465 ns for hold (run R27,
 runs/r27_view_data_slew.rst). The largest optimism and pessimism of the
 views over the data slew against the partition netlist are listed below,
-by figure class, from release run R29 (release 1.3, ``make signoff``
-from a clean checkout of commit e78dbd9; its top was placed, repaired and
-signed off against these views; clock slews at the four pins 0.08 to 0.19 ns at the slow corner,
-data slews up to 1.669 ns at the slow corner and 0.698 ns at the fast
+by figure class, from run R32s (``make signoff`` on the databases of run
+R32, whose top was placed, repaired and signed off against these views;
+clock slews at the four pins 0.08 to 0.19 ns at the slow corner, data
+slews up to 1.456 ns at the slow corner and 0.654 ns at the fast
 corner). Each view gives its own database back at a clock slew of 0.1 ns
 and a data slew of zero to within 0.1 ps.
 
 ======  ==================  ==================
 corner  worst optimism      worst pessimism
 ======  ==================  ==================
-slow    0.003 ns            0.003 ns
+slow    0.003 ns            0.002 ns
 typ     0.002 ns            0.002 ns
-fast    0.003 ns            0.003 ns
+fast    0.002 ns            0.002 ns
 ======  ==================  ==================
 
-Flat timing of release run R29 passes in every mode and corner: setup
-+0.118 ns at the slow corner, hold +0.026 ns at the fast corner in shift
+Flat timing of run R32s passes in every mode and corner: setup
++0.164 ns at the slow corner, hold +0.026 ns at the fast corner in shift
 mode. Run R26, on the views at an ideal data edge, read +0.248 ns and
 +0.033 ns.
 
 12 Open items
 =============
 
-Both levels are signed off with the release bars in release 1.3 (release
-run R29, from a clean checkout of commit e78dbd9,
-runs/r29_release13.rst). The items below are open.
+Both levels are signed off with the release bars on the databases of run
+R32, laid out from the present RTL (runs R32 and R32s,
+runs/r32_sample_path.rst). The items below are open.
 
 =================  =========================================================
 item               state
 =================  =========================================================
-top setup margin   +0.117 ns in R29 (and R28) against +0.279 ns in run
-                   R26: the fix stage left the ``m_axis_tready`` path at
-                   +0.073 ns (flow), above the 0.05 ns margin below which
-                   the last hold stage repairs setup. The builds differ
-                   from the route stage's first global route on, whose one
-                   differing input is the partition views
+top setup margin   +0.193 ns in R32 against +0.279 ns in run R26, now on
+                   the register path from ``u_bist_ctrl/active`` to
+                   ``u_stream_in/s_axis_tready``
 port budgets in    the partition's stages and the ECO rounds read the SDC
 the flow           before the parasitics, so their port budgets may refer
                    to another register than sign-off's; only the top's
                    shift-mode hold stage reads them first. On the first
-                   ECO rounds' input databases port-bound paths move by up
-                   to 0.057 ns; the worst register paths do not
+                   ECO rounds' input databases of R28 port-bound paths
+                   move by up to 0.057 ns; the worst register paths do not
 clock leaf nets    no spacing rule, so a signal routed beside a leaf net
-                   moves the clock-pin slew (103.7 ps against the 150 ps
-                   limit)
+                   moves the clock-pin slew (126.6 ps in R32 against the
+                   150 ps limit)
 GDS header         the GDS writer stamps the date, so the hand-off GDS
                    files of two runs of the same database differ
+disabled tag out   a source that sends a disabled pair's tag out of
+of order           ascending order inside an instant, just as a start
+                   adds a pair, gets ORDER_ERR and one ring word that
+                   mixes two of its instants; a source that keeps
+                   ascending order is not affected
 =================  =========================================================

@@ -820,8 +820,7 @@ The static IR-drop limit is 2% per rail at 1.25 times full-load power,
 which is 2% / 1.25 = 1.6% at full-load power. The drops of the two levels
 add, so the limit is shared as 1.0% for the top (taps to partition pins)
 and 0.6% inside a partition. The static drops at full load on the routed
-databases are listed below, from the sign-off runs of release run R29
-(release 1.3).
+databases are listed below, from the sign-off runs of run R32s.
 The partition's drop is taken from its TopMetal1 supply pins at its own
 power, and the top's from its TopMetal2 taps at the power of the whole
 block.
@@ -829,13 +828,13 @@ block.
 =========  ========  ===============  ===============  =====  ==========
 level      power     VDD drop         VSS drop         limit  limit used
 =========  ========  ===============  ===============  =====  ==========
-partition  49.0 mW   1.02 mV (0.09%)  1.02 mV (0.09%)  0.6%   14%
-top        273.8 mW  9.43 mV (0.79%)  8.97 mV (0.75%)  1.0%   79%, 75%
+partition  48.9 mW   1.17 mV (0.10%)  1.03 mV (0.09%)  0.6%   16%, 14%
+top        273.6 mW  9.59 mV (0.80%)  8.92 mV (0.74%)  1.0%   80%, 74%
 =========  ========  ===============  ===============  =====  ==========
 
-The two levels add to 0.87% on VDD at full-load power, 54% of the 1.6%
+The two levels add to 0.90% on VDD at full-load power, 56% of the 1.6%
 limit. A static drop scales with the current, so at 1.25 times full-load
-power the block drops about 1.09% against the 2% limit.
+power the block drops about 1.12% against the 2% limit.
 
 12.6 Power
 ----------
@@ -846,21 +845,21 @@ full-load window of the testbench (ten frame slots). The partial-load
 window is slots 7 to 16 of its run, which holds the partial setting from
 frame 3 to frame 17, so every stage works on partial frames. The idle
 window starts after the last frame has left. The limits are listed below
-with the ratios measured on the routed netlists of release run R29
+with the ratios measured on the routed netlists of run R32s
 (``make power-ratios``, a step of ``make signoff``), SRAMs counted by
 access (section 12.7).
 
 ======================  ========================================  =====
-ratio                   limit                                     R29
+ratio                   limit                                     R32s
 ======================  ========================================  =====
 idle to full load       standard-cell power at most 15%           3.8%
-partial to full load    total power, SRAMs included, at most 65%  63.7%
+partial to full load    total power, SRAMs included, at most 65%  63.6%
 ======================  ========================================  =====
 
-The block drew 275.42 mW at full load, 175.42 mW at partial load and
+The block drew 275.17 mW at full load, 175.07 mW at partial load and
 6.94 mW idle over those windows (``make power-reports`` on the databases
-of R29), and the ten slots of each window lie within 1.23%, 0.56% and
-0.20% of its mean. Release runs R17 and R18 (release 1.1 and 1.2), with
+of R32), and the ten slots of each window lie within 1.29%, 0.58% and
+0.23% of its mean. Release runs R17 and R18 (release 1.1 and 1.2), with
 partial load taken over slot 7 alone and idle over 26 us, gave 4.3% and
 63.9%. Over the bench's earlier partial-load window, in which the
 partitions already worked on the next frames with every beam and pair

@@ -104,6 +104,10 @@ R28    dbf_top   antenna    85e7eec     +0.073    0.00      +0.033     0      --
 R28    dbf_top   sign-off   85e7eec     +0.117    --        +0.027     0      589,265
 R29    dbf_pair  sign-off   e78dbd9     +0.248    --        +0.050     0      380,550
 R29    dbf_top   sign-off   e78dbd9     +0.117    --        +0.027     0      589,265
+R31    dbf_top   glob. rt.  26869b8     -0.462    -13.37    +0.050     0 ov.  --
+R32    dbf_top   glob. rt.  60e2688     -0.243    -3.22     +0.050     0 ov.  --
+R32    dbf_pair  sign-off   60e2688     +0.164    --        +0.043     0      379,645
+R32    dbf_top   sign-off   60e2688     +0.193    --        +0.027     0      595,414
 =====  ========  =========  ==========  ========  ========  =========  =====  ===========
 
 Hold in R06 and later is the worst of the slow and fast corners. From R07
@@ -222,3 +226,11 @@ r29_release13.rst gives R29, release 1.3: ``make signoff`` from a clean
 checkout of commit e78dbd9, all 14 steps passed, with R28's databases
 byte for byte (its sign-off rows are the runs with the release bars).
 The routed pictures of both levels are R29's.
+r32_sample_path.rst gives R30 to R32, the layout of the sample path and
+BIST status mends: R30 stopped after the partition's views and R31 in the
+top's route stage (its global-route row, with the stream input on the
+worst paths), and R32, ``make signoff`` from a clean checkout of commit
+60e2688 on R30's partition, whose partition row is R30's database. Its
+sign-off rows are the runs with the release bars; the top's failed only
+``sdc`` (bist mode) and ``record``, which R32s, on the same databases,
+passed. The routed pictures of both levels are now R32's.

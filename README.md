@@ -12,14 +12,73 @@ root. The block has 16 SRAM macros.
 
 ![dbf_top routed](runs/dbf_top_route.png)
 
-The routed top of release run R29: the four partitions in the
+The routed top of run R32: the four partitions in the
 corners, the spine between them with the two inverse units in their bands
 between their beam banks, the ports on the south edge.
 
 ![dbf_pair routed](runs/dbf_pair_route.png)
 
-The routed partition of release run R29, macros against the west edge
+The routed partition of run R32, macros against the west edge
 (`u_wram`, `u_bank1`, `u_bank0`) and the port edge to the east.
+
+## Sample path and BIST status mends
+
+Main holds release 1.3's design with five faults of its RTL mended, laid
+out again at both levels and signed off in runs R32 and R32s
+(runs/r32_sample_path.rst). The mends, with the tests that fail on release
+1.3's RTL and pass now:
+
+* a PAIR_EN change that leaves no element enabled no longer stops the
+  frames: while no element is enabled the running frame's instants count
+  one per cycle, so frames keep starting every 512 cycles with zero output
+  (`pair_handover`, `pairs_off`);
+* a pair that becomes enabled, at a frame start or by a PAIR_EN write,
+  counts from the source's next instant, so a start inside an instant no
+  longer discards samples of the other pairs or sets ORDER_ERR
+  (`pair_join`, `pair_join_stall`);
+* an instant cut between the two elements of a pair no longer leaves that
+  pair's ring words one instant apart: the next element-2p sample takes
+  the orphaned entry over (`run_cut`, `pair_cut`, and `cut_instant` in the
+  partition's bench);
+* BIST_STATUS.ABORTED is set when `rst_n` ends a run during which
+  `axil_rst_n` was pulsed (`bist_abort`);
+* the two bank port-sharing assertions of `dbf_ifft_unit` are back, held
+  off until the synchronized reset has been seen; each fires on its seeded
+  fault of `make bench-faults`.
+
+The RTL changes are commits a8d1a41, a0d27cf and 60e2688. The stream input
+computes the outcome of a sample for each of the eight tags from
+registers, so that the tag only selects, and `make equiv` proves it equal
+to a plain form of the same rules. R32 is `THREADS=8 make signoff` from a
+clean clone of commit 60e2688 on a copy of run R30's partition, whose
+inputs were the same. It laid out both levels in full, with no ECO script
+or patch outside the flow. Its top failed sign-off's `sdc` check in the
+bist mode, because the port budgets' reference register had become one
+whose clock the BIST case analysis stops; the bist mode now reads its case
+analysis first (commit d42f226). R32s is `make signoff` again on a copy of R32's
+build from a clean clone of commit 2b2428f, with that order, the
+renewed record of the top and the bench's final tests; every layout stage
+was up to date, and the build step wrote the hand-off again. It passed all 14 steps in 4,282 s (runs/r32_make_signoff.txt): both
+levels SIGNOFF PASS with the release bars (partition 30 checks, top 31
+checks, `record` 17 of 17 and 18 of 18), and every own check, `clocks`,
+`views` and `flat_timing` among them. No release tag was set for this
+change.
+
+Release 1.3 (R29) against the present design (R32 and R32s):
+
+| class | release 1.3 (R29) | present design (R32, R32s) |
+|---|---|---|
+| partition setup / hold | +0.248 / +0.050 ns | +0.164 / +0.043 ns |
+| partition power, IR drop VDD | 49.0 mW, 0.09% | 48.9 mW, 0.10% |
+| partition synthesized cells, clock-pin slew | 20,023, 120.5 ps | 20,041, 107.0 ps |
+| top setup / hold | +0.117 / +0.027 ns | +0.193 / +0.027 ns |
+| top power, IR drop VDD / VSS | 273.8 mW, 0.79% / 0.75% | 273.6 mW, 0.80% / 0.74% |
+| top synthesized cells, clock-pin slew | 25,304, 103.7 ps | 25,955, 126.6 ps |
+| flat timing setup / hold | +0.118 / +0.026 ns | +0.164 / +0.026 ns |
+| views, worst optimism / pessimism | 0.003 / 0.003 ns | 0.003 / 0.002 ns |
+| idle / partial-load ratio | 3.8% / 63.7% | 3.8% / 63.6% |
+| workload power full / partial / idle | 275.4 / 175.4 / 6.9 mW | 275.2 / 175.1 / 6.9 mW (runs/r32_power_reports.txt) |
+| mutants, top all / control | 28 of 30 / 18 of 20 | 27 of 30 / 19 of 20 |
 
 ## Release 1.3
 
@@ -34,7 +93,7 @@ folder. The script ran every step itself and passed all 14 (build 9,377 s, 15,43
 runs/r29_make_signoff.txt). The build step's `make handoff` wrote 42
 files with a SHA-256 manifest (runs/r29_handoff_manifest.txt). Its
 databases repeat those of run R28 (commit 85e7eec, the same flow) byte for byte (both `final.odb` files; in the manifest only the GDS files, whose headers carry dates, and the SPEF files differ).
-The commits after e78dbd9 hold records and documents only.
+The commits from e78dbd9 to f039328 hold records and documents only.
 
 Release 1.3 differs from release 1.2 in these points of the flow
 (runs/r21_release.rst, runs/r23_views.rst, runs/r25_top_routes.rst and
@@ -107,44 +166,59 @@ partition signed off, the top SIGNOFF FAIL with setup -0.489 ns, 58 antenna
 nets, 22 slew pins, 2 shorts and a BIST that missed the address-complement
 write fault.
 
-The figures below are those of release run R29 (commit e78dbd9, release
-1.3), unless a row says otherwise.
+The figures below are those of runs R32 and R32s (the present design),
+unless a row says otherwise. Release 1.3's are in runs/r29_release13.rst.
 
 ## Targets and results
 
-Sign-off figures are from `signoff run` on the routed database, with the
-release bars; the other rows are the own checks of the same `make signoff`.
-Power at full load is over the bench's sustained frames with the SRAMs
-counted by access.
+Sign-off figures are from `signoff run` on the routed databases, with the
+release bars, in R32s; the other rows are the own checks of R32s's
+`make signoff` on the same databases. Power at full load is over the
+bench's sustained frames with the SRAMs counted by access.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| frame interval, full load | at most 512 cycles | 512 cycles | R29 |
-| bench runs | all pass | 17 of 17 (top), 15 of 15 (partition) | R29 |
-| mutants caught, all / control | 85% / 70% at a release | partition 26 of 30 / 16 of 20 (86.7% / 80.0%) by the top's bench; top 28 of 30 / 18 of 20 (93.3% / 90%). The partition's own bench also catches partition mutants 20, 100, 102 and 107 (run R23, outside a release; the release bars count the top's bench) | R29 |
-| coverage, lines / branches | 90% | partition 97.8% / 97.8%; top 98.3% / 97.9% | R29 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks | R29 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks (`record` passes against the rows renewed from R28r) | R29 |
-| setup, slow corner | WNS >= 0 | partition +0.248 ns; top +0.117 ns (`m_axis_tready` to `u_stream_out/credits[2]`) | R29 |
-| hold, every mode and corner | WNS >= 0 | partition +0.050 ns; top +0.027 ns (shift, fast corner, `s_axil_wdata[21]`) | R29 |
-| DRC, LVS, routing, antennas | clean | clean at both levels | R29 |
-| electrical limits | none over | none over at both levels | R29 |
-| clock-pin slew | 150 ps at typical | partition 120.5 ps; top 103.7 ps | R29 |
-| static IR drop, full load | 0.6% (partition), 1.0% (top) | partition 0.09% (1.02 mV); top 0.79% VDD (9.43 mV), 0.75% VSS (8.97 mV) | R29 |
-| power, full load | | partition 49.0 mW; block 273.8 mW, each partition at 49.0 mW of its own run | R29 |
-| flat timing, top with its partitions | WNS >= 0 | passes in every mode and corner: setup +0.118 ns, hold +0.026 ns (shift, fast); no failing path in any class | R29 (`flat_timing` step) |
-| partition views against the partition netlist | optimism at most 0.010 ns, pessimism at most 0.100 ns, each copy at its clock slew and at the slews that the top gives its inputs | at most 0.003 ns optimistic and 0.003 ns pessimistic at every corner (data slews up to 1.669 ns); release 1.2's views were 0.708 ns optimistic at the slow corner at ideal data edges (runs/r18_view_check_b.txt) | R29 (`views` step) |
-| die area | 1,042,400 um2 (partition), 6,020,700 um2 (top) | 1,042,351 um2; 6,020,615 um2 (goal check passes) | R29 |
-| partition outline | 1.3:1 | die 1,163.52 x 895.86 um (1.308:1 core) | R29 (`outline` step) |
-| channels between partitions | at most 25 um | 22.68 um | R29 (`outline` step) |
-| partition cells | 32,000 at most | 20,023 after synthesis (top 25,304) | R29 |
-| idle standard-cell power | 15% of full load | 3.8% over a window as long as the full load's (42.67 us) | R29 (`power` step; method in runs/r22_power_windows.rst) |
-| partial-load power | 65% of full load | 63.7% with SRAMs counted by access, over slots 7 to 16, the partial setting held from frame 3 to frame 17 | R29 (`power` step; method in runs/r22_power_windows.rst) |
-| workload power, full / partial / idle | | 275.4 / 175.4 / 6.9 mW (estimates: zero-delay activity, SRAMs by access); the ten slots of each window spread over 1.2%, 0.6% and 0.2% of its mean | `make power-reports` on the databases of R29 (runs/r29_power_reports.txt) |
-| scan chains | longest chain sets the shift count | partition 5 of 467 to 468; top 30 of 98 to 468 | R29 (`gate` step) |
-| scan shift, reset and BIST on the netlists | pass | every chain shifts, no control output unknown after reset, BIST clean and with 7 planted faults each reported at its macro and word | R29 (`gate` and `gate_cases` steps) |
+| frame interval, full load | at most 512 cycles | 512 cycles | R32s |
+| bench runs | all pass | 12 of 12 runs (17 of 17 items, top); 12 of 12 (15 of 15 items, partition) | R32s |
+| mutants caught, all / control | 85% / 70% at a release | partition 26 of 30 / 15 of 20 (86.7% / 75.0%) by the top's bench; top 27 of 30 / 19 of 20 (90.0% / 95.0%). The partition's own bench also catches partition mutants 20, 100, 102 and 107 (run R23, outside a release; the release bars count the top's bench) | R32s |
+| coverage, lines / branches | 90% | partition 97.8% / 97.9%; top 98.4% / 98.0% | R32s |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks (`record` 17 of 17) | R32s |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks (`record` 18 of 18 against the rows renewed from R32r) | R32s |
+| setup, slow corner | WNS >= 0 | partition +0.164 ns (`u_fft/read_pipe[3]` to `u_fft/multiplier_sum[16]`); top +0.193 ns (`u_bist_ctrl/active` to `u_stream_in/s_axis_tready`) | R32s |
+| hold, every mode and corner | WNS >= 0 | partition +0.043 ns; top +0.027 ns (shift, fast corner, `s_axis_tdata[16]`) | R32s |
+| DRC, LVS, routing, antennas | clean | clean at both levels | R32s |
+| electrical limits | none over | none over at both levels | R32s |
+| clock-pin slew | 150 ps at typical | partition 107.0 ps; top 126.6 ps | R32s |
+| static IR drop, full load | 0.6% (partition), 1.0% (top) | partition 0.10% VDD (1.17 mV), 0.09% VSS (1.03 mV); top 0.80% VDD (9.59 mV), 0.74% VSS (8.92 mV) | R32s |
+| power, full load | | partition 48.9 mW; block 273.6 mW, each partition at 48.9 mW of its own run | R32s |
+| flat timing, top with its partitions | WNS >= 0 | passes in every mode and corner: setup +0.164 ns, hold +0.026 ns (shift, fast); no failing path in any class | R32s (`flat_timing` step) |
+| partition views against the partition netlist | optimism at most 0.010 ns, pessimism at most 0.100 ns, each copy at its clock slew and at the slews that the top gives its inputs | at most 0.003 ns optimistic and 0.002 ns pessimistic at every corner (data slews up to 1.456 ns); release 1.2's views were 0.708 ns optimistic at the slow corner at ideal data edges (runs/r18_view_check_b.txt) | R32s (`views` step) |
+| die area | 1,042,400 um2 (partition), 6,020,700 um2 (top) | 1,041,061 um2; 6,015,215 um2 (goal check passes) | R32s |
+| partition outline | 1.3:1 | die 1,162.08 x 895.86 um (1.306:1 core) | R32s (`outline` step) |
+| channels between partitions | at most 25 um | 22.68 um | R32s (`outline` step) |
+| partition cells | 32,000 at most | 20,041 after synthesis (top 25,955) | R32s |
+| idle standard-cell power | 15% of full load | 3.8% over a window as long as the full load's (42.67 us) | R32s (`power` step; method in runs/r22_power_windows.rst) |
+| partial-load power | 65% of full load | 63.6% with SRAMs counted by access, over slots 7 to 16, the partial setting held from frame 3 to frame 17 | R32s (`power` step; method in runs/r22_power_windows.rst) |
+| workload power, full / partial / idle | | 275.2 / 175.1 / 6.9 mW (estimates: zero-delay activity, SRAMs by access); the ten slots of each window spread over 1.3%, 0.6% and 0.2% of its mean | `make power-reports` on the databases of R32 (runs/r32_power_reports.txt) |
+| scan chains | longest chain sets the shift count | partition 5 of 467 to 468; top 30 of 98 to 468 | R32s (`gate` step) |
+| scan shift, reset and BIST on the netlists | pass | every chain shifts, no control output unknown after reset, BIST clean and with 7 planted faults each reported at its macro and word | R32s (`gate` and `gate_cases` steps) |
 
 ## Status
+
+Closed after release 1.3, in runs R30 to R32s (runs/r32_sample_path.rst):
+
+* the five RTL faults of the sample path and BIST status listed under
+  "Sample path and BIST status mends", each with a test that fails on
+  release 1.3's RTL, and the bank port-sharing assertions;
+* the layout of both levels from the mended RTL, signed off with the
+  release bars (R32s), with the stream input's sample-port paths off the
+  top's worst list;
+* the bist mode's reference register for the port budgets, which R32's
+  layout had put behind a clock that the BIST case analysis stops;
+* `make signoff` runs the clock report in a track of its own (4,069 s of
+  R32's 8,247 s);
+* top mutants 110, 111 (new tests) and 11 (the instant-gap check and the
+  stray tags of partial_load).
 
 Closed in release 1.3, in run R29 (runs/r29_release13.rst):
 
@@ -279,43 +353,55 @@ Closed in release 1.1 (runs/r16_release.rst):
 * the hand-off SDCs, now also resolved per mode and corner, so that an
   integrator needs no script of the sign-off tool.
 
-**RTL.** The RTL was frozen at commit 538a34d and changed four times since,
+**RTL.** The RTL was frozen at commit 538a34d and changed five times since,
 each with its reason: the two registers that only ever loaded a constant,
 which the sign-off `rtl` check could not compare (e98b931); the scan port
 count, so that no top chain is longer than a partition's (1d61327); the
-stream input's next-state logic (5b78453; `make equiv` proves the module
-equal to the frozen one); and the BIST's element 7, for the write fault at
-the address-complement step that `make gate` failed on (a6e007f).
+stream input's next-state logic (5b78453); the BIST's element 7, for the
+write fault at the address-complement step that `make gate` failed on
+(a6e007f); and the sample path and BIST status mends (a8d1a41, a0d27cf,
+60e2688; `make equiv` proves the stream input equal to its plain form).
 
 Open:
 
-* the top's setup margin is +0.117 ns (R29), against +0.279 ns in R26:
-  R28's and R29's fix stage left the `m_axis_tready` path at +0.073 ns
-  (flow), above the 0.05 ns margin below which the last hold stage
-  repairs setup, whereas R26's left -0.049 ns, which that stage repaired.
-  The two builds differ from the route stage's first global route on,
-  whose one differing input is the partition views; why the global route
+* the top's setup margin is +0.193 ns (R32s), against +0.279 ns in R26
+  and +0.117 ns in release 1.3 (R29). Release 1.3's record traced the
+  difference between R26 and R28 to the route stage's first global route,
+  whose one differing input was the partition views; why the global route
   depends on the views was not looked into (runs/r29_release13.rst,
   section 5.2);
 * the partition's stages and every ECO round read the SDC before the
   parasitics, so their port budgets refer to another register than
   sign-off's (the top's shift-mode stage alone reads them first). On the
   input databases of the first ECO rounds of R28 the worst register paths
-  do not move, and port-bound paths move by up to 0.057 ns, the largest
-  on the path that sets the top's setup figure, which the round sees
-  better than sign-off's order gives (runs/r29_release13.rst, section
-  5.3). The order is not changed;
+  do not move, and port-bound paths move by up to 0.057 ns
+  (runs/r29_release13.rst, section 5.3). The order is not changed;
 * the top's clock leaf nets have no spacing rule, so a signal rerouted
-  beside one moves the clock-pin slew (R27);
+  beside one moves the clock-pin slew (R27); R32's top reads 126.6 ps
+  against 103.7 ps in R29 (limit 150 ps), which was not traced;
 * a GDS written again from the same database has new dates in its header
-  and needs its own sign-off run before the top's `lvs` passes (R25); the
-  hand-off GDS files of R29 differ from R28's for that reason alone;
-* mutant survivors of the release counts: partition 20, 23, 25 and 30 (all)
-  and 93, 100, 102 and 107 (control), of which 20, 100, 102 and 107 are
-  caught by the partition's own bench, which the release bars do not
-  count; top 3 and 6 (all) and 90 and 111 (control). None of them changes
-  a port of the block that the top's bench can see (runs/r16_release.rst,
-  section 4, and runs/r23_mutants.rst).
+  and needs its own sign-off run before the top's `lvs` passes (R25);
+* where the `clocks` step spends its 4,069 s (R32) was not looked into;
+* a source that sends a disabled pair's tag out of ascending order inside
+  an instant (0, 2, 1 with pair 1 disabled) makes the stream input take
+  the lower tag as the start of the source's next instant. If a start
+  adds a pair at that moment, the block sets ORDER_ERR and mixes two of
+  the source's instants in one ring word. A source that keeps ascending
+  order is not affected. Found with a probe of the stream input, not in
+  the bench;
+* with the take-over of orphaned element-2p entries the partition's queue
+  flush on a returning pair changes nothing at the ports, so partition
+  mutant 104 (`enable_q` stuck at 1) and the seeded fault
+  `pair_enable_stuck` of `make bench-faults` are no longer caught; the
+  latter stays in as a listed miss (reasoned, not proven);
+* mutant survivors of the release counts: partition 20, 23, 25 and 30
+  (all) and 93, 100, 102, 104 and 107 (control), of which 20, 100, 102 and
+  107 are caught by the partition's own bench, which the release bars do
+  not count; top 0, 3 and 6 (all) and 90 (control). Top 0 and partition
+  104 read as equivalent at the ports since the pair-input mend; none of
+  the others changes a port of the block that the top's bench can see
+  (runs/r32_sample_path.rst, section 4, runs/r16_release.rst, section 4,
+  and runs/r23_mutants.rst).
 
 `signoff/pending` holds no row: no `tool:` item stands, and the locked
 limits are unchanged.
