@@ -406,8 +406,9 @@ FAIL_ADDR        word address of the failing access
 ===============  ==========================================================
 
 A passing run reads BUSY 0, DONE 1, FAIL 0 and ABORTED 0. A run ended by a
-core reset reads DONE 0 and ABORTED 1. When ``rst_n`` and ``axil_rst_n`` are
-both asserted during a run, ABORTED may read 0 or 1 afterwards.
+core reset reads DONE 0 and ABORTED 1. When ``rst_n`` ends a run while the
+register port is held in reset by ``axil_rst_n``, ABORTED may read 0 or 1
+afterwards.
 
 The macro numbers used by FAIL_MACRO are listed below.
 
