@@ -54,7 +54,11 @@ Samples enter on the west edge and beams leave on the east edge, both on
 element order for each sample instant. A sample out of order is discarded
 and flagged in STATUS.ORDER_ERR. A pair that becomes enabled is expected from
 the source's next instant, so the source need not know when the frame start
-that applies it falls (interface specification, section 4.1).
+that applies it falls. The block finds the source's instants from the
+samples of pairs set in CTRL.PAIR_EN, so the source must also keep
+ascending order for a set pair whose frame start is still to come, if it
+sends that pair's samples. Samples of pairs not set in CTRL.PAIR_EN may
+come in any order and are discarded (interface specification, section 4.1).
 
 The port budgets are listed below. Each counts from the mean clock arrival
 at the block's registers, and every input is held with a minimum delay of

@@ -139,11 +139,13 @@ counts as enabled when its pair is set both in CTRL.PAIR_EN and in the
 current pair mask, so a pair whose enable waits for the next start is
 treated as disabled. A pair cleared in CTRL.PAIR_EN is disabled at once. A
 pair that becomes enabled, at a frame start or by a write of CTRL.PAIR_EN,
-counts from the source's next instant, which begins with the first sample
-whose tag is not above the tag of the sample before. When the last sample
-taken had tag 7, or none was taken since RUN was set, it counts at once. A
-start or a write therefore never adds an element inside an instant that
-the source has begun.
+counts from the source's next instant. Only samples of pairs set in
+CTRL.PAIR_EN at their transfer mark the source's instants, and the next
+instant begins with the first of them whose tag is not above the tag of
+the one before. When the last of them had tag 7, or none was transferred
+since RUN was set, the pair counts at once. Samples of other pairs may come
+anywhere in an instant and mark nothing. A start or a write therefore never
+adds an element inside an instant that the source has begun.
 
 An instant with no enabled element needs no sample, so frames keep
 starting every 512 cycles with zero output. Clearing RUN ends the instant

@@ -69,6 +69,7 @@ module dbf_stream_in_bad (
   logic [2:0] expected_tag  [2];
   logic       expected_last [2];
   logic       take          [2][8];
+  logic [7:0] marks;
   logic       fresh_for     [8];
   logic       accept_for    [8];
   logic       wrong_for     [8];
@@ -117,10 +118,11 @@ module dbf_stream_in_bad (
   // Only pairs enabled now and still requested are expected, because the
   // start condition counts only those. Samples of other pairs are dropped.
   // A pair that becomes enabled, at a start or by a PAIR_EN write, is
-  // expected from the source's next instant, whose first tag is not above
-  // the one before, so that it never cuts into the expected order of an
-  // instant in progress. A pair disabled inside an instant stays out until
-  // then.
+  // expected from the source's next instant, so that it never cuts into the
+  // expected order of an instant in progress. A pair disabled inside an
+  // instant stays out until then. Only samples of requested pairs mark the
+  // source's instants, because a pair that is not requested may be sent in
+  // any order.
   assign pairs_enabled = pair_enable_current & pair_enable_request;
   assign settled       = last_tag == 3'd7;
 
@@ -166,7 +168,8 @@ module dbf_stream_in_bad (
       for (int v = 0; v < 2; v++) begin
         take[v][t] = instant_open[v] && (expected_tag[v] == 3'(t));
       end
-      fresh_for[t]   = settled || (3'(t) <= last_tag);
+      marks[t]       = pair_enable_request[t / 2];
+      fresh_for[t]   = settled || (marks[t] && 3'(t) <= last_tag);
       accept_for[t]  = fresh_for[t] ? take[1][t] : take[0][t];
       wrong_for[t]   = (fresh_for[t] ? element_mask[1][t] : element_mask[0][t]) && !accept_for[t];
     end
@@ -288,7 +291,7 @@ module dbf_stream_in_bad (
       last_tag    <= 3'd7;
       pair_active <= '0;
     end else begin
-      if (transfer) begin
+      if (transfer && marks[s_axis_tid]) begin
         last_tag <= s_axis_tid;
       end
       pair_active <= fresh ? pairs_enabled : (pair_active & pairs_enabled);

@@ -50,6 +50,7 @@ module dbf_stream_in_plain (
   logic [3:0] pairs_enabled;
   logic [3:0] pair_active;
   logic [2:0] last_tag;
+  logic       marked;
   logic       fresh;
   logic       idle_instant;
   logic [7:0] element_mask;
@@ -91,7 +92,8 @@ module dbf_stream_in_plain (
   // instant in progress. A pair disabled inside an instant stays out until
   // then.
   assign transfer      = s_axis_tvalid && s_axis_tready;
-  assign fresh         = (last_tag == 3'd7) || (transfer && s_axis_tid <= last_tag);
+  assign marked        = transfer && pair_enable_request[s_axis_tid[2:1]];
+  assign fresh         = (last_tag == 3'd7) || (marked && s_axis_tid <= last_tag);
   assign pairs_enabled = pair_enable_current & pair_enable_request;
 
   always_comb begin
@@ -109,7 +111,7 @@ module dbf_stream_in_plain (
       last_tag    <= 3'd7;
       pair_active <= '0;
     end else begin
-      if (transfer) begin
+      if (marked) begin
         last_tag <= s_axis_tid;
       end
       pair_active <= fresh ? pairs_enabled : (pair_active & pairs_enabled);
