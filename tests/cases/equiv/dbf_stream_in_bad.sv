@@ -70,6 +70,7 @@ module dbf_stream_in_bad (
   logic       expected_last [2];
   logic       take          [2][8];
   logic [7:0] marks;
+  logic [7:0] ends;
   logic       fresh_for     [8];
   logic       accept_for    [8];
   logic       wrong_for     [8];
@@ -122,9 +123,9 @@ module dbf_stream_in_bad (
   // expected order of an instant in progress. A pair disabled inside an
   // instant stays out until then. Only samples of requested pairs mark the
   // source's instants, because a pair that is not requested may be sent in
-  // any order.
+  // any order. The sample of the highest requested element ends an instant,
+  // so that a pair handed over to another one after it counts at once.
   assign pairs_enabled = pair_enable_current & pair_enable_request;
-  assign settled       = last_tag == 3'd7;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -169,6 +170,7 @@ module dbf_stream_in_bad (
         take[v][t] = instant_open[v] && (expected_tag[v] == 3'(t));
       end
       marks[t]       = pair_enable_request[t / 2];
+      ends[t]        = marks[t] && (pair_enable_request >> (t / 2 + 1)) == 4'd0 && t % 2 == 1;
       fresh_for[t]   = settled || (marks[t] && 3'(t) <= last_tag);
       accept_for[t]  = fresh_for[t] ? take[1][t] : take[0][t];
       wrong_for[t]   = (fresh_for[t] ? element_mask[1][t] : element_mask[0][t]) && !accept_for[t];
@@ -286,13 +288,16 @@ module dbf_stream_in_bad (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_tag    <= 3'd7;
+      settled     <= 1'b1;
       pair_active <= '0;
     end else if (!run || bist_active) begin
       last_tag    <= 3'd7;
+      settled     <= 1'b1;
       pair_active <= '0;
     end else begin
       if (transfer && marks[s_axis_tid]) begin
         last_tag <= s_axis_tid;
+        settled  <= ends[s_axis_tid];
       end
       pair_active <= fresh ? pairs_enabled : (pair_active & pairs_enabled);
     end

@@ -51,6 +51,8 @@ module dbf_stream_in_plain (
   logic [3:0] pair_active;
   logic [2:0] last_tag;
   logic       marked;
+  logic       settled;
+  logic [2:0] highest_tag;
   logic       fresh;
   logic       idle_instant;
   logic [7:0] element_mask;
@@ -93,7 +95,16 @@ module dbf_stream_in_plain (
   // then.
   assign transfer      = s_axis_tvalid && s_axis_tready;
   assign marked        = transfer && pair_enable_request[s_axis_tid[2:1]];
-  assign fresh         = (last_tag == 3'd7) || (marked && s_axis_tid <= last_tag);
+  assign fresh         = settled || (marked && s_axis_tid <= last_tag);
+
+  always_comb begin
+    highest_tag = 3'd0;
+    for (int p = 0; p < 4; p++) begin
+      if (pair_enable_request[p]) begin
+        highest_tag = 3'(2 * p + 1);
+      end
+    end
+  end
   assign pairs_enabled = pair_enable_current & pair_enable_request;
 
   always_comb begin
@@ -106,13 +117,16 @@ module dbf_stream_in_plain (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_tag    <= 3'd7;
+      settled     <= 1'b1;
       pair_active <= '0;
     end else if (!run || bist_active) begin
       last_tag    <= 3'd7;
+      settled     <= 1'b1;
       pair_active <= '0;
     end else begin
       if (marked) begin
         last_tag <= s_axis_tid;
+        settled  <= s_axis_tid == highest_tag;
       end
       pair_active <= fresh ? pairs_enabled : (pair_active & pairs_enabled);
     end
