@@ -140,14 +140,17 @@ current pair mask, so a pair whose enable waits for the next start is
 treated as disabled. A pair cleared in CTRL.PAIR_EN is disabled at once. A
 pair that becomes enabled, at a frame start or by a write of CTRL.PAIR_EN,
 counts from the source's next instant. Only samples of pairs set in
-CTRL.PAIR_EN at their transfer mark the source's instants. The marking
-sample of the highest element then set ends the source's instant, and
-otherwise the next instant begins with the first marking sample whose tag
-is not above the tag of the one before. A pair that becomes enabled after
-the end of an instant, or before any marking sample since RUN was set,
+CTRL.PAIR_EN at their transfer mark the source's instants, and the next
+instant begins with the first marking sample whose tag is not above the
+tag of the one before. A marking sample of the highest element then set
+ends the source's instant, so a pair that becomes enabled after it counts
+at once. The end is withdrawn while that sample's pair stays set and a
+pair above it is set, because the source may still send the higher pair in
+that instant. Before any marking sample since RUN was set, a pair also
 counts at once. Samples of other pairs may come anywhere in an instant and
-mark nothing. A start or a write therefore never adds an element inside an
-instant that the source has begun.
+mark nothing. For a source that keeps the order rules of the integration
+notes, section 4, a start or a write therefore never adds an element
+inside an instant that the source has begun.
 
 An instant with no enabled element needs no sample, so frames keep
 starting every 512 cycles with zero output. Clearing RUN ends the instant

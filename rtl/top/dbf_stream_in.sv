@@ -50,6 +50,7 @@ module dbf_stream_in (
   logic [3:0] pairs_enabled;
   logic [3:0] pair_active;
   logic [2:0] last_tag;
+  logic       ended;
   logic       settled;
   logic       fresh;
   logic       idle_instant;
@@ -118,8 +119,12 @@ module dbf_stream_in (
   // instant stays out until then. Only samples of requested pairs mark the
   // source's instants, because a pair that is not requested may be sent in
   // any order. The sample of the highest requested element ends an instant,
-  // so that a pair handed over to another one after it counts at once.
+  // so that a pair handed over to another one after it counts at once. A
+  // pair requested above it while its own pair stays requested may still be
+  // sent in that instant, so the end is then withdrawn.
   assign pairs_enabled = pair_enable_current & pair_enable_request;
+  assign settled       = ended && (!pair_enable_request[last_tag[2:1]]
+                                || (pair_enable_request >> ({1'b0, last_tag[2:1]} + 3'd1)) == 4'd0);
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -282,16 +287,16 @@ module dbf_stream_in (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_tag    <= 3'd7;
-      settled     <= 1'b1;
+      ended       <= 1'b1;
       pair_active <= '0;
     end else if (!run || bist_active) begin
       last_tag    <= 3'd7;
-      settled     <= 1'b1;
+      ended       <= 1'b1;
       pair_active <= '0;
     end else begin
       if (transfer && marks[s_axis_tid]) begin
         last_tag <= s_axis_tid;
-        settled  <= ends[s_axis_tid];
+        ended    <= ends[s_axis_tid];
       end
       pair_active <= fresh ? pairs_enabled : (pair_active & pairs_enabled);
     end

@@ -51,6 +51,7 @@ module dbf_stream_in_plain (
   logic [3:0] pair_active;
   logic [2:0] last_tag;
   logic       marked;
+  logic       ended;
   logic       settled;
   logic [2:0] highest_tag;
   logic       fresh;
@@ -95,6 +96,7 @@ module dbf_stream_in_plain (
   // then.
   assign transfer      = s_axis_tvalid && s_axis_tready;
   assign marked        = transfer && pair_enable_request[s_axis_tid[2:1]];
+  assign settled       = ended && (!pair_enable_request[last_tag / 2] || highest_tag / 2 <= last_tag / 2);
   assign fresh         = settled || (marked && s_axis_tid <= last_tag);
 
   always_comb begin
@@ -117,16 +119,16 @@ module dbf_stream_in_plain (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_tag    <= 3'd7;
-      settled     <= 1'b1;
+      ended       <= 1'b1;
       pair_active <= '0;
     end else if (!run || bist_active) begin
       last_tag    <= 3'd7;
-      settled     <= 1'b1;
+      ended       <= 1'b1;
       pair_active <= '0;
     end else begin
       if (marked) begin
         last_tag <= s_axis_tid;
-        settled  <= s_axis_tid == highest_tag;
+        ended    <= s_axis_tid == highest_tag;
       end
       pair_active <= fresh ? pairs_enabled : (pair_active & pairs_enabled);
     end
