@@ -438,16 +438,44 @@ module dbf_tb;
   // ==========================================================================
 
   // The monitor of the pair mask tests. A start makes CTRL.PAIR_EN the current
-  // mask, and a pair that it adds is enabled from the source's next instant.
-  // The tests report a start with the source held, or arm the report for the
-  // next sample when the source waits on s_axis_tready across the start.
+  // mask, and a pair that it or a write of CTRL.PAIR_EN adds is enabled from
+  // the source's next instant. Only samples of pairs set in CTRL.PAIR_EN mark
+  // the source's instants, and the marking sample of the highest element then
+  // set ends one. follow_last_tag holds the last marking tag, or -1 before
+  // the first marking sample of a run, and follow_last_ended whether it was
+  // of the highest element then set. Whether that end stands is judged from
+  // CTRL.PAIR_EN as it is now, because it is withdrawn while the sample's
+  // pair stays set below another set pair, and comes back when the higher
+  // pair is cleared. The tests report a start with the source held, or arm
+  // the report for the next sample when the source waits on s_axis_tready
+  // across the start.
   bit           follow_mode        = 1'b0;
   logic [3:0]   follow_current     = '0;
   logic [3:0]   follow_pending     = '0;
   int           follow_last_tag    = -1;
+  bit           follow_last_ended  = 1'b0;
   bit           follow_armed       = 1'b0;
   logic [3:0]   follow_armed_mask  = '0;
   int           follow_armed_frame = 0;
+
+  // Odd element of the highest pair set in CTRL.PAIR_EN
+  function automatic int highest_requested();
+    for (int pair = PAIR_COUNT - 1; pair >= 0; pair--)
+      if (in_request[pair])
+        return 2 * pair + 1;
+    return -1;
+  endfunction
+
+  // Source's instant over, so an added pair counts at once
+  function automatic bit follow_settled();
+    int pair;
+    if (follow_last_tag < 0)
+      return 1'b1;
+    if (!follow_last_ended)
+      return 1'b0;
+    pair = follow_last_tag / 2;
+    return !in_request[pair] || (in_request >> (pair + 1)) == 4'h0;
+  endfunction
 
   function automatic logic [7:0] followed_elements();
     return element_mask(follow_current & in_request & ~follow_pending);
@@ -458,14 +486,15 @@ module dbf_tb;
   endfunction
 
   function automatic void follow_reset(logic [3:0] pairs);
-    follow_current  = pairs;
-    follow_pending  = '0;
-    follow_last_tag = -1;
-    follow_armed    = 1'b0;
-    in_frame        = 0;
-    in_instant      = 0;
-    in_position     = 0;
-    in_even_seen    = '0;
+    follow_current    = pairs;
+    follow_pending    = '0;
+    follow_last_tag   = -1;
+    follow_last_ended = 1'b0;
+    follow_armed      = 1'b0;
+    in_frame          = 0;
+    in_instant        = 0;
+    in_position       = 0;
+    in_even_seen      = '0;
     foreach (in_pair_instants[pair])
       in_pair_instants[pair] = 0;
   endfunction
@@ -504,7 +533,12 @@ module dbf_tb;
   // CTRL.PAIR_EN written with the source held, after the given number of
   // starts
   function automatic void follow_request(logic [3:0] request, int started);
+    logic [3:0] added = request & ~in_request & follow_current;
     in_request = request;
+    if (follow_settled())
+      follow_pending = '0;
+    else
+      follow_pending |= added;
     if (in_position != 0 && next_tag(followed_elements(), in_position) < 0)
       followed_instant_closed();
     if (follow_idle())
@@ -515,10 +549,10 @@ module dbf_tb;
   function automatic void follow_start(logic [3:0] mask, int frame);
     if (follow_idle())
       follow_saturate(frame);
-    if (follow_last_tag >= 0 && follow_last_tag != 7)
-      follow_pending = (follow_pending | (mask & ~follow_current)) & mask;
-    else
+    if (follow_settled())
       follow_pending = '0;
+    else
+      follow_pending = (follow_pending | (mask & ~follow_current)) & mask;
     follow_current = mask;
     if (follow_idle())
       follow_saturate(frame + 1);
@@ -533,10 +567,22 @@ module dbf_tb;
       follow_armed = 1'b0;
       follow_start(follow_armed_mask, follow_armed_frame);
     end
-    if (follow_pending != 0 && (follow_last_tag < 0 || int'(tag) <= follow_last_tag))
+
+    // instants marked by set pairs
+    if (follow_settled())
       follow_pending = '0;
-    follow_last_tag = int'(tag);
+    if (in_request[pair]) begin
+      if (int'(tag) <= follow_last_tag)
+        follow_pending = '0;
+      follow_last_tag   = int'(tag);
+      follow_last_ended = (int'(tag) == highest_requested());
+    end
     elements = followed_elements();
+
+    // The closing sample still belongs to the instant that it ends, so pairs
+    // waiting for the next instant are let in only after it is placed.
+    if (follow_settled())
+      follow_pending = '0;
     if (!elements[tag])
       return;
     if (int'(tag) != next_tag(elements, in_position)) begin
@@ -992,6 +1038,12 @@ module dbf_tb;
 
   bit           poll_enable  = 1'b0;
   logic [31:0]  frames_value = 0;
+
+  // cycle in which the poll saw the last start
+  longint       frames_seen_at = -1;
+
+  always @(frames_value)
+    frames_seen_at = cycle;
 
   initial begin
     forever begin
@@ -2499,9 +2551,39 @@ module dbf_tb;
     poll_enable = 1'b1;
   endtask
 
+  // Tag order of the instants that push_instants builds, ascending when
+  // empty, and the spread of the gap ahead of each instant
+  int           instant_order [$];
+  int           gap_spread     = 0;
+
+  function automatic void set_order(int order [8]);
+    instant_order.delete();
+    for (int index = 0; index < builder_elements; index++)
+      instant_order.push_back(order[index]);
+  endfunction
+
+  // Tags first to first + count - 1 of instant_order, as one instant
+  function automatic void push_ordered(int instant, int first, int count, bit hold_last = 1'b0, int gap = 0);
+    for (int index = first; index < first + count; index++) begin
+      beat_t beat;
+      beat.tag  = 3'(instant_order[index]);
+      beat.data = sample_value(0, instant_order[index], instant, 0);
+      beat.gap  = (index == first) ? gap : 0;
+      beat.hold = hold_last && index == first + count - 1;
+      source_queue.push_back(beat);
+    end
+  endfunction
+
   function automatic void push_instants(int count, int gap, bit hold_end);
-    for (int index = 0; index < count; index++)
-      push_instant(0, index, 8'hFF, -1, hold_end && index == count - 1, gap);
+    for (int index = 0; index < count; index++) begin
+      int spaced = gap;
+      if (gap_spread > 0)
+        spaced += $urandom_range(0, gap_spread);
+      if (instant_order.size() != 0)
+        push_ordered(index, 0, instant_order.size(), hold_end && index == count - 1, spaced);
+      else
+        push_instant(0, index, 8'hFF, -1, hold_end && index == count - 1, spaced);
+    end
   endfunction
 
   // Whole instants from the monitor's position up to the given instant of
@@ -2777,6 +2859,314 @@ module dbf_tb;
     end
     push_instants(4 * INSTANTS, 0, 1'b0);
     wait_source_idle();
+    drain_run();
+  endtask
+
+  // ==========================================================================
+  // Pair mask changes with disabled tags out of order
+  // ==========================================================================
+
+  // Orders and stops of the rounds below. Pair 3 is never enabled, so its
+  // tags 6 and 7 may come anywhere in an instant.
+  int           stray_orders [4][8] = '{'{0, 1, 2, 6, 3, 4, 5, 7}, '{0, 1, 2, 6, 3, 4, 5, 7},
+                                        '{0, 6, 1, 2, 3, 7, 4, 5}, '{7, 0, 1, 2, 3, 6, 4, 5}};
+  int           stray_heads  [4]    = '{3, 4, 3, 4};
+
+  function automatic string order_text(int first, int count);
+    string text = "";
+    for (int index = first; index < first + count; index++)
+      text = {text, (index == first) ? "" : " ", $sformatf("%0d", instant_order[index])};
+    return text;
+  endfunction
+
+  // The next start comes 512 cycles after the one before while the source
+  // keeps ahead. The poll sees a start a few cycles late, so both of these
+  // err towards the start.
+  function automatic int instants_before_start(int spare);
+    return int'((frames_seen_at + 512 - cycle - spare) / 16);
+  endfunction
+
+  task automatic wait_before_start(int lead);
+    while (cycle < frames_seen_at + 512 - lead)
+      @(posedge clk);
+  endtask
+
+  // Pair 1 added by a start that falls inside an instant. The source sends
+  // every instant in the order of the round, 12 to 16 cycles apart, and
+  // stops after the head of an instant about half a frame ahead, shortly
+  // before the start. Only tags of pairs set in CTRL.PAIR_EN mark its
+  // instants, so the tags of pair 3 around the stop must not let pair 1 in
+  // before the next instant.
+  task automatic test_pair_join_stray();
+    int started;
+    logic [31:0] count;
+    longint stopped_at;
+    watchdog_cycles = 120000;
+    load_unity_plan();
+    start_followed(32'h0000_0F51);
+    set_order(stray_orders[0]);
+    feed_until(1, 31, 0);
+    gap_spread = 4;
+
+    for (int round = 0; round < 4; round++) begin
+      int frame = in_frame;
+      int instant = $urandom_range(12, 20);
+      int head = stray_heads[round];
+      int errors = error_count;
+
+      // pair 1 out from the start of frame
+      set_order(stray_orders[round]);
+      wait_started(frame - 1);
+      follow_start(model.pair_enable[frame - 1], frame - 1);
+      if (round > 0) begin
+        ctrl_between(32'h0000_0F51, started);
+        if (started != frame) begin
+          if (started >= 0)
+            fail($sformatf("source not ahead of frame %0d (%0d starts)", frame, started));
+          return;
+        end
+      end
+      feed_until(frame, 31, 4);
+
+      // pair 1 requested for frame + 1
+      wait_started(frame);
+      follow_start(model.pair_enable[frame], frame);
+      ctrl_between(32'h0000_0F71, started);
+      if (started != frame + 1) begin
+        if (started >= 0)
+          fail($sformatf("source not ahead of frame %0d (%0d starts)", frame + 1, started));
+        return;
+      end
+      if (instant > instants_before_start(96))
+        instant = instants_before_start(96);
+      if (instant < 2) begin
+        fail($sformatf("source too late to run ahead of frame %0d", frame + 1));
+        return;
+      end
+
+      // source stopped inside an instant shortly before the start
+      wait_before_start(16 * instant + 80);
+      feed_until(frame + 1, instant - 1, 4);
+      wait_before_start($urandom_range(56, 72));
+      push_ordered(instant, 0, head, 1'b1, 4 + $urandom_range(0, 4));
+      source_hold = 1'b0;
+      wait_hold();
+      stopped_at = cycle;
+      read_value(ADDR_FRAMES, count);
+      if (int'(count - frames_base) != frame + 1) begin
+        fail($sformatf("frame %0d started before the source stopped in instant %0d", frame + 1, instant));
+        return;
+      end
+      expect_start(frame + 1, 1000, "with the source stopped inside an instant");
+      if (error_count != errors)
+        return;
+      follow_start(4'h7, frame + 1);
+      note($sformatf("frame %0d seen to start %0d cycles after tags %s of instant %0d", frame + 1,
+                     frames_seen_at - stopped_at, order_text(0, head), instant));
+      push_ordered(instant, head, ELEMENTS - head);
+      source_hold = 1'b0;
+      wait_source_idle();
+      feed_until(frame + 4, 31, 4);
+      expect_order_kept($sformatf("after pair 1 joined in instant %0d, tags %s", instant,
+                                  order_text(0, ELEMENTS)));
+    end
+    feed_until(in_frame + 3, 31, 0);
+    drain_run();
+  endtask
+
+  // Pair 1 cleared in CTRL.PAIR_EN between two instants just after a start,
+  // and set again in the same slot with the source stopped after the head
+  // of an instant, in the orders of the rounds above. Pair 1 must count from
+  // the source's next instant, whatever tags of pair 3 lie around the stop.
+  task automatic test_pair_return_stray();
+    int hold;
+    int started;
+    int again;
+    watchdog_cycles = 120000;
+    load_unity_plan();
+    start_followed(32'h0000_0F51);
+    set_order(stray_orders[0]);
+
+    // pair 1 from the start of frame 1, the source then a frame ahead
+    feed_until(0, 15, 0);
+    wait_started(0);
+    ctrl_between(32'h0000_0F71, started);
+    if (started != 1) begin
+      if (started >= 0)
+        fail($sformatf("source not ahead of frame 1 (%0d starts)", started));
+      return;
+    end
+    feed_until(0, 31, 0);
+    wait_started(1);
+    follow_start(4'h7, 1);
+    feed_until(1, 31, 0);
+    gap_spread = 4;
+
+    for (int round = 0; round < 4; round++) begin
+      int frame = in_frame;
+      int head = stray_heads[round];
+      int instant;
+      int errors = error_count;
+
+      // source half a frame ahead of the start of frame
+      set_order(stray_orders[round]);
+      hold = $urandom_range(12, 20);
+      if (hold > instants_before_start(48))
+        hold = instants_before_start(48);
+      if (hold < 1)
+        hold = 1;
+      instant = hold + $urandom_range(0, 2);
+      wait_before_start(16 * hold + 48);
+      feed_until(frame, hold - 1, 4);
+
+      // pair 1 cleared just after the start, then set again after the head
+      wait_started(frame);
+      follow_start(model.pair_enable[frame], frame);
+      ctrl_between(32'h0000_0F51, started);
+      if (started != frame + 1) begin
+        if (started >= 0)
+          fail($sformatf("pair 1 not cleared in the slot of frame %0d (%0d starts)", frame, started));
+        return;
+      end
+      if (instant > hold)
+        feed_until(frame, instant - 1, 4);
+      push_ordered(instant, 0, head, 1'b1, 4 + $urandom_range(0, 4));
+      source_hold = 1'b0;
+      wait_hold();
+      ctrl_between(32'h0000_0F71, again);
+      if (again != started) begin
+        if (again >= 0)
+          fail($sformatf("frame %0d started between the PAIR_EN writes", started));
+        return;
+      end
+      note($sformatf("pair 1 set again after tags %s of instant %0d", order_text(0, head), instant));
+      push_ordered(instant, head, ELEMENTS - head);
+      source_hold = 1'b0;
+      wait_source_idle();
+      feed_until(frame + 3, 31, 4);
+      if (error_count != errors)
+        return;
+      expect_order_kept($sformatf("after pair 1 was set again in instant %0d, tags %s", instant,
+                                  order_text(0, ELEMENTS)));
+    end
+    feed_until(in_frame + 3, 31, 0);
+    drain_run();
+  endtask
+
+  // ==========================================================================
+  // Pairs handed over or added inside an instant
+  // ==========================================================================
+
+  // Rounds of the hand-over test: the pairs of each step, the tags of the
+  // instant sent before CTRL.PAIR_EN is written, and the tag order
+  localparam int HANDOVER_ROUNDS = 11;
+
+  logic [3:0]   handover_pairs  [HANDOVER_ROUNDS + 1] = '{4'h1, 4'h4, 4'h1, 4'h4, 4'h2, 4'h8, 4'h2, 4'h8,
+                                                          4'h1, 4'h4, 4'h1, 4'h5};
+  int           handover_heads  [HANDOVER_ROUNDS]     = '{1, 5, 3, 5, 3, 5, 5, 7, 4, 4, 2};
+  int           handover_orders [HANDOVER_ROUNDS][8]  = '{'{0, 1, 2, 3, 4, 5, 6, 7}, '{0, 1, 2, 3, 4, 5, 6, 7},
+                                                          '{0, 1, 2, 3, 4, 5, 6, 7}, '{0, 1, 2, 3, 4, 5, 6, 7},
+                                                          '{0, 1, 2, 3, 4, 5, 6, 7}, '{0, 1, 2, 3, 4, 5, 6, 7},
+                                                          '{0, 1, 2, 3, 4, 5, 6, 7}, '{0, 1, 2, 3, 4, 5, 6, 7},
+                                                          '{4, 5, 0, 1, 7, 3, 6, 2}, '{0, 1, 4, 5, 6, 3, 7, 2},
+                                                          '{0, 1, 2, 3, 4, 5, 6, 7}};
+
+  // One lone pair replaced by another, with the write of CTRL.PAIR_EN and
+  // the start that applies it both falling while the source is stopped
+  // inside an instant of the next frame. The source sends without gaps,
+  // because the tags behind a lone pair wait for the instant spacing and an
+  // instant then takes 14 cycles. It runs ahead from a start with every pair
+  // set, as it gains only 64 cycles a frame on a lone pair. The new pair counts from the
+  // source's next instant when the stop is inside the old pair's instant
+  // (after tag 0 of pair 0, or after the even element of the old pair).
+  // When the highest element set has already been sent and the write clears
+  // its pair, that instant has ended and the new pair counts at once. The source then still sends the
+  // new pair's samples of the stopped instant, and the block must take them
+  // as the next instant. Rounds 8 and 9 stop just after the highest element
+  // set, with tags of pairs that are not set out of order behind it.
+  //
+  // The last round keeps pair 0 and adds pair 2 above it just after element
+  // 1, and the source sends tags 2 to 7 of the same instant in order. Tag 1
+  // ended the instant while pair 0 was alone, but that end is withdrawn once
+  // pair 2 is set above the pair that stays, because the source may still
+  // send pair 2 in that instant. Pair 2 must count only from the next
+  // instant, so its tags 4 and 5 of the stopped instant are discarded and
+  // STATUS.ORDER_ERR stays clear (interface specification, section 4.1).
+  task automatic test_pair_handover_inside();
+    int started;
+    longint applied_at;
+    watchdog_cycles = 200000;
+    load_unity_plan();
+    start_followed(32'h0000_0FF1);
+    feed_until(1, 31, 0);
+
+    for (int round = 0; round < HANDOVER_ROUNDS; round++) begin
+      int frame = in_frame;
+      int instant = $urandom_range(12, 20);
+      int head = handover_heads[round];
+      logic [3:0] after = handover_pairs[round + 1];
+      string step;
+      int errors = error_count;
+
+      // old pair alone through frame
+      set_order(handover_orders[round]);
+      wait_started(frame - 1);
+      follow_start(model.pair_enable[frame - 1], frame - 1);
+      if (round == 0) begin
+        ctrl_between({20'h0000_0, 4'hF, handover_pairs[0], 4'h1}, started);
+        if (started != frame) begin
+          if (started >= 0)
+            fail($sformatf("source not ahead of frame %0d (%0d starts)", frame, started));
+          return;
+        end
+      end
+      feed_until(frame, 31, 0);
+
+      // source stopped inside an instant of frame + 1
+      wait_started(frame);
+      follow_start(model.pair_enable[frame], frame);
+      if (instant > instants_before_start(192))
+        instant = instants_before_start(192);
+      if (instant < 2) begin
+        fail($sformatf("source too late to run ahead of frame %0d", frame + 1));
+        return;
+      end
+      wait_before_start(16 * instant + 176);
+      feed_until(frame + 1, instant - 1, 0);
+      wait_before_start($urandom_range(144, 160));
+      push_ordered(instant, 0, head, 1'b1, 4 + $urandom_range(0, 4));
+      source_hold = 1'b0;
+      wait_hold();
+      step = $sformatf("pairs %b to %b after tags %s of instant %0d", handover_pairs[round], after,
+                       order_text(0, head), instant);
+
+      // hand-over written and applied with the source held
+      ctrl_between({20'h0000_0, 4'hF, after, 4'h1}, started);
+      if (started != frame + 1) begin
+        if (started >= 0)
+          fail($sformatf("frame %0d started before the hand-over of %s", frame + 1, step));
+        return;
+      end
+      expect_start(frame + 1, 1000, $sformatf("with the source stopped for %s", step));
+      if (error_count != errors)
+        return;
+      follow_start(after, frame + 1);
+      applied_at = frames_seen_at;
+      note($sformatf("frame %0d: %s", frame + 1, step));
+
+      // rest of the instant, and the next start on time
+      push_ordered(instant, head, ELEMENTS - head);
+      source_hold = 1'b0;
+      wait_source_idle();
+      feed_until(frame + 1, 31, 0);
+      expect_start(frame + 2, int'(applied_at + 512 + 64 - cycle), $sformatf("of frame %0d after %s", frame + 1, step));
+      if (error_count != errors)
+        return;
+
+      feed_until(frame + 4, 31, 0);
+      expect_order_kept($sformatf("after %s, tags %s", step, order_text(0, ELEMENTS)));
+    end
+    feed_until(in_frame + 3, 31, 0);
     drain_run();
   endtask
 
@@ -3073,6 +3463,8 @@ module dbf_tb;
     image_keep         = -1;
     vectors_active     = 1'b0;
     follow_mode        = 1'b0;
+    instant_order.delete();
+    gap_spread         = 0;
     order_error_seen   = 1'b0;
     frames_checked     = 0;
   endtask
@@ -3104,27 +3496,30 @@ module dbf_tb;
       if (position > 0)
         next_test();
       case (test_name)
-        "full_load":       test_full_load();
-        "partial_load":    test_partial_load();
-        "idle":            test_idle();
-        "jitter":          test_jitter();
-        "reload_swap":     test_reload_swap();
-        "bist":            test_bist();
-        "backpressure":    test_backpressure();
-        "vectors":         test_vectors();
-        "reset_core":      test_reset_core();
-        "reset_port":      test_reset_port();
-        "reset_both":      test_reset_both();
-        "scan":            test_scan();
-        "source_stop":     test_source_stop();
-        "pair_handover":   test_pair_handover();
-        "pairs_off":       test_pairs_off();
-        "pair_join":       test_pair_join();
-        "pair_join_stall": test_pair_join_stall();
-        "run_cut":         test_run_cut();
-        "pair_cut":        test_pair_cut();
-        "bist_abort":      test_bist_abort();
-        default:           fail($sformatf("unknown test %s", test_name));
+        "full_load":            test_full_load();
+        "partial_load":         test_partial_load();
+        "idle":                 test_idle();
+        "jitter":               test_jitter();
+        "reload_swap":          test_reload_swap();
+        "bist":                 test_bist();
+        "backpressure":         test_backpressure();
+        "vectors":              test_vectors();
+        "reset_core":           test_reset_core();
+        "reset_port":           test_reset_port();
+        "reset_both":           test_reset_both();
+        "scan":                 test_scan();
+        "source_stop":          test_source_stop();
+        "pair_handover":        test_pair_handover();
+        "pairs_off":            test_pairs_off();
+        "pair_join":            test_pair_join();
+        "pair_join_stall":      test_pair_join_stall();
+        "pair_join_stray":      test_pair_join_stray();
+        "pair_return_stray":    test_pair_return_stray();
+        "pair_handover_inside": test_pair_handover_inside();
+        "run_cut":              test_run_cut();
+        "pair_cut":             test_pair_cut();
+        "bist_abort":           test_bist_abort();
+        default:                fail($sformatf("unknown test %s", test_name));
       endcase
 
       note($sformatf("%s: %0d frames checked, %0d output samples, %0d errors",
