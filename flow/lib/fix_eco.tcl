@@ -170,8 +170,10 @@ puts "setup drivers: [dict size $slow_drivers] buffered"
 # The ECO round buffers leaf nets whose register clock pins exceed 0.17 ns
 # of slew at the slow corner, before it routes the level again; the new
 # routes left three pins at 153.1 ps at the typical corner against 150 ps
-# (release run R16). The same rule runs here on the last routes: an x16
-# buffer at the centre of the leaf net's sinks takes them all.
+# (release run R16). The same rule runs here on the last routes. An x16
+# buffer at the centre of the slow pins takes only those pins, because a
+# buffer at the centre of every sink left one register 350 um from it and
+# at 197 ps (R35).
 set leaves [dict create]
 foreach pin [get_pins -hierarchical */CLK] {
   set slew [get_property $pin slew_max]
@@ -182,31 +184,32 @@ foreach pin [get_pins -hierarchical */CLK] {
   if {![string match *dbITerm $iterm]} {
     utl::error FLW 181 "clock leaves: [get_full_name $pin] not in the database"
   }
-  dict set leaves [[$iterm getNet] getName] [$iterm getNet]
+  dict lappend leaves [[$iterm getNet] getName] [list $iterm [get_full_name $pin]]
   puts [format "clock leaves: %s %.3f ns" [get_full_name $pin] $slew]
 }
-dict for {name net} $leaves {
+dict for {name slow_pins} $leaves {
   set xs 0
   set ys 0
   set sinks 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] || [$iterm getSigType] eq "CLOCK" && ![$iterm isOutputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      if {$found} {
-        set xs [expr {$xs + $x}]
-        set ys [expr {$ys + $y}]
-        incr sinks
-      }
+  set loads {}
+  foreach entry $slow_pins {
+    lassign $entry iterm pin_name
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      set xs [expr {$xs + $x}]
+      set ys [expr {$ys + $y}]
+      incr sinks
     }
+    lappend loads $pin_name
   }
   if {$sinks == 0} {
     utl::error FLW 182 "clock leaves: no sink located on $name"
   }
-  insert_buffer -net $name -buffer_cell sg13g2_buf_16 \
+  insert_buffer -net $name -load_pins $loads -buffer_cell sg13g2_buf_16 \
     -location [list [microns [expr {$xs / $sinks}]] [microns [expr {$ys / $sinks}]]] \
     -buffer_name clkbuf_fix_leaf -net_name clknet_fix_leaf
 }
-puts "clock leaves: [dict size $leaves] nets buffered at their sinks"
+puts "clock leaves: [dict size $leaves] nets buffered at their slow pins"
 
 # ----------------------------------------------------------------------------
 # Legalisation and routing of the touched nets
