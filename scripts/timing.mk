@@ -84,16 +84,24 @@ flat_timing:
 view_check:
 	$(PYTHON) scripts/view_check.py --out $(TIMING_OUT)/view --jobs $(TIMING_SESSIONS) $(VIEW_ARGS)
 
-# One corner a session, both levels; every session runs before the verdict
+# One corner a session, both levels. The four sessions run side by side,
+# since each top session takes over half an hour (R32s), and every one
+# must end before the verdict.
 clock_report:
 	@mkdir -p $(TIMING_OUT)/clock
-	@status=0; \
+	@status=0; sessions=""; \
 	for corner in slow fast; do \
 	  for level in dbf_pair dbf_top; do \
 	    if [ $$level = dbf_pair ]; then env="$(PAIR_CLOCK_ENV)"; else env="$(TOP_CLOCK_ENV)"; fi; \
 	    log=$(TIMING_OUT)/clock/$${level}_$$corner.log; \
-	    env $$env CLOCK_CORNER=$$corner $(OPENROAD) -no_init -exit scripts/clock_report.tcl > $$log 2>&1 || status=1; \
-	    grep -v -E '^\[INFO|^OpenROAD|^Features|^This program|^Components' $$log; \
+	    env $$env CLOCK_CORNER=$$corner $(OPENROAD) -no_init -exit scripts/clock_report.tcl > $$log 2>&1 & \
+	    sessions="$$sessions $$!"; \
+	  done; \
+	done; \
+	for session in $$sessions; do wait $$session || status=1; done; \
+	for corner in slow fast; do \
+	  for level in dbf_pair dbf_top; do \
+	    grep -v -E '^\[INFO|^OpenROAD|^Features|^This program|^Components' $(TIMING_OUT)/clock/$${level}_$$corner.log; \
 	  done; \
 	done; \
 	exit $$status
