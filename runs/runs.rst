@@ -108,6 +108,10 @@ R31    dbf_top   glob. rt.  26869b8     -0.462    -13.37    +0.050     0 ov.  --
 R32    dbf_top   glob. rt.  60e2688     -0.243    -3.22     +0.050     0 ov.  --
 R32    dbf_pair  sign-off   60e2688     +0.164    --        +0.043     0      379,645
 R32    dbf_top   sign-off   60e2688     +0.193    --        +0.027     0      595,414
+R33    dbf_top   glob. rt.  9f278e4     -0.455    -8.38     +0.051     0 ov.  --
+R34    dbf_top   glob. rt.  1b1bfc8     -0.055    -0.27     +0.017     0 ov.  --
+R35    dbf_top   glob. rt.  cc28623     -0.422    -6.81     +0.023     0 ov.  --
+R35    dbf_top   sign-off   cc28623     +0.083    --        +0.031     0      597,430
 =====  ========  =========  ==========  ========  ========  =========  =====  ===========
 
 Hold in R06 and later is the worst of the slow and fast corners. From R07
@@ -234,3 +238,12 @@ worst paths), and R32, ``make signoff`` from a clean checkout of commit
 sign-off rows are the runs with the release bars; the top's failed only
 ``sdc`` (bist mode) and ``record``, which R32s, on the same databases,
 passed. The routed pictures of both levels are now R32's.
+r36_instant_marks.rst gives R33 to R36, the top laid out again for the
+stream input's instant marks on copies of R32s's partition: R33 and R34
+stopped in the top's ECO rounds when the bench failed a test on their RTL
+(their rows are the route stage's second global route), and R35, whose
+sign-off row is the top's run of R35s with the release bars, which failed
+``clocks`` (one clock pin at 197.35 ps) and ``record``. R36 ran the top's
+fix stage and the stages after it again with a new clock-leaf rule; it
+has no sign-off row yet. The partition's row stays R32's. The routed top
+picture is now R36's.

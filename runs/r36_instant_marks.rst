@@ -1,0 +1,230 @@
+..
+   ===========================================================================
+   r36_instant_marks.rst -- runs R33 to R36s: instant marks of the stream
+   input, the top laid out again and signed off
+   ===========================================================================
+
+####################################################################
+R33 to R36s: instant marks of the stream input
+####################################################################
+
+1 Runs
+======
+
+The runs are listed below. R33 to R35 built the top from a clean clone on
+a copy of R32s's partition folder, whose inputs are unchanged since commit
+60e2688, with ``THREADS=8 make synth final handoff``.
+
+==========  ==============================================================
+run         what
+==========  ==============================================================
+R33         Commit 9f278e4 (requested pairs mark the source's instants,
+            tag 7 ends an instant). Stopped in the top's second ECO round
+            when the bench failed ``pair_handover`` on this RTL (section
+            2.2).
+R34         Commit 1b1bfc8 (the highest requested element ends an
+            instant). Stopped in the top's first ECO round when the bench
+            failed ``pair_join_stall`` on this RTL (section 2.3).
+R35         Commit cc28623 (the end is withdrawn while its pair stays
+            requested and a higher pair is requested): the top's layout.
+R35s        ``THREADS=8 make signoff`` in R35's build from a clean clone
+            of commit 921ad15, whose bench holds the new tests. Every
+            layout stage was up to date. Stopped after 11 steps, when the
+            top's sign-off run had failed ``clocks`` and ``record``
+            (section 4).
+R36         Commit d109add (the fix stage's clock-leaf rule, section
+            4), from a copy of R35's top at its second antenna stage: the
+            fix, last hold, shift and antenna stages and the GDS again.
+R36r        ``signoff run signoff/dbf_top.toml --record`` on R36's build
+            (commit 5bb397d). Stopped in ``drc`` after 55 minutes (section
+            4.2); runs/signoff.csv was not renewed.
+==========  ==============================================================
+
+2 Changes
+=========
+
+2.1 Defect
+----------
+
+The stream input set ``last_tag`` from every transfer, and took any tag
+not above it as the first sample of the source's next instant. A pair that
+becomes enabled, at a start or by a PAIR_EN write, counts from that
+instant. A tag of a pair that is neither enabled nor requested may come
+anywhere inside an instant, so with the tags 0, 1, 2, 6, 3, 4, 5, 7 (pair 3
+never set) and pair 1 added after tag 2, tag 3 was taken as a new instant:
+ORDER_ERR was set, pairs 0 and 2 each lost an instant, and every later
+output was one instant off the input. Only samples of pairs set in
+CTRL.PAIR_EN now mark the source's instants (commit 9f278e4).
+
+2.2 The hand-over (R33)
+-----------------------
+
+With requested pairs marking and tag 7 alone ending an instant, the top
+bench's ``pair_handover`` failed. The source stops at the end of an
+instant, PAIR_EN goes from pair 0 alone to pair 2 alone and the start
+applies it. The last marking tag was 1 and pair 2's first tag is 4, so
+pair 2 counted from the instant after next. No pair was active in between,
+so the block counted no instant there and its frames fell one instant
+behind the source::
+
+    ERROR 128 of 128 samples differ, first frame 14 ... design 00b8ff93, model 01da0127
+    ERROR frame 18 never started
+
+The marking sample of the highest element set in CTRL.PAIR_EN now ends the
+instant, which is what tag 7 did for a source with every pair set (commit
+1b1bfc8).
+
+2.3 The waiting sample (R34)
+----------------------------
+
+With that end, ``pair_join_stall`` failed. With pair 0 alone the source
+sends tag 1 and waits on ``s_axis_tready`` with tag 2 of the same instant
+presented. PAIR_EN 0x3 and the start that applies it then made pair 1
+count at once, and tag 2 came while tag 0 was expected::
+
+    ERROR bench sent a sample out of order after pairs 0011 were applied with element 2 waiting
+
+A sample that is presented cannot be withdrawn on the stream port, so the
+source cannot avoid this. The end is now withdrawn while the ending
+sample's pair stays set and a pair above it is set (commit cc28623). The
+register ``ended`` records whether the last marking sample was the highest
+set element at its transfer, and ``settled`` is computed from it,
+``last_tag`` and CTRL.PAIR_EN as they stand.
+
+2.4 What the rule cannot tell
+-----------------------------
+
+A hand-over written after the sample of the old pair's last element and
+before the new pair's elements of the same instant looks, in the samples
+of set pairs, exactly like one between instants. The block counts the new
+pair's samples of that instant as the next instant, one instant early,
+without a flag. The integration notes (section 4) ask the source to send
+the new pair only from its next instant in that case, and rounds of
+``pair_handover_inside`` run it and expect that outcome. Before this
+change such a source was handled only when it also sent the pairs that
+are not set, in order.
+
+2.5 Equivalence
+---------------
+
+The plain reference (tests/cases/equiv/dbf_stream_in_plain.sv) follows
+each step with a form of its own (the highest set element from a loop,
+the pair compare on tag halves), and the bad case is regenerated by its
+sed line. ``make equiv`` on commit cc28623::
+
+    PASS equiv: dbf_stream_in equals its plain RTL (158 are proven)
+    PASS equiv: the bad case fails (8 are unproven)
+
+The first form of the withdrawal summed the pair index in two bits, which
+wrapped for pair 3, and the proof failed on it before commit.
+
+3 Tests
+=======
+
+The tests below were added to the top bench (tb/dbf_tb.sv) and folded into
+three of its 12 plusargs runs. Each fails on the RTL of commit 70f04e0 and
+passes on commit cc28623, seed 1.
+
+=========================  ====================================================
+test                       what it runs
+=========================  ====================================================
+``pair_join_stray``        Pair 1 added by a start while the source, half a
+                           frame ahead, stops inside an instant sent as 0, 1,
+                           2, 6, 3, 4, 5, 7, and three other orders with pair
+                           3's tags elsewhere.
+``pair_return_stray``      Pair 1 cleared by a PAIR_EN write between instants
+                           and set again inside the next one, the same orders.
+``pair_handover_inside``   Eleven hand-overs between lone pairs with the write
+                           and the start inside an instant, upwards and
+                           downwards, before and after the old pair's last
+                           element, and one pair added above a pair that stays
+                           with the rest of the instant sent at once.
+=========================  ====================================================
+
+Lines from the bench on the RTL of commit 70f04e0::
+
+    [166338] ERROR STATUS.ORDER_ERR set after pair 1 joined in instant 19, tags 0 1 2 6 3 4 5 7, although every instant was sent in order
+    [167005] ERROR 104 of 128 samples differ, first frame 3 beam 0 point 32: design 023cffdc, model 023bffdc (plan 0, pairs 0101, beams 1111)
+    [191858] ERROR STATUS.ORDER_ERR set after pair 1 was set again in instant 12, tags 0 1 2 6 3 4 5 7, although every instant was sent in order
+    [156704] ERROR frame 14 did not start within 191 cycles of frame 13 after pairs 0001 to 0100 after tags 0 1 2 of instant 3 (FRAMES 14)
+
+The follow-mode model of the bench marks instants only by samples of pairs
+set in CTRL.PAIR_EN and judges the end of an instant as section 4.1 of the
+interface specification gives it. Two altered copies of the RTL, run only
+outside the repository, show that ``pair_handover_inside`` sees both parts
+of the end rule: without the withdrawal its round 10 sets ORDER_ERR, and
+with the end dropped when the sample's pair is cleared its round 2 misses
+a start. The bench stops a test at its first failing round, so on the RTL
+of commit 70f04e0 only the first rounds of each new test are run.
+
+4 Results
+=========
+
+4.1 The clock leaf of R35
+-------------------------
+
+R35s passed every step it reached but the top's sign-off run, which
+failed two checks::
+
+    FAIL  clocks       18 of 21 items passed, 239 s
+            fail slew/func/typ_1p20V_25C: 197.35 ps (at most 150), u_ifft1/u_engine/wr_addr[6]$_DFFE_PN0P_/CLK; 1 of 4048 pins over
+    FAIL  record       17 of 18 items passed, 0 s
+            fail excepted_endpoints: 1448, recorded as 1430 (within 0.02)
+
+The register's leaf net had three other sinks near y = 556 um and this
+one at y = 907 um. The fix stage had seen the pin at 0.209 ns at the slow
+corner and put one x16 buffer at the centre of every sink, which the
+legaliser placed at (1557, 548) um, so the register stayed 350 um of
+wire from its driver. The rule now buffers only the pins over 0.17 ns, at
+their own centre (commit d109add). R36 ran the fix stage and the stages
+after it again from R35's second antenna stage; the stage buffered the
+same two pins as in R35 (``u_ifft1/u_collar0/a_bist_addr[6]`` at
+0.234 ns, ``u_ifft1/u_engine/wr_addr[6]`` at 0.209 ns). The count of
+endpoints under timing exceptions rose from 1,430 to 1,448 with the new
+layout, as in earlier runs where the antenna diodes on the ``rst_n`` net
+moved.
+
+4.2 Sign-off
+------------
+
+R35s's partition run passed with the release bars (30 checks, ``record``
+17 of 17, setup +0.164 ns, hold +0.043 ns, 48.9 mW), as its database is
+R32's. Its top run passed 29 of 31 checks (setup +0.083 ns, hold
++0.031 ns, 274.2 mW, 26,084 synthesized cells, mutants 27 of 30 and 19 of
+20 with the same survivors as R32s). R35s passed the own steps build,
+equiv, floorplan, gate, gate_cases, outline, flat_timing, views and
+timing_cases, and was stopped before power, power_cases and the clock
+report, since R36 was to replace the top. ``make power-reports`` on R35's
+databases, in a copy of its build, gave 275.62 / 175.62 / 6.82 mW at full
+load, partial load and idle, and ratios of 3.7% and 63.7%.
+
+R36r ran on a build folder that held R36's two levels but no partition
+sign-off report. Its checks up to ``mutants`` passed, ``clocks`` 21 of 21
+among them, but ``lvs`` gave an error::
+
+    ERROR lvs          11 of 12 items passed, 494 s
+            error inside/dbf_pair: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+
+and ``drc``, without the partition's report to black-box it by, checked
+the partitions flat and had not ended after 55 minutes, when the run was
+stopped. In R35s, whose build held the partition's report, the top's
+``drc`` and ``lvs`` took 24 s and 19 s. A top run needs the partition's
+sign-off report in the same build, as ``make signoff`` gives it.
+
+
+5 Not done or open
+==================
+
+* The present top (R36) has no sign-off run with the release bars, and
+  the own checks of ``make signoff`` have not run on it. The top's rows of
+  runs/signoff.csv are R32r's; the count of endpoints under exceptions
+  differs (1,448 in R35).
+* ``make signoff`` has not run with the clock report's sessions side by
+  side (commit 5bb397d); the target was seen to fail on a failing session.
+* The top's setup margin fell from +0.193 ns (R32s) to +0.083 ns (R35s);
+  not traced.
+* A hand-over written after the old pair's last element and before the
+  new pair's elements of the same instant is taken one instant early
+  (section 2.4).
+* The new tests ran with seed 1 in the release configuration, and seeds 2
+  to 13 for ``pair_join_stray`` and ``pair_return_stray`` only.

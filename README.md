@@ -12,73 +12,54 @@ root. The block has 16 SRAM macros.
 
 ![dbf_top routed](runs/dbf_top_route.png)
 
-The routed top of run R32: the four partitions in the
+The routed top of run R36: the four partitions in the
 corners, the spine between them with the two inverse units in their bands
 between their beam banks, the ports on the south edge.
 
 ![dbf_pair routed](runs/dbf_pair_route.png)
 
-The routed partition of run R32, macros against the west edge
+The routed partition of run R32 (unchanged since), macros against the west edge
 (`u_wram`, `u_bank1`, `u_bank0`) and the port edge to the east.
 
-## Sample path and BIST status mends
+## Present design
 
-Main holds release 1.3's design with five faults of its RTL mended, laid
-out again at both levels and signed off in runs R32 and R32s
-(runs/r32_sample_path.rst). The mends, with the tests that fail on release
-1.3's RTL and pass now:
+Main holds release 1.3's design with the RTL changes listed under Status,
+each with a test of the top's or the partition's bench that fails on the
+RTL before it. The partition was laid out in run R32 from commit 60e2688,
+and none of its inputs has changed since. The top was laid out again in
+run R35 from commit cc28623 on a copy of R32's partition, and its last
+stages again in run R36 (commit d109add) for a clock-pin slew that R35
+missed. No release tag was set for these changes.
 
-* a PAIR_EN change that leaves no element enabled no longer stops the
-  frames: while no element is enabled the running frame's instants count
-  one per cycle, so frames keep starting every 512 cycles with zero output
-  (`pair_handover`, `pairs_off`);
-* a pair that becomes enabled, at a frame start or by a PAIR_EN write,
-  counts from the source's next instant, so a start inside an instant no
-  longer discards samples of the other pairs or sets ORDER_ERR
-  (`pair_join`, `pair_join_stall`);
-* an instant cut between the two elements of a pair no longer leaves that
-  pair's ring words one instant apart: the next element-2p sample takes
-  the orphaned entry over (`run_cut`, `pair_cut`, and `cut_instant` in the
-  partition's bench);
-* BIST_STATUS.ABORTED is set when `rst_n` ends a run during which
-  `axil_rst_n` was pulsed (`bist_abort`);
-* the two bank port-sharing assertions of `dbf_ifft_unit` are back, held
-  off until the synchronized reset has been seen; each fires on its seeded
-  fault of `make bench-faults`.
+The present top is not signed off. R35s, `THREADS=8 make signoff` in R35's
+build from a clean clone of commit 921ad15, gave the partition SIGNOFF
+PASS with the release bars (30 checks, `record` 17 of 17), and every own
+check that it reached passed (build, equiv, floorplan, gate, gate_cases,
+outline, flat_timing, views, timing_cases). Its top run failed two checks
+of 31: `clocks`, with one register clock pin at 197.35 ps against 150 ps,
+and `record`, with 1,448 endpoints under timing exceptions against 1,430
+recorded. R35s was stopped before its power and clock-report steps. R36
+mends the clock pin. R36r, the top's `--record` run on R36's build, passed
+`clocks` (21 of 21) and every other check it reached, but was stopped in
+`drc` after 55 minutes: that build held no partition sign-off report, so
+`lvs` reported an error and `drc` checked the partitions flat. Neither
+R36 figure below comes from a run with the release bars. The runs are
+recorded in runs/r36_instant_marks.rst.
 
-The RTL changes are commits a8d1a41, a0d27cf and 60e2688. The stream input
-computes the outcome of a sample for each of the eight tags from
-registers, so that the tag only selects, and `make equiv` proves it equal
-to a plain form of the same rules. R32 is `THREADS=8 make signoff` from a
-clean clone of commit 60e2688 on a copy of run R30's partition, whose
-inputs were the same. It laid out both levels in full, with no ECO script
-or patch outside the flow. Its top failed sign-off's `sdc` check in the
-bist mode, because the port budgets' reference register had become one
-whose clock the BIST case analysis stops; the bist mode now reads its case
-analysis first (commit d42f226). R32s is `make signoff` again on a copy of R32's
-build from a clean clone of commit 2b2428f, with that order, the
-renewed record of the top and the bench's final tests; every layout stage
-was up to date, and the build step wrote the hand-off again. It passed all 14 steps in 4,282 s (runs/r32_make_signoff.txt): both
-levels SIGNOFF PASS with the release bars (partition 30 checks, top 31
-checks, `record` 17 of 17 and 18 of 18), and every own check, `clocks`,
-`views` and `flat_timing` among them. No release tag was set for this
-change.
+The table below compares release 1.3 (R29) with the design before these
+changes (R32 and R32s) and with R35s, whose partition is the present one
+and whose top precedes R36's last stages.
 
-Release 1.3 (R29) against the present design (R32 and R32s):
-
-| class | release 1.3 (R29) | present design (R32, R32s) |
-|---|---|---|
-| partition setup / hold | +0.248 / +0.050 ns | +0.164 / +0.043 ns |
-| partition power, IR drop VDD | 49.0 mW, 0.09% | 48.9 mW, 0.10% |
-| partition synthesized cells, clock-pin slew | 20,023, 120.5 ps | 20,041, 107.0 ps |
-| top setup / hold | +0.117 / +0.027 ns | +0.193 / +0.027 ns |
-| top power, IR drop VDD / VSS | 273.8 mW, 0.79% / 0.75% | 273.6 mW, 0.80% / 0.74% |
-| top synthesized cells, clock-pin slew | 25,304, 103.7 ps | 25,955, 126.6 ps |
-| flat timing setup / hold | +0.118 / +0.026 ns | +0.164 / +0.026 ns |
-| views, worst optimism / pessimism | 0.003 / 0.003 ns | 0.003 / 0.002 ns |
-| idle / partial-load ratio | 3.8% / 63.7% | 3.8% / 63.6% |
-| workload power full / partial / idle | 275.4 / 175.4 / 6.9 mW | 275.2 / 175.1 / 6.9 mW (runs/r32_power_reports.txt) |
-| mutants, top all / control | 28 of 30 / 18 of 20 | 27 of 30 / 19 of 20 |
+| class | release 1.3 (R29) | R32, R32s | R35s |
+|---|---|---|---|
+| partition setup / hold | +0.248 / +0.050 ns | +0.164 / +0.043 ns | +0.164 / +0.043 ns |
+| partition power | 49.0 mW | 48.9 mW | 48.9 mW |
+| top setup / hold | +0.117 / +0.027 ns | +0.193 / +0.027 ns | +0.083 / +0.031 ns |
+| top power | 273.8 mW | 273.6 mW | 274.2 mW |
+| top synthesized cells | 25,304 | 25,955 | 26,084 |
+| flat timing | passes | passes | passes (`flat_timing` step) |
+| workload power full / partial / idle | 275.4 / 175.4 / 6.9 mW | 275.2 / 175.1 / 6.9 mW | 275.6 / 175.6 / 6.8 mW (`make power-reports` on R35's databases) |
+| mutants, top all / control | 28 of 30 / 18 of 20 | 27 of 30 / 19 of 20 | 27 of 30 / 19 of 20 |
 
 ## Release 1.3
 
@@ -166,8 +147,10 @@ partition signed off, the top SIGNOFF FAIL with setup -0.489 ns, 58 antenna
 nets, 22 slew pins, 2 shorts and a BIST that missed the address-complement
 write fault.
 
-The figures below are those of runs R32 and R32s (the present design),
-unless a row says otherwise. Release 1.3's are in runs/r29_release13.rst.
+The figures below are those of runs R32 and R32s, the design before the
+instant-mark change, unless a row says otherwise. The present top (R36)
+has no sign-off run with the release bars yet. Release 1.3's are in
+runs/r29_release13.rst.
 
 ## Targets and results
 
@@ -205,11 +188,28 @@ bench's sustained frames with the SRAMs counted by access.
 
 ## Status
 
+Closed after release 1.3, in runs R33 to R36 (runs/r36_instant_marks.rst):
+
+* the stream input finds the source's instants only from samples of pairs
+  set in CTRL.PAIR_EN, so a tag of a pair that is not set, sent out of
+  order inside an instant, no longer lets a pair added by a start or a
+  PAIR_EN write join inside that instant. The sample of the highest set
+  element ends an instant, unless its pair stays set and a higher pair is
+  set (`pair_join_stray`, `pair_return_stray`, `pair_handover_inside`).
+  The top was laid out again from this RTL (R35, R36);
+* the top's fix stage buffers only the clock pins over its slew limit, at
+  their own centre, after R35 left one register 350 um from the leaf
+  buffer that the old rule placed (197.35 ps at the typical corner); R36's
+  top passes sign-off's `clocks` check (run R36r);
+* `make clock_report` runs its four sessions side by side;
+* interface specification 5.6 leaves ABORTED free only when `rst_n` ends
+  a run while `axil_rst_n` holds the register port in reset.
+
 Closed after release 1.3, in runs R30 to R32s (runs/r32_sample_path.rst):
 
-* the five RTL faults of the sample path and BIST status listed under
-  "Sample path and BIST status mends", each with a test that fails on
-  release 1.3's RTL, and the bank port-sharing assertions;
+* five RTL faults of the sample path and BIST status, each with a test
+  that fails on release 1.3's RTL (runs/r32_sample_path.rst, section 2.1),
+  and the bank port-sharing assertions;
 * the layout of both levels from the mended RTL, signed off with the
   release bars (R32s), with the stream input's sample-port paths off the
   top's worst list;
@@ -353,19 +353,27 @@ Closed in release 1.1 (runs/r16_release.rst):
 * the hand-off SDCs, now also resolved per mode and corner, so that an
   integrator needs no script of the sign-off tool.
 
-**RTL.** The RTL was frozen at commit 538a34d and changed five times since,
+**RTL.** The RTL was frozen at commit 538a34d and changed six times since,
 each with its reason: the two registers that only ever loaded a constant,
 which the sign-off `rtl` check could not compare (e98b931); the scan port
 count, so that no top chain is longer than a partition's (1d61327); the
 stream input's next-state logic (5b78453); the BIST's element 7, for the
 write fault at the address-complement step that `make gate` failed on
-(a6e007f); and the sample path and BIST status mends (a8d1a41, a0d27cf,
-60e2688; `make equiv` proves the stream input equal to its plain form).
+(a6e007f); the sample path and BIST status mends (a8d1a41, a0d27cf,
+60e2688); and the stream input's instant marks (9f278e4, 1b1bfc8,
+cc28623). `make equiv` proves the stream input equal to its plain form.
 
 Open:
 
-* the top's setup margin is +0.193 ns (R32s), against +0.279 ns in R26
-  and +0.117 ns in release 1.3 (R29). Release 1.3's record traced the
+* the present top (R36) has not been signed off with the release bars,
+  and the own checks of `make signoff` have not run on it. The top's rows
+  of runs/signoff.csv still hold R32r's figures, of which R35's
+  `excepted_endpoints` (1,448 against 1,430) failed `record`. The next
+  step is `signoff run signoff/dbf_top.toml --record` and then `make
+  signoff` in a build that holds R36's top and the partition;
+* the top's setup margin is +0.083 ns in R35s, against +0.193 ns in
+  R32s, +0.279 ns in R26 and +0.117 ns in release 1.3 (R29), which was
+  not traced. Release 1.3's record traced the
   difference between R26 and R28 to the route stage's first global route,
   whose one differing input was the partition views; why the global route
   depends on the views was not looked into (runs/r29_release13.rst,
@@ -381,14 +389,16 @@ Open:
   against 103.7 ps in R29 (limit 150 ps), which was not traced;
 * a GDS written again from the same database has new dates in its header
   and needs its own sign-off run before the top's `lvs` passes (R25);
-* where the `clocks` step spends its 4,069 s (R32) was not looked into;
-* a source that sends a disabled pair's tag out of ascending order inside
-  an instant (0, 2, 1 with pair 1 disabled) makes the stream input take
-  the lower tag as the start of the source's next instant. If a start
-  adds a pair at that moment, the block sets ORDER_ERR and mixes two of
-  the source's instants in one ring word. A source that keeps ascending
-  order is not affected. Found with a probe of the stream input, not in
-  the bench;
+* where the `clocks` step spends its time: each top session took about
+  34 minutes in R32s; the four sessions now run side by side, which no
+  `make signoff` has run yet;
+* a hand-over written after the sample of the old pair's last element and
+  before the new pair's elements of the same instant cannot be told from
+  one between instants by the samples of set pairs. The block then counts
+  the new pair's samples of that instant as the next instant, one instant
+  early, without a flag; the integration notes (section 4) ask the source
+  to send the new pair only from its next instant in that case. Rounds of
+  `pair_handover_inside` run this case and expect that outcome;
 * with the take-over of orphaned element-2p entries the partition's queue
   flush on a returning pair changes nothing at the ports, so partition
   mutant 104 (`enable_q` stuck at 1) and the seeded fault
