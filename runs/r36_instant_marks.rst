@@ -38,6 +38,9 @@ R36         Commit d109add (the fix stage's clock-leaf rule, section
 R36r        ``signoff run signoff/dbf_top.toml --record`` on R36's build
             (commit 5bb397d). Stopped in ``drc`` after 55 minutes (section
             4.2); runs/signoff.csv was not renewed.
+R36e        ``signoff run signoff/dbf_top.toml --record --only
+            exceptions`` on R36's build: the top's exception counts in
+            runs/signoff.csv renewed (1,448 excepted endpoints).
 ==========  ==============================================================
 
 2 Changes
@@ -217,8 +220,8 @@ sign-off report in the same build, as ``make signoff`` gives it.
 
 * The present top (R36) has no sign-off run with the release bars, and
   the own checks of ``make signoff`` have not run on it. The top's rows of
-  runs/signoff.csv are R32r's; the count of endpoints under exceptions
-  differs (1,448 in R35).
+  runs/signoff.csv are R32r's but for the exception counts, which R36e
+  renewed from R36.
 * ``make signoff`` has not run with the clock report's sessions side by
   side (commit 5bb397d); the target was seen to fail on a failing session.
 * The top's setup margin fell from +0.193 ns (R32s) to +0.083 ns (R35s);

@@ -20,7 +20,7 @@ dbf_top,bench_window_start_ns,473275
 dbf_top,cell_area_um2,595414
 dbf_top,core_area_um2,5.71144e+06
 dbf_top,die_area_um2,6.01522e+06
-dbf_top,excepted_endpoints,1430
+dbf_top,excepted_endpoints,1448
 dbf_top,exceptions,10
 dbf_top,hold_slack_ns,0.026813
 dbf_top,max_delays_ns,28

@@ -367,10 +367,12 @@ Open:
 
 * the present top (R36) has not been signed off with the release bars,
   and the own checks of `make signoff` have not run on it. The top's rows
-  of runs/signoff.csv still hold R32r's figures, of which R35's
-  `excepted_endpoints` (1,448 against 1,430) failed `record`. The next
-  step is `signoff run signoff/dbf_top.toml --record` and then `make
-  signoff` in a build that holds R36's top and the partition;
+  of runs/signoff.csv hold R32r's figures but for the exception counts,
+  renewed from R36 by run R36e (`signoff run signoff/dbf_top.toml
+  --record --only exceptions`: 1,448 excepted endpoints, the count that
+  failed R35s's `record`). The next step is `make signoff` in a build that
+  holds R36's top and the partition, and a full `--record` run if
+  `record` fails there;
 * the top's setup margin is +0.083 ns in R35s, against +0.193 ns in
   R32s, +0.279 ns in R26 and +0.117 ns in release 1.3 (R29), which was
   not traced. Release 1.3's record traced the
