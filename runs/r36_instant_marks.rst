@@ -41,6 +41,13 @@ R36r        ``signoff run signoff/dbf_top.toml --record`` on R36's build
 R36e        ``signoff run signoff/dbf_top.toml --record --only
             exceptions`` on R36's build: the top's exception counts in
             runs/signoff.csv renewed (1,448 excepted endpoints).
+R36s        ``THREADS=8 make signoff`` in R36's build, a clone at commit
+            0f7a64f: all 14 steps passed, both levels SIGNOFF PASS with
+            the release bars (section 4.3).
+R36t        ``signoff run signoff/dbf_top.toml --record`` on R36's build
+            after R36s, with the partition's sign-off report of R36s in
+            the build: the top's rows of runs/signoff.csv renewed
+            (section 4.3).
 ==========  ==============================================================
 
 2 Changes
@@ -214,18 +221,75 @@ stopped. In R35s, whose build held the partition's report, the top's
 ``drc`` and ``lvs`` took 24 s and 19 s. A top run needs the partition's
 sign-off report in the same build, as ``make signoff`` gives it.
 
+4.3 Sign-off of R36 (R36s)
+--------------------------
+
+R36s ran ``THREADS=8 make signoff`` in R36's build, a clone at commit
+0f7a64f; the build step found every stage up to date and wrote only the
+hand-off SDCs again. All 14 steps passed (runs/r36_make_signoff.txt),
+in 52 minutes from its start to the end of its last step:
+
+* partition: SIGNOFF PASS with the release bars, 30 checks, ``record`` 17
+  of 17 (runs/r36_signoff_dbf_pair.txt), the same figures as R32s, whose
+  database it is;
+* top: SIGNOFF PASS with the release bars, 31 checks, ``record`` 18 of 18
+  against the rows that R36e left (runs/r36_signoff_dbf_top.txt): setup
+  +0.085 ns (``s_axis_tid[1]`` to ``u_clock_root/pair_enable[1]``), hold
+  +0.032 ns (every mode, fast corner, ``u_ifft0/u_engine/wr_addr[2]`` to
+  ``u_ifft0/u_engine/busy`` at its scan data pin), 274.13 mW, IR drop
+  0.77% VDD and 0.74% VSS, clock-pin slew 123.83 ps at the typical
+  corner, 26,084 synthesized cells, 597,320 um2 of cells, mutants 27 of
+  30 and 19 of 20 with the survivors of R32s (0, 3, 6 and 90);
+* own checks: ``equiv`` (158 points proven, the bad case unproven),
+  ``gate`` (30 top chains of 98 to 468 flops), ``gate_cases``,
+  ``outline`` (channels 22.68 um), ``flat_timing`` (every mode and
+  corner passes, setup +0.087 ns, hold +0.032 ns), ``views`` (at most
+  0.003 ns optimistic and 0.002 ns pessimistic, data slews up to
+  1.608 ns), ``timing_cases``, ``power`` (idle 3.7%, partial load
+  63.7%) and ``power_cases`` (37 cases);
+* the clock report, its four sessions side by side (commit 5bb397d), took
+  2,459 s, against 4,069 s for the sessions one after the other in R32.
+
+R36s was not a run from an empty build: its partition is R32s's folder
+and its top R35's up to the second antenna stage, with R36's stages
+after it, as section 1 gives.
+
+R36t, the top's ``--record`` run on the same build after R36s, passed
+30 checks (SIGNOFF PASS, ``record`` not compared) with R36s's figures and
+wrote the top's 16 rows of runs/signoff.csv: against R32r's rows the cell
+area, hold, power, setup, synthesized cells, timed endpoints and wire
+length changed. Without the release bars its ``drc`` ran the kit's extra
+rules as well, with the partitions black-boxed by R36s's partition
+report, and took 1,382 s; R36r's, with the partitions flat, had not ended
+after 55 minutes.
+
+``make power-reports`` on R36's databases, after R36s, gave 275.58 /
+175.62 / 6.82 mW at full load, partial load and idle, ratios 3.7% and
+63.7% (runs/r36_power_reports.txt).
+
+4.4 The top's setup margin
+--------------------------
+
+The top's worst setup path in R32s was ``u_bist_ctrl/active`` to
+``u_stream_in/s_axis_tready`` (+0.193 ns). In R35s and R36s it runs from
+the sample port's ``s_axis_tid[1]`` through the stream input's instant
+marks into the frame sequencer and ``u_clock_root/pair_enable[1]``:
++0.083 ns in R35s, +0.085 ns in R36s. In R32s's sign-off timing
+(the path table of its slow func session) the same endpoint from the same
+port had +0.513 ns. The path runs through the logic that commits 9f278e4
+to cc28623 put between the tag and the pair enables (the set-pair test of
+the tag, the compare with ``last_tag`` and ``ended``, and the highest set
+element): in R36s it has 19 cells after the port's input buffer, five of
+them buffers, behind an input delay of 3.3 ns. The next four paths of
+R36s start at the same port (+0.086 to +0.157 ns). The path of R32s was
+not printed cell by cell, so the two were compared only by slack.
+
 
 5 Not done or open
 ==================
 
-* The present top (R36) has no sign-off run with the release bars, and
-  the own checks of ``make signoff`` have not run on it. The top's rows of
-  runs/signoff.csv are R32r's but for the exception counts, which R36e
-  renewed from R36.
-* ``make signoff`` has not run with the clock report's sessions side by
-  side (commit 5bb397d); the target was seen to fail on a failing session.
-* The top's setup margin fell from +0.193 ns (R32s) to +0.083 ns (R35s);
-  not traced.
+* R36s ran in a build that held earlier runs' stages; no ``make
+  signoff`` from an empty build has run at commit 0f7a64f or later.
 * A hand-over written after the old pair's last element and before the
   new pair's elements of the same instant is taken one instant early
   (section 2.4).

@@ -112,6 +112,7 @@ R33    dbf_top   glob. rt.  9f278e4     -0.455    -8.38     +0.051     0 ov.  --
 R34    dbf_top   glob. rt.  1b1bfc8     -0.055    -0.27     +0.017     0 ov.  --
 R35    dbf_top   glob. rt.  cc28623     -0.422    -6.81     +0.023     0 ov.  --
 R35    dbf_top   sign-off   cc28623     +0.083    --        +0.031     0      597,430
+R36    dbf_top   sign-off   d109add     +0.085    --        +0.032     0      597,320
 =====  ========  =========  ==========  ========  ========  =========  =====  ===========
 
 Hold in R06 and later is the worst of the slow and fast corners. From R07
@@ -244,6 +245,9 @@ stopped in the top's ECO rounds when the bench failed a test on their RTL
 (their rows are the route stage's second global route), and R35, whose
 sign-off row is the top's run of R35s with the release bars, which failed
 ``clocks`` (one clock pin at 197.35 ps) and ``record``. R36 ran the top's
-fix stage and the stages after it again with a new clock-leaf rule; it
-has no sign-off row yet. The partition's row stays R32's. The routed top
-picture is now R36's.
+fix stage and the stages after it again with a new clock-leaf rule; its
+sign-off row is the top's run of R36s (``make signoff`` at commit
+0f7a64f in R36's build, all 14 steps passed, both levels SIGNOFF PASS
+with the release bars). The partition's row stays R32's, whose database
+R36s signed off again with the same figures. The routed top picture is
+now R36's.

@@ -28,37 +28,33 @@ each with a test of the top's or the partition's bench that fails on the
 RTL before it. The partition was laid out in run R32 from commit 60e2688,
 and none of its inputs has changed since. The top was laid out again in
 run R35 from commit cc28623 on a copy of R32's partition, and its last
-stages again in run R36 (commit d109add) for a clock-pin slew that R35
-missed. No release tag was set for these changes.
+stages again in run R36 (commit d109add). No release tag was set for
+these changes.
 
-The present top is not signed off. R35s, `THREADS=8 make signoff` in R35's
-build from a clean clone of commit 921ad15, gave the partition SIGNOFF
-PASS with the release bars (30 checks, `record` 17 of 17), and every own
-check that it reached passed (build, equiv, floorplan, gate, gate_cases,
-outline, flat_timing, views, timing_cases). Its top run failed two checks
-of 31: `clocks`, with one register clock pin at 197.35 ps against 150 ps,
-and `record`, with 1,448 endpoints under timing exceptions against 1,430
-recorded. R35s was stopped before its power and clock-report steps. R36
-mends the clock pin. R36r, the top's `--record` run on R36's build, passed
-`clocks` (21 of 21) and every other check it reached, but was stopped in
-`drc` after 55 minutes: that build held no partition sign-off report, so
-`lvs` reported an error and `drc` checked the partitions flat. Neither
-R36 figure below comes from a run with the release bars. The runs are
-recorded in runs/r36_instant_marks.rst.
+Both levels are signed off. R36s, `THREADS=8 make signoff` in R36's
+build at commit 0f7a64f, passed all 14 steps (runs/r36_make_signoff.txt):
+SIGNOFF PASS with the release bars for the partition (30 checks) and for
+the top (31 checks), and every own check. R36s did not start from an
+empty build: the build step found every stage up to date, with the
+partition from R32s's folder and the top from R35's stages up to the
+second antenna stage and R36's after it. The runs are recorded in
+runs/r36_instant_marks.rst. The commits after 0f7a64f hold records and
+documents and the top's rows of runs/signoff.csv, renewed from R36 by
+run R36t (`signoff run signoff/dbf_top.toml --record` on R36's build,
+SIGNOFF PASS, 30 checks).
 
 The table below compares release 1.3 (R29) with the design before these
-changes (R32 and R32s) and with R35s, whose partition is the present one
-and whose top precedes R36's last stages.
+changes (R32 and R32s) and with the present one (R36s).
 
-| class | release 1.3 (R29) | R32, R32s | R35s |
+| class | release 1.3 (R29) | R32, R32s | R36s |
 |---|---|---|---|
 | partition setup / hold | +0.248 / +0.050 ns | +0.164 / +0.043 ns | +0.164 / +0.043 ns |
 | partition power | 49.0 mW | 48.9 mW | 48.9 mW |
-| top setup / hold | +0.117 / +0.027 ns | +0.193 / +0.027 ns | +0.083 / +0.031 ns |
-| top power | 273.8 mW | 273.6 mW | 274.2 mW |
+| top setup / hold | +0.117 / +0.027 ns | +0.193 / +0.027 ns | +0.085 / +0.032 ns |
+| top power | 273.8 mW | 273.6 mW | 274.1 mW |
 | top synthesized cells | 25,304 | 25,955 | 26,084 |
-| flat timing | passes | passes | passes (`flat_timing` step) |
-| workload power full / partial / idle | 275.4 / 175.4 / 6.9 mW | 275.2 / 175.1 / 6.9 mW | 275.6 / 175.6 / 6.8 mW (`make power-reports` on R35's databases) |
+| flat timing | passes | passes | passes |
+| workload power full / partial / idle | 275.4 / 175.4 / 6.9 mW | 275.2 / 175.1 / 6.9 mW | 275.6 / 175.6 / 6.8 mW (`make power-reports` on R36's databases) |
 | mutants, top all / control | 28 of 30 / 18 of 20 | 27 of 30 / 19 of 20 | 27 of 30 / 19 of 20 |
 
 ## Release 1.3
@@ -147,61 +143,64 @@ partition signed off, the top SIGNOFF FAIL with setup -0.489 ns, 58 antenna
 nets, 22 slew pins, 2 shorts and a BIST that missed the address-complement
 write fault.
 
-The figures below are those of runs R32 and R32s, the design before the
-instant-mark change, unless a row says otherwise. The present top (R36)
-has no sign-off run with the release bars yet. Release 1.3's are in
-runs/r29_release13.rst.
+The figures below are those of run R36s, the present design, unless a
+row says otherwise. Release 1.3's are in runs/r29_release13.rst.
 
 ## Targets and results
 
 Sign-off figures are from `signoff run` on the routed databases, with the
-release bars, in R32s; the other rows are the own checks of R32s's
+release bars, in R36s; the other rows are the own checks of R36s's
 `make signoff` on the same databases. Power at full load is over the
 bench's sustained frames with the SRAMs counted by access.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| frame interval, full load | at most 512 cycles | 512 cycles | R32s |
-| bench runs | all pass | 12 of 12 runs (17 of 17 items, top); 12 of 12 (15 of 15 items, partition) | R32s |
-| mutants caught, all / control | 85% / 70% at a release | partition 26 of 30 / 15 of 20 (86.7% / 75.0%) by the top's bench; top 27 of 30 / 19 of 20 (90.0% / 95.0%). The partition's own bench also catches partition mutants 20, 100, 102 and 107 (run R23, outside a release; the release bars count the top's bench) | R32s |
-| coverage, lines / branches | 90% | partition 97.8% / 97.9%; top 98.4% / 98.0% | R32s |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks (`record` 17 of 17) | R32s |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks (`record` 18 of 18 against the rows renewed from R32r) | R32s |
-| setup, slow corner | WNS >= 0 | partition +0.164 ns (`u_fft/read_pipe[3]` to `u_fft/multiplier_sum[16]`); top +0.193 ns (`u_bist_ctrl/active` to `u_stream_in/s_axis_tready`) | R32s |
-| hold, every mode and corner | WNS >= 0 | partition +0.043 ns; top +0.027 ns (shift, fast corner, `s_axis_tdata[16]`) | R32s |
-| DRC, LVS, routing, antennas | clean | clean at both levels | R32s |
-| electrical limits | none over | none over at both levels | R32s |
-| clock-pin slew | 150 ps at typical | partition 107.0 ps; top 126.6 ps | R32s |
-| static IR drop, full load | 0.6% (partition), 1.0% (top) | partition 0.10% VDD (1.17 mV), 0.09% VSS (1.03 mV); top 0.80% VDD (9.59 mV), 0.74% VSS (8.92 mV) | R32s |
-| power, full load | | partition 48.9 mW; block 273.6 mW, each partition at 48.9 mW of its own run | R32s |
-| flat timing, top with its partitions | WNS >= 0 | passes in every mode and corner: setup +0.164 ns, hold +0.026 ns (shift, fast); no failing path in any class | R32s (`flat_timing` step) |
-| partition views against the partition netlist | optimism at most 0.010 ns, pessimism at most 0.100 ns, each copy at its clock slew and at the slews that the top gives its inputs | at most 0.003 ns optimistic and 0.002 ns pessimistic at every corner (data slews up to 1.456 ns); release 1.2's views were 0.708 ns optimistic at the slow corner at ideal data edges (runs/r18_view_check_b.txt) | R32s (`views` step) |
-| die area | 1,042,400 um2 (partition), 6,020,700 um2 (top) | 1,041,061 um2; 6,015,215 um2 (goal check passes) | R32s |
-| partition outline | 1.3:1 | die 1,162.08 x 895.86 um (1.306:1 core) | R32s (`outline` step) |
-| channels between partitions | at most 25 um | 22.68 um | R32s (`outline` step) |
-| partition cells | 32,000 at most | 20,041 after synthesis (top 25,955) | R32s |
-| idle standard-cell power | 15% of full load | 3.8% over a window as long as the full load's (42.67 us) | R32s (`power` step; method in runs/r22_power_windows.rst) |
-| partial-load power | 65% of full load | 63.6% with SRAMs counted by access, over slots 7 to 16, the partial setting held from frame 3 to frame 17 | R32s (`power` step; method in runs/r22_power_windows.rst) |
-| workload power, full / partial / idle | | 275.2 / 175.1 / 6.9 mW (estimates: zero-delay activity, SRAMs by access); the ten slots of each window spread over 1.3%, 0.6% and 0.2% of its mean | `make power-reports` on the databases of R32 (runs/r32_power_reports.txt) |
-| scan chains | longest chain sets the shift count | partition 5 of 467 to 468; top 30 of 98 to 468 | R32s (`gate` step) |
-| scan shift, reset and BIST on the netlists | pass | every chain shifts, no control output unknown after reset, BIST clean and with 7 planted faults each reported at its macro and word | R32s (`gate` and `gate_cases` steps) |
+| frame interval, full load | at most 512 cycles | 512 cycles | R36s |
+| bench runs | all pass | 12 of 12 runs (17 of 17 items, top); 12 of 12 (15 of 15 items, partition) | R36s |
+| mutants caught, all / control | 85% / 70% at a release | partition 26 of 30 / 15 of 20 (86.7% / 75.0%) by the top's bench; top 27 of 30 / 19 of 20 (90.0% / 95.0%). The partition's own bench also catches partition mutants 20, 100, 102 and 107 (run R23, outside a release; the release bars count the top's bench) | R36s |
+| coverage, lines / branches | 90% | partition 97.8% / 97.9%; top 98.4% / 98.0% | R36s |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks (`record` 17 of 17) | R36s |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks (`record` 18 of 18 against R32r's rows with R36e's exception counts; the rows are R36t's since) | R36s |
+| setup, slow corner | WNS >= 0 | partition +0.164 ns (`u_fft/read_pipe[3]` to `u_fft/multiplier_sum[16]`); top +0.085 ns (`s_axis_tid[1]` to `u_clock_root/pair_enable[1]`) | R36s |
+| hold, every mode and corner | WNS >= 0 | partition +0.043 ns; top +0.032 ns (every mode, fast corner, `u_ifft0/u_engine/wr_addr[2]` to `u_ifft0/u_engine/busy`) | R36s |
+| DRC, LVS, routing, antennas | clean | clean at both levels | R36s |
+| electrical limits | none over | none over at both levels | R36s |
+| clock-pin slew | 150 ps at typical | partition 107.0 ps; top 123.8 ps | R36s |
+| static IR drop, full load | 0.6% (partition), 1.0% (top) | partition 0.10% VDD (1.17 mV), 0.09% VSS (1.03 mV); top 0.77% VDD (9.24 mV), 0.74% VSS (8.93 mV) | R36s |
+| power, full load | | partition 48.9 mW; block 274.1 mW, each partition at 48.9 mW of its own run | R36s |
+| flat timing, top with its partitions | WNS >= 0 | passes in every mode and corner: setup +0.087 ns, hold +0.032 ns (fast corner); no failing path in any class | R36s (`flat_timing` step) |
+| partition views against the partition netlist | optimism at most 0.010 ns, pessimism at most 0.100 ns, each copy at its clock slew and at the slews that the top gives its inputs | at most 0.003 ns optimistic and 0.002 ns pessimistic at every corner (data slews up to 1.608 ns); release 1.2's views were 0.708 ns optimistic at the slow corner at ideal data edges (runs/r18_view_check_b.txt) | R36s (`views` step) |
+| die area | 1,042,400 um2 (partition), 6,020,700 um2 (top) | 1,041,061 um2; 6,015,215 um2 (goal check passes) | R36s |
+| partition outline | 1.3:1 | die 1,162.08 x 895.86 um (1.306:1 core) | R36s (`outline` step) |
+| channels between partitions | at most 25 um | 22.68 um | R36s (`outline` step) |
+| partition cells | 32,000 at most | 20,041 after synthesis (top 26,084) | R36s |
+| idle standard-cell power | 15% of full load | 3.7% over a window as long as the full load's (42.67 us) | R36s (`power` step; method in runs/r22_power_windows.rst) |
+| partial-load power | 65% of full load | 63.7% with SRAMs counted by access, over slots 7 to 16, the partial setting held from frame 3 to frame 17 | R36s (`power` step; method in runs/r22_power_windows.rst) |
+| workload power, full / partial / idle | | 275.6 / 175.6 / 6.8 mW (estimates: zero-delay activity, SRAMs by access); the ten slots of each window spread over 1.3%, 0.6% and 0.2% of its mean | `make power-reports` on the databases of R36 (runs/r36_power_reports.txt) |
+| scan chains | longest chain sets the shift count | partition 5 of 467 to 468; top 30 of 98 to 468 | R36s (`gate` step) |
+| scan shift, reset and BIST on the netlists | pass | every chain shifts, no control output unknown after reset, BIST clean and with 7 planted faults each reported at its macro and word | R36s (`gate` and `gate_cases` steps) |
 
 ## Status
 
-Closed after release 1.3, in runs R33 to R36 (runs/r36_instant_marks.rst):
+Closed after release 1.3, in runs R33 to R36s (runs/r36_instant_marks.rst):
 
-* the stream input finds the source's instants only from samples of pairs
-  set in CTRL.PAIR_EN, so a tag of a pair that is not set, sent out of
-  order inside an instant, no longer lets a pair added by a start or a
-  PAIR_EN write join inside that instant. The sample of the highest set
-  element ends an instant, unless its pair stays set and a higher pair is
-  set (`pair_join_stray`, `pair_return_stray`, `pair_handover_inside`).
-  The top was laid out again from this RTL (R35, R36);
+* a pair added by a start or a PAIR_EN write counts from the source's
+  next instant, which the stream input finds only from samples of pairs
+  set in CTRL.PAIR_EN, wherever a tag of a pair that is not set comes in
+  an instant; the sample of the highest set element ends an instant,
+  unless its pair stays set and a higher pair is set (interface
+  specification 4.1; tests `pair_join_stray`, `pair_return_stray`,
+  `pair_handover_inside`). Both levels of this RTL are signed off with
+  the release bars, with every own check of `make signoff` passing
+  (R36s);
 * the top's fix stage buffers only the clock pins over its slew limit, at
-  their own centre, after R35 left one register 350 um from the leaf
-  buffer that the old rule placed (197.35 ps at the typical corner); R36's
-  top passes sign-off's `clocks` check (run R36r);
-* `make clock_report` runs its four sessions side by side;
+  their own centre; the top's clock-pin slew is 123.8 ps (R36s);
+* the top's setup margin, +0.085 ns in R36s against +0.193 ns in R32s:
+  the worst path now runs from `s_axis_tid[1]` through the stream input's
+  instant-mark logic to `u_clock_root/pair_enable[1]`, a path that had
+  +0.513 ns in R32s (runs/r36_instant_marks.rst, section 4.4);
+* `make clock_report` runs its four sessions side by side: 2,459 s in
+  R36s, against 4,069 s one after the other in R32;
 * interface specification 5.6 leaves ABORTED free only when `rst_n` ends
   a run while `axil_rst_n` holds the register port in reset.
 
@@ -365,21 +364,9 @@ cc28623). `make equiv` proves the stream input equal to its plain form.
 
 Open:
 
-* the present top (R36) has not been signed off with the release bars,
-  and the own checks of `make signoff` have not run on it. The top's rows
-  of runs/signoff.csv hold R32r's figures but for the exception counts,
-  renewed from R36 by run R36e (`signoff run signoff/dbf_top.toml
-  --record --only exceptions`: 1,448 excepted endpoints, the count that
-  failed R35s's `record`). The next step is `make signoff` in a build that
-  holds R36's top and the partition, and a full `--record` run if
-  `record` fails there;
-* the top's setup margin is +0.083 ns in R35s, against +0.193 ns in
-  R32s, +0.279 ns in R26 and +0.117 ns in release 1.3 (R29), which was
-  not traced. Release 1.3's record traced the
-  difference between R26 and R28 to the route stage's first global route,
-  whose one differing input was the partition views; why the global route
-  depends on the views was not looked into (runs/r29_release13.rst,
-  section 5.2);
+* R36s ran in a build that held earlier runs' stages (R32s's partition,
+  R35's top up to its second antenna stage); no `make signoff` from an
+  empty build has run on this design yet;
 * the partition's stages and every ECO round read the SDC before the
   parasitics, so their port budgets refer to another register than
   sign-off's (the top's shift-mode stage alone reads them first). On the
@@ -388,12 +375,13 @@ Open:
   (runs/r29_release13.rst, section 5.3). The order is not changed;
 * the top's clock leaf nets have no spacing rule, so a signal rerouted
   beside one moves the clock-pin slew (R27); R32's top reads 126.6 ps
-  against 103.7 ps in R29 (limit 150 ps), which was not traced;
+  against 103.7 ps in R29 and 123.8 ps in R36s (limit 150 ps), which was
+  not traced;
 * a GDS written again from the same database has new dates in its header
   and needs its own sign-off run before the top's `lvs` passes (R25);
 * where the `clocks` step spends its time: each top session took about
-  34 minutes in R32s; the four sessions now run side by side, which no
-  `make signoff` has run yet;
+  34 minutes in R32s, and the four sessions side by side 41 minutes in
+  R36s;
 * a hand-over written after the sample of the old pair's last element and
   before the new pair's elements of the same instant cannot be told from
   one between instants by the samples of set pairs. The block then counts
