@@ -167,6 +167,15 @@ with the end dropped when the sample's pair is cleared its round 2 misses
 a start. The bench stops a test at its first failing round, so on the RTL
 of commit 70f04e0 only the first rounds of each new test are run.
 
+Seeds move the source's timing and so the tags after which each change
+lands. With the top bench that R36s's sign-off run compiled (commit
+0f7a64f), ``pair_handover_inside``, ``pair_join_stray``,
+``pair_return_stray``, ``pair_handover`` and ``pair_join_stall`` were
+run one test a run with ``+verilator+seed+2`` to ``+verilator+seed+21``:
+100 runs, each ending ``BENCH PASS``. Seeds 2 and 3 of
+``pair_handover_inside`` were seen to differ in the instants at which the
+changes land.
+
 4 Results
 =========
 
@@ -293,5 +302,5 @@ not printed cell by cell, so the two were compared only by slack.
 * A hand-over written after the old pair's last element and before the
   new pair's elements of the same instant is taken one instant early
   (section 2.4).
-* The new tests ran with seed 1 in the release configuration, and seeds 2
-  to 13 for ``pair_join_stray`` and ``pair_return_stray`` only.
+* The new tests ran with seed 1 in the release configuration and seeds 2
+  to 21 alone (section 3); no seed sweep of the combined runs was made.
