@@ -238,36 +238,123 @@ if {![dict exists $flop_arrivals clk]} {
 }
 
 # Partition clock pins against the top's own flops. The partition's own
-# insertion delay comes from the max_clock_tree_path arc of its model.
-proc model_tree_delay {lib} {
-  set handle [open $lib]
-  set text [read $handle]
-  close $handle
-  if {[regexp {pin\s*\(\s*"?clk"?\s*\)\s*\{(.*?)\n\s*pin\s*\(} $text -> body] &&
-      [regexp {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\s*\(\s*scalar\s*\)\s*\{\s*values\s*\(\s*"([0-9.eE+-]+)"} $body -> delay]} {
-    return $delay
+# insertion delay comes from the max_clock_tree_path arc on clk of its
+# view, a table over the slew at clk (or a scalar), read at the pin's late
+# slew. The clk group is cut out by counting its braces: a lazy regular
+# expression over the whole view ran for over 15 minutes of each top
+# session, and the scalar-only pattern that followed it found nothing in
+# the views' tables.
+proc liberty_numbers {text} {
+  return [regexp -all -inline {[-+]?[0-9]*\.?[0-9]+(?:[eE][-+]?[0-9]+)?} $text]
+}
+
+# Returns {index values} of the arc's cell_rise, or a reason it cannot be read
+proc model_tree_table {lib} {
+  if {[catch {
+    set handle [open $lib]
+    set text [read $handle]
+    close $handle
+  } message]} {
+    return [list error "cannot read $lib: $message"]
   }
-  return ""
+  if {![regexp -indices {pin\s*\(\s*"?clk"?\s*\)\s*\{} $text match]} {
+    return [list error "no pin clk"]
+  }
+  set start [expr {[lindex $match 1] + 1}]
+  set depth 1
+  set at $start
+  while {$depth > 0} {
+    set open [string first "\{" $text $at]
+    set close [string first "\}" $text $at]
+    if {$close < 0} {
+      return [list error "the group of pin clk is not closed"]
+    }
+    if {$open >= 0 && $open < $close} {
+      incr depth
+      set at [expr {$open + 1}]
+    } else {
+      incr depth -1
+      set at [expr {$close + 1}]
+    }
+  }
+  set body [string range $text $start [expr {$at - 2}]]
+  if {![regexp -indices {timing_type\s*:\s*max_clock_tree_path\s*;} $body arc]} {
+    return [list error "no max_clock_tree_path arc on clk"]
+  }
+  # The arc's own tables end where the next arc of the pin begins
+  set arc_text [string range $body [lindex $arc 1] end]
+  set next [string first timing_type $arc_text 1]
+  if {$next > 0} {
+    set arc_text [string range $arc_text 0 [expr {$next - 1}]]
+  }
+  if {![regexp {cell_rise\s*\(\s*([A-Za-z0-9_]*)\s*\)\s*\{([^\}]*)\}} $arc_text -> template table]} {
+    return [list error "no cell_rise in the max_clock_tree_path arc on clk"]
+  }
+  if {![regexp {values\s*\(([^\)]*)\)} $table -> value_text]} {
+    return [list error "no values in the max_clock_tree_path arc on clk"]
+  }
+  set values [liberty_numbers $value_text]
+  set index {}
+  if {$template ne "scalar"} {
+    set pattern [string map [list TEMPLATE $template] {lu_table_template\s*\(\s*TEMPLATE\s*\)\s*\{([^\}]*)\}}]
+    if {![regexp $pattern $text -> template_text]} {
+      return [list error "no table template '$template'"]
+    }
+    if {![regexp {variable_1\s*:\s*input_net_transition\s*;} $template_text] ||
+        [regexp {variable_2} $template_text]} {
+      return [list error "table template $template is not over the input slew alone"]
+    }
+    if {[regexp {index_1\s*\(([^\)]*)\)} $table -> index_text] ||
+        [regexp {index_1\s*\(([^\)]*)\)} $template_text -> index_text]} {
+      set index [liberty_numbers $index_text]
+    }
+  }
+  if {[llength $index] == 0 && [llength $values] == 1} {
+    return [list table {} $values]
+  }
+  if {[llength $index] < 2 || [llength $index] != [llength $values]} {
+    return [list error "max_clock_tree_path on clk: [llength $index] slews and [llength $values] values"]
+  }
+  return [list table $index $values]
+}
+
+# The table at one slew, linear between its points and beyond its ends
+proc table_at {index values slew} {
+  if {[llength $index] == 0} {
+    return [lindex $values 0]
+  }
+  set last [expr {[llength $index] - 2}]
+  set segment 0
+  while {$segment < $last && $slew > [lindex $index [expr {$segment + 1}]]} {
+    incr segment
+  }
+  set x0 [lindex $index $segment]
+  set x1 [lindex $index [expr {$segment + 1}]]
+  set y0 [lindex $values $segment]
+  set y1 [lindex $values [expr {$segment + 1}]]
+  return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
 }
 
 if {$level eq "dbf_top"} {
-  set model_delay [model_tree_delay [dict get [lindex $block_views 2] $corner]]
+  set view_lib [dict get [lindex $block_views 2] $corner]
+  set model [model_tree_table $view_lib]
   puts ""
-  puts "Partition clock pins (ns)"
-  puts [format "%-10s %9s %12s %14s %14s" partition "clk pin" "model tree" "partition flops" "top flop mean"]
-  foreach inst [instances_of $partition_master] {
-    set arrival [late_arrival [pin_of [$inst findITerm clk]]]
-    if {$model_delay eq ""} {
-      set inner "-"
-      set total "-"
-    } else {
-      set inner [format %.3f $model_delay]
-      set total [format %.3f [expr {$arrival + $model_delay}]]
-    }
-    puts [format "%-10s %9.3f %12s %14s %14.3f" [$inst getName] $arrival $inner $total $core_mean]
+  puts "Partition clock pins (late, rising, ns)"
+  puts [format "%-10s %9s %9s %12s %15s %14s" partition "clk pin" "clk slew" "model tree" "partition flops" "top flop mean"]
+  if {[lindex $model 0] ne "table"} {
+    fail "partition view [file tail $view_lib]: [lindex $model 1]"
   }
-  if {$model_delay eq ""} {
-    puts "      the partition model has no max_clock_tree_path arc on clk"
+  foreach inst [instances_of $partition_master] {
+    set pin [pin_of [$inst findITerm clk]]
+    set arrival [late_arrival $pin]
+    set slew [get_property $pin slew_max_rise]
+    if {[lindex $model 0] ne "table"} {
+      puts [format "%-10s %9.3f %9.3f %12s %15s %14.3f" [$inst getName] $arrival $slew - - $core_mean]
+      continue
+    }
+    set inner [table_at [lindex $model 1] [lindex $model 2] $slew]
+    puts [format "%-10s %9.3f %9.3f %12.3f %15.3f %14.3f" [$inst getName] $arrival $slew $inner \
+      [expr {$arrival + $inner}] $core_mean]
   }
 }
 

@@ -84,9 +84,8 @@ flat_timing:
 view_check:
 	$(PYTHON) scripts/view_check.py --out $(TIMING_OUT)/view --jobs $(TIMING_SESSIONS) $(VIEW_ARGS)
 
-# One corner a session, both levels. The four sessions run side by side,
-# since each top session takes over half an hour (R32s), and every one
-# must end before the verdict.
+# One corner a session, both levels, the four sessions side by side; every
+# one must end before the verdict.
 clock_report:
 	@mkdir -p $(TIMING_OUT)/clock
 	@status=0; sessions=""; \
@@ -208,6 +207,13 @@ clock_report_fault:
 	  $(OPENROAD) -no_init -exit scripts/clock_report.tcl)
 	$(call expect_failure,clock_tight_clock,^FAIL  SRAM .* read slack -, \
 	  $(PAIR_CLOCK_ENV) CLOCK_EXTRA_SDC=$(CASES)/core_clock_3ns.sdc CLOCK_CORNER=slow \
+	  $(OPENROAD) -no_init -exit scripts/clock_report.tcl)
+	@mkdir -p $(FAULT_DIR)/clock_no_tree_arc
+	ln -sf $(abspath $(TIMING_PAIR_DIR))/dbf_pair.lef $(FAULT_DIR)/clock_no_tree_arc/dbf_pair.lef
+	$(PYTHON) $(CASES)/drop_tree_arc.py $(TIMING_PAIR_VIEW_SLOW) $(FAULT_DIR)/clock_no_tree_arc/dbf_pair_slow.lib \
+	  > $(FAULT_DIR)/clock_no_tree_arc_make.log 2>&1
+	$(call expect_failure,clock_no_tree_arc,^FAIL  partition view dbf_pair_slow.lib: no max_clock_tree_path arc on clk, \
+	  $(TOP_CLOCK_ENV) CLOCK_PAIR_DIR=$(FAULT_DIR)/clock_no_tree_arc CLOCK_CORNER=slow \
 	  $(OPENROAD) -no_init -exit scripts/clock_report.tcl)
 
 outline_report_fault:
