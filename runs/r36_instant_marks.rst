@@ -293,6 +293,47 @@ them buffers, behind an input delay of 3.3 ns. The next four paths of
 R36s start at the same port (+0.086 to +0.157 ns). The path of R32s was
 not printed cell by cell, so the two were compared only by slack.
 
+4.5 The clock report's time
+---------------------------
+
+The ``clocks`` step of ``make signoff`` (``make clock_report``) took
+2,459 s in R36s with its four sessions side by side, and about 34
+minutes a top session in R32s. A top slow session on R36's databases,
+with each command and line timed, had printed its flop insertion delays
+after 12.6 s and then printed nothing more for over 15 minutes, when it
+was stopped. The next step of the script read the partition view's clock
+tree arc with one lazy regular expression over the whole 1.1 MB view;
+that expression alone, in ``tclsh`` on R36's slow view, had not ended
+after 15 minutes. Its second pattern expected a scalar ``cell_rise``,
+while the views give a table over the clk slew, so every report since
+the views became tables printed ``-`` in the partition rows with a note
+and passed.
+
+The report now cuts the clk group out of the view by counting its braces
+(9 ms), reads the arc's ``cell_rise`` at the pin's late slew (linear
+between the table's points and beyond its ends) and fails when the view
+has no arc that it can read. On R36's databases ``make clock_report``
+took 17 s and printed the same lines as R36s's but for the partition
+rows, which now read, at the slow corner::
+
+    partition    clk pin  clk slew   model tree partition flops  top flop mean
+    u_pair0        1.997     0.085        2.699           4.696          4.885
+    u_pair1        2.003     0.110        2.710           4.713          4.885
+    u_pair2        2.014     0.127        2.717           4.732          4.885
+    u_pair3        2.018     0.138        2.722           4.740          4.885
+
+and 2.104 to 2.135 ns against a top flop mean of 2.164 ns at the fast
+corner. The new bad case ``clock_no_tree_arc`` (the slow view without its
+``max_clock_tree_path`` group, ``tests/cases/timing/drop_tree_arc.py``)
+fails as it should, and the four older clock cases still do
+(``make -f scripts/timing.mk clock_report_fault``, 41 s)::
+
+    case clock_no_tree_arc
+      FAIL  partition view dbf_pair_slow.lib: no max_clock_tree_path arc on clk
+
+The old script was not run on the bad view; by its code it printed the
+note and passed. No ``make signoff`` has run with the new report yet.
+
 
 5 Not done or open
 ==================

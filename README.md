@@ -199,8 +199,13 @@ Closed after release 1.3, in runs R33 to R36s (runs/r36_instant_marks.rst):
   the worst path now runs from `s_axis_tid[1]` through the stream input's
   instant-mark logic to `u_clock_root/pair_enable[1]`, a path that had
   +0.513 ns in R32s (runs/r36_instant_marks.rst, section 4.4);
-* `make clock_report` runs its four sessions side by side: 2,459 s in
-  R36s, against 4,069 s one after the other in R32;
+* the time of the `clocks` step (2,459 s in R36s): each top session spent
+  it in one regular expression over the partition view, which also failed
+  to read the view's clock-tree arc, so the partition rows of the report
+  were blank. The report now reads the arc as a table over the clk slew
+  and fails on a view without it (bad case `clock_no_tree_arc`);
+  `make clock_report` on R36's databases took 17 s
+  (runs/r36_instant_marks.rst, section 4.5);
 * interface specification 5.6 leaves ABORTED free only when `rst_n` ends
   a run while `axil_rst_n` holds the register port in reset.
 
@@ -379,9 +384,6 @@ Open:
   not traced;
 * a GDS written again from the same database has new dates in its header
   and needs its own sign-off run before the top's `lvs` passes (R25);
-* where the `clocks` step spends its time: each top session took about
-  34 minutes in R32s, and the four sessions side by side 41 minutes in
-  R36s;
 * a hand-over written after the sample of the old pair's last element and
   before the new pair's elements of the same instant cannot be told from
   one between instants by the samples of set pairs. The block then counts
