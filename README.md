@@ -39,9 +39,12 @@ empty build: the build step found every stage up to date, with the
 partition from R32s's folder and the top from R35's stages up to the
 second antenna stage and R36's after it. The runs are recorded in
 runs/r36_instant_marks.rst. The commits after 0f7a64f hold records and
-documents and the top's rows of runs/signoff.csv, renewed from R36 by
-run R36t (`signoff run signoff/dbf_top.toml --record` on R36's build,
-SIGNOFF PASS, 30 checks).
+documents, the top's rows of runs/signoff.csv, renewed from R36 by run
+R36t (`signoff run signoff/dbf_top.toml --record` on R36's build,
+SIGNOFF PASS, 30 checks), and a mend of the own clock report (commit
+2f68209), which R36s ran in its old form; the new form and its bad cases
+pass on R36's databases (`make clock_report`,
+`make -f scripts/timing.mk clock_report_fault`).
 
 The table below compares release 1.3 (R29) with the design before these
 changes (R32 and R32s) and with the present one (R36s).
