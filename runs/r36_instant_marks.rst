@@ -48,6 +48,9 @@ R36t        ``signoff run signoff/dbf_top.toml --record`` on R36's build
             after R36s, with the partition's sign-off report of R36s in
             the build: the top's rows of runs/signoff.csv renewed
             (section 4.3).
+R37         ``THREADS=8 make signoff`` from a clean clone of commit
+            0f7a64f, with ``build`` linked to an empty folder (section
+            4.6).
 ==========  ==============================================================
 
 2 Changes
@@ -334,12 +337,39 @@ fails as it should, and the four older clock cases still do
 The old script was not run on the bad view; by its code it printed the
 note and passed. No ``make signoff`` has run with the new report yet.
 
+4.6 A build from an empty folder (R37)
+--------------------------------------
+
+R37 ran ``THREADS=8 make signoff`` from a clean clone of commit 0f7a64f,
+with ``build`` linked to an empty folder, so that both levels were built
+from the committed files alone. Its build step passed in 13,820 s
+(runs/r37_make_signoff.txt). Both levels' ``final.odb`` and ``final.v``
+are R36's byte for byte, and so is every stage database of the top from
+placement to ``final`` that was compared (``2_floorplan`` to ``4_cts``,
+``5_route``, ``5_eco1``, ``5_eco2``, ``5_hold``, ``5_ant1``, ``5_ant2``,
+``5_fix``, ``5_hold2``, ``5_shift``, ``5_ant``). The top's
+``5_1_grt.odb`` differs from R35's, while the route stage's log and its
+output are the same. Of the 42 hand-off files
+(runs/r37_handoff_manifest.txt), only the two GDS and six SPEF files
+differ from R36's. Each SPEF file differs in its date line alone. The
+GDS files have the same sizes as R36's and differ in 2,028 bytes
+(partition) and 2,226 bytes (top) spread over the files, as the dates of
+each structure would; they were not compared structure by structure.
+
+R37's checks ran on these databases until the sign-off track had ended:
+build, equiv, floorplan, signoff_pair (516 s), gate (668 s) and
+signoff_top (959 s) passed, both levels SIGNOFF PASS with the release
+bars and with figures that are R36s's to the last digit. The run was
+then stopped, in ``gate_cases`` and in the clock report, to land the
+change; outline, flat_timing, views, timing_cases, power and power_cases
+did not run in R37. Their results on the same databases are R36s's.
+
 
 5 Not done or open
 ==================
 
-* R36s ran in a build that held earlier runs' stages; no ``make
-  signoff`` from an empty build has run at commit 0f7a64f or later.
+* R37's check steps were stopped before they ended (section 4.6); the
+  checks of the present databases are R36s's.
 * A hand-over written after the old pair's last element and before the
   new pair's elements of the same instant is taken one instant early
   (section 2.4).

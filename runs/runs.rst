@@ -249,5 +249,8 @@ fix stage and the stages after it again with a new clock-leaf rule; its
 sign-off row is the top's run of R36s (``make signoff`` at commit
 0f7a64f in R36's build, all 14 steps passed, both levels SIGNOFF PASS
 with the release bars). The partition's row stays R32's, whose database
-R36s signed off again with the same figures. The routed top picture is
-now R36's.
+R36s signed off again with the same figures. R37, ``make signoff`` from
+a clean clone of commit 0f7a64f with an empty build, gave R36's
+databases byte for byte and both sign-off runs R36s's figures; it has no
+row of its own and was stopped after its sign-off runs. The routed top
+picture is now R36's.

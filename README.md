@@ -37,7 +37,14 @@ SIGNOFF PASS with the release bars for the partition (30 checks) and for
 the top (31 checks), and every own check. R36s did not start from an
 empty build: the build step found every stage up to date, with the
 partition from R32s's folder and the top from R35's stages up to the
-second antenna stage and R36's after it. The runs are recorded in
+second antenna stage and R36's after it. R37, `THREADS=8 make signoff`
+from a clean clone of commit 0f7a64f with `build` linked to an empty
+folder, built both levels from the committed files in 13,820 s, and its
+databases and netlists are R36's byte for byte (of the 42 hand-off
+files only the GDS and SPEF files, whose headers carry dates, differ;
+runs/r37_handoff_manifest.txt). R37's sign-off runs passed with the release bars at both levels with
+R36s's figures; R37 was stopped after them, so its other own checks did
+not run (their results on the same databases are R36s's). The runs are recorded in
 runs/r36_instant_marks.rst. The commits after 0f7a64f hold records and
 documents, the top's rows of runs/signoff.csv, renewed from R36 by run
 R36t (`signoff run signoff/dbf_top.toml --record` on R36's build,
@@ -372,9 +379,10 @@ cc28623). `make equiv` proves the stream input equal to its plain form.
 
 Open:
 
-* R36s ran in a build that held earlier runs' stages (R32s's partition,
-  R35's top up to its second antenna stage); no `make signoff` from an
-  empty build has run on this design yet;
+* R37, the `make signoff` from an empty build, was stopped after its
+  sign-off runs: `gate_cases`, `outline`, `flat_timing`, `views`,
+  `timing_cases`, `power`, `power_cases` and the clock report did not run
+  in it. No `make signoff` has run with the mended clock report;
 * the partition's stages and every ECO round read the SDC before the
   parasitics, so their port budgets refer to another register than
   sign-off's (the top's shift-mode stage alone reads them first). On the
