@@ -54,14 +54,15 @@ Samples enter on the west edge and beams leave on the east edge, both on
 element order for each sample instant. A sample out of order is discarded
 and flagged in STATUS.ORDER_ERR. A pair that becomes enabled is expected from
 the source's next instant, so the source need not know when the frame start
-that applies it falls. The block finds the source's instants from the
-samples of pairs set in CTRL.PAIR_EN, and takes an instant as ended with
-the sample of the highest element set. The source must therefore keep
-ascending order for a set pair whose frame start is still to come, if it
-sends that pair's samples. When a write clears the pair of that last
-sample and sets another pair, the source must send the new pair only from
-its next instant. Samples of pairs not set in CTRL.PAIR_EN may come in any
-order and are discarded (interface specification, section 4.1).
+or the write that enables it falls. The block finds the source's instants
+from the samples of pairs set in CTRL.PAIR_EN and, while it counts no
+enabled pair, from the order of all samples (interface specification,
+section 4.1). A source that sends every element in one fixed ascending
+order in each instant, whatever CTRL.PAIR_EN holds, keeps these rules. A
+source that leaves out the samples of pairs not set, or sends them out of
+order, keeps them while the block counts an enabled pair across every
+change. Across a change that leaves none, its new pair can count one
+instant early or late.
 
 The port budgets are listed below. Each counts from the mean clock arrival
 at the block's registers, and every input is held with a minimum delay of

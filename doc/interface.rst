@@ -139,18 +139,24 @@ counts as enabled when its pair is set both in CTRL.PAIR_EN and in the
 current pair mask, so a pair whose enable waits for the next start is
 treated as disabled. A pair cleared in CTRL.PAIR_EN is disabled at once. A
 pair that becomes enabled, at a frame start or by a write of CTRL.PAIR_EN,
-counts from the source's next instant. Only samples of pairs set in
-CTRL.PAIR_EN at their transfer mark the source's instants, and the next
-instant begins with the first marking sample whose tag is not above the
-tag of the one before. A marking sample of the highest element then set
-ends the source's instant, so a pair that becomes enabled after it counts
-at once. The end is withdrawn while that sample's pair stays set and a
-pair above it is set, because the source may still send the higher pair in
-that instant. Before any marking sample since RUN was set, a pair also
-counts at once. Samples of other pairs may come anywhere in an instant and
-mark nothing. For a source that keeps the order rules of the integration
-notes, section 4, a start or a write therefore never adds an element
-inside an instant that the source has begun.
+counts from the source's next instant. The block finds the source's
+instants from the marking samples, the samples of pairs set in
+CTRL.PAIR_EN at their transfer. A marking sample whose tag is not above
+the tag of the marking sample before it begins an instant. While no
+enabled pair that the block counts remains, a marking sample also begins
+an instant when a sample since the later of the change and the marking
+sample before, itself included, has a tag not above the tag of the sample
+before it. Such a sample lets the pairs waiting to be counted in when its
+tag is not above the first element of the lowest of them, and they count
+from it. Otherwise the source had begun that instant before the change,
+and they count from the next marking sample that begins an instant. A
+pair that becomes enabled before any marking sample since RUN was set
+counts at once. Samples of other pairs may come anywhere in an instant
+and mark nothing, but while no counted pair remains their order can begin
+an instant as above. For a source that sends its elements in one fixed
+ascending order (integration notes, section 4), a start or a write
+therefore never adds an element inside an instant that the source has
+begun.
 
 An instant with no enabled element needs no sample, so frames keep
 starting every 512 cycles with zero output. Clearing RUN ends the instant

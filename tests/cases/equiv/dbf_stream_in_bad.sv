@@ -54,10 +54,18 @@ module dbf_stream_in_bad (
   logic [3:0] tail_pairs;
 
   logic [3:0] pairs_enabled;
+  logic [3:0] enabled_before;
   logic [3:0] pair_active;
+  logic [3:0] waiting;
   logic [2:0] last_tag;
-  logic       ended;
-  logic       settled;
+  logic [2:0] last_any;
+  logic       unmarked;
+  logic       descended;
+  logic       passed;
+  logic       added;
+  logic       kept;
+  logic       descended_base;
+  logic       passed_base;
   logic       fresh;
   logic       idle_instant;
   logic       full;
@@ -71,7 +79,8 @@ module dbf_stream_in_bad (
   logic       expected_last [2];
   logic       take          [2][8];
   logic [7:0] marks;
-  logic [7:0] ends;
+  logic [7:0] begins;
+  logic [7:0] reached;
   logic       fresh_for     [8];
   logic       accept_for    [8];
   logic       wrong_for     [8];
@@ -119,18 +128,20 @@ module dbf_stream_in_bad (
 
   // Only pairs enabled now and still requested are expected, because the
   // start condition counts only those. Samples of other pairs are dropped.
-  // A pair that becomes enabled, at a start or by a PAIR_EN write, is
-  // expected from the source's next instant, so that it never cuts into the
-  // expected order of an instant in progress. A pair disabled inside an
-  // instant stays out until then. Only samples of requested pairs mark the
-  // source's instants, because a pair that is not requested may be sent in
-  // any order. The sample of the highest requested element ends an instant,
-  // so that a pair handed over to another one after it counts at once. A
-  // pair requested above it while its own pair stays requested may still be
-  // sent in that instant, so the end is then withdrawn.
-  assign pairs_enabled = pair_enable_current & pair_enable_request;
-  assign settled       = ended && (!pair_enable_request[last_tag[2:1]]
-                                || (pair_enable_request >> ({1'b0, last_tag[2:1]} + 3'd1)) == 4'd0);
+  // A pair that becomes enabled, at a start or by a PAIR_EN write, waits
+  // for the source's next instant, so that it never cuts into an instant
+  // in progress. Samples of requested pairs mark the source's instants. A
+  // marking tag not above the one before begins an instant, and so does
+  // any descent in the order of all samples since the change while no
+  // counted pair remains. Such an instant lets the waiting pairs in unless
+  // it began above the lowest of them, which shows that the source began it
+  // before the change.
+  assign pairs_enabled  = pair_enable_current & pair_enable_request;
+  assign waiting        = pairs_enabled & ~pair_active;
+  assign added          = (pairs_enabled & ~enabled_before) != 4'd0;
+  assign kept           = (pairs_enabled & pair_active) != 4'd0;
+  assign descended_base = descended && !added;
+  assign passed_base    = passed && !added;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -175,14 +186,16 @@ module dbf_stream_in_bad (
         take[v][t] = instant_open[v] && (expected_tag[v] == 3'(t));
       end
       marks[t]       = pair_enable_request[t / 2];
-      ends[t]        = marks[t] && (pair_enable_request >> (t / 2 + 1)) == 4'd0 && t % 2 == 1;
-      fresh_for[t]   = settled || (marks[t] && 3'(t) <= last_tag);
+      begins[t]      = marks[t] && (3'(t) <= last_tag
+                                 || (!kept && (descended_base || 3'(t) <= last_any)));
+      reached[t]     = (waiting & 4'((1 << ((t + 1) / 2)) - 1)) == 4'd0;
+      fresh_for[t]   = unmarked || (begins[t] && (passed_base || reached[t]));
       accept_for[t]  = fresh_for[t] ? take[1][t] : take[0][t];
       wrong_for[t]   = (fresh_for[t] ? element_mask[1][t] : element_mask[0][t]) && !accept_for[t];
     end
   end
 
-  assign fresh       = transfer ? fresh_for[s_axis_tid] : settled;
+  assign fresh       = transfer ? fresh_for[s_axis_tid] : unmarked;
   assign accept      = transfer && accept_for[s_axis_tid];
   assign wrong_tag   = transfer && wrong_for[s_axis_tid];
 
@@ -266,11 +279,11 @@ module dbf_stream_in_bad (
       ready_for[t]    = ready_case[fresh_for[t]][accept_for[t]];
     end
 
-    ahead_next    = transfer ? ahead_for[s_axis_tid]    : ahead_case[settled][0];
-    instants_next = transfer ? instants_for[s_axis_tid] : instants_case[settled][0];
-    position_next = transfer ? position_for[s_axis_tid] : position_case[settled][0];
-    age_next      = transfer ? age_for[s_axis_tid]      : age_case[settled][0];
-    ready_next    = transfer ? ready_for[s_axis_tid]    : ready_case[settled][0];
+    ahead_next    = transfer ? ahead_for[s_axis_tid]    : ahead_case[unmarked][0];
+    instants_next = transfer ? instants_for[s_axis_tid] : instants_case[unmarked][0];
+    position_next = transfer ? position_for[s_axis_tid] : position_case[unmarked][0];
+    age_next      = transfer ? age_for[s_axis_tid]      : age_case[unmarked][0];
+    ready_next    = transfer ? ready_for[s_axis_tid]    : ready_case[unmarked][0];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -292,19 +305,35 @@ module dbf_stream_in_bad (
   // Source instant tracking
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_tag    <= 3'd7;
-      ended       <= 1'b1;
-      pair_active <= '0;
+      last_tag       <= 3'd7;
+      last_any       <= 3'd7;
+      unmarked       <= 1'b1;
+      descended      <= 1'b0;
+      passed         <= 1'b0;
+      enabled_before <= '0;
+      pair_active    <= '0;
     end else if (!run || bist_active) begin
-      last_tag    <= 3'd7;
-      ended       <= 1'b1;
-      pair_active <= '0;
+      last_tag       <= 3'd7;
+      last_any       <= 3'd7;
+      unmarked       <= 1'b1;
+      descended      <= 1'b0;
+      passed         <= 1'b0;
+      enabled_before <= '0;
+      pair_active    <= '0;
     end else begin
-      if (transfer && marks[s_axis_tid]) begin
-        last_tag <= s_axis_tid;
-        ended    <= ends[s_axis_tid];
+      descended <= descended_base;
+      passed    <= passed_base;
+      if (transfer) begin
+        last_any  <= s_axis_tid;
+        descended <= !marks[s_axis_tid] && (descended_base || s_axis_tid <= last_any);
+        passed    <= passed_base || begins[s_axis_tid];
+        if (marks[s_axis_tid]) begin
+          last_tag <= s_axis_tid;
+          unmarked <= 1'b0;
+        end
       end
-      pair_active <= fresh ? pairs_enabled : (pair_active & pairs_enabled);
+      enabled_before <= pairs_enabled;
+      pair_active    <= fresh ? pairs_enabled : (pair_active & pairs_enabled);
     end
   end
 

@@ -48,12 +48,20 @@ module dbf_stream_in_plain (
   logic [3:0] tail_pairs;
 
   logic [3:0] pairs_enabled;
+  logic [3:0] enabled_before;
   logic [3:0] pair_active;
+  logic [3:0] waiting;
   logic [2:0] last_tag;
+  logic [2:0] last_any;
+  logic       unmarked;
+  logic       descended;
+  logic       passed;
   logic       marked;
-  logic       ended;
-  logic       settled;
-  logic [2:0] highest_tag;
+  logic       added;
+  logic       kept;
+  logic       begins;
+  logic [3:0] lowest_waiting;
+  logic       reached;
   logic       fresh;
   logic       idle_instant;
   logic [7:0] element_mask;
@@ -90,24 +98,33 @@ module dbf_stream_in_plain (
   // Only pairs enabled now and still requested are expected, because the
   // start condition counts only those. Samples of other pairs are dropped.
   // A pair that becomes enabled, at a start or by a PAIR_EN write, is
-  // expected from the source's next instant, whose first tag is not above
-  // the one before, so that it never cuts into the expected order of an
-  // instant in progress. A pair disabled inside an instant stays out until
-  // then.
+  // expected from the source's next instant, so that it never cuts into the
+  // expected order of an instant in progress. A pair disabled inside an
+  // instant stays out until then.
   assign transfer      = s_axis_tvalid && s_axis_tready;
   assign marked        = transfer && pair_enable_request[s_axis_tid[2:1]];
-  assign settled       = ended && (!pair_enable_request[last_tag / 2] || highest_tag / 2 <= last_tag / 2);
-  assign fresh         = settled || (marked && s_axis_tid <= last_tag);
+  assign pairs_enabled = pair_enable_current & pair_enable_request;
+  assign waiting       = pairs_enabled & ~pair_active;
+  assign added         = |(pairs_enabled & ~enabled_before);
+  assign kept          = |(pairs_enabled & pair_active);
+
+  // A marking sample begins the source's next instant when its tag is not
+  // above the marking tag before, or, with no counted pair left, after any
+  // descent of the tags since the later of the change and that sample
+  assign begins = marked && (s_axis_tid <= last_tag
+                          || (!kept && ((descended && !added) || s_axis_tid <= last_any)));
 
   always_comb begin
-    highest_tag = 3'd0;
-    for (int p = 0; p < 4; p++) begin
-      if (pair_enable_request[p]) begin
-        highest_tag = 3'(2 * p + 1);
+    lowest_waiting = 4'd8;
+    for (int p = 3; p >= 0; p--) begin
+      if (waiting[p]) begin
+        lowest_waiting = 4'(2 * p);
       end
     end
   end
-  assign pairs_enabled = pair_enable_current & pair_enable_request;
+
+  assign reached = {1'b0, s_axis_tid} <= lowest_waiting;
+  assign fresh   = unmarked || (begins && ((passed && !added) || reached));
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -118,19 +135,43 @@ module dbf_stream_in_plain (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_tag    <= 3'd7;
-      ended       <= 1'b1;
-      pair_active <= '0;
+      last_tag       <= 3'd7;
+      last_any       <= 3'd7;
+      unmarked       <= 1'b1;
+      descended      <= 1'b0;
+      passed         <= 1'b0;
+      enabled_before <= '0;
+      pair_active    <= '0;
     end else if (!run || bist_active) begin
-      last_tag    <= 3'd7;
-      ended       <= 1'b1;
-      pair_active <= '0;
+      last_tag       <= 3'd7;
+      last_any       <= 3'd7;
+      unmarked       <= 1'b1;
+      descended      <= 1'b0;
+      passed         <= 1'b0;
+      enabled_before <= '0;
+      pair_active    <= '0;
     end else begin
+      if (added) begin
+        descended <= 1'b0;
+        passed    <= 1'b0;
+      end
+      if (transfer) begin
+        last_any <= s_axis_tid;
+        if (begins) begin
+          passed <= 1'b1;
+        end
+        if (marked) begin
+          descended <= 1'b0;
+        end else if (s_axis_tid <= last_any) begin
+          descended <= 1'b1;
+        end
+      end
       if (marked) begin
         last_tag <= s_axis_tid;
-        ended    <= s_axis_tid == highest_tag;
+        unmarked <= 1'b0;
       end
-      pair_active <= fresh ? pairs_enabled : (pair_active & pairs_enabled);
+      enabled_before <= pairs_enabled;
+      pair_active    <= fresh ? pairs_enabled : (pair_active & pairs_enabled);
     end
   end
 
