@@ -78,10 +78,10 @@
       "+test=reset_core",
       "+test=reset_port",
       "+test=reset_both",
-      "+test=jitter,pair_handover,pairs_off,pair_handover_inside",
+      "+test=jitter,pair_handover,pairs_off,pair_handover_inside,pair_swap_head",
       "+test=reload_swap,run_cut,pair_cut,pair_return_stray",
       "+test=bist,bist_abort",
-      "+test=backpressure,pair_join,pair_join_stall,pair_join_stray",
+      "+test=backpressure,pair_join,pair_join_stall,pair_join_stray,pair_join_head",
       "+test=vectors",
       "+test=scan,source_stop"
     ]

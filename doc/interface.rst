@@ -144,12 +144,13 @@ instants from the marking samples, the samples of pairs set in
 CTRL.PAIR_EN at their transfer. A marking sample whose tag is not above
 the tag of the marking sample before it begins an instant. While no
 enabled pair that the block counts remains, a marking sample also begins
-an instant when a sample since the later of the change and the marking
-sample before, itself included, has a tag not above the tag of the sample
-before it. Such a sample lets the pairs waiting to be counted in when its
-tag is not above the first element of the lowest of them, and they count
-from it. Otherwise the source had begun that instant before the change,
-and they count from the next marking sample that begins an instant. A
+an instant when a sample since the later of the last change that enabled
+a pair and the marking sample before, itself included, has a tag not
+above the tag of the sample before it. Every marking sample that begins
+an instant lets the pairs waiting to be counted in when its tag is not
+above the first element of the lowest of them, and they count from it.
+Otherwise the source had begun that instant before the change, and they
+count from the next marking sample that begins an instant. A
 pair that becomes enabled before any marking sample since RUN was set
 counts at once. Samples of other pairs may come anywhere in an instant
 and mark nothing, but while no counted pair remains their order can begin

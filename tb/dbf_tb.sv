@@ -438,63 +438,67 @@ module dbf_tb;
   // ==========================================================================
 
   // The monitor of the pair mask tests. A start makes CTRL.PAIR_EN the current
-  // mask, and a pair that it or a write of CTRL.PAIR_EN adds is enabled from
-  // the source's next instant. Only samples of pairs set in CTRL.PAIR_EN mark
-  // the source's instants, and the marking sample of the highest element then
-  // set ends one. follow_last_tag holds the last marking tag, or -1 before
-  // the first marking sample of a run, and follow_last_ended whether it was
-  // of the highest element then set. Whether that end stands is judged from
-  // CTRL.PAIR_EN as it is now, because it is withdrawn while the sample's
-  // pair stays set below another set pair, and comes back when the higher
-  // pair is cleared. The tests report a start with the source held, or arm
-  // the report for the next sample when the source waits on s_axis_tready
-  // across the start.
+  // mask. A pair that a start or a write of CTRL.PAIR_EN enables waits in
+  // follow_pending until a marking sample begins one of the source's instants
+  // (interface specification, section 4.1). follow_last_tag holds the last
+  // marking tag, or -1 before the first marking sample of a run, and
+  // follow_last_any the tag of the last sample of any pair. follow_descended
+  // is set when a tag not above the one before it has come since the later
+  // of the last enabling change and the last marking sample. follow_passed
+  // is set when an instant has begun above the lowest waiting pair since the
+  // last enabling change, so the pairs wait for the next one. The tests
+  // report a start with the source held, or arm the report for the next
+  // sample when the source waits on s_axis_tready across the start.
   bit           follow_mode        = 1'b0;
   logic [3:0]   follow_current     = '0;
   logic [3:0]   follow_pending     = '0;
   int           follow_last_tag    = -1;
-  bit           follow_last_ended  = 1'b0;
+  int           follow_last_any    = -1;
+  bit           follow_descended   = 1'b0;
+  bit           follow_passed      = 1'b0;
   bit           follow_armed       = 1'b0;
   logic [3:0]   follow_armed_mask  = '0;
   int           follow_armed_frame = 0;
 
-  // Odd element of the highest pair set in CTRL.PAIR_EN
-  function automatic int highest_requested();
-    for (int pair = PAIR_COUNT - 1; pair >= 0; pair--)
-      if (in_request[pair])
-        return 2 * pair + 1;
-    return -1;
-  endfunction
-
-  // Source's instant over, so an added pair counts at once
-  function automatic bit follow_settled();
-    int pair;
-    if (follow_last_tag < 0)
-      return 1'b1;
-    if (!follow_last_ended)
-      return 1'b0;
-    pair = follow_last_tag / 2;
-    return !in_request[pair] || (in_request >> (pair + 1)) == 4'h0;
+  function automatic logic [3:0] follow_enabled();
+    return follow_current & in_request;
   endfunction
 
   function automatic logic [7:0] followed_elements();
-    return element_mask(follow_current & in_request & ~follow_pending);
+    return element_mask(follow_enabled() & ~follow_pending);
   endfunction
 
   function automatic bit follow_idle();
     return followed_elements() == 0 && follow_pending == 0;
   endfunction
 
+  // Marking sample that begins an instant of the source
+  function automatic bit follow_begins(logic [2:0] tag);
+    bit kept = (followed_elements() != 0);
+    return int'(tag) <= follow_last_tag
+        || (!kept && (follow_descended || int'(tag) <= follow_last_any));
+  endfunction
+
+  // Even element of the lowest waiting pair
+  function automatic int follow_first_waiting();
+    for (int pair = 0; pair < PAIR_COUNT; pair++)
+      if (follow_pending[pair])
+        return 2 * pair;
+    return ELEMENTS;
+  endfunction
+
   function automatic void follow_reset(logic [3:0] pairs);
-    follow_current    = pairs;
-    follow_pending    = '0;
-    follow_last_tag   = -1;
-    follow_last_ended = 1'b0;
-    follow_armed      = 1'b0;
-    in_frame          = 0;
-    in_instant        = 0;
-    in_position       = 0;
-    in_even_seen      = '0;
+    follow_current   = pairs;
+    follow_pending   = '0;
+    follow_last_tag  = -1;
+    follow_last_any  = -1;
+    follow_descended = 1'b0;
+    follow_passed    = 1'b0;
+    follow_armed     = 1'b0;
+    in_frame         = 0;
+    in_instant       = 0;
+    in_position      = 0;
+    in_even_seen     = '0;
     foreach (in_pair_instants[pair])
       in_pair_instants[pair] = 0;
   endfunction
@@ -530,15 +534,27 @@ module dbf_tb;
     end
   endfunction
 
+  // Pairs enabled since enabled_before wait for the source's next instant,
+  // except before the first marking sample of a run. Cleared pairs stop
+  // waiting at once.
+  function automatic void follow_enable(logic [3:0] enabled_before);
+    logic [3:0] added = follow_enabled() & ~enabled_before;
+    if (added != 0) begin
+      follow_descended = 1'b0;
+      follow_passed    = 1'b0;
+    end
+    if (follow_last_tag < 0)
+      follow_pending = '0;
+    else
+      follow_pending = (follow_pending | added) & follow_enabled();
+  endfunction
+
   // CTRL.PAIR_EN written with the source held, after the given number of
   // starts
   function automatic void follow_request(logic [3:0] request, int started);
-    logic [3:0] added = request & ~in_request & follow_current;
+    logic [3:0] enabled_before = follow_enabled();
     in_request = request;
-    if (follow_settled())
-      follow_pending = '0;
-    else
-      follow_pending |= added;
+    follow_enable(enabled_before);
     if (in_position != 0 && next_tag(followed_elements(), in_position) < 0)
       followed_instant_closed();
     if (follow_idle())
@@ -547,13 +563,11 @@ module dbf_tb;
 
   // Start of the given frame with its mask
   function automatic void follow_start(logic [3:0] mask, int frame);
+    logic [3:0] enabled_before = follow_enabled();
     if (follow_idle())
       follow_saturate(frame);
-    if (follow_settled())
-      follow_pending = '0;
-    else
-      follow_pending = (follow_pending | (mask & ~follow_current)) & mask;
     follow_current = mask;
+    follow_enable(enabled_before);
     if (follow_idle())
       follow_saturate(frame + 1);
   endfunction
@@ -568,21 +582,23 @@ module dbf_tb;
       follow_start(follow_armed_mask, follow_armed_frame);
     end
 
-    // instants marked by set pairs
-    if (follow_settled())
-      follow_pending = '0;
+    // Instants of the source. The waiting pairs count from the sample that
+    // lets them in, so they are let in before the sample is placed.
     if (in_request[pair]) begin
-      if (int'(tag) <= follow_last_tag)
-        follow_pending = '0;
-      follow_last_tag   = int'(tag);
-      follow_last_ended = (int'(tag) == highest_requested());
+      if (follow_pending != 0 && follow_begins(tag)) begin
+        if (follow_passed || int'(tag) <= follow_first_waiting())
+          follow_pending = '0;
+        else
+          follow_passed = 1'b1;
+      end
+      follow_last_tag  = int'(tag);
+      follow_descended = 1'b0;
+    end else if (int'(tag) <= follow_last_any) begin
+      follow_descended = 1'b1;
     end
+    follow_last_any = int'(tag);
     elements = followed_elements();
 
-    // The closing sample still belongs to the instant that it ends, so pairs
-    // waiting for the next instant are let in only after it is placed.
-    if (follow_settled())
-      follow_pending = '0;
     if (!elements[tag])
       return;
     if (int'(tag) != next_tag(elements, in_position)) begin
@@ -3076,22 +3092,18 @@ module dbf_tb;
   // inside an instant of the next frame. The source sends without gaps,
   // because the tags behind a lone pair wait for the instant spacing and an
   // instant then takes 14 cycles. It runs ahead from a start with every pair
-  // set, as it gains only 64 cycles a frame on a lone pair. The new pair counts from the
-  // source's next instant when the stop is inside the old pair's instant
-  // (after tag 0 of pair 0, or after the even element of the old pair).
-  // When the highest element set has already been sent and the write clears
-  // its pair, that instant has ended and the new pair counts at once. The source then still sends the
-  // new pair's samples of the stopped instant, and the block must take them
-  // as the next instant. Rounds 8 and 9 stop just after the highest element
-  // set, with tags of pairs that are not set out of order behind it.
+  // set, as it gains only 64 cycles a frame on a lone pair. Wherever the
+  // stop falls, the new pair counts from the source's next instant. Rounds 2
+  // and 6 stop just after the old pair's last element, and the source then
+  // still sends the new pair's samples of the stopped instant, which must be
+  // discarded without an error. Rounds 8 and 9 stop there as well, with tags
+  // of pairs that are not set out of order behind the stop.
   //
   // The last round keeps pair 0 and adds pair 2 above it just after element
-  // 1, and the source sends tags 2 to 7 of the same instant in order. Tag 1
-  // ended the instant while pair 0 was alone, but that end is withdrawn once
-  // pair 2 is set above the pair that stays, because the source may still
-  // send pair 2 in that instant. Pair 2 must count only from the next
-  // instant, so its tags 4 and 5 of the stopped instant are discarded and
-  // STATUS.ORDER_ERR stays clear (interface specification, section 4.1).
+  // 1, and the source sends tags 2 to 7 of the same instant in order. Pair 2
+  // counts only from the next instant, so its tags 4 and 5 of the stopped
+  // instant are discarded and STATUS.ORDER_ERR stays clear (interface
+  // specification, section 4.1).
   task automatic test_pair_handover_inside();
     int started;
     longint applied_at;
@@ -3165,6 +3177,270 @@ module dbf_tb;
 
       feed_until(frame + 4, 31, 0);
       expect_order_kept($sformatf("after %s, tags %s", step, order_text(0, ELEMENTS)));
+    end
+    feed_until(in_frame + 3, 31, 0);
+    drain_run();
+  endtask
+
+  // ==========================================================================
+  // Pairs enabled after the head of an instant
+  // ==========================================================================
+
+  // The source sends every element of every instant in ascending order,
+  // whatever CTRL.PAIR_EN holds, and is held after the head of an instant
+  // while a pair is enabled. The pair must count from the source's next
+  // instant, the pairs that stay keep the stopped one, and STATUS.ORDER_ERR
+  // stays clear (interface specification, section 4.1).
+  int           head_ordered [8] = '{0, 1, 2, 3, 4, 5, 6, 7};
+  string        head_step        = "";
+
+  // Source at full rate until it waits at the end of a frame that has not
+  // started or started less than 40 cycles ago. It gains about 32 cycles a
+  // frame on two pairs, so this may take a dozen frames.
+  task automatic catch_up();
+    int spread = gap_spread;
+    bit ahead = 1'b0;
+    gap_spread = 0;
+    for (int frame = 0; frame < catch_up_frames && !ahead; frame++) begin
+      feed_until(in_frame, 31, 0);
+      ahead = frames_started() < in_frame || cycle < frames_seen_at + 40;
+    end
+    gap_spread = spread;
+    if (!ahead)
+      fail($sformatf("source never ran a frame ahead of frame %0d", in_frame));
+  endtask
+
+  // CTRL written with the source waiting at the end of a frame and applied
+  // by a start that it is still waiting for. A start due within 80 cycles
+  // is let pass first, so that the write cannot straddle it.
+  task automatic settle_pairs(logic [31:0] ctrl);
+    int next = frames_started();
+    int started;
+    if (next <= in_frame && cycle + 80 > frames_seen_at + 512) begin
+      wait_started(next);
+      follow_start(model.pair_enable[next], next);
+    end
+    ctrl_between(ctrl, started);
+    if (started < 0)
+      return;
+    if (started > in_frame)
+      feed_until(started - 1, 31, 0);
+    wait_started(started);
+    follow_start(ctrl[7:4], started);
+  endtask
+
+  // CTRL written with the source held shortly before the start of frame,
+  // which must apply it. The poll is stopped for the write, so that a lead
+  // of 40 cycles is enough.
+  task automatic ctrl_before_start(logic [31:0] ctrl, int frame, output bit applied);
+    logic [31:0] count;
+    poll_enable = 1'b0;
+    write_expect(ADDR_CTRL, ctrl);
+    read_value(ADDR_FRAMES, count);
+    poll_enable  = 1'b1;
+    current_ctrl = ctrl;
+    applied = (int'(count - frames_base) == frame);
+    if (!applied) begin
+      fail($sformatf("CTRL %h not written ahead of the start of frame %0d (FRAMES %0d)", ctrl, frame,
+                     count - frames_base));
+      return;
+    end
+    follow_request(ctrl[7:4], frame);
+    settings_from(frame, ctrl[7:4], ctrl[11:8]);
+    note($sformatf("frame %0d: %s", frame, control_text(ctrl)));
+  endtask
+
+  // first is written in the slot of frame - 1 with the source held between
+  // two instants of frame, and the start of frame applies it. The source is
+  // then held after head tags of an instant of frame + 1 about lead cycles
+  // ahead of its start, second is written, and that start applies it.
+  task automatic head_at_start(logic [31:0] first, logic [31:0] second, int head, int lead);
+    int frame = in_frame;
+    int instant;
+    int started;
+    bit applied;
+    longint stopped_at;
+    int errors = error_count;
+
+    // A lone pair falls behind the starts, so first is written late in the
+    // slot, after most of frame has been sent at full rate.
+    wait_started(frame - 1);
+    follow_start(model.pair_enable[frame - 1], frame - 1);
+    while (in_instant < INSTANTS - 1 && cycle + 100 < frames_seen_at + 512)
+      feed_until(frame, in_instant, 0);
+    ctrl_between(first, started);
+    if (started != frame) begin
+      if (started >= 0)
+        fail($sformatf("source not ahead of frame %0d (%0d starts)", frame, started));
+      return;
+    end
+    feed_until(frame, 31, 4);
+    wait_started(frame);
+    follow_start(model.pair_enable[frame], frame);
+
+    // A lone pair holds the tags behind it until 8 cycles after the instant
+    // opened, so 24 cycles are allowed for each instant of frame + 1.
+    instant = $urandom_range(12, 20);
+    if (instant > int'(frames_seen_at + 512 - cycle - lead - 40) / 24)
+      instant = int'(frames_seen_at + 512 - cycle - lead - 40) / 24;
+    if (instant < 4) begin
+      fail($sformatf("source too late to run ahead of frame %0d", frame + 1));
+      return;
+    end
+    wait_before_start(24 * instant + lead + 40);
+    feed_until(frame + 1, instant - 1, 4);
+    wait_before_start(lead + 20);
+    push_ordered(instant, 0, head, 1'b1, 4 + $urandom_range(0, 4));
+    source_hold = 1'b0;
+    wait_hold();
+    stopped_at = cycle;
+    head_step = $sformatf("PAIR_EN %b to %b at a start after tags %s of instant %0d", first[7:4], second[7:4],
+                          order_text(0, head), instant);
+
+    // second written and applied with the source held
+    ctrl_before_start(second, frame + 1, applied);
+    if (!applied)
+      return;
+    expect_start(frame + 1, 1000, $sformatf("with the source held for %s", head_step));
+    if (error_count != errors)
+      return;
+    follow_start(second[7:4], frame + 1);
+    note($sformatf("frame %0d seen to start %0d cycles after the hold for %s", frame + 1,
+                   frames_seen_at - stopped_at, head_step));
+    push_ordered(instant, head, ELEMENTS - head);
+    source_hold = 1'b0;
+    wait_source_idle();
+    feed_until(frame + 1, 31, 4);
+  endtask
+
+  // first written just after the start of frame with the source held
+  // between two instants, about half a frame ahead, and second written with
+  // the source held after head tags of the next instant
+  task automatic head_by_write(logic [31:0] first, logic [31:0] second, int head);
+    int frame = in_frame;
+    int instant;
+    int started;
+    int again;
+
+    // Source half a frame ahead of the start of frame. Tags of cleared pairs
+    // wait for the instant spacing, so 22 cycles are allowed for an instant.
+    wait_started(frame - 1);
+    follow_start(model.pair_enable[frame - 1], frame - 1);
+    instant = $urandom_range(12, 20);
+    if (instant > int'(frames_seen_at + 512 - cycle - 48) / 22)
+      instant = int'(frames_seen_at + 512 - cycle - 48) / 22;
+    if (instant < 4) begin
+      fail($sformatf("source too late to run ahead of frame %0d", frame));
+      return;
+    end
+    wait_before_start(22 * instant + 48);
+    feed_until(frame, instant - 1, 4);
+
+    // both writes in the slot of frame
+    wait_started(frame);
+    follow_start(model.pair_enable[frame], frame);
+    ctrl_between(first, started);
+    if (started != frame + 1) begin
+      if (started >= 0)
+        fail($sformatf("PAIR_EN %b not written in the slot of frame %0d (%0d starts)", first[7:4], frame,
+                       started));
+      return;
+    end
+    push_ordered(instant, 0, head, 1'b1, 4 + $urandom_range(0, 4));
+    source_hold = 1'b0;
+    wait_hold();
+    ctrl_between(second, again);
+    if (again != started) begin
+      if (again >= 0)
+        fail($sformatf("frame %0d started between the PAIR_EN writes", started));
+      return;
+    end
+    head_step = $sformatf("PAIR_EN %b, %b and %b by writes after tags %s of instant %0d",
+                          model.pair_enable[frame], first[7:4], second[7:4], order_text(0, head), instant);
+    note($sformatf("slot of frame %0d: %s", frame, head_step));
+    push_ordered(instant, head, ELEMENTS - head);
+    source_hold = 1'b0;
+    wait_source_idle();
+    feed_until(frame, 31, 4);
+  endtask
+
+  // One change after the head of an instant, with base running and the
+  // source a frame ahead before it
+  task automatic head_round(bit at_start, logic [31:0] base, logic [31:0] first, logic [31:0] second, int head);
+    int errors = error_count;
+    if (current_ctrl != base)
+      settle_pairs(base);
+    catch_up();
+    if (error_count != errors)
+      return;
+    head_step = "";
+    if (at_start)
+      head_at_start(first, second, head, $urandom_range(40, 110));
+    else
+      head_by_write(first, second, head);
+    if (error_count == errors)
+      expect_order_kept($sformatf("after %s", head_step));
+  endtask
+
+  // Rounds of the head tests: the change at a start or by writes, the
+  // pairs that run before, the two CTRL values written and the range of the
+  // head. Round tables are read in a loop, because every call of a round is
+  // expanded in place and the bench then takes minutes to compile.
+  localparam int JOIN_ROUNDS = 2;
+  localparam int SWAP_ROUNDS = 6;
+
+  bit           join_at_start [JOIN_ROUNDS] = '{1'b1, 1'b0};
+  bit           swap_at_start [SWAP_ROUNDS] = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1};
+  logic [31:0]  swap_base     [SWAP_ROUNDS] = '{32'h0000_0F51, 32'h0000_0F51, 32'h0000_0F51, 32'h0000_0F51,
+                                                32'h0000_0FF1, 32'h0000_0FF1};
+  logic [31:0]  swap_first    [SWAP_ROUNDS] = '{32'h0000_0F11, 32'h0000_0F11, 32'h0000_0F11, 32'h0000_0F41,
+                                                32'h0000_0F71, 32'h0000_0F71};
+  logic [31:0]  swap_second   [SWAP_ROUNDS] = '{32'h0000_0F41, 32'h0000_0F41, 32'h0000_0F41, 32'h0000_0F11,
+                                                32'h0000_0FB1, 32'h0000_0FB1};
+  int           swap_head_low  [SWAP_ROUNDS] = '{2, 2, 5, 1, 6, 6};
+  int           swap_head_high [SWAP_ROUNDS] = '{4, 4, 5, 1, 6, 6};
+  int           join_rounds     = 8;
+  int           swap_rounds     = 2 * SWAP_ROUNDS;
+  int           catch_up_frames = 24;
+
+  // Pair 0 enabled below pair 2 after tags 0 to 3 at most, by a start with
+  // pair 2 alone before it, and by a write in the slot in which pair 0 was
+  // cleared
+  task automatic test_pair_join_head();
+    watchdog_cycles = 250000;
+    load_unity_plan();
+    start_followed(32'h0000_0F51);
+    set_order(head_ordered);
+    gap_spread = 4;
+
+    for (int round = 0; round < join_rounds; round++) begin
+      int errors = error_count;
+      head_round(join_at_start[round % JOIN_ROUNDS], 32'h0000_0F51, 32'h0000_0F41, 32'h0000_0F51,
+                 $urandom_range(1, 4));
+      if (error_count != errors)
+        return;
+    end
+    feed_until(in_frame + 3, 31, 0);
+    drain_run();
+  endtask
+
+  // Pairs swapped after the head of an instant. Pair 2 replaces pair 0
+  // after two to five tags, pair 0 replaces pair 2 after tag 0, and pair 3
+  // replaces pair 2 after tags 0 to 5 while pairs 0 and 1 stay.
+  task automatic test_pair_swap_head();
+    watchdog_cycles = 250000;
+    load_unity_plan();
+    start_followed(32'h0000_0F51);
+    set_order(head_ordered);
+    gap_spread = 4;
+
+    for (int round = 0; round < swap_rounds; round++) begin
+      int index = round % SWAP_ROUNDS;
+      int errors = error_count;
+      head_round(swap_at_start[index], swap_base[index], swap_first[index], swap_second[index],
+                 $urandom_range(swap_head_low[index], swap_head_high[index]));
+      if (error_count != errors)
+        return;
     end
     feed_until(in_frame + 3, 31, 0);
     drain_run();
@@ -3516,6 +3792,8 @@ module dbf_tb;
         "pair_join_stray":      test_pair_join_stray();
         "pair_return_stray":    test_pair_return_stray();
         "pair_handover_inside": test_pair_handover_inside();
+        "pair_join_head":       test_pair_join_head();
+        "pair_swap_head":       test_pair_swap_head();
         "run_cut":              test_run_cut();
         "pair_cut":             test_pair_cut();
         "bist_abort":           test_bist_abort();
