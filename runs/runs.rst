@@ -113,6 +113,8 @@ R34    dbf_top   glob. rt.  1b1bfc8     -0.055    -0.27     +0.017     0 ov.  --
 R35    dbf_top   glob. rt.  cc28623     -0.422    -6.81     +0.023     0 ov.  --
 R35    dbf_top   sign-off   cc28623     +0.083    --        +0.031     0      597,430
 R36    dbf_top   sign-off   d109add     +0.085    --        +0.032     0      597,320
+R38    dbf_top   glob. rt.  12831be     -0.265    -1.50     -0.014     0 ov.  --
+R38    dbf_top   sign-off   12831be     +0.017    --        +0.021     0      597,317
 =====  ========  =========  ==========  ========  ========  =========  =====  ===========
 
 Hold in R06 and later is the worst of the slow and fast corners. From R07
@@ -254,3 +256,10 @@ a clean clone of commit 0f7a64f with an empty build, gave R36's
 databases byte for byte and both sign-off runs R36s's figures; it has no
 row of its own and was stopped after its sign-off runs. The routed top
 picture is now R36's.
+r38_join_marks.rst gives R38, the top laid out again from commit 12831be
+(an enabled pair waits for an instant that the source begins after the
+change) on a copy of R36's build, so on R32's partition. Its global-route
+row is the route stage's second pass, and its sign-off row the top's run
+of R38s (``make signoff`` in R38's build), whose figures R38e (a
+``--record`` run of the top's figure checks) gave first. The routed top
+picture is now R38's.
