@@ -213,21 +213,25 @@ was not measured.
 
 The table below compares R36s with R38s.
 
-==================================  ========================  ========================
-figure                              R36s                      R38s
-==================================  ========================  ========================
-top setup / hold                    +0.085 / +0.032 ns        +0.017 / +0.021 ns
-flat timing setup / hold            +0.087 / +0.032 ns        +0.018 / +0.020 ns
-top power                           274.13 mW                 273.63 mW
-top IR drop VDD / VSS               0.77% / 0.74%             0.76% / 0.74%
-top clock-pin slew                  123.83 ps                 131.1 ps
-top synthesized cells               26,084                    26,144
-top cell area                       597,320 um2               597,317 um2
-views, worst optimism               0.003 ns                  0.002 ns
-idle / partial-load ratio           3.7% / 63.7%              4.1% / 63.8%
-mutants, top all / control          27 of 30 / 19 of 20       27 of 30 / 19 of 20
-partition                           R32's database            R32's database
-==================================  ========================  ========================
+====================================  =========================  =========================
+figure                                R36s                       R38s
+====================================  =========================  =========================
+top setup / hold                      +0.085 / +0.032 ns         +0.017 / +0.021 ns
+flat timing setup / hold              +0.087 / +0.032 ns         +0.018 / +0.020 ns
+top power                             274.13 mW                  273.63 mW
+top IR drop VDD / VSS                 0.77% / 0.74%              0.76% / 0.74%
+top clock-pin slew                    123.83 ps                  131.1 ps
+top synthesized cells                 26,084                     26,144
+top cell area                         597,320 um2                597,317 um2
+views, worst optimism                 0.003 ns                   0.002 ns
+idle / partial-load ratio             3.7% / 63.7%               4.1% / 63.8%
+workload power full / partial / idle  275.58 / 175.62 / 6.82 mW  275.09 / 175.46 / 7.42 mW
+mutants, top all / control            27 of 30 / 19 of 20        27 of 30 / 19 of 20
+partition                             R32's database             R32's database
+====================================  =========================  =========================
+
+The workload power row is ``make power-reports`` on R36's and R38's
+databases (runs/r36_power_reports.txt, runs/r38_power_reports.txt).
 
 5 Not run or open
 =================

@@ -97,7 +97,7 @@ bench's sustained frames with the SRAMs counted by access.
 | partition cells | 32,000 at most | 20,041 after synthesis (top 26,144) | R38s |
 | idle standard-cell power | 15% of full load | 4.1% over a window as long as the full load's (42.67 us) | R38s (`power` step; method in runs/r22_power_windows.rst) |
 | partial-load power | 65% of full load | 63.8% with SRAMs counted by access, over slots 7 to 16, the partial setting held from frame 3 to frame 17 | R38s (`power` step; method in runs/r22_power_windows.rst) |
-| workload power, full / partial / idle | | 275.6 / 175.6 / 6.8 mW (estimates: zero-delay activity, SRAMs by access); the ten slots of each window spread over 1.3%, 0.6% and 0.2% of its mean | `make power-reports` on the databases of R36 (runs/r36_power_reports.txt) |
+| workload power, full / partial / idle | | 275.1 / 175.5 / 7.4 mW (estimates: zero-delay activity, SRAMs by access); the ten slots of each window spread over 1.3%, 0.6% and 0.3% of its mean | `make power-reports` on the databases of R38 (runs/r38_power_reports.txt) |
 | scan chains | longest chain sets the shift count | partition 5 of 467 to 468; top 30 of 98 to 468 | R38s (`gate` step) |
 | scan shift, reset and BIST on the netlists | pass | every chain shifts, no control output unknown after reset, BIST clean and with 7 planted faults each reported at its macro and word | R38s (`gate` and `gate_cases` steps) |
 
