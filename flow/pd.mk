@@ -69,13 +69,13 @@ $(PAIR_OUT)/3_place.stamp: $(PAIR_OUT)/2_floorplan.stamp flow/dbf_pair/place.tcl
 $(PAIR_OUT)/4_cts.stamp: $(PAIR_OUT)/3_place.stamp flow/dbf_pair/scan.tcl flow/dbf_pair/clock.tcl FORCE
 	$(stamp)
 
-$(PAIR_OUT)/5_route.stamp: $(PAIR_OUT)/4_cts.stamp flow/dbf_pair/route.tcl FORCE
+$(PAIR_OUT)/5_route.stamp: $(PAIR_OUT)/4_cts.stamp flow/dbf_pair/route.tcl flow/lib/edge_diodes.tcl FORCE
 	$(stamp)
 
 # Three rounds of repair on extracted parasitics: each catches what the
 # round before gave back with its new routes and buffers.
 $(PAIR_OUT)/5_eco1.stamp: $(PAIR_OUT)/5_route.stamp flow/dbf_pair/eco.tcl flow/lib/eco.tcl \
-                          flow/lib/electrical.tcl flow/lib/extract.tcl FORCE
+                          flow/lib/electrical.tcl flow/lib/extract.tcl flow/lib/edge_diodes.tcl FORCE
 	$(stamp)
 
 # The second round repairs hold under the shift mode's constraints, and the
@@ -88,7 +88,7 @@ $(PAIR_OUT)/5_eco.stamp: $(PAIR_OUT)/5_eco2.stamp FORCE
 
 # Delay cells at the hold misses that the rounds leave
 $(PAIR_OUT)/5_hold.stamp: $(PAIR_OUT)/5_eco.stamp flow/lib/hold_eco.tcl flow/lib/electrical.tcl \
-                           flow/lib/strap_halo.tcl FORCE
+                           flow/lib/strap_halo.tcl flow/lib/edge_diodes.tcl FORCE
 	$(stamp)
 
 $(PAIR_OUT)/final.stamp: $(PAIR_OUT)/5_hold.stamp flow/dbf_pair/finish.tcl FORCE
@@ -189,11 +189,12 @@ $(TOP_OUT)/3_place.stamp: $(TOP_OUT)/2_floorplan.stamp flow/dbf_top/place.tcl FO
 $(TOP_OUT)/4_cts.stamp: $(TOP_OUT)/3_place.stamp flow/dbf_top/scan.tcl flow/dbf_top/clock.tcl FORCE
 	$(stamp)
 
-$(TOP_OUT)/5_route.stamp: $(TOP_OUT)/4_cts.stamp flow/dbf_top/route.tcl flow/lib/layer_rc.tcl FORCE
+$(TOP_OUT)/5_route.stamp: $(TOP_OUT)/4_cts.stamp flow/dbf_top/route.tcl flow/lib/layer_rc.tcl \
+                           flow/lib/edge_diodes.tcl FORCE
 	$(stamp)
 
 $(TOP_OUT)/5_eco1.stamp: $(TOP_OUT)/5_route.stamp flow/dbf_top/eco.tcl flow/lib/eco.tcl \
-                         flow/lib/electrical.tcl flow/lib/extract.tcl FORCE
+                         flow/lib/electrical.tcl flow/lib/extract.tcl flow/lib/edge_diodes.tcl FORCE
 	$(stamp)
 
 # One repair round in func, then delay cells at the hold misses of shift
@@ -201,7 +202,7 @@ $(TOP_OUT)/5_eco1.stamp: $(TOP_OUT)/5_route.stamp flow/dbf_top/eco.tcl flow/lib/
 # inner banks (R13), and what the third round repaired in R11 and R12 was
 # the stream input's port paths, which it could not mend.
 $(TOP_OUT)/5_eco2.stamp: $(TOP_OUT)/5_eco1.stamp flow/lib/hold_eco.tcl flow/lib/electrical.tcl \
-                         flow/lib/strap_halo.tcl constraints/dbf_top/shift.sdc FORCE
+                         flow/lib/strap_halo.tcl flow/lib/edge_diodes.tcl constraints/dbf_top/shift.sdc FORCE
 	$(stamp)
 
 $(TOP_OUT)/5_hold.stamp: $(TOP_OUT)/5_eco2.stamp FORCE

@@ -25,6 +25,19 @@ proc report_corners {stage} {
 }
 
 # ----------------------------------------------------------------------------
+# Diodes at the macros and the ports
+# ----------------------------------------------------------------------------
+
+# A diode beside each pin whose far side check_antennas cannot see: the
+# SRAMs' inputs, the partition's input ports and the cells that they drive
+# (flow/lib/edge_diodes.tcl). The ECO and hold stages put back any that a
+# repair takes off its pin's net.
+source [file dirname [info script]]/../lib/edge_diodes.tcl
+edge_diodes_add edge_diode
+detailed_placement
+global_connect
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 

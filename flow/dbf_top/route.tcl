@@ -42,42 +42,13 @@ if {$resume} {
   # Diodes at the partition edges
   # ----------------------------------------------------------------------------
 
-  # The partition abstract has no antenna values, so check_antennas can't see
-  # a long net into it. Every partition input, and every top gate that a
-  # partition output drives, gets a diode beside its pin.
+  # A diode beside each pin whose far side check_antennas cannot see: the
+  # partitions' and the beam banks' inputs, the cells that the partitions
+  # drive and the top's input ports (flow/lib/edge_diodes.tcl). The stages
+  # after this one put back any that a repair takes off its pin's net.
   set block [ord::get_db_block]
-  set diode sg13g2_antennanp
-  set diode_master [[$block getDataBase] findMaster $diode]
-  set diode_count 0
-
-  proc add_diode {iterm} {
-    set net [$iterm getNet]
-    set inst [odb::dbInst_create [ord::get_db_block] $::diode_master edge_diode_$::diode_count]
-    incr ::diode_count
-    lassign [$iterm getAvgXY] found x y
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $net
-  }
-
-  foreach partition [instances_of $partition_master] {
-    foreach iterm [$partition getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-        continue
-      }
-      if {[$iterm isInputSignal]} {
-        add_diode $iterm
-      } elseif {[$iterm isOutputSignal]} {
-        foreach load [$net getITerms] {
-          if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-            add_diode $load
-          }
-        }
-      }
-    }
-  }
-  puts "partition edges: $diode_count diodes"
+  source [file dirname [info script]]/../lib/edge_diodes.tcl
+  edge_diodes_add edge_diode
 
   detailed_placement
   global_connect

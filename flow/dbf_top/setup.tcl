@@ -87,10 +87,14 @@ set supply_pin_layer   TopMetal2
 # analysis of the grid alone read 1.17% with 4.4 um TopMetal1 straps and
 # 16 um TopMetal2 straps, 1.02% with 200 um taps as well, and 0.70% with
 # 8.8 um TopMetal1 straps on top of that. TopMetal2 carries no signals at
-# the top, so its straps take two thirds of the layer.
+# the top, so its straps take two thirds of the layer. The kit's rule TM2.bR
+# asks 5 um beside a TopMetal2 line wider than 5 um over a run of more than
+# 50 um, so the two rings stand 5 um apart; at 2 um the GDS of commit e98e7fa
+# broke it along the north and south rings. The offset is 3 um less than
+# before, so that the outer ring and its taps keep their place.
 set ring_width          9.0
-set ring_spacing        2.0
-set ring_offset         8.0
+set ring_spacing        5.0
+set ring_offset         5.0
 set rail_width          0.44
 set strap_width         8.8
 set strap_pitch         50.4

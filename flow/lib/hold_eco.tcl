@@ -270,6 +270,13 @@ if {$eco_mode eq "antenna"} {
 # Legalisation and routing of the touched nets
 # ----------------------------------------------------------------------------
 
+# A diode beside each pin whose far side check_antennas cannot see, where an
+# earlier stage's repairs or this stage's cells left that pin without one
+# (flow/lib/edge_diodes.tcl). The level's last stage runs this file, so the
+# level ends with every such pin covered.
+source [file dirname [info script]]/edge_diodes.tcl
+edge_diodes_add ${eco_out}_edge_diode
+
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -1,0 +1,182 @@
+# ============================================================================
+# edge_diodes.tcl -- a diode beside each pin whose far side check_antennas
+# cannot see
+# ============================================================================
+
+# check_antennas reads the SRAMs' LEF and the partition's abstract, and
+# neither carries antenna values. It does not count the gates behind a
+# partition's input, nor an SRAM's own wire (up to 41% of the ratio), nor
+# the wire outside a level's input port. The kit's antenna deck, with a
+# diode counted only from the metal that joins it, measured five nets into
+# the partitions over the ratio in the top's GDS of commit e98e7fa (up to
+# 267 on Metal4 against 200). Three of them were nets that a repair buffer
+# had made (net7252, net7243, net5751), so a diode put beside a pin before
+# the repairs can end up on the far side of a new buffer. Every stage that
+# adds cells therefore calls edge_diodes_add again, and the level's last
+# stage leaves no such pin without a diode on its own net beside it.
+#
+# Pins that get a diode:
+#   * each input pin of an SRAM or a hardened partition;
+#   * each cell input that a partition's output drives;
+#   * each input port of the level, since the level is itself a hardened
+#     block to the level above.
+# Supply nets are left out. Clock nets are not: an SRAM's or a partition's
+# clock input has gates and wire behind it as any other input has.
+
+set ::edge_diode_master_name sg13g2_antennanp
+# A pin has its diode when a diode on its net has its centre within this
+# many microns of the pin (Manhattan). Each diode is put on its pin and
+# legalised there; where the rows beside the pins are full, legalisation
+# moves it further. On the partition's clock-tree database of commit
+# e98e7fa's flow, 1,189 diodes put on their pins and legalised with every
+# cell free ended 396 of them 25 to 125 um from their pin (ports and SRAM
+# inputs in crowded rows). A smaller reach would add a diode again at every
+# stage for the same pin. flow/lib/check_diodes.tcl reports how far each
+# level's diodes ended up.
+set ::edge_diode_reach 150.0
+
+proc edge_diode_is_diode {inst} {
+  return [expr {[[$inst getMaster] getName] eq $::edge_diode_master_name}]
+}
+
+proc edge_diode_signal {net} {
+  return [expr {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}}]
+}
+
+# Cell inputs on a net, macros and diodes left out
+proc edge_diode_cell_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [edge_diode_is_diode $inst]} {
+      continue
+    }
+    lappend loads $iterm
+  }
+  return $loads
+}
+
+# Every pin that needs a diode beside it, as a list of {kind object} pairs:
+# kind is iterm or bterm.
+proc edge_diode_pins {} {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    # A partition is a block with cells of its own; an SRAM's outputs are
+    # driven inside it and need nothing outside.
+    set partition [expr {[info exists ::partition_master] && [$master getName] eq $::partition_master}]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![edge_diode_signal $net]} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        lappend pins [list iterm $iterm]
+      } elseif {$partition && [$iterm isOutputSignal]} {
+        foreach load [edge_diode_cell_loads $net] {
+          lappend pins [list iterm $load]
+        }
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || ![edge_diode_signal $net]} {
+      continue
+    }
+    lappend pins [list bterm $bterm]
+  }
+  # One entry per pin: a cell that two partition outputs drive is listed once
+  return [lsort -unique $pins]
+}
+
+# Position of a pin in database units
+proc edge_diode_xy {kind object} {
+  if {$kind eq "iterm"} {
+    lassign [$object getAvgXY] found x y
+    if {$found} {
+      return [list $x $y]
+    }
+    set box [[$object getInst] getBBox]
+  } else {
+    set box [$object getBBox]
+  }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc edge_diode_net {kind object} {
+  return [$object getNet]
+}
+
+# The diodes on a net, with their centres
+proc edge_diode_diodes {net} {
+  set diodes {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[edge_diode_is_diode $inst]} {
+      set box [$inst getBBox]
+      lappend diodes [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  return $diodes
+}
+
+# Pins without a diode on their net within reach, as {kind object x y}
+proc edge_diode_missing {} {
+  set reach [expr {round($::edge_diode_reach * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set missing {}
+  foreach pin [edge_diode_pins] {
+    lassign $pin kind object
+    lassign [edge_diode_xy $kind $object] x y
+    set near 0
+    foreach diode [edge_diode_diodes [edge_diode_net $kind $object]] {
+      lassign $diode dx dy
+      if {abs($dx - $x) + abs($dy - $y) <= $reach} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} {
+      lappend missing [list $kind $object $x $y]
+    }
+  }
+  return $missing
+}
+
+proc edge_diode_pin_name {kind object} {
+  if {$kind eq "iterm"} {
+    return "[[$object getInst] getName]/[[$object getMTerm] getName]"
+  }
+  return [$object getName]
+}
+
+# A diode at each pin that has none beside it. The diodes are placed on the
+# pins and left PLACED for the caller's legalisation. Returns the count.
+proc edge_diodes_add {prefix} {
+  set block [ord::get_db_block]
+  set master [[$block getDataBase] findMaster $::edge_diode_master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 180 "edge diodes: no master $::edge_diode_master_name"
+  }
+  set pins [edge_diode_pins]
+  set added 0
+  foreach pin [edge_diode_missing] {
+    lassign $pin kind object x y
+    set name ${prefix}_$added
+    while {[$block findInst $name] ne "NULL"} {
+      set name ${prefix}_${added}_[incr ::edge_diode_serial]
+    }
+    set diode [odb::dbInst_create $block $master $name]
+    [$diode findITerm A] connect [edge_diode_net $kind $object]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    incr added
+  }
+  puts "edge diodes: [llength $pins] pins, $added diodes added"
+  return $added
+}
+set ::edge_diode_serial 0
