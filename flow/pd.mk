@@ -357,6 +357,45 @@ check_floorplan_fault: $(PAIR_OUT)/3_place.odb
 	done
 
 # ----------------------------------------------------------------------------
+# Diodes and the kit's rules that sign-off does not read
+# ----------------------------------------------------------------------------
+
+# Every pin of flow/lib/edge_diodes.tcl has a diode beside it on each level's
+# last database, and a seeded fault (the diodes of one pin's net removed)
+# fails the check
+.PHONY: check_diodes check_diodes_fault kit_rules kit_rules_cases
+check_diodes: $(PAIR_OUT)/final.odb $(TOP_OUT)/final.odb
+	CHECK_ODB=$(PAIR_OUT)/final.odb $(OPENROAD) -no_init -exit scripts/check_diodes.tcl
+	CHECK_ODB=$(TOP_OUT)/final.odb CHECK_PARTITION=dbf_pair $(OPENROAD) -no_init -exit scripts/check_diodes.tcl
+
+check_diodes_fault: $(PAIR_OUT)/final.odb $(TOP_OUT)/final.odb
+	set -e; for level in dbf_pair dbf_top; do \
+	  odb=$(PD_BUILD)/$$level/final.odb; fault=$(PD_BUILD)/$$level/fault_diode.odb; \
+	  partition=$$([ $$level = dbf_top ] && echo dbf_pair || echo none); \
+	  FAULT_IN=$$odb FAULT_OUT=$$fault CHECK_PARTITION=$$partition \
+	    $(OPENROAD) -no_init -exit tests/cases/diode_fault.tcl > $(PD_BUILD)/$$level/fault_diode.log 2>&1; \
+	  if CHECK_ODB=$$fault CHECK_PARTITION=$$partition $(OPENROAD) -no_init -exit scripts/check_diodes.tcl \
+	       >> $(PD_BUILD)/$$level/fault_diode.log 2>&1; then \
+	    echo "check_diodes missed the removed diodes on $$level"; exit 1; \
+	  fi; \
+	  grep -E 'diode fault|^FAIL' $(PD_BUILD)/$$level/fault_diode.log; \
+	done
+
+# Antenna ratios with a diode counted only from the metal that joins it, and
+# TopMetal2 wide-line space, on the top's GDS, which holds the partitions'
+# and the macros' own layout (scripts/kit_rules.sh). Both run, and either
+# failing fails the target.
+kit_rules: $(TOP_OUT)/final.gds
+	status=0; \
+	scripts/kit_rules.sh tm2 $(TOP_OUT)/final.gds dbf_top $(PD_BUILD)/kit_rules/dbf_top || status=1; \
+	THREADS=$(THREADS) scripts/kit_rules.sh antenna $(TOP_OUT)/final.gds dbf_top $(PD_BUILD)/kit_rules/dbf_top || status=1; \
+	exit $$status
+
+# The two checks on small layouts: each bad one fails, each good one passes
+kit_rules_cases:
+	tests/cases/kit_rules/run.sh
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 

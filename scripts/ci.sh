@@ -50,6 +50,7 @@ step bench_pair  signoff_step signoff/dbf_pair.toml --only lock,design,bench,cov
 step synth       make synth
 step place_pair  make dbf_pair_place THREADS=8
 step floorplan   make check_floorplan check_floorplan_fault
+step kit_cases   make kit_rules_cases
 
 # Constraints of every level
 step early_pair  signoff_step signoff/dbf_pair.toml --early build/dbf_pair/3_place.odb --out build/signoff/ci_early_pair

@@ -69,9 +69,24 @@ rm -f "$clock_result"
 ) &
 clock_track=$!
 
+# The kit's antenna ratios and TopMetal2 wide-line space on the top's GDS,
+# which sign-off does not read: over half an hour, so in a track of its own
+kit_result="$log_dir/kit_track.result"
+rm -f "$kit_result"
+(
+  passed=0
+  failed=0
+  failures=()
+  step kit_rules make kit_rules THREADS="$threads"
+  echo "$passed $failed ${failures[*]}" > "$kit_result"
+) &
+kit_track=$!
+
 # Own checks on the routed databases and final netlists
 step equiv        make equiv
 step floorplan    make check_floorplan check_floorplan_fault
+step diodes       make check_diodes check_diodes_fault
+step kit_cases    make kit_rules_cases
 step gate         make gate
 step gate_cases   make gate-cases
 step outline      make outline_report
@@ -103,6 +118,8 @@ wait "$track"
 collect signoff_track "$track_result"
 wait "$clock_track"
 collect clock_track "$clock_result"
+wait "$kit_track"
+collect kit_track "$kit_result"
 
 echo "signoff: $passed passed, $failed failed ${failures[*]}"
 [ "$failed" -eq 0 ]

@@ -89,9 +89,8 @@ set supply_pin_layer   TopMetal2
 # 8.8 um TopMetal1 straps on top of that. TopMetal2 carries no signals at
 # the top, so its straps take two thirds of the layer. The kit's rule TM2.bR
 # asks 5 um beside a TopMetal2 line wider than 5 um over a run of more than
-# 50 um, so the two rings stand 5 um apart; at 2 um the GDS of commit e98e7fa
-# broke it along the north and south rings. The offset is 3 um less than
-# before, so that the outer ring and its taps keep their place.
+# 50 um, so the two rings stand 5 um apart. The outer ring, which holds the
+# supply taps, lies 19 um outside the core and 2.24 um inside the die.
 set ring_width          9.0
 set ring_spacing        5.0
 set ring_offset         5.0

@@ -6,14 +6,11 @@
 # check_antennas reads the SRAMs' LEF and the partition's abstract, and
 # neither carries antenna values. It does not count the gates behind a
 # partition's input, nor an SRAM's own wire (up to 41% of the ratio), nor
-# the wire outside a level's input port. The kit's antenna deck, with a
-# diode counted only from the metal that joins it, measured five nets into
-# the partitions over the ratio in the top's GDS of commit e98e7fa (up to
-# 267 on Metal4 against 200). Three of them were nets that a repair buffer
-# had made (net7252, net7243, net5751), so a diode put beside a pin before
-# the repairs can end up on the far side of a new buffer. Every stage that
-# adds cells therefore calls edge_diodes_add again, and the level's last
-# stage leaves no such pin without a diode on its own net beside it.
+# the wire outside a level's input port. A diode joined to such a pin by its
+# own low metal protects the gates whatever the route above. A repair that
+# buffers a net can leave a diode on the far side of its new buffer, so
+# every stage that adds cells calls edge_diodes_add again, and each level's
+# last stage leaves no such pin without a diode on its own net.
 #
 # Pins that get a diode:
 #   * each input pin of an SRAM or a hardened partition;
@@ -27,12 +24,9 @@ set ::edge_diode_master_name sg13g2_antennanp
 # A pin has its diode when a diode on its net has its centre within this
 # many microns of the pin (Manhattan). Each diode is put on its pin and
 # legalised there; where the rows beside the pins are full, legalisation
-# moves it further. On the partition's clock-tree database of commit
-# e98e7fa's flow, 1,189 diodes put on their pins and legalised with every
-# cell free ended 396 of them 25 to 125 um from their pin (ports and SRAM
-# inputs in crowded rows). A smaller reach would add a diode again at every
-# stage for the same pin. flow/lib/check_diodes.tcl reports how far each
-# level's diodes ended up.
+# moves it further, and a smaller reach would then add a diode again at
+# every stage for the same pin. scripts/check_diodes.tcl reports how far
+# from its pin each level's nearest diodes stand.
 set ::edge_diode_reach 150.0
 
 proc edge_diode_is_diode {inst} {
