@@ -217,6 +217,17 @@ are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
 How the views were checked against the partition's netlist, and what they
 leave out, is given in section 11.
 
+Neither abstract carries antenna values, and the SRAMs' LEF carries none
+either. Each level therefore puts an antenna diode (``sg13g2_antennanp``)
+on the net of each of its input ports, of each input of a partition or an
+SRAM, and of each top cell input that a partition output drives, at the
+pin, legalised in the rows beside it (``flow/lib/edge_diodes.tcl``). A
+chip wire into an input port thus reaches a diode inside the block, joined
+through the block's own metal. Where the rows beside a pin are full the
+diode stands further off; how far, and the antenna ratios of the top's
+GDS with a diode counted only from the metal that joins it, are in the
+README (``make check_diodes`` and ``make kit_rules``).
+
 ``make handoff`` also writes a SHA-256 manifest of every file. The
 partition's views are the ones that the top was signed with, each written
 in a session of its own corner. The top's SDCs count their port budgets from
