@@ -279,7 +279,7 @@ if {$eco_hold_repair} {
 # A diode beside each pin whose far side check_antennas cannot see, where
 # the repairs above left that pin without one (flow/lib/edge_diodes.tcl)
 source [file dirname [info script]]/edge_diodes.tcl
-edge_diodes_add ${eco_out}_edge_diode
+edge_diodes_add edge_diode_${eco_out}
 
 # Unchanged cells stay locked while new and resized ones are legalised, so
 # that few routed nets lose their wires (a free legalisation at the top

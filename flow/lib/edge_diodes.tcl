@@ -151,6 +151,11 @@ proc edge_diode_pin_name {kind object} {
 # A diode at each pin that has none beside it. The diodes are placed on the
 # pins and left PLACED for the caller's legalisation. Returns the count.
 proc edge_diodes_add {prefix} {
+  # The netlist writer does not escape names, and a Verilog name must begin
+  # with a letter or an underscore
+  if {![regexp {^[A-Za-z_][A-Za-z0-9_]*$} $prefix]} {
+    utl::error FLW 181 "edge diodes: prefix $prefix is not a plain Verilog name"
+  }
   set block [ord::get_db_block]
   set master [[$block getDataBase] findMaster $::edge_diode_master_name]
   if {$master eq "NULL"} {

@@ -275,7 +275,7 @@ if {$eco_mode eq "antenna"} {
 # (flow/lib/edge_diodes.tcl). The level's last stage runs this file, so the
 # level ends with every such pin covered.
 source [file dirname [info script]]/edge_diodes.tcl
-edge_diodes_add ${eco_out}_edge_diode
+edge_diodes_add edge_diode_${eco_out}
 
 set locked {}
 foreach inst [$block getInsts] {
