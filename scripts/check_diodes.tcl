@@ -5,10 +5,11 @@
 
 # Run as: CHECK_ODB=build/dbf_top/final.odb [CHECK_PARTITION=dbf_pair] \
 #         openroad -no_init -exit scripts/check_diodes.tcl
-# The pins and the reach are flow/lib/edge_diodes.tcl's. It fails on a pin
-# without a diode on its net within the reach, and on a database that gives
-# no such pin at all (a wrong file). It reports how far from its pin each
-# pin's nearest diode stands.
+# The pins and the rule are flow/lib/edge_diodes.tcl's. It fails on a pin
+# with no diode on its net within the reach whose net holds fewer diodes
+# than listed pins, and on a database that gives no such pin at all (a
+# wrong file). It reports how far from its pin each pin's nearest diode
+# stands.
 set repo [file normalize [file dirname [info script]]/..]
 source $repo/flow/lib/edge_diodes.tcl
 if {[info exists ::env(CHECK_PARTITION)]} {
@@ -27,8 +28,18 @@ if {[llength $pins] == 0} {
   puts "ERROR [$block getName]: no SRAM, partition or port pin to check"
   exit 2
 }
-set failures 0
-set bins {10 25 50 100 150}
+# The flow's own rule: a diode within the reach, or at least as many
+# diodes on the net as it has listed pins
+set missing [edge_diode_missing]
+foreach pin $missing {
+  lassign $pin kind object
+  puts [format "FAIL  %s (net %s): %d diodes on the net, none within %.0f um" \
+    [edge_diode_pin_name $kind $object] [[$object getNet] getName] \
+    [llength [edge_diode_diodes [$object getNet]]] $::edge_diode_reach]
+}
+
+# How far each pin's nearest diode stands
+set bins {10 25 50 100 200 400 inf}
 set counts [dict create]
 foreach bin $bins {
   dict set counts $bin 0
@@ -45,27 +56,25 @@ foreach pin $pins {
       set best $distance
     }
   }
-  if {$best eq "" || $best > $::edge_diode_reach} {
-    puts [format "FAIL  %s (net %s): %s" [edge_diode_pin_name $kind $object] [[$object getNet] getName] \
-      [expr {$best eq "" ? "no diode on the net" : [format "nearest diode %.1f um away" $best]}]]
-    incr failures
+  if {$best eq ""} {
     continue
   }
   set worst [expr {max($worst, $best)}]
   foreach bin $bins {
-    if {$best <= $bin} {
+    if {$bin eq "inf" || $best <= $bin} {
       dict incr counts $bin
       break
     }
   }
 }
 set line "[$block getName]: [llength $pins] pins, nearest diode within"
-foreach bin $bins {
+foreach bin [lrange $bins 0 end-1] {
   append line " ${bin} um: [dict get $counts $bin];"
 }
-puts [format "%s worst %.1f um" $line $worst]
-if {$failures > 0} {
-  puts "FAIL  [$block getName]: $failures pins without a diode within $::edge_diode_reach um"
+puts [format "%s further: %d; worst %.1f um" $line [dict get $counts inf] $worst]
+if {[llength $missing] > 0} {
+  puts "FAIL  [$block getName]: [llength $missing] pins without their diode"
   exit 1
 }
-puts "PASS  [$block getName]: every pin has a diode within $::edge_diode_reach um"
+puts [format "PASS  %s: every pin has a diode within %.0f um or as many diodes on its net as listed pins" \
+  [$block getName] $::edge_diode_reach]

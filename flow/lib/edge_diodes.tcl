@@ -22,12 +22,16 @@
 
 set ::edge_diode_master_name sg13g2_antennanp
 # A pin has its diode when a diode on its net has its centre within this
-# many microns of the pin (Manhattan). Each diode is put on its pin and
-# legalised there; where the rows beside the pins are full, legalisation
-# moves it further, and a smaller reach would then add a diode again at
-# every stage for the same pin. scripts/check_diodes.tcl reports how far
+# many microns of the pin (Manhattan), or, failing that, when its net holds
+# at least as many diodes as it has listed pins. Each diode is put on its
+# pin and legalised there; where the rows beside a pin are full (the top's
+# south ports under the lower beam bank, the partition's port edge and the
+# rows under the SRAMs' pin edges), legalisation moves it further, and a
+# new diode for the same pin would land as far. A net that a repair buffer
+# split keeps its diodes on one side, and the other side's pins then have
+# none: those get a diode again. scripts/check_diodes.tcl reports how far
 # from its pin each level's nearest diodes stand.
-set ::edge_diode_reach 150.0
+set ::edge_diode_reach 25.0
 
 proc edge_diode_is_diode {inst} {
   return [expr {[[$inst getMaster] getName] eq $::edge_diode_master_name}]
@@ -119,22 +123,29 @@ proc edge_diode_diodes {net} {
   return $diodes
 }
 
-# Pins without a diode on their net within reach, as {kind object x y}
+# Pins without their diode (see edge_diode_reach), as {kind object x y}
 proc edge_diode_missing {} {
   set reach [expr {round($::edge_diode_reach * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set pins [edge_diode_pins]
+  set listed [dict create]
+  foreach pin $pins {
+    dict incr listed [[lindex $pin 1] getNet]
+  }
   set missing {}
-  foreach pin [edge_diode_pins] {
+  foreach pin $pins {
     lassign $pin kind object
     lassign [edge_diode_xy $kind $object] x y
+    set net [edge_diode_net $kind $object]
+    set diodes [edge_diode_diodes $net]
     set near 0
-    foreach diode [edge_diode_diodes [edge_diode_net $kind $object]] {
+    foreach diode $diodes {
       lassign $diode dx dy
       if {abs($dx - $x) + abs($dy - $y) <= $reach} {
         set near 1
         break
       }
     }
-    if {!$near} {
+    if {!$near && [llength $diodes] < [dict get $listed $net]} {
       lappend missing [list $kind $object $x $y]
     }
   }
