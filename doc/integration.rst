@@ -358,6 +358,12 @@ clock leaf nets    no spacing rule, so a signal routed beside a leaf net
                    150 ps limit)
 GDS header         the GDS writer stamps the date, so the hand-off GDS
                    files of two runs of the same database differ
+antenna ratio      in the signed layout five nets into the partitions
+                   are over the ratio of 200 (up to 267 on Metal4) with a
+                   diode counted only from the metal that joins it, and
+                   the TopMetal2 sides of the north and south rings stand
+                   2 um apart against TM2.bR's 5 um; the flow's diodes
+                   and 5 um rings are not yet in a signed layout (README)
 disabled tag out   a source that sends a disabled pair's tag out of
 of order           ascending order inside an instant, just as a start
                    adds a pair, gets ORDER_ERR and one ring word that

@@ -115,6 +115,9 @@ R35    dbf_top   sign-off   cc28623     +0.083    --        +0.031     0      59
 R36    dbf_top   sign-off   d109add     +0.085    --        +0.032     0      597,320
 R38    dbf_top   glob. rt.  12831be     -0.265    -1.50     -0.014     0 ov.  --
 R38    dbf_top   sign-off   12831be     +0.017    --        +0.021     0      597,317
+R41b   dbf_pair  hold ECO   493bfbb     +0.215    0.00      +0.052     0      --
+R41r   dbf_pair  sign-off   493bfbb     +0.215    --        +0.028     0      386,140
+R41b   dbf_top   glob. rt.  493bfbb     -0.328    -2.45     +0.051     0 ov.  --
 =====  ========  =========  ==========  ========  ========  =========  =====  ===========
 
 Hold in R06 and later is the worst of the slow and fast corners. From R07
@@ -263,3 +266,10 @@ row is the route stage's second pass, and its sign-off row the top's run
 of R38s (``make signoff`` in R38's build), whose figures R38e (a
 ``--record`` run of the top's figure checks) gave first. The routed top
 picture is now R38's.
+r41_antenna_diodes.rst gives R41, the partition and top laid out again
+with a diode at each pin that check_antennas cannot see and the top's
+rings 5 um apart. R41b's partition row is its last layout stage (the
+hold ECO) and its sign-off row R41r, a ``--record`` run that failed
+because the netlist's diode names begin with a digit; its top row is the
+route stage's second global-route pass, and its top stopped at the func
+hold stage (GRT-0232). No picture was taken from R41.

@@ -23,6 +23,20 @@ The routed partition of run R32 (unchanged since), macros against the west edge
 
 ## Present design
 
+**The committed flow no longer builds the signed layout.** From commit
+1fd591c the flow puts an antenna diode on the net of each SRAM input,
+each partition input, each top cell that a partition drives and each
+input port, and the top's power rings stand 5 um apart (TM2.bR). These
+mend two faults of the signed layout below (R38, made with commit
+e98e7fa's flow), listed under Open. No layout of the present flow
+(commit 9eb069a) has been made or signed off. Run R41b (commit 493bfbb)
+laid out the partition, whose netlist sign-off cannot read since its ECO
+and hold stages gave diodes names that begin with a digit (fixed in
+03b13b0), and stopped in the top's func hold stage (GRT-0232), after
+each stage had added diodes again for the same pins (changed in
+9eb069a). The layout, the pictures and every figure below are R38's unless
+a row names R41b (runs/r41_antenna_diodes.rst).
+
 Main holds release 1.3's design with the RTL changes listed in
 runs/releases.rst, section 4, each with a test of the top's or the
 partition's bench that fails on the RTL before it. The partition was
@@ -84,7 +98,10 @@ bench's sustained frames with the SRAMs counted by access.
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks (`record` 18 of 18 against R38e's rows) | R38s |
 | setup, slow corner | WNS >= 0 | partition +0.164 ns (`u_fft/read_pipe[3]` to `u_fft/multiplier_sum[16]`); top +0.017 ns (`s_axis_tid[0]` to `u_clock_root/pair_enable[1]`) | R38s |
 | hold, every mode and corner | WNS >= 0 | partition +0.043 ns; top +0.021 ns (shift mode, fast corner, `s_axil_wstrb[1]` to `u_regfile/u_axil_slave/write_full`) | R38s |
-| DRC, LVS, routing, antennas | clean | clean at both levels | R38s |
+| DRC, LVS, routing, antennas | clean | clean at both levels, as sign-off reads them | R38s |
+| antenna ratio on the top's GDS, a diode counted only from the metal that joins it | 200 (up to 220 may stand) | R38's GDS (commit e98e7fa): five nets into the partitions over, up to 267 on Metal4, as reported for a clean checkout of that commit; no run here measured it. R41b's top before its antenna stages (a probe GDS of `5_eco2`, R41b stopped at the next stage): no gate inside a partition or an SRAM over 220, two at 218.3 (stand); 116 top-cell gates over 220 that check_antennas reads and the later stages are there to mend | R41k |
+| TopMetal2 wide-line space (TM2.bR) | 5 um | R38's GDS: 2 markers along the north and south rings (2 um apart), as reported for a clean checkout of commit e98e7fa. R41b's top (probe GDS of `5_eco2`, rings 5 um apart): no marker | R41k |
+| a diode beside each pin that check_antennas cannot see | every pin | R41b's partition: 1,042 pins, all with a diode, 317 of them more than 25 um away (worst 148.1 um); R41b's top at `5_eco2`: 2,130 pins, 836 with their nearest diode more than 25 um away (worst 246.9 um). Under the rule of commit 9eb069a both fail (35 and 54 BIST data pins on nets with fewer diodes than pins); no layout of that rule exists | R41d |
 | electrical limits | none over | none over at both levels | R38s |
 | clock-pin slew | 150 ps at typical | partition 107.0 ps; top 131.1 ps | R38s |
 | static IR drop, full load | 0.6% (partition), 1.0% (top) | partition 0.10% VDD (1.17 mV), 0.09% VSS (1.03 mV); top 0.76% VDD (9.16 mV), 0.74% VSS (8.92 mV) | R38s |
@@ -103,12 +120,45 @@ bench's sustained frames with the SRAMs counted by access.
 
 ## Status
 
-Closed: every target of the table above is met on the present design,
-and the RTL passes every test of both benches but the listed misses
-below. The items closed in each earlier run and release are listed in
+Closed: every target of the table above that sign-off reads is met on
+the signed layout (R38), and the RTL passes every test of both benches
+but the listed misses below. The antenna ratio and TM2.bR rows, which
+sign-off does not read, are not met on that layout (Open). The items closed in each earlier run and release are listed in
 runs/releases.rst, section 3.
 
 Open:
+
+* `dbf_top:drc:rule/TM2.bR`, 2 markers at (1604.16, 12.24) and
+  (1604.16, 1862.64) in the signed layout (R38): the TopMetal2 sides of
+  the north and south rings stand 2 um apart against 5 um. The flow's
+  rings now stand 5 um apart, and a probe GDS of R41b's top gives no
+  marker (R41k), but no layout with them is signed off;
+* antenna ratios in the signed layout (R38), with a diode counted only
+  from the metal that joins it: `u_pair3/ctl_beam_en[3]` 267 on Metal4,
+  `u_pair1/wl_data[47]` 258 on Metal3, `u_pair3/wl_data[57]` 252 on
+  Metal3, `u_pair1/bist_addr[3]` 242 on Metal4, `u_pair3/wl_data[45]`
+  227 on Metal3, against 200. The flow's diodes are meant to mend them;
+  on a probe GDS of R41b's top before its antenna stages no gate inside
+  a partition or an SRAM is over 220 (two at 218.3), but no layout with
+  the diodes is finished or signed off;
+* no layout of commit 9eb069a has been made. R41b (commit 493bfbb) has
+  a partition whose netlist sign-off cannot read (`5_eco1_edge_diode_0`
+  and the like; names fixed in 03b13b0), so `rtl`, `structure`,
+  `crossings`, `equiv`, `power`, `ir` and part of `gatesim` did not run
+  on it (R41r; its other 22 checks passed, setup +0.215 ns, hold
+  +0.028 ns). Its top stopped at the func hold stage with GRT-0232 after
+  each stage had added about 100 diodes again for the south ports; 9eb069a
+  adds a diode only where a pin has none of its own, and whether the top
+  then routes there is not known. `runs/signoff.csv` and the pictures
+  are R38's;
+* where the rows beside a pin are full, a diode stands far from its pin:
+  317 of the partition's 1,042 pins in R41b have theirs more than 25 um
+  away, and the top's south ports under the lower beam bank more than
+  180 um. The flow keeps such a diode, and the strict antenna run is the
+  measure of whether it serves;
+* the kit's own TM2.bR check shields a wide line's edge with its own wide
+  part, so it never flags two wide lines; `make kit_rules` runs the rule
+  without shielding (scripts/tm2_wide_space.drc);
 
 * the top's setup margin is +0.017 ns (R38s, `s_axis_tid[0]` to
   `u_clock_root/pair_enable[1]`), against +0.085 ns in R36s. The path
@@ -172,7 +222,8 @@ The test command is:
 It runs the model checks, the unit tests, the stream input's equivalence proof, the power-ratio check on its bad cases, the
 sign-off bench, mutants, coverage and design checks on both levels,
 synthesis, the partition through placement, the floorplan check with its
-seeded faults, and the early sign-off run of both levels. Other targets:
+seeded faults, the kit-rule checks on their small cases, and the early
+sign-off run of both levels. Other targets:
 
 | target | does |
 |---|---|
@@ -197,6 +248,9 @@ seeded faults, and the early sign-off run of both levels. Other targets:
 | `make model-check` | model tests and the schedule check |
 | `make unit` | unit testbenches |
 | `make equiv` | the restructured stream input proven equal to its plain form, and its bad case |
+| `make check_diodes` | every pin of flow/lib/edge_diodes.tcl has its diode on both levels' last databases, with the distances; `make check_diodes_fault` runs it on a seeded fault |
+| `make kit_rules` | on the top's GDS: antenna ratios with a diode counted only from the metal that joins it (the kit's deck, changed at run time), and TM2.bR without shielding (over half an hour) |
+| `make kit_rules_cases` | the two kit-rule checks on their small good and bad layouts |
 
 `build/` is a scratch folder. Link it to a cache folder before a long run.
 The release runs of `make signoff` compare their figures with
