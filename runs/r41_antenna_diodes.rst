@@ -37,6 +37,9 @@ R41k        ``scripts/kit_rules.sh`` on R41b's GDS files: antenna on the
             partition alone (runs/r41_kit_rules_dbf_pair.txt), and
             TopMetal2 and antenna on the top (runs/r41_kit_rules_dbf_top.txt).
 R41d        ``scripts/check_diodes.tcl`` on both levels' last databases.
+R41h        A probe: ``flow/lib/hold_eco.tcl`` of commit 9eb069a, as
+            the top's func hold stage, on R41b's ``5_eco2`` database, in
+            a folder of its own (section 3.2).
 ==========  ==============================================================
 
 2 Change
@@ -170,6 +173,13 @@ rings, whose TopMetal2 sides stood 2 um apart.
   south ports (section 2.2), and its incremental global route stopped
   with GRT-0232 (routing congestion too high). R41b ended there: the top
   has no ``final`` database or GDS of this run.
+* R41h, the func hold stage of commit 9eb069a's flow on R41b's
+  ``5_eco2.odb``: 11 delay cells, 56 diodes added (the 54 BIST pins of
+  section 3.2's check and two others), 75 nets rerouted where R41b's own
+  stage rerouted 147; its global route passed, its detailed route ended
+  with no violation, and its extraction read setup -0.144 ns and hold
+  -0.005 ns (flow figures, before the stages that repair them) and 67
+  antenna nets. The stages after it were not run.
 * R41k is a probe on a GDS streamed by ``flow/dbf_top/finish.tcl``
   (``PD_FINISH_FROM=5_eco2``) from ``5_eco2.odb`` into a folder of its
   own, with R41b's partition GDS: the top before its antenna, fix and
@@ -200,8 +210,9 @@ rings, whose TopMetal2 sides stood 2 um apart.
   been made. Neither level is signed off with the diodes, and the signed
   layout stays R38's (commit e98e7fa's flow), with the five nets over the
   antenna ratio and the two TM2.bR markers that were reported for it.
-* R41b's top stopped at its func hold stage (GRT-0232); whether the
-  present rule routes there is not known.
+* R41b's top stopped at its func hold stage (GRT-0232). The present
+  rule's hold stage routed on the same input (R41h), but the top's
+  stages after it have not run with it.
 * R41b's partition netlist cannot be read, so its sign-off checks that
   need a netlist did not run; its rows of runs/signoff.csv were not
   renewed.
