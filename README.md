@@ -148,8 +148,9 @@ Open:
   on it (R41r; its other 22 checks passed, setup +0.215 ns, hold
   +0.028 ns). Its top stopped at the func hold stage with GRT-0232 after
   each stage had added about 100 diodes again for the south ports; 9eb069a
-  adds a diode only where a pin has none of its own, and whether the top
-  then routes there is not known. `runs/signoff.csv` and the pictures
+  adds a diode only where a pin has none of its own, and its func hold
+  stage, run as a probe on R41b's input database (R41h), routed with no
+  violation; the stages after it have not run with it. `runs/signoff.csv` and the pictures
   are R38's;
 * where the rows beside a pin are full, a diode stands far from its pin:
   317 of the partition's 1,042 pins in R41b have theirs more than 25 um
