@@ -74,7 +74,7 @@
     "plusargs": [
       "+test=full_load",
       "+test=partial_load",
-      "+test=idle",
+      "+test=idle,pair_join_first",
       "+test=reset_core",
       "+test=reset_port",
       "+test=reset_both",

@@ -150,11 +150,13 @@ above the tag of the sample before it. Every marking sample that begins
 an instant lets the pairs waiting to be counted in when its tag is not
 above the first element of the lowest of them, and they count from it.
 Otherwise the source had begun that instant before the change, and they
-count from the next marking sample that begins an instant. A
-pair that becomes enabled before any marking sample since RUN was set
-counts at once. Samples of other pairs may come anywhere in an instant
-and mark nothing, but while no counted pair remains their order can begin
-an instant as above. For a source that sends its elements in one fixed
+count from the next marking sample that begins an instant. A pair that
+becomes enabled before any sample since RUN was set counts at once. The
+first marking sample since RUN was set has no marking sample before it,
+so it begins an instant only by the order of all samples, while no
+counted pair remains. Samples of other pairs may come anywhere in an
+instant and mark nothing, but while no counted pair remains their order
+can begin an instant as above. For a source that sends its elements in one fixed
 ascending order (integration notes, section 4), a start or a write
 therefore never adds an element inside an instant that the source has
 begun.

@@ -442,11 +442,12 @@ module dbf_tb;
   // follow_pending until a marking sample begins one of the source's instants
   // (interface specification, section 4.1). follow_last_tag holds the last
   // marking tag, or -1 before the first marking sample of a run, and
-  // follow_last_any the tag of the last sample of any pair. follow_descended
-  // is set when a tag not above the one before it has come since the later
-  // of the last enabling change and the last marking sample. follow_passed
-  // is set when an instant has begun above the lowest waiting pair since the
-  // last enabling change, so the pairs wait for the next one. The tests
+  // follow_last_any the tag of the last sample of any pair, or -1 before the
+  // first sample of a run. follow_descended is set when a tag not above the
+  // one before it has come since the later of the last enabling change and
+  // the last marking sample. follow_passed is set when an instant has begun
+  // above the lowest waiting pair since the last enabling change, so the
+  // pairs wait for the next one. The tests
   // report a start with the source held, or arm the report for the next
   // sample when the source waits on s_axis_tready across the start.
   bit           follow_mode        = 1'b0;
@@ -535,15 +536,15 @@ module dbf_tb;
   endfunction
 
   // Pairs enabled since enabled_before wait for the source's next instant,
-  // except before the first marking sample of a run. Cleared pairs stop
-  // waiting at once.
+  // except before the first sample of a run. Cleared pairs stop waiting at
+  // once.
   function automatic void follow_enable(logic [3:0] enabled_before);
     logic [3:0] added = follow_enabled() & ~enabled_before;
     if (added != 0) begin
       follow_descended = 1'b0;
       follow_passed    = 1'b0;
     end
-    if (follow_last_tag < 0)
+    if (follow_last_any < 0)
       follow_pending = '0;
     else
       follow_pending = (follow_pending | added) & follow_enabled();
@@ -3447,6 +3448,102 @@ module dbf_tb;
   endtask
 
   // ==========================================================================
+  // A pair enabled after RUN was set with no pair
+  // ==========================================================================
+
+  // Rounds: the pair enabled and the head of the instant after which the
+  // source holds. A head of 2p + 1 sends the pair's first element before
+  // the change, a shorter one neither of its elements.
+  localparam int FIRST_ROUNDS = 16;
+  int           first_pairs [FIRST_ROUNDS] = '{0, 1, 2, 3, 1, 1, 2, 2, 2, 2, 3, 3, 3, 3, 3, 3};
+  int           first_heads [FIRST_ROUNDS] = '{1, 3, 5, 7, 1, 2, 1, 2, 3, 4, 1, 2, 3, 4, 5, 6};
+  int           first_rounds = FIRST_ROUNDS;
+
+  // RUN set with PAIR_EN 0 and ORDER_ERR cleared. The source sends every
+  // tag in ascending order, an instant each 16 cycles, and the block
+  // discards the samples. The source holds after the head of an instant
+  // some 50 to 130 cycles before a start (each round's note gives the
+  // count), pair p alone is written, the start
+  // applies it, and the source goes on with the rest of that instant and
+  // whole instants after it. Samples have come since RUN was set, so the
+  // pair counts from the source's next instant (interface specification,
+  // section 4.1): its samples of the held instant are discarded without
+  // ORDER_ERR, and the output shows the next instant as its first. Each
+  // round clears RUN and sets it again with PAIR_EN 0, and a round that
+  // fails these checks lets the next one run.
+  task automatic test_pair_join_first();
+    int frame;
+    watchdog_cycles = 40000 * FIRST_ROUNDS;
+    load_unity_plan();
+    set_order(head_ordered);
+    start_followed(32'h0000_0F01);
+
+    for (int round = 0; round < first_rounds; round++) begin
+      int pair = first_pairs[round];
+      int head = first_heads[round];
+      logic [31:0] ctrl = {20'h0000_0, 4'hF, 4'(1 << pair), 4'h1};
+      int errors = error_count;
+      int lead = $urandom_range(40, 110);
+      int instant;
+      int next;
+      bit applied;
+      longint stopped_at;
+
+      if (round > 0) begin
+        stop_run();
+        repeat ($urandom_range(60, 120))
+          @(posedge clk);
+        current_ctrl = 32'h0000_0F00;
+        in_request   = 4'h0;
+        restart_run(frame);
+        settings_from(frame, 4'h0, 4'hF);
+      end
+      write_expect(ADDR_STATUS, 32'h8);
+
+      // Whole instants of discarded samples until the hold. The first
+      // start after RUN comes at once; a slot with too little room left
+      // is let pass.
+      wait_started(frames_started());
+      if (frames_seen_at + 512 - cycle < lead + 64) begin
+        next = frames_started();
+        wait_started(next);
+      end
+      instant = int'((frames_seen_at + 512 - cycle - lead - 24) / 16);
+      if (instant < 1) begin
+        fail($sformatf("round %0d: no room for an instant before the start", round));
+        return;
+      end
+      for (int index = 1; index <= instant; index++)
+        push_ordered(index, 0, ELEMENTS, 1'b0, 8);
+      push_ordered(instant + 1, 0, head, 1'b1, 8);
+      source_hold = 1'b0;
+      wait_hold();
+      stopped_at = cycle;
+      next = frames_started();
+
+      // pair p written with the source held, applied by the next start
+      ctrl_before_start(ctrl, next, applied);
+      if (!applied)
+        return;
+      expect_start(next, 1000, $sformatf("with the source held after tags 0 to %0d", head - 1));
+      if (error_count != errors)
+        return;
+      follow_start(ctrl[7:4], next);
+      note($sformatf("round %0d: pair %0d applied by the start of frame %0d, %0d cycles after the hold %s",
+                     round, pair, next, frames_seen_at - stopped_at,
+                     $sformatf("after tags 0 to %0d of an instant", head - 1)));
+      push_ordered(instant + 1, head, ELEMENTS - head);
+      source_hold = 1'b0;
+      wait_source_idle();
+      feed_until(next + 3, 31, 0);
+      expect_order_kept($sformatf("after pair %0d joined after tags 0 to %0d of the held instant",
+                                  pair, head - 1));
+    end
+    feed_until(in_frame + 3, 31, 0);
+    drain_run();
+  endtask
+
+  // ==========================================================================
   // Instants cut between the elements of a pair
   // ==========================================================================
 
@@ -3794,6 +3891,7 @@ module dbf_tb;
         "pair_handover_inside": test_pair_handover_inside();
         "pair_join_head":       test_pair_join_head();
         "pair_swap_head":       test_pair_swap_head();
+        "pair_join_first":      test_pair_join_first();
         "run_cut":              test_run_cut();
         "pair_cut":             test_pair_cut();
         "bist_abort":           test_bist_abort();

@@ -59,6 +59,7 @@ module dbf_stream_in_bad (
   logic [3:0] waiting;
   logic [2:0] last_tag;
   logic [2:0] last_any;
+  logic       unsampled;
   logic       unmarked;
   logic       descended;
   logic       passed;
@@ -130,12 +131,14 @@ module dbf_stream_in_bad (
   // start condition counts only those. Samples of other pairs are dropped.
   // A pair that becomes enabled, at a start or by a PAIR_EN write, waits
   // for the source's next instant, so that it never cuts into an instant
-  // in progress. Samples of requested pairs mark the source's instants. A
-  // marking tag not above the one before begins an instant, and so does
-  // any descent in the order of all samples since the change while no
-  // counted pair remains. Such an instant lets the waiting pairs in unless
-  // it began above the lowest of them, which shows that the source began it
-  // before the change.
+  // in progress; only while no sample has come since RUN was set
+  // (unsampled) does it count at once. Samples of requested pairs mark the
+  // source's instants. A marking tag not above the marking tag before
+  // begins an instant, and so does any descent in the order of all samples
+  // since the change while no counted pair remains; until the first marking
+  // sample (unmarked) only the second rule applies. Such an instant lets
+  // the waiting pairs in unless it began above the lowest of them, which
+  // shows that the source began it before the change.
   assign pairs_enabled  = pair_enable_current & pair_enable_request;
   assign waiting        = pairs_enabled & ~pair_active;
   assign added          = (pairs_enabled & ~enabled_before) != 4'd0;
@@ -186,16 +189,16 @@ module dbf_stream_in_bad (
         take[v][t] = instant_open[v] && (expected_tag[v] == 3'(t));
       end
       marks[t]       = pair_enable_request[t / 2];
-      begins[t]      = marks[t] && (3'(t) <= last_tag
+      begins[t]      = marks[t] && ((!unmarked && 3'(t) <= last_tag)
                                  || (!kept && (descended_base || 3'(t) <= last_any)));
       reached[t]     = (waiting & 4'((1 << ((t + 1) / 2)) - 1)) == 4'd0;
-      fresh_for[t]   = unmarked || (begins[t] && (passed_base || reached[t]));
+      fresh_for[t]   = unsampled || (begins[t] && (passed_base || reached[t]));
       accept_for[t]  = fresh_for[t] ? take[1][t] : take[0][t];
       wrong_for[t]   = (fresh_for[t] ? element_mask[1][t] : element_mask[0][t]) && !accept_for[t];
     end
   end
 
-  assign fresh       = transfer ? fresh_for[s_axis_tid] : unmarked;
+  assign fresh       = transfer ? fresh_for[s_axis_tid] : unsampled;
   assign accept      = transfer && accept_for[s_axis_tid];
   assign wrong_tag   = transfer && wrong_for[s_axis_tid];
 
@@ -279,11 +282,11 @@ module dbf_stream_in_bad (
       ready_for[t]    = ready_case[fresh_for[t]][accept_for[t]];
     end
 
-    ahead_next    = transfer ? ahead_for[s_axis_tid]    : ahead_case[unmarked][0];
-    instants_next = transfer ? instants_for[s_axis_tid] : instants_case[unmarked][0];
-    position_next = transfer ? position_for[s_axis_tid] : position_case[unmarked][0];
-    age_next      = transfer ? age_for[s_axis_tid]      : age_case[unmarked][0];
-    ready_next    = transfer ? ready_for[s_axis_tid]    : ready_case[unmarked][0];
+    ahead_next    = transfer ? ahead_for[s_axis_tid]    : ahead_case[unsampled][0];
+    instants_next = transfer ? instants_for[s_axis_tid] : instants_case[unsampled][0];
+    position_next = transfer ? position_for[s_axis_tid] : position_case[unsampled][0];
+    age_next      = transfer ? age_for[s_axis_tid]      : age_case[unsampled][0];
+    ready_next    = transfer ? ready_for[s_axis_tid]    : ready_case[unsampled][0];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -307,6 +310,7 @@ module dbf_stream_in_bad (
     if (!rst_n) begin
       last_tag       <= 3'd7;
       last_any       <= 3'd7;
+      unsampled      <= 1'b1;
       unmarked       <= 1'b1;
       descended      <= 1'b0;
       passed         <= 1'b0;
@@ -315,6 +319,7 @@ module dbf_stream_in_bad (
     end else if (!run || bist_active) begin
       last_tag       <= 3'd7;
       last_any       <= 3'd7;
+      unsampled      <= 1'b1;
       unmarked       <= 1'b1;
       descended      <= 1'b0;
       passed         <= 1'b0;
@@ -325,6 +330,7 @@ module dbf_stream_in_bad (
       passed    <= passed_base;
       if (transfer) begin
         last_any  <= s_axis_tid;
+        unsampled <= 1'b0;
         descended <= !marks[s_axis_tid] && (descended_base || s_axis_tid <= last_any);
         passed    <= passed_base || begins[s_axis_tid];
         if (marks[s_axis_tid]) begin

@@ -53,6 +53,7 @@ module dbf_stream_in_plain (
   logic [3:0] waiting;
   logic [2:0] last_tag;
   logic [2:0] last_any;
+  logic       unsampled;
   logic       unmarked;
   logic       descended;
   logic       passed;
@@ -110,8 +111,10 @@ module dbf_stream_in_plain (
 
   // A marking sample begins the source's next instant when its tag is not
   // above the marking tag before, or, with no counted pair left, after any
-  // descent of the tags since the later of the change and that sample
-  assign begins = marked && (s_axis_tid <= last_tag
+  // descent of the tags since the later of the change and that sample.
+  // Before the first marking sample only the second rule applies, and
+  // before the first sample a pair counts at once.
+  assign begins = marked && ((!unmarked && s_axis_tid <= last_tag)
                           || (!kept && ((descended && !added) || s_axis_tid <= last_any)));
 
   always_comb begin
@@ -124,7 +127,7 @@ module dbf_stream_in_plain (
   end
 
   assign reached = {1'b0, s_axis_tid} <= lowest_waiting;
-  assign fresh   = unmarked || (begins && ((passed && !added) || reached));
+  assign fresh   = unsampled || (begins && ((passed && !added) || reached));
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -137,6 +140,7 @@ module dbf_stream_in_plain (
     if (!rst_n) begin
       last_tag       <= 3'd7;
       last_any       <= 3'd7;
+      unsampled      <= 1'b1;
       unmarked       <= 1'b1;
       descended      <= 1'b0;
       passed         <= 1'b0;
@@ -145,6 +149,7 @@ module dbf_stream_in_plain (
     end else if (!run || bist_active) begin
       last_tag       <= 3'd7;
       last_any       <= 3'd7;
+      unsampled      <= 1'b1;
       unmarked       <= 1'b1;
       descended      <= 1'b0;
       passed         <= 1'b0;
@@ -156,7 +161,8 @@ module dbf_stream_in_plain (
         passed    <= 1'b0;
       end
       if (transfer) begin
-        last_any <= s_axis_tid;
+        last_any  <= s_axis_tid;
+        unsampled <= 1'b0;
         if (begins) begin
           passed <= 1'b1;
         end
