@@ -86,8 +86,25 @@ $(PAIR_OUT)/5_eco2.stamp: $(PAIR_OUT)/5_eco1.stamp constraints/dbf_pair/shift.sd
 $(PAIR_OUT)/5_eco.stamp: $(PAIR_OUT)/5_eco2.stamp FORCE
 	$(stamp)
 
+# Slow drivers on setup paths, electrical limits and clock leaves, as at the
+# top (flow/lib/fix_eco.tcl): the rounds repair setup by sizing and
+# buffering from the worst endpoint and can stop on a path whose gates
+# drive long routes. In run R44 a detour of 432 um between two gates 83 um
+# apart left an sg13g2_nand2_1 on 0.209 pF with 2.06 ns of slew on the bank
+# address path, setup -0.168 ns after the third round.
+$(PAIR_OUT)/5_fix.stamp: $(PAIR_OUT)/5_eco.stamp flow/lib/fix_eco.tcl flow/lib/electrical.tcl \
+                          flow/lib/strap_halo.tcl FORCE
+	$(stamp)
+
+# A diode beside each pin that check_antennas finds over the ratio on the
+# fix stage's routes (flow/lib/hold_eco.tcl, antenna mode): the fix stage
+# routes its nets again and repairs no antenna. In run R44 the detoured
+# net above reached 294 against 200 at the gate that it drives.
+$(PAIR_OUT)/5_ant.stamp: $(PAIR_OUT)/5_fix.stamp flow/lib/hold_eco.tcl flow/lib/edge_diodes.tcl FORCE
+	$(stamp)
+
 # Delay cells at the hold misses that the rounds leave
-$(PAIR_OUT)/5_hold.stamp: $(PAIR_OUT)/5_eco.stamp flow/lib/hold_eco.tcl flow/lib/electrical.tcl \
+$(PAIR_OUT)/5_hold.stamp: $(PAIR_OUT)/5_ant.stamp flow/lib/hold_eco.tcl flow/lib/electrical.tcl \
                            flow/lib/strap_halo.tcl flow/lib/edge_diodes.tcl FORCE
 	$(stamp)
 
@@ -131,8 +148,16 @@ $(PAIR_OUT)/5_eco2.odb: $(PAIR_OUT)/5_eco2.stamp $(PAIR_OUT)/5_eco1.odb
 $(PAIR_OUT)/5_eco.odb: $(PAIR_OUT)/5_eco.stamp $(PAIR_OUT)/5_eco2.odb
 	$(PAIR_ENV) PD_ECO_IN=5_eco2 PD_ECO_OUT=5_eco $(PD_RUN) $(PAIR_OUT)/5_eco.log flow/dbf_pair/eco.tcl
 
-$(PAIR_OUT)/5_hold.odb: $(PAIR_OUT)/5_hold.stamp $(PAIR_OUT)/5_eco.odb
-	PD_SETUP=flow/dbf_pair/setup.tcl $(PAIR_ENV) PD_ECO_IN=5_eco PD_ECO_OUT=5_hold \
+$(PAIR_OUT)/5_fix.odb: $(PAIR_OUT)/5_fix.stamp $(PAIR_OUT)/5_eco.odb
+	PD_SETUP=flow/dbf_pair/setup.tcl $(PAIR_ENV) PD_ECO_IN=5_eco PD_ECO_OUT=5_fix \
+	  $(PD_RUN) $(PAIR_OUT)/5_fix.log flow/lib/fix_eco.tcl
+
+$(PAIR_OUT)/5_ant.odb: $(PAIR_OUT)/5_ant.stamp $(PAIR_OUT)/5_fix.odb
+	PD_SETUP=flow/dbf_pair/setup.tcl $(PAIR_ENV) PD_ECO_IN=5_fix PD_ECO_OUT=5_ant PD_ECO_MODE=antenna \
+	  $(PD_RUN) $(PAIR_OUT)/5_ant.log flow/lib/hold_eco.tcl
+
+$(PAIR_OUT)/5_hold.odb: $(PAIR_OUT)/5_hold.stamp $(PAIR_OUT)/5_ant.odb
+	PD_SETUP=flow/dbf_pair/setup.tcl $(PAIR_ENV) PD_ECO_IN=5_ant PD_ECO_OUT=5_hold \
 	  $(PD_RUN) $(PAIR_OUT)/5_hold.log flow/lib/hold_eco.tcl
 
 $(PAIR_OUT)/final.gds: $(PAIR_OUT)/final.stamp $(PAIR_OUT)/5_hold.odb
