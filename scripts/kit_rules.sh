@@ -24,6 +24,10 @@ threads=${THREADS:-4}
 [ -s "$gds" ] || { echo "ERROR no GDS $gds"; exit 2; }
 command -v klayout >/dev/null || { echo "ERROR klayout not found"; exit 2; }
 mkdir -p "$out"
+# The kit's antenna deck takes a relative report path from the GDS's
+# folder, so both paths are made absolute
+out=$(cd "$out" && pwd)
+gds=$(cd "$(dirname "$gds")" && pwd)/$(basename "$gds")
 report=$out/$mode.lyrdb
 rm -f "$report"
 
