@@ -2,18 +2,18 @@ name,figure,value
 dbf_pair,bench_frame_cycles,512
 dbf_pair,bench_window_end_ns,515945
 dbf_pair,bench_window_start_ns,473275
-dbf_pair,cell_area_um2,380550
-dbf_pair,core_area_um2,1.01461e+06
-dbf_pair,die_area_um2,1.04235e+06
+dbf_pair,cell_area_um2,386821
+dbf_pair,core_area_um2,1.01334e+06
+dbf_pair,die_area_um2,1.04106e+06
 dbf_pair,excepted_endpoints,0
 dbf_pair,exceptions,4
-dbf_pair,hold_slack_ns,0.049881
+dbf_pair,hold_slack_ns,0.028566
 dbf_pair,period_ns,8.333
-dbf_pair,power_mw,48.9973
-dbf_pair,setup_slack_ns,0.247672
-dbf_pair,synth_cells,20023
+dbf_pair,power_mw,48.923
+dbf_pair,setup_slack_ns,0.223131
+dbf_pair,synth_cells,20041
 dbf_pair,timed_endpoints,18221
-dbf_pair,wire_length_um,1.01153e+06
+dbf_pair,wire_length_um,1.03293e+06
 dbf_top,bench_frame_cycles,512
 dbf_top,bench_window_end_ns,515945
 dbf_top,bench_window_start_ns,473275
