@@ -254,6 +254,14 @@ $(TOP_OUT)/5_fix.stamp: $(TOP_OUT)/5_ant2.stamp flow/lib/fix_eco.tcl flow/lib/st
 $(TOP_OUT)/5_hold2.stamp: $(TOP_OUT)/5_fix.stamp FORCE
 	$(stamp)
 
+# Later clocks at the registers of the setup misses that the last hold
+# stage leaves, where their own paths have the slack (flow/lib/skew_eco.tcl).
+# It keeps hold at their data inputs; a scan data input that a later clock
+# leaves short gets its delay cell in the shift-mode hold stage below (in
+# run R44, u_clock_root/pair_enable[3]/SCD at -0.032 ns).
+$(TOP_OUT)/5_skew.stamp: $(TOP_OUT)/5_hold2.stamp flow/lib/skew_eco.tcl flow/lib/strap_halo.tcl FORCE
+	$(stamp)
+
 # Shift-mode hold on the last routes. The stages after the second ECO round
 # repair func alone, and the fix stage's clock-leaf fixes move the clocks
 # that the port budgets refer to: in run R25 shift-mode hold at the fast
@@ -262,7 +270,7 @@ $(TOP_OUT)/5_hold2.stamp: $(TOP_OUT)/5_fix.stamp FORCE
 # input endpoints short by up to 0.062 ns. This stage reads the SDC after
 # the parasitics, as sign-off picks the budgets' reference (see
 # flow/lib/hold_eco.tcl).
-$(TOP_OUT)/5_shift.stamp: $(TOP_OUT)/5_hold2.stamp constraints/dbf_top/shift.sdc FORCE
+$(TOP_OUT)/5_shift.stamp: $(TOP_OUT)/5_skew.stamp constraints/dbf_top/shift.sdc FORCE
 	$(stamp)
 
 $(TOP_OUT)/5_ant.stamp: $(TOP_OUT)/5_shift.stamp FORCE
@@ -318,9 +326,13 @@ $(TOP_OUT)/5_hold2.odb: $(TOP_OUT)/5_hold2.stamp $(TOP_OUT)/5_fix.odb
 	PD_SETUP=flow/dbf_top/setup.tcl $(TOP_ENV) PD_ECO_IN=5_fix PD_ECO_OUT=5_hold2 PD_HOLD_SETUP=0.05 \
 	  $(PD_RUN) $(TOP_OUT)/5_hold2.log flow/lib/hold_eco.tcl
 
-$(TOP_OUT)/5_shift.odb: $(TOP_OUT)/5_shift.stamp $(TOP_OUT)/5_hold2.odb
+$(TOP_OUT)/5_skew.odb: $(TOP_OUT)/5_skew.stamp $(TOP_OUT)/5_hold2.odb
+	PD_SETUP=flow/dbf_top/setup.tcl $(TOP_ENV) PD_ECO_IN=5_hold2 PD_ECO_OUT=5_skew \
+	  $(PD_RUN) $(TOP_OUT)/5_skew.log flow/lib/skew_eco.tcl
+
+$(TOP_OUT)/5_shift.odb: $(TOP_OUT)/5_shift.stamp $(TOP_OUT)/5_skew.odb
 	PD_SETUP=flow/dbf_top/setup.tcl $(TOP_ENV) PD_SDC=$(abspath constraints/dbf_top/shift.sdc) PD_SPEF_FIRST=1 \
-	  PD_ECO_IN=5_hold2 PD_ECO_OUT=5_shift $(PD_RUN) $(TOP_OUT)/5_shift.log flow/lib/hold_eco.tcl
+	  PD_ECO_IN=5_skew PD_ECO_OUT=5_shift $(PD_RUN) $(TOP_OUT)/5_shift.log flow/lib/hold_eco.tcl
 
 $(TOP_OUT)/5_ant.odb: $(TOP_OUT)/5_ant.stamp $(TOP_OUT)/5_shift.odb
 	PD_SETUP=flow/dbf_top/setup.tcl $(TOP_ENV) PD_ECO_IN=5_shift PD_ECO_OUT=5_ant PD_ECO_MODE=antenna \
