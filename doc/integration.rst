@@ -338,15 +338,17 @@ mode. Run R26, on the views at an ideal data edge, read +0.248 ns and
 =============
 
 Both levels are signed off with the release bars on the databases of run
-R32, laid out from the present RTL (runs R32 and R32s,
-runs/r32_sample_path.rst). The items below are open.
+R44, laid out from the present RTL (runs R44 and R44s,
+runs/r44_first_sample.rst); the figures of sections 8 and 11 are from
+earlier runs, as each names. The items below are open.
 
 =================  =========================================================
 item               state
 =================  =========================================================
-top setup margin   +0.193 ns in R32 against +0.279 ns in run R26, now on
-                   the register path from ``u_bist_ctrl/active`` to
-                   ``u_stream_in/s_axis_tready``
+top setup margin   +0.089 ns in R44, on the register path from
+                   ``u_bist_ctrl/active`` to ``u_stream_in/s_axis_tready``;
+                   the sample port's paths meet it through later clocks
+                   at 18 registers (the skew stage of the top's flow)
 port budgets in    the partition's stages and the ECO rounds read the SDC
 the flow           before the parasitics, so their port budgets may refer
                    to another register than sign-off's; only the top's
@@ -358,12 +360,10 @@ clock leaf nets    no spacing rule, so a signal routed beside a leaf net
                    150 ps limit)
 GDS header         the GDS writer stamps the date, so the hand-off GDS
                    files of two runs of the same database differ
-antenna ratio      in the signed layout five nets into the partitions
-                   are over the ratio of 200 (up to 267 on Metal4) with a
-                   diode counted only from the metal that joins it, and
-                   the TopMetal2 sides of the north and south rings stand
-                   2 um apart against TM2.bR's 5 um; the flow's diodes
-                   and 5 um rings are not yet in a signed layout (README)
+partition          57.7% of the partition's core less its macros holds
+utilization        standard cells in run R44, against 56% +-1.5 in the
+                   specification: the antenna diodes and the fix stage's
+                   buffers add about 7,200 um2 (README)
 disabled tag out   a source that sends a disabled pair's tag out of
 of order           ascending order inside an instant, just as a start
                    adds a pair, gets ORDER_ERR and one ring word that

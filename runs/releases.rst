@@ -307,7 +307,7 @@ Closed in release 1.1 (runs/r16_release.rst):
 4 RTL changes after the freeze
 ==============================
 
-The RTL was frozen at commit 538a34d and changed seven times since,
+The RTL was frozen at commit 538a34d and changed eight times since,
 each with its reason: the two registers that only ever loaded a constant,
 which the sign-off ``rtl`` check could not compare (e98b931); the scan port
 count, so that no top chain is longer than a partition's (1d61327); the
@@ -315,5 +315,8 @@ stream input's next-state logic (5b78453); the BIST's element 7, for the
 write fault at the address-complement step that ``make gate`` failed on
 (a6e007f); the sample path and BIST status mends (a8d1a41, a0d27cf,
 60e2688); the stream input's instant marks (9f278e4, 1b1bfc8, cc28623);
-and the wait of an enabled pair for an instant that the source begins
-after the change (12831be, runs/r38_join_marks.rst). ``make equiv`` proves the stream input equal to its plain form.
+the wait of an enabled pair for an instant that the source begins
+after the change (12831be, runs/r38_join_marks.rst); and that wait after
+RUN is set, once any sample has come (0ea78ea,
+runs/r44_first_sample.rst). ``make equiv`` proves the stream input equal
+to its plain form.

@@ -118,6 +118,11 @@ R38    dbf_top   sign-off   12831be     +0.017    --        +0.021     0      59
 R41b   dbf_pair  hold ECO   493bfbb     +0.215    0.00      +0.052     0      --
 R41r   dbf_pair  sign-off   493bfbb     +0.215    --        +0.028     0      386,140
 R41b   dbf_top   glob. rt.  493bfbb     -0.328    -2.45     +0.051     0 ov.  --
+R44    dbf_pair  hold ECO   fc64ef2     +0.223    0.00      +0.047     0      --
+R44r   dbf_pair  sign-off   fc64ef2     +0.223    --        +0.029     0      386,820
+R44    dbf_top   glob. rt.  0ea78ea     -0.190    -0.34     +0.029     0 ov.  --
+R44    dbf_top   last ant.  b93f00f     +0.048    0.00      +0.031     0      --
+R44e   dbf_top   sign-off   b93f00f     +0.089    --        +0.031     0      608,100
 =====  ========  =========  ==========  ========  ========  =========  =====  ===========
 
 Hold in R06 and later is the worst of the slow and fast corners. From R07
@@ -273,3 +278,11 @@ hold ECO) and its sign-off row R41r, a ``--record`` run that failed
 because the netlist's diode names begin with a digit; its top row is the
 route stage's second global-route pass, and its top stopped at the func
 hold stage (GRT-0232). No picture was taken from R41.
+r44_first_sample.rst gives R44, both levels laid out from an empty build
+folder with the stream input's rule for the first sample after RUN, the
+antenna diodes and the 5 um rings, with a new fix and antenna stage in the
+partition's flow and a new skew stage in the top's. The partition's rows
+are its hold stage and R44r (a ``--record`` run that passed); the top's
+are the route stage's second global-route pass, its last antenna stage
+and R44e (a ``--record`` run of the top's figure checks, all passed).
+The routed pictures of both levels are now R44's.

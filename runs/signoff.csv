@@ -17,16 +17,16 @@ dbf_pair,wire_length_um,1.03293e+06
 dbf_top,bench_frame_cycles,512
 dbf_top,bench_window_end_ns,515945
 dbf_top,bench_window_start_ns,473275
-dbf_top,cell_area_um2,597317
+dbf_top,cell_area_um2,608102
 dbf_top,core_area_um2,5.71144e+06
 dbf_top,die_area_um2,6.01522e+06
-dbf_top,excepted_endpoints,1442
+dbf_top,excepted_endpoints,1440
 dbf_top,exceptions,10
-dbf_top,hold_slack_ns,0.020817
+dbf_top,hold_slack_ns,0.031076
 dbf_top,max_delays_ns,28
 dbf_top,period_ns,8.333
-dbf_top,power_mw,273.634
-dbf_top,setup_slack_ns,0.016733
-dbf_top,synth_cells,26144
-dbf_top,timed_endpoints,33708
-dbf_top,wire_length_um,2.25391e+06
+dbf_top,power_mw,273.652
+dbf_top,setup_slack_ns,0.089051
+dbf_top,synth_cells,26231
+dbf_top,timed_endpoints,33713
+dbf_top,wire_length_um,2.28594e+06
