@@ -242,16 +242,16 @@ one by one and side by side rather than through scripts/signoff.sh
 * own checks: ``equiv``, ``floorplan``, ``diodes``, ``kit_cases``,
   ``kit_rules``, ``clocks``, ``gate``, ``gate_cases``, ``flat_timing``
   (every mode and corner, setup +0.089 ns, hold +0.031 ns), ``views``
-  (at most 0.003 ns optimistic and 0.003 ns pessimistic) and
-  ``timing_cases`` pass; ``outline`` fails: partition utilization 57.7%
+  (at most 0.003 ns optimistic and 0.003 ns pessimistic),
+  ``timing_cases``, ``power`` (idle 3.9%, partial load 63.8%; full load
+  275.10 mW over the netlists) and ``power_cases`` pass; ``outline`` fails: partition utilization 57.7%
   against 56% +-1.5 of the core less macros (R32: 56.6%), since the
   diodes and the fix stage's buffers add about 7,200 um2.
 
 5 Not run or open
 =================
 
-* ``power`` and ``power_cases`` (the power ratios) did not finish within
-  R44s, and ``make power-reports`` did not run on R44's databases.
+* ``make power-reports`` did not run on R44's databases.
 * No clean-checkout ``make signoff`` of this design ran; R44 started from
   an empty build folder, but its stages ran in several make calls as the
   flow changed (section 1).
